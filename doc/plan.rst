@@ -1,0 +1,231 @@
+Kieserite-CGRA plan
+===================
+
+Kieserite-CGRA is the loop accelerator of a narrowband software-radio SoC for industrial and satellite terminals. It runs modulo-scheduled inner loops (filters, correlators, mixers) on a 2 x 6 mesh of twelve processing elements (PEs), fed from 8 KB of banked local memory by two stream engines. It is built in IHP SG13G2 at 150 MHz as six identical hardened tiles and a top level that holds the memories, the feeders and the configuration logic.
+
+The programmer's view, with every port, register, packet and encoding, is in ``interface.rst``. This document is the implementation plan: structure, pipelines, clocks, budgets, floorplan and sizes.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - Top level
+     - ``kieserite``
+     - memories, crossbar, feeders, FIFOs, configuration, loader, kernel controller
+   * - Tile level
+     - ``kieserite_tile``
+     - six instances ``u_tile_0`` (west) to ``u_tile_5`` (east)
+   * - Core clock
+     - ``clk``
+     - 6.666 ns, every PE, the banks, the crossbar and the control logic
+   * - Fabric clock
+     - ``fabric_clk``
+     - 10.0 ns, asynchronous to ``clk``, the stream side of the FIFOs and ``irq_done``
+   * - Resets
+     - ``rst_n``, ``fabric_rst_n``
+     - active low, asserted asynchronously, released through a synchronizer in their own domain
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` runs every clock at 20 ns with ``scan_en`` = 1 and ``test_mode`` = 1
+   * - Sizing parameter
+     - ``PE_ROWS``
+     - PE rows per tile, 1 or 2; 2 is built
+
+Structure
+---------
+
+The top receives words on ``s_axis`` into a 16-word asynchronous FIFO. The stream side marks the first word of each packet. On the core side the packet parser sends data packets to the ingress feeder and executes configuration packets: context words go to the four context banks, loop parameters travel over the configuration chain into the tiles, and START commands queue a kernel slot. The kernel controller takes a queued slot, lets the loader copy its 480 context words into the tiles over the chain, starts the tiles with a countdown so that all six start in the same cycle, stops them after the run length, waits for the pipelines to drain and sends a status packet. The egress feeder and the status packets share a second asynchronous FIFO to ``m_axis``.
+
+Each tile holds two PEs, the tile's context counter, one stage of the configuration chain, the per-slot parameter registers and the feedthroughs. PE (0, c) is the load-store PE, with a load and a store address generator and the tile's request register. The eight data banks sit behind an 8 x 8 crossbar with fixed priority: tiles 0 to 5, then the ingress and egress feeders.
+
+Load-store ports are carried to the top through the tiles to the west of them, as plain wires. Every tile drives its own request into slot 0 of its west request port and shifts the requests arriving on its east port up by one slot, so all six copies share one pinout and need no tile number. Load data returns the same way in the other direction.
+
+FIR sizing case
+~~~~~~~~~~~~~~~
+
+The array is sized on a 12-tap FIR, output-stationary at II = 12. Samples enter at PE (0, 0), one load per cycle, and pass along a U-shaped chain of route registers, east along the north row and west along the south row. Each PE multiplies the sample that it holds by the coefficient of the current context (the immediate) and adds the product into a resetting accumulator (``racc`` with rho = 12), so it completes one output every 12 cycles. The twelve accumulation windows are staggered by one cycle each, so the array completes one output per cycle: 12 multiplies and 12 ALU operations per cycle. PE (0, 0) only loads. Its output goes to the route register of PE (1, 0), the end of the chain, and both outputs of tile 0 reach the load-store PE of tile 1 over the diagonal link. Every other load-store PE stores its own output and its partner's. The reference model (``model/fir.py``) runs this schedule cycle by cycle with its bank assignment and checks that no two tile requests meet on one bank.
+
+Pipelines
+---------
+
+A PE executes one context entry per cycle. The context entry for cycle t is read from the 16-entry store and registered in cycle t - 1, so the 16:1 read multiplexer is off the datapath. Operand selects are one-hot AND-OR selects decoded from the registered context, with the link inputs at the last level. The ALU writes its register at the end of the cycle. The multiplier has two stages and writes its register at the end of the next cycle.
+
+The load path is six register stages long and gives a load-to-use of five cycles from every tile. A load address needs no operand, so the request register is filled one cycle ahead of the load's context cycle.
+
+.. list-table:: Load path of a load in context cycle t (estimates at the slow corner)
+   :header-rows: 1
+
+   * - Stage (ends at the end of cycle)
+     - From, to
+     - Content
+     - Estimate
+   * - t - 1
+     - context store read, tile request register
+     - 16:1 entry select, load enable, address generator output
+     - 2.0 ns
+   * - t
+     - tile request register, top request register
+     - feedthrough through up to five tiles and 0.2 mm at the top (3.3 mm at 0.8 ns/mm)
+     - 3.5 ns
+   * - t + 1
+     - top request register, SRAM inputs
+     - bank compare, priority, 8:1 address and data select
+     - 3.0 ns
+   * - t + 2
+     - SRAM, bank read register
+     - SRAM clock-to-output (5.2 ns); the register sits at the bank pins
+     - 5.6 ns
+   * - t + 3
+     - bank read register, return register
+     - 8:1 return multiplexer and halfword select
+     - 1.5 ns
+   * - t + 4
+     - return register, tile load data register
+     - feedthrough to tile 5 (3.3 mm)
+     - 3.5 ns
+
+Stage t + 2 is the tightest: 5.2 ns of clock-to-output plus 0.35 ns of setup, 0.20 ns of uncertainty and 0.26 ns of OCV leave about 0.65 ns, which the bank's clock arrival must not eat. The data banks therefore stand next to the crossbar, with their read registers at the macro pins. The context banks are read only by the loader, which has no latency target, so they stand at the far west.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``clk``
+     - 6.666 ns
+     - 0.20 ns, 0.05 ns
+     - PEs, tiles, banks, crossbar, feeders, parser, loader, kernel controller, FIFO read or write side
+   * - ``fabric_clk``
+     - 10.0 ns
+     - 0.30 ns, 0.05 ns
+     - FIFO stream sides, ``m_axis`` output register, ``irq_done`` synchronizer
+   * - both, mode ``shift``
+     - 20.0 ns
+     - 0.60 ns, 0.05 ns
+     - scan shift
+
+Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets, and hold also at the fast corner. The core clock may skew by at most 0.5 ns across all tiles and the top. Adjacent tiles get 0.2 ns of it, because their clock pins are 0.6 mm apart on one trunk.
+
+The two domains meet only in the two FIFOs (Gray pointers through three-stage synchronizers), in the reset synchronizers and in the ``irq_done`` level (two stages). Each reset is asserted asynchronously and released through its own two-stage synchronizer, and is also carried into the other domain through a two-stage synchronizer, asserted and released on that domain's edges. Every crossing has a ``set_max_delay`` of one core period with the clock latency ignored, and no hold check.
+
+Every flip-flop is a scan flip-flop, and chains do not mix clocks. The four tile chains run east through the six tiles, with a lockup latch at each tile's ``scan_out``, and come back west through the ``scan_ret`` feedthrough. The top has two core-clock chains and one fabric-clock chain of its own. ``test_mode`` bypasses the reset synchronizers and forces every clock gate open. The clock gates are the kit's latch-based gate with a test enable, one for each context-store entry, enabled only while that entry is loaded.
+
+Timing budgets
+--------------
+
+Neighbor path
+~~~~~~~~~~~~~
+
+A value made in one PE is an operand at every neighbor in the next cycle, also across a tile edge. The link registers are the PE's result registers, so the whole cycle is shared between the launching tile, the channel and the capturing tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - Period
+     - 6.666
+   * - Setup uncertainty
+     - -0.20
+   * - Skew between adjacent tiles
+     - -0.20
+   * - Clock-to-output, link select and drive to the east pin
+     - -1.20
+   * - Channel (20 um)
+     - -0.10
+   * - OCV, 5% of the data path
+     - -0.28
+   * - OCV, 5% of the unshared clock path
+     - -0.12
+   * - Scan flip-flop setup
+     - -0.35
+   * - Left for the west pin, operand and predicate select, add or compare, saturation and merge
+     - 4.22
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's SDC turns these budgets into port delays counted from the mean clock arrival at the tile's registers. An input delay is the time already used outside the tile; an output delay is the time left outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Reason
+   * - ``mesh_*_in``
+     - 1.5 ns
+     -
+     - 1.2 ns launch, 0.1 ns channel, 0.2 ns adjacent skew
+   * - ``mesh_*_out``
+     -
+     - 5.466 ns
+     - 1.2 ns from the link register to the pin
+   * - ``lsu_req_w_out`` slot 0
+     -
+     - 5.666 ns
+     - 1.0 ns from the request register to the pin
+   * - ``lsu_req_e_in`` to ``lsu_req_w_out`` slots 1 to 5
+     - 3.0 ns
+     - 3.066 ns
+     - 0.6 ns for one tile crossing (0.58 mm at 0.8 ns/mm plus buffering)
+   * - ``lsu_rsp_w_in`` slot 0
+     - 4.0 ns
+     -
+     - up to five tile crossings and the top's return register before it
+   * - ``lsu_rsp_w_in`` slots 1 to 5 to ``lsu_rsp_e_out``
+     - 1.0 ns
+     - 5.066 ns
+     - 0.6 ns for one tile crossing
+   * - ``cfg_w_in``, ``cfg_e_out``
+     - 2.0 ns
+     - 5.0 ns
+     - one chain register per tile, no latency target
+
+Flat timing of the top with six extracted tiles is the check that the budgets add up across the hierarchy.
+
+Stream ports
+~~~~~~~~~~~~
+
+Inputs on ``s_axis`` and ``m_axis_tready`` have 4.0 ns of input delay, and the stream outputs and ``irq_done`` 5.0 ns of output delay, from the mean arrival of ``fabric_clk``. Every stream port is registered at the top with no logic between the pin and the register.
+
+Floorplan
+---------
+
+The die is an east-west strip of about 5.1 x 1.22 mm (6.2 mm2, aspect 4.2:1), under 7 mm2, because the front-end block lies to the north and the CPU subsystem to the south. Tiles of about 0.58 x 1.16 mm stand in one row from tile 0 in the west to tile 5 in the east, with 20 um channels, so every net between tiles crosses a channel straight. The top's logic and the twelve SRAMs (416.64 x 118.78 um, 0.05 mm2 each) fill a west region of about 1.4 x 1.16 mm at 62% utilization. The SRAMs stand in facing pairs with their pin edges toward a logic channel. The data banks are next to the crossbar and request registers, which sit along tile 0's west edge, and the context banks are at the far west. The feeders, FIFOs and configuration logic sit in the south-west, next to the stream pins. A strip of about 30 um below the tile row carries the core clock trunk, reset and test controls to each tile's south pins.
+
+Tile pins lie on the west and east edges at matching offsets, so that the pin a tile drives on its east edge lines up with the pin the next tile reads on its west edge. The mesh links are placed near mid-height, where the two PE rows meet. Clock, reset, ``scan_en`` and ``test_mode`` enter on the south edge. Stream, interrupt, fabric clock, fabric reset and scan pins lie on the west third of the die's south edge, and the core clock and reset enter on the south edge at the west end of the tile row.
+
+Tiles route signals on Metal1 to Metal4 and use Metal5 for straps. The top routes signals on Metal1 to Metal5 and has its grid on Metal5, TopMetal1 and TopMetal2. A tile has Metal1 rails, sparse Metal4 stripes and Metal5 straps, which are its supply pins. The top has a Metal5 macro grid over the SRAMs (whose supply pins run vertically on Metal4), TopMetal1 stripes across the tile and SRAM straps, and TopMetal2 straps. The 3% static IR-drop limit is split into 1.5% in the tile and 1.5% at the top, because the drops of the two levels add.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Main content
+   * - Tile
+     - 16,000 cells, 0.37 mm2 of cells at synthesis, 0.43 to 0.45 mm2 after routing
+     - 2 x 16 x 77 context flip-flops and their read multiplexers, 2 x 264 parameter flip-flops (one set for each slot), two multipliers, two ALUs
+   * - Top
+     - 22,000 cells
+     - FIFOs, crossbar, two feeders, configuration, loader, kernel controller
+   * - SRAM
+     - 12 x 0.0495 mm2
+     - 8 data banks, 4 context banks
+
+Utilization targets are 66% in the tiles and 62% at the top, measured over each level's own core area.
