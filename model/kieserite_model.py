@@ -1,0 +1,809 @@
+# Kieserite-CGRA cycle model
+
+from collections import deque
+from dataclasses import dataclass, field
+
+from encoding import (
+    ALU_CODE, CMD_CLEAR, CMD_CTX_WRITE, CMD_FEED_IN, CMD_FEED_OUT, CMD_IRQ_ACK,
+    CMD_KERNEL_SETUP, CMD_PARAM_WRITE, CMD_START, CMD_STATUS_REQ, ENTRIES,
+    MUL_LOW, MUL_Q15, OUT_ALU, OUT_MUL, OUT_ROUTE, PE_COUNT, RF_NONE, SLOT_WORDS,
+    SRC_ALU, SRC_DE, SRC_IMM, SRC_KEEP, SRC_LOAD, SRC_MUL, SRC_ROUTE, SRC_W, STATUS_CODE,
+    decode_entry, entry_from_words, unpack_pattern,
+)
+
+TILES = 6
+BANKS = 8
+BANK_ROWS = 256
+HALFWORDS = 2 * BANKS * BANK_ROWS
+DRAIN_CYCLES = 8
+PARAMS = 20
+INGRESS, EGRESS = 6, 7
+
+# Loader duration is not visible at the ports; three chain beats per entry plus the start countdown.
+LOAD_CYCLES = 3 * ENTRIES * PE_COUNT + 8
+
+ZERO = (0, 0)
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def saturate(value):
+    return max(-32768, min(32767, value))
+
+
+def q15_product(a, b):
+    return saturate((a * b + (1 << 14)) >> 15)
+
+
+def low_product(a, b):
+    return signed16(a * b)
+
+
+def flag(value):
+    return 1 if value else 0
+
+
+class AddressPattern:
+    """Three-level nested address loop, shared by the feeders and the load-store units."""
+
+    def __init__(self, base=0, strides=(0, 0, 0), counts=(0, 0, 0), bits=12):
+        self.mask = (1 << bits) - 1
+        self.base = base & self.mask
+        self.strides = [stride & self.mask for stride in strides]
+        self.counts = [count & self.mask for count in counts]
+        self.reset()
+
+    def reset(self):
+        self.address = self.base
+        self.index = [0, 0, 0]
+
+    def length(self):
+        return (self.counts[0] + 1) * (self.counts[1] + 1) * (self.counts[2] + 1)
+
+    def step(self):
+        """Advance after one access; return True when the pattern has completed."""
+        for level in range(3):
+            if self.index[level] < self.counts[level]:
+                self.index[level] += 1
+                for inner in range(level):
+                    self.index[inner] = 0
+                self.address = (self.address + self.strides[level]) & self.mask
+                return False
+        self.reset()
+        return True
+
+    def sequence(self, accesses):
+        addresses = []
+        for _ in range(accesses):
+            addresses.append(self.address)
+            self.step()
+        return addresses
+
+
+@dataclass
+class Request:
+    valid: bool
+    write: bool
+    address: int = 0
+    data: int = 0
+    returns: bool = False
+
+
+@dataclass
+class PEParams:
+    alpha: int = 0
+    rho: int = 0
+    omega: int = 0
+
+
+class PE:
+    def __init__(self, row, column):
+        self.row = row
+        self.column = column
+        self.contexts = [decode_entry(0)] * ENTRIES
+        self.params = PEParams()
+        self.clear()
+
+    def clear(self):
+        self.alu = ZERO
+        self.mul = ZERO
+        self.route = ZERO
+        self.rf = [ZERO] * 4
+        self.mul_pipe = None
+        self.load_data = 0
+        self.down = 0
+        self.first = 1
+
+    def link_output(self, select):
+        if select == OUT_ALU:
+            return self.alu
+        if select == OUT_MUL:
+            return self.mul
+        if select == OUT_ROUTE:
+            return self.route
+        return ZERO
+
+    def operand(self, code, links, imm):
+        if SRC_W <= code <= SRC_DE:
+            return links[code - SRC_W]
+        if 6 <= code <= 9:
+            return self.rf[code - 6]
+        if code == SRC_IMM:
+            return (signed16(imm), flag(imm))
+        if code == SRC_ALU:
+            return self.alu
+        if code == SRC_MUL:
+            return self.mul
+        if code == SRC_ROUTE:
+            return self.route
+        if code == SRC_LOAD and self.row == 0:
+            return (self.load_data, flag(self.load_data))
+        return ZERO
+
+    def predicate(self, source, negate, links):
+        if source == 0:
+            bit = 1
+        elif source <= 5:
+            bit = links[source - 1][1]
+        elif source == 6:
+            bit = self.alu[1]
+        else:
+            bit = self.route[1]
+        return bit ^ negate
+
+    def loop_nest(self, op, a, b):
+        wrap = self.down == 0
+        alpha = signed16(self.params.alpha)
+        if op == ALU_CODE["iter"]:
+            if self.first:
+                result = alpha
+            elif wrap:
+                result = alpha if b == signed16(self.params.omega) else saturate(b + a)
+            else:
+                result = b
+        elif op == ALU_CODE["racc"]:
+            result = saturate((alpha if wrap else b) + a)
+        else:
+            result = saturate(b + (alpha if wrap else a))
+        # rho of 0 reloads 0xFFFF, which acts as 65,536 executions
+        self.down = ((self.params.rho - 1) & 0xFFFF) if wrap else self.down - 1
+        self.first = 0
+        return result
+
+    def alu_result(self, ctx, a_operand, b_operand, p):
+        """Return (word, predicate) for the ALU register, or None for no write."""
+        op = ctx["alu_op"]
+        a, b = a_operand[0], b_operand[0]
+        name = ALU_OPS_BY_CODE.get(op)
+        if name == "sel":
+            return a_operand if p else b_operand
+        if name is None or name == "nop" or not p:
+            return None
+        if name == "add":
+            result = saturate(a + b)
+        elif name == "sub":
+            result = saturate(a - b)
+        elif name == "and":
+            result = signed16(a & b)
+        elif name == "or":
+            result = signed16(a | b)
+        elif name == "xor":
+            result = signed16(a ^ b)
+        elif name == "shl":
+            result = signed16((a & 0xFFFF) << (b & 15))
+        elif name == "shr":
+            result = signed16((a & 0xFFFF) >> (b & 15))
+        elif name == "sra":
+            result = a >> (b & 15)
+        elif name == "min":
+            result = min(a, b)
+        elif name == "max":
+            result = max(a, b)
+        elif name == "mov":
+            return a_operand
+        elif name in COMPARES:
+            bit = flag(COMPARES[name](a, b))
+            return (bit, bit)
+        else:
+            result = self.loop_nest(op, a, b)
+        return (result, flag(result))
+
+    def execute(self, ctx, links):
+        """Run one context entry; return (store data, store predicate) and the op counts."""
+        imm = ctx["imm"]
+        alu_a = self.operand(ctx["alu_a"], links, imm)
+        alu_b = self.operand(ctx["alu_b"], links, imm)
+        alu_p = self.predicate(ctx["alu_psrc"], ctx["alu_pneg"], links)
+        mul_a = self.operand(ctx["mul_a"], links, imm)[0]
+        mul_b = self.operand(ctx["mul_b"], links, imm)[0]
+        mul_p = self.predicate(ctx["mul_psrc"], ctx["mul_pneg"], links)
+        store_data = self.operand(ctx["st_src"], links, imm)[0]
+        store_p = self.predicate(ctx["st_psrc"], ctx["st_pneg"], links)
+        route_source = ctx["route_src"]
+        route_value = self.operand(route_source, links, imm)
+        registers = (self.alu, self.mul, self.route)
+
+        # ALU
+        alu_ops = 0
+        result = self.alu_result(ctx, alu_a, alu_b, alu_p)
+        if result is not None:
+            alu_ops = 1
+            self.alu = result
+
+        # multiplier, two stages
+        mul_ops = 0
+        if self.mul_pipe is not None:
+            self.mul = self.mul_pipe
+        self.mul_pipe = None
+        if ctx["mul_op"] in (MUL_Q15, MUL_LOW) and mul_p:
+            mul_ops = 1
+            product = q15_product(mul_a, mul_b) if ctx["mul_op"] == MUL_Q15 else low_product(mul_a, mul_b)
+            self.mul_pipe = (product, flag(product))
+
+        # register file takes the start-of-cycle register
+        if ctx["rf_we"] and ctx["rf_src"] != RF_NONE and (alu_p or not ctx["rf_pred"]):
+            self.rf[ctx["rf_idx"]] = registers[ctx["rf_src"]]
+
+        # route register
+        if route_source != SRC_KEEP:
+            self.route = route_value
+
+        return (store_data, store_p), mul_ops, alu_ops
+
+    def drain(self):
+        if self.mul_pipe is not None:
+            self.mul = self.mul_pipe
+        self.mul_pipe = None
+
+
+ALU_OPS_BY_CODE = {code: name for name, code in ALU_CODE.items()}
+COMPARES = {
+    "ceq": lambda a, b: a == b,
+    "cne": lambda a, b: a != b,
+    "clt": lambda a, b: a < b,
+    "cle": lambda a, b: a <= b,
+    "cltu": lambda a, b: (a & 0xFFFF) < (b & 0xFFFF),
+    "cleu": lambda a, b: (a & 0xFFFF) <= (b & 0xFFFF),
+}
+
+
+class Tile:
+    def __init__(self, column):
+        self.column = column
+        self.pes = [PE(0, column), PE(1, column)]
+        self.params = [[0] * PARAMS, [0] * PARAMS]
+        self.load_pattern = AddressPattern()
+        self.store_pattern = AddressPattern()
+        self.request = None
+        self.top_request = None
+        self.returns = deque([None, None, None])
+        self.returning = None
+
+    def install(self, slot):
+        values = self.params[slot]
+        for row, pe in enumerate(self.pes):
+            pe.params = PEParams(*values[3 * row:3 * row + 3])
+            pe.clear()
+        self.load_pattern = AddressPattern(values[6], values[7:10], values[10:13])
+        self.store_pattern = AddressPattern(values[13], values[14:17], values[17:20])
+        self.request = None
+        self.top_request = None
+        self.returns = deque([None, None, None])
+
+    def load_request(self):
+        address = self.load_pattern.address
+        self.load_pattern.step()
+        return Request(True, False, address, 0, True)
+
+    def end_cycle(self, new_request):
+        """Clock edge: request pipeline and load return."""
+        self.top_request = self.request
+        self.request = new_request
+        arrived = self.returns.pop()
+        self.returns.appendleft(self.returning)
+        self.returning = None
+        if arrived is not None:
+            self.pes[0].load_data = arrived
+
+
+@dataclass
+class KernelRun:
+    slot: int
+    ii: int
+    run_length: int
+    mul_ops: list = field(default_factory=list)
+    alu_ops: list = field(default_factory=list)
+    stores: list = field(default_factory=list)
+    loads: list = field(default_factory=list)
+    drops: list = field(default_factory=list)
+    slot_reuse: list = field(default_factory=list)
+    cycle: int = 0
+
+
+class Array:
+    """Six tiles, the crossbar and the eight data banks."""
+
+    def __init__(self):
+        self.tiles = [Tile(column) for column in range(TILES)]
+        self.memory = [0] * HALFWORDS
+        self.run = None
+        self.conflict = 0
+        self.conflict_bank = 0
+        self.conflict_requester = 0
+
+    def pe(self, row, column):
+        if 0 <= column < TILES:
+            return self.tiles[column].pes[row]
+        return None
+
+    def links(self, row, column, entry):
+        def output(pe, name):
+            if pe is None:
+                return ZERO
+            return pe.link_output(pe.contexts[entry][name])
+
+        return (
+            output(self.pe(row, column - 1), "out_e"),
+            output(self.pe(row, column + 1), "out_w"),
+            output(self.pe(1 - row, column), "out_v"),
+            output(self.pe(1 - row, column - 1), "out_de"),
+            output(self.pe(1 - row, column + 1), "out_dw"),
+        )
+
+    def start(self, run):
+        """Install the slot in every tile; return the requests for the start edge."""
+        self.run = run
+        requests = []
+        for tile in self.tiles:
+            tile.install(run.slot)
+            first = tile.pes[0].contexts[0]
+            # a load in kernel cycle 0 fills the request register at the start edge
+            requests.append(tile.load_request() if run.run_length > 0 and first["ld_en"] else None)
+        return requests
+
+    def issue(self, cycle):
+        """Execute kernel cycle `cycle` in every PE and form the next request of every tile."""
+        run = self.run
+        entry = cycle % run.ii
+        next_entry = (cycle + 1) % run.ii
+        links = {(row, tile.column): self.links(row, tile.column, entry)
+                 for tile in self.tiles for row in (0, 1)}
+        mul_total = alu_total = 0
+        requests = []
+        for tile in self.tiles:
+            store = None
+            for pe in tile.pes:
+                (data, predicate), mul_ops, alu_ops = pe.execute(pe.contexts[entry], links[(pe.row, tile.column)])
+                mul_total += mul_ops
+                alu_total += alu_ops
+                if pe.row == 0 and pe.contexts[entry]["st_en"]:
+                    store = (data, predicate)
+            load = None
+            if cycle + 1 < run.run_length and tile.pes[0].contexts[next_entry]["ld_en"]:
+                load = tile.load_request()
+            if store is not None:
+                address = tile.store_pattern.address
+                tile.store_pattern.step()
+                request = Request(bool(store[1]), True, address, store[0] & 0xFFFF, load is not None)
+                if load is not None:
+                    run.slot_reuse.append((cycle, tile.column))
+            else:
+                request = load
+            requests.append(request)
+        run.mul_ops.append(mul_total)
+        run.alu_ops.append(alu_total)
+        return requests
+
+    def crossbar(self, cycle, feeder_requests):
+        """Serve the top request registers and the feeder requests; return the feeders that won."""
+        contenders = {}
+        for tile in self.tiles:
+            request = tile.top_request
+            if request is None:
+                continue
+            if not request.valid or request.write:
+                if request.returns:
+                    tile.returning = 0
+            if request.valid:
+                contenders.setdefault((request.address >> 1) & 7, []).append((tile.column, request))
+        for requester, request in feeder_requests.items():
+            contenders.setdefault(request.address & 7, []).append((requester, request))
+
+        served = []
+        dropped = []
+        for bank, group in contenders.items():
+            group.sort(key=lambda item: item[0])
+            served.append(group[0])
+            dropped += [(loser, bank, lost) for loser, lost in group[1:] if loser < TILES]
+
+        # tile losers are dropped; the lowest requester counts as the first of a cycle
+        for loser, bank, lost in sorted(dropped, key=lambda item: item[0]):
+            if lost.returns and not lost.write:
+                self.tiles[loser].returning = 0
+            if not self.conflict:
+                self.conflict_bank = bank
+                self.conflict_requester = loser
+            self.conflict = 1
+            if self.run is not None:
+                self.run.drops.append((cycle, loser, bank, lost.write, lost.address))
+
+        # reads see the bank before this cycle's writes
+        writes = []
+        feeder_won = {}
+        for requester, request in sorted(served, key=lambda item: item[0]):
+            if requester < TILES:
+                tile = self.tiles[requester]
+                if request.write:
+                    writes.append((request.address, request.data))
+                    if self.run is not None:
+                        self.run.stores.append((cycle, requester, request.address, request.data))
+                else:
+                    tile.returning = signed16(self.memory[request.address])
+                    if self.run is not None:
+                        self.run.loads.append((cycle, requester, request.address))
+            elif request.write:
+                writes.append((2 * request.address, request.data & 0xFFFF))
+                writes.append((2 * request.address + 1, request.data >> 16))
+                feeder_won[requester] = None
+            else:
+                word = self.memory[2 * request.address] | (self.memory[2 * request.address + 1] << 16)
+                feeder_won[requester] = word
+        for address, data in writes:
+            self.memory[address] = data
+        return feeder_won
+
+    def end_cycle(self, new_requests):
+        for tile, request in zip(self.tiles, new_requests):
+            tile.end_cycle(request)
+
+    def drain(self):
+        for tile in self.tiles:
+            for pe in tile.pes:
+                pe.drain()
+
+
+@dataclass
+class Slot:
+    loaded: bool = False
+    busy: bool = False
+    ii: int = 1
+    run_length: int = 0
+    words: list = field(default_factory=lambda: [0] * SLOT_WORDS)
+
+
+COMMAND_LENGTH = {
+    CMD_KERNEL_SETUP: 1, CMD_START: 0, CMD_IRQ_ACK: 0, CMD_FEED_IN: 3,
+    CMD_FEED_OUT: 3, CMD_STATUS_REQ: 0, CMD_CLEAR: 0,
+}
+
+
+class Machine:
+    """Top level: packet parser, kernel slots and controller, feeders, output stream."""
+
+    def __init__(self, log=None):
+        self.array = Array()
+        self.slots = [Slot(), Slot()]
+        self.cycle = 0
+        self.log = log or (lambda message: None)
+
+        # stream side
+        self.input = deque()
+        self.marked = True
+        self.parse_state = "idle"
+        self.packet = []
+        self.packet_length = 0
+        self.pending = None
+        self.output = []
+        self.status_queue = deque()
+        self.egress_words = deque()
+        self.egress_open = False
+
+        # feeders
+        self.ingress_pattern = None
+        self.ingress_queue = deque()
+        self.egress_pattern = None
+        self.egress_remaining = 0
+
+        # status
+        self.errors = {"framing": 0, "bad_command": 0, "slot_busy": 0, "feeder_busy": 0, "not_loaded": 0}
+        self.feeder_wait = 0
+        self.discard = 0
+        self.completion = 0
+        self.acknowledged = 0
+
+        # kernel controller
+        self.queue = deque()
+        self.phase = "idle"
+        self.phase_count = 0
+        self.kernel_cycle = 0
+        self.runs = []
+
+    # stream input
+
+    def send(self, words):
+        self.input.extend(words)
+
+    @property
+    def irq_done(self):
+        return self.completion != self.acknowledged
+
+    def parse(self, word):
+        data, tuser, tlast = word
+        marked = self.marked
+        self.marked = bool(tlast)
+
+        if marked and self.parse_state in ("config", "skip"):
+            if self.parse_state == "config":
+                self.errors["framing"] = 1
+            self.parse_state = "idle"
+
+        if self.parse_state == "skip":
+            if tlast:
+                self.parse_state = "idle"
+            return
+        if self.parse_state == "data":
+            self.ingress_word(data, tlast)
+            if tlast:
+                self.parse_state = "idle"
+            return
+        if self.parse_state == "config":
+            self.packet.append(data)
+            self.context_word(data)
+            complete = len(self.packet) == self.packet_length + 1
+            if complete and tlast:
+                self.pending = self.packet
+                self.parse_state = "idle"
+            elif complete:
+                self.errors["framing"] = 1
+                self.parse_state = "skip"
+            elif tlast:
+                self.errors["framing"] = 1
+                self.parse_state = "idle"
+            return
+
+        # waiting for a header
+        if not marked:
+            self.errors["framing"] = 1
+            return
+        if not tuser:
+            self.ingress_word(data, tlast)
+            if not tlast:
+                self.parse_state = "data"
+            return
+        self.header(data, tlast)
+
+    def header(self, data, tlast):
+        command = data >> 28
+        if command == CMD_CTX_WRITE:
+            length = ((data >> 12) & 0x1FF) + 1
+            slot = self.slots[(data >> 24) & 1]
+            if not slot.busy:
+                slot.loaded = False
+        elif command == CMD_PARAM_WRITE:
+            length = ((data >> 8) & 0x1F) + 1
+        elif command in COMMAND_LENGTH:
+            length = COMMAND_LENGTH[command]
+        else:
+            self.errors["bad_command"] = 1
+            self.parse_state = "idle" if tlast else "skip"
+            return
+        self.packet = [data]
+        self.packet_length = length
+        if length == 0 and tlast:
+            self.pending = self.packet
+        elif length == 0:
+            self.errors["framing"] = 1
+            self.parse_state = "skip"
+        elif tlast:
+            self.errors["framing"] = 1
+        else:
+            self.parse_state = "config"
+
+    def context_word(self, data):
+        # write CTX_WRITE words as they arrive, as the hardware does
+        header = self.packet[0]
+        if header >> 28 != CMD_CTX_WRITE:
+            return
+        slot = self.slots[(header >> 24) & 1]
+        if slot.busy:
+            return
+        offset = len(self.packet) - 2
+        slot.words[((header & 0x1FF) + offset) % SLOT_WORDS] = data
+
+    def ingress_word(self, data, tlast):
+        if self.ingress_pattern is None:
+            self.discard = min(self.discard + 1, 0xFFFF)
+            return
+        self.ingress_queue.append((self.ingress_pattern.address, data))
+        if self.ingress_pattern.step() or tlast:
+            self.ingress_pattern = None
+
+    def execute(self, packet):
+        header = packet[0]
+        command = header >> 28
+        slot_index = (header >> 24) & 1
+        slot = self.slots[slot_index]
+        if command in (CMD_CTX_WRITE, CMD_PARAM_WRITE, CMD_KERNEL_SETUP, CMD_START) and slot.busy:
+            self.errors["slot_busy"] = 1
+            return
+        if command == CMD_CTX_WRITE:
+            slot.loaded = True
+        elif command == CMD_PARAM_WRITE:
+            tile = (header >> 16) & 7
+            first = header & 0x3F
+            for offset, value in enumerate(packet[1:]):
+                index = first + offset
+                if tile < TILES and index < PARAMS:
+                    self.array.tiles[tile].params[slot_index][index] = value & 0xFFFF
+        elif command == CMD_KERNEL_SETUP:
+            slot.ii = ((header >> 16) & 15) + 1
+            slot.run_length = packet[1] & 0xFFFFF
+        elif command == CMD_START:
+            if not slot.loaded:
+                self.errors["not_loaded"] = 1
+                return
+            slot.busy = True
+            self.queue.append(slot_index)
+            self.log(f"  START slot {slot_index} queued, II {slot.ii}, run length {slot.run_length}")
+        elif command == CMD_IRQ_ACK:
+            self.acknowledged = header & 0xFF
+        elif command == CMD_FEED_IN:
+            if self.ingress_pattern is not None or self.ingress_queue:
+                self.errors["feeder_busy"] = 1
+                return
+            strides, counts = unpack_pattern(packet[1:4])
+            self.ingress_pattern = AddressPattern(header & 0x7FF, strides, counts, bits=11)
+        elif command == CMD_FEED_OUT:
+            if self.egress_pattern is not None or self.egress_words:
+                self.errors["feeder_busy"] = 1
+                return
+            strides, counts = unpack_pattern(packet[1:4])
+            self.egress_pattern = AddressPattern(header & 0x7FF, strides, counts, bits=11)
+            self.egress_remaining = self.egress_pattern.length()
+        elif command == CMD_STATUS_REQ:
+            self.queue_status(0, request=True)
+        elif command == CMD_CLEAR:
+            for name in self.errors:
+                self.errors[name] = 0
+            self.array.conflict = 0
+            self.array.conflict_bank = 0
+            self.array.conflict_requester = 0
+            self.feeder_wait = 0
+            self.discard = 0
+
+    def status_words(self, slot, request):
+        array = self.array
+        word0 = (STATUS_CODE << 28) | (slot << 24) | (self.completion << 16) | (int(request) << 8)
+        word1 = (array.conflict | (array.conflict_bank << 1) | (array.conflict_requester << 4)
+                 | (self.errors["framing"] << 8) | (self.errors["bad_command"] << 9)
+                 | (self.errors["slot_busy"] << 10) | (self.errors["feeder_busy"] << 11)
+                 | (self.errors["not_loaded"] << 12))
+        word2 = (self.feeder_wait & 0xFFFF) | (self.discard << 16)
+        return [word0, word1, word2]
+
+    def queue_status(self, slot, request=False):
+        words = self.status_words(slot, request)
+        self.status_queue.append([(word, 1, int(index == 2)) for index, word in enumerate(words)])
+
+    # kernel controller
+
+    def controller(self):
+        if self.phase == "idle" and self.queue:
+            self.phase = "load"
+            self.phase_count = LOAD_CYCLES
+            self.active_slot = self.queue.popleft()
+        if self.phase == "load":
+            self.phase_count -= 1
+            if self.phase_count == 0:
+                return self.install(self.active_slot)
+            return None
+        if self.phase == "run":
+            requests = self.array.issue(self.kernel_cycle)
+            self.kernel_cycle += 1
+            if self.kernel_cycle == self.current.run_length:
+                self.phase = "drain"
+                self.phase_count = DRAIN_CYCLES
+            return requests
+        if self.phase == "drain":
+            self.array.drain()
+            self.phase_count -= 1
+            if self.phase_count == 0:
+                self.finish()
+        return None
+
+    def install(self, slot_index):
+        slot = self.slots[slot_index]
+        for pe_number in range(PE_COUNT):
+            pe = self.array.tiles[pe_number // 2].pes[pe_number % 2]
+            pe.contexts = [decode_entry(entry_from_words(slot.words, pe_number, entry)) for entry in range(ENTRIES)]
+        self.current = KernelRun(slot_index, slot.ii, slot.run_length)
+        self.current.cycle = self.cycle + 1
+        requests = self.array.start(self.current)
+        self.kernel_cycle = 0
+        self.phase = "run" if slot.run_length > 0 else "drain"
+        self.phase_count = DRAIN_CYCLES
+        self.log(f"  kernel slot {slot_index} starts at core cycle {self.cycle + 1}")
+        return requests
+
+    def finish(self):
+        run = self.current
+        self.array.run = None
+        self.completion = (self.completion + 1) & 0xFF
+        self.queue_status(run.slot)
+        self.slots[run.slot].busy = False
+        self.runs.append(run)
+        self.phase = "idle"
+        self.log(f"  kernel slot {run.slot} completes at core cycle {self.cycle}, completion {self.completion}")
+
+    # one core cycle
+
+    def step(self):
+        # stream side: one word per cycle, a complete packet waits for the ingress feeder
+        if self.pending is not None:
+            if not self.ingress_queue:
+                packet, self.pending = self.pending, None
+                self.execute(packet)
+        elif self.input:
+            self.parse(self.input.popleft())
+
+        feeder_requests = {}
+        if self.ingress_queue:
+            address, data = self.ingress_queue[0]
+            feeder_requests[INGRESS] = Request(True, True, address, data)
+        if self.egress_pattern is not None:
+            feeder_requests[EGRESS] = Request(True, False, self.egress_pattern.address)
+
+        won = self.array.crossbar(self.cycle, feeder_requests)
+        if len(won) < len(feeder_requests):
+            self.feeder_wait = min(self.feeder_wait + 1, 0xFFFF)
+        if INGRESS in won:
+            self.ingress_queue.popleft()
+        if EGRESS in won:
+            self.egress_remaining -= 1
+            last = self.egress_remaining == 0
+            self.egress_words.append((won[EGRESS], 0, int(last)))
+            self.egress_pattern.step()
+            if last:
+                self.egress_pattern = None
+
+        requests = self.controller()
+        self.array.end_cycle(requests or [None] * TILES)
+        self.output_arbiter()
+        self.cycle += 1
+
+    def output_arbiter(self):
+        if not self.egress_open and self.status_queue:
+            self.output.extend(self.status_queue.popleft())
+        if not self.egress_open and self.egress_words:
+            self.egress_open = True
+        while self.egress_open and self.egress_words:
+            word = self.egress_words.popleft()
+            self.output.append(word)
+            if word[2]:
+                self.egress_open = False
+
+    def busy(self):
+        return bool(self.input or self.pending is not None or self.ingress_queue
+                    or self.egress_pattern is not None or self.egress_words or self.status_queue
+                    or self.queue or self.phase != "idle")
+
+    def run_until_idle(self, limit=1 << 22):
+        for _ in range(limit):
+            if not self.busy():
+                return
+            self.step()
+        raise RuntimeError(f"machine still busy after {limit} cycles")
+
+    def take_packets(self):
+        """Split the output words into packets and clear the output."""
+        packets, current = [], []
+        for word in self.output:
+            current.append(word)
+            if word[2]:
+                packets.append(current)
+                current = []
+        self.output = current
+        return packets
