@@ -1,0 +1,123 @@
+// Kernel controller
+
+`default_nettype none
+
+module kieserite_kernel_ctrl (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         queue_valid,
+  input  wire         queue_slot,
+  input  wire [3:0]   queue_ii_minus1,
+  input  wire [19:0]  queue_run_length,
+  output wire         queue_pop,
+  output wire         load_start,
+  output wire         load_slot,
+  input  wire         load_done,
+  output logic [45:0] beat,
+  output wire         done_valid,
+  output wire         done_slot,
+  input  wire         done_ready,
+  output wire         running,
+  output wire         running_slot
+);
+
+  localparam logic [2:0] KIND_START = 3'd4;
+  localparam logic [2:0] KIND_STOP  = 3'd5;
+  localparam logic [7:0] COUNTDOWN  = 8'd8;
+
+  // The tiles stop at the end of the ninth cycle after the STOP beat leaves this controller (chain
+  // register, then the countdown of 8), and the drain takes 8 more, so the status request follows the
+  // STOP beat by 17 cycles.
+  localparam logic [19:0] STOP_TO_DRAINED = 20'd16;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD,
+    START,
+    RUN,
+    DRAIN,
+    REPORT
+  } state_t;
+
+  state_t      state;
+  logic        slot;
+  logic [3:0]  ii_minus1;
+  logic [19:0] run_length;
+  logic [19:0] count;
+
+  assign queue_pop    = (state == IDLE) && queue_valid;
+  assign load_start   = queue_pop;
+  assign load_slot    = queue_slot;
+  assign running      = (state != IDLE);
+  assign running_slot = slot;
+  assign done_valid   = (state == REPORT);
+  assign done_slot    = slot;
+
+  // Step through load, run and drain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      slot       <= 1'b0;
+      ii_minus1  <= '0;
+      run_length <= '0;
+      count      <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (queue_valid) begin
+            slot       <= queue_slot;
+            ii_minus1  <= queue_ii_minus1;
+            run_length <= queue_run_length;
+            state      <= LOAD;
+          end
+        end
+        LOAD: begin
+          if (load_done && run_length == 20'd0) begin
+            count <= STOP_TO_DRAINED;
+            state <= DRAIN;
+          end else if (load_done) begin
+            state <= START;
+          end
+        end
+        START: begin
+          count <= run_length - 1'b1;
+          state <= RUN;
+        end
+        RUN: begin
+          if (count == 20'd0) begin
+            count <= STOP_TO_DRAINED - 1'b1;
+            state <= DRAIN;
+          end else begin
+            count <= count - 1'b1;
+          end
+        end
+        DRAIN: begin
+          if (count == 20'd0) begin
+            state <= REPORT;
+          end else begin
+            count <= count - 1'b1;
+          end
+        end
+        REPORT: begin
+          if (done_ready) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Issue the START and STOP beats
+  always_comb begin
+    beat = '0;
+    if (state == START) begin
+      beat = {1'b1, KIND_START, 3'd0, 7'd0, 16'd0, COUNTDOWN, 3'd0, slot, ii_minus1};
+    end else if (state == RUN && count == 20'd0) begin
+      beat = {1'b1, KIND_STOP, 3'd0, 7'd0, 16'd0, COUNTDOWN, 8'd0};
+    end
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,34 @@
+// Three-stage synchronizer
+
+`default_nettype none
+
+module kieserite_sync3 #(
+  parameter int WIDTH = 1
+) (
+  input  wire             clk,
+  input  wire             rst_n,
+  input  wire [WIDTH-1:0] d,
+  output wire [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+  logic [WIDTH-1:0] stage3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+      stage3 <= stage2;
+    end
+  end
+
+  assign q = stage3;
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,14 @@
++define+FUNCTIONAL
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+rtl/kieserite_sram.sv
+rtl/kieserite_agu.sv
+rtl/kieserite_feeder_in.sv
+rtl/kieserite_packet_parser.sv
+rtl/kieserite_config.sv
+rtl/kieserite_context_banks.sv
+rtl/kieserite_loader.sv
+rtl/kieserite_kernel_ctrl.sv
+rtl/kieserite_status.sv
+rtl/kieserite_egress_mux.sv
+tests/unit/top/tb_control.sv

@@ -1,0 +1,7 @@
+rtl/kieserite_sync2.sv
+rtl/kieserite_sync3.sv
+rtl/kieserite_reset_sync.sv
+rtl/kieserite_async_fifo.sv
+rtl/kieserite_stream_in.sv
+rtl/kieserite_stream_out.sv
+tests/unit/top/tb_stream.sv
