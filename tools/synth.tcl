@@ -1,0 +1,53 @@
+# Synthesis of one level
+
+set top $::env(DESIGN_TOP)
+set results $::env(RESULTS_DIR)
+file mkdir $results
+puts "synthesis: $top into $results"
+set_thread_count $::env(THREADS)
+
+# Read the slow corner, macros last
+foreach lib $::env(LIB_FILES) {
+  puts "synthesis: reading $lib"
+  read_liberty $lib
+}
+read_lef {*}$::env(LEF_FILES)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Free the clock gate with a test enable, which the library bars, for the instances in the RTL
+unset_dont_use sg13g2_slgcp_1
+
+# Keep every register of the RTL, in its own polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs $::env(RESET_INPUTS)
+
+# Read the RTL
+set boxes {}
+foreach box $::env(BLACKBOXES) {
+  lappend boxes -blackbox $box
+}
+read_rtl -top $top {*}$boxes {*}$::env(RTL_FILES)
+
+# Read the constraints
+puts "synthesis: constraints $::env(SDC_FILE)"
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# Time ports from the registers' clock
+# The port budgets count from the mean clock arrival at the registers, so the estimate of the clock
+# tree must not be charged to the ports. A zero network latency makes every clock arrive as given.
+set_clock_latency 0 [all_clocks]
+
+# Build
+synthesize -effort high -stages $results/stages
+
+# Write the netlist and reports
+puts "synthesis: [llength [get_cells -quiet -filter {ref_name == sg13g2_slgcp_1}]] clock gates in the netlist"
+write_netlist $results/synth.v
+report_results > $results/synth_results.txt
+report_cell_usage > $results/synth_cells.txt
+report_estimate > $results/synth_estimate.txt
+report_checks -path_count 20 > $results/synth_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/synth_design_rules.txt
+puts "synthesis: wrote $results/synth.v"

@@ -1,0 +1,62 @@
+# Tool commands
+
+SYNTHESIS := gatesyn
+PLACE_AND_ROUTE := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+THREADS ?= 8
+
+# Versions, for the content keys of each stage
+synthesis_version = $(shell $(SYNTHESIS) --version)
+place_and_route_version = $(shell $(PLACE_AND_ROUTE) --version)
+simulator_version = $(shell $(SIMULATOR) --version)
+equivalence_version = $(shell $(EQUIVALENCE) --version)
+
+# Synthesis
+# $(call synthesize,TOP,RTL,SDC,LIBS,LEFS,BLACKBOXES,RESETS,RESULTS) runs tools/synth.tcl. A constraint that
+# fails only warns there (SDC-002), so the log is searched and such a run fails.
+SYNTHESIS_SCRIPTS := tools/synth.tcl /opt/signoff/sdc.tcl
+
+define synthesize
+	@mkdir -p $(8)
+	@echo "synthesis: $(1) from $(words $(2)) files"
+	DESIGN_TOP='$(1)' RTL_FILES='$(2)' SDC_FILE='$(3)' LIB_FILES='$(4)' LEF_FILES='$(5)' \
+	BLACKBOXES='$(6)' RESET_INPUTS='$(7)' RESULTS_DIR='$(8)' DONT_USE_CELLS='$(DONT_USE_CELLS)' THREADS=$(THREADS) TMPDIR=/tmp \
+	  $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(8)/synth.log
+	@if grep -n 'SDC-002' $(8)/synth.log; then echo "synthesis: $(3) failed on $(1)"; rm -f $(8)/synth.v; exit 1; fi
+	@grep -h 'FLOW-040' $(8)/synth.log
+endef
+
+# Layout
+# $(call place_and_route,SCRIPT,RESULTS,STAGE,ENVIRONMENT) runs one layout stage in its own session and
+# keeps its log in RESULTS/logs. A failed stage prints the end of its log.
+OPENROAD := openroad
+KLAYOUT_PYTHON := $(PYTHON_EXE)
+
+# The tree builder spends skew on data paths unless a limit bounds it.
+CTS_ARGS := -max_skew 0.1
+
+define place_and_route
+	@mkdir -p $(2)/logs
+	@echo "layout: $(3) of $(notdir $(2))"
+	@$(4) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports NUM_CORES=$(THREADS) CTS_ARGS='$(CTS_ARGS)' \
+	  $(PLACE_AND_ROUTE) -exit $(1) > $(2)/logs/$(3).log 2>&1 || { tail -n 40 $(2)/logs/$(3).log; exit 1; }
+	@grep -h -e ': setup WNS' -e ' done after ' $(2)/logs/$(3).log | tail -n 3
+endef
+
+# $(call stream_gds,TOP,DEF,LEFS,GDS,OUTPUT) merges the cells' layouts into the streamed DEF.
+define stream_gds
+	@mkdir -p $(dir $(5))logs
+	@echo "gds: $(1)"
+	$(KLAYOUT_PYTHON) flow/gds/merge.py --top $(1) --def $(2) --lef $(3) --gds $(4) \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --output $(5) \
+	  2>&1 | tee $(dir $(5))logs/gds.log
+endef
+
+# $(call draw_layout,DEF,LEFS,PNG) draws a layout picture without a display.
+define draw_layout
+	@mkdir -p $(dir $(3))logs
+	PICTURE_DEF=$(1) PICTURE_LEFS='$(2)' PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(dir $(3))logs/picture.log 2>&1 || { tail -n 20 $(dir $(3))logs/picture.log; exit 1; }
+endef
