@@ -1,0 +1,133 @@
+# Kieserite tile constraints
+
+# Select the mode
+# The layout flow runs without a sign-off mode and leaves scan_en and test_mode free, so that the
+# shift paths are timed and repaired at the core period. Sign-off names func or shift.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {flow func shift}} {
+  error "kieserite_tile.sdc: unknown mode $mode"
+}
+
+# Core clock
+set core_period 6.666
+if {$mode eq "shift"} {
+  create_clock -name clk -period 20.0 [get_ports clk]
+  set_clock_uncertainty -setup 0.60 [get_clocks clk]
+} else {
+  create_clock -name clk -period $core_period [get_ports clk]
+  set_clock_uncertainty -setup 0.20 [get_clocks clk]
+}
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Design rules
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+
+# Test controls
+if {$mode eq "func"} {
+  # Mission mode holds the scan enable and the test mode low.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "shift"} {
+  # Chains shift with scan_en and test_mode high and the reset held released.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports rst_n]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Budgets count from the mean clock arrival at the tile's registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc bus_bits {name first last} {
+  set bits {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend bits {*}[get_ports "$name\[$bit\]"]
+  }
+  return $bits
+}
+
+# Reset and test inputs
+# The top releases rst_n from its synchronizer and carries it along the strip below the tiles, which
+# takes up to 3.0 ns. scan_en and test_mode travel the same way.
+set_input_delay {*}$outside -max 3.0 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en test_mode}]
+
+# Mesh links
+# A neighbor's link register reaches its edge pin within 1.2 ns. The channel (0.1 ns) and the skew
+# between adjacent tiles (0.2 ns) come on top, so a link arrives 1.5 ns after the mean clock.
+set mesh_launch 1.2
+set mesh_in [get_ports {mesh_w_in* mesh_e_in*}]
+set mesh_out [get_ports {mesh_w_out* mesh_e_out*}]
+set_input_delay {*}$outside -max [expr {$mesh_launch + 0.1 + 0.2}] $mesh_in
+set_input_delay {*}$outside -min 0.0 $mesh_in
+set_output_delay {*}$outside -max [expr {$core_period - $mesh_launch}] $mesh_out
+set_output_delay {*}$outside -min 0.0 $mesh_out
+
+# Load-store requests
+# Every feedthrough crossing of a tile gets 0.6 ns. Requests from the east arrive 3.0 ns after the
+# mean clock, so a repeated slot must leave the west edge by 3.6 ns. Slot 0 leaves this tile's own
+# request register and has 1.0 ns to reach the pin.
+set crossing 0.6
+set request_in 3.0
+set_input_delay {*}$outside -max $request_in [get_ports lsu_req_e_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports lsu_req_e_in*]
+set own_request [bus_bits lsu_req_w_out 0 29]
+set passed_requests [bus_bits lsu_req_w_out 30 179]
+set_output_delay {*}$outside -max [expr {$core_period - 1.0}] $own_request
+set_output_delay {*}$outside -max [expr {$core_period - $request_in - $crossing}] $passed_requests
+set_output_delay {*}$outside -min 0.0 [get_ports lsu_req_w_out*]
+
+# Load-store responses
+# Slot 0 may have crossed five tiles and arrives 4.0 ns after the mean clock. The slots passed on
+# arrive after 1.0 ns and leave the east edge one crossing later.
+set response_in 1.0
+set own_response [bus_bits lsu_rsp_w_in 0 15]
+set passed_responses [bus_bits lsu_rsp_w_in 16 95]
+set_input_delay {*}$outside -max 4.0 $own_response
+set_input_delay {*}$outside -max $response_in $passed_responses
+set_input_delay {*}$outside -min 0.0 [get_ports lsu_rsp_w_in*]
+set_output_delay {*}$outside -max [expr {$core_period - $response_in - $crossing}] [get_ports lsu_rsp_e_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports lsu_rsp_e_out*]
+
+# Configuration chain
+# The west neighbor's chain register drives cfg_w_in. The chain register here has 1.666 ns to the east pin.
+set_input_delay {*}$outside -max 2.0 [get_ports cfg_w_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports cfg_w_in*]
+set_output_delay {*}$outside -max 5.0 [get_ports cfg_e_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports cfg_e_out*]
+
+# Scan chains
+# The lockup latch at scan_out opens on the falling edge. In shift it must present its bit 12.0 ns
+# after the mean clock, and the next tile sees it 0.3 ns later (channel and skew), which leaves
+# 7.1 ns to its first flop. At the core period the same split is 4.666 and 5.0 ns.
+if {$mode eq "shift"} {
+  set scan_out_delay 8.0
+  set scan_in_delay 12.3
+} else {
+  set scan_out_delay 2.0
+  set scan_in_delay 5.0
+}
+set_input_delay {*}$outside -max $scan_in_delay [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_out_delay [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# The scan return is a bare feedthrough with no clock of its own. Bound each crossing to the
+# feedthrough budget of 0.6 ns.
+set_max_delay $crossing -from [get_ports scan_ret_e_in*] -to [get_ports scan_ret_w_out*]

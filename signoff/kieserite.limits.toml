@@ -1,0 +1,50 @@
+# Kieserite-CGRA top level: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[timing]
+max_delay_ns = 6.666
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 6.666
+uncertainty_ns = [0.05, 0.20]
+
+[[timing.clock]]
+name = ["fabric_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.60]
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "irq_done"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[goal]]
+figure = "bench_fir_mul_per_cycle"
+min = 12.0
+
+[[goal]]
+figure = "bench_fir_alu_per_cycle"
+min = 12.0

@@ -1,0 +1,23 @@
+# Kieserite-CGRA tile: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "Metal5"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 6.666
+uncertainty_ns = [0.05, 0.20]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.60]
