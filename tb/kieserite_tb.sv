@@ -1,0 +1,2202 @@
+// Kieserite-CGRA top-level testbench
+
+`timescale 1ns / 1ps
+
+module kieserite_tb;
+  import kieserite_tb_pkg::*;
+
+  // Clocks and resets
+  real core_period_ns = 6.666;
+  logic clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  // Ports of the design
+  logic [31:0] s_axis_tdata = 32'h0;
+  logic s_axis_tuser = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  wire [31:0] m_axis_tdata;
+  wire m_axis_tuser;
+  wire m_axis_tlast;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  wire irq_done;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [6:0] scan_in = 7'h00;
+  wire [6:0] scan_out;
+
+  kieserite dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .irq_done(irq_done),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The fabric clock starts off the core clock grid
+  initial begin
+    #1.7;
+    forever #5.0 fabric_clk = ~fabric_clk;
+  end
+
+  longint core_cycle = 0;
+  longint fabric_cycle = 0;
+  always @(posedge clk) core_cycle <= core_cycle + 1;
+
+  // Run bookkeeping
+  string run_name = "none";
+  int checks = 0;
+  int failures = 0;
+  longint start_cycle = 0;
+
+  function automatic void fail(string what);
+    failures++;
+    $display("BENCH FAIL %s: core cycle %0d, fabric cycle %0d: %s", run_name, core_cycle, fabric_cycle, what);
+    if (failures >= 60) begin
+      $display("BENCH FAIL %s: stopping after %0d failures", run_name, failures);
+      $error("%s failed", run_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(bit ok, string what);
+    checks++;
+    if (!ok) fail(what);
+  endfunction
+
+  function automatic void progress(string what);
+    $display("[%s] %0.1f ns, core cycle %0d: %s", run_name, $realtime, core_cycle, what);
+  endfunction
+
+  // Random numbers that do not depend on the simulator
+  int unsigned random_state = 32'h2545f491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  localparam int WAIT_ZERO = 0;
+  localparam int WAIT_SOME = 1;
+  localparam int WAIT_ANY = 2;
+
+  class stream_packet;
+    logic [31:0] words [$];
+    bit configuration;
+  endclass
+
+  // Output stream slave and packet assembly
+  class rx_packet;
+    bit status;
+    bit aborted;
+    logic [31:0] words [$];
+    longint end_cycle;
+  endclass
+
+  typedef struct {
+    logic [31:0] data;
+    logic user;
+    logic last;
+    longint cycle;
+  } transfer_t;
+
+  rx_packet status_queue [$];
+  rx_packet data_queue [$];
+  rx_packet open_packet = null;
+  transfer_t transfer_log [$];
+  int cut_packets = 0;
+  int ready_percent = 100;
+  bit ready_hold = 1'b0;
+  bit monitor_on = 1'b0;
+  bit offer_pending = 1'b0;
+  logic [33:0] offer_word = 34'h0;
+  bit irq_low_seen = 1'b0;
+
+  bit trace = 1'b0;
+
+  function automatic void take_word(logic [31:0] data, logic user, logic last);
+    if (trace)
+      $display("[%s] fabric cycle %0d: m_axis %08h tuser %0d tlast %0d", run_name, fabric_cycle, data, user, last);
+    transfer_log.push_back('{data: data, user: user, last: last, cycle: fabric_cycle});
+    if (open_packet == null) begin
+      open_packet = new();
+      open_packet.status = user;
+      open_packet.aborted = 1'b0;
+    end
+    if (user && last && data == 32'hffffffff && open_packet.words.size() > 0) begin
+      open_packet.aborted = 1'b1;
+    end else if (user != open_packet.status) begin
+      fail($sformatf("m_axis word %08h has tuser %0d inside a packet that began with tuser %0d", data, user,
+                     open_packet.status));
+      open_packet.words.push_back(data);
+    end else begin
+      open_packet.words.push_back(data);
+    end
+    if (last) begin
+      open_packet.end_cycle = fabric_cycle;
+      if (open_packet.status && !open_packet.aborted && open_packet.words.size() != 3)
+        fail($sformatf("status packet of %0d words", open_packet.words.size()));
+      if (open_packet.status)
+        status_queue.push_back(open_packet);
+      else
+        data_queue.push_back(open_packet);
+      open_packet = null;
+    end
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    fabric_cycle <= fabric_cycle + 1;
+    if (monitor_on) begin
+      if (!fabric_rst_n) begin
+        if (open_packet != null) begin
+          cut_packets++;
+          open_packet = null;
+        end
+        offer_pending = 1'b0;
+      end else begin
+        if ($isunknown({m_axis_tvalid, s_axis_tready, irq_done}))
+          fail("m_axis_tvalid, s_axis_tready or irq_done is unknown");
+        if (offer_pending && !(m_axis_tvalid === 1'b1 && {m_axis_tuser, m_axis_tlast, m_axis_tdata} === offer_word))
+          fail($sformatf("m_axis withdrew or changed word %09h before it was taken (now valid %b, %09h)",
+                         offer_word, m_axis_tvalid, {m_axis_tuser, m_axis_tlast, m_axis_tdata}));
+        if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) take_word(m_axis_tdata, m_axis_tuser, m_axis_tlast);
+        offer_pending = (m_axis_tvalid === 1'b1) && (m_axis_tready !== 1'b1);
+        offer_word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+        if (irq_done === 1'b0) irq_low_seen = 1'b1;
+      end
+    end
+    m_axis_tready <= !ready_hold && (random_below(100) < ready_percent);
+  end
+
+  // Drive the input stream. The master drops its queue in fabric reset, because it shares that reset.
+  typedef struct {
+    logic [31:0] data;
+    logic user;
+    logic last;
+    int gap;
+  } tx_word_t;
+
+  tx_word_t tx_queue [$];
+  longint tx_pushed = 0;
+  longint tx_sent = 0;
+  int tx_gap = 0;
+  bit ready_log [$];
+  transfer_t input_log [$];
+
+  always @(posedge fabric_clk) begin
+    ready_log.push_back(s_axis_tready === 1'b1);
+    if (!fabric_rst_n) begin
+      tx_queue.delete();
+      tx_sent = tx_pushed;
+      tx_gap = 0;
+      s_axis_tvalid <= 1'b0;
+    end else if (!s_axis_tvalid || s_axis_tready === 1'b1) begin
+      if (s_axis_tvalid) begin
+        tx_sent++;
+        input_log.push_back('{data: s_axis_tdata, user: s_axis_tuser, last: s_axis_tlast, cycle: fabric_cycle});
+        if (trace)
+          $display("[%s] fabric cycle %0d: s_axis %08h tuser %0d tlast %0d", run_name, fabric_cycle, s_axis_tdata,
+                   s_axis_tuser, s_axis_tlast);
+      end
+      if (tx_queue.size() > 0 && tx_gap < tx_queue[0].gap) begin
+        tx_gap++;
+        s_axis_tvalid <= 1'b0;
+      end else if (tx_queue.size() > 0) begin
+        tx_word_t w;
+        w = tx_queue.pop_front();
+        tx_gap = 0;
+        s_axis_tdata <= w.data;
+        s_axis_tuser <= w.user;
+        s_axis_tlast <= w.last;
+        s_axis_tvalid <= 1'b1;
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Fabric edges with s_axis_tready low from the edge numbered first on
+  function automatic int ready_low_edges(longint first);
+    int count;
+    count = 0;
+    for (longint i = first; i < longint'(ready_log.size()); i++) begin
+      if (ready_log[i]) break;
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Fabric edges with s_axis_tready high from edge first up to edge last
+  function automatic int ready_high_edges(longint first, longint last);
+    int count;
+    count = 0;
+    for (longint i = first; i < last && i < longint'(ready_log.size()); i++)
+      if (ready_log[i]) count++;
+    return count;
+  endfunction
+
+  // Sequence the runs in a class, so that the simulator does not inline every call
+  class runner;
+
+    int gap_percent = 0;
+
+    // Queue one packet and wait until it is sent. A last_at of -1 puts tlast on the final word, -2 on none.
+    task send_packet(input logic [31:0] words [$], input bit configuration, input int last_at = -1,
+                     input int user_at = -1);
+      longint target;
+      foreach (words[i]) begin
+        tx_word_t w;
+        w.data = words[i];
+        w.user = (i == 0) ? configuration : (i == user_at);
+        w.last = (last_at == -1) ? (i == words.size() - 1) : (i == last_at);
+        w.gap = 0;
+        while (gap_percent > 0 && random_below(100) < gap_percent) w.gap++;
+        tx_queue.push_back(w);
+        tx_pushed++;
+      end
+      target = tx_pushed;
+      while (tx_sent < target) @(posedge fabric_clk);
+    endtask
+
+    // Present a single-word command at once and leave it waiting for tready
+    function void queue_command(logic [31:0] header);
+      tx_queue.push_back('{data: header, user: 1'b1, last: 1'b1, gap: 0});
+      tx_pushed++;
+    endfunction
+
+    task wait_sent();
+      while (tx_sent < tx_pushed) @(posedge fabric_clk);
+    endtask
+
+    // Check the fabric edges with s_axis_tready low after a release before edge number first
+    task ready_after_release(input longint first, input string what);
+      int waited;
+      int low;
+      waited = 0;
+      while (waited < 60 && longint'(ready_low_edges(first)) >= longint'(ready_log.size()) - first) begin
+        @(posedge fabric_clk);
+        waited++;
+      end
+      low = ready_low_edges(first);
+      check(low >= 8 && low <= 16,
+            $sformatf("%s: s_axis_tready stayed low for %0d fabric cycles after the release, expected 8 to 16", what,
+                      low));
+    endtask
+
+    // The command queued before the release must go at the first edge with tready high
+    task first_transfer_after_release(input longint first, input string what);
+      int low;
+      wait_sent();
+      low = ready_low_edges(first);
+      check(input_log.size() > 0 && input_log[input_log.size() - 1].cycle == first + longint'(low),
+            $sformatf("%s: the waiting word went at fabric cycle %0d, tready first allowed it at %0d", what,
+                      (input_log.size() > 0) ? input_log[input_log.size() - 1].cycle : -1, first + longint'(low)));
+    endtask
+
+    task send_config(input logic [31:0] words [$]);
+      send_packet(words, 1'b1);
+    endtask
+
+    task send_command(input logic [31:0] header);
+      logic [31:0] words [$];
+      words = {header};
+      send_packet(words, 1'b1);
+    endtask
+
+    // Expected state of the status packet
+    int expected_completion = 0;
+    bit expected_framing = 1'b0;
+    bit expected_bad_command = 1'b0;
+    bit expected_slot_busy = 1'b0;
+    bit expected_feeder_busy = 1'b0;
+    bit expected_not_loaded = 1'b0;
+    int expected_discard = 0;
+    int wait_rule = 0;
+    int wait_limit = 0;
+    array_model model;
+
+    function logic [31:0] expected_flags();
+      return {19'h0, expected_not_loaded, expected_feeder_busy, expected_slot_busy, expected_bad_command,
+              expected_framing, 1'b0, 3'(model.conflict_requester), 3'(model.conflict_bank), model.conflict};
+    endfunction
+
+    function string describe_flags(logic [31:0] w);
+      return $sformatf({"conflict %0d bank %0d requester %0d framing %0d bad-command %0d slot-busy %0d ",
+                        "feeder-busy %0d not-loaded %0d other %0h"},
+                       w[0], w[3:1], w[6:4], w[8], w[9], w[10], w[11], w[12], {w[31:13], w[7]});
+    endfunction
+
+    function void check_status(rx_packet p, bit reply, int slot, string what);
+      logic [31:0] word0;
+      logic [31:0] word1;
+      int discard;
+      if (p == null) return;
+      if (p.aborted || p.words.size() != 3) begin
+        fail($sformatf("%s: status packet cut short (%0d words)", what, p.words.size()));
+        return;
+      end
+      word0 = {4'ha, 3'b000, 1'(slot), 8'(expected_completion), 7'h00, reply, 8'h00};
+      check(p.words[0] === word0,
+            $sformatf({"%s: status word 0 expected %08h (slot %0d, completion %0d, reply %0d), ",
+                       "seen %08h (slot %0d, completion %0d, reply %0d)"},
+                      what, word0, slot, expected_completion & 255, reply, p.words[0], p.words[0][24],
+                      p.words[0][23:16], p.words[0][8]));
+      word1 = expected_flags();
+      check(p.words[1] === word1, $sformatf("%s: status word 1 expected %08h (%s), seen %08h (%s)", what, word1,
+                                            describe_flags(word1), p.words[1], describe_flags(p.words[1])));
+      discard = (expected_discard > 65535) ? 65535 : expected_discard;
+      check(p.words[2][31:16] === 16'(discard), $sformatf("%s: discard counter expected %0d, seen %0d", what, discard,
+                                                          p.words[2][31:16]));
+      case (wait_rule)
+        WAIT_ZERO:
+          check(p.words[2][15:0] === 16'h0, $sformatf("%s: feeder wait counter expected 0, seen %0d", what,
+                                                      p.words[2][15:0]));
+        WAIT_SOME:
+          check(p.words[2][15:0] > 0 && int'(p.words[2][15:0]) <= wait_limit,
+                $sformatf("%s: feeder wait counter expected 1 to %0d, seen %0d", what, wait_limit, p.words[2][15:0]));
+        default: ;
+      endcase
+    endfunction
+
+    // Wait for the next packet of one kind
+    task next_status(output rx_packet p, input int timeout, input string what);
+      int waited;
+      waited = 0;
+      p = null;
+      while (status_queue.size() == 0) begin
+        @(posedge fabric_clk);
+        waited++;
+        if (waited > timeout) begin
+          fail($sformatf("%s: no status packet within %0d fabric cycles", what, timeout));
+          return;
+        end
+      end
+      p = status_queue.pop_front();
+    endtask
+
+    task next_data(output rx_packet p, input int timeout, input string what);
+      int waited;
+      waited = 0;
+      p = null;
+      while (data_queue.size() == 0) begin
+        @(posedge fabric_clk);
+        waited++;
+        if (waited > timeout) begin
+          fail($sformatf("%s: no data packet within %0d fabric cycles", what, timeout));
+          return;
+        end
+      end
+      p = data_queue.pop_front();
+    endtask
+
+    task status_request(input string what);
+      rx_packet p;
+      send_command(simple_header(CMD_STATUS_REQ));
+      next_status(p, 3000, what);
+      check_status(p, 1'b1, 0, what);
+    endtask
+
+    task clear_errors();
+      send_command(simple_header(CMD_CLEAR));
+      expected_framing = 1'b0;
+      expected_bad_command = 1'b0;
+      expected_slot_busy = 1'b0;
+      expected_feeder_busy = 1'b0;
+      expected_not_loaded = 1'b0;
+      expected_discard = 0;
+      wait_rule = WAIT_ZERO;
+      model.clear_flags();
+    endtask
+
+    // Interrupt level, allowing for the synchronizer
+    task expect_irq(input bit level, input int limit, input string what);
+      for (int i = 0; i < limit; i++) begin
+        if (irq_done === level) begin
+          checks++;
+          return;
+        end
+        @(posedge fabric_clk);
+      end
+      fail($sformatf("%s: irq_done did not reach %0d within %0d fabric cycles", what, level, limit));
+    endtask
+
+    task fabric_cycles(input int count);
+      repeat (count) @(posedge fabric_clk);
+    endtask
+
+    // Kernel slots as the bench last wrote them
+    kernel slot_kernel [2];
+    logic [31:0] bank_image [2][480];
+    bit bank_valid [2];
+    logic [15:0] param_image [2][6][20];
+    bit setup_valid [2];
+    int setup_ii [2];
+    int setup_length [2];
+    bit slot_loaded [2];
+    bit slot_busy [2];
+    kernel pending_kernel [$];
+    int pending_slot [$];
+    int pending_drops [$];
+
+    function void forget_core_state();
+      for (int s = 0; s < 2; s++) begin
+        for (int c = 0; c < 6; c++)
+          for (int i = 0; i < 20; i++)
+            param_image[s][c][i] = 16'h0;
+        setup_valid[s] = 1'b0;
+        slot_loaded[s] = 1'b0;
+        slot_busy[s] = 1'b0;
+      end
+      pending_kernel.delete();
+      pending_slot.delete();
+      pending_drops.delete();
+      expected_completion = 0;
+      expected_framing = 1'b0;
+      expected_bad_command = 1'b0;
+      expected_slot_busy = 1'b0;
+      expected_feeder_busy = 1'b0;
+      expected_not_loaded = 1'b0;
+      expected_discard = 0;
+      wait_rule = WAIT_ZERO;
+      model.clear_flags();
+    endfunction
+
+    // Write the words, parameters and setup of a slot that differ from what it holds
+    task upload(input int slot);
+      logic [31:0] words [480];
+      logic [31:0] packet [$];
+      kernel k;
+      bit sent;
+      int i;
+      k = slot_kernel[slot];
+      if (slot_busy[slot]) fail($sformatf("bench: upload to busy slot %0d", slot));
+      k.context_words(words);
+      sent = 1'b0;
+      i = 0;
+      while (i < 480) begin
+        int last_diff;
+        int j;
+        if (bank_valid[slot] && words[i] === bank_image[slot][i]) begin
+          i++;
+          continue;
+        end
+        last_diff = i;
+        j = i + 1;
+        while (j < 480 && j - last_diff <= 6) begin
+          if (!bank_valid[slot] || words[j] !== bank_image[slot][j]) last_diff = j;
+          j++;
+        end
+        packet = {ctx_write_header(slot, last_diff - i + 1, i)};
+        for (int w = i; w <= last_diff; w++)
+          packet.push_back(words[w]);
+        send_config(packet);
+        sent = 1'b1;
+        i = last_diff + 1;
+      end
+      if (!sent && !slot_loaded[slot]) begin
+        packet = {ctx_write_header(slot, 1, 0), words[0]};
+        send_config(packet);
+      end
+      bank_image[slot] = words;
+      bank_valid[slot] = 1'b1;
+      slot_loaded[slot] = 1'b1;
+      for (int c = 0; c < 6; c++) begin
+        int low;
+        int high;
+        low = -1;
+        high = -1;
+        for (int p = 0; p < 20; p++)
+          if (k.param[c][p] !== param_image[slot][c][p]) begin
+            if (low < 0) low = p;
+            high = p;
+          end
+        if (low >= 0) begin
+          packet = {param_write_header(slot, c, high - low + 1, low)};
+          for (int p = low; p <= high; p++) begin
+            packet.push_back({16'h0, k.param[c][p]});
+            param_image[slot][c][p] = k.param[c][p];
+          end
+          send_config(packet);
+        end
+      end
+      if (!setup_valid[slot] || setup_ii[slot] != k.ii || setup_length[slot] != k.run_length) begin
+        packet = {kernel_setup_header(slot, k.ii), 32'(k.run_length)};
+        send_config(packet);
+        setup_valid[slot] = 1'b1;
+        setup_ii[slot] = k.ii;
+        setup_length[slot] = k.run_length;
+      end
+    endtask
+
+    task start_kernel(input int slot, input int drops = 0);
+      if (!slot_loaded[slot] || slot_busy[slot]) fail($sformatf("bench: START of slot %0d that cannot run", slot));
+      send_command(start_header(slot));
+      pending_kernel.push_back(slot_kernel[slot].copy());
+      pending_slot.push_back(slot);
+      pending_drops.push_back(drops);
+      slot_busy[slot] = 1'b1;
+    endtask
+
+    // Take the next completion, run the model on that kernel and check the status packet
+    task finish_kernel(input string what);
+      rx_packet p;
+      kernel k;
+      int slot;
+      int drops;
+      int timeout;
+      if (pending_kernel.size() == 0) begin
+        fail($sformatf("bench: %s waits for a kernel that was never started", what));
+        return;
+      end
+      k = pending_kernel.pop_front();
+      slot = pending_slot.pop_front();
+      drops = pending_drops.pop_front();
+      timeout = 4000 + k.run_length;
+      next_status(p, timeout, what);
+      model.run(k);
+      if (model.ambiguous) fail($sformatf("bench: %s is outside the specification: %s", what, model.ambiguity));
+      if (model.dropped != drops)
+        fail($sformatf("bench: %s drops %0d tile requests in the model, the schedule plans %0d", what, model.dropped,
+                       drops));
+      expected_completion++;
+      slot_busy[slot] = 1'b0;
+      if (p == null) return;
+      check_status(p, 1'b0, slot, $sformatf("%s completion", what));
+      expect_irq(1'b1, 12, $sformatf("%s completion", what));
+      progress($sformatf("%s completed in slot %0d as number %0d", what, slot, expected_completion));
+    endtask
+
+    task run_kernel(input int slot, input string what, input int drops = 0);
+      upload(slot);
+      start_kernel(slot, drops);
+      finish_kernel(what);
+    endtask
+
+    task acknowledge(input int number);
+      send_command(irq_ack_header(number));
+    endtask
+
+    // Feeder traffic, kept in the memory image of the model
+    function logic [31:0] fill_value(int address, int tag);
+      return {4'(4'hc ^ tag), 12'(address), 4'(4'h3 ^ tag), 12'(address)};
+    endfunction
+
+    task feed_in(input pattern_t p, input logic [31:0] data [$]);
+      logic [31:0] pattern [3];
+      logic [31:0] packet [$];
+      walker_t w;
+      int length;
+      feed_words(p, pattern);
+      packet = {feed_header(1'b0, p.base), pattern[0], pattern[1], pattern[2]};
+      send_config(packet);
+      send_packet(data, 1'b0);
+      w = walker_start(p, 11);
+      length = pattern_length(p);
+      for (int i = 0; i < data.size(); i++)
+        if (i < length) begin
+          model.memory[w.address] = data[i];
+          w = walker_next(w, p, 11);
+        end else begin
+          expected_discard++;
+        end
+    endtask
+
+    task fill(input int base, input int count, input int tag = 0);
+      logic [31:0] data [$];
+      for (int i = 0; i < count; i++)
+        data.push_back(fill_value(base + i, tag));
+      feed_in(make_pattern(base, 1, count - 1), data);
+    endtask
+
+    task feed_out(input pattern_t p, input string what);
+      logic [31:0] pattern [3];
+      logic [31:0] packet [$];
+      rx_packet data;
+      walker_t w;
+      int length;
+      int wrong;
+      feed_words(p, pattern);
+      packet = {feed_header(1'b1, p.base), pattern[0], pattern[1], pattern[2]};
+      send_config(packet);
+      length = pattern_length(p);
+      next_data(data, 400 + 3 * length, what);
+      if (data == null) return;
+      check(!data.aborted && data.words.size() == length,
+            $sformatf("%s: read-back packet of %0d words (aborted %0d), expected %0d", what, data.words.size(),
+                      data.aborted, length));
+      w = walker_start(p, 11);
+      wrong = 0;
+      for (int i = 0; i < length && i < data.words.size(); i++) begin
+        logic [31:0] expected;
+        expected = model.memory[w.address];
+        if ($isunknown(expected)) begin
+          fail($sformatf("bench: %s reads word %0d, which the bench never wrote", what, w.address));
+        end else begin
+          checks++;
+          if (data.words[i] !== expected) begin
+            wrong++;
+            if (wrong <= 8)
+              fail($sformatf("%s: word %0d (bank %0d row %0d) expected %08h, seen %08h", what, w.address,
+                             w.address & 7, w.address >> 3, expected, data.words[i]));
+          end
+        end
+        w = walker_next(w, p, 11);
+      end
+      if (wrong > 8) fail($sformatf("%s: %0d words differ in all", what, wrong));
+    endtask
+
+    task read_back(input int base, input int count, input string what);
+      feed_out(make_pattern(base, 1, count - 1), what);
+    endtask
+
+    // Resets
+    task power_on_reset();
+      rst_n = 1'b0;
+      fabric_rst_n = 1'b0;
+      fabric_cycles(8);
+      check(s_axis_tready === 1'b0, "s_axis_tready is not low in reset");
+      check(m_axis_tvalid === 1'b0, "m_axis_tvalid is not low in reset");
+      check(irq_done === 1'b0, "irq_done is not low in reset");
+      #3.1;
+      rst_n = 1'b1;
+      #2.3;
+      fabric_rst_n = 1'b1;
+      monitor_on = 1'b1;
+      ready_after_release(fabric_cycle, "reset");
+      start_cycle = core_cycle;
+      progress("out of reset");
+    endtask
+
+    // Context entries
+    function int pe(int row, int column);
+      return 2 * column + row;
+    endfunction
+
+    function int half_address(int bank, int row, int half);
+      return 16 * row + 2 * bank + half;
+    endfunction
+
+    // Place each tile's stores in its own bank, in a region whose first word is a multiple of 8
+    function int tile_base(int region, int column);
+      return 2 * (region + 33 * column);
+    endfunction
+
+    function entry_t alu_entry(int op, int a, int b, int imm = 0, int psrc = 0, bit pneg = 1'b0);
+      entry_t e;
+      e = idle_entry();
+      e.alu_op = 5'(op);
+      e.alu_a = 4'(a);
+      e.alu_b = 4'(b);
+      e.imm = 16'(imm);
+      e.alu_psrc = 3'(psrc);
+      e.alu_pneg = pneg;
+      return e;
+    endfunction
+
+    function entry_t capture_entry(int imm);
+      entry_t e;
+      e = idle_entry();
+      e.route_src = 4'(SRC_IMM);
+      e.imm = 16'(imm);
+      return e;
+    endfunction
+
+    function entry_t stored(entry_t e, int source, int psrc = 0, bit pneg = 1'b0);
+      e.st_en = 1'b1;
+      e.st_src = 4'(source);
+      e.st_psrc = 3'(psrc);
+      e.st_pneg = pneg;
+      return e;
+    endfunction
+
+    function entry_t linked(entry_t e, int select);
+      e.out_w = 2'(select);
+      e.out_e = 2'(select);
+      e.out_v = 2'(select);
+      e.out_dw = 2'(select);
+      e.out_de = 2'(select);
+      return e;
+    endfunction
+
+    function kernel fresh_kernel(int ii, int run_length);
+      kernel k;
+      k = new();
+      k.ii = ii;
+      k.run_length = run_length;
+      return k;
+    endfunction
+
+    // Known answers of the arithmetic used by the model
+    task check_arithmetic();
+      bit write;
+      logic [15:0] r;
+      logic q;
+      int table_op [18];
+      int table_a [18];
+      int table_b [18];
+      int table_r [18];
+      table_op = '{OP_ADD, OP_ADD, OP_SUB, OP_SUB, OP_SHL, OP_SHR, OP_SRA, OP_MIN, OP_MAX, OP_CLT, OP_CLTU, OP_CLE,
+                   OP_CLEU, OP_AND, OP_OR, OP_XOR, OP_CEQ, OP_CNE};
+      table_a = '{'h7fff, 'h8000, 'h8000, 'h7fff, 'h8001, 'h8000, 'h8000, 'h8000, 'h8000, 'h8000, 'h8000, 'h0002,
+                  'hffff, 'hf0f0, 'hf000, 'haaaa, 5, 7};
+      table_b = '{'h0001, 'hffff, 'h0001, 'hffff, 'h0011, 'h000f, 'h000f, 'h7fff, 'h7fff, 'h0001, 'h0001, 'hffff,
+                  'h0000, 'h3c3c, 'h000f, 'h5555, 5, 7};
+      table_r = '{'h7fff, 'h8000, 'h8000, 'h7fff, 'h0002, 'h0001, 'hffff, 'h8000, 'h7fff, 1, 0, 0, 0, 'h3030, 'hf00f,
+                  'hffff, 1, 0};
+      for (int i = 0; i < 18; i++) begin
+        alu_result(table_op[i], 16'(table_a[i]), 1'b1, 16'(table_b[i]), 1'b1, 1'b1, write, r, q);
+        check(write && r == 16'(table_r[i]) && q == (table_r[i] != 0),
+              $sformatf("bench arithmetic: op %0d of %04h and %04h gives %04h, expected %04h", table_op[i], table_a[i],
+                        table_b[i], r, table_r[i]));
+      end
+      check(q15_product(16'h8000, 16'h8000) == 16'h7fff, "bench arithmetic: Q15 -1 x -1");
+      check(q15_product(16'h4000, 16'h0001) == 16'h0001, "bench arithmetic: Q15 half rounds up");
+      check(q15_product(16'hc000, 16'h0001) == 16'h0000, "bench arithmetic: Q15 minus half rounds up");
+      check(q15_product(16'h8000, 16'h7fff) == 16'h8001, "bench arithmetic: Q15 -1 x 0.99997");
+      check(q15_product(16'hffff, 16'h4001) == 16'hffff, "bench arithmetic: Q15 small negative");
+      check(low_product(16'h1234, 16'h5678) == 16'h0060, "bench arithmetic: integer low half");
+      check(low_product(16'hffff, 16'hffff) == 16'h0001, "bench arithmetic: integer -1 x -1");
+    endtask
+
+    // Run alu
+
+    // Row 1 computes operand pairs, row 0 stores each result twice, the second time under the V predicate
+    function kernel pair_kernel(int list [42][5], bit multiply, int region);
+      kernel k;
+      k = fresh_kernel(16, 16);
+      for (int c = 0; c < 6; c++) begin
+        for (int j = 0; j < 7; j++) begin
+          int i;
+          entry_t e;
+          i = 7 * c + j;
+          k.entry[pe(1, c)][2 * j] = capture_entry(list[i][1]);
+          if (multiply) begin
+            e = idle_entry();
+            e.mul_op = 2'(list[i][0]);
+            e.mul_a = 4'(SRC_ROUTE);
+            e.mul_b = 4'(SRC_IMM);
+            e.imm = 16'(list[i][2]);
+            e.mul_psrc = 3'(list[i][3]);
+            e.mul_pneg = 1'(list[i][4]);
+          end else begin
+            e = alu_entry(list[i][0], SRC_ROUTE, SRC_IMM, list[i][2], list[i][3], 1'(list[i][4]));
+          end
+          k.entry[pe(1, c)][2 * j + 1] = e;
+        end
+        for (int e = 0; e < 16; e++)
+          k.entry[pe(1, c)][e].out_v = 2'(multiply ? OUT_MUL : OUT_ALU);
+        for (int e = multiply ? 3 : 2; e < 16; e++) begin
+          entry_t s;
+          s = idle_entry();
+          s = stored(s, SRC_V, ((e % 2) == (multiply ? 1 : 0)) ? PRED_ONE : PRED_V);
+          k.entry[pe(0, c)][e] = s;
+        end
+        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 15));
+      end
+      return k;
+    endfunction
+
+    // Publish an identifier in every route register and read each operand source in one row
+    function int identifier(int n);
+      return 'h1000 + 'h0111 * n;
+    endfunction
+
+    function kernel source_kernel(int reader, int region);
+      kernel k;
+      k = fresh_kernel(16, 17);
+      for (int n = 0; n < 12; n++) begin
+        k.entry[n][0] = capture_entry(identifier(n));
+        for (int e = 0; e < 16; e++) begin
+          if (e > 0) k.entry[n][e] = idle_entry();
+          k.entry[n][e] = linked(k.entry[n][e], OUT_ROUTE);
+        end
+      end
+      for (int c = 0; c < 6; c++) begin
+        int n;
+        n = pe(reader, c);
+        for (int e = 1; e <= 5; e++)
+          k.entry[n][e] = alu_entry(OP_ADD, e, SRC_ZERO);
+        for (int e = 2; e <= 5; e++) begin
+          k.entry[n][e].rf_we = 1'b1;
+          k.entry[n][e].rf_idx = 2'(e - 2);
+          k.entry[n][e].rf_src = 2'(RF_FROM_ALU);
+        end
+        for (int e = 6; e <= 9; e++)
+          k.entry[n][e] = alu_entry(OP_ADD, SRC_RF0 + e - 6, SRC_ZERO);
+        k.entry[n][9].mul_op = 2'(MUL_INT);
+        k.entry[n][9].mul_a = 4'(SRC_IMM);
+        k.entry[n][9].mul_b = 4'(SRC_ROUTE);
+        k.entry[n][9].imm = 16'h0007;
+        k.entry[n][10] = alu_entry(OP_ADD, SRC_IMM, SRC_ZERO, 'h3c5a + c);
+        k.entry[n][11] = alu_entry(OP_ADD, SRC_ALU, SRC_IMM, 'h0101);
+        k.entry[n][12] = alu_entry(OP_ADD, SRC_MUL, SRC_ZERO);
+        k.entry[n][13] = alu_entry(OP_ADD, SRC_ROUTE, SRC_ZERO);
+        k.entry[n][14] = alu_entry(OP_ADD, SRC_LOAD, SRC_IMM, 'h0042);
+        k.entry[n][15] = alu_entry(OP_ADD, SRC_KEEP, SRC_IMM, 'h0777);
+        for (int e = 1; e < 16; e++)
+          k.entry[n][e] = linked(k.entry[n][e], OUT_ROUTE);
+        if (reader == 1) begin
+          for (int e = 0; e < 16; e++) begin
+            k.entry[n][e].out_v = 2'(OUT_ALU);
+            k.entry[pe(0, c)][e] = stored(k.entry[pe(0, c)][e], SRC_V);
+          end
+          k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 16));
+        end else begin
+          k.entry[n][0] = stored(k.entry[n][0], SRC_ALU);
+          for (int e = 2; e < 16; e++)
+            k.entry[n][e] = stored(k.entry[n][e], SRC_ALU);
+          k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 15));
+        end
+      end
+      return k;
+    endfunction
+
+    task run_alu();
+      int list [42][5];
+      int region;
+      region = 256;
+      check_arithmetic();
+
+      // Saturation, logic, shift and compare corners
+      list = '{
+        '{OP_ADD, 'h7fff, 'h0001, 0, 0}, '{OP_ADD, 'h8000, 'hffff, 0, 0}, '{OP_ADD, 'h1234, 'h0100, 0, 0},
+        '{OP_ADD, 'h0005, 'hfffb, 0, 0}, '{OP_SUB, 'h8000, 'h0001, 0, 0}, '{OP_SUB, 'h7fff, 'hffff, 0, 0},
+        '{OP_SUB, 'h0003, 'h0005, 0, 0},
+        '{OP_AND, 'hf0f0, 'h3c3c, 0, 0}, '{OP_OR, 'hf000, 'h000f, 0, 0}, '{OP_XOR, 'haaaa, 'haaaa, 0, 0},
+        '{OP_XOR, 'haaaa, 'h5555, 0, 0}, '{OP_AND, 'h00ff, 'hff00, 0, 0}, '{OP_OR, 'h0000, 'h8001, 0, 0},
+        '{OP_SHL, 'h8001, 'h0001, 0, 0},
+        '{OP_SHL, 'h0001, 'h0013, 0, 0}, '{OP_SHL, 'h0001, 'h000f, 0, 0}, '{OP_SHR, 'h8000, 'h000f, 0, 0},
+        '{OP_SHR, 'hf000, 'h0004, 0, 0}, '{OP_SHR, 'h1234, 'h0010, 0, 0}, '{OP_SRA, 'h8000, 'h000f, 0, 0},
+        '{OP_SRA, 'hf000, 'h0004, 0, 0},
+        '{OP_SRA, 'h7000, 'h0004, 0, 0}, '{OP_MIN, 'h8000, 'h7fff, 0, 0}, '{OP_MAX, 'h8000, 'h7fff, 0, 0},
+        '{OP_MIN, 'hffff, 'h0001, 0, 0}, '{OP_MAX, 'hffff, 'h0001, 0, 0}, '{OP_MOV, 'h5a5a, 'h1111, 0, 0},
+        '{OP_MOV, 'h0000, 'h2222, 0, 0},
+        '{OP_SEL, 'h1111, 'h2222, 0, 0}, '{OP_SEL, 'h1111, 'h2222, 0, 1}, '{OP_CEQ, 'h0005, 'h0005, 0, 0},
+        '{OP_CEQ, 'h0005, 'h0006, 0, 0}, '{OP_CNE, 'h0005, 'h0006, 0, 0}, '{OP_CNE, 'h0007, 'h0007, 0, 0},
+        '{OP_CLT, 'h8000, 'h0001, 0, 0},
+        '{OP_CLT, 'h0001, 'h8000, 0, 0}, '{OP_CLE, 'h1234, 'h1234, 0, 0}, '{OP_CLE, 'h0002, 'hffff, 0, 0},
+        '{OP_CLTU, 'h8000, 'h0001, 0, 0}, '{OP_CLTU, 'h0001, 'h8000, 0, 0}, '{OP_CLEU, 'hffff, 'hffff, 0, 0},
+        '{OP_CLEU, 'hffff, 'h0000, 0, 0}};
+      fill(region, 176, 1);
+      slot_kernel[0] = pair_kernel(list, 1'b0, region);
+      run_kernel(0, "ALU corners");
+      read_back(region, 176, "ALU corners");
+
+      // No-op, reserved codes, false predicates and predicated select
+      list = '{
+        '{OP_ADD, 'h4000, 'h4000, 0, 0}, '{OP_NOP, 'h0001, 'h0002, 0, 0}, '{OP_SUB, 'h0000, 'h8000, 0, 0},
+        '{OP_ADD, 'h0100, 'h0001, 0, 1}, '{22, 'h0001, 'h0002, 0, 0}, '{31, 'h0003, 'h0004, 0, 0},
+        '{OP_ADD, 'hffff, 'hffff, 0, 0},
+        '{OP_SHL, 'hffff, 'h000f, 0, 0}, '{OP_SHR, 'hffff, 'h000f, 0, 0}, '{OP_SRA, 'h4000, 'h000e, 0, 0},
+        '{OP_SRA, 'hbfff, 'h0001, 0, 0}, '{OP_SHL, 'h1234, 'h0004, 0, 0}, '{OP_SHR, 'h1234, 'h0004, 0, 0},
+        '{OP_SRA, 'h8001, 'h0000, 0, 0},
+        '{OP_MIN, 'h0005, 'h0005, 0, 0}, '{OP_MAX, 'h8000, 'h8001, 0, 0}, '{OP_MIN, 'h7ffe, 'h7fff, 0, 0},
+        '{OP_CLT, 'hffff, 'h0000, 0, 0}, '{OP_CLE, 'h8000, 'h8000, 0, 0}, '{OP_CLTU, 'hffff, 'hfffe, 0, 0},
+        '{OP_CLEU, 'h0000, 'h0000, 0, 0},
+        '{OP_CEQ, 'h0001, 'h0001, 0, 0}, '{OP_ADD, 'h0100, 'h0001, PRED_ALU, 0}, '{OP_CEQ, 'h0001, 'h0002, 0, 0},
+        '{OP_ADD, 'h0200, 'h0001, PRED_ALU, 0}, '{OP_ADD, 'h0300, 'h0001, PRED_ALU, 1},
+        '{OP_SEL, 'h3333, 'h4444, PRED_ROUTE, 0}, '{OP_SEL, 'h0000, 'h4444, PRED_ROUTE, 0},
+        '{OP_XOR, 'hffff, 'h0001, 0, 0}, '{25, 'h0001, 'h0001, 0, 0}, '{OP_AND, 'hffff, 'hffff, 0, 1},
+        '{OP_OR, 'h8000, 'h0001, 0, 0}, '{30, 'h0002, 'h0002, 0, 0}, '{OP_MOV, 'h0009, 'h0000, 0, 1},
+        '{OP_MOV, 'h0001, 'h0000, 0, 0},
+        '{OP_ADD, 'h8000, 'h8000, 0, 0}, '{OP_SUB, 'h8000, 'h7fff, 0, 0}, '{OP_SUB, 'h7fff, 'h8000, 0, 0},
+        '{OP_ADD, 'h7fff, 'h7fff, 0, 0}, '{OP_SUB, 'h0000, 'h7fff, 0, 0}, '{OP_ADD, 'hffff, 'h0001, 0, 0},
+        '{OP_CNE, 'h8000, 'h0000, 0, 0}};
+      fill(region, 176, 2);
+      slot_kernel[1] = pair_kernel(list, 1'b0, region);
+      run_kernel(1, "ALU no-op and predicates");
+      read_back(region, 176, "ALU no-op and predicates");
+
+      // Multiplier rounding, saturation and predicates
+      list = '{
+        '{MUL_Q15, 'h8000, 'h8000, 0, 0}, '{MUL_Q15, 'h4000, 'h4000, 0, 0}, '{MUL_Q15, 'h0001, 'h4000, 0, 0},
+        '{MUL_Q15, 'hffff, 'h4000, 0, 0}, '{MUL_Q15, 'hffff, 'h4001, 0, 0}, '{MUL_Q15, 'h7fff, 'h7fff, 0, 0},
+        '{MUL_Q15, 'h8000, 'h7fff, 0, 0},
+        '{MUL_Q15, 'h2000, 'h0003, 0, 0}, '{MUL_Q15, 'hc000, 'h4000, 0, 0}, '{MUL_Q15, 'h0000, 'h7fff, 0, 0},
+        '{MUL_Q15, 'h1234, 'h7fff, 0, 0}, '{MUL_Q15, 'hffff, 'hffff, 0, 0}, '{MUL_Q15, 'h8000, 'h0001, 0, 0},
+        '{MUL_Q15, 'h8000, 'hffff, 0, 0},
+        '{MUL_INT, 'h1234, 'h5678, 0, 0}, '{MUL_INT, 'h8000, 'h8000, 0, 0}, '{MUL_INT, 'hffff, 'hffff, 0, 0},
+        '{MUL_INT, 'h0100, 'h0100, 0, 0}, '{MUL_INT, 'h00ff, 'h0101, 0, 0}, '{MUL_INT, 'h7fff, 'h0002, 0, 0},
+        '{MUL_INT, 'h0003, 'hfffd, 0, 0},
+        '{MUL_Q15, 'h4000, 'h4000, 0, 0}, '{MUL_Q15, 'h2000, 'h2000, 0, 1}, '{MUL_INT, 'h0007, 'h0006, 0, 0},
+        '{3, 'h0002, 'h0002, 0, 0}, '{MUL_NONE, 'h0003, 'h0003, 0, 0}, '{MUL_Q15, 'h4000, 'h2000, PRED_ROUTE, 0},
+        '{MUL_Q15, 'h0000, 'h2000, PRED_ROUTE, 0},
+        '{MUL_INT, 'h0003, 'h0003, 0, 0}, '{MUL_INT, 'h0004, 'h0004, 0, 0}, '{MUL_INT, 'h0005, 'h0005, 0, 0},
+        '{MUL_INT, 'h0006, 'h0006, 0, 0}, '{MUL_INT, 'h0007, 'h0007, 0, 0}, '{MUL_INT, 'h0008, 'h0008, 0, 0},
+        '{MUL_INT, 'h0009, 'h0009, 0, 0},
+        '{MUL_Q15, 'h5a5a, 'h1234, 0, 0}, '{MUL_Q15, 'ha5a5, 'h7fff, 0, 0}, '{MUL_Q15, 'h7fff, 'h8000, 0, 0},
+        '{MUL_Q15, 'h0001, 'h0001, 0, 0}, '{MUL_Q15, 'h4000, 'h0001, 0, 0}, '{MUL_Q15, 'h3fff, 'h0001, 0, 0},
+        '{MUL_Q15, 'hc000, 'h0001, 0, 0}};
+      fill(region, 176, 3);
+      slot_kernel[0] = pair_kernel(list, 1'b1, region);
+
+      // Tile 4 multiplies in every cycle to show one issue per cycle
+      for (int e = 0; e < 16; e++) begin
+        entry_t m;
+        m = idle_entry();
+        m.mul_op = 2'(MUL_INT);
+        m.mul_a = 4'(SRC_IMM);
+        m.mul_b = 4'(SRC_IMM);
+        m.imm = 16'(e + 3);
+        m.out_v = 2'(OUT_MUL);
+        slot_kernel[0].entry[pe(1, 4)][e] = m;
+        if (e >= 3) slot_kernel[0].entry[pe(0, 4)][e].st_psrc = 3'(PRED_ONE);
+      end
+      run_kernel(0, "multiplier");
+      read_back(region, 176, "multiplier");
+
+      // Operand sources and links, read by row 1 and then by row 0
+      fill(region, 176, 0);
+      slot_kernel[1] = source_kernel(1, region);
+      run_kernel(1, "operand sources of row 1");
+      read_back(region, 176, "operand sources of row 1");
+      fill(region, 176, 1);
+      slot_kernel[0] = source_kernel(0, region);
+      run_kernel(0, "operand sources of row 0");
+      read_back(region, 176, "operand sources of row 0");
+      status_request("after the ALU kernels");
+    endtask
+
+    // Run pred
+
+    // Route identifiers, zero in every third PE so that link predicates take both values
+    function int predicate_identifier(int n);
+      return (n % 3 == 0) ? 0 : identifier(n);
+    endfunction
+
+    function int marker(int e, int c);
+      return ((e + c) % 4 == 0) ? 0 : 'h0a00 + 16 * c + e;
+    endfunction
+
+    function kernel predicate_kernel(int kind, int region);
+      kernel k;
+      int sources [16][2];
+      sources = '{'{0, 0}, '{0, 1}, '{1, 0}, '{1, 1}, '{2, 0}, '{2, 1}, '{3, 0}, '{3, 1}, '{4, 0}, '{4, 1}, '{5, 0},
+                  '{5, 1}, '{6, 0}, '{6, 1}, '{7, 0}, '{7, 1}};
+      k = fresh_kernel(16, (kind == 1) ? 18 : ((kind == 2) ? 16 : 17));
+      for (int n = 0; n < 12; n++)
+        for (int e = 0; e < 16; e++) begin
+          k.entry[n][e] = (e == 0) ? capture_entry(predicate_identifier(n)) : idle_entry();
+          k.entry[n][e] = linked(k.entry[n][e], OUT_ROUTE);
+        end
+      for (int c = 0; c < 6; c++) begin
+        int worker;
+        int keeper;
+        worker = pe(1, c);
+        keeper = pe(0, c);
+        for (int e = 0; e < 16; e++) begin
+          int index;
+          index = (e + 15) % 16;
+          case (kind)
+            0: begin
+              k.entry[worker][e].alu_op = 5'(OP_ADD);
+              k.entry[worker][e].alu_a = 4'(SRC_IMM);
+              k.entry[worker][e].alu_b = 4'(SRC_ZERO);
+              k.entry[worker][e].alu_psrc = 3'(sources[index][0]);
+              k.entry[worker][e].alu_pneg = 1'(sources[index][1]);
+              if (e > 0) k.entry[worker][e].imm = 16'(marker(e, c));
+              k.entry[worker][e].out_v = 2'(OUT_ALU);
+              k.entry[keeper][e] = stored(k.entry[keeper][e], SRC_V);
+            end
+            1: begin
+              k.entry[worker][e].alu_op = 5'(OP_ADD);
+              k.entry[worker][e].alu_a = 4'(SRC_IMM);
+              k.entry[worker][e].alu_b = 4'(SRC_ZERO);
+              k.entry[worker][e].mul_op = 2'(MUL_INT);
+              k.entry[worker][e].mul_a = 4'(SRC_IMM);
+              k.entry[worker][e].mul_b = 4'(SRC_IMM);
+              k.entry[worker][e].mul_psrc = 3'(sources[e][0]);
+              k.entry[worker][e].mul_pneg = 1'(sources[e][1]);
+              if (e > 0) k.entry[worker][e].imm = 16'(marker(e, c));
+              k.entry[worker][e].out_v = 2'(OUT_MUL);
+              k.entry[keeper][e] = stored(k.entry[keeper][e], SRC_V);
+            end
+            default: begin
+              k.entry[keeper][e].alu_op = 5'(OP_ADD);
+              k.entry[keeper][e].alu_a = 4'(SRC_IMM);
+              k.entry[keeper][e].alu_b = 4'(SRC_ZERO);
+              if (e > 0) k.entry[keeper][e].imm = 16'(marker(e, c));
+              k.entry[keeper][e] = stored(k.entry[keeper][e], SRC_IMM, sources[e][0], 1'(sources[e][1]));
+            end
+          endcase
+        end
+        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 17));
+      end
+      return k;
+    endfunction
+
+    // If-converted absolute difference, predicate copy by mov and register file writes gated by the ALU predicate
+    function kernel branch_kernel(int region);
+      kernel k;
+      int a_values [6];
+      int b_values [6];
+      a_values = '{5, 9, 7, 'h8000, 'hfffd, 100};
+      b_values = '{9, 5, 7, 'h7fff, 2, 'hff9c};
+      k = fresh_kernel(16, 17);
+      for (int n = 0; n < 12; n++)
+        for (int e = 0; e < 16; e++) begin
+          k.entry[n][e] = (e == 0) ? capture_entry(predicate_identifier(n)) : idle_entry();
+          k.entry[n][e] = linked(k.entry[n][e], OUT_ROUTE);
+        end
+      for (int c = 0; c < 6; c++) begin
+        int w;
+        w = pe(1, c);
+        k.entry[w][0] = capture_entry(a_values[c]);
+        k.entry[w][1] = alu_entry(OP_SUB, SRC_ROUTE, SRC_IMM, b_values[c]);
+        k.entry[w][2] = alu_entry(OP_SUB, SRC_IMM, SRC_ROUTE, b_values[c]);
+        k.entry[w][2].rf_we = 1'b1;
+        k.entry[w][2].rf_idx = 2'd0;
+        k.entry[w][2].rf_src = 2'(RF_FROM_ALU);
+        k.entry[w][3] = alu_entry(OP_CLT, SRC_ROUTE, SRC_IMM, b_values[c]);
+        k.entry[w][3].rf_we = 1'b1;
+        k.entry[w][3].rf_idx = 2'd1;
+        k.entry[w][3].rf_src = 2'(RF_FROM_ALU);
+        k.entry[w][4] = alu_entry(OP_SEL, SRC_RF0 + 1, SRC_RF0, 0, PRED_ALU);
+        k.entry[w][5] = alu_entry(OP_SEL, SRC_RF0 + 1, SRC_RF0, 0, PRED_ONE, 1'b1);
+        k.entry[w][6] = alu_entry(OP_MOV, SRC_V, SRC_ZERO);
+        k.entry[w][7] = alu_entry(OP_MOV, SRC_IMM, SRC_ZERO, 'h0bad);
+        k.entry[w][8] = alu_entry(OP_ADD, SRC_IMM, SRC_ZERO, 'h0777, PRED_ONE, 1'b1);
+        k.entry[w][8].rf_we = 1'b1;
+        k.entry[w][8].rf_idx = 2'd2;
+        k.entry[w][8].rf_src = 2'(RF_FROM_ALU);
+        k.entry[w][8].rf_pred = 1'b1;
+        k.entry[w][9] = alu_entry(OP_ADD, SRC_IMM, SRC_ZERO, 'h0888, PRED_ONE, 1'b1);
+        k.entry[w][9].rf_we = 1'b1;
+        k.entry[w][9].rf_idx = 2'd3;
+        k.entry[w][9].rf_src = 2'(RF_FROM_ALU);
+        k.entry[w][10] = alu_entry(OP_ADD, SRC_RF0 + 2, SRC_ZERO);
+        k.entry[w][11] = alu_entry(OP_ADD, SRC_RF0 + 3, SRC_ZERO);
+        k.entry[w][12] = alu_entry(OP_ADD, SRC_ZERO, SRC_ZERO);
+        k.entry[w][12].rf_we = 1'b1;
+        k.entry[w][12].rf_idx = 2'd0;
+        k.entry[w][12].rf_src = 2'(RF_FROM_ROUTE);
+        k.entry[w][12].rf_pred = 1'b1;
+        k.entry[w][13] = alu_entry(OP_ADD, SRC_RF0, SRC_ZERO);
+        k.entry[w][14] = alu_entry(OP_SEL, SRC_IMM, SRC_RF0 + 1, 'h0111, PRED_V);
+        for (int e = 0; e < 16; e++) begin
+          k.entry[w][e] = linked(k.entry[w][e], OUT_ROUTE);
+          k.entry[w][e].out_v = 2'(OUT_ALU);
+          k.entry[pe(0, c)][e] = stored(k.entry[pe(0, c)][e], SRC_V, (e == 7) ? PRED_V : PRED_ONE);
+        end
+        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 16));
+      end
+      return k;
+    endfunction
+
+    task run_pred();
+      int region;
+      region = 512;
+      fill(region, 176, 1);
+      slot_kernel[0] = predicate_kernel(0, region);
+      run_kernel(0, "ALU predicate sources");
+      read_back(region, 176, "ALU predicate sources");
+      fill(region, 176, 2);
+      slot_kernel[1] = predicate_kernel(1, region);
+      run_kernel(1, "multiply predicate sources");
+      read_back(region, 176, "multiply predicate sources");
+      fill(region, 176, 3);
+      slot_kernel[0] = predicate_kernel(2, region);
+      run_kernel(0, "store predicate sources");
+      read_back(region, 176, "store predicate sources");
+      fill(region, 176, 0);
+      slot_kernel[1] = branch_kernel(region);
+      run_kernel(1, "select, move and gated register writes");
+      read_back(region, 176, "select, move and gated register writes");
+      status_request("after the predicate kernels");
+    endtask
+
+    // Run loops
+
+    // Three-level store pattern of 40 halfwords that keeps the bank offset of its base
+    function pattern_t nested_store(int base);
+      return make_pattern(base, 1, 3, 13, 4, -59, 1);
+    endfunction
+
+    function kernel every_cycle_loops(int region);
+      kernel k;
+      k = fresh_kernel(1, 40);
+      for (int c = 0; c < 6; c++) begin
+        k.entry[pe(1, c)][0].out_v = 2'(OUT_ALU);
+        k.entry[pe(0, c)][0] = stored(k.entry[pe(0, c)][0], SRC_V);
+        k.set_store_pattern(c, nested_store(1024 + 96 * c + 2 * c + 2 * region));
+      end
+      k.entry[pe(1, 0)][0] = alu_entry(OP_ITER, SRC_IMM, SRC_ALU, 3);
+      k.set_loop(pe(1, 0), 5, 3, 14);
+      k.entry[pe(1, 1)][0] = alu_entry(OP_RACC, SRC_IMM, SRC_ALU, 7);
+      k.set_loop(pe(1, 1), 100, 4, 0);
+      k.entry[pe(1, 2)][0] = alu_entry(OP_LEAP, SRC_IMM, SRC_ALU, 2);
+      k.set_loop(pe(1, 2), 50, 5, 0);
+      k.entry[pe(1, 3)][0] = alu_entry(OP_ITER, SRC_IMM, SRC_ALU, 'hf000);
+      k.set_loop(pe(1, 3), 'h7ff0, 2, 'h8000);
+      k.entry[pe(1, 4)][0] = alu_entry(OP_RACC, SRC_IMM, SRC_ALU, 'h3000);
+      k.set_loop(pe(1, 4), 0, 0, 0);
+      k.entry[pe(1, 5)][0] = alu_entry(OP_LEAP, SRC_IMM, SRC_ALU, 1, PRED_V);
+      k.set_loop(pe(1, 5), 'hfff0, 3, 0);
+
+      // PE (0,5) toggles its ALU register, so the leap in (1,5) runs every other cycle
+      k.entry[pe(0, 5)][0].alu_op = 5'(OP_XOR);
+      k.entry[pe(0, 5)][0].alu_a = 4'(SRC_ALU);
+      k.entry[pe(0, 5)][0].alu_b = 4'(SRC_IMM);
+      k.entry[pe(0, 5)][0].imm = 16'h0001;
+      k.entry[pe(0, 5)][0].out_v = 2'(OUT_ALU);
+      for (int c = 0; c < 6; c++) k.entry[pe(1, c)][0].out_v = 2'(OUT_ALU);
+      return k;
+    endfunction
+
+    function kernel iteration_loops(int region, int source);
+      kernel k;
+      k = fresh_kernel(16, 16 * 12 + 7);
+      for (int c = 0; c < 6; c++) begin
+        for (int e = 0; e < 16; e++)
+          k.entry[pe(1, c)][e].out_v = 2'(OUT_ALU);
+        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 1, 15, 5, -79, 1));
+      end
+
+      // Nested iterator pair in tile 0
+      k.entry[pe(1, 0)][5] = alu_entry(OP_ITER, SRC_IMM, SRC_ALU, 1);
+      k.set_loop(pe(1, 0), 0, 1, 3);
+      k.entry[pe(0, 0)][5] = alu_entry(OP_ITER, SRC_IMM, SRC_ALU, 1);
+      k.set_loop(pe(0, 0), 10, 4, 12);
+      k.entry[pe(0, 0)][6] = stored(k.entry[pe(0, 0)][6], SRC_ALU);
+      k.entry[pe(0, 0)][8] = stored(k.entry[pe(0, 0)][8], SRC_V);
+
+      // Accumulator and leaping index in tiles 1 and 2
+      k.entry[pe(1, 1)][3] = alu_entry(OP_RACC, SRC_IMM, SRC_ALU, 1000);
+      k.set_loop(pe(1, 1), 'hfff9, 5, 0);
+      k.entry[pe(0, 1)][6] = stored(k.entry[pe(0, 1)][6], SRC_V);
+      k.entry[pe(0, 1)][8] = stored(k.entry[pe(0, 1)][8], SRC_V);
+      k.entry[pe(1, 2)][3] = alu_entry(OP_LEAP, SRC_IMM, SRC_ALU, 4);
+      k.set_loop(pe(1, 2), 100, 3, 0);
+      k.entry[pe(0, 2)][6] = stored(k.entry[pe(0, 2)][6], SRC_V);
+      k.entry[pe(0, 2)][8] = stored(k.entry[pe(0, 2)][8], SRC_V);
+
+      // Tiles 3 to 5 load along a three-level pattern in their own bank and store the data twice
+      for (int c = 3; c < 6; c++) begin
+        int n;
+        n = pe(0, c);
+        k.entry[n][0].ld_en = 1'b1;
+        k.entry[n][6] = alu_entry(OP_ADD, SRC_LOAD, SRC_IMM, 'h0100 * c);
+        k.entry[n][6] = stored(k.entry[n][6], SRC_LOAD);
+        k.entry[n][8] = stored(k.entry[n][8], SRC_ALU);
+        k.set_load_pattern(c, make_pattern(2 * source + 2 * c + 16 * (c - 3), 1, 1, 31, 3, -81, 2));
+      end
+      return k;
+    endfunction
+
+    task run_loops();
+      int source;
+      fill(512, 288, 1);
+      slot_kernel[0] = every_cycle_loops(0);
+      run_kernel(0, "loop-nest operations at II 1");
+      read_back(512, 288, "loop-nest operations at II 1");
+
+      // Move the stores by parameters alone, so D and F must start afresh with the same context
+      fill(512, 288, 2);
+      slot_kernel[0] = every_cycle_loops(4);
+      run_kernel(0, "loop-nest operations at II 1, second start");
+      read_back(512, 288, "loop-nest operations at II 1, second start");
+
+      source = 1024;
+      fill(source, 128, 3);
+      fill(256, 208, 0);
+      slot_kernel[1] = iteration_loops(256, source);
+      run_kernel(1, "loop-nest operations at II 16");
+      read_back(256, 208, "loop-nest operations at II 16");
+      status_request("after the loop kernels");
+    endtask
+
+    // Run lsu
+
+    function kernel load_use_kernel(int region, int source);
+      kernel k;
+      k = fresh_kernel(16, 16);
+      for (int c = 0; c < 6; c++) begin
+        int n;
+        n = pe(0, c);
+        k.entry[n][0].ld_en = 1'b1;
+        k.entry[n][1].ld_en = 1'b1;
+        k.entry[n][4] = stored(k.entry[n][4], SRC_LOAD);
+        k.entry[n][5] = stored(k.entry[n][5], SRC_LOAD);
+        k.entry[n][6] = stored(k.entry[n][6], SRC_LOAD);
+        k.entry[n][8].imm = 16'h5100 + 16'(c);
+        k.entry[n][8] = stored(k.entry[n][8], SRC_IMM);
+        k.entry[n][9].ld_en = 1'b1;
+        k.entry[n][13] = stored(k.entry[n][13], SRC_LOAD);
+        k.entry[n][14] = stored(k.entry[n][14], SRC_LOAD);
+        k.set_load_pattern(c, make_pattern(tile_base(source, c) + 1, 1, 15));
+        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 15));
+      end
+      return k;
+    endfunction
+
+    function kernel store_load_kernel(int region);
+      kernel k;
+      int bases [6];
+      k = fresh_kernel(16, 16);
+      for (int c = 0; c < 6; c++)
+        bases[c] = tile_base(region, c);
+      for (int c = 0; c < 6; c++) begin
+        int n;
+        int previous;
+        n = pe(0, c);
+        previous = bases[(c + 5) % 6];
+        k.entry[n][0].imm = 16'h7100 + 16'(c);
+        k.entry[n][0] = stored(k.entry[n][0], SRC_IMM);
+        k.entry[n][2].ld_en = 1'b1;
+        k.entry[n][4].imm = 16'h7200 + 16'(c);
+        k.entry[n][4] = stored(k.entry[n][4], SRC_IMM);
+        k.entry[n][6].ld_en = 1'b1;
+        k.entry[n][7] = stored(k.entry[n][7], SRC_LOAD);
+        k.entry[n][11] = stored(k.entry[n][11], SRC_LOAD);
+        k.entry[n][12] = alu_entry(OP_ADD, SRC_LOAD, SRC_IMM, 1);
+        k.entry[n][13] = stored(k.entry[n][13], SRC_ALU);
+        k.entry[n][14] = stored(k.entry[n][14], SRC_V);
+        k.entry[pe(1, c)][12] = alu_entry(OP_ADD, SRC_LOAD, SRC_IMM, 5);
+        for (int e = 0; e < 16; e++)
+          k.entry[pe(1, c)][e].out_v = 2'(OUT_ALU);
+        k.set_load_pattern(c, make_pattern(previous, bases[c] + 1 - previous, 15));
+        k.set_store_pattern(c, make_pattern(bases[c], 1, 15));
+      end
+      return k;
+    endfunction
+
+    task run_lsu();
+      fill(256, 176, 1);
+      fill(768, 176, 2);
+      slot_kernel[0] = load_use_kernel(256, 768);
+      run_kernel(0, "load-to-use and load after store");
+      read_back(256, 176, "load-to-use and load after store");
+      fill(256, 176, 3);
+      slot_kernel[1] = store_load_kernel(256);
+      run_kernel(1, "store then load");
+      read_back(256, 176, "store then load");
+      status_request("after the load-store kernels");
+    endtask
+
+    // Run conflict
+
+    function kernel collision_kernel();
+      kernel k;
+      k = fresh_kernel(16, 16);
+
+      // Tiles 1 and 3 load bank 5 in one crossbar cycle
+      k.entry[pe(0, 3)][0].ld_en = 1'b1;
+      k.entry[pe(0, 3)][1].ld_en = 1'b1;
+      k.set_load_pattern(3, make_pattern(half_address(0, 40, 0), half_address(5, 41, 0) - half_address(0, 40, 0), 1));
+      k.entry[pe(0, 3)][5] = stored(k.entry[pe(0, 3)][5], SRC_LOAD);
+      k.entry[pe(0, 3)][6] = stored(k.entry[pe(0, 3)][6], SRC_LOAD);
+      k.set_store_pattern(3, make_pattern(half_address(3, 50, 0), 2, 1));
+      k.entry[pe(0, 1)][1].ld_en = 1'b1;
+      k.set_load_pattern(1, make_pattern(half_address(5, 42, 1), 0, 0));
+      k.entry[pe(0, 1)][6] = stored(k.entry[pe(0, 1)][6], SRC_LOAD);
+      k.set_store_pattern(1, make_pattern(half_address(7, 50, 0), 0, 0));
+
+      // Tiles 2 and 4 store to bank 2 in one cycle
+      k.entry[pe(0, 2)][8].imm = 16'h2222;
+      k.entry[pe(0, 2)][8] = stored(k.entry[pe(0, 2)][8], SRC_IMM);
+      k.set_store_pattern(2, make_pattern(half_address(2, 51, 0), 0, 0));
+      k.entry[pe(0, 4)][8].imm = 16'h4444;
+      k.entry[pe(0, 4)][8] = stored(k.entry[pe(0, 4)][8], SRC_IMM);
+      k.set_store_pattern(4, make_pattern(half_address(2, 52, 1), 0, 0));
+
+      // Tile 0 stores and tile 5 loads bank 6 in one crossbar cycle
+      k.entry[pe(0, 0)][8].imm = 16'h0a0a;
+      k.entry[pe(0, 0)][8] = stored(k.entry[pe(0, 0)][8], SRC_IMM);
+      k.set_store_pattern(0, make_pattern(half_address(6, 53, 0), 0, 0));
+      k.entry[pe(0, 5)][3].ld_en = 1'b1;
+      k.entry[pe(0, 5)][9].ld_en = 1'b1;
+      k.set_load_pattern(5, make_pattern(half_address(1, 43, 0), half_address(6, 44, 0) - half_address(1, 43, 0), 1));
+      k.entry[pe(0, 5)][13] = stored(k.entry[pe(0, 5)][13], SRC_LOAD);
+      k.entry[pe(0, 5)][14] = stored(k.entry[pe(0, 5)][14], SRC_LOAD);
+      k.set_store_pattern(5, make_pattern(half_address(0, 54, 0), 2, 1));
+      return k;
+    endfunction
+
+    function kernel second_collision_kernel();
+      kernel k;
+      k = fresh_kernel(16, 16);
+      k.entry[pe(0, 0)][0].ld_en = 1'b1;
+      k.set_load_pattern(0, make_pattern(half_address(7, 45, 0), 0, 0));
+      k.entry[pe(0, 0)][6] = stored(k.entry[pe(0, 0)][6], SRC_LOAD);
+      k.set_store_pattern(0, make_pattern(half_address(0, 55, 0), 0, 0));
+      k.entry[pe(0, 4)][0].ld_en = 1'b1;
+      k.set_load_pattern(4, make_pattern(half_address(7, 46, 1), 0, 0));
+      k.entry[pe(0, 4)][6] = stored(k.entry[pe(0, 4)][6], SRC_LOAD);
+      k.set_store_pattern(4, make_pattern(half_address(4, 55, 0), 0, 0));
+      return k;
+    endfunction
+
+    // Tile 0 loads bank 0 in every cycle and tile 1 stores what it loaded into bank 1
+    function kernel busy_bank_kernel(int run_length);
+      kernel k;
+      k = fresh_kernel(1, run_length);
+      k.entry[pe(0, 0)][0].ld_en = 1'b1;
+      k.entry[pe(0, 0)][0].route_src = 4'(SRC_LOAD);
+      k.entry[pe(0, 0)][0].out_e = 2'(OUT_ROUTE);
+      k.set_load_pattern(0, make_pattern(half_address(0, 0, 0), 1, 1, 15, 7));
+      k.entry[pe(0, 1)][0] = stored(k.entry[pe(0, 1)][0], SRC_W);
+      k.set_store_pattern(1, make_pattern(half_address(1, 60, 0), 1, 1, 15, 31));
+      return k;
+    endfunction
+
+    task run_conflict();
+      logic [31:0] data [$];
+      int run_length;
+      fill(320, 128, 1);
+      slot_kernel[0] = collision_kernel();
+      run_kernel(0, "tile-tile conflicts", 3);
+      read_back(320, 128, "tile-tile conflicts");
+      status_request("after the conflicts");
+      clear_errors();
+      status_request("after CLEAR");
+      slot_kernel[1] = second_collision_kernel();
+      run_kernel(1, "second conflict after CLEAR", 1);
+      read_back(320, 128, "second conflict after CLEAR");
+      clear_errors();
+      status_request("after the second CLEAR");
+
+      // Feeder writes to bank 0 wait while tile 0 loads it in every cycle
+      run_length = 6000;
+      fill(0, 64, 2);
+      fill(480, 256, 3);
+      slot_kernel[0] = busy_bank_kernel(run_length);
+      upload(0);
+      start_kernel(0);
+      #15us;
+      progress("ingress feeder writes bank 0 while the kernel loads it");
+      for (int i = 0; i < 16; i++)
+        data.push_back(32'hfeed0000 + 32'(i));
+      feed_in(make_pattern(800, 8, 15), data);
+      wait_rule = WAIT_SOME;
+      wait_limit = run_length + 16;
+      finish_kernel("feeder collision");
+      feed_out(make_pattern(800, 8, 15), "feeder words after the collision");
+      read_back(480, 256, "tile 1 copy of the loads");
+      status_request("after the feeder collision");
+      clear_errors();
+      status_request("after CLEAR of the wait counter");
+    endtask
+
+    // Kernels shared by several runs
+
+    // Loop operations with parameter-dependent results and a wrapping store pattern
+    function kernel loop_kernel(int set, int region, int run_length);
+      kernel k;
+      k = fresh_kernel(16, run_length);
+      for (int c = 0; c < 6; c++) begin
+        int op;
+        op = OP_ITER + (c % 3);
+        k.entry[pe(1, c)][2] = alu_entry(op, SRC_IMM, SRC_ALU, 3 + c + set);
+        k.set_loop(pe(1, c), 'h0010 * (set + 1) + c, 2 + ((c + set) % 4), 'h0010 * (set + 1) + c + 3 * (3 + c + set));
+        k.entry[pe(0, c)][0] = alu_entry(OP_RACC, SRC_IMM, SRC_ALU, 'h0100 + set);
+        k.set_loop(pe(0, c), 'h0200 * (set + 1), 3 + c, 0);
+        for (int e = 0; e < 16; e++)
+          k.entry[pe(1, c)][e].out_v = 2'(OUT_ALU);
+        k.entry[pe(0, c)][5] = stored(k.entry[pe(0, c)][5], SRC_V);
+        k.entry[pe(0, c)][9] = stored(k.entry[pe(0, c)][9], SRC_ALU);
+        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 31));
+      end
+      return k;
+    endfunction
+
+    // Run kernels
+
+    task run_kernels();
+      logic [31:0] packet [$];
+      rx_packet p;
+      ready_percent = 60;
+      gap_percent = 30;
+
+      // START of a slot that was never loaded
+      send_command(start_header(1));
+      expected_not_loaded = 1'b1;
+      status_request("START of an empty slot");
+      check(irq_done === 1'b0, "irq_done is high without a completion");
+
+      fill(256, 176, 1);
+      fill(768, 176, 2);
+      slot_kernel[0] = loop_kernel(0, 256, 3000);
+      upload(0);
+      start_kernel(0);
+
+      // Writes to the running slot are refused
+      packet = {param_write_header(0, 0, 3, 0), 32'h0000_0111, 32'h0000_0002, 32'h0000_0333};
+      send_config(packet);
+      packet = {kernel_setup_header(0, 16), 32'd5};
+      send_config(packet);
+      packet = {ctx_write_header(0, 2, 0), 32'h0, 32'h0};
+      send_config(packet);
+      send_command(start_header(0));
+      expected_slot_busy = 1'b1;
+
+      // Slot 1 is filled while slot 0 runs and queued behind it
+      slot_kernel[1] = loop_kernel(1, 768, 320);
+      slot_kernel[1].ii = 8;
+      for (int c = 0; c < 6; c++)
+        slot_kernel[1].entry[pe(0, c)][7] = stored(slot_kernel[1].entry[pe(0, c)][7], SRC_ALU);
+      upload(1);
+      status_request("slot 1 written while slot 0 runs");
+      start_kernel(1);
+      finish_kernel("slot 0 kernel");
+      finish_kernel("slot 1 kernel");
+
+      // The interrupt stays up until the latest completion is acknowledged
+      irq_low_seen = 1'b0;
+      acknowledge(1);
+      status_request("after IRQ_ACK 1");
+      fabric_cycles(8);
+      check(!irq_low_seen && irq_done === 1'b1, "irq_done fell after the acknowledge of completion 1 of 2");
+      acknowledge(2);
+      expect_irq(1'b0, 40, "IRQ_ACK 2");
+      read_back(256, 176, "slot 0 results");
+      read_back(768, 176, "slot 1 results");
+
+      // Run slot 0 again to show that the refused writes never reached it
+      fill(256, 176, 3);
+      start_kernel(0);
+      finish_kernel("slot 0 kernel again");
+      read_back(256, 176, "slot 0 results of the second run");
+      clear_errors();
+      status_request("after CLEAR");
+      acknowledge(3);
+      expect_irq(1'b0, 40, "IRQ_ACK 3");
+    endtask
+
+    // Run framing
+
+    task run_framing();
+      logic [31:0] packet [$];
+      logic [31:0] data [$];
+      rx_packet p;
+      int region;
+      region = 256;
+
+      // Reference kernels in both slots
+      fill(region, 176, 1);
+      slot_kernel[0] = loop_kernel(2, region, 192);
+      slot_kernel[0].set_store_pattern(2, make_pattern(tile_base(region, 2), 1, 3, 17, 1, 17, 1));
+      upload(0);
+      slot_kernel[1] = loop_kernel(3, 768, 32);
+      upload(1);
+
+      // A FEED_IN right behind a PARAM_WRITE is armed before its data packet arrives
+      packet = {param_write_header(0, 5, 1, 0), 32'(slot_kernel[0].param[5][0])};
+      send_config(packet);
+      fill(1380, 8, 3);
+      read_back(1380, 8, "FEED_IN right behind a PARAM_WRITE");
+      status_request("FEED_IN right behind a PARAM_WRITE");
+      clear_errors();
+
+      // Truncated PARAM_WRITE with tlast on word 3 of 5
+      packet = {param_write_header(0, 0, 4, 0), 32'h0000_0aaa, 32'h0000_0bbb, 32'h0000_0ccc, 32'h0000_0ddd};
+      packet = packet[0:2];
+      send_config(packet);
+      expected_framing = 1'b1;
+      status_request("truncated PARAM_WRITE");
+      clear_errors();
+      status_request("CLEAR after the truncated packet");
+
+      // Discard a KERNEL_SETUP without tlast and the rest of its stream packet
+      packet = {kernel_setup_header(0, 4), 32'd16, simple_header(CMD_STATUS_REQ), simple_header(CMD_CLEAR)};
+      send_packet(packet, 1'b1);
+      expected_framing = 1'b1;
+      status_request("KERNEL_SETUP without tlast");
+
+      // Bad commands
+      packet = {32'hb000_0000, 32'h1234_5678};
+      send_config(packet);
+      send_command(32'h0000_0000);
+      send_command(32'hf000_0000);
+      expected_bad_command = 1'b1;
+      status_request("bad commands");
+
+      // Ignore a later tuser, parameter indices above 19 and unused header bits
+      packet = {param_write_header(0, 1, 2, 3), 32'h0000_0041, 32'h0000_0003};
+      send_packet(packet, 1'b1, -1, 2);
+      slot_kernel[0].param[1][3] = 16'h0041;
+      slot_kernel[0].param[1][4] = 16'h0003;
+      param_image[0][1][3] = 16'h0041;
+      param_image[0][1][4] = 16'h0003;
+      packet = {param_write_header(0, 2, 4, 18), 32'h0000_0002, 32'h0000_0001, 32'h0000_0fff, 32'h0000_0fff};
+      send_config(packet);
+      slot_kernel[0].param[2][18] = 16'h0002;
+      slot_kernel[0].param[2][19] = 16'h0001;
+      param_image[0][2][18] = 16'h0002;
+      param_image[0][2][19] = 16'h0001;
+      send_command(32'h8abc_def0);
+      begin
+        rx_packet reply;
+        next_status(reply, 3000, "STATUS_REQ with unused header bits set");
+        check_status(reply, 1'b1, 0, "STATUS_REQ with unused header bits set");
+      end
+
+      // Data packet longer than its pattern, then a configuration packet
+      data.delete();
+      for (int i = 0; i < 12; i++)
+        data.push_back(32'h0d0d_0000 + 32'(i));
+      feed_in(make_pattern(1400, 1, 7), data);
+      status_request("configuration packet after a long data packet");
+      read_back(1400, 8, "words of the long data packet");
+
+      // Data with no pattern armed, and a pattern ended early by tlast
+      data = {32'h1, 32'h2, 32'h3, 32'h4, 32'h5};
+      send_packet(data, 1'b0);
+      expected_discard += 5;
+      fill(1420, 8, 2);
+      data = {32'h0e0e_0001, 32'h0e0e_0002, 32'h0e0e_0003};
+      feed_in(make_pattern(1420, 1, 7), data);
+      data = {32'h0f0f_0001, 32'h0f0f_0002};
+      send_packet(data, 1'b0);
+      expected_discard += 2;
+      read_back(1420, 8, "pattern ended by tlast");
+      status_request("discarded data words");
+
+      // Refuse a second FEED_IN while the first is armed
+      data.delete();
+      for (int i = 0; i < 8; i++)
+        data.push_back(32'h0c0c_0000 + 32'(i));
+      packet = {feed_header(1'b0, 1440), pattern_word(1, 0), pattern_word(0, 7), pattern_word(0, 0)};
+      send_config(packet);
+      packet = {feed_header(1'b0, 1460), pattern_word(1, 0), pattern_word(0, 7), pattern_word(0, 0)};
+      send_config(packet);
+      send_packet(data, 1'b0);
+      for (int i = 0; i < 8; i++)
+        model.memory[1440 + i] = data[i];
+      expected_feeder_busy = 1'b1;
+      read_back(1440, 8, "first FEED_IN kept");
+
+      // Refuse a second FEED_OUT while the first waits for m_axis
+      ready_hold = 1'b1;
+      packet = {feed_header(1'b1, region), pattern_word(1, 0), pattern_word(0, 39), pattern_word(0, 0)};
+      send_config(packet);
+      fabric_cycles(60);
+      packet = {feed_header(1'b1, 1400), pattern_word(1, 0), pattern_word(0, 3), pattern_word(0, 0)};
+      send_config(packet);
+      fabric_cycles(20);
+      ready_hold = 1'b0;
+      begin
+        rx_packet first;
+        next_data(first, 2000, "FEED_OUT while busy");
+        if (first != null) begin
+          check(first.words.size() == 40, $sformatf("FEED_OUT while busy: packet of %0d words, expected 40",
+                                                    first.words.size()));
+          for (int i = 0; i < 40 && i < first.words.size(); i++)
+            check(first.words[i] === model.memory[region + i],
+                  $sformatf("FEED_OUT while busy: word %0d expected %08h, seen %08h", region + i,
+                            model.memory[region + i], first.words[i]));
+        end
+      end
+      status_request("feeder busy");
+      check(data_queue.size() == 0, "the refused FEED_OUT sent a packet");
+
+      // Truncated CTX_WRITE leaves slot 1 not loaded
+      packet = {ctx_write_header(1, 8, 0), 32'h0, 32'h0, 32'h0, 32'h0};
+      send_config(packet);
+      expected_framing = 1'b1;
+      slot_loaded[1] = 1'b0;
+      bank_valid[1] = 1'b0;
+      send_command(start_header(1));
+      expected_not_loaded = 1'b1;
+      status_request("START after a truncated CTX_WRITE");
+
+      // The reference kernel still has the parameters and run length it was given
+      run_kernel(0, "kernel after the broken packets");
+      read_back(region, 176, "kernel after the broken packets");
+      clear_errors();
+      status_request("after CLEAR");
+    endtask
+
+    // Run core_reset
+
+    longint assert_edge = 0;
+    longint release_edge = 0;
+
+    // Release the core reset held since assert_edge and check s_axis_tready around it
+    task release_core_reset(input string what);
+      rst_n = 1'b1;
+      release_edge = fabric_cycle;
+      check(ready_high_edges(assert_edge + 3, release_edge) == 0,
+            $sformatf("%s: s_axis_tready was high in %0d fabric cycles of the reset", what,
+                      ready_high_edges(assert_edge + 3, release_edge)));
+      ready_after_release(release_edge, what);
+    endtask
+
+    task core_reset_pulse(input real low_ns, input string what);
+      rst_n = 1'b0;
+      assert_edge = fabric_cycle;
+      #(low_ns * 1ns);
+      release_core_reset(what);
+    endtask
+
+    task run_core_reset();
+      logic [31:0] packet [$];
+      logic [31:0] words [$];
+      rx_packet p;
+      longint offered;
+      longint sent_before;
+      longint sent_at_reset;
+
+      // A finished kernel leaves irq_done high
+      fill(256, 176, 1);
+      slot_kernel[0] = loop_kernel(0, 256, 48);
+      run_kernel(0, "kernel before the reset");
+      read_back(256, 176, "kernel before the reset");
+
+      // m_axis holds an open packet under back-pressure
+      ready_hold = 1'b1;
+      packet = {feed_header(1'b1, 256), pattern_word(1, 0), pattern_word(0, 23), pattern_word(0, 0)};
+      send_config(packet);
+      while (m_axis_tvalid !== 1'b1) @(posedge fabric_clk);
+      fabric_cycles(30);
+      offered = longint'(transfer_log.size());
+      progress("core reset while m_axis offers the first word of an open packet");
+      #2.9;
+      rst_n = 1'b0;
+      assert_edge = fabric_cycle;
+      fabric_cycles(4);
+      check(s_axis_tready === 1'b0, "s_axis_tready is not low in core reset");
+      expect_irq(1'b0, 6, "core reset");
+      fabric_cycles(6);
+      check(m_axis_tvalid === 1'b1 && m_axis_tdata === model.memory[256] && m_axis_tuser === 1'b0,
+            $sformatf("m_axis dropped its offered word in core reset (valid %b, data %08h)", m_axis_tvalid,
+                      m_axis_tdata));
+      ready_hold = 1'b0;
+      ready_percent = 100;
+      fabric_cycles(8);
+      check(longint'(transfer_log.size()) == offered + 2,
+            $sformatf("%0d words left m_axis in core reset, expected the offered word and the closing word",
+                      longint'(transfer_log.size()) - offered));
+      if (longint'(transfer_log.size()) == offered + 2) begin
+        check(transfer_log[offered].data === model.memory[256] && !transfer_log[offered].user
+                  && !transfer_log[offered].last, "the offered word changed in core reset");
+        check(transfer_log[offered + 1].data === 32'hffffffff && transfer_log[offered + 1].user
+                  && transfer_log[offered + 1].last,
+              $sformatf("closing word is %08h tuser %0d tlast %0d, expected ffffffff 1 1",
+                        transfer_log[offered + 1].data, transfer_log[offered + 1].user,
+                        transfer_log[offered + 1].last));
+      end
+      check(m_axis_tvalid === 1'b0, "m_axis offers a word while the core is in reset");
+
+      // A STATUS_REQ waits with tvalid high and goes in the first cycle that tready allows
+      queue_command(simple_header(CMD_STATUS_REQ));
+      #13.7;
+      release_core_reset("core reset under back-pressure");
+      first_transfer_after_release(release_edge, "core reset under back-pressure");
+      forget_core_state();
+      begin
+        rx_packet data;
+        next_data(data, 100, "packet cut by the core reset");
+        if (data != null)
+          check(data.aborted && data.words.size() == 1, $sformatf("cut packet: %0d words, aborted %0d",
+                                                                  data.words.size(), data.aborted));
+      end
+      next_status(p, 3000, "STATUS_REQ in the first cycle after the core reset");
+      check_status(p, 1'b1, 0, "STATUS_REQ in the first cycle after the core reset");
+      check(irq_done === 1'b0, "irq_done is high after the core reset");
+      fabric_cycles(100);
+      check(data_queue.size() == 0 && status_queue.size() == 0, "words were replayed after the core reset");
+
+      // Hold the last word of a packet under back-pressure, with no closing word after it
+      fill(300, 4, 2);
+      ready_hold = 1'b1;
+      packet = {feed_header(1'b1, 300), pattern_word(1, 0), pattern_word(0, 0), pattern_word(0, 0)};
+      send_config(packet);
+      while (m_axis_tvalid !== 1'b1) @(posedge fabric_clk);
+      offered = longint'(transfer_log.size());
+      #1.3;
+      rst_n = 1'b0;
+      assert_edge = fabric_cycle;
+      fabric_cycles(6);
+      ready_hold = 1'b0;
+      fabric_cycles(8);
+      check(longint'(transfer_log.size()) == offered + 1 && transfer_log[offered].last,
+            $sformatf("%0d words left m_axis after a closed packet in core reset, expected 1",
+                      longint'(transfer_log.size()) - offered));
+      #4.4;
+      release_core_reset("core reset after a closed packet");
+      forget_core_state();
+      begin
+        rx_packet data;
+        next_data(data, 100, "closed packet across the core reset");
+        if (data != null)
+          check(!data.aborted && data.words.size() == 1 && data.words[0] === model.memory[300],
+                "closed packet across the core reset");
+      end
+
+      // Core reset in the middle of a CTX_WRITE whose payload looks like commands
+      packet = {ctx_write_header(1, 39, 0)};
+      for (int i = 0; i < 39; i++)
+        case (i % 4)
+          0: packet.push_back(simple_header(CMD_STATUS_REQ));
+          1: packet.push_back(simple_header(CMD_CLEAR));
+          2: packet.push_back(start_header(0));
+          default: packet.push_back(irq_ack_header(0));
+        endcase
+      sent_before = tx_sent;
+      fork
+        send_packet(packet, 1'b1);
+        begin
+          fabric_cycles(16);
+          progress("core reset in the middle of a CTX_WRITE");
+          #0.7;
+          sent_at_reset = tx_sent - sent_before;
+          core_reset_pulse(60.0, "core reset in a CTX_WRITE");
+        end
+      join
+      if (sent_at_reset < 2 || sent_at_reset >= longint'(packet.size()))
+        fail($sformatf("bench: the core reset came after %0d of %0d words, not inside the packet", sent_at_reset,
+                       packet.size()));
+      forget_core_state();
+      bank_valid[1] = 1'b0;
+      expected_framing = 1'b1;
+      status_request("CTX_WRITE cut by the core reset");
+      send_command(start_header(1));
+      expected_not_loaded = 1'b1;
+      status_request("START after the cut CTX_WRITE");
+      clear_errors();
+
+      // Mark slot 0 loaded with one word and run the context the banks kept, with cleared parameters
+      fill(0, 176, 3);
+      for (int c = 0; c < 6; c++)
+        for (int i = 0; i < 20; i++)
+          slot_kernel[0].param[c][i] = 16'h0;
+      for (int c = 0; c < 6; c++)
+        slot_kernel[0].set_store_pattern(c, make_pattern(tile_base(0, c), 1, 31));
+      run_kernel(0, "kernel from the kept context");
+      read_back(0, 176, "kernel from the kept context");
+      status_request("after the kept-context kernel");
+    endtask
+
+    // Run fabric_reset
+
+    task fabric_reset_pulse(input real low_ns);
+      fabric_rst_n = 1'b0;
+      assert_edge = fabric_cycle;
+      #(low_ns * 1ns);
+      fabric_rst_n = 1'b1;
+      release_edge = fabric_cycle;
+      check(ready_high_edges(assert_edge + 2, release_edge) == 0, "s_axis_tready was high in the fabric reset");
+    endtask
+
+    task run_fabric_reset();
+      logic [31:0] packet [$];
+      rx_packet p;
+      int cut_before;
+      longint sent_before;
+      longint sent_at_reset;
+
+      // Slot 1 loaded so that a cut CTX_WRITE shows
+      fill(256, 176, 1);
+      fill(1200, 64, 2);
+      slot_kernel[1] = loop_kernel(1, 768, 32);
+      upload(1);
+      slot_kernel[0] = loop_kernel(0, 256, 6000);
+      upload(0);
+      start_kernel(0);
+
+      // m_axis takes part of a feeder packet, then stalls
+      ready_hold = 1'b1;
+      packet = {feed_header(1'b1, 1200), pattern_word(1, 0), pattern_word(0, 63), pattern_word(0, 0)};
+      send_config(packet);
+      while (m_axis_tvalid !== 1'b1) @(posedge fabric_clk);
+      ready_hold = 1'b0;
+      ready_percent = 100;
+      fabric_cycles(5);
+      ready_hold = 1'b1;
+      wait_rule = WAIT_ANY;
+
+      // Fabric reset while s_axis is inside a CTX_WRITE for slot 1
+      packet = {ctx_write_header(1, 59, 0)};
+      for (int i = 0; i < 59; i++)
+        packet.push_back(simple_header(CMD_STATUS_REQ));
+      cut_before = cut_packets;
+      sent_before = tx_sent;
+      fork
+        send_packet(packet, 1'b1);
+        begin
+          fabric_cycles(20);
+          progress("fabric reset in the middle of a CTX_WRITE and an m_axis packet");
+          #1.1;
+          sent_at_reset = tx_sent - sent_before;
+          fabric_reset_pulse(47.0);
+        end
+      join
+      if (sent_at_reset < 2 || sent_at_reset >= longint'(packet.size()))
+        fail($sformatf("bench: the fabric reset came after %0d of %0d words, not inside the packet", sent_at_reset,
+                       packet.size()));
+      slot_loaded[1] = 1'b0;
+      bank_valid[1] = 1'b0;
+      check(cut_packets == cut_before + 1, "the open m_axis packet was not cut by the fabric reset");
+      check(m_axis_tvalid === 1'b0 && irq_done === 1'b0, "m_axis_tvalid or irq_done high just after the fabric reset");
+
+      // STATUS_REQ waits with tvalid high from the release on
+      queue_command(simple_header(CMD_STATUS_REQ));
+      ready_after_release(release_edge, "fabric reset");
+      first_transfer_after_release(release_edge, "fabric reset");
+      ready_hold = 1'b0;
+      ready_percent = 70;
+      next_status(p, 3000, "STATUS_REQ in the first cycle after the fabric reset");
+      check_status(p, 1'b1, 0, "STATUS_REQ in the first cycle after the fabric reset");
+      check(data_queue.size() == 0, "m_axis sent the tail of the packet cut by the fabric reset");
+
+      // The kernel runs on and completes
+      finish_kernel("kernel across the fabric reset");
+      check(data_queue.size() == 0, "m_axis sent the tail of the packet cut by the fabric reset");
+      clear_errors();
+      read_back(256, 176, "kernel across the fabric reset");
+      read_back(1200, 64, "feeder packet after the fabric reset");
+      send_command(start_header(1));
+      expected_not_loaded = 1'b1;
+      status_request("START of the slot whose CTX_WRITE was cut");
+
+      // irq_done falls in fabric reset and comes back from the core
+      fabric_reset_pulse(33.0);
+      check(irq_done === 1'b0, "irq_done is high during the fabric reset");
+      ready_after_release(release_edge, "second fabric reset");
+      expect_irq(1'b1, 12, "pending completion after the fabric reset");
+      acknowledge(1);
+      expect_irq(1'b0, 40, "IRQ_ACK 1");
+      clear_errors();
+      status_request("after CLEAR");
+    endtask
+
+    // Run workload
+
+    task read_hex(input string name, output logic [35:0] values [$], output bit ok);
+      int fd;
+      string path;
+      string line;
+      int number;
+      path = {"tests/cases/fir/", name};
+      values.delete();
+      ok = 1'b0;
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("cannot open %s", path));
+        return;
+      end
+      number = 0;
+      while ($fgets(line, fd) != 0) begin
+        logic [35:0] value;
+        string text;
+        int first;
+        int last;
+        number++;
+        first = 0;
+        last = line.len() - 1;
+        while (first <= last && (line.getc(first) == " " || line.getc(first) == "\t")) first++;
+        while (last >= first && (line.getc(last) == "\n" || line.getc(last) == "\r" || line.getc(last) == " ")) last--;
+        if (last < first) continue;
+        text = line.substr(first, last);
+        if (text.len() >= 2 && text.substr(0, 1) == "//") continue;
+        if (text.getc(0) == "#") continue;
+        if ($sscanf(text, "%h", value) != 1 || $isunknown(value)) begin
+          fail($sformatf("%s line %0d: cannot read '%s'", path, number, text));
+          $fclose(fd);
+          return;
+        end
+        values.push_back(value);
+      end
+      $fclose(fd);
+      if (values.size() == 0) begin
+        fail($sformatf("%s holds no values", path));
+        return;
+      end
+      ok = 1'b1;
+    endtask
+
+    // Cut a stream file into packets at tlast
+    task stream_packets(input string name, input logic [35:0] values [$], output stream_packet packets [$],
+                                  output bit ok);
+      stream_packet current;
+      bit open;
+      packets.delete();
+      open = 1'b0;
+      ok = 1'b1;
+      foreach (values[i]) begin
+        if (values[i][35:34] != 2'b00) begin
+          fail($sformatf("%s word %0d: bits 35:34 are not zero", name, i));
+          ok = 1'b0;
+        end
+        if (!open) begin
+          current = new();
+          current.configuration = values[i][32];
+          open = 1'b1;
+        end
+        current.words.push_back(values[i][31:0]);
+        if (values[i][33]) begin
+          packets.push_back(current);
+          open = 1'b0;
+        end
+      end
+      if (open) begin
+        fail($sformatf("%s ends inside a packet", name));
+        ok = 1'b0;
+      end
+    endtask
+
+    function logic [15:0] fir_output(logic [15:0] taps [$], logic [15:0] samples [$], int n);
+      logic [15:0] sum;
+      sum = 16'h0;
+      for (int k = 0; k < taps.size(); k++) begin
+        logic [15:0] x;
+        x = (n - k >= 0 && n - k < samples.size()) ? samples[n - k] : 16'h0;
+        sum = sat16(int'($signed(sum)) + int'($signed(q15_product(taps[k], x))));
+      end
+      return sum;
+    endfunction
+
+    task run_workload();
+      string names [10];
+      logic [35:0] files [10][$];
+      stream_packet kernel_packets [2][$];
+      stream_packet readback_packets [2][$];
+      logic [15:0] taps [$];
+      logic [15:0] samples [$];
+      int kernel_slot [2];
+      int kernel_length [2];
+      int matched [2];
+      real per_cycle;
+      bit ok;
+      bit all_ok;
+      names = '{"kernel_a.stream.hex", "kernel_b.stream.hex", "readback_a.stream.hex", "readback_b.stream.hex",
+                "taps.hex", "samples.hex", "map_a.hex", "map_b.hex", "expected_a.hex", "expected_b.hex"};
+      all_ok = 1'b1;
+      foreach (names[i]) begin
+        read_hex(names[i], files[i], ok);
+        all_ok &= ok;
+      end
+      if (!all_ok) return;
+      for (int s = 0; s < 2; s++) begin
+        stream_packets(names[s], files[s], kernel_packets[s], ok);
+        all_ok &= ok;
+        stream_packets(names[2 + s], files[2 + s], readback_packets[s], ok);
+        all_ok &= ok;
+      end
+      foreach (files[4][i])
+        taps.push_back(files[4][i][15:0]);
+      foreach (files[5][i])
+        samples.push_back(files[5][i][15:0]);
+      check(taps.size() == 12, $sformatf("taps.hex holds %0d taps, expected 12", taps.size()));
+      if (!all_ok) return;
+
+      // Slot and run length come from each stream's KERNEL_SETUP
+      for (int s = 0; s < 2; s++) begin
+        kernel_slot[s] = -1;
+        kernel_length[s] = 0;
+        foreach (kernel_packets[s][i])
+          if (kernel_packets[s][i].configuration && kernel_packets[s][i].words[0][31:28] == CMD_KERNEL_SETUP &&
+              kernel_packets[s][i].words.size() == 2) begin
+            kernel_slot[s] = int'(kernel_packets[s][i].words[0][24]);
+            kernel_length[s] = int'(kernel_packets[s][i].words[1][19:0]);
+          end
+        check(kernel_slot[s] == s, $sformatf("%s sets up slot %0d, expected %0d", names[s], kernel_slot[s], s));
+      end
+      if (kernel_slot[0] != 0 || kernel_slot[1] != 1) return;
+      progress($sformatf("FIR kernels of %0d and %0d cycles", kernel_length[0], kernel_length[1]));
+
+      // Send both kernels without their STARTs, then start A and queue B behind it
+      for (int s = 0; s < 2; s++)
+        foreach (kernel_packets[s][i]) begin
+          logic [3:0] command;
+          command = kernel_packets[s][i].words[0][31:28];
+          if (kernel_packets[s][i].configuration && command == CMD_START) continue;
+          if (kernel_packets[s][i].configuration && (command == CMD_FEED_OUT || command == CMD_STATUS_REQ)) begin
+            fail($sformatf("%s packet %0d has command %0h, which answers on m_axis", names[s], i, command));
+            return;
+          end
+          send_packet(kernel_packets[s][i].words, kernel_packets[s][i].configuration);
+        end
+      send_command(start_header(0));
+      send_command(start_header(1));
+      progress("kernel A started and kernel B queued");
+      wait_rule = WAIT_ANY;
+      for (int s = 0; s < 2; s++) begin
+        rx_packet p;
+        next_status(p, 20000, $sformatf("FIR kernel %0d", s));
+        expected_completion++;
+        check_status(p, 1'b0, s, $sformatf("FIR kernel %0d completion", s));
+      end
+      expect_irq(1'b1, 12, "FIR completions");
+      acknowledge(2);
+      expect_irq(1'b0, 40, "IRQ_ACK 2");
+
+      // Read both regions back and compare them word by word
+      for (int s = 0; s < 2; s++) begin
+        logic [31:0] words [$];
+        logic [35:0] map [$];
+        int wrong;
+        foreach (readback_packets[s][i]) begin
+          rx_packet data;
+          send_packet(readback_packets[s][i].words, readback_packets[s][i].configuration);
+          next_data(data, 5000, $sformatf("FIR read-back %0d", s));
+          if (data == null) return;
+          foreach (data.words[j])
+            words.push_back(data.words[j]);
+        end
+        check(words.size() == files[8 + s].size(), $sformatf("%s: %0d words read back, expected %0d", names[8 + s],
+                                                             words.size(), files[8 + s].size()));
+        wrong = 0;
+        for (int i = 0; i < words.size() && i < files[8 + s].size(); i++) begin
+          checks++;
+          if (words[i] !== files[8 + s][i][31:0]) begin
+            wrong++;
+            if (wrong <= 8)
+              fail($sformatf("%s word %0d: expected %08h, seen %08h", names[8 + s], i, files[8 + s][i][31:0],
+                             words[i]));
+          end
+        end
+        if (wrong > 8) fail($sformatf("%s: %0d words differ in all", names[8 + s], wrong));
+
+        // Count the outputs that match the direct FIR
+        map = files[6 + s];
+        matched[s] = 0;
+        wrong = 0;
+        foreach (map[n]) begin
+          int h;
+          logic [15:0] seen;
+          logic [15:0] expected;
+          h = int'(map[n]);
+          if (h / 2 >= words.size()) begin
+            fail($sformatf("%s output %0d: halfword %0d lies outside the read-back packet", names[6 + s], n, h));
+            continue;
+          end
+          seen = h[0] ? words[h / 2][31:16] : words[h / 2][15:0];
+          expected = fir_output(taps, samples, n);
+          checks++;
+          if (seen === expected) begin
+            matched[s]++;
+          end else begin
+            wrong++;
+            if (wrong <= 8)
+              fail($sformatf("kernel %0d output %0d (halfword %0d): direct FIR gives %04h, seen %04h", s, n, h,
+                             expected, seen));
+          end
+        end
+        if (wrong > 8) fail($sformatf("kernel %0d: %0d outputs differ from the direct FIR in all", s, wrong));
+        progress($sformatf("kernel %0d: %0d of %0d outputs match the direct FIR", s, matched[s], map.size()));
+      end
+      if (kernel_length[1] == kernel_length[0]) begin
+        fail("both FIR kernels have the same run length");
+        return;
+      end
+      per_cycle = 12.0 * (matched[1] - matched[0]) / (kernel_length[1] - kernel_length[0]);
+      $display("FIGURE fir_mul_per_cycle %0.3f", per_cycle);
+      $display("FIGURE fir_alu_per_cycle %0.3f", per_cycle);
+      $display("FIGURE cycles %0d", core_cycle - start_cycle);
+      status_request("after the FIR");
+    endtask
+
+    // End of a run
+
+    task finish_run();
+      fabric_cycles(20);
+      check(pending_kernel.size() == 0, $sformatf("%0d started kernels never completed", pending_kernel.size()));
+      if (status_queue.size() != 0) fail($sformatf("%0d status packets nobody asked for", status_queue.size()));
+      if (data_queue.size() != 0) fail($sformatf("%0d data packets nobody asked for", data_queue.size()));
+      if (failures == 0 && checks > 0) begin
+        $display("%s: %0d checks passed in %0d core cycles", run_name, checks, core_cycle - start_cycle);
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %s: %0d of %0d checks failed", run_name, failures, checks);
+        $error("%s failed", run_name);
+      end
+      $finish;
+    endtask
+
+    function new();
+      model = new();
+      for (int s = 0; s < 2; s++) begin
+        slot_kernel[s] = new();
+        bank_valid[s] = 1'b0;
+      end
+      forget_core_state();
+    endfunction
+  endclass
+
+  runner bench;
+
+  initial begin
+    string test;
+    int seed;
+    real limit_us;
+    if (!$value$plusargs("test=%s", test)) test = "none";
+    run_name = test;
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+    if (random_state == 0) random_state = 1;
+    bench = new();
+    bench.model.verbose = $test$plusargs("model_trace");
+    case (test)
+      "workload": limit_us = 400.0;
+      "conflict", "kernels", "fabric_reset": limit_us = 300.0;
+      default: limit_us = 200.0;
+    endcase
+
+    // Watchdog
+    fork
+      begin
+        #(limit_us * 1us);
+        $display("BENCH FAIL %s: watchdog after %0.0f us of simulated time", run_name, limit_us);
+        $error("%s timed out", run_name);
+        $finish;
+      end
+    join_none
+
+    // Random gaps on s_axis and back-pressure on m_axis where no step depends on exact timing
+    case (test)
+      "alu", "pred", "loops", "lsu", "kernels", "workload": begin
+        bench.gap_percent = 20;
+        ready_percent = 75;
+      end
+      default: ;
+    endcase
+
+    progress($sformatf("start, core clock %0.3f ns", core_period_ns));
+    bench.power_on_reset();
+    case (test)
+      "workload": bench.run_workload();
+      "alu": bench.run_alu();
+      "pred": bench.run_pred();
+      "loops": bench.run_loops();
+      "lsu": bench.run_lsu();
+      "conflict": bench.run_conflict();
+      "kernels": bench.run_kernels();
+      "framing": bench.run_framing();
+      "core_reset": bench.run_core_reset();
+      "fabric_reset": bench.run_fabric_reset();
+      default: fail($sformatf("unknown test '%s'", test));
+    endcase
+    bench.finish_run();
+  end
+
+endmodule
