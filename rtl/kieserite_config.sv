@@ -82,7 +82,10 @@ module kieserite_config (
   logic [3:0] code;
   logic       slot;
 
-  assign cmd_ready = (state == RECEIVE);
+  // Hold the next packet for the cycle of an ingress arm pulse
+  // The feeder takes its pattern on that edge, so a data word offered with the
+  // pulse would find no pattern and be discarded.
+  assign cmd_ready = (state == RECEIVE) && !feed_in_arm;
   assign accept    = cmd_valid && cmd_ready;
   assign header    = accept && cmd_header;
   assign payload   = accept && !cmd_header;
