@@ -56,11 +56,23 @@
       "tb/kieserite_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/fir"
+    ],
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=placeholder_bench_runs_to_be_listed"
-    ]
+      "+test=workload",
+      "+test=alu",
+      "+test=pred",
+      "+test=loops",
+      "+test=lsu",
+      "+test=conflict",
+      "+test=kernels",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=fabric_reset"
+    ],
+    "seconds": 10
   },
   "spec": "doc/interface.rst",
   "model": "model/kieserite_model.py",

@@ -2,6 +2,10 @@
 include = "signoff/kieserite_tile.limits.toml"
 design = "designs/kieserite_tile.json"
 
+# The top's SRAM model, for the bench that tests the tile where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [files]
 synth = "build/kieserite_tile/synth.v"
 def = "build/kieserite_tile/final.def"
