@@ -7,6 +7,7 @@
     "rtl/kieserite_chain_stage.sv",
     "rtl/kieserite_clock_gate.sv",
     "rtl/kieserite_context_store.sv",
+    "rtl/kieserite_link_decode.sv",
     "rtl/kieserite_link_mux.sv",
     "rtl/kieserite_loop_unit.sv",
     "rtl/kieserite_lsu.sv",

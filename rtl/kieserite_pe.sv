@@ -8,6 +8,7 @@ module kieserite_pe #(
   input  wire        start,
   input  wire        run,
   input  wire [76:0] ctx,
+  input  wire [14:0] out_select,
   input  wire [16:0] link_w,
   input  wire [16:0] link_e,
   input  wire [16:0] link_v,
@@ -42,11 +43,6 @@ module kieserite_pe #(
   wire [1:0]  rf_src    = ctx[35:34];
   wire        rf_pred   = ctx[36];
   wire [3:0]  route_src = ctx[40:37];
-  wire [1:0]  out_w_src  = ctx[42:41];
-  wire [1:0]  out_e_src  = ctx[44:43];
-  wire [1:0]  out_v_src  = ctx[46:45];
-  wire [1:0]  out_dw_src = ctx[48:47];
-  wire [1:0]  out_de_src = ctx[50:49];
   wire [15:0] imm       = ctx[66:51];
   wire [3:0]  st_src    = ctx[72:69];
   wire [2:0]  st_psrc   = ctx[75:73];
@@ -307,7 +303,7 @@ module kieserite_pe #(
 
   // Outgoing links
   kieserite_link_mux u_out_w (
-    .code      (out_w_src),
+    .select    (out_select[2:0]),
     .alu_reg   (alu_reg),
     .mul_reg   (mul_reg),
     .route_reg (route_reg),
@@ -315,7 +311,7 @@ module kieserite_pe #(
   );
 
   kieserite_link_mux u_out_e (
-    .code      (out_e_src),
+    .select    (out_select[5:3]),
     .alu_reg   (alu_reg),
     .mul_reg   (mul_reg),
     .route_reg (route_reg),
@@ -323,7 +319,7 @@ module kieserite_pe #(
   );
 
   kieserite_link_mux u_out_v (
-    .code      (out_v_src),
+    .select    (out_select[8:6]),
     .alu_reg   (alu_reg),
     .mul_reg   (mul_reg),
     .route_reg (route_reg),
@@ -331,7 +327,7 @@ module kieserite_pe #(
   );
 
   kieserite_link_mux u_out_dw (
-    .code      (out_dw_src),
+    .select    (out_select[11:9]),
     .alu_reg   (alu_reg),
     .mul_reg   (mul_reg),
     .route_reg (route_reg),
@@ -339,7 +335,7 @@ module kieserite_pe #(
   );
 
   kieserite_link_mux u_out_de (
-    .code      (out_de_src),
+    .select    (out_select[14:12]),
     .alu_reg   (alu_reg),
     .mul_reg   (mul_reg),
     .route_reg (route_reg),

@@ -29,6 +29,8 @@ module kieserite_tile #(
   localparam int ARRAY_WIDTH      = 67;
   localparam int LD_EN            = 67;
   localparam int ST_EN            = 68;
+  // link selects of an all-zero entry: every link carries the ALU register
+  localparam logic [14:0] LINK_SELECT_RESET = 15'b001_001_001_001_001;
 
   logic        ctx_write_en;
   logic        ctx_write_row;
@@ -68,6 +70,8 @@ module kieserite_tile #(
 
   logic [76:0] next_entry_ls;
   logic [76:0] ctx_ls;
+  logic [14:0] next_select_ls;
+  logic [14:0] select_ls;
   logic [29:0] request;
   logic [15:0] load_data;
   logic [15:0] store_data;
@@ -186,12 +190,22 @@ module kieserite_tile #(
     .column      (load_column)
   );
 
+  // decode the link selects ahead of the context register
+  // The link outputs leave the tile within 1.0 ns of the clock, so their
+  // selects come one-hot from registers rather than through a decoder.
+  kieserite_link_decode u_link_decode_ls (
+    .entry  (next_entry_ls),
+    .select (next_select_ls)
+  );
+
   // register the entry for the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctx_ls <= '0;
+      ctx_ls    <= '0;
+      select_ls <= LINK_SELECT_RESET;
     end else if (run_next) begin
-      ctx_ls <= next_entry_ls;
+      ctx_ls    <= next_entry_ls;
+      select_ls <= next_select_ls;
     end
   end
 
@@ -222,6 +236,7 @@ module kieserite_tile #(
     .start   (start_event),
     .run     (run),
     .ctx     (ctx_ls),
+    .out_select (select_ls),
     .link_w  (mesh_w_in[16:0]),
     .link_e  (mesh_e_in[16:0]),
     .link_v  (ls_link_v),
@@ -247,6 +262,8 @@ module kieserite_tile #(
   if (PE_ROWS == 2) begin : g_row_1
     logic [ARRAY_WIDTH-1:0] next_entry;
     logic [ARRAY_WIDTH-1:0] ctx;
+    logic [14:0]            next_select;
+    logic [14:0]            select;
     logic [16:0]            out_w;
     logic [16:0]            out_e;
     logic [16:0]            out_v;
@@ -268,12 +285,19 @@ module kieserite_tile #(
       .column      ()
     );
 
+    kieserite_link_decode u_link_decode (
+      .entry  ({{(LOAD_STORE_WIDTH - ARRAY_WIDTH){1'b0}}, next_entry}),
+      .select (next_select)
+    );
+
     // register the entry for the next cycle
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ctx <= '0;
+        ctx    <= '0;
+        select <= LINK_SELECT_RESET;
       end else if (run_next) begin
-        ctx <= next_entry;
+        ctx    <= next_entry;
+        select <= next_select;
       end
     end
 
@@ -283,6 +307,7 @@ module kieserite_tile #(
       .start   (start_event),
       .run     (run),
       .ctx     ({{(LOAD_STORE_WIDTH - ARRAY_WIDTH){1'b0}}, ctx}),
+      .out_select (select),
       .link_w  (mesh_w_in[33:17]),
       .link_e  (mesh_e_in[33:17]),
       .link_v  (ls_out_v),

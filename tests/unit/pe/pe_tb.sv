@@ -74,6 +74,14 @@ module pe_tb;
     forever #5 clk = !clk;
   end
 
+  // Decode the link selects from the same context, as the tile does a cycle ahead
+  wire [14:0] out_select;
+
+  kieserite_link_decode u_link_decode (
+    .entry  (ctx),
+    .select (out_select)
+  );
+
   // Load-store PE and array PE with the same inputs
   kieserite_pe #(.LOAD_STORE(1'b1)) dut_0 (
     .clk     (clk),
@@ -81,6 +89,7 @@ module pe_tb;
     .start   (start),
     .run     (run),
     .ctx     (ctx),
+    .out_select (out_select),
     .link_w  (link_w),
     .link_e  (link_e),
     .link_v  (link_v),
@@ -105,6 +114,7 @@ module pe_tb;
     .start   (start),
     .run     (run),
     .ctx     (ctx),
+    .out_select (out_select),
     .link_w  (link_w),
     .link_e  (link_e),
     .link_v  (link_v),
