@@ -353,10 +353,27 @@ module kieserite_config (
     end
   end
 
+  // Pick the parameter to send
+  // The 5-bit index is compared against each of the 20 entries, so no read
+  // reaches past the table.
+  logic        emit_written;
+  logic [15:0] emit_value;
+
+  always_comb begin
+    emit_written = 1'b0;
+    emit_value   = '0;
+    for (int entry = 0; entry < PARAMS; entry++) begin
+      if (emit_index == 5'(entry)) begin
+        emit_written = param_written[entry];
+        emit_value   = param_value[entry];
+      end
+    end
+  end
+
   // Send the parameters down the chain
-  assign param_beat = {param_written[emit_index], KIND_PARAM, param_tile, packet_slot, 1'b0,
-                       emit_index, 16'b0, param_value[emit_index]};
-  assign emit_advance = (state == EMIT) && (!param_written[emit_index] || param_beat_ready);
+  assign param_beat = {emit_written, KIND_PARAM, param_tile, packet_slot, 1'b0,
+                       emit_index, 16'b0, emit_value};
+  assign emit_advance = (state == EMIT) && (!emit_written || param_beat_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -410,7 +427,7 @@ module kieserite_config (
       beat_next = kernel_beat;
     end else if (loader_beat[45]) begin
       beat_next = loader_beat;
-    end else if (state == EMIT && param_written[emit_index]) begin
+    end else if (state == EMIT && emit_written) begin
       beat_next = param_beat;
     end else begin
       beat_next = '0;
