@@ -60,3 +60,17 @@ define draw_layout
 	PICTURE_DEF=$(1) PICTURE_LEFS='$(2)' PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(dir $(3))logs/picture.log 2>&1 || { tail -n 20 $(dir $(3))logs/picture.log; exit 1; }
 endef
+
+# Equivalence
+# $(call prove_equivalence,TOP,RTL,NETLIST,LIBS,BLACKBOXES,RESULTS) proves a netlist of the flow equal to
+# the RTL, with the synthesis stages beside the netlist as hints and the job tools/equivalence/TOP.yaml.
+# The scan outputs, which the RTL ties off, are taken off both sides. Any exit but 0 fails the recipe,
+# because a real difference can also end without an answer.
+EQUIVALENCE_REMOVED_PORTS := scan_out
+
+define prove_equivalence
+	SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) \
+	  tools/equivalence/prove.sh --top $(1) --netlist $(3) --stages $(dir $(3))stages \
+	  $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	  $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--remove-port $(port)) --threads $(THREADS) --results $(6) $(2)
+endef
