@@ -1,0 +1,36 @@
+# Tile finish
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. timing.tcl]
+set start [clock seconds]
+set design kieserite_tile
+set results_dir [env_or RESULTS_DIR $repo_dir/build/$design]
+set reports_dir [env_or REPORTS_DIR $results_dir/reports]
+file mkdir $reports_dir
+
+read_corners
+read_db $results_dir/6_route.odb
+read_built_timing [find_sdc $design]
+
+# Fill the rows
+# Decap cells stay out, because beside routed wires they break the Metal1 spacing rule.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Write the database, DEF and netlist before extraction, which drops the router's patches
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+write_verilog -remove_cells $fill_cells $results_dir/final.v
+
+# Time the extracted layout at both corners
+# The constraints are read between two reads of the parasitics, because the mean clock
+# arrival needs the wires and the SDC's output loads count only once the SPEF is read again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+read_built_timing [find_sdc $design]
+read_spef $results_dir/final.spef
+report_stage final
+stage_done finish $start

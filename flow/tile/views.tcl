@@ -1,0 +1,52 @@
+# Tile views
+
+source [file join [file dirname [info script]] .. common.tcl]
+set start [clock seconds]
+set design kieserite_tile
+set results_dir [env_or RESULTS_DIR $repo_dir/build/$design]
+set corner [env_or CORNER slow]
+
+# Read one corner only
+# With several corners loaded, the fast view would take the slow clock-to-output and
+# hide hold misses at the top.
+array set corner_lib {
+  slow sg13g2_stdcell_slow_1p08V_125C.lib
+  typ sg13g2_stdcell_typ_1p20V_25C.lib
+  fast sg13g2_stdcell_fast_1p32V_m40C.lib
+}
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_liberty $platform_dir/lib/$corner_lib($corner)
+read_db $results_dir/final.odb
+
+# Drop the input drivers from a run-time copy of the constraints
+# A driving cell on the clock port would be counted into every arc of the model.
+set sdc_copy $results_dir/${design}_views_$corner.sdc
+set in [open [find_sdc $design]]
+set out [open $sdc_copy w]
+foreach line [split [read $in] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $out $line
+  }
+}
+close $in
+close $out
+
+# Time the extracted layout with its tree
+# The constraints are read between two reads of the parasitics, because the mean clock
+# arrival needs the wires and the SDC's output loads count only once the SPEF is read again.
+set spef $results_dir/${design}_views_$corner.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc_copy
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+# Write the timing model, and the abstract once
+write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+}
+stage_done "views $corner" $start

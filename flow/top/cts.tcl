@@ -1,0 +1,53 @@
+# Top clock trees
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. timing.tcl]
+set start [clock seconds]
+set design kieserite
+set tile_design kieserite_tile
+set results_dir [env_or RESULTS_DIR $repo_dir/build/$design]
+set tile_dir [env_or TILE_RESULTS_DIR $repo_dir/build/$tile_design]
+set reports_dir [env_or REPORTS_DIR $results_dir/reports]
+file mkdir $reports_dir
+
+read_corners [list $tile_dir/$tile_design.lef $sram_dir/lef/$sram_cell.lef] \
+  [list $tile_dir/${tile_design}_slow.lib $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib] \
+  [list $tile_dir/${tile_design}_fast.lib $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
+read_db $results_dir/4_place.odb
+read_timing [find_sdc $design]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Build both trees
+# The core tree runs from the clock pin at the west end of the tile row along the
+# strip below the tiles, and balances each tile's clock pin by the latency that its
+# timing view gives against the top's registers and the SRAMs. The fabric tree stays
+# in the south-west with its registers.
+clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  {*}[env_or CTS_ARGS ""]
+set_propagated_clock [all_clocks]
+stage_done clock_tree_synthesis $start
+
+# Read the constraints again against the trees
+read_built_timing [find_sdc $design]
+estimate_parasitics -placement
+report_stage cts_before_repair
+
+# Repair setup, then hold at both corners
+# The SRAMs' hold times at the fast corner need the larger margin.
+repair_timing -setup -setup_margin [env_or SETUP_SLACK_MARGIN 0.05]
+repair_timing -hold -hold_margin [env_or HOLD_SLACK_MARGIN 0.1]
+stage_done repair_timing $start
+
+# Legalise
+detailed_placement
+check_placement
+
+# Report against the mean arrival of the repaired trees
+read_built_timing [find_sdc $design]
+estimate_parasitics -placement
+report_stage cts
+report_cts -out_file $reports_dir/cts.rpt
+
+write_db $results_dir/5_cts.odb
+write_def $results_dir/5_cts.def
+stage_done cts $start

@@ -1,0 +1,103 @@
+# Top placement
+
+source [file join [file dirname [info script]] .. common.tcl]
+set start [clock seconds]
+set design kieserite
+set tile_design kieserite_tile
+set results_dir [env_or RESULTS_DIR $repo_dir/build/pd_top]
+set tile_dir [env_or TILE_RESULTS_DIR $repo_dir/build/pd_tile]
+set reports_dir [env_or REPORTS_DIR $results_dir/reports]
+file mkdir $reports_dir
+
+read_views [list $tile_dir/$tile_design.lef $sram_dir/lef/$sram_cell.lef] \
+  [list $tile_dir/${tile_design}_slow.lib $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
+read_db $results_dir/3_pdn.odb
+read_timing [find_sdc $design]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Swap every flop for its scan twin
+source $flow_dir/scan/swap.tcl
+source $flow_dir/scan/stitch.tcl
+scan_swap scan_en
+global_connect
+
+# Place globally, weighting nets by timing
+# The west region's rows are over 60 % full, and at a lower target density the
+# placer spills cells into the rows east of tile 5, millimetres from their nets.
+set density [env_or PLACE_DENSITY 0.72]
+global_placement -timing_driven -density $density
+stage_done global_placement $start
+
+# Stitch the top's own chains by location
+# Chains 0 to 3 run through the tiles and are stitched there.
+scan_stitch {clk {4 5} fabric_clk {6}} $results_dir
+global_connect
+
+# Buffer every signal port, then refine the placement
+buffer_ports -inputs -outputs
+global_placement -incremental -timing_driven -density $density
+stage_done incremental_placement $start
+
+# Repair slew, load and fanout on the placed wires
+estimate_parasitics -placement
+repair_design
+
+# Legalise
+detailed_placement
+stage_done detailed_placement $start
+
+# Repair setup at the slow corner with ideal clocks
+# The margin is kept for the skew of the tree and for the routed wires.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [env_or SETUP_SLACK_MARGIN 0.1]
+detailed_placement
+check_placement
+stage_done repair_timing $start
+
+# Report area and slow-corner timing
+estimate_parasitics -placement
+report_design_area
+report_design_area > $reports_dir/place_area.rpt
+
+# Report the top's own cells against the rows west of tile 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tile_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_design} {
+    lappend tile_x [[$inst getBBox] xMin]
+  }
+}
+set west_edge [lindex [lsort -integer $tile_x] 0]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $west_edge} {
+    set row_area [expr {$row_area + double(min([$box xMax], $west_edge) - [$box xMin]) * [$box dy]}]
+  }
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [[$inst getBBox] xMin] >= $west_edge} { continue }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set west_report [format "west region: %.0f um2 of cells in %.0f um2 of rows, %.1f %% utilization" \
+  [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100.0 * $cell_area / $row_area}]]
+puts $west_report
+set channel [open $reports_dir/place_area.rpt a]
+puts $channel $west_report
+close $channel
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -max -digits 3 > $reports_dir/place_timing.rpt
+report_tns -max -digits 3 >> $reports_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format end >> $reports_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format short >> $reports_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} -digits 3 \
+  >> $reports_dir/place_timing.rpt
+
+write_db $results_dir/4_place.odb
+write_def $results_dir/4_place.def
+write_verilog $results_dir/4_place.v
+stage_done place $start
