@@ -11,6 +11,7 @@ TESTS := fifo:tb_async_fifo stream:tb_stream control:tb_control
 .PHONY: sim lint clean
 
 sim:
+	@mkdir -p $(BUILD)
 	@for test in $(TESTS); do \
 	  list=$${test%%:*}; top=$${test##*:}; \
 	  echo "== $$top"; \
