@@ -69,9 +69,11 @@ set_input_delay {*}$outside -max 3.0 [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en test_mode}]
 
 # Mesh links
-# A neighbor's link register reaches its edge pin within 1.2 ns. The channel (0.1 ns) and the skew
-# between adjacent tiles (0.2 ns) come on top, so a link arrives 1.5 ns after the mean clock.
-set mesh_launch 1.2
+# A neighbor's link register reaches its edge pin within 1.4 ns. The channel (0.1 ns) and the skew
+# between adjacent tiles (0.2 ns) come on top, so a link arrives 1.7 ns after the mean clock.
+# The launch side was first given 1.2 ns; the routed tile needed 1.26 ns to reach its far pin, 250 um
+# from the link registers, while the capture side kept 1.2 ns of slack, so 0.2 ns moved across.
+set mesh_launch 1.4
 set mesh_in [get_ports {mesh_w_in* mesh_e_in*}]
 set mesh_out [get_ports {mesh_w_out* mesh_e_out*}]
 set_input_delay {*}$outside -max [expr {$mesh_launch + 0.1 + 0.2}] $mesh_in

@@ -128,6 +128,8 @@ Neighbor path
 
 A value made in one PE is an operand at every neighbor in the next cycle, also across a tile edge. The link registers are the PE's result registers, so the whole cycle is shared between the launching tile, the channel and the capturing tile.
 
+The launch side was first given 1.2 ns. In the routed tile the link registers sit near the middle of the tile, so the far edge pin is about 250 um away and the launch took 1.26 ns, while the capture side kept 1.2 ns of slack. The split was therefore moved by 0.2 ns toward the launch (see ``runs/tile_neighbor_budget.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -139,8 +141,8 @@ A value made in one PE is an operand at every neighbor in the next cycle, also a
      - -0.20
    * - Skew between adjacent tiles
      - -0.20
-   * - Clock-to-output, link select and drive to the east pin
-     - -1.20
+   * - Clock-to-output, link select and drive to the far edge pin
+     - -1.40
    * - Channel (20 um)
      - -0.10
    * - OCV, 5% of the data path
@@ -150,7 +152,7 @@ A value made in one PE is an operand at every neighbor in the next cycle, also a
    * - Scan flip-flop setup
      - -0.35
    * - Left for the west pin, operand and predicate select, add or compare, saturation and merge
-     - 4.22
+     - 4.02
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -165,13 +167,13 @@ The tile's SDC turns these budgets into port delays counted from the mean clock 
      - Output delay
      - Reason
    * - ``mesh_*_in``
-     - 1.5 ns
+     - 1.7 ns
      -
-     - 1.2 ns launch, 0.1 ns channel, 0.2 ns adjacent skew
+     - 1.4 ns launch, 0.1 ns channel, 0.2 ns adjacent skew
    * - ``mesh_*_out``
      -
-     - 5.466 ns
-     - 1.2 ns from the link register to the pin
+     - 5.266 ns
+     - 1.4 ns from the link register to the pin
    * - ``lsu_req_w_out`` slot 0
      -
      - 5.666 ns

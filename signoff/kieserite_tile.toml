@@ -44,11 +44,11 @@ input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["mesh_w_in", "mesh_e_in"]
-input_ns = [0.0, 1.5]
+input_ns = [0.0, 1.7]
 
 [[timing.port]]
 name = ["mesh_w_out", "mesh_e_out"]
-output_ns = [0.0, 5.466]
+output_ns = [0.0, 5.266]
 
 [[timing.port]]
 name = ["lsu_req_e_in"]
