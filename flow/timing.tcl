@@ -164,3 +164,46 @@ proc loosen_route_knots {report} {
   puts "$moved cells moved by a site at leftover router violations"
   return $moved
 }
+
+# Count what the finished layout leaves unconnected
+# A signal net with two or more pins and no wiring is unrouted; a cell whose supply
+# pin has no net, or a grid shape cut off from the rest, is an unconnected supply.
+# Both go to final_checks.rpt, which the flow check reads.
+proc report_connectivity {reports_dir} {
+  set block [ord::get_db_block]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+
+  set floating {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+
+  set grid_faults {}
+  foreach name {VDD VSS} {
+    if {[catch {check_power_grid -net $name -error_file $reports_dir/grid_$name.rpt} message]} {
+      lappend grid_faults "$name: $message"
+    }
+  }
+
+  set report [open $reports_dir/final_checks.rpt w]
+  puts $report "unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
+  puts $report "unconnected_supply_pins [llength $floating] [lrange $floating 0 9]"
+  puts $report "grid_faults [llength $grid_faults] $grid_faults"
+  close $report
+  puts "connectivity: [llength $unrouted] unrouted nets, [llength $floating] unconnected supply pins, [llength $grid_faults] grid faults"
+}

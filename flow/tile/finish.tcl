@@ -18,6 +18,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement
+report_connectivity $reports_dir
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_db $results_dir/final.odb

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Flow results of one level against the pending list
+
+Reads the final reports that the layout flow writes for a level and fails on
+negative setup or hold slack, an unrouted net, an unconnected supply or a router
+violation, unless signoff/pending lists the item under its own key
+(flow_LEVEL_ITEM). A listed item that no longer fails also fails, so that the
+list stays true.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def read_pending(path):
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        rows[key] = reason.strip()
+    return rows
+
+
+def read_timing(reports):
+    text = (reports / "final_timing.rpt").read_text()
+    match = re.match(r"final: setup WNS (\S+) ns TNS (\S+) ns \(slow\), hold WNS (\S+) ns \(fast\) (\S+) ns \(slow\)", text)
+    if not match:
+        raise ValueError("final_timing.rpt has no final slack line")
+    setup, total, hold_fast, hold_slow = (float(value) for value in match.groups())
+    return {
+        "setup": (setup >= 0.0, f"WNS {setup:+.3f} ns, TNS {total:.3f} ns at the slow corner"),
+        "hold": (min(hold_fast, hold_slow) >= 0.0, f"WNS {hold_fast:+.3f} ns fast, {hold_slow:+.3f} ns slow"),
+    }
+
+
+def read_checks(reports):
+    found = {}
+    for line in (reports / "final_checks.rpt").read_text().splitlines():
+        name, _, rest = line.partition(" ")
+        count, _, names = rest.partition(" ")
+        found[name] = (int(count), names)
+    items = {}
+    for item, name in (("unrouted", "unrouted_nets"), ("supply", "unconnected_supply_pins"), ("grid", "grid_faults")):
+        if name not in found:
+            raise ValueError(f"final_checks.rpt has no {name} line")
+        count, names = found[name]
+        items[item] = (count == 0, f"{count} {name.replace('_', ' ')}" + (f" ({names})" if count else ""))
+    return items
+
+
+def read_violations(reports):
+    report = reports / "route_drc.rpt"
+    if not report.exists():
+        raise ValueError("route_drc.rpt is missing")
+    count = report.read_text().count("violation type:")
+    return {"drc": (count == 0, f"{count} router violations")}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("level", help="design name, such as kieserite_tile")
+    parser.add_argument("reports", type=Path, help="the level's reports folder")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    print(f"check_flow: {args.level} from {args.reports}")
+    pending = read_pending(args.pending)
+    items = {}
+    failed = 0
+    for reader in (read_timing, read_checks, read_violations):
+        try:
+            items.update(reader(args.reports))
+        except (OSError, ValueError) as error:
+            print(f"FAIL  {reader.__name__}: {error}")
+            failed += 1
+
+    for item, (good, text) in items.items():
+        key = f"flow_{args.level}_{item}"
+        if good and key in pending:
+            print(f"FAIL  {item}: {text}, but {key} is still listed as pending")
+            failed += 1
+        elif good:
+            print(f"PASS  {item}: {text}")
+        elif key in pending:
+            print(f"OPEN  {item}: {text} (listed: {pending[key]})")
+        else:
+            print(f"FAIL  {item}: {text}, not listed in {args.pending}")
+            failed += 1
+
+    print(f"check_flow: {args.level}: {len(items) - failed if failed <= len(items) else 0} of {len(items)} items pass or are listed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
