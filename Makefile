@@ -174,3 +174,58 @@ clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 
 FORCE:
+
+# Checks
+# ci runs what continuous integration runs: the model, the unit benches, sign-off's function checks,
+# the layout of both levels through routing, sign-off's early checks on the placed layouts, and the
+# project's floorplan, flow, equivalence and scan checks on the routed ones.
+SIGNOFF ?= signoff
+CHECKS_DIR := $(BUILD)/checks
+
+.PHONY: ci check-model check-units check-function check-early check-floorplan check-flow check-scan
+.PHONY: equiv equiv-tile equiv-top
+
+ci: check-model check-units check-function layout check-early check-floorplan check-flow equiv check-scan
+
+check-model:
+	python3 model/test_model.py
+	python3 model/fir.py
+
+check-units:
+	$(MAKE) -C tests/unit/pe sim
+	$(MAKE) -C tests/unit/tile sim
+	$(MAKE) -C tests/unit/memory sim
+	$(MAKE) -C tests/unit/top sim
+
+check-function:
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants --out $(CHECKS_DIR)/function/$(TILE) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/function/$(TOP) -j $(THREADS)
+
+check-early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
+	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TILE) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TOP) -j $(THREADS)
+
+check-floorplan: $(TILE_DIR)/6_route.odb $(TOP_DIR)/6_route.odb
+	python3 scripts/check_floorplan.py tile $(TILE_DIR)/6_route.def
+	python3 scripts/check_floorplan.py top $(TOP_DIR)/6_route.def --tile-lef $(TILE_DIR)/$(TILE).lef
+
+check-flow: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	python3 scripts/check_flow.py $(TILE) $(TILE_DIR)/reports
+	python3 scripts/check_flow.py $(TOP) $(TOP_DIR)/reports
+
+# Scan shift through every chain, the tile's alone and the top's with all six tiles
+check-scan: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	python3 scripts/scan_shift/scan_shift.py --netlist $(TILE_DIR)/final.v --chains $(TILE_DIR)/scan_chains.json \
+	  --expect 0,1,2,3 --build $(CHECKS_DIR)/scan/$(TILE)
+	python3 scripts/scan_shift/scan_shift.py --netlist $(TOP_DIR)/final.v --chains $(TOP_DIR)/scan_chains.json \
+	  --macro-netlist $(TILE_DIR)/final.v --tile-chains $(TILE_DIR)/scan_chains.json \
+	  --expect 0,1,2,3,4,5,6 --build $(CHECKS_DIR)/scan/$(TOP)
+
+# Equivalence of the last netlist of the flow with the RTL
+equiv: equiv-tile equiv-top
+
+equiv-tile: $(TILE_DIR)/final.odb
+	$(call prove_equivalence,$(TILE),$(TILE_RTL),$(TILE_DIR)/final.v,$(TILE_LIBS),$(TILE_BLACKBOXES),$(BUILD)/equiv/$(TILE))
+
+equiv-top: $(TOP_DIR)/final.odb
+	$(call prove_equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/$(TOP))
