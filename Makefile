@@ -229,3 +229,20 @@ equiv-tile: $(TILE_DIR)/final.odb
 
 equiv-top: $(TOP_DIR)/final.odb
 	$(call prove_equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/$(TOP))
+
+# Sign-off
+# Every level from its sources to GDS, then the sign-off command on the tile and the top, and the
+# project's own checks. Each step runs even when an earlier one fails; the target fails at the end.
+.PHONY: signoff pictures
+
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) -k check-floorplan check-flow check-scan equiv || status=1; \
+	exit $$status
+
+# Pictures for the documents, drawn from the routed layouts
+pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
+	convert $(TOP_DIR)/final.png -resize 1200x doc/images/kieserite.png
+	convert $(TILE_DIR)/final.png -resize 400x doc/images/kieserite_tile.png

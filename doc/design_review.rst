@@ -93,6 +93,23 @@ The plan was reviewed before design work by reviewers who took no part in it and
      - Each status packet carries an 8-bit completion number, and IRQ_ACK returns it. ``irq_done`` stays high while the latest completion is not acknowledged.
      - Bench run ``kernels``
 
+The floorplan was later changed from three SRAM columns to two, which moves data banks 6 and 7 one column away from the crossbar, against the fix of R10. That change was worked through in the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - Three SRAM columns force a west region of 1.42 mm whose rows are 36.5% full at placement, about 48% after scan and the tree, far under the 62% target and wider than the strip needs. Two columns put banks 6 and 7 about 480 um further from the crossbar, on the stage from the SRAM to the bank read register (5.2 ns of clock-to-output) and on the crossbar stage into the SRAM pins.
+     - moderate
+     - Banks 6 and 7 sit at the north end of the far column, and the far column is stacked from the same top edge as the near one, so that their pin channels line up. Since R13 the return multiplexer has a cycle of its own, so only the read register stage must reach the far banks.
+     - Placed and routed top timing: bank read registers of banks 6 and 7 at +0.59 and +0.41 ns after placement, top setup slack +0.257 ns at sign-off (``runs/top_sram_columns.rst``); flat timing (not yet run)
+
 The review also worked through these items and found them sound: load-to-use of 5 cycles for every tile with the SRAM's 5.19 ns clock-to-output at the slow corner, the slot shifting and requester numbering, the start countdown, Q15 rounding and the -1 x -1 saturation, 480 context words per kernel within two banks, four 17-bit links per tile edge, edge pin counts against the Metal3 tracks, straight 20 um channel crossings, the crossbar and multiplier stages, the 1.5% plus 1.5% IR-drop split, and hold buffers against the SRAM hold times (tight, near 2%).
 
 In the FIR schedule the windows that end before the first sample arrives produce outputs for negative indices. The schedule writes them to a guard area in front of the output array, and the reference model checks that no store lands outside the output array and its guard area.

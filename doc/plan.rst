@@ -205,7 +205,9 @@ Inputs on ``s_axis`` and ``m_axis_tready`` have 4.0 ns of input delay, and the s
 Floorplan
 ---------
 
-The die is an east-west strip of about 5.1 x 1.22 mm (6.2 mm2, aspect 4.2:1), under 7 mm2, because the front-end block lies to the north and the CPU subsystem to the south. Tiles of about 0.58 x 1.16 mm stand in one row from tile 0 in the west to tile 5 in the east, with 20 um channels, so every net between tiles crosses a channel straight. The top's logic and the twelve SRAMs (416.64 x 118.78 um, 0.05 mm2 each) fill a west region of about 1.4 x 1.16 mm at 62% utilization. The SRAMs stand in facing pairs with their pin edges toward a logic channel. The data banks are next to the crossbar and request registers, which sit along tile 0's west edge, and the context banks are at the far west. The feeders, FIFOs and configuration logic sit in the south-west, next to the stream pins. A strip of about 30 um below the tile row carries the core clock trunk, reset and test controls to each tile's south pins.
+The die is an east-west strip of 4.95 x 1.21 mm (5.97 mm2, aspect 4.1:1), under 7 mm2, because the front-end block lies to the north and the CPU subsystem to the south. Tiles of 0.605 x 1.164 mm stand in one row from tile 0 in the west to tile 5 in the east, with 19.68 um channels (41 sites), so every net between tiles crosses a channel straight. The tile outline follows from its synthesized cell area at 56% of the core, which the scan flops, the clock tree and repair raise to about 64%, under the 66% target.
+
+The top's logic and the twelve SRAMs (416.64 x 118.78 um, 0.05 mm2 each) fill a west region of about 1.35 x 1.16 mm. The SRAMs stand in two columns of facing pairs with their pin edges toward 80 um logic channels. Six data banks fill the column next to the crossbar and request registers, which sit along tile 0's west edge. The far column holds data banks 6 and 7 at its north end and the four context banks below them, which only the loader reads. Both columns are stacked from the same top edge, so that their pin channels line up, and stand 60 um apart with no rows between them. The SRAMs block Metal2 and Metal4, so that gap is the only north-south passage west of the crossbar (``runs/top_sram_columns.rst``). The feeders, FIFOs and configuration logic sit in the south-west, next to the stream pins. A strip of about 30 um below the tile row carries the core clock trunk, reset and test controls to each tile's south pins, with soft placement blockages that keep the top's logic out of it (``runs/top_trunk_strip.rst``). Each tile's reset synchronizer and tie cell stand in the strip below that tile.
 
 Tile pins lie on the west and east edges at matching offsets, so that the pin a tile drives on its east edge lines up with the pin the next tile reads on its west edge. The mesh links are placed near mid-height, where the two PE rows meet. Clock, reset, ``scan_en`` and ``test_mode`` enter on the south edge. Stream, interrupt, fabric clock, fabric reset and scan pins lie on the west third of the die's south edge, and the core clock and reset enter on the south edge at the west end of the tile row.
 
@@ -230,4 +232,4 @@ Sizes
      - 12 x 0.0495 mm2
      - 8 data banks, 4 context banks
 
-Utilization targets are 66% in the tiles and 62% at the top, measured over each level's own core area.
+Utilization targets are 66% in the tiles and 62% at the top, measured over the rows that each level's own cells may use.

@@ -109,3 +109,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the lockup latches are inserted by the layout flow"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch ends each scan chain, so that the next flop, clocked later, still takes the last bit"

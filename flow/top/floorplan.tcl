@@ -238,7 +238,7 @@ foreach tile $tiles {
   dict for {master_name iterms} $tied {
     set master [[ord::get_db] findMaster $master_name]
     set tie [odb::dbInst_create $block $master tie_${index}_west_$master_name]
-    set tie_net [odb::dbNet_create $block tie_${index}_west_$master_name]
+    set tie_net [odb::dbNet_create $block tie_${index}_west_${master_name}_net]
     foreach tie_pin [$tie getITerms] {
       if {[$tie_pin isOutputSignal]} {
         $tie_pin connect $tie_net

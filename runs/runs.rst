@@ -1,0 +1,128 @@
+Runs
+====
+
+One row per layout run that decided something. Setup figures are at the slow corner and hold figures at the fast corner. "Flow" figures are the router's own timing after extraction; "sign-off" figures are ``signoff run --only slack,electrical`` on the same layout. Area is the standard-cell area with the level's utilization over its free rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - Router violations
+     - Area
+     - Record
+   * - T1
+     - tile
+     - clock tree
+     - -0.276
+     - -57.9
+     - +0.055
+     - -
+     - -
+     - 409,000 um2, 62%
+     - ``tile_clock_tree.rst``
+   * - T2
+     - tile
+     - clock tree
+     - -0.186
+     - -51
+     - +0.02
+     - -
+     - -
+     - -
+     - ``tile_clock_tree.rst``
+   * - T4
+     - tile
+     - final, extracted
+     - -0.163 (sign-off -0.133)
+     - -25.8
+     - +0.009
+     - 0
+     - 0
+     - 433,593 um2, 63%
+     - ``tile_neighbor_budget.rst``
+   * - T7
+     - tile
+     - final, extracted
+     - -0.082 (sign-off -0.056)
+     - -16.0
+     - +0.024
+     - 0
+     - 0
+     - 434,000 um2, 64%
+     - ``tile_neighbor_budget.rst``
+   * - T8
+     - tile
+     - final, extracted
+     - -0.072 (sign-off +0.011)
+     - -12.8
+     - +0.021 (sign-off +0.070)
+     - 0
+     - 0
+     - 439,787 um2, 64.2%
+     - ``tile_neighbor_budget.rst``
+   * - P1
+     - top
+     - global route, failed
+     - -0.942 (tree)
+     - -78
+     - +0.081
+     - 401 nets across the strip
+     - -
+     - -
+     - ``top_trunk_strip.rst``
+   * - P2
+     - top
+     - global route, failed
+     - -2.204 (tree)
+     - -1,044
+     - -1.41
+     - failed
+     - -
+     - -
+     - ``top_trunk_strip.rst``
+   * - P3
+     - top
+     - clock tree
+     - +0.454
+     - 0
+     - +0.100
+     - -
+     - -
+     - -
+     - ``top_trunk_strip.rst``
+   * - P4
+     - top
+     - final, extracted
+     - -0.593
+     - -7.8
+     - +0.083
+     - 0
+     - 0
+     - -
+     - ``top_sram_columns.rst``
+   * - P5
+     - top
+     - final, extracted
+     - +0.338
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - -
+     - ``top_sram_columns.rst``
+   * - P8
+     - top
+     - final, extracted
+     - +0.283 (sign-off +0.257)
+     - 0
+     - +0.073 (sign-off +0.055)
+     - 0
+     - 0
+     - 408,111 um2, 55.3% (62.3% of the west region)
+     - ``top_sram_columns.rst``
