@@ -350,9 +350,10 @@ module kieserite_tb;
     endfunction
 
     function string describe_flags(logic [31:0] w);
-      return $sformatf({"conflict %0d bank %0d requester %0d framing %0d bad-command %0d slot-busy %0d ",
-                        "feeder-busy %0d not-loaded %0d other %0h"},
-                       w[0], w[3:1], w[6:4], w[8], w[9], w[10], w[11], w[12], {w[31:13], w[7]});
+      return {$sformatf("conflict %0d bank %0d requester %0d framing %0d bad-command %0d ", w[0], w[3:1], w[6:4], w[8],
+                        w[9]),
+              $sformatf("slot-busy %0d feeder-busy %0d not-loaded %0d other %0h", w[10], w[11], w[12],
+                        {w[31:13], w[7]})};
     endfunction
 
     function void check_status(rx_packet p, bit reply, int slot, string what);
@@ -366,10 +367,10 @@ module kieserite_tb;
       end
       word0 = {4'ha, 3'b000, 1'(slot), 8'(expected_completion), 7'h00, reply, 8'h00};
       check(p.words[0] === word0,
-            $sformatf({"%s: status word 0 expected %08h (slot %0d, completion %0d, reply %0d), ",
-                       "seen %08h (slot %0d, completion %0d, reply %0d)"},
-                      what, word0, slot, expected_completion & 255, reply, p.words[0], p.words[0][24],
-                      p.words[0][23:16], p.words[0][8]));
+            {$sformatf("%s: status word 0 expected %08h (slot %0d, completion %0d, reply %0d), ", what, word0, slot,
+                       expected_completion & 255, reply),
+             $sformatf("seen %08h (slot %0d, completion %0d, reply %0d)", p.words[0], p.words[0][24],
+                       p.words[0][23:16], p.words[0][8])});
       word1 = expected_flags();
       check(p.words[1] === word1, $sformatf("%s: status word 1 expected %08h (%s), seen %08h (%s)", what, word1,
                                             describe_flags(word1), p.words[1], describe_flags(p.words[1])));
@@ -466,6 +467,34 @@ module kieserite_tb;
     kernel pending_kernel [$];
     int pending_slot [$];
     int pending_drops [$];
+
+    // Last kernel store to each halfword, printed with a read-back mismatch
+    string store_label [int];
+
+    function void label_stores(kernel k, string what);
+      for (int c = 0; c < 6; c++) begin
+        pattern_t p;
+        walker_t w;
+        p = model.agu_pattern(k, c, 1);
+        w = walker_start(p, 12);
+        for (int t = 0; t < k.run_length; t++)
+          if (k.entry[2 * c][t % k.ii].st_en) begin
+            if (t < 64 && k.note[c][t] != "")
+              store_label[w.address] = $sformatf("%s, tile %0d cycle %0d: %s", what, c, t, k.note[c][t]);
+            else
+              store_label[w.address] = $sformatf("%s, tile %0d cycle %0d", what, c, t);
+            w = walker_next(w, p, 12);
+          end
+      end
+    endfunction
+
+    function string word_story(int address);
+      string text;
+      text = "";
+      if (store_label.exists(2 * address)) text = {text, " [bits 15:0 from ", store_label[2 * address], "]"};
+      if (store_label.exists(2 * address + 1)) text = {text, " [bits 31:16 from ", store_label[2 * address + 1], "]"};
+      return text;
+    endfunction
 
     function void forget_core_state();
       for (int s = 0; s < 2; s++) begin
@@ -583,6 +612,7 @@ module kieserite_tb;
       timeout = 4000 + k.run_length;
       next_status(p, timeout, what);
       model.run(k);
+      label_stores(k, what);
       if (model.ambiguous) fail($sformatf("bench: %s is outside the specification: %s", what, model.ambiguity));
       if (model.dropped != drops)
         fail($sformatf("bench: %s drops %0d tile requests in the model, the schedule plans %0d", what, model.dropped,
@@ -611,19 +641,30 @@ module kieserite_tb;
     endfunction
 
     task feed_in(input pattern_t p, input logic [31:0] data [$]);
+      arm_feed(1'b0, p);
+      feed_data(p, data);
+    endtask
+
+    task arm_feed(input bit egress, input pattern_t p);
       logic [31:0] pattern [3];
       logic [31:0] packet [$];
+      feed_words(p, pattern);
+      packet = {feed_header(egress, p.base), pattern[0], pattern[1], pattern[2]};
+      send_config(packet);
+    endtask
+
+    // Send the data packet for an armed ingress pattern and keep its words in the model memory
+    task feed_data(input pattern_t p, input logic [31:0] data [$]);
       walker_t w;
       int length;
-      feed_words(p, pattern);
-      packet = {feed_header(1'b0, p.base), pattern[0], pattern[1], pattern[2]};
-      send_config(packet);
       send_packet(data, 1'b0);
       w = walker_start(p, 11);
       length = pattern_length(p);
       for (int i = 0; i < data.size(); i++)
         if (i < length) begin
           model.memory[w.address] = data[i];
+          store_label.delete(2 * w.address);
+          store_label.delete(2 * w.address + 1);
           w = walker_next(w, p, 11);
         end else begin
           expected_discard++;
@@ -638,17 +679,18 @@ module kieserite_tb;
     endtask
 
     task feed_out(input pattern_t p, input string what);
-      logic [31:0] pattern [3];
-      logic [31:0] packet [$];
       rx_packet data;
+      arm_feed(1'b1, p);
+      next_data(data, 400 + 3 * pattern_length(p), what);
+      check_feed_out(p, data, what);
+    endtask
+
+    // Compare an egress packet with the model memory along its pattern
+    function void check_feed_out(pattern_t p, rx_packet data, string what);
       walker_t w;
       int length;
       int wrong;
-      feed_words(p, pattern);
-      packet = {feed_header(1'b1, p.base), pattern[0], pattern[1], pattern[2]};
-      send_config(packet);
       length = pattern_length(p);
-      next_data(data, 400 + 3 * length, what);
       if (data == null) return;
       check(!data.aborted && data.words.size() == length,
             $sformatf("%s: read-back packet of %0d words (aborted %0d), expected %0d", what, data.words.size(),
@@ -665,14 +707,14 @@ module kieserite_tb;
           if (data.words[i] !== expected) begin
             wrong++;
             if (wrong <= 8)
-              fail($sformatf("%s: word %0d (bank %0d row %0d) expected %08h, seen %08h", what, w.address,
-                             w.address & 7, w.address >> 3, expected, data.words[i]));
+              fail($sformatf("%s: word %0d (bank %0d row %0d) expected %08h, seen %08h%s", what, w.address,
+                             w.address & 7, w.address >> 3, expected, data.words[i], word_story(w.address)));
           end
         end
         w = walker_next(w, p, 11);
       end
       if (wrong > 8) fail($sformatf("%s: %0d words differ in all", what, wrong));
-    endtask
+    endfunction
 
     task read_back(input int base, input int count, input string what);
       feed_out(make_pattern(base, 1, count - 1), what);
@@ -789,38 +831,220 @@ module kieserite_tb;
 
     // Run alu
 
-    // Row 1 computes operand pairs, row 0 stores each result twice, the second time under the V predicate
-    function kernel pair_kernel(int list [42][5], bit multiply, int region);
+    // Grid kernels of one batch share a filled region. Tile c owns a stripe of 161 words, so the six tiles store to
+    // different banks in every cycle.
+    grid_case_t grid_list [$];
+    int grid_region = 0;
+    int grid_slot_words = 10;
+    int grid_used = 0;
+    bit grid_filled = 1'b0;
+    int grid_kernels = 0;
+
+    function int stripe_base(int region, int column, int offset);
+      return 2 * (region + 161 * column + offset);
+    endfunction
+
+    function void add_case(int op, int a, int b, int psrc = 0, int pneg = 0, bit a_immediate = 1'b0,
+                           bit own_predicate = 1'b0);
+      grid_case_t x;
+      x.op = op;
+      x.a = a & 'hffff;
+      x.b = b & 'hffff;
+      x.psrc = psrc;
+      x.pneg = pneg;
+      x.a_immediate = a_immediate;
+      x.own_predicate = own_predicate;
+      grid_list.push_back(x);
+    endfunction
+
+    function void add_cases(int list [42][5]);
+      for (int i = 0; i < 42; i++)
+        add_case(list[i][0], list[i][1], list[i][2], list[i][3], list[i][4]);
+    endfunction
+
+    // String literals of different lengths are not mixed in ?: here, because the simulator pads the shorter one
+    function string describe_case(grid_case_t x, bit multiply);
+      string name;
+      string text;
+      if (multiply)
+        case (x.op)
+          MUL_Q15: name = "Q15";
+          MUL_INT: name = "int";
+          default: name = $sformatf("mul_op %0d", x.op);
+        endcase
+      else
+        case (x.op)
+          OP_NOP: name = "nop";
+          OP_ADD: name = "add";
+          OP_SUB: name = "sub";
+          OP_AND: name = "and";
+          OP_OR: name = "or";
+          OP_XOR: name = "xor";
+          OP_SHL: name = "shl";
+          OP_SHR: name = "shr";
+          OP_SRA: name = "sra";
+          OP_MIN: name = "min";
+          OP_MAX: name = "max";
+          OP_MOV: name = "mov";
+          OP_SEL: name = "sel";
+          OP_CEQ: name = "ceq";
+          OP_CNE: name = "cne";
+          OP_CLT: name = "clt";
+          OP_CLE: name = "cle";
+          OP_CLTU: name = "cltu";
+          OP_CLEU: name = "cleu";
+          default: name = $sformatf("op %0d", x.op);
+        endcase
+      if (x.a_immediate) text = $sformatf("%s %04h (immediate), %04h", name, x.a, x.b);
+      else text = $sformatf("%s %04h, %04h (immediate)", name, x.a, x.b);
+      text = {text, $sformatf(", predicate source %0d", x.psrc)};
+      if (x.pneg) text = {text, " inverted"};
+      return text;
+    endfunction
+
+    function int grid_index(int round, int j, int n);
+      return (8 * round + j + 3 * n) % grid_list.size();
+    endfunction
+
+    // Start a batch in a region
+    task grid_open(input int region, input int slot_words);
+      grid_flush();
+      grid_region = region;
+      grid_slot_words = slot_words;
+    endtask
+
+    // Take the next slot, reading back and refilling a full region first
+    task grid_slot(output int slot);
+      if (grid_used == 160 / grid_slot_words) grid_flush();
+      if (!grid_filled) begin
+        fill(grid_region, 6 * 161, grid_kernels % 4);
+        grid_filled = 1'b1;
+        grid_used = 0;
+      end
+      slot = grid_used;
+      grid_used++;
+    endtask
+
+    task grid_flush();
+      grid_drain();
+      if (grid_filled && grid_used > 0)
+        read_back(grid_region, 5 * 161 + grid_slot_words * grid_used, "results of the grid kernels");
+      grid_filled = 1'b0;
+      grid_used = 0;
+    endtask
+
+    // Start a grid kernel in the other slot while the last one loads, then wait for the last one
+    string grid_pending [$];
+
+    task grid_run(input kernel k, input string what);
+      slot_kernel[grid_kernels % 2] = k;
+      upload(grid_kernels % 2);
+      start_kernel(grid_kernels % 2);
+      grid_pending.push_back(what);
+      if (grid_pending.size() > 1) finish_kernel(grid_pending.pop_front());
+      grid_kernels++;
+    endtask
+
+    task grid_drain();
+      while (grid_pending.size() > 0) finish_kernel(grid_pending.pop_front());
+    endtask
+
+    // Every PE runs eight cases of the list at its odd entries, from case 8 round + 3 n on, with the route register
+    // captured at the entry before. Row 0 stores its own result and then its partner's, which comes over V. The
+    // store predicate alternates between constant 1 and the result's predicate bit, so that across the PEs every
+    // case is seen both ways.
+    function kernel grid_kernel(bit multiply, int round, int region, int slot);
       kernel k;
-      k = fresh_kernel(16, 16);
-      for (int c = 0; c < 6; c++) begin
-        for (int j = 0; j < 7; j++) begin
-          int i;
+      k = fresh_kernel(16, multiply ? 19 : 18);
+      for (int n = 0; n < 12; n++)
+        for (int j = 0; j < 8; j++) begin
+          grid_case_t x;
           entry_t e;
-          i = 7 * c + j;
-          k.entry[pe(1, c)][2 * j] = capture_entry(list[i][1]);
+          x = grid_list[grid_index(round, j, n)];
+          k.entry[n][2 * j] = capture_entry(x.a_immediate ? x.b : x.a);
           if (multiply) begin
             e = idle_entry();
-            e.mul_op = 2'(list[i][0]);
-            e.mul_a = 4'(SRC_ROUTE);
-            e.mul_b = 4'(SRC_IMM);
-            e.imm = 16'(list[i][2]);
-            e.mul_psrc = 3'(list[i][3]);
-            e.mul_pneg = 1'(list[i][4]);
+            e.mul_op = 2'(x.op);
+            e.mul_a = 4'(x.a_immediate ? SRC_IMM : SRC_ROUTE);
+            e.mul_b = 4'(x.a_immediate ? SRC_ROUTE : SRC_IMM);
+            e.imm = 16'(x.a_immediate ? x.a : x.b);
+            e.mul_psrc = 3'(x.psrc);
+            e.mul_pneg = 1'(x.pneg);
+            if (n % 2 == 0) e.route_src = 4'(SRC_MUL);
+          end else if (x.a_immediate) begin
+            e = alu_entry(x.op, SRC_IMM, SRC_ROUTE, x.a, x.psrc, 1'(x.pneg));
           end else begin
-            e = alu_entry(list[i][0], SRC_ROUTE, SRC_IMM, list[i][2], list[i][3], 1'(list[i][4]));
+            e = alu_entry(x.op, SRC_ROUTE, SRC_IMM, x.b, x.psrc, 1'(x.pneg));
           end
-          k.entry[pe(1, c)][2 * j + 1] = e;
+          k.entry[n][2 * j + 1] = e;
         end
+
+      // A row 0 product reaches the store through the route register, one cycle after the row 1 product
+      for (int c = 0; c < 6; c++) begin
+        int keeper;
+        keeper = pe(0, c);
         for (int e = 0; e < 16; e++)
           k.entry[pe(1, c)][e].out_v = 2'(multiply ? OUT_MUL : OUT_ALU);
-        for (int e = multiply ? 3 : 2; e < 16; e++) begin
-          entry_t s;
-          s = idle_entry();
-          s = stored(s, SRC_V, ((e % 2) == (multiply ? 1 : 0)) ? PRED_ONE : PRED_V);
-          k.entry[pe(0, c)][e] = s;
+        for (int j = 0; j < 8; j++) begin
+          grid_case_t own;
+          grid_case_t partner;
+          bit own_q;
+          bit partner_q;
+          int own_cycle;
+          int partner_cycle;
+          own = grid_list[grid_index(round, j, keeper)];
+          partner = grid_list[grid_index(round, j, pe(1, c))];
+          own_q = own.own_predicate || (j % 2 == 0);
+          partner_q = partner.own_predicate || (j % 2 == 1);
+          own_cycle = multiply ? 2 * j + 4 : 2 * j + 2;
+          partner_cycle = 2 * j + 3;
+          k.entry[keeper][own_cycle % 16] = stored(k.entry[keeper][own_cycle % 16], multiply ? SRC_ROUTE : SRC_ALU,
+                                                   own_q ? (multiply ? PRED_ROUTE : PRED_ALU) : PRED_ONE);
+          k.entry[keeper][partner_cycle % 16] = stored(k.entry[keeper][partner_cycle % 16], SRC_V,
+                                                       partner_q ? PRED_V : PRED_ONE);
+          k.note[c][own_cycle] = $sformatf("PE (0,%0d) %s", c, describe_case(own, multiply));
+          k.note[c][partner_cycle] = $sformatf("PE (1,%0d) %s", c, describe_case(partner, multiply));
+          if (own_q) k.note[c][own_cycle] = {k.note[c][own_cycle], ", stored under its predicate"};
+          if (partner_q) k.note[c][partner_cycle] = {k.note[c][partner_cycle], ", stored under its predicate"};
         end
-        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 15));
+        k.set_store_pattern(c, make_pattern(stripe_base(region, c, 10 * slot), 1, k.run_length - 1));
+      end
+      return k;
+    endfunction
+
+    task run_grid(input bit multiply, input string what);
+      int rounds;
+      rounds = (grid_list.size() + 7) / 8;
+      progress($sformatf("%s: %0d cases in every PE, %0d kernels", what, grid_list.size(), rounds));
+      for (int round = 0; round < rounds; round++) begin
+        int slot;
+        grid_slot(slot);
+        grid_run(grid_kernel(multiply, round, grid_region, slot), $sformatf("%s, round %0d", what, round));
+      end
+    endtask
+
+    // One row multiplies in every cycle, each product from this cycle's immediate and the last one
+    function kernel multiply_stream_kernel(int row, int region, int slot);
+      kernel k;
+      k = fresh_kernel(16, 18);
+      for (int c = 0; c < 6; c++) begin
+        int worker;
+        worker = pe(row, c);
+        for (int e = 0; e < 16; e++) begin
+          entry_t m;
+          m = idle_entry();
+          m.mul_op = 2'((e % 2 == 0) ? MUL_INT : MUL_Q15);
+          m.mul_a = 4'(SRC_IMM);
+          m.mul_b = 4'(SRC_ROUTE);
+          m.route_src = 4'(SRC_IMM);
+          m.imm = 16'h1234 + 16'h0f0f * 16'(e) + 16'h0111 * 16'(worker);
+          if (e == 5 || e == 6) m.imm = 16'h8000;
+          m.out_v = 2'(OUT_MUL);
+          k.entry[worker][e] = m;
+        end
+        for (int e = 0; e < 16; e++)
+          k.entry[pe(0, c)][e] = stored(k.entry[pe(0, c)][e], (row == 1) ? SRC_V : SRC_MUL);
+        k.set_store_pattern(c, make_pattern(stripe_base(region, c, 10 * slot), 1, 17));
       end
       return k;
     endfunction
@@ -830,11 +1054,14 @@ module kieserite_tb;
       return 'h1000 + 'h0111 * n;
     endfunction
 
-    function kernel source_kernel(int reader, int region);
+    // With flip set, every identifier and immediate is complemented, so that each bit of each path is seen both ways
+    function kernel source_kernel(int reader, int region, int slot, bit flip);
       kernel k;
+      int mask;
+      mask = flip ? 'hffff : 0;
       k = fresh_kernel(16, 17);
       for (int n = 0; n < 12; n++) begin
-        k.entry[n][0] = capture_entry(identifier(n));
+        k.entry[n][0] = capture_entry(identifier(n) ^ mask);
         for (int e = 0; e < 16; e++) begin
           if (e > 0) k.entry[n][e] = idle_entry();
           k.entry[n][e] = linked(k.entry[n][e], OUT_ROUTE);
@@ -856,12 +1083,12 @@ module kieserite_tb;
         k.entry[n][9].mul_a = 4'(SRC_IMM);
         k.entry[n][9].mul_b = 4'(SRC_ROUTE);
         k.entry[n][9].imm = 16'h0007;
-        k.entry[n][10] = alu_entry(OP_ADD, SRC_IMM, SRC_ZERO, 'h3c5a + c);
-        k.entry[n][11] = alu_entry(OP_ADD, SRC_ALU, SRC_IMM, 'h0101);
+        k.entry[n][10] = alu_entry(OP_ADD, SRC_IMM, SRC_ZERO, ('h3c5a + c) ^ mask);
+        k.entry[n][11] = alu_entry(OP_ADD, SRC_ALU, SRC_IMM, 'h0101 ^ mask);
         k.entry[n][12] = alu_entry(OP_ADD, SRC_MUL, SRC_ZERO);
         k.entry[n][13] = alu_entry(OP_ADD, SRC_ROUTE, SRC_ZERO);
-        k.entry[n][14] = alu_entry(OP_ADD, SRC_LOAD, SRC_IMM, 'h0042);
-        k.entry[n][15] = alu_entry(OP_ADD, SRC_KEEP, SRC_IMM, 'h0777);
+        k.entry[n][14] = alu_entry(OP_ADD, SRC_LOAD, SRC_IMM, 'h0042 ^ mask);
+        k.entry[n][15] = alu_entry(OP_ADD, SRC_KEEP, SRC_IMM, 'h0777 ^ mask);
         for (int e = 1; e < 16; e++)
           k.entry[n][e] = linked(k.entry[n][e], OUT_ROUTE);
         if (reader == 1) begin
@@ -869,12 +1096,12 @@ module kieserite_tb;
             k.entry[n][e].out_v = 2'(OUT_ALU);
             k.entry[pe(0, c)][e] = stored(k.entry[pe(0, c)][e], SRC_V);
           end
-          k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 16));
+          k.set_store_pattern(c, make_pattern(stripe_base(region, c, 10 * slot), 1, 16));
         end else begin
           k.entry[n][0] = stored(k.entry[n][0], SRC_ALU);
           for (int e = 2; e < 16; e++)
             k.entry[n][e] = stored(k.entry[n][e], SRC_ALU);
-          k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 15));
+          k.set_store_pattern(c, make_pattern(stripe_base(region, c, 10 * slot), 1, 15));
         end
       end
       return k;
@@ -882,9 +1109,10 @@ module kieserite_tb;
 
     task run_alu();
       int list [42][5];
-      int region;
-      region = 256;
+      int slot;
       check_arithmetic();
+      grid_open(64, 10);
+      grid_list.delete();
 
       // Saturation, logic, shift and compare corners
       list = '{
@@ -906,10 +1134,7 @@ module kieserite_tb;
         '{OP_CLT, 'h0001, 'h8000, 0, 0}, '{OP_CLE, 'h1234, 'h1234, 0, 0}, '{OP_CLE, 'h0002, 'hffff, 0, 0},
         '{OP_CLTU, 'h8000, 'h0001, 0, 0}, '{OP_CLTU, 'h0001, 'h8000, 0, 0}, '{OP_CLEU, 'hffff, 'hffff, 0, 0},
         '{OP_CLEU, 'hffff, 'h0000, 0, 0}};
-      fill(region, 176, 1);
-      slot_kernel[0] = pair_kernel(list, 1'b0, region);
-      run_kernel(0, "ALU corners");
-      read_back(region, 176, "ALU corners");
+      add_cases(list);
 
       // No-op, reserved codes, false predicates and predicated select
       list = '{
@@ -931,10 +1156,62 @@ module kieserite_tb;
         '{OP_ADD, 'h8000, 'h8000, 0, 0}, '{OP_SUB, 'h8000, 'h7fff, 0, 0}, '{OP_SUB, 'h7fff, 'h8000, 0, 0},
         '{OP_ADD, 'h7fff, 'h7fff, 0, 0}, '{OP_SUB, 'h0000, 'h7fff, 0, 0}, '{OP_ADD, 'hffff, 'h0001, 0, 0},
         '{OP_CNE, 'h8000, 'h0000, 0, 0}};
-      fill(region, 176, 2);
-      slot_kernel[1] = pair_kernel(list, 1'b0, region);
-      run_kernel(1, "ALU no-op and predicates");
-      read_back(region, 176, "ALU no-op and predicates");
+      add_cases(list);
+
+      // Unsigned order against signed order, and borrows and carries across the adder groups
+      add_case(OP_CLTU, 'h7fff, 'h8000);
+      add_case(OP_CLTU, 'h8000, 'h7fff);
+      add_case(OP_CLTU, 'h0000, 'hffff);
+      add_case(OP_CLTU, 'hffff, 'h0000);
+      add_case(OP_CLTU, 'h1234, 'hfedc);
+      add_case(OP_CLTU, 'hfedc, 'h1234);
+      add_case(OP_CLTU, 'h00ff, 'h0100);
+      add_case(OP_CLTU, 'h0f00, 'h00ff);
+      add_case(OP_CLEU, 'h7fff, 'h8000);
+      add_case(OP_CLEU, 'h8000, 'h7fff);
+      add_case(OP_CLEU, 'h0000, 'hffff);
+      add_case(OP_CLEU, 'hfffe, 'h0001);
+      add_case(OP_CLEU, 'h8000, 'h8000);
+      add_case(OP_CLEU, 'h4000, 'hc000);
+      add_case(OP_CLEU, 'h0fff, 'h1000);
+      add_case(OP_CLEU, 'h1000, 'h0fff);
+      add_case(OP_CLT, 'h7fff, 'h8000);
+      add_case(OP_CLE, 'h8000, 'h7fff);
+      add_case(OP_CLT, 'h1234, 'hfedc);
+      add_case(OP_CLE, 'hfedc, 'h1234);
+      add_case(OP_SUB, 'h1000, 'h0001);
+      add_case(OP_SUB, 'h0100, 'h0001);
+      add_case(OP_SUB, 'h0010, 'h0001);
+      add_case(OP_SUB, 'h4000, 'h0001);
+      add_case(OP_SUB, 'h0000, 'h0001);
+      add_case(OP_SUB, 'h2000, 'h0fff);
+      add_case(OP_SUB, 'h1234, 'h0235);
+      add_case(OP_SUB, 'h0f00, 'h00f1);
+      add_case(OP_SUB, 'h7000, 'h0fff);
+      add_case(OP_SUB, 'hf000, 'h0001);
+      add_case(OP_SUB, 'hff00, 'h00ff);
+      add_case(OP_SUB, 'h00ff, 'h0100);
+      add_case(OP_SUB, 'h5555, 'haaaa);
+      add_case(OP_SUB, 'haaaa, 'h5555);
+      add_case(OP_SUB, 'h3333, 'h1111);
+      add_case(OP_SUB, 'h0800, 'h0801);
+      add_case(OP_SUB, 'h0080, 'h0081);
+      add_case(OP_SUB, 'h0008, 'h0009);
+      add_case(OP_SUB, 'h6543, 'h789a);
+      add_case(OP_SUB, 'h8001, 'h0002);
+      add_case(OP_ADD, 'h0fff, 'h0001);
+      add_case(OP_ADD, 'h00ff, 'h0001);
+      add_case(OP_ADD, 'h3fff, 'h0001);
+      add_case(OP_ADD, 'h1ff0, 'h0010);
+
+      // Every bit of the immediate predicate of operands a and b and of the route register, seen through sel
+      add_case(OP_MOV, 'h0080, 'h0000, 0, 0, 1'b1, 1'b1);
+      add_case(OP_MOV, 'h0080, 'h0000, 0, 0, 1'b0, 1'b1);
+      for (int i = 0; i < 16; i++) begin
+        add_case(OP_SEL, 1 << ((i + 5) % 16), 1 << i, PRED_ROUTE, 1, 1'b0, 1'b1);
+        add_case(OP_SEL, 1 << i, 1 << ((i + 5) % 16), PRED_ROUTE, 0, 1'b1, 1'b1);
+      end
+      run_grid(1'b0, "ALU cases");
 
       // Multiplier rounding, saturation and predicates
       list = '{
@@ -956,48 +1233,49 @@ module kieserite_tb;
         '{MUL_Q15, 'h5a5a, 'h1234, 0, 0}, '{MUL_Q15, 'ha5a5, 'h7fff, 0, 0}, '{MUL_Q15, 'h7fff, 'h8000, 0, 0},
         '{MUL_Q15, 'h0001, 'h0001, 0, 0}, '{MUL_Q15, 'h4000, 'h0001, 0, 0}, '{MUL_Q15, 'h3fff, 'h0001, 0, 0},
         '{MUL_Q15, 'hc000, 'h0001, 0, 0}};
-      fill(region, 176, 3);
-      slot_kernel[0] = pair_kernel(list, 1'b1, region);
+      grid_list.delete();
+      add_cases(list);
+      add_case(MUL_Q15, 'h8000, 'h8000, 0, 0, 1'b1);
+      add_case(MUL_Q15, 'h8000, 'h8000, PRED_ROUTE, 0, 1'b0, 1'b1);
+      add_case(MUL_INT, 'h8000, 'h8000, 0, 0, 1'b1);
+      add_case(MUL_Q15, 'h8001, 'h8000);
+      add_case(MUL_Q15, 'h7fff, 'h8001, 0, 0, 1'b1);
+      add_case(MUL_INT, 'hff00, 'h0101, 0, 0, 1'b1);
+      run_grid(1'b1, "multiplier cases");
 
-      // Tile 4 multiplies in every cycle to show one issue per cycle
-      for (int e = 0; e < 16; e++) begin
-        entry_t m;
-        m = idle_entry();
-        m.mul_op = 2'(MUL_INT);
-        m.mul_a = 4'(SRC_IMM);
-        m.mul_b = 4'(SRC_IMM);
-        m.imm = 16'(e + 3);
-        m.out_v = 2'(OUT_MUL);
-        slot_kernel[0].entry[pe(1, 4)][e] = m;
-        if (e >= 3) slot_kernel[0].entry[pe(0, 4)][e].st_psrc = 3'(PRED_ONE);
+      // Each row multiplies in every cycle
+      for (int row = 0; row < 2; row++) begin
+        grid_slot(slot);
+        grid_run(multiply_stream_kernel(row, grid_region, slot), $sformatf("multiply in every cycle in row %0d", row));
       end
-      run_kernel(0, "multiplier");
-      read_back(region, 176, "multiplier");
 
-      // Operand sources and links, read by row 1 and then by row 0
-      fill(region, 176, 0);
-      slot_kernel[1] = source_kernel(1, region);
-      run_kernel(1, "operand sources of row 1");
-      read_back(region, 176, "operand sources of row 1");
-      fill(region, 176, 1);
-      slot_kernel[0] = source_kernel(0, region);
-      run_kernel(0, "operand sources of row 0");
-      read_back(region, 176, "operand sources of row 0");
+      // Operand sources and links, read by each row, with the identifiers and then with their complements
+      for (int flip = 0; flip < 2; flip++)
+        for (int reader = 1; reader >= 0; reader--) begin
+          grid_slot(slot);
+          grid_run(source_kernel(reader, grid_region, slot, 1'(flip)),
+                   $sformatf("operand sources of row %0d, complement %0d", reader, flip));
+        end
+      grid_flush();
       status_request("after the ALU kernels");
     endtask
 
     // Run pred
 
-    // Route identifiers, zero in every third PE so that link predicates take both values
-    function int predicate_identifier(int n);
-      return (n % 3 == 0) ? 0 : identifier(n);
+    // Route identifiers, zero in every third PE so that link predicates take both values. Each PE captures a second
+    // identifier at entry 7, zero in another third of the PEs, so that every route predicate changes in some PEs.
+    function int predicate_identifier(int n, int phase = 0);
+      if (phase == 0) return (n % 3 == 0) ? 0 : identifier(n);
+      return (n % 3 == 1) ? 0 : (identifier(n) ^ 'h0808);
     endfunction
 
     function int marker(int e, int c);
       return ((e + c) % 4 == 0) ? 0 : 'h0a00 + 16 * c + e;
     endfunction
 
-    function kernel predicate_kernel(int kind, int region);
+    // Kind 0 checks the ALU predicate, kind 1 the multiply predicate and kind 2 the store predicate. The worker row
+    // runs the sixteen predicate sources from list entry shift on, and row 0 stores each result.
+    function kernel predicate_kernel(int kind, int worker_row, int shift, int region, int slot);
       kernel k;
       int sources [16][2];
       sources = '{'{0, 0}, '{0, 1}, '{1, 0}, '{1, 1}, '{2, 0}, '{2, 1}, '{3, 0}, '{3, 1}, '{4, 0}, '{4, 1}, '{5, 0},
@@ -1005,57 +1283,50 @@ module kieserite_tb;
       k = fresh_kernel(16, (kind == 1) ? 18 : ((kind == 2) ? 16 : 17));
       for (int n = 0; n < 12; n++)
         for (int e = 0; e < 16; e++) begin
-          k.entry[n][e] = (e == 0) ? capture_entry(predicate_identifier(n)) : idle_entry();
+          k.entry[n][e] = idle_entry();
+          if (e == 0) k.entry[n][e] = capture_entry(predicate_identifier(n, 0));
+          if (e == 7) k.entry[n][e] = capture_entry(predicate_identifier(n, 1));
           k.entry[n][e] = linked(k.entry[n][e], OUT_ROUTE);
         end
       for (int c = 0; c < 6; c++) begin
         int worker;
         int keeper;
-        worker = pe(1, c);
+        worker = pe((kind == 2) ? 0 : worker_row, c);
         keeper = pe(0, c);
         for (int e = 0; e < 16; e++) begin
           int index;
-          index = (e + 15) % 16;
+          index = (e + shift) % 16;
+          k.entry[worker][e].alu_op = 5'(OP_ADD);
+          k.entry[worker][e].alu_a = 4'(SRC_IMM);
+          k.entry[worker][e].alu_b = 4'(SRC_ZERO);
+          if (e != 0 && e != 7) k.entry[worker][e].imm = 16'(marker(e, c));
           case (kind)
             0: begin
-              k.entry[worker][e].alu_op = 5'(OP_ADD);
-              k.entry[worker][e].alu_a = 4'(SRC_IMM);
-              k.entry[worker][e].alu_b = 4'(SRC_ZERO);
               k.entry[worker][e].alu_psrc = 3'(sources[index][0]);
               k.entry[worker][e].alu_pneg = 1'(sources[index][1]);
-              if (e > 0) k.entry[worker][e].imm = 16'(marker(e, c));
-              k.entry[worker][e].out_v = 2'(OUT_ALU);
-              k.entry[keeper][e] = stored(k.entry[keeper][e], SRC_V);
+              if (worker_row == 1) k.entry[worker][e].out_v = 2'(OUT_ALU);
+              k.entry[keeper][e] = stored(k.entry[keeper][e], (worker_row == 1) ? SRC_V : SRC_ALU);
             end
             1: begin
-              k.entry[worker][e].alu_op = 5'(OP_ADD);
-              k.entry[worker][e].alu_a = 4'(SRC_IMM);
-              k.entry[worker][e].alu_b = 4'(SRC_ZERO);
               k.entry[worker][e].mul_op = 2'(MUL_INT);
               k.entry[worker][e].mul_a = 4'(SRC_IMM);
               k.entry[worker][e].mul_b = 4'(SRC_IMM);
-              k.entry[worker][e].mul_psrc = 3'(sources[e][0]);
-              k.entry[worker][e].mul_pneg = 1'(sources[e][1]);
-              if (e > 0) k.entry[worker][e].imm = 16'(marker(e, c));
-              k.entry[worker][e].out_v = 2'(OUT_MUL);
-              k.entry[keeper][e] = stored(k.entry[keeper][e], SRC_V);
+              k.entry[worker][e].mul_psrc = 3'(sources[index][0]);
+              k.entry[worker][e].mul_pneg = 1'(sources[index][1]);
+              if (worker_row == 1) k.entry[worker][e].out_v = 2'(OUT_MUL);
+              k.entry[keeper][e] = stored(k.entry[keeper][e], (worker_row == 1) ? SRC_V : SRC_MUL);
             end
-            default: begin
-              k.entry[keeper][e].alu_op = 5'(OP_ADD);
-              k.entry[keeper][e].alu_a = 4'(SRC_IMM);
-              k.entry[keeper][e].alu_b = 4'(SRC_ZERO);
-              if (e > 0) k.entry[keeper][e].imm = 16'(marker(e, c));
-              k.entry[keeper][e] = stored(k.entry[keeper][e], SRC_IMM, sources[e][0], 1'(sources[e][1]));
-            end
+            default:
+              k.entry[keeper][e] = stored(k.entry[keeper][e], SRC_IMM, sources[index][0], 1'(sources[index][1]));
           endcase
         end
-        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 17));
+        k.set_store_pattern(c, make_pattern(stripe_base(region, c, 10 * slot), 1, 17));
       end
       return k;
     endfunction
 
     // If-converted absolute difference, predicate copy by mov and register file writes gated by the ALU predicate
-    function kernel branch_kernel(int region);
+    function kernel branch_kernel(int worker_row, int region, int slot);
       kernel k;
       int a_values [6];
       int b_values [6];
@@ -1069,14 +1340,16 @@ module kieserite_tb;
         end
       for (int c = 0; c < 6; c++) begin
         int w;
-        w = pe(1, c);
-        k.entry[w][0] = capture_entry(a_values[c]);
-        k.entry[w][1] = alu_entry(OP_SUB, SRC_ROUTE, SRC_IMM, b_values[c]);
-        k.entry[w][2] = alu_entry(OP_SUB, SRC_IMM, SRC_ROUTE, b_values[c]);
+        int v;
+        w = pe(worker_row, c);
+        v = (c + 2 * worker_row) % 6;
+        k.entry[w][0] = capture_entry(a_values[v]);
+        k.entry[w][1] = alu_entry(OP_SUB, SRC_ROUTE, SRC_IMM, b_values[v]);
+        k.entry[w][2] = alu_entry(OP_SUB, SRC_IMM, SRC_ROUTE, b_values[v]);
         k.entry[w][2].rf_we = 1'b1;
         k.entry[w][2].rf_idx = 2'd0;
         k.entry[w][2].rf_src = 2'(RF_FROM_ALU);
-        k.entry[w][3] = alu_entry(OP_CLT, SRC_ROUTE, SRC_IMM, b_values[c]);
+        k.entry[w][3] = alu_entry(OP_CLT, SRC_ROUTE, SRC_IMM, b_values[v]);
         k.entry[w][3].rf_we = 1'b1;
         k.entry[w][3].rf_idx = 2'd1;
         k.entry[w][3].rf_src = 2'(RF_FROM_ALU);
@@ -1104,33 +1377,39 @@ module kieserite_tb;
         k.entry[w][14] = alu_entry(OP_SEL, SRC_IMM, SRC_RF0 + 1, 'h0111, PRED_V);
         for (int e = 0; e < 16; e++) begin
           k.entry[w][e] = linked(k.entry[w][e], OUT_ROUTE);
-          k.entry[w][e].out_v = 2'(OUT_ALU);
-          k.entry[pe(0, c)][e] = stored(k.entry[pe(0, c)][e], SRC_V, (e == 7) ? PRED_V : PRED_ONE);
+          if (worker_row == 1) k.entry[w][e].out_v = 2'(OUT_ALU);
         end
-        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 16));
+
+        // Row 0 stores the worker's ALU register, at entry 7 under its predicate
+        for (int e = 0; e < 16; e++)
+          if (worker_row == 1)
+            k.entry[pe(0, c)][e] = stored(k.entry[pe(0, c)][e], SRC_V, (e == 7) ? PRED_V : PRED_ONE);
+          else
+            k.entry[pe(0, c)][e] = stored(k.entry[pe(0, c)][e], SRC_ALU, (e == 7) ? PRED_ALU : PRED_ONE);
+        k.set_store_pattern(c, make_pattern(stripe_base(region, c, 10 * slot), 1, 16));
       end
       return k;
     endfunction
 
     task run_pred();
-      int region;
-      region = 512;
-      fill(region, 176, 1);
-      slot_kernel[0] = predicate_kernel(0, region);
-      run_kernel(0, "ALU predicate sources");
-      read_back(region, 176, "ALU predicate sources");
-      fill(region, 176, 2);
-      slot_kernel[1] = predicate_kernel(1, region);
-      run_kernel(1, "multiply predicate sources");
-      read_back(region, 176, "multiply predicate sources");
-      fill(region, 176, 3);
-      slot_kernel[0] = predicate_kernel(2, region);
-      run_kernel(0, "store predicate sources");
-      read_back(region, 176, "store predicate sources");
-      fill(region, 176, 0);
-      slot_kernel[1] = branch_kernel(region);
-      run_kernel(1, "select, move and gated register writes");
-      read_back(region, 176, "select, move and gated register writes");
+      string names [3];
+      int slot;
+      names = '{"ALU", "multiply", "store"};
+      grid_open(512, 10);
+      for (int kind = 0; kind < 3; kind++)
+        for (int worker_row = 1; worker_row >= ((kind == 2) ? 1 : 0); worker_row--)
+          for (int shift = 0; shift < 16; shift += 9) begin
+            grid_slot(slot);
+            grid_run(predicate_kernel(kind, worker_row, shift, grid_region, slot),
+                     $sformatf("%s predicate sources in row %0d from list entry %0d", names[kind],
+                               (kind == 2) ? 0 : worker_row, shift));
+          end
+      for (int worker_row = 1; worker_row >= 0; worker_row--) begin
+        grid_slot(slot);
+        grid_run(branch_kernel(worker_row, grid_region, slot),
+                 $sformatf("select, move and gated register writes in row %0d", worker_row));
+      end
+      grid_flush();
       status_request("after the predicate kernels");
     endtask
 
@@ -1141,89 +1420,200 @@ module kieserite_tb;
       return make_pattern(base, 1, 3, 13, 4, -59, 1);
     endfunction
 
-    function kernel every_cycle_loops(int region);
+    // Loop-nest operation of one PE in every cycle, stored by row 0 in every cycle. The six settings move by three
+    // tiles between the rows, and the leap of setting 5 runs in every other cycle because its partner toggles.
+    function kernel every_cycle_loops(int region, int worker_row);
       kernel k;
       k = fresh_kernel(1, 40);
       for (int c = 0; c < 6; c++) begin
+        int worker;
+        int partner;
+        worker = pe(worker_row, c);
+        partner = pe(1 - worker_row, c);
+        case ((c + 3 * (1 - worker_row)) % 6)
+          0: begin
+            k.entry[worker][0] = alu_entry(OP_ITER, SRC_IMM, SRC_ALU, 3);
+            k.set_loop(worker, 5, 3, 14);
+          end
+          1: begin
+            k.entry[worker][0] = alu_entry(OP_RACC, SRC_IMM, SRC_ALU, 7);
+            k.set_loop(worker, 100, 4, 0);
+          end
+          2: begin
+            k.entry[worker][0] = alu_entry(OP_LEAP, SRC_IMM, SRC_ALU, 2);
+            k.set_loop(worker, 50, 5, 0);
+          end
+          3: begin
+            k.entry[worker][0] = alu_entry(OP_ITER, SRC_IMM, SRC_ALU, 'hf000);
+            k.set_loop(worker, 'h7ff0, 2, 'h8000);
+          end
+          4: begin
+            k.entry[worker][0] = alu_entry(OP_RACC, SRC_IMM, SRC_ALU, 'h3000);
+            k.set_loop(worker, 0, 0, 0);
+          end
+          default: begin
+            k.entry[worker][0] = alu_entry(OP_LEAP, SRC_IMM, SRC_ALU, 1, PRED_V);
+            k.set_loop(worker, 'hfff0, 3, 0);
+            k.entry[partner][0] = alu_entry(OP_XOR, SRC_ALU, SRC_IMM, 1);
+          end
+        endcase
         k.entry[pe(1, c)][0].out_v = 2'(OUT_ALU);
-        k.entry[pe(0, c)][0] = stored(k.entry[pe(0, c)][0], SRC_V);
+        k.entry[pe(0, c)][0].out_v = 2'(OUT_ALU);
+        k.entry[pe(0, c)][0] = stored(k.entry[pe(0, c)][0], (worker_row == 1) ? SRC_V : SRC_ALU);
         k.set_store_pattern(c, nested_store(1024 + 96 * c + 2 * c + 2 * region));
       end
-      k.entry[pe(1, 0)][0] = alu_entry(OP_ITER, SRC_IMM, SRC_ALU, 3);
-      k.set_loop(pe(1, 0), 5, 3, 14);
-      k.entry[pe(1, 1)][0] = alu_entry(OP_RACC, SRC_IMM, SRC_ALU, 7);
-      k.set_loop(pe(1, 1), 100, 4, 0);
-      k.entry[pe(1, 2)][0] = alu_entry(OP_LEAP, SRC_IMM, SRC_ALU, 2);
-      k.set_loop(pe(1, 2), 50, 5, 0);
-      k.entry[pe(1, 3)][0] = alu_entry(OP_ITER, SRC_IMM, SRC_ALU, 'hf000);
-      k.set_loop(pe(1, 3), 'h7ff0, 2, 'h8000);
-      k.entry[pe(1, 4)][0] = alu_entry(OP_RACC, SRC_IMM, SRC_ALU, 'h3000);
-      k.set_loop(pe(1, 4), 0, 0, 0);
-      k.entry[pe(1, 5)][0] = alu_entry(OP_LEAP, SRC_IMM, SRC_ALU, 1, PRED_V);
-      k.set_loop(pe(1, 5), 'hfff0, 3, 0);
-
-      // PE (0,5) toggles its ALU register, so the leap in (1,5) runs every other cycle
-      k.entry[pe(0, 5)][0].alu_op = 5'(OP_XOR);
-      k.entry[pe(0, 5)][0].alu_a = 4'(SRC_ALU);
-      k.entry[pe(0, 5)][0].alu_b = 4'(SRC_IMM);
-      k.entry[pe(0, 5)][0].imm = 16'h0001;
-      k.entry[pe(0, 5)][0].out_v = 2'(OUT_ALU);
-      for (int c = 0; c < 6; c++) k.entry[pe(1, c)][0].out_v = 2'(OUT_ALU);
       return k;
     endfunction
 
+    // Both PEs of every tile run a loop-nest operation at entry 0 of II 2, and row 0 stores both results. The
+    // operation moves through iter, racc and leap with the variant, so that every PE runs each of them, and the
+    // parameters put wraps, saturation, a rho of 0 and a predicated leap in different PEs. The omegas of tile 1 keep
+    // bit 8 clear.
+    function kernel pair_loops(int variant, int region, int slot);
+      kernel k;
+      k = fresh_kernel(2, 33);
+      for (int c = 0; c < 6; c++) begin
+        bit gated;
+        gated = ((c + 1 + variant) % 3 == 2) && ((c + variant) % 2 == 0);
+        for (int r = 0; r < 2; r++) begin
+          int n;
+          int op;
+          int corner;
+          int step;
+          int alpha;
+          int rho;
+          int omega;
+          n = pe(r, c);
+          op = OP_ITER + (c + r + variant) % 3;
+          corner = (n + variant) % 6;
+          omega = 0;
+          case (op)
+            OP_ITER: begin
+              step = 2 + (n + variant) % 5;
+              alpha = ((variant >= 3 && c != 1) ? 'h0130 : 'h0010) + 4 * n;
+              rho = 1 + (n + variant) % 3;
+              omega = alpha + step * (2 + n % 2);
+              if (corner == 5) begin
+                step = 7;
+                alpha = 'h7ff0;
+                omega = 'h8000;
+                rho = 2;
+              end else if (corner == 2) begin
+                step = 'hfff8;
+                alpha = 'h8010;
+                omega = 'h0123;
+                rho = 1;
+              end
+            end
+            OP_RACC: begin
+              step = 7 * (n + 1) + variant;
+              alpha = 100 * (c + 1) - 30 * r;
+              rho = 2 + (n + variant) % 4;
+              if (gated) begin
+                step = 3 + c;
+                alpha = -2 * step;
+                rho = 4;
+              end else if (corner == 1) begin
+                step = 1000;
+                alpha = 'hfff9;
+                rho = 5;
+              end else if (corner == 3) begin
+                step = 'h3000;
+                alpha = 0;
+                rho = 0;
+              end else if (corner == 4) begin
+                step = 5;
+                alpha = 'h7ff0;
+                rho = 3;
+              end
+            end
+            default: begin
+              step = 1 + n % 4;
+              alpha = 50 + 3 * n;
+              rho = 2 + (n + variant) % 4;
+              if (corner == 0) begin
+                step = 1;
+                alpha = 'hfff0;
+                rho = 3;
+              end else if (corner == 3) begin
+                rho = 0;
+              end else if (corner == 5) begin
+                step = 'h0100;
+                alpha = 'h7f00;
+                rho = 2;
+              end
+            end
+          endcase
+          k.entry[n][0] = alu_entry(op, SRC_IMM, SRC_ALU, step, (r == 1 && gated) ? PRED_V : PRED_ONE);
+          k.set_loop(n, alpha, rho, omega);
+        end
+        k.entry[pe(0, c)][0] = stored(k.entry[pe(0, c)][0], SRC_V);
+        k.entry[pe(0, c)][1] = stored(k.entry[pe(0, c)][1], SRC_ALU);
+        k.set_store_pattern(c, nested_store(stripe_base(region, c, 40 * slot)));
+      end
+      return k;
+    endfunction
+
+    // Every PE runs one loop-nest operation per iteration at II 16 for a run length that is not a multiple of 16.
+    // Row 0 stores its partner's result, its own and a load along a three-level pattern in its own bank.
     function kernel iteration_loops(int region, int source);
       kernel k;
+      int setting [12][5];
       k = fresh_kernel(16, 16 * 12 + 7);
-      for (int c = 0; c < 6; c++) begin
-        for (int e = 0; e < 16; e++)
-          k.entry[pe(1, c)][e].out_v = 2'(OUT_ALU);
-        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 1, 15, 5, -79, 1));
+
+      // Operation, step, alpha, rho and omega of PE n
+      setting = '{
+        '{OP_ITER, 1, 10, 4, 12}, '{OP_ITER, 1, 0, 1, 3},
+        '{OP_ITER, 3, 'h0100, 2, 'h0109}, '{OP_RACC, 1000, 'hfff9, 5, 0},
+        '{OP_RACC, 'h0123, 'h0010, 3, 0}, '{OP_LEAP, 4, 100, 3, 0},
+        '{OP_LEAP, 7, 'hff00, 4, 0}, '{OP_ITER, 5, 'h0020, 3, 'h0034},
+        '{OP_ITER, 'hfffe, 'h0008, 2, 'h0000}, '{OP_RACC, 'h2000, 'h1000, 0, 0},
+        '{OP_ITER, 1, 'h0101, 1, 'h0103}, '{OP_LEAP, 1, 'h7ff0, 2, 0}};
+      for (int n = 0; n < 12; n++) begin
+        k.entry[n][(n % 2 == 1) ? 3 : 5] = alu_entry(setting[n][0], SRC_IMM, SRC_ALU, setting[n][1]);
+        k.set_loop(n, setting[n][2], setting[n][3], setting[n][4]);
       end
-
-      // Nested iterator pair in tile 0
-      k.entry[pe(1, 0)][5] = alu_entry(OP_ITER, SRC_IMM, SRC_ALU, 1);
-      k.set_loop(pe(1, 0), 0, 1, 3);
-      k.entry[pe(0, 0)][5] = alu_entry(OP_ITER, SRC_IMM, SRC_ALU, 1);
-      k.set_loop(pe(0, 0), 10, 4, 12);
-      k.entry[pe(0, 0)][6] = stored(k.entry[pe(0, 0)][6], SRC_ALU);
-      k.entry[pe(0, 0)][8] = stored(k.entry[pe(0, 0)][8], SRC_V);
-
-      // Accumulator and leaping index in tiles 1 and 2
-      k.entry[pe(1, 1)][3] = alu_entry(OP_RACC, SRC_IMM, SRC_ALU, 1000);
-      k.set_loop(pe(1, 1), 'hfff9, 5, 0);
-      k.entry[pe(0, 1)][6] = stored(k.entry[pe(0, 1)][6], SRC_V);
-      k.entry[pe(0, 1)][8] = stored(k.entry[pe(0, 1)][8], SRC_V);
-      k.entry[pe(1, 2)][3] = alu_entry(OP_LEAP, SRC_IMM, SRC_ALU, 4);
-      k.set_loop(pe(1, 2), 100, 3, 0);
-      k.entry[pe(0, 2)][6] = stored(k.entry[pe(0, 2)][6], SRC_V);
-      k.entry[pe(0, 2)][8] = stored(k.entry[pe(0, 2)][8], SRC_V);
-
-      // Tiles 3 to 5 load along a three-level pattern in their own bank and store the data twice
-      for (int c = 3; c < 6; c++) begin
+      for (int c = 0; c < 6; c++) begin
         int n;
         n = pe(0, c);
+        for (int e = 0; e < 16; e++)
+          k.entry[pe(1, c)][e].out_v = 2'(OUT_ALU);
         k.entry[n][0].ld_en = 1'b1;
-        k.entry[n][6] = alu_entry(OP_ADD, SRC_LOAD, SRC_IMM, 'h0100 * c);
-        k.entry[n][6] = stored(k.entry[n][6], SRC_LOAD);
+        k.entry[n][6] = stored(k.entry[n][6], SRC_V);
         k.entry[n][8] = stored(k.entry[n][8], SRC_ALU);
-        k.set_load_pattern(c, make_pattern(2 * source + 2 * c + 16 * (c - 3), 1, 1, 31, 3, -81, 2));
+        k.entry[n][10] = stored(k.entry[n][10], SRC_LOAD);
+        k.set_load_pattern(c, make_pattern(2 * source + 18 * c, 1, 1, 31, 3, -81, 2));
+        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 2, 14, 3, -47, 3));
       end
       return k;
     endfunction
 
     task run_loops();
       int source;
+      int slot;
       fill(512, 288, 1);
-      slot_kernel[0] = every_cycle_loops(0);
-      run_kernel(0, "loop-nest operations at II 1");
-      read_back(512, 288, "loop-nest operations at II 1");
+      slot_kernel[0] = every_cycle_loops(0, 1);
+      run_kernel(0, "loop-nest operations at II 1 in row 1");
+      read_back(512, 288, "loop-nest operations at II 1 in row 1");
 
       // Move the stores by parameters alone, so D and F must start afresh with the same context
       fill(512, 288, 2);
-      slot_kernel[0] = every_cycle_loops(4);
-      run_kernel(0, "loop-nest operations at II 1, second start");
-      read_back(512, 288, "loop-nest operations at II 1, second start");
+      slot_kernel[0] = every_cycle_loops(4, 1);
+      run_kernel(0, "loop-nest operations at II 1 in row 1, second start");
+      read_back(512, 288, "loop-nest operations at II 1 in row 1, second start");
+      fill(512, 288, 3);
+      slot_kernel[1] = every_cycle_loops(0, 0);
+      run_kernel(1, "loop-nest operations at II 1 in row 0");
+      read_back(512, 288, "loop-nest operations at II 1 in row 0");
+
+      // Both rows at II 2, each operation in each PE and from both slots
+      grid_open(64, 40);
+      for (int variant = 0; variant < 6; variant++) begin
+        grid_slot(slot);
+        grid_run(pair_loops(variant, grid_region, slot),
+                 $sformatf("loop-nest operations at II 2, variant %0d", variant));
+      end
+      grid_flush();
 
       source = 1024;
       fill(source, 128, 3);
@@ -1618,6 +2008,40 @@ module kieserite_tb;
       status_request("feeder busy");
       check(data_queue.size() == 0, "the refused FEED_OUT sent a packet");
 
+      // A FEED_IN, and a FEED_OUT refused as busy, while the egress feeder still sends leave the egress pattern alone.
+      // The egress pattern reads each of 128 words eight times, so that it still has reads to issue.
+      begin
+        pattern_t outgoing;
+        pattern_t incoming;
+        rx_packet sent;
+        outgoing = make_pattern(region, 1, 15, -15, 7, 1, 7);
+        incoming = make_pattern(1470, 3, 7, -20, 2);
+        ready_hold = 1'b1;
+        arm_feed(1'b1, outgoing);
+        fabric_cycles(30);
+        progress("FEED_IN while the egress feeder waits for m_axis");
+        data.delete();
+        for (int i = 0; i < 24; i++)
+          data.push_back(32'h0b0b_0000 + 32'(i));
+        feed_in(incoming, data);
+        arm_feed(1'b1, make_pattern(1400, 2, 3, 5, 1));
+        fabric_cycles(20);
+        ready_hold = 1'b0;
+        next_data(sent, 4000, "FEED_OUT across a FEED_IN and a refused FEED_OUT");
+        check_feed_out(outgoing, sent, "FEED_OUT across a FEED_IN and a refused FEED_OUT");
+        read_back(1470, 24, "FEED_IN words written while the egress feeder sent");
+
+        // A FEED_OUT while the ingress pattern waits for its data leaves the ingress pattern alone
+        incoming = make_pattern(1500, 2, 7, -13, 1);
+        arm_feed(1'b0, incoming);
+        feed_out(make_pattern(1407, -1, 7), "FEED_OUT while the ingress pattern waits");
+        data.delete();
+        for (int i = 0; i < 16; i++)
+          data.push_back(32'h0a0a_0000 + 32'(i));
+        feed_data(incoming, data);
+        read_back(1500, 16, "FEED_IN words after a FEED_OUT");
+      end
+
       // Truncated CTX_WRITE leaves slot 1 not loaded
       packet = {ctx_write_header(1, 8, 0), 32'h0, 32'h0, 32'h0, 32'h0};
       send_config(packet);
@@ -1648,6 +2072,33 @@ module kieserite_tb;
             $sformatf("%s: s_axis_tready was high in %0d fabric cycles of the reset", what,
                       ready_high_edges(assert_edge + 3, release_edge)));
       ready_after_release(release_edge, what);
+    endtask
+
+    // A reset shorter than a fabric cycle may reach s_axis_tready a few edges late, so the low stretch is found first
+    task ready_around_short_reset(input string what);
+      longint first_low;
+      int low;
+      int waited;
+      first_low = -1;
+      waited = 0;
+      while (waited < 80) begin
+        if (first_low < 0)
+          for (longint i = assert_edge; i < longint'(ready_log.size()) && i <= assert_edge + 4; i++)
+            if (!ready_log[i]) begin
+              first_low = i;
+              break;
+            end
+        if (first_low >= 0 && longint'(ready_low_edges(first_low)) < longint'(ready_log.size()) - first_low) break;
+        @(posedge fabric_clk);
+        waited++;
+      end
+      if (first_low < 0) begin
+        fail($sformatf("%s: s_axis_tready did not fall within 4 fabric cycles of the reset", what));
+        return;
+      end
+      low = int'(first_low + longint'(ready_low_edges(first_low)) - release_edge);
+      check(low >= 8 && low <= 16,
+            $sformatf("%s: s_axis_tready rose %0d fabric cycles after the release, expected 8 to 16", what, low));
     endtask
 
     task core_reset_pulse(input real low_ns, input string what);
@@ -1794,6 +2245,46 @@ module kieserite_tb;
       run_kernel(0, "kernel from the kept context");
       read_back(0, 176, "kernel from the kept context");
       status_request("after the kept-context kernel");
+
+      // Short core resets at several phases of an egress packet under random back-pressure
+      fill(600, 64, 1);
+      ready_percent = 70;
+      for (int i = 0; i < 6; i++) begin
+        real width;
+        int delay;
+        delay = 2 + 9 * i;
+        width = 0.9 + 2.3 * i;
+        arm_feed(1'b1, make_pattern(600, 1, 63));
+        fabric_cycles(delay);
+        #(0.37 * i);
+        progress($sformatf("core reset of %0.1f ns, %0d fabric cycles into an egress packet", width, delay));
+        rst_n = 1'b0;
+        assert_edge = fabric_cycle;
+        #(width * 1ns);
+        rst_n = 1'b1;
+        release_edge = fabric_cycle;
+        ready_around_short_reset($sformatf("core reset of %0.1f ns", width));
+        forget_core_state();
+        fabric_cycles(60);
+        check(open_packet == null, $sformatf("core reset of %0.1f ns: m_axis left a packet open", width));
+        if (data_queue.size() > 0) begin
+          rx_packet data;
+          data = data_queue.pop_front();
+          check(data.aborted ? (data.words.size() > 0 && data.words.size() < 64) : (data.words.size() == 64),
+                $sformatf("core reset of %0.1f ns: egress packet of %0d words, aborted %0d", width, data.words.size(),
+                          data.aborted));
+          for (int j = 0; j < data.words.size() && j < 64; j++)
+            check(data.words[j] === model.memory[600 + j],
+                  $sformatf("core reset of %0.1f ns: egress word %0d expected %08h, seen %08h", width, j,
+                            model.memory[600 + j], data.words[j]));
+        end
+        check(data_queue.size() == 0 && status_queue.size() == 0,
+              $sformatf("core reset of %0.1f ns: m_axis sent a packet after the cut one", width));
+        status_request($sformatf("after a core reset of %0.1f ns", width));
+        fill(700 + 8 * i, 8, i);
+        read_back(700 + 8 * i, 8, $sformatf("words written after a core reset of %0.1f ns", width));
+      end
+      ready_percent = 100;
     endtask
 
     // Run fabric_reset
@@ -1887,6 +2378,19 @@ module kieserite_tb;
       expect_irq(1'b0, 40, "IRQ_ACK 1");
       clear_errors();
       status_request("after CLEAR");
+
+      // Two short fabric resets close together, the second while the FIFOs still settle after the first
+      for (int i = 0; i < 3; i++) begin
+        progress($sformatf("two fabric resets %0d fabric cycles apart", 3 + 4 * i));
+        fabric_reset_pulse(2.5 + 3.0 * i);
+        fabric_cycles(3 + 4 * i);
+        #(1.3 * i);
+        fabric_reset_pulse(4.0 + 2.0 * i);
+        ready_after_release(release_edge, "second of two close fabric resets");
+        status_request("after two close fabric resets");
+        fill(1300 + 8 * i, 8, i);
+        read_back(1300 + 8 * i, 8, "words written after two close fabric resets");
+      end
     endtask
 
     // Run workload
@@ -2158,7 +2662,8 @@ module kieserite_tb;
     bench.model.verbose = $test$plusargs("model_trace");
     case (test)
       "workload": limit_us = 400.0;
-      "conflict", "kernels", "fabric_reset": limit_us = 300.0;
+      "alu": limit_us = 600.0;
+      "conflict", "kernels", "fabric_reset", "pred", "loops": limit_us = 300.0;
       default: limit_us = 200.0;
     endcase
 

@@ -115,6 +115,17 @@ package kieserite_tb_pkg;
     logic [4:0] alu_op;
   } entry_t;
 
+  // One operation of a grid kernel, with operand a taken from the immediate or from the route register
+  typedef struct {
+    int op;
+    int a;
+    int b;
+    int psrc;
+    int pneg;
+    bit a_immediate;
+    bit own_predicate;
+  } grid_case_t;
+
   // Build an idle entry
   function automatic entry_t idle_entry();
     entry_t e;
@@ -294,6 +305,7 @@ package kieserite_tb_pkg;
     logic [15:0] param [6][20];
     int ii;
     int run_length;
+    string note [6][64];
 
     function new();
       ii = 1;
@@ -313,6 +325,7 @@ package kieserite_tb_pkg;
       k.param = param;
       k.ii = ii;
       k.run_length = run_length;
+      k.note = note;
       return k;
     endfunction
 
