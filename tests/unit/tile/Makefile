@@ -11,6 +11,7 @@ VERILATOR_WARNINGS := -Wno-EOFNEWLINE -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-P
 sim: sim-rows-2 sim-rows-1
 
 sim-rows-2 sim-rows-1: sim-rows-%:
+	mkdir -p $(BUILD)
 	cd $(ROOT) && verilator --binary --timing -j 8 $(VERILATOR_WARNINGS) -GPE_ROWS=$* -GSEED=$(SEED) \
 	  -f tests/unit/tile/files.f --top-module tb_tile -Mdir $(BUILD)/verilator_rows_$* -o tb_tile
 	cd $(ROOT) && $(BUILD)/verilator_rows_$*/tb_tile
