@@ -246,3 +246,15 @@ signoff: layout
 pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
 	convert $(TOP_DIR)/final.png -resize 1200x doc/images/kieserite.png
 	convert $(TILE_DIR)/final.png -resize 400x doc/images/kieserite_tile.png
+
+# Hand-off views of both levels, from the routed databases
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: handoff
+
+handoff: layout-tile layout-top
+	@mkdir -p $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP)
+	cp $(TILE_DIR)/final.gds $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(HANDOFF_DIR)/$(TILE)/
+	cp $(foreach corner,$(CORNERS),$(TILE_DIR)/$(TILE)_$(corner).lib) $(TILE_SDC) $(HANDOFF_DIR)/$(TILE)/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_SDC) $(HANDOFF_DIR)/$(TOP)/
+	python3 scripts/pin_order.py $(TILE_DIR)/final.def $(HANDOFF_DIR)/$(TILE)/$(TILE).pins
+	python3 scripts/pin_order.py $(TOP_DIR)/final.def $(HANDOFF_DIR)/$(TOP)/$(TOP).pins

@@ -99,7 +99,7 @@ Every PE, the banks, the crossbar, the feeders, the packet parser and the kernel
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each reset is also carried into the other domain through a two-stage synchronizer, so that the other domain sees it asserted and released on its own clock edges and never in the middle of a cycle. What a reset of one domain alone does is given in `Reset of one domain`_.
 
-After both resets have been released you must wait 8 cycles of the slower clock before the first transfer. ``s_axis_tready`` stays low until then.
+After both resets have been released, ``s_axis_tready`` stays low for 8 more ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins. The first transfer can take place in the first cycle in which ``s_axis_tready`` is high.
 
 Programming model
 -----------------
@@ -711,7 +711,7 @@ Fabric reset (``fabric_rst_n``) alone:
 
 - resets the fabric side of both FIFOs, the ``m_axis`` output register (``m_axis_tvalid`` low) and the ``irq_done`` synchronizer. The stream master and slave are expected to share this reset.
 - clears both pointers of both FIFOs. The core side sees the reset through its synchronizer and clears its pointers on a ``clk`` edge.
-- resets the packet parser, so a packet that was being received is discarded.
+- resets the packet parser, so a packet that was being received is discarded without setting an error. A packet that was already complete and executing finishes.
 - keeps all other core-domain state. A running kernel runs on. A feeder or status packet that was being sent continues into the FIFO after the reset, and the output side discards those words until the first word of a new packet, so ``m_axis`` always starts with a whole packet.
 - drives ``s_axis_tready`` low until 8 ``fabric_clk`` cycles after its release.
 

@@ -29,6 +29,9 @@ write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog -remove_cells $fill_cells $results_dir/final.v
 
+# Write the abstract that the chip places
+write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+
 # Time the extracted layout at both corners
 # The constraints are read between two reads of the parasitics, because the mean clock
 # arrival needs the wires and the SDC's output loads count only once the SPEF is read again.

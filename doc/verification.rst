@@ -1,0 +1,81 @@
+Verification
+============
+
+The design is verified at three levels: a reference model of the specification, unit benches for each part of the RTL, and a self-checking top-level testbench that drives the accelerator only through its ports. Sign-off runs the top-level testbench on the RTL and on both netlists, measures its coverage and plants mutants in the RTL to see that the bench catches them.
+
+Reference model
+---------------
+
+``model/kieserite_model.py`` is a cycle model of the PEs, the tiles, the crossbar and banks, the feeders and the configuration packets, written from ``interface.rst``. ``model/fir.py`` builds the 12-tap FIR schedule of the plan and runs it on the model cycle by cycle. It checks every output against a direct FIR, shows 12 multiplies and 12 ALU operations per cycle in the steady state, and fails on any bank conflict or request slot used twice in a cycle. ``model/make_fir_cases.py`` writes the testbench's FIR cases into ``tests/cases/fir`` from that run, and ``model/test_model.py`` holds the model to the specification's own figures (Q15 corners, saturation, loop-nest sequences, address patterns, the context bank layout, load timing and conflicts).
+
+In the FIR schedule all twelve accumulation windows end in the same cycle, because every PE's down counter starts at zero. The outputs are therefore copied into the register files and stored over eight context entries, which keeps every load-store unit to one access per cycle. Windows that end before the first sample arrives produce outputs for negative indices, which the schedule writes to a guard area in front of the output array.
+
+Unit benches
+------------
+
+Each bench in ``tests/unit`` checks one part of the RTL against hand-worked values and a small model of its own, and each was seen to fail on deliberately broken copies of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Scope
+   * - ``pe``
+     - every ALU and multiply operation, predicates, register file, route register, links and loop-nest operations, then 40,000 random cycles against an integer model
+   * - ``tile``
+     - six chained tiles: configuration chain, context store, start and stop at one edge, request timing and the slot shift, load data timing, per-slot parameters, links, with one and two PE rows
+   * - ``memory``
+     - crossbar, banks, load timing from every tile, halfword stores, conflicts and feeder waits, ingress and egress patterns under back-pressure
+   * - ``top``
+     - the asynchronous FIFO under resets of either side in mid-traffic, the stream sides (first-word marks, abort word, discard after a fabric reset), and the packet parser, configuration, loader and kernel controller
+
+``make check-units`` runs them all.
+
+Top-level testbench
+-------------------
+
+``tb/kieserite_tb.sv`` programs kernels with configuration packets on ``s_axis``, fills and reads the local memory through the feeders, and checks every packet that comes back on ``m_axis``. Its expected values come from the specification: ``tb/kieserite_tb_pkg.sv`` holds context-word and packet encoders and a cycle model of the array, the crossbar and the load-store pipeline, and for every completed kernel the bench compares each word that it reads back. The core clock runs at the period given by ``+period_ns`` and the fabric clock at 10.0 ns, with its edges off the core clock grid.
+
+Each run is selected with ``+test=NAME``. A run passes when its last line is ``BENCH PASS``. Every mismatch prints a ``BENCH FAIL`` line with the run, the core and fabric cycle, and the expected and seen values. A run that has made no check fails, and a watchdog ends a run that hangs. All ten runs take about 5 s in Verilator.
+
+The ``alu``, ``pred`` and ``loops`` runs give every PE the same or a per-PE varied context, so that each operation runs in all twelve PEs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Loads the two FIR kernels of ``tests/cases/fir/`` (A in slot 0, 240 cycles, and B in slot 1, 960 cycles, queued behind A), waits for both completions and ``irq_done``, reads both regions back and compares them word by word with ``expected_a.hex`` and ``expected_b.hex``. It then computes the direct FIR from ``taps.hex`` and ``samples.hex`` and checks every output that the map files place. It prints ``FIGURE fir_mul_per_cycle``, ``FIGURE fir_alu_per_cycle`` (12 (K2 - K1) / (N2 - N1), from the matching outputs K and the run lengths N) and ``FIGURE cycles``. A missing or unreadable file fails the run.
+   * - ``alu``
+     - Known answers of the bench arithmetic, then 162 ALU cases and 48 multiply cases in all twelve PEs. The ALU cases cover saturation, shift, compare and select corners, unsigned against signed order, borrows and carries across the adder groups, no-op and reserved codes, false predicates, and every bit of the immediate predicate of both operands and of the route register. The multiply cases cover Q15 and integer products, rounding, 0x8000 x 0x8000 saturation and predicates. Each PE runs eight cases per kernel from a list rotated by three per PE, so every PE runs every case (33 kernels in all). The store predicate alternates between constant 1 and the result's predicate bit, so across the PEs both the word and the predicate bit of every case are checked. Each row then multiplies in every cycle, and both rows read every operand source and link direction, once with identifiers and once with their complements.
+   * - ``pred``
+     - Every ALU and multiply predicate source with and without the invert bit in both rows of every tile, and every store predicate source. Each list starts once at entry 0 and once at entry 9, so every context entry holds both values of each invert bit. Every PE captures a second identifier at entry 7, so route and link predicates take both values. It also checks the constant-0 no-op, an if-converted branch merged by ``sel``, ``mov`` copying the predicate bit and register file writes gated by the ALU predicate, in both rows, and predicated stores that write nothing while their address generator steps on (12 kernels).
+   * - ``loops``
+     - ``iter``, ``racc`` and ``leap`` in every cycle (II = 1) in each row, with wrap, saturation, a rho of 0 and a predicated leaping index, and a second start of the same kernel that must restart D and F. At II = 2 both PEs of every tile run a loop-nest operation, and six kernels in alternating slots move each operation through every PE, so every PE runs ``iter``, ``racc`` and ``leap`` from both slots. Wraps, saturation, a rho of 0 and a leap predicated on a partner whose sum crosses zero are spread over the PEs, and the omegas of tile 1 have bit 8 clear. At II = 16 every PE runs one operation per iteration for a run length that is not a multiple of II, with an omega that has bit 8 set in tile 1, and every tile loads along a three-level pattern. Loads and stores use three-level address patterns with negative strides.
+   * - ``lsu``
+     - Loads and stores from every tile, load-to-use of exactly 5 cycles (the use at t + 5 sees the new data, at t + 4 the previous one), a load right after a store in the same PE (returns zero, not flagged), a store followed by a load two cycles later from the same and from another tile, and the load data source in both rows.
+   * - ``conflict``
+     - A tile-tile conflict on one bank (conflict flag, bank and requester of the first drop, lower tile served, dropped load returns zero, dropped store writes nothing), a store against a load of another tile, CLEAR, a second conflict after CLEAR, and ingress feeder writes that wait while tile 0 loads the same bank in every cycle (wait counter above zero, no data lost, no conflict flag, loads unchanged).
+   * - ``kernels``
+     - START of an empty slot (not-loaded error), two kernels queued back to back with different II, run length and loop parameters, the second written while the first runs, writes and START to the running slot refused with the slot-busy error, completion numbers 1 and 2, ``irq_done`` held through IRQ_ACK 1 and released by IRQ_ACK 2, a third run of slot 0 that shows the refused writes had no effect, STATUS_REQ, and random back-pressure on ``m_axis``.
+   * - ``framing``
+     - A FEED_IN right behind a PARAM_WRITE, a truncated PARAM_WRITE, a KERNEL_SETUP without ``tlast`` followed by command-like words, bad command codes, a later ``tuser`` and unused header bits that must be ignored, parameter indices above 19, a data packet longer than its pattern followed by a configuration packet (discard counter 4), data with no pattern armed, a pattern ended early by ``tlast``, FEED_IN and FEED_OUT while the feeder is busy, a FEED_IN with its data and a FEED_OUT refused as busy while the egress feeder still sends a 1024-word packet (the packet must follow its own pattern), a FEED_OUT with a negative stride while the ingress pattern waits for its data, and a truncated CTX_WRITE that leaves its slot not loaded. A final kernel shows that no broken packet changed its parameters or run length.
+   * - ``core_reset``
+     - ``rst_n`` alone while ``m_axis`` offers the first word of an open packet under back-pressure (the word is kept, then the closing word ``0xFFFFFFFF`` with ``tuser`` and ``tlast``, then nothing until the release, no replay), while it offers the last word of a packet (no closing word), and in the middle of a CTX_WRITE whose payload looks like commands (tail discarded, framing error, slot not loaded). It checks ``s_axis_tready`` low at every fabric edge of the reset and for 8 to 16 edges after the release, a transfer at the first edge that ``tready`` allows, ``irq_done`` falling, the completion number restarting at 1, parameters cleared, and a kernel that runs from the context words the banks kept. Six short core resets (0.9 to 12.4 ns, some shorter than a cycle) then hit an egress packet under random back-pressure at different points. After each, ``s_axis_tready`` must fall and then rise 8 to 16 edges after the release, the packet must be whole or cut with a correct prefix and its closing word, nothing may follow, and a status request, a write and a read-back must work.
+   * - ``fabric_reset``
+     - ``fabric_rst_n`` alone while a 6000-cycle kernel runs, ``s_axis`` is inside a CTX_WRITE and ``m_axis`` is inside a feeder packet. The kernel completes with correct results, the cut CTX_WRITE leaves its slot not loaded, ``m_axis`` resumes with a whole packet and never sends the tail of the cut one, ``s_axis_tready`` stays low for 8 to 16 edges and the waiting word goes at the first edge it allows. A second fabric reset while a completion is pending takes ``irq_done`` low, after which it returns. Three pairs of short fabric resets, 3 to 11 fabric cycles apart, are each followed by a status request, a write and a read-back.
+
+Every run also checks, at each fabric edge after reset, that ``m_axis_tvalid``, ``s_axis_tready`` and ``irq_done`` are known, that ``m_axis`` keeps an offered word unchanged until it is taken (except in fabric reset), that a status packet has three words with ``tuser`` set on each, and that no packet arrives that the run did not ask for.
+
+The ``workload`` run is the sustained run: it gives sign-off the activity for power and the figures ``bench_fir_mul_per_cycle`` and ``bench_fir_alu_per_cycle``.
+
+What the runs leave unchecked
+-----------------------------
+
+Sign-off's mutation check draws a few faults that no run catches, because no port shows them:
+
+- a lost reset on the start event of a tile or on a second synchronizer stage, which takes the reset value from its input at the first clock edge of any reset,
+- the egress feeder's base register loaded while it is not armed, which matters only when a finished pattern returns to its base, and a feeder stops there.
+
+The bench never places a load right after a predicated-off store, and it avoids two tile requests dropped in the same first cycle. Scan ports are held at zero in every run; the scan chains are checked by ``scripts/scan_shift`` on the routed netlists.
