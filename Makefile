@@ -239,8 +239,20 @@ signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) -k check-floorplan check-flow check-scan equiv || status=1; \
+	$(MAKE) -k check-floorplan check-flow check-scan equiv check-levels || status=1; \
 	exit $$status
+
+# Targets that sign-off does not measure across the hierarchy: flat timing of the top with the six
+# extracted tiles at each corner in a session of its own, core-clock skew, hold-buffer area and
+# the routes between tiles
+.PHONY: check-levels
+
+check-levels: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	FLAT_CORNER=slow sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+	FLAT_CORNER=fast sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+	sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl
+	python3 scripts/hold_buffer_area.py
+	python3 scripts/tile_channel_routes.py
 
 # Pictures for the documents, drawn from the routed layouts
 pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
