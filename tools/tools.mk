@@ -74,3 +74,16 @@ define prove_equivalence
 	  $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
 	  $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--remove-port $(port)) --threads $(THREADS) --results $(6) $(2)
 endef
+
+# Four-state simulation
+# $(call simulate_four_state,TOP,FILELIST,PLUSARGS,RESULTS) runs one bench run in four states, where an
+# unknown value on a checked output fails the bench's own checks. The run passes on exit 0 with
+# BENCH PASS as its last bench line.
+define simulate_four_state
+	@mkdir -p $(4)
+	@echo "four-state simulation: $(1) $(3)"
+	$(SIMULATOR) sim -f $(2) --top $(1) --seed 1 --cache $(4)/cache $(3) +period_ns=6.666 > $(4)/sim.log 2>&1 \
+	  || { tail -n 30 $(4)/sim.log; exit 1; }
+	@grep 'BENCH' $(4)/sim.log | tail -n 1 | grep -q '^BENCH PASS' || { tail -n 30 $(4)/sim.log; exit 1; }
+	@grep 'BENCH' $(4)/sim.log | tail -n 1
+endef
