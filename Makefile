@@ -270,3 +270,10 @@ handoff: layout-tile layout-top
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_SDC) $(HANDOFF_DIR)/$(TOP)/
 	python3 scripts/pin_order.py $(TILE_DIR)/final.def $(HANDOFF_DIR)/$(TILE)/$(TILE).pins
 	python3 scripts/pin_order.py $(TOP_DIR)/final.def $(HANDOFF_DIR)/$(TOP)/$(TOP).pins
+
+# Four-state simulation of the resets: every control output must be known after each reset
+.PHONY: check-xprop
+
+check-xprop:
+	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=core_reset,$(CHECKS_DIR)/xprop/core_reset)
+	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=fabric_reset,$(CHECKS_DIR)/xprop/fabric_reset)
