@@ -185,7 +185,7 @@ CHECKS_DIR := $(BUILD)/checks
 .PHONY: ci check-model check-units check-function check-early check-floorplan check-flow check-scan
 .PHONY: equiv equiv-tile equiv-top
 
-ci: check-model check-units check-function layout check-early check-floorplan check-flow equiv check-scan
+ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow equiv check-scan
 
 check-model:
 	python3 model/test_model.py
@@ -239,7 +239,7 @@ signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) -k check-floorplan check-flow check-scan equiv check-levels || status=1; \
+	$(MAKE) -k check-floorplan check-flow check-scan equiv check-levels check-xprop || status=1; \
 	exit $$status
 
 # Targets that sign-off does not measure across the hierarchy: flat timing of the top with the six
