@@ -84,7 +84,7 @@ reason = "Gray-coded FIFO pointers through three-stage synchronizers, so that a 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_in.wr_up", "u_fifo_in.rd_up", "u_fifo_out.wr_up", "u_fifo_out.rd_up", "u_fifo_*.u_sync_*_peer_up.stage2*", "irq_level"]
+from = ["u_fifo_in.wr_up", "u_fifo_in.rd_up", "u_fifo_out.wr_up", "u_fifo_out.rd_up", "u_fifo_*.u_sync_*_peer_up.stage2*", "u_config.irq_level"]
 reason = "single-bit levels of the FIFO link handshake and the interrupt, each through a two-stage synchronizer"
 
 [[crossing]]
