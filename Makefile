@@ -239,7 +239,7 @@ signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) -k check-floorplan check-flow check-scan equiv check-levels check-xprop || status=1; \
+	$(MAKE) -k check-floorplan check-flow check-scan equiv check-levels check-xprop check-current || status=1; \
 	exit $$status
 
 # Targets that sign-off does not measure across the hierarchy: flat timing of the top with the six
@@ -253,6 +253,14 @@ check-levels: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl
 	python3 scripts/hold_buffer_area.py
 	python3 scripts/tile_channel_routes.py
+
+# DC current density of both grids, from the currents of sign-off's IR-drop runs
+.PHONY: check-current
+
+check-current:
+	python3 scripts/current_density.py $(BUILD)/signoff/$(TILE) $(TILE_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF)
+	python3 scripts/current_density.py $(BUILD)/signoff/$(TOP) $(TOP_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF) \
+	  --lef $(SRAM_LEF) --lef $(TILE_DIR)/$(TILE).lef
 
 # Pictures for the documents, drawn from the routed layouts
 pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
