@@ -36,7 +36,7 @@ Top-level testbench
 
 ``tb/kieserite_tb.sv`` programs kernels with configuration packets on ``s_axis``, fills and reads the local memory through the feeders, and checks every packet that comes back on ``m_axis``. Its expected values come from the specification: ``tb/kieserite_tb_pkg.sv`` holds context-word and packet encoders and a cycle model of the array, the crossbar and the load-store pipeline, and for every completed kernel the bench compares each word that it reads back. The core clock runs at the period given by ``+period_ns`` and the fabric clock at 10.0 ns, with its edges off the core clock grid.
 
-Each run is selected with ``+test=NAME``. A run passes when its last line is ``BENCH PASS``. Every mismatch prints a ``BENCH FAIL`` line with the run, the core and fabric cycle, and the expected and seen values. A run that has made no check fails, and a watchdog ends a run that hangs. All ten runs take about 5 s in Verilator.
+Each run is selected with ``+test=NAME``. A run passes when its last line is ``BENCH PASS``. Every mismatch prints a ``BENCH FAIL`` line with the run, the core and fabric cycle, and the expected and seen values. A run that has made no check fails, and a watchdog ends a run that hangs. All ten runs take about 6 s in Verilator.
 
 The ``alu``, ``pred`` and ``loops`` runs give every PE the same or a per-PE varied context, so that each operation runs in all twelve PEs.
 
@@ -48,9 +48,9 @@ The ``alu``, ``pred`` and ``loops`` runs give every PE the same or a per-PE vari
    * - ``workload``
      - Loads the two FIR kernels of ``tests/cases/fir/`` (A in slot 0, 240 cycles, and B in slot 1, 960 cycles, queued behind A), waits for both completions and ``irq_done``, reads both regions back and compares them word by word with ``expected_a.hex`` and ``expected_b.hex``. It then computes the direct FIR from ``taps.hex`` and ``samples.hex`` and checks every output that the map files place. It prints ``FIGURE fir_mul_per_cycle``, ``FIGURE fir_alu_per_cycle`` (12 (K2 - K1) / (N2 - N1), from the matching outputs K and the run lengths N) and ``FIGURE cycles``. A missing or unreadable file fails the run.
    * - ``alu``
-     - Known answers of the bench arithmetic, then 162 ALU cases and 48 multiply cases in all twelve PEs. The ALU cases cover saturation, shift, compare and select corners, unsigned against signed order, borrows and carries across the adder groups, no-op and reserved codes, false predicates, and every bit of the immediate predicate of both operands and of the route register. The multiply cases cover Q15 and integer products, rounding, 0x8000 x 0x8000 saturation and predicates. Each PE runs eight cases per kernel from a list rotated by three per PE, so every PE runs every case (33 kernels in all). The store predicate alternates between constant 1 and the result's predicate bit, so across the PEs both the word and the predicate bit of every case are checked. Each row then multiplies in every cycle, and both rows read every operand source and link direction, once with identifiers and once with their complements.
+     - Known answers of the bench arithmetic, then 170 ALU cases and 48 multiply cases in all twelve PEs. The ALU cases cover saturation, shift, compare and select corners, unsigned against signed order, borrows and carries across the adder groups, no-op and reserved codes, false predicates, the predicate bit of ``min`` and ``max`` results that are zero or hold bit 8 alone, and every bit of the immediate predicate of both operands and of the route register, including ``sel`` picking an immediate of zero. The multiply cases cover Q15 and integer products, rounding, 0x8000 x 0x8000 saturation and predicates. Each PE runs eight cases per kernel from a list rotated by three per PE, so every PE runs every case. The store predicate alternates between constant 1 and the result's predicate bit, so across the PEs both the word and the predicate bit of every case are checked. Each row then multiplies in every cycle, and both rows read every operand source and link direction, once with identifiers and once with their complements. Row 0 of every tile then stores from each register file entry, the immediate, its ALU, multiply and route registers and the load data, each holding a different word. Finally every PE holds a different word in each of its three registers, and both rows send the ALU, multiply and route registers and the zero code over each of the W, E, V, DW and DE links in turn. Row 0 stores what arrives on its own links, with and without the link's predicate bit as the store predicate, and row 1 takes the rest in as ALU operand b or into its route register and passes it on over V. These kernels also run with every word complemented (44 kernels in all).
    * - ``pred``
-     - Every ALU and multiply predicate source with and without the invert bit in both rows of every tile, and every store predicate source. Each list starts once at entry 0 and once at entry 9, so every context entry holds both values of each invert bit. Every PE captures a second identifier at entry 7, so route and link predicates take both values. It also checks the constant-0 no-op, an if-converted branch merged by ``sel``, ``mov`` copying the predicate bit and register file writes gated by the ALU predicate, in both rows, and predicated stores that write nothing while their address generator steps on (12 kernels).
+     - Every ALU and multiply predicate source with and without the invert bit in both rows of every tile, and every store predicate source. Each list starts once at entry 0 and once at entry 9, so every context entry holds both values of each invert bit. Every PE captures a second identifier at entry 7, so route and link predicates take both values. It also checks the constant-0 no-op, an if-converted branch merged by ``sel``, ``mov`` copying the predicate bit and register file writes gated by the ALU predicate, in both rows, and predicated stores that write nothing while their address generator steps on. Then ``sel`` picks operands that have no predicate bit of their own, as operand a and as operand b, and the result is stored under its predicate bit: in row 0 load data holding zero or each single bit (from a table that the feeder writes first), and in both rows an immediate of zero and of 0x0100, the load data of row 1 and sources 0 and 15. Every tile runs every case (18 kernels).
    * - ``loops``
      - ``iter``, ``racc`` and ``leap`` in every cycle (II = 1) in each row, with wrap, saturation, a rho of 0 and a predicated leaping index, and a second start of the same kernel that must restart D and F. At II = 2 both PEs of every tile run a loop-nest operation, and six kernels in alternating slots move each operation through every PE, so every PE runs ``iter``, ``racc`` and ``leap`` from both slots. Wraps, saturation, a rho of 0 and a leap predicated on a partner whose sum crosses zero are spread over the PEs, and the omegas of tile 1 have bit 8 clear. At II = 16 every PE runs one operation per iteration for a run length that is not a multiple of II, with an omega that has bit 8 set in tile 1, and every tile loads along a three-level pattern. Loads and stores use three-level address patterns with negative strides.
    * - ``lsu``
@@ -76,6 +76,8 @@ What the runs leave unchecked
 Sign-off's mutation check draws a few faults that no run catches, because no port shows them:
 
 - a lost reset on the start event of a tile or on a second synchronizer stage, which takes the reset value from its input at the first clock edge of any reset,
-- the egress feeder's base register loaded while it is not armed, which matters only when a finished pattern returns to its base, and a feeder stops there.
+- the egress feeder's base register loaded while it is not armed, which matters only when a finished pattern returns to its base, and a feeder stops there,
+- the tile's running parameter set loaded in other cycles than the START beat's: the parameters of a queued or running slot cannot be written, so the copy holds the same values from the cycle after the START beat on, before the kernel starts,
+- the tile's stop countdown without a reset, which the first START or STOP beat loads before it is used.
 
 The bench never places a load right after a predicated-off store, and it avoids two tile requests dropped in the same first cycle. Scan ports are held at zero in every run; the scan chains are checked by ``scripts/scan_shift`` on the routed netlists.

@@ -1107,6 +1107,160 @@ module kieserite_tb;
       return k;
     endfunction
 
+    // Words held in the ALU (kind 0), multiply (1) and route (2) registers, and further words for the store sources
+    function int register_word(int kind, int n, bit flip);
+      return (('h1357 * (kind + 1) + 'h0111 * n) & 'hffff) ^ (flip ? 'hffff : 0);
+    endfunction
+
+    // Fill the ALU, multiply and route registers of PE n in entries 0 to 3, ready from cycle 4 on
+    function void hold_registers(kernel k, int n, bit flip);
+      k.entry[n][0] = alu_entry(OP_OR, SRC_IMM, SRC_ZERO, 1);
+      k.entry[n][0].route_src = 4'(SRC_IMM);
+      k.entry[n][1] = idle_entry();
+      k.entry[n][1].mul_op = 2'(MUL_INT);
+      k.entry[n][1].mul_a = 4'(SRC_IMM);
+      k.entry[n][1].mul_b = 4'(SRC_ALU);
+      k.entry[n][1].imm = 16'(register_word(1, n, flip));
+      k.entry[n][2] = capture_entry(register_word(2, n, flip));
+      k.entry[n][3] = alu_entry(OP_OR, SRC_IMM, SRC_ZERO, register_word(0, n, flip));
+    endfunction
+
+    function string sender(int row, int column);
+      if (column < 0 || column > 5) return "outside the array";
+      return $sformatf("PE (%0d,%0d)", row, column);
+    endfunction
+
+    // Entries 4 to 8 send the chosen register of row 0 over W, E, V, DW and DE in turn, entries 10 to 15 that of
+    // row 1. Row 0 stores what arrives on its own links, and row 1 takes the rest in as ALU operand b and passes it
+    // on over V. When row 1 sends its ALU register, it captures its W and E links in the route register instead.
+    // Without flip the direct stores wait for the link's predicate bit.
+    function kernel link_kernel(int select, int region, int slot, bit flip);
+      kernel k;
+      string name;
+      int pass;
+      k = fresh_kernel(16, 16);
+      case (select)
+        OUT_ALU: name = "ALU register";
+        OUT_MUL: name = "multiply register";
+        OUT_ROUTE: name = "route register";
+        default: name = "zero code";
+      endcase
+      pass = (select == OUT_ALU) ? OUT_ROUTE : OUT_ALU;
+      for (int n = 0; n < 12; n++)
+        hold_registers(k, n, flip);
+      for (int c = 0; c < 6; c++) begin
+        int upper;
+        int lower;
+        upper = pe(0, c);
+        lower = pe(1, c);
+
+        // Row 0 sends
+        k.entry[lower][6] = alu_entry(OP_OR, SRC_ZERO, SRC_V);
+        k.entry[lower][7] = alu_entry(OP_OR, SRC_ZERO, SRC_DE);
+        k.entry[lower][8] = alu_entry(OP_OR, SRC_ZERO, SRC_DW);
+        k.entry[lower][9] = alu_entry(OP_OR, SRC_IMM, SRC_ZERO, register_word(0, lower, flip));
+        k.entry[upper][4].out_w = 2'(select);
+        k.entry[upper][5].out_e = 2'(select);
+        k.entry[upper][6].out_v = 2'(select);
+        k.entry[upper][7].out_dw = 2'(select);
+        k.entry[upper][8].out_de = 2'(select);
+        k.entry[upper][4] = stored(k.entry[upper][4], SRC_E, flip ? PRED_ONE : PRED_E);
+        k.entry[upper][5] = stored(k.entry[upper][5], SRC_W, flip ? PRED_ONE : PRED_W);
+        for (int e = 7; e <= 9; e++) begin
+          k.entry[lower][e].out_v = 2'(OUT_ALU);
+          k.entry[upper][e] = stored(k.entry[upper][e], SRC_V, flip ? PRED_ONE : PRED_V);
+        end
+        k.note[c][4] = $sformatf("E link from %s, %s", sender(0, c + 1), name);
+        k.note[c][5] = $sformatf("W link from %s, %s", sender(0, c - 1), name);
+        k.note[c][7] = $sformatf("PE (1,%0d) operand b from V, %s, %s", c, sender(0, c), name);
+        k.note[c][8] = $sformatf("PE (1,%0d) operand b from DE, %s, %s", c, sender(0, c + 1), name);
+        k.note[c][9] = $sformatf("PE (1,%0d) operand b from DW, %s, %s", c, sender(0, c - 1), name);
+
+        // Row 1 sends
+        if (pass == OUT_ROUTE) begin
+          k.entry[lower][10].route_src = 4'(SRC_E);
+          k.entry[lower][11].route_src = 4'(SRC_W);
+        end else begin
+          k.entry[lower][10] = alu_entry(OP_OR, SRC_ZERO, SRC_E);
+          k.entry[lower][11] = alu_entry(OP_OR, SRC_ZERO, SRC_W);
+        end
+        k.entry[lower][10].out_w = 2'(select);
+        k.entry[lower][11].out_e = 2'(select);
+        k.entry[lower][11].out_v = 2'(pass);
+        k.entry[lower][12].out_v = 2'(pass);
+        k.entry[lower][13].out_v = 2'(select);
+        k.entry[lower][14].out_dw = 2'(select);
+        k.entry[lower][15].out_de = 2'(select);
+        for (int e = 11; e <= 13; e++)
+          k.entry[upper][e] = stored(k.entry[upper][e], SRC_V, flip ? PRED_ONE : PRED_V);
+        k.entry[upper][14] = stored(k.entry[upper][14], SRC_DE, flip ? PRED_ONE : PRED_DE);
+        k.entry[upper][15] = stored(k.entry[upper][15], SRC_DW, flip ? PRED_ONE : PRED_DW);
+        k.note[c][11] = $sformatf("PE (1,%0d) takes E from %s, %s", c, sender(1, c + 1), name);
+        k.note[c][12] = $sformatf("PE (1,%0d) takes W from %s, %s", c, sender(1, c - 1), name);
+        k.note[c][13] = $sformatf("V link from %s, %s", sender(1, c), name);
+        k.note[c][14] = $sformatf("DE link from %s, %s", sender(1, c + 1), name);
+        k.note[c][15] = $sformatf("DW link from %s, %s", sender(1, c - 1), name);
+        k.set_store_pattern(c, make_pattern(stripe_base(region, c, 10 * slot), 1, 15));
+      end
+      return k;
+    endfunction
+
+    // Row 0 stores from every source other than a link, each holding a different word, while every PE sends its
+    // route register on all links. The immediate stored at entry 2 is loaded back at entry 6.
+    function kernel store_source_kernel(int region, int slot, bit flip);
+      kernel k;
+      string names [16];
+      k = fresh_kernel(16, 16);
+      names[2] = "immediate";
+      names[3] = "multiply register";
+      names[9] = "register file entry 0";
+      names[10] = "register file entry 1";
+      names[11] = "register file entry 2";
+      names[12] = "register file entry 3";
+      names[13] = "ALU register";
+      names[14] = "load data";
+      names[15] = "route register";
+      for (int n = 1; n < 12; n += 2)
+        k.entry[n][0] = capture_entry(register_word(2, n, flip));
+      for (int c = 0; c < 6; c++) begin
+        int n;
+        n = pe(0, c);
+        k.entry[n][0] = alu_entry(OP_OR, SRC_IMM, SRC_ZERO, 1);
+        k.entry[n][0].route_src = 4'(SRC_IMM);
+        k.entry[n][1].mul_op = 2'(MUL_INT);
+        k.entry[n][1].mul_a = 4'(SRC_IMM);
+        k.entry[n][1].mul_b = 4'(SRC_ALU);
+        k.entry[n][1].imm = 16'(register_word(1, n, flip));
+        k.entry[n][2].imm = 16'(register_word(3, n, flip));
+        k.entry[n][3] = capture_entry(register_word(2, n, flip));
+        for (int e = 4; e <= 8; e++)
+          k.entry[n][e] = alu_entry(OP_OR, SRC_IMM, SRC_ZERO, register_word(e, n, flip));
+        for (int e = 5; e <= 8; e++) begin
+          k.entry[n][e].rf_we = 1'b1;
+          k.entry[n][e].rf_idx = 2'(e - 5);
+          k.entry[n][e].rf_src = 2'(RF_FROM_ALU);
+        end
+        k.entry[n][6].ld_en = 1'b1;
+        for (int e = 9; e < 16; e++)
+          k.entry[n][e].imm = 16'(register_word(0, n, flip));
+        k.entry[n][2] = stored(k.entry[n][2], SRC_IMM);
+        k.entry[n][3] = stored(k.entry[n][3], SRC_MUL);
+        for (int e = 9; e <= 12; e++)
+          k.entry[n][e] = stored(k.entry[n][e], SRC_RF0 + e - 9);
+        k.entry[n][13] = stored(k.entry[n][13], SRC_ALU);
+        k.entry[n][14] = stored(k.entry[n][14], SRC_LOAD);
+        k.entry[n][15] = stored(k.entry[n][15], SRC_ROUTE);
+        for (int e = 0; e < 16; e++)
+          if (names[e] != "") k.note[c][e] = $sformatf("store from the %s", names[e]);
+        k.set_store_pattern(c, make_pattern(stripe_base(region, c, 10 * slot), 1, 15));
+        k.set_load_pattern(c, make_pattern(stripe_base(region, c, 10 * slot), 0, 0));
+      end
+      for (int n = 0; n < 12; n++)
+        for (int e = 0; e < 16; e++)
+          k.entry[n][e] = linked(k.entry[n][e], OUT_ROUTE);
+      return k;
+    endfunction
+
     task run_alu();
       int list [42][5];
       int slot;
@@ -1211,6 +1365,16 @@ module kieserite_tb;
         add_case(OP_SEL, 1 << ((i + 5) % 16), 1 << i, PRED_ROUTE, 1, 1'b0, 1'b1);
         add_case(OP_SEL, 1 << i, 1 << ((i + 5) % 16), PRED_ROUTE, 0, 1'b1, 1'b1);
       end
+      add_case(OP_SEL, 'h4444, 'h0000, PRED_ROUTE, 1, 1'b0, 1'b1);
+      add_case(OP_SEL, 'h0000, 'h4444, PRED_ROUTE, 0, 1'b1, 1'b1);
+
+      // Predicate bit of min and max results, with zero and with bit 8 alone taken from either operand
+      add_case(OP_MIN, 'h0005, 'h0000, 0, 0, 1'b0, 1'b1);
+      add_case(OP_MAX, 'hfffb, 'h0000, 0, 0, 1'b1, 1'b1);
+      add_case(OP_MIN, 'h0000, 'h0003, 0, 0, 1'b1, 1'b1);
+      add_case(OP_MAX, 'h0000, 'hfffd, 0, 0, 1'b0, 1'b1);
+      add_case(OP_MIN, 'h7000, 'h0100, 0, 0, 1'b0, 1'b1);
+      add_case(OP_MAX, 'h8000, 'h0100, 0, 0, 1'b1, 1'b1);
       run_grid(1'b0, "ALU cases");
 
       // Multiplier rounding, saturation and predicates
@@ -1255,6 +1419,18 @@ module kieserite_tb;
           grid_slot(slot);
           grid_run(source_kernel(reader, grid_region, slot, 1'(flip)),
                    $sformatf("operand sources of row %0d, complement %0d", reader, flip));
+        end
+
+      // Every store data source, then every link of both rows carrying each register and zero
+      for (int flip = 0; flip < 2; flip++) begin
+        grid_slot(slot);
+        grid_run(store_source_kernel(grid_region, slot, 1'(flip)), $sformatf("store sources, complement %0d", flip));
+      end
+      for (int flip = 0; flip < 2; flip++)
+        for (int select = OUT_ALU; select <= OUT_ZERO; select++) begin
+          grid_slot(slot);
+          grid_run(link_kernel(select, grid_region, slot, 1'(flip)),
+                   $sformatf("links carrying select code %0d, complement %0d", select, flip));
         end
       grid_flush();
       status_request("after the ALU kernels");
@@ -1391,10 +1567,114 @@ module kieserite_tb;
       return k;
     endfunction
 
+    // Operands without a predicate bit of their own, picked by sel. Each case is {operand, source, word}, with
+    // operand 0 for b and 1 for a. Row 0 loads its words from a table that the feeder writes beforehand.
+    localparam int PICK_TABLE = 1480;
+    int pick_upper [42][3];
+    int pick_lower [10][3];
+
+    function void make_picks();
+      for (int b = 0; b <= 16; b++)
+        for (int side = 0; side < 2; side++) begin
+          pick_upper[2 * b + side][0] = side;
+          pick_upper[2 * b + side][1] = SRC_LOAD;
+          pick_upper[2 * b + side][2] = (b < 16) ? (1 << b) : 0;
+        end
+      for (int side = 0; side < 2; side++) begin
+        pick_upper[34 + side] = '{side, SRC_IMM, 0};
+        pick_upper[36 + side] = '{side, SRC_IMM, 'h0100};
+        pick_upper[38 + side] = '{side, SRC_ZERO, 0};
+        pick_upper[40 + side] = '{side, SRC_KEEP, 0};
+        pick_lower[side] = '{side, SRC_IMM, 0};
+        pick_lower[2 + side] = '{side, SRC_IMM, 'h0100};
+        pick_lower[4 + side] = '{side, SRC_LOAD, 0};
+        pick_lower[6 + side] = '{side, SRC_ZERO, 0};
+        pick_lower[8 + side] = '{side, SRC_KEEP, 0};
+      end
+    endfunction
+
+    function int upper_pick(int c, int index);
+      return (index + 5 * c) % 42;
+    endfunction
+
+    // Write the table: tile c loads the low half of word PICK_TABLE + 8 s + c for its case at position s
+    task fill_pick_table();
+      logic [31:0] data [$];
+      for (int s = 0; s < 42; s++)
+        for (int c = 0; c < 8; c++) begin
+          logic [15:0] low;
+          low = 16'h3c3c;
+          if (c < 6 && pick_upper[upper_pick(c, s)][1] == SRC_LOAD) low = 16'(pick_upper[upper_pick(c, s)][2]);
+          data.push_back({~low, low});
+        end
+      feed_in(make_pattern(PICK_TABLE, 1, data.size() - 1), data);
+    endtask
+
+    // The other operand has the opposite predicate bit, so that sel picking the wrong one shows
+    function entry_t pick_entry(int pick [3]);
+      int other;
+      int word;
+      other = (pick[2] != 0) ? SRC_ZERO : SRC_ROUTE;
+      word = (pick[1] == SRC_IMM) ? pick[2] : 'h2c2c;
+      if (pick[0] == 1) return alu_entry(OP_SEL, pick[1], other, word, PRED_ONE, 1'b0);
+      return alu_entry(OP_SEL, other, pick[1], word, PRED_ONE, 1'b1);
+    endfunction
+
+    function string describe_pick(int pick [3]);
+      string source;
+      case (pick[1])
+        SRC_IMM: source = "immediate";
+        SRC_LOAD: source = "load data";
+        SRC_ZERO: source = "source 0";
+        default: source = "source 15";
+      endcase
+      return $sformatf("sel picks %s %04h as operand %s", source, pick[2], (pick[0] == 1) ? "a" : "b");
+    endfunction
+
+    // Row 0 loads in cycles 0 to 6, picks at 5 to 11 and stores under the ALU predicate. Row 1 picks at 12 to 14
+    // and row 0 stores its result under the V predicate, so a false predicate bit leaves the filled word in place.
+    function kernel pick_kernel(int round, int region, int slot);
+      kernel k;
+      k = fresh_kernel(16, 16);
+      for (int n = 0; n < 12; n++)
+        k.entry[n][0] = capture_entry(identifier(n));
+      for (int c = 0; c < 6; c++) begin
+        int upper;
+        int lower;
+        upper = pe(0, c);
+        lower = pe(1, c);
+        for (int j = 0; j < 7; j++) begin
+          int pick [3];
+          pick = pick_upper[upper_pick(c, 7 * round + j)];
+          k.entry[upper][j + 5] = pick_entry(pick);
+          k.note[c][j + 6] = $sformatf("PE (0,%0d) %s", c, describe_pick(pick));
+        end
+        for (int j = 0; j < 3; j++) begin
+          int pick [3];
+          pick = pick_lower[(3 * round + j + c) % 10];
+          k.entry[lower][j + 12] = pick_entry(pick);
+          k.note[c][j + 13] = $sformatf("PE (1,%0d) %s", c, describe_pick(pick));
+        end
+        for (int e = 0; e < 7; e++)
+          k.entry[upper][e].ld_en = 1'b1;
+        for (int e = 13; e <= 15; e++)
+          k.entry[lower][e].out_v = 2'(OUT_ALU);
+        for (int e = 6; e <= 12; e++)
+          k.entry[upper][e] = stored(k.entry[upper][e], SRC_ALU, PRED_ALU);
+        for (int e = 13; e <= 15; e++)
+          k.entry[upper][e] = stored(k.entry[upper][e], SRC_V, PRED_V);
+        k.set_load_pattern(c, make_pattern(2 * (PICK_TABLE + 56 * round + c), 16, 6));
+        k.set_store_pattern(c, make_pattern(stripe_base(region, c, 10 * slot), 1, 15));
+      end
+      return k;
+    endfunction
+
     task run_pred();
       string names [3];
       int slot;
       names = '{"ALU", "multiply", "store"};
+      make_picks();
+      fill_pick_table();
       grid_open(512, 10);
       for (int kind = 0; kind < 3; kind++)
         for (int worker_row = 1; worker_row >= ((kind == 2) ? 1 : 0); worker_row--)
@@ -1408,6 +1688,10 @@ module kieserite_tb;
         grid_slot(slot);
         grid_run(branch_kernel(worker_row, grid_region, slot),
                  $sformatf("select, move and gated register writes in row %0d", worker_row));
+      end
+      for (int round = 0; round < 6; round++) begin
+        grid_slot(slot);
+        grid_run(pick_kernel(round, grid_region, slot), $sformatf("sel on immediates and load data, round %0d", round));
       end
       grid_flush();
       status_request("after the predicate kernels");
