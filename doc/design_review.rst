@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who took no part in it and
      - The scan return of tile 5 was tied off. With every east pin of tile 5 tied, ``scan_ret_w_out`` of tile 0 is constant and no tile chain can be unloaded.
      - serious
      - The top connects ``scan_out`` of tile 5 to its own ``scan_ret_e_in``, pin beside pin, and ties off only ``mesh_e_in`` and ``lsu_req_e_in``.
-     - Scan shift simulation through every chain on the top's netlist (not yet run)
+     - ``scripts/scan_shift``: every chain of the routed top with all six tiles shifts a pattern through (``make check-scan``)
    * - R7
      - The single-port data SRAM has no ``B_DLY`` pin, so a wrapper that connects it does not elaborate.
      - minor
@@ -51,17 +51,17 @@ The plan was reviewed before design work by reviewers who took no part in it and
      - The neighbor-path budget left out OCV and setup. 6.666 - 0.2 - 0.5 - 1.2 - 0.1 leaves 4.67 ns, but 5% OCV (0.28 ns on data, 0.12 ns on the unshared clock) and 0.35 ns of scan-flop setup leave 3.92 ns against about 4.25 ns for select, add, saturate, merge and predicate.
      - serious
      - Budgets derived with OCV and setup, with 0.2 ns of skew between adjacent tiles inside the 0.5 ns global limit. One-hot AND-OR operand selects with the link inputs at the last level. Link registers and operand selects near the tile's mid-height.
-     - Tile placement timing with the port budgets of ``plan.rst``; flat timing of the top with six extracted tiles (not yet run)
+     - Tile timing with the port budgets of ``plan.rst`` (``runs/tile_neighbor_budget.rst``); ``scripts/flat_timing.tcl``: neighbor paths +0.73 ns setup at the slow corner
    * - R9
      - The tile outline fitted only at synthesis. 0.37 mm2 of cells in 0.50 x 1.12 mm is 66% before the clock tree and repair, which add 15 to 20% on this kit, giving 74 to 85% after routing.
      - serious
      - Tiles of about 0.58 x 1.16 mm and a die of about 5.1 x 1.22 mm, under 7 mm2. The first synthesis sets the final outline.
-     - Utilization after placement, recorded in ``runs/``; utilization script after routing (not yet run)
+     - ``scripts/check_floorplan.py`` on the routed tile: 64.2% utilization
    * - R10
      - The load return to tile 5 had almost no margin. From a bank in the westmost SRAM column, stage t + 4 needs about 6.26 ns of 6.67, and wider tiles push it over.
      - serious
      - Data banks beside the crossbar, context banks (read only by the loader) at the far west, feedthrough delay budgeted per millimetre. R13 moves this stage further.
-     - Placed timing of the top; flat timing with six extracted tiles (not yet run)
+     - Routed top timing; ``scripts/flat_timing.tcl``: load return to tile 5 +3.31 ns setup at the slow corner
    * - R11
      - The asynchronous assertion of one domain's reset upsets the domain that keeps running. With ``fabric_rst_n`` falling just before a ``clk`` edge, the core-side empty flag and read data change inside the setup window of feeder registers and SRAM pins that are not in reset, so an address can advance without a write. Likewise ``rst_n`` would drop ``s_axis_tready`` in mid-cycle and the master and the FIFO would disagree on a transfer.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who took no part in it and
      - The load return to tile 5 missed 150 MHz by the plan's own figures. Stage t + 4, about 6 ns, plus 0.20 ns uncertainty and 0.5 ns skew is 6.70 ns before setup, and 7.0 ns with 5% OCV.
      - serious
      - A load address needs no operand, so the load fills the request register at the end of cycle t - 1. The freed cycle holds a return register after the return multiplexer, so stage t + 4 is only the feedthrough to the tile. A store in cycle t and a load in cycle t + 1 of one PE meet in the request register: the store is issued and the load returns zero.
-     - Bench run ``lsu`` (load-to-use 5 from every tile, store-then-load rule); placed and flat timing of the return path
+     - Bench run ``lsu`` (load-to-use 5 from every tile, store-then-load rule); ``scripts/flat_timing.tcl`` on the return path to tile 5
    * - R14
      - A reset of one domain broke the packet on ``m_axis``. With a data packet at its third word and ``m_axis_tready`` low, ``rst_n`` alone withdrew the offered word, which AXI4-Stream forbids, and the packet never got its ``tlast``. After ``fabric_rst_n`` alone, the first words out were the tail of an old packet.
      - serious
@@ -108,7 +108,7 @@ The floorplan was later changed from three SRAM columns to two, which moves data
      - Three SRAM columns force a west region of 1.42 mm whose rows are 36.5% full at placement, about 48% after scan and the tree, far under the 62% target and wider than the strip needs. Two columns put banks 6 and 7 about 480 um further from the crossbar, on the stage from the SRAM to the bank read register (5.2 ns of clock-to-output) and on the crossbar stage into the SRAM pins.
      - moderate
      - Banks 6 and 7 sit at the north end of the far column, and the far column is stacked from the same top edge as the near one, so that their pin channels line up. Since R13 the return multiplexer has a cycle of its own, so only the read register stage must reach the far banks.
-     - Placed and routed top timing: bank read registers of banks 6 and 7 at +0.59 and +0.41 ns after placement, top setup slack +0.257 ns at sign-off (``runs/top_sram_columns.rst``); flat timing (not yet run)
+     - Placed and routed top timing: bank read registers of banks 6 and 7 at +0.59 and +0.41 ns after placement, top setup slack +0.257 ns at sign-off (``runs/top_sram_columns.rst``); flat setup +0.198 ns
 
 The review also worked through these items and found them sound: load-to-use of 5 cycles for every tile with the SRAM's 5.19 ns clock-to-output at the slow corner, the slot shifting and requester numbering, the start countdown, Q15 rounding and the -1 x -1 saturation, 480 context words per kernel within two banks, four 17-bit links per tile edge, edge pin counts against the Metal3 tracks, straight 20 um channel crossings, the crossbar and multiplier stages, the 1.5% plus 1.5% IR-drop split, and hold buffers against the SRAM hold times (tight, near 2%).
 
