@@ -1,5 +1,5 @@
-Top: first whole sign-off
-=========================
+Top: whole sign-off
+===================
 
 ``signoff run signoff/kieserite.toml --record`` on the routed top of commit ``96939f0`` (layout P8), with the tile's views from layout T8.
 
@@ -21,3 +21,12 @@ Figures of the passing checks::
     figures: synth_cells=17287 die_area_um2=5.9516e+06 setup_slack_ns=0.25684 hold_slack_ns=0.054715
 
 The top's timing here uses the tile's Liberty views; ``scripts/flat_timing.tcl`` times it flat with the six extracted tiles (setup +0.198 ns at the slow corner, hold +0.073 ns at the fast corner).
+
+Second run, on the same layout, after the crossing entry was mended and the tile's own sign-off passed (``signoff_tile_first.rst``)::
+
+    PASS  crossings    7 of 7 items passed
+    PASS  mutants      2 of 2 items passed, 1149 s
+    PASS  drc          3 of 3 items passed, 1499 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS kieserite: 30 passed; not applicable: frozen, rebuilt, faults, record
