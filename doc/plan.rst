@@ -221,15 +221,21 @@ Sizes
 
    * - Level
      - Estimate
+     - First synthesis
      - Main content
    * - Tile
      - 16,000 cells, 0.37 mm2 of cells at synthesis, 0.43 to 0.45 mm2 after routing
-     - 2 x 16 x 77 context flip-flops and their read multiplexers, 2 x 264 parameter flip-flops (one set for each slot), two multipliers, two ALUs
+     - 17,512 cells, 3,962 registers, 0.326 mm2 of cells; 0.440 mm2 after routing
+     - 2 x 16 x 77 context flip-flops and their read multiplexers, 2 x 264 parameter flip-flops (one set for each slot) and the running set, two multipliers, two ALUs
    * - Top
      - 22,000 cells
+     - 17,287 cells, 3,495 registers
      - FIFOs, crossbar, two feeders, configuration, loader, kernel controller
    * - SRAM
      - 12 x 0.0495 mm2
+     - 12 x 0.0495 mm2
      - 8 data banks, 4 context banks
+
+With two PE rows a tile comes to 17,512 cells, near the 16,000 planned, so ``PE_ROWS`` stays at 2. The whole design has 122,359 cells after synthesis.
 
 Utilization targets are 66% in the tiles and 62% at the top, measured over the rows that each level's own cells may use.
