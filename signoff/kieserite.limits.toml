@@ -1,6 +1,7 @@
 # Kieserite-CGRA top level: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
+# cells is the ceiling for synthesis: twice the specification's estimate of 22,000 of the top's own
 cells = 44000
 
 [limits]
@@ -48,3 +49,9 @@ min = 12.0
 [[goal]]
 figure = "bench_fir_alu_per_cycle"
 min = 12.0
+
+# Outline from the specification's utilization: six tiles at 66%, the west
+# region's rows at 62%, five 19.68 um channels: 4844 x 1206 um
+[[goal]]
+figure = "die_area_um2"
+max = 5845000

@@ -1,6 +1,7 @@
 # Kieserite-CGRA tile: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
+# cells is the ceiling for synthesis: twice the specification's estimate of 16,000 per tile
 cells = 32000
 
 [limits]
@@ -21,3 +22,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.60]
+
+# Outline at the specification's 66% utilization, from the frozen tile's
+# 439,787 um2 of cells after the tree and repair: 586 x 1164 um
+[[goal]]
+figure = "die_area_um2"
+max = 683000
