@@ -264,6 +264,12 @@ A status packet has three words and is sent after every kernel completion and in
    * - 1
      - [12]
      - not-loaded error (sticky)
+   * - 1
+     - [13]
+     - clash: a load met a store of the cycle before in one load-store unit and was dropped (sticky)
+   * - 1
+     - [18:16]
+     - tile index of the first clash
    * - 2
      - [15:0]
      - feeder wait counter: cycles in which a feeder request lost in the crossbar and waited (saturating)
@@ -271,7 +277,7 @@ A status packet has three words and is sent after every kernel completion and in
      - [31:16]
      - discard counter: data words discarded with no pattern armed (saturating)
 
-Bits not named are 0. The bank and requester fields hold their value from the first dropped request until CLEAR.
+Bits not named are 0. The bank and requester fields hold their value from the first dropped request until CLEAR, and the clash tile field from the first clash until CLEAR.
 
 Interrupt
 ---------
@@ -318,7 +324,7 @@ The outcome of requests to one address is fixed by the order in which they reach
    * - store and load of one bank in one crossbar cycle (different tiles, store at t and load at t + 1)
      - the lower tile index is served, the other is dropped and flagged
    * - store at t and load at t + 1 in one load-store unit
-     - they meet in the request register: the store is issued, the load is dropped and returns zero (not flagged, see `Load-store unit`_)
+     - they meet in the request register: the store is issued, the load is dropped, returns zero and sets the clash flag (see `Load-store unit`_)
    * - feeder write and tile load of one bank in one cycle
      - the tile is served and reads the old value, the feeder writes in a later cycle
    * - two feeders on one bank
@@ -622,7 +628,9 @@ The load-store PE of each tile has a load address generator and a store address 
 
 A load issued in kernel cycle t fills the tile's request register at the end of cycle t - 1, because its address does not depend on an operand. The data reaches the load data register at the end of cycle t + 4 and is an operand from cycle t + 5 on, until the next load of that PE returns. This load-to-use of five cycles is the same for every tile.
 
-A store issued in cycle t takes its data from ``st_src`` in cycle t and fills the request register at the end of cycle t. With a false store predicate the request is sent as not valid, so nothing is written. A store in cycle t and a load in cycle t + 1 both need the request register at the end of cycle t. The store is then issued, and the load is dropped: its data register gets zero five cycles later. A store takes the request register whenever ``st_en`` is set, also when its predicate is false. A schedule should not place a load right after a store in the same PE.
+A store issued in cycle t takes its data from ``st_src`` in cycle t and fills the request register at the end of cycle t. With a false store predicate the request is sent as not valid, so nothing is written. A store in cycle t and a load in cycle t + 1 both need the request register at the end of cycle t. The store is then issued, and the load is dropped: its data register gets zero five cycles later. A store takes the request register whenever ``st_en`` is set, also when its predicate is false. A schedule must not place a load right after a store in the same PE.
+
+Such a clash is flagged. The request register then carries the clash bit beside the store, also when the store's predicate is false, and the top sets the clash flag in the status (word 1 bit 13). The first clash after core reset or CLEAR also records its tile index (word 1 bits 18:16); where several tiles clash in that first cycle, the lowest tile index is recorded. The clash bit reaches the top request register at the end of cycle t + 1 and the flag is set at the end of cycle t + 2, well ahead of the status packet of that kernel. Loads are not predicated, so every load (``ld_en`` set) in cycle t + 1 clashes with a store in cycle t. A store with ``st_en`` clear takes no slot and causes no clash. CLEAR and core reset clear the flag and the tile field.
 
 Stores write one halfword. Loads return one halfword.
 
@@ -748,12 +756,12 @@ The tile (``kieserite_tile``) is one hardened block used six times. It has no ti
    * - ``lsu_req_w_out``
      - west
      - out
-     - 180
+     - 186
      - six request slots; slot 0 is this tile's, slot k + 1 repeats ``lsu_req_e_in`` slot k
    * - ``lsu_req_e_in``
      - east
      - in
-     - 150
+     - 155
      - five request slots of the tiles to the east
    * - ``lsu_rsp_w_in``
      - west
@@ -781,7 +789,7 @@ The tile (``kieserite_tile``) is one hardened block used six times. It has no ti
      - 4
      - return path of the chains from the east end
 
-Slot k of a port occupies bits 30k + 29 to 30k (requests) or 16k + 15 to 16k (load data). A request slot is {valid [29], write [28], halfword address [27:16], write data [15:0]}.
+Slot k of a port occupies bits 31k + 30 to 31k (requests) or 16k + 15 to 16k (load data). A request slot is {clash [30], valid [29], write [28], halfword address [27:16], write data [15:0]}. The clash bit is set only together with a store's slot (see `Load-store unit`_).
 
 .. list-table:: Mesh port bits
    :header-rows: 1

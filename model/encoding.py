@@ -212,6 +212,8 @@ def status_fields(words):
         "slot_busy": (word1 >> 10) & 1,
         "feeder_busy": (word1 >> 11) & 1,
         "not_loaded": (word1 >> 12) & 1,
+        "clash": (word1 >> 13) & 1,
+        "clash_tile": (word1 >> 16) & 7,
         "feeder_wait": word2 & 0xFFFF,
         "discard": word2 >> 16,
     }

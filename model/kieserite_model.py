@@ -333,6 +333,8 @@ class Array:
         self.conflict = 0
         self.conflict_bank = 0
         self.conflict_requester = 0
+        self.clash = 0
+        self.clash_tile = 0
 
     def pe(self, row, column):
         if 0 <= column < TILES:
@@ -399,6 +401,14 @@ class Array:
 
     def crossbar(self, cycle, feeder_requests):
         """Serve the top request registers and the feeder requests; return the feeders that won."""
+        # record the first clash, also beside a store with a false predicate
+        clashed = [tile.column for tile in self.tiles
+                   if tile.top_request is not None and tile.top_request.write and tile.top_request.returns]
+        if clashed:
+            if not self.clash:
+                self.clash_tile = clashed[0]
+            self.clash = 1
+
         contenders = {}
         for tile in self.tiles:
             request = tile.top_request
@@ -671,6 +681,8 @@ class Machine:
             self.array.conflict = 0
             self.array.conflict_bank = 0
             self.array.conflict_requester = 0
+            self.array.clash = 0
+            self.array.clash_tile = 0
             self.feeder_wait = 0
             self.discard = 0
 
@@ -680,7 +692,7 @@ class Machine:
         word1 = (array.conflict | (array.conflict_bank << 1) | (array.conflict_requester << 4)
                  | (self.errors["framing"] << 8) | (self.errors["bad_command"] << 9)
                  | (self.errors["slot_busy"] << 10) | (self.errors["feeder_busy"] << 11)
-                 | (self.errors["not_loaded"] << 12))
+                 | (self.errors["not_loaded"] << 12) | (array.clash << 13) | (array.clash_tile << 16))
         word2 = (self.feeder_wait & 0xFFFF) | (self.discard << 16)
         return [word0, word1, word2]
 

@@ -190,6 +190,42 @@ def test_store_over_load():
     assert pe.route == (0x7777, 1) and pe.alu == (0, 0), (pe.route, pe.alu)
 
 
+def test_store_load_clash():
+    # tiles 2 and 4 store in cycle 1 and load in cycle 2, tile 4 with a false predicate; tile 1 clashes later
+    store = dict(st_en=1, st_src=enc.SRC_IMM, imm=0x2468)
+    false_store = dict(st_en=1, st_src=enc.SRC_IMM, imm=0x1357, st_pneg=1)
+    keep = dict(route_src=enc.SRC_LOAD)
+    machine = kernel_machine({(0, 1): [dict()] * 4 + [store, dict(ld_en=1)] + [dict()] * 6,
+                              (0, 2): [dict(), store, dict(ld_en=1)] + [dict()] * 5 + [keep] + [dict()] * 3,
+                              (0, 4): [dict(), false_store, dict(ld_en=1)] + [dict()] * 9},
+                             {1: lsu_params(70, 72), 2: lsu_params(60, 50), 4: lsu_params(62, 52)},
+                             12, [0x7777] * 80, finish=False)
+    while machine.phase != "run":
+        machine.step()
+    start = machine.current.cycle
+    while machine.cycle < start + 3:
+        machine.step()
+    assert machine.array.clash == 0, "clash flag set before the end of cycle t + 2"
+    machine.step()
+    assert machine.array.clash == 1 and machine.array.clash_tile == 2
+    machine.run_until_idle()
+
+    run = machine.runs[-1]
+    assert run.slot_reuse == [(1, 2), (1, 4), (4, 1)], run.slot_reuse
+    assert run.drops == [] and run.loads == [] and machine.array.conflict == 0
+    assert machine.array.memory[50] == 0x2468 and machine.array.memory[72] == 0x2468
+    assert machine.array.memory[52] == 0x7777
+    assert machine.array.tiles[2].pes[0].route == (0, 0)
+    words = [word[0] for word in machine.take_packets()[-1]]
+    assert words[1] == (1 << 13) | (2 << 16), hex(words[1])
+
+    # CLEAR takes both back to zero
+    machine.send(enc.clear() + enc.status_req())
+    machine.run_until_idle()
+    assert [word[0] for word in machine.take_packets()[-1]][1] == 0
+    assert machine.array.clash == 0 and machine.array.clash_tile == 0
+
+
 def test_feeder_wait():
     # an egress read of bank 0 waits while tile 0 loads bank 0 every cycle, with no flag
     machine = kernel_machine({(0, 0): [dict(ld_en=1)]}, {0: lsu_params(0, load_stride=0)}, 200, [5] * 16,

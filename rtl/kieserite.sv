@@ -25,6 +25,7 @@ module kieserite (
 );
 
   localparam int TILES = 6;
+  localparam int SLOT_WIDTH = 31;
 
   // Synchronize the resets
   logic core_rst_n;
@@ -328,25 +329,27 @@ module kieserite (
   );
 
   // Local memory and feeders
-  logic [179:0] tile_req;
-  logic [95:0]  tile_rsp;
-  logic         in_req_valid;
-  logic [10:0]  in_req_addr;
-  logic [31:0]  in_req_data;
-  logic         in_grant;
-  logic         out_req_valid;
-  logic [10:0]  out_req_addr;
-  logic         out_grant;
-  logic [31:0]  out_rdata;
-  logic         out_rdata_valid;
-  logic         conflict;
-  logic [2:0]   conflict_bank;
-  logic [2:0]   conflict_requester;
-  logic [15:0]  feeder_wait_count;
-  logic         egress_data_valid;
-  logic [31:0]  egress_data_word;
-  logic         egress_data_last;
-  logic         egress_data_ready;
+  logic [TILES*SLOT_WIDTH-1:0] tile_req;
+  logic [95:0]                 tile_rsp;
+  logic                        in_req_valid;
+  logic [10:0]                 in_req_addr;
+  logic [31:0]                 in_req_data;
+  logic                        in_grant;
+  logic                        out_req_valid;
+  logic [10:0]                 out_req_addr;
+  logic                        out_grant;
+  logic [31:0]                 out_rdata;
+  logic                        out_rdata_valid;
+  logic                        conflict;
+  logic [2:0]                  conflict_bank;
+  logic [2:0]                  conflict_requester;
+  logic                        clash;
+  logic [2:0]                  clash_tile;
+  logic [15:0]                 feeder_wait_count;
+  logic                        egress_data_valid;
+  logic [31:0]                 egress_data_word;
+  logic                        egress_data_last;
+  logic                        egress_data_ready;
 
   kieserite_memory u_memory (
     .clk                (clk),
@@ -366,6 +369,8 @@ module kieserite (
     .conflict           (conflict),
     .conflict_bank      (conflict_bank),
     .conflict_requester (conflict_requester),
+    .clash              (clash),
+    .clash_tile         (clash_tile),
     .feeder_wait_count  (feeder_wait_count)
   );
 
@@ -450,6 +455,8 @@ module kieserite (
     .slot_busy_flag     (slot_busy_flag),
     .feeder_busy_flag   (feeder_busy_flag),
     .not_loaded_flag    (not_loaded_flag),
+    .clash              (clash),
+    .clash_tile         (clash_tile),
     .feeder_wait_count  (feeder_wait_count),
     .discard_count      (discard_count),
     .pkt_valid          (status_valid),
@@ -517,13 +524,13 @@ module kieserite (
   // Slot k of a tile's request output holds the request of the tile k places east. Each tile takes
   // slots 0 to 4 of its east neighbor as its input, and the neighbor's slot 5 is always empty. Load
   // data runs the other way, so the top slot of each west input past tile 0 is zero.
-  logic [TILES:0][67:0]   mesh_east;
-  logic [TILES:0][67:0]   mesh_west;
-  logic [TILES:0][179:0]  request_west;
-  logic [TILES:0][45:0]   chain;
-  logic [TILES:0][3:0]    scan_east;
-  logic [TILES:0][3:0]    scan_return;
-  logic [TILES-1:0][79:0] response_out;
+  logic [TILES:0][67:0]                 mesh_east;
+  logic [TILES:0][67:0]                 mesh_west;
+  logic [TILES:0][TILES*SLOT_WIDTH-1:0] request_west;
+  logic [TILES:0][45:0]                 chain;
+  logic [TILES:0][3:0]                  scan_east;
+  logic [TILES:0][3:0]                  scan_return;
+  logic [TILES-1:0][79:0]               response_out;
 
   // Tie off the row ends
   assign mesh_east[0]        = '0;
@@ -545,7 +552,7 @@ module kieserite (
     .mesh_e_in      (mesh_west[1]),
     .mesh_e_out     (mesh_east[1]),
     .lsu_req_w_out  (request_west[0]),
-    .lsu_req_e_in   (request_west[1][149:0]),
+    .lsu_req_e_in   (request_west[1][(TILES-1)*SLOT_WIDTH-1:0]),
     .lsu_rsp_w_in   (tile_rsp),
     .lsu_rsp_e_out  (response_out[0]),
     .cfg_w_in       (chain[0]),
@@ -566,7 +573,7 @@ module kieserite (
     .mesh_e_in      (mesh_west[2]),
     .mesh_e_out     (mesh_east[2]),
     .lsu_req_w_out  (request_west[1]),
-    .lsu_req_e_in   (request_west[2][149:0]),
+    .lsu_req_e_in   (request_west[2][(TILES-1)*SLOT_WIDTH-1:0]),
     .lsu_rsp_w_in   ({16'b0, response_out[0]}),
     .lsu_rsp_e_out  (response_out[1]),
     .cfg_w_in       (chain[1]),
@@ -587,7 +594,7 @@ module kieserite (
     .mesh_e_in      (mesh_west[3]),
     .mesh_e_out     (mesh_east[3]),
     .lsu_req_w_out  (request_west[2]),
-    .lsu_req_e_in   (request_west[3][149:0]),
+    .lsu_req_e_in   (request_west[3][(TILES-1)*SLOT_WIDTH-1:0]),
     .lsu_rsp_w_in   ({16'b0, response_out[1]}),
     .lsu_rsp_e_out  (response_out[2]),
     .cfg_w_in       (chain[2]),
@@ -608,7 +615,7 @@ module kieserite (
     .mesh_e_in      (mesh_west[4]),
     .mesh_e_out     (mesh_east[4]),
     .lsu_req_w_out  (request_west[3]),
-    .lsu_req_e_in   (request_west[4][149:0]),
+    .lsu_req_e_in   (request_west[4][(TILES-1)*SLOT_WIDTH-1:0]),
     .lsu_rsp_w_in   ({16'b0, response_out[2]}),
     .lsu_rsp_e_out  (response_out[3]),
     .cfg_w_in       (chain[3]),
@@ -629,7 +636,7 @@ module kieserite (
     .mesh_e_in      (mesh_west[5]),
     .mesh_e_out     (mesh_east[5]),
     .lsu_req_w_out  (request_west[4]),
-    .lsu_req_e_in   (request_west[5][149:0]),
+    .lsu_req_e_in   (request_west[5][(TILES-1)*SLOT_WIDTH-1:0]),
     .lsu_rsp_w_in   ({16'b0, response_out[3]}),
     .lsu_rsp_e_out  (response_out[4]),
     .cfg_w_in       (chain[4]),
@@ -650,7 +657,7 @@ module kieserite (
     .mesh_e_in      (mesh_west[6]),
     .mesh_e_out     (mesh_east[6]),
     .lsu_req_w_out  (request_west[5]),
-    .lsu_req_e_in   (request_west[6][149:0]),
+    .lsu_req_e_in   (request_west[6][(TILES-1)*SLOT_WIDTH-1:0]),
     .lsu_rsp_w_in   ({16'b0, response_out[4]}),
     .lsu_rsp_e_out  (response_out[5]),
     .cfg_w_in       (chain[5]),

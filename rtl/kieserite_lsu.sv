@@ -2,24 +2,26 @@
 
 `default_nettype none
 
-module kieserite_lsu (
-  input  wire               clk,
-  input  wire               rst_n,
-  input  wire               init,
-  input  wire               start,
-  input  wire               load_issue,
-  input  wire               store_issue,
-  input  wire  [15:0]       store_data,
-  input  wire               store_pred,
-  input  wire  [11:0]       load_base,
-  input  wire  [2:0][11:0]  load_stride,
-  input  wire  [2:0][11:0]  load_count,
-  input  wire  [11:0]       store_base,
-  input  wire  [2:0][11:0]  store_stride,
-  input  wire  [2:0][11:0]  store_count,
-  input  wire  [15:0]       response,
-  output logic [29:0]       request,
-  output logic [15:0]       load_data
+module kieserite_lsu #(
+  localparam int SLOT_WIDTH = 31
+) (
+  input  wire                   clk,
+  input  wire                   rst_n,
+  input  wire                   init,
+  input  wire                   start,
+  input  wire                   load_issue,
+  input  wire                   store_issue,
+  input  wire  [15:0]           store_data,
+  input  wire                   store_pred,
+  input  wire  [11:0]           load_base,
+  input  wire  [2:0][11:0]      load_stride,
+  input  wire  [2:0][11:0]      load_count,
+  input  wire  [11:0]           store_base,
+  input  wire  [2:0][11:0]      store_stride,
+  input  wire  [2:0][11:0]      store_count,
+  input  wire  [15:0]           response,
+  output logic [SLOT_WIDTH-1:0] request,
+  output logic [15:0]           load_data
 );
 
   logic [11:0] load_addr;
@@ -62,7 +64,8 @@ module kieserite_lsu (
   );
 
   // A store and the next cycle's load meet here, so the store takes the
-  // request register and the load is dropped with zero data.
+  // request register and the load is dropped with zero data. The clash bit
+  // goes out beside the store, whatever its predicate, so the top can flag it.
   assign load_served = load_issue && !store_issue;
 
   // fill the request register
@@ -70,9 +73,9 @@ module kieserite_lsu (
     if (!rst_n) begin
       request <= '0;
     end else if (store_issue) begin
-      request <= {store_pred, 1'b1, store_addr, store_data};
+      request <= {load_issue, store_pred, 1'b1, store_addr, store_data};
     end else if (load_issue) begin
-      request <= {1'b1, 1'b0, load_addr, 16'h0000};
+      request <= {1'b0, 1'b1, 1'b0, load_addr, 16'h0000};
     end else begin
       request <= '0;
     end

@@ -2,25 +2,29 @@
 
 `default_nettype none
 
-module kieserite_memory (
-  input  wire         clk,
-  input  wire         rst_n,
-  input  wire [179:0] tile_req,
-  output wire [95:0]  tile_rsp,
-  input  wire         in_req_valid,
-  input  wire [10:0]  in_req_addr,
-  input  wire [31:0]  in_req_data,
-  output wire         in_grant,
-  input  wire         out_req_valid,
-  input  wire [10:0]  out_req_addr,
-  output wire         out_grant,
-  output wire [31:0]  out_rdata,
-  output wire         out_rdata_valid,
-  input  wire         clear,
-  output wire         conflict,
-  output wire [2:0]   conflict_bank,
-  output wire [2:0]   conflict_requester,
-  output wire [15:0]  feeder_wait_count
+module kieserite_memory #(
+  localparam int SLOT_WIDTH = 31
+) (
+  input  wire                    clk,
+  input  wire                    rst_n,
+  input  wire [6*SLOT_WIDTH-1:0] tile_req,
+  output wire [95:0]             tile_rsp,
+  input  wire                    in_req_valid,
+  input  wire [10:0]             in_req_addr,
+  input  wire [31:0]             in_req_data,
+  output wire                    in_grant,
+  input  wire                    out_req_valid,
+  input  wire [10:0]             out_req_addr,
+  output wire                    out_grant,
+  output wire [31:0]             out_rdata,
+  output wire                    out_rdata_valid,
+  input  wire                    clear,
+  output wire                    conflict,
+  output wire [2:0]              conflict_bank,
+  output wire [2:0]              conflict_requester,
+  output wire                    clash,
+  output wire [2:0]              clash_tile,
+  output wire [15:0]             feeder_wait_count
 );
 
   localparam int TILES = 6;
@@ -28,9 +32,12 @@ module kieserite_memory (
   localparam int REQUESTERS = 8;
   localparam int INGRESS = 6;
   localparam int EGRESS = 7;
+  localparam int CLASH = 30;
+  localparam int VALID = 29;
+  localparam int WRITE = 28;
 
   // Register the tile requests
-  logic [29:0] request_q [TILES];
+  logic [SLOT_WIDTH-1:0] request_q [TILES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -39,12 +46,13 @@ module kieserite_memory (
       end
     end else begin
       for (int k = 0; k < TILES; k++) begin
-        request_q[k] <= tile_req[30*k +: 30];
+        request_q[k] <= tile_req[SLOT_WIDTH*k +: SLOT_WIDTH];
       end
     end
   end
 
   // Decode the requests
+  // The clash bit takes no part in the access, only in the clash record below.
   logic [REQUESTERS-1:0] req_valid;
   logic [REQUESTERS-1:0] req_write;
   logic [2:0]            req_bank  [REQUESTERS];
@@ -54,8 +62,8 @@ module kieserite_memory (
 
   always_comb begin
     for (int k = 0; k < TILES; k++) begin
-      req_valid[k] = request_q[k][29];
-      req_write[k] = request_q[k][28];
+      req_valid[k] = request_q[k][VALID];
+      req_write[k] = request_q[k][WRITE];
       req_bank[k] = request_q[k][19:17];
       req_row[k] = request_q[k][27:20];
       req_wdata[k] = {request_q[k][15:0], request_q[k][15:0]};
@@ -271,6 +279,44 @@ module kieserite_memory (
   assign conflict = conflict_q;
   assign conflict_bank = conflict_bank_q;
   assign conflict_requester = conflict_requester_q;
+
+  // Find the lowest tile that reports a clash in this cycle
+  logic [TILES-1:0] clashed;
+  logic [2:0]       clash_first;
+
+  always_comb begin
+    clash_first = '0;
+    for (int k = TILES - 1; k >= 0; k--) begin
+      clashed[k] = request_q[k][CLASH];
+      if (clashed[k]) begin
+        clash_first = 3'(k);
+      end
+    end
+  end
+
+  // Record the first clash since reset or clear
+  // As with the drops, a clash in the cycle of a clear is recorded.
+  logic       clash_q;
+  logic [2:0] clash_tile_q;
+  logic       clash_record;
+
+  assign clash_record = |clashed && (clear || !clash_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clash_q <= 1'b0;
+      clash_tile_q <= '0;
+    end else if (clash_record) begin
+      clash_q <= 1'b1;
+      clash_tile_q <= clash_first;
+    end else if (clear) begin
+      clash_q <= 1'b0;
+      clash_tile_q <= '0;
+    end
+  end
+
+  assign clash = clash_q;
+  assign clash_tile = clash_tile_q;
 
   // Count feeder wait cycles, saturating
   logic [15:0] wait_count_q;

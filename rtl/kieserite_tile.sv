@@ -3,26 +3,27 @@
 `default_nettype none
 
 module kieserite_tile #(
-  parameter int PE_ROWS = 2
+  parameter  int PE_ROWS    = 2,
+  localparam int SLOT_WIDTH = 31
 ) (
-  input  wire          clk,
-  input  wire          rst_n,
-  input  wire          scan_en,
-  input  wire          test_mode,
-  input  wire  [67:0]  mesh_w_in,
-  output wire  [67:0]  mesh_w_out,
-  input  wire  [67:0]  mesh_e_in,
-  output wire  [67:0]  mesh_e_out,
-  output wire  [179:0] lsu_req_w_out,
-  input  wire  [149:0] lsu_req_e_in,
-  input  wire  [95:0]  lsu_rsp_w_in,
-  output wire  [79:0]  lsu_rsp_e_out,
-  input  wire  [45:0]  cfg_w_in,
-  output wire  [45:0]  cfg_e_out,
-  input  wire  [3:0]   scan_in,
-  output wire  [3:0]   scan_out,
-  input  wire  [3:0]   scan_ret_e_in,
-  output wire  [3:0]   scan_ret_w_out
+  input  wire                     clk,
+  input  wire                     rst_n,
+  input  wire                     scan_en,
+  input  wire                     test_mode,
+  input  wire  [67:0]             mesh_w_in,
+  output wire  [67:0]             mesh_w_out,
+  input  wire  [67:0]             mesh_e_in,
+  output wire  [67:0]             mesh_e_out,
+  output wire  [6*SLOT_WIDTH-1:0] lsu_req_w_out,
+  input  wire  [5*SLOT_WIDTH-1:0] lsu_req_e_in,
+  input  wire  [95:0]             lsu_rsp_w_in,
+  output wire  [79:0]             lsu_rsp_e_out,
+  input  wire  [45:0]             cfg_w_in,
+  output wire  [45:0]             cfg_e_out,
+  input  wire  [3:0]              scan_in,
+  output wire  [3:0]              scan_out,
+  input  wire  [3:0]              scan_ret_e_in,
+  output wire  [3:0]              scan_ret_w_out
 );
 
   localparam int LOAD_STORE_WIDTH = 77;
@@ -68,14 +69,14 @@ module kieserite_tile #(
   logic [2:0][11:0]         store_stride;
   logic [2:0][11:0]         store_count;
 
-  logic [76:0] next_entry_ls;
-  logic [76:0] ctx_ls;
-  logic [14:0] next_select_ls;
-  logic [14:0] select_ls;
-  logic [29:0] request;
-  logic [15:0] load_data;
-  logic [15:0] store_data;
-  logic        store_pred;
+  logic [76:0]           next_entry_ls;
+  logic [76:0]           ctx_ls;
+  logic [14:0]           next_select_ls;
+  logic [14:0]           select_ls;
+  logic [SLOT_WIDTH-1:0] request;
+  logic [15:0]           load_data;
+  logic [15:0]           store_data;
+  logic                  store_pred;
 
   logic [16:0] ls_out_w;
   logic [16:0] ls_out_e;

@@ -12,13 +12,17 @@ module tb_memory;
   always #5 clk = ~clk;
 
   // Connect the memory and both feeders
-  logic [179:0] tile_req = '0;
-  wire  [95:0]  tile_rsp;
-  logic         clear = 1'b0;
-  wire          conflict;
-  wire  [2:0]   conflict_bank;
-  wire  [2:0]   conflict_requester;
-  wire  [15:0]  feeder_wait_count;
+  localparam int SLOT_WIDTH = 31;
+
+  logic [6*SLOT_WIDTH-1:0] tile_req = '0;
+  wire  [95:0]             tile_rsp;
+  logic                    clear = 1'b0;
+  wire                     conflict;
+  wire  [2:0]              conflict_bank;
+  wire  [2:0]              conflict_requester;
+  wire                     clash;
+  wire  [2:0]              clash_tile;
+  wire  [15:0]             feeder_wait_count;
 
   logic         in_arm = 1'b0;
   logic [10:0]  in_pattern [7];
@@ -65,6 +69,8 @@ module tb_memory;
     .conflict           (conflict),
     .conflict_bank      (conflict_bank),
     .conflict_requester (conflict_requester),
+    .clash              (clash),
+    .clash_tile         (clash_tile),
     .feeder_wait_count  (feeder_wait_count)
   );
 
@@ -167,26 +173,29 @@ module tb_memory;
   endfunction
 
   // Hold the reference state
-  logic [31:0] ref_mem [2048];
-  logic [29:0] crossbar_slot [6];
-  logic [15:0] expect_rsp [8][6];
-  logic        expect_out_valid [8];
-  logic [31:0] expect_out_data [8];
-  bit          model_conflict = 1'b0;
-  int          model_bank = 0;
-  int          model_requester = 0;
-  int          model_wait = 0;
-  int          ingress_writes = 0;
-  int          tile_drops = 0;
-  int          feeder_waits = 0;
-  int          discards = 0;
-  logic [42:0] expect_in [$];
-  int          expect_out_addr [$];
-  logic [31:0] expect_pkt [$];
-  int          pkt_length = 0;
-  int          pkt_count = 0;
-  bit          pkt_hold = 1'b0;
-  logic [32:0] pkt_held;
+  logic [31:0]           ref_mem [2048];
+  logic [SLOT_WIDTH-1:0] crossbar_slot [6];
+  logic [15:0]           expect_rsp [8][6];
+  logic                  expect_out_valid [8];
+  logic [31:0]           expect_out_data [8];
+  bit                    model_conflict = 1'b0;
+  int                    model_bank = 0;
+  int                    model_requester = 0;
+  bit                    model_clash = 1'b0;
+  int                    model_clash_tile = 0;
+  int                    clashes = 0;
+  int                    model_wait = 0;
+  int                    ingress_writes = 0;
+  int                    tile_drops = 0;
+  int                    feeder_waits = 0;
+  int                    discards = 0;
+  logic [42:0]           expect_in [$];
+  int                    expect_out_addr [$];
+  logic [31:0]           expect_pkt [$];
+  int                    pkt_length = 0;
+  int                    pkt_count = 0;
+  bit                    pkt_hold = 1'b0;
+  logic [32:0]           pkt_held;
 
   initial begin
     for (int k = 0; k < 6; k++) begin
@@ -233,6 +242,9 @@ module tb_memory;
       check(conflict_requester === 3'(model_requester),
             $sformatf("conflict requester %0d, expected %0d", conflict_requester, model_requester));
       check(feeder_wait_count === 16'(model_wait), $sformatf("wait count %0d, expected %0d", feeder_wait_count, model_wait));
+      check(clash === model_clash, $sformatf("clash flag %b", clash));
+      check(clash_tile === 3'(model_clash_tile),
+            $sformatf("clash tile %0d, expected %0d", clash_tile, model_clash_tile));
 
       // arbitrate this crossbar cycle
       for (int k = 0; k < 6; k++) begin
@@ -299,6 +311,8 @@ module tb_memory;
         model_bank = 0;
         model_requester = 0;
         model_wait = 0;
+        model_clash = 1'b0;
+        model_clash_tile = 0;
       end
       first = !model_conflict;
       for (int k = 0; k < 6; k++) begin
@@ -312,13 +326,24 @@ module tb_memory;
           end
         end
       end
+      first = !model_clash;
+      for (int k = 0; k < 6; k++) begin
+        if (crossbar_slot[k][30]) begin
+          clashes++;
+          if (first) begin
+            model_clash = 1'b1;
+            model_clash_tile = k;
+            first = 1'b0;
+          end
+        end
+      end
       waits = int'((valid[6] && !winner[6]) || (valid[7] && !winner[7]));
       feeder_waits += waits;
       model_wait = (model_wait + waits > 65535) ? 65535 : model_wait + waits;
 
       // move the presented tile requests into the crossbar
       for (int k = 0; k < 6; k++) begin
-        crossbar_slot[k] = tile_req[30*k +: 30];
+        crossbar_slot[k] = tile_req[SLOT_WIDTH*k +: SLOT_WIDTH];
       end
 
       // count discarded words
@@ -380,12 +405,12 @@ module tb_memory;
   end
 
   // Apply tile and control stimulus one cycle at a time
-  logic [29:0] slot_next [6];
-  logic        clear_next = 1'b0;
-  logic        in_arm_next = 1'b0;
-  logic        out_arm_next = 1'b0;
-  logic [10:0] in_pattern_next [7];
-  logic [10:0] out_pattern_next [7];
+  logic [SLOT_WIDTH-1:0] slot_next [6];
+  logic                  clear_next = 1'b0;
+  logic                  in_arm_next = 1'b0;
+  logic                  out_arm_next = 1'b0;
+  logic [10:0]           in_pattern_next [7];
+  logic [10:0]           out_pattern_next [7];
 
   initial begin
     for (int k = 0; k < 6; k++) begin
@@ -398,7 +423,7 @@ module tb_memory;
       @(posedge clk);
       #1;
       for (int k = 0; k < 6; k++) begin
-        tile_req[30*k +: 30] = slot_next[k];
+        tile_req[SLOT_WIDTH*k +: SLOT_WIDTH] = slot_next[k];
         slot_next[k] = '0;
       end
       clear = clear_next;
@@ -414,8 +439,8 @@ module tb_memory;
     end
   endtask
 
-  task automatic issue(int k, bit write, int halfword, int data);
-    slot_next[k] = {1'b1, write, 12'(halfword), 16'(data)};
+  task automatic issue(int k, bit write, int halfword, int data, bit clashed = 1'b0, bit valid = 1'b1);
+    slot_next[k] = {clashed, valid, write, 12'(halfword), 16'(data)};
   endtask
 
   // Arm a feeder in the next cycle
@@ -616,6 +641,42 @@ module tb_memory;
     clear_next = 1'b1;
     tick(2);
 
+    $display("tb_memory: clash bits beside tile stores");
+    check(!clash && clash_tile == 3'd0, "no clash before the first clash bit");
+    issue(1, 1'b1, 12'h0E0, 16'h1C1C);
+    issue(3, 1'b1, 12'h0E4, 16'h3C3C, 1'b1);
+    issue(5, 1'b1, 12'h0F6, 16'h5C5C, 1'b1);
+    tick();
+    tick();
+    check(!clash, "clash flag early");
+    tick();
+    check(clash && clash_tile == 3'd3, "clash records the lowest tile");
+    check(!conflict, "clash bits set no conflict");
+    issue(2, 1'b1, 12'h0E8, 16'hDEAD, 1'b1, 1'b0);
+    tick();
+    tick(2);
+    check(clash && clash_tile == 3'd3, "first clash kept");
+    load_exact(0, 12'h0E0, 16'h1C1C);
+    load_exact(0, 12'h0E4, 16'h3C3C);
+    load_exact(0, 12'h0F6, 16'h5C5C);
+    load_exact(0, 12'h0E8, fill_half(12'h0E8));
+    clear_next = 1'b1;
+    tick(2);
+    check(!clash && clash_tile == 3'd0, "clear resets the clash record");
+    issue(4, 1'b1, 12'h0EA, 16'h4444, 1'b1, 1'b0);
+    tick();
+    tick(2);
+    check(clash && clash_tile == 3'd4, "clash of a store with a false predicate");
+    issue(2, 1'b1, 12'h0EC, 16'h2222, 1'b1);
+    tick();
+    clear_next = 1'b1;
+    tick();
+    tick();
+    check(clash && clash_tile == 3'd2, "clash in the cycle of a clear replaces the record");
+    load_exact(0, 12'h0EC, 16'h2222);
+    clear_next = 1'b1;
+    tick(2);
+
     $display("tb_memory: feeder-tile collision");
     saved_wait = model_wait;
     pattern = '{11'h40D, 8, 0, 0, 11, 0, 0};
@@ -718,7 +779,9 @@ module tb_memory;
       for (int i = 0; i < 400; i++) begin
         for (int k = 0; k < 6; k++) begin
           if ($urandom_range(99) < 30) begin
-            issue(k, 1'($urandom_range(1)), $urandom_range(4095), $urandom());
+            bit write;
+            write = 1'($urandom_range(1));
+            issue(k, write, $urandom_range(4095), $urandom(), write && ($urandom_range(3) == 0));
           end
         end
         if ($urandom_range(99) < 2) begin
@@ -732,6 +795,7 @@ module tb_memory;
       tick(6);
     end
     check(tile_drops > saved_drops, "random traffic produced conflicts");
+    check(clashes > 0, "random traffic carried clash bits");
 
     $display("tb_memory: wait counter saturation");
     clear_next = 1'b1;
@@ -760,7 +824,8 @@ module tb_memory;
     tick(8);
     check(expect_in.size() == 0 && word_queue.size() == 0, "every expected ingress write was seen");
     check(discards == expect_discards, $sformatf("%0d words discarded in all, expected %0d", discards, expect_discards));
-    $display("tb_memory: %0d checks, %0d tile drops, %0d feeder waits, %0d errors", checks, tile_drops, feeder_waits, errors);
+    $display("tb_memory: %0d checks, %0d tile drops, %0d clash bits, %0d feeder waits, %0d errors", checks, tile_drops,
+             clashes, feeder_waits, errors);
     if (errors != 0 || checks < 1000) begin
       $fatal(1, "tb_memory: FAIL");
     end

@@ -12,6 +12,7 @@ module tb_tile #(
   localparam int SPAN    = 256;
   localparam int OFFSET  = 4;
   localparam int DRAIN   = 10;
+  localparam int SLOT_WIDTH = 31;
 
   localparam logic [2:0] KIND_CTX_LO  = 3'd0;
   localparam logic [2:0] KIND_CTX_MID = 3'd1;
@@ -40,23 +41,23 @@ module tb_tile #(
   end
 
   // chained tiles, wired as at the top
-  logic [45:0]  cfg [TILES + 1];
-  logic [67:0]  mesh_e_out [TILES];
-  logic [67:0]  mesh_w_out [TILES];
-  logic [179:0] req_w_out [TILES];
-  logic [79:0]  rsp_e_out [TILES];
-  logic [3:0]   scan_out [TILES];
-  logic [3:0]   scan_ret [TILES];
-  logic [95:0]  rsp_top = '0;
-  logic [3:0]   scan_ret_end = '0;
+  logic [45:0]             cfg [TILES + 1];
+  logic [67:0]             mesh_e_out [TILES];
+  logic [67:0]             mesh_w_out [TILES];
+  logic [6*SLOT_WIDTH-1:0] req_w_out [TILES];
+  logic [79:0]             rsp_e_out [TILES];
+  logic [3:0]              scan_out [TILES];
+  logic [3:0]              scan_ret [TILES];
+  logic [95:0]             rsp_top = '0;
+  logic [3:0]              scan_ret_end = '0;
 
   for (genvar c = 0; c < TILES; c++) begin : g_tile
-    logic [67:0]  mesh_w_in;
-    logic [67:0]  mesh_e_in;
-    logic [149:0] req_e_in;
-    logic [95:0]  rsp_w_in;
-    logic [3:0]   scan_in;
-    logic [3:0]   ret_in;
+    logic [67:0]             mesh_w_in;
+    logic [67:0]             mesh_e_in;
+    logic [5*SLOT_WIDTH-1:0] req_e_in;
+    logic [95:0]             rsp_w_in;
+    logic [3:0]              scan_in;
+    logic [3:0]              ret_in;
 
     if (c == 0) begin : g_west_end
       assign mesh_w_in = '0;
@@ -74,7 +75,7 @@ module tb_tile #(
       assign ret_in    = scan_ret_end;
     end else begin : g_east_neighbor
       assign mesh_e_in = mesh_w_out[c + 1];
-      assign req_e_in  = req_w_out[c + 1][149:0];
+      assign req_e_in  = req_w_out[c + 1][5*SLOT_WIDTH-1:0];
       assign ret_in    = scan_ret[c + 1];
     end
 
@@ -101,10 +102,10 @@ module tb_tile #(
   end
 
   // memory model with the top's request and return stages
-  logic [179:0] top_req = '0;
-  logic [95:0]  sram_q = '0;
-  logic [95:0]  bank_q = '0;
-  logic [15:0]  memory [4096];
+  logic [6*SLOT_WIDTH-1:0] top_req = '0;
+  logic [95:0]             sram_q = '0;
+  logic [95:0]             bank_q = '0;
+  logic [15:0]             memory [4096];
 
   function automatic logic [15:0] initial_word(logic [11:0] addr);
     return {addr[3:0], addr} ^ 16'h5A5A;
@@ -117,10 +118,10 @@ module tb_tile #(
   end
 
   always @(posedge clk) begin
-    logic [29:0] request;
+    logic [SLOT_WIDTH-1:0] request;
     top_req <= req_w_out[0];
     for (int k = 0; k < TILES; k++) begin
-      request = top_req[30 * k +: 30];
+      request = top_req[SLOT_WIDTH * k +: SLOT_WIDTH];
       if (request[29] && request[28]) begin
         memory[request[27:16]] <= request[15:0];
       end
@@ -140,7 +141,7 @@ module tb_tile #(
   int          run_length = 0;
   int          run_ii = 1;
   int          run_slot = 0;
-  logic [29:0] expect_request [TILES][SPAN];
+  logic [SLOT_WIDTH-1:0] expect_request [TILES][SPAN];
   logic [15:0] expect_load [TILES][SPAN];
   logic [45:0] expect_cfg_1 [int];
   logic [45:0] expect_cfg_6 [int];
@@ -149,6 +150,7 @@ module tb_tile #(
   int loads_dropped = 0;
   int stores_issued = 0;
   int stores_false = 0;
+  int clashes_false = 0;
   int nonzero_links [16];
 
   task automatic check(input bit condition, input string message);
@@ -256,14 +258,17 @@ module tb_tile #(
         load_next = (t + 1 < length) && entry[k][0][(t + 1) % ii][67];
         if (store_now) begin
           current = entry[k][0][t % ii];
-          expect_request[k][t + 1 + OFFSET] = {!current[76], 1'b1, store_state.addr, current[66:51]};
+          expect_request[k][t + 1 + OFFSET] = {load_next, !current[76], 1'b1, store_state.addr, current[66:51]};
           store_state = agu_step(store_state, k, slot, 13);
           stores_issued++;
           if (current[76]) begin
             stores_false++;
+            if (load_next) begin
+              clashes_false++;
+            end
           end
         end else if (load_next) begin
-          expect_request[k][t + 1 + OFFSET] = {1'b1, 1'b0, load_state.addr, 16'h0000};
+          expect_request[k][t + 1 + OFFSET] = {1'b0, 1'b1, 1'b0, load_state.addr, 16'h0000};
         end
         if (load_next) begin
           arrives[t + 6 + OFFSET] = 1'b1;
@@ -359,9 +364,9 @@ module tb_tile #(
       if (rst_n && checking) begin
         u = cycle - run_base;
         if (u >= -2 && u < run_length + DRAIN) begin
-          check(req_w_out[0][30 * c +: 30] === expect_request[c][u + OFFSET],
+          check(req_w_out[0][SLOT_WIDTH * c +: SLOT_WIDTH] === expect_request[c][u + OFFSET],
                 $sformatf("tile %0d kernel cycle %0d request %h, expected %h", c, u,
-                          req_w_out[0][30 * c +: 30], expect_request[c][u + OFFSET]));
+                          req_w_out[0][SLOT_WIDTH * c +: SLOT_WIDTH], expect_request[c][u + OFFSET]));
           check(g_tile[c].u_tile.u_pe_0.run === (u >= 0 && u < run_length),
                 $sformatf("tile %0d kernel cycle %0d run %b", c, u, g_tile[c].u_tile.u_pe_0.run));
           check(g_tile[c].u_tile.u_pe_0.start === (u == -1),
@@ -611,9 +616,10 @@ module tb_tile #(
       idle($urandom_range(0, 5));
     end
 
-    $display("loads %0d (dropped after a store %0d), stores %0d (predicate false %0d)",
-             loads_issued, loads_dropped, stores_issued, stores_false);
-    check(loads_dropped > 0 && stores_false > 0 && loads_issued > loads_dropped, "program exercised too little");
+    $display("loads %0d (dropped after a store %0d), stores %0d (predicate false %0d, of them clashing %0d)",
+             loads_issued, loads_dropped, stores_issued, stores_false, clashes_false);
+    check(loads_dropped > 0 && stores_false > 0 && clashes_false > 0 && loads_issued > loads_dropped,
+          "program exercised too little");
     required = (PE_ROWS == 2) ? 14 : 13;
     for (int i = 0; i < required; i++) begin
       if (PE_ROWS == 1 && !(i == 2 || i == 6 || i == 10 || i == 12)) begin

@@ -228,13 +228,15 @@ module tb_control;
     .running_slot     (running_slot)
   );
 
-  wire        status_valid;
-  wire [31:0] status_word;
-  wire        status_last;
-  wire        status_ready;
-  wire        egress_valid;
-  wire [34:0] egress_word;
-  wire        data_ready;
+  logic        clash = 1'b0;
+  logic [2:0]  clash_tile = 3'd0;
+  wire         status_valid;
+  wire  [31:0] status_word;
+  wire         status_last;
+  wire         status_ready;
+  wire         egress_valid;
+  wire  [34:0] egress_word;
+  wire         data_ready;
 
   kieserite_status u_status (
     .clk                (clk),
@@ -254,6 +256,8 @@ module tb_control;
     .slot_busy_flag     (slot_busy_flag),
     .feeder_busy_flag   (feeder_busy_flag),
     .not_loaded_flag    (not_loaded_flag),
+    .clash              (clash),
+    .clash_tile         (clash_tile),
     .feeder_wait_count  (16'd0),
     .discard_count      (discard_count),
     .pkt_valid          (status_valid),
@@ -595,6 +599,19 @@ module tb_control;
       $display("%t ERROR: STATUS_REQ words %h %h", $time, words[0], words[1]);
       errors++;
     end
+
+    // Place the clash flag and tile in word 1
+    $display("tb_control: clash flag and tile in status word 1");
+    clash = 1'b1;
+    clash_tile = 3'd5;
+    send_header(32'h8000_0000, 1'b1);
+    take_status(words);
+    if (words[1] != 32'h0005_2400) begin
+      $display("%t ERROR: STATUS_REQ word 1 with a clash at tile 5 is %h", $time, words[1]);
+      errors++;
+    end
+    clash = 1'b0;
+    clash_tile = 3'd0;
 
     idle(20);
     if (status_words.size() != 0) begin
