@@ -68,6 +68,7 @@
       "+test=loops",
       "+test=lsu",
       "+test=conflict",
+      "+test=clash",
       "+test=kernels",
       "+test=framing",
       "+test=core_reset",

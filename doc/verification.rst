@@ -36,7 +36,7 @@ Top-level testbench
 
 ``tb/kieserite_tb.sv`` programs kernels with configuration packets on ``s_axis``, fills and reads the local memory through the feeders, and checks every packet that comes back on ``m_axis``. Its expected values come from the specification: ``tb/kieserite_tb_pkg.sv`` holds context-word and packet encoders and a cycle model of the array, the crossbar and the load-store pipeline, and for every completed kernel the bench compares each word that it reads back. The core clock runs at the period given by ``+period_ns`` and the fabric clock at 10.0 ns, with its edges off the core clock grid.
 
-Each run is selected with ``+test=NAME``. A run passes when its last line is ``BENCH PASS``. Every mismatch prints a ``BENCH FAIL`` line with the run, the core and fabric cycle, and the expected and seen values. A run that has made no check fails, and a watchdog ends a run that hangs. All ten runs take about 6 s in Verilator.
+Each run is selected with ``+test=NAME``. A run passes when its last line is ``BENCH PASS``. Every mismatch prints a ``BENCH FAIL`` line with the run, the core and fabric cycle, and the expected and seen values. A run that has made no check fails, and a watchdog ends a run that hangs. All eleven runs take about 8 s in Verilator.
 
 The ``alu``, ``pred`` and ``loops`` runs give every PE the same or a per-PE varied context, so that each operation runs in all twelve PEs.
 
@@ -54,9 +54,11 @@ The ``alu``, ``pred`` and ``loops`` runs give every PE the same or a per-PE vari
    * - ``loops``
      - ``iter``, ``racc`` and ``leap`` in every cycle (II = 1) in each row, with wrap, saturation, a rho of 0 and a predicated leaping index, and a second start of the same kernel that must restart D and F. At II = 2 both PEs of every tile run a loop-nest operation, and six kernels in alternating slots move each operation through every PE, so every PE runs ``iter``, ``racc`` and ``leap`` from both slots. Wraps, saturation, a rho of 0 and a leap predicated on a partner whose sum crosses zero are spread over the PEs, and the omegas of tile 1 have bit 8 clear. At II = 16 every PE runs one operation per iteration for a run length that is not a multiple of II, with an omega that has bit 8 set in tile 1, and every tile loads along a three-level pattern. Loads and stores use three-level address patterns with negative strides.
    * - ``lsu``
-     - Loads and stores from every tile, load-to-use of exactly 5 cycles (the use at t + 5 sees the new data, at t + 4 the previous one), a load right after a store in the same PE (returns zero, not flagged), a store followed by a load two cycles later from the same and from another tile, and the load data source in both rows.
+     - Loads and stores from every tile, load-to-use of exactly 5 cycles (the use at t + 5 sees the new data, at t + 4 the previous one), a load right after a store in the same PE (returns zero and sets the clash flag), a store followed by a load two cycles later from the same and from another tile, and the load data source in both rows.
    * - ``conflict``
      - A tile-tile conflict on one bank (conflict flag, bank and requester of the first drop, lower tile served, dropped load returns zero, dropped store writes nothing), a store against a load of another tile, CLEAR, a second conflict after CLEAR, and ingress feeder writes that wait while tile 0 loads the same bank in every cycle (wait counter above zero, no data lost, no conflict flag, loads unchanged).
+   * - ``clash``
+     - A store at cycle 2 and a load at cycle 3 of tile 3, framed by loads at cycles 0 and 4 whose data the PE stores at cycles 7 to 9, so the stores show the first load's word, zero from the dropped load and the clashing store's word. The status packet must show the clash flag and tile 3, the read-back the store. The same clash behind a store with a false predicate in tile 5 (cycles 4 and 5) writes nothing and still sets the flag. Tiles 2 and 4 then clash in one cycle and tile 1 later in the same kernel, and tile 0 in the next kernel across the wrap from entry 3 to entry 0 at II 4, which must all leave tile 2 recorded until CLEAR. A last kernel loads two cycles after a store, in a store's own cycle and in another tile right after a store, and must leave the flag and the tile field zero.
    * - ``kernels``
      - START of an empty slot (not-loaded error), two kernels queued back to back with different II, run length and loop parameters, the second written while the first runs, writes and START to the running slot refused with the slot-busy error, completion numbers 1 and 2, ``irq_done`` held through IRQ_ACK 1 and released by IRQ_ACK 2, a third run of slot 0 that shows the refused writes had no effect, STATUS_REQ, and random back-pressure on ``m_axis``.
    * - ``framing``
@@ -80,4 +82,4 @@ Sign-off's mutation check draws a few faults that no run catches, because no por
 - the tile's running parameter set loaded in other cycles than the START beat's: the parameters of a queued or running slot cannot be written, so the copy holds the same values from the cycle after the START beat on, before the kernel starts,
 - the tile's stop countdown without a reset, which the first START or STOP beat loads before it is used.
 
-The bench never places a load right after a predicated-off store, and it avoids two tile requests dropped in the same first cycle. Scan ports are held at zero in every run; the scan chains are checked by ``scripts/scan_shift`` on the routed netlists.
+The bench avoids two tile requests dropped in the same first cycle, and it does not check that core reset clears the clash flag. Scan ports are held at zero in every run; the scan chains are checked by ``scripts/scan_shift`` on the routed netlists.

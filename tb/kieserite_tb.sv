@@ -345,15 +345,16 @@ module kieserite_tb;
     array_model model;
 
     function logic [31:0] expected_flags();
-      return {19'h0, expected_not_loaded, expected_feeder_busy, expected_slot_busy, expected_bad_command,
-              expected_framing, 1'b0, 3'(model.conflict_requester), 3'(model.conflict_bank), model.conflict};
+      return {13'h0, 3'(model.clash_tile), 2'b00, model.clash, expected_not_loaded, expected_feeder_busy,
+              expected_slot_busy, expected_bad_command, expected_framing, 1'b0, 3'(model.conflict_requester),
+              3'(model.conflict_bank), model.conflict};
     endfunction
 
     function string describe_flags(logic [31:0] w);
       return {$sformatf("conflict %0d bank %0d requester %0d framing %0d bad-command %0d ", w[0], w[3:1], w[6:4], w[8],
                         w[9]),
-              $sformatf("slot-busy %0d feeder-busy %0d not-loaded %0d other %0h", w[10], w[11], w[12],
-                        {w[31:13], w[7]})};
+              $sformatf("slot-busy %0d feeder-busy %0d not-loaded %0d clash %0d clash tile %0d other %0h", w[10],
+                        w[11], w[12], w[13], w[18:16], {w[31:19], w[15:14], w[7]})};
     endfunction
 
     function void check_status(rx_packet p, bit reply, int slot, string what);
@@ -2080,6 +2081,159 @@ module kieserite_tb;
       status_request("after CLEAR of the wait counter");
     endtask
 
+    // Run clash
+
+    // Marker of a tile's clashing store
+    function logic [15:0] clash_marker(int c);
+      return 16'hc5a0 + 16'(c);
+    endfunction
+
+    // Fill value of one halfword
+    function logic [15:0] fill_half(int h, int tag);
+      logic [31:0] w;
+      w = fill_value(h >> 1, tag);
+      return h[0] ? w[31:16] : w[15:0];
+    endfunction
+
+    // Tile c stores a marker at cycle s and loads at s + 1, which meets the store in the request register. Loads at
+    // s - 2 and s + 2 frame the dropped one, so the stores at s + 5 to s + 7 see the first load's word, zero, and
+    // the word at the marker's address in turn.
+    function void add_clash(kernel k, int c, int base, int s, bit store_enable);
+      int n;
+      n = pe(0, c);
+      k.entry[n][s - 2].ld_en = 1'b1;
+      k.entry[n][s].imm = clash_marker(c);
+      k.entry[n][s] = stored(k.entry[n][s], SRC_IMM, PRED_ONE, !store_enable);
+      k.entry[n][s + 1].ld_en = 1'b1;
+      k.entry[n][s + 2].ld_en = 1'b1;
+      for (int e = s + 5; e <= s + 7; e++)
+        k.entry[n][e] = stored(k.entry[n][e], SRC_LOAD);
+      k.set_load_pattern(c, make_pattern(base + 6, 2, 2));
+      k.set_store_pattern(c, make_pattern(base + 10, 1, 3));
+    endfunction
+
+    // Check the model against hand-worked values
+    function void expect_clash_words(int c, int base, bit store_enable, int tag, string what);
+      logic [15:0] expected [4];
+      expected[0] = store_enable ? clash_marker(c) : fill_half(base + 10, tag);
+      expected[1] = fill_half(base + 6, tag);
+      expected[2] = 16'h0000;
+      expected[3] = expected[0];
+      for (int i = 0; i < 4; i++)
+        check(model.read_half(base + 10 + i) === expected[i],
+              $sformatf("bench: %s, tile %0d halfword %0d is %04h in the model, worked by hand %04h", what, c,
+                        base + 10 + i, model.read_half(base + 10 + i), expected[i]));
+    endfunction
+
+    function void expect_clash_flag(bit flag, int tile, string what);
+      check(model.clash == flag && model.clash_tile == tile,
+            $sformatf("bench: %s, the model gives clash %0d tile %0d, worked by hand clash %0d tile %0d", what,
+                      model.clash, model.clash_tile, flag, tile));
+    endfunction
+
+    // Tile 0 stores at entry 3 of II 4 and loads at entry 0, so the load of the second iteration clashes across
+    // the wrap. The first store takes the load data cleared at the start, the second the first load's word.
+    function kernel wrap_clash_kernel(int base);
+      kernel k;
+      int n;
+      k = fresh_kernel(4, 8);
+      n = pe(0, 0);
+      k.entry[n][0].ld_en = 1'b1;
+      k.entry[n][3] = stored(k.entry[n][3], SRC_LOAD);
+      k.set_load_pattern(0, make_pattern(base + 6, 2, 1));
+      k.set_store_pattern(0, make_pattern(base + 10, 1, 1));
+      return k;
+    endfunction
+
+    // Tile 3 loads two cycles after its store and loads and stores in one cycle, and tile 4 loads right after tile
+    // 3 stores. None of these is a clash.
+    function kernel near_miss_kernel(int base3, int base4);
+      kernel k;
+      int n;
+      k = fresh_kernel(16, 16);
+      n = pe(0, 3);
+      k.entry[n][2].imm = clash_marker(3);
+      k.entry[n][2] = stored(k.entry[n][2], SRC_IMM);
+      k.entry[n][4].ld_en = 1'b1;
+      k.entry[n][9].ld_en = 1'b1;
+      k.entry[n][9] = stored(k.entry[n][9], SRC_LOAD);
+      k.entry[n][14] = stored(k.entry[n][14], SRC_LOAD);
+      k.set_load_pattern(3, make_pattern(base3 + 10, -4, 1));
+      k.set_store_pattern(3, make_pattern(base3 + 10, 1, 2));
+      n = pe(0, 4);
+      k.entry[n][3].ld_en = 1'b1;
+      k.entry[n][8] = stored(k.entry[n][8], SRC_LOAD);
+      k.set_load_pattern(4, make_pattern(base4 + 6, 0, 0));
+      k.set_store_pattern(4, make_pattern(base4 + 10, 0, 0));
+      return k;
+    endfunction
+
+    task run_clash();
+      kernel k;
+
+      // One clash in tile 3
+      fill(256, 176, 1);
+      k = fresh_kernel(16, 16);
+      add_clash(k, 3, tile_base(256, 3), 2, 1'b1);
+      slot_kernel[0] = k;
+      run_kernel(0, "clash in tile 3");
+      expect_clash_flag(1'b1, 3, "clash in tile 3");
+      expect_clash_words(3, tile_base(256, 3), 1'b1, 1, "clash in tile 3");
+      read_back(256, 176, "clash in tile 3");
+      status_request("after the clash in tile 3");
+      clear_errors();
+      status_request("after CLEAR of the clash in tile 3");
+
+      // Clash behind a store with a false predicate in tile 5
+      fill(256, 176, 2);
+      k = fresh_kernel(16, 16);
+      add_clash(k, 5, tile_base(256, 5), 4, 1'b0);
+      slot_kernel[1] = k;
+      run_kernel(1, "clash behind a false store in tile 5");
+      expect_clash_flag(1'b1, 5, "clash behind a false store in tile 5");
+      expect_clash_words(5, tile_base(256, 5), 1'b0, 2, "clash behind a false store in tile 5");
+      read_back(256, 176, "clash behind a false store in tile 5");
+      clear_errors();
+
+      // Tiles 4 and 2 clash in one cycle, then tile 1
+      fill(256, 176, 3);
+      k = fresh_kernel(16, 16);
+      add_clash(k, 4, tile_base(256, 4), 2, 1'b1);
+      add_clash(k, 2, tile_base(256, 2), 2, 1'b1);
+      add_clash(k, 1, tile_base(256, 1), 8, 1'b1);
+      slot_kernel[0] = k;
+      run_kernel(0, "clashes in tiles 2 and 4, then 1");
+      expect_clash_flag(1'b1, 2, "clashes in tiles 2 and 4, then 1");
+      expect_clash_words(1, tile_base(256, 1), 1'b1, 3, "clashes in tiles 2 and 4, then 1");
+      expect_clash_words(2, tile_base(256, 2), 1'b1, 3, "clashes in tiles 2 and 4, then 1");
+      expect_clash_words(4, tile_base(256, 4), 1'b1, 3, "clashes in tiles 2 and 4, then 1");
+      read_back(256, 176, "clashes in tiles 2 and 4, then 1");
+
+      // A later kernel clashes in tile 0 and keeps tile 2 recorded
+      slot_kernel[1] = wrap_clash_kernel(tile_base(256, 0));
+      run_kernel(1, "clash across the wrap in tile 0");
+      expect_clash_flag(1'b1, 2, "clash across the wrap in tile 0");
+      check(model.read_half(tile_base(256, 0) + 10) === 16'h0000 &&
+            model.read_half(tile_base(256, 0) + 11) === fill_half(tile_base(256, 0) + 6, 3),
+            "bench: clash across the wrap in tile 0, the model's stores differ from the hand-worked ones");
+      read_back(256, 176, "clash across the wrap in tile 0");
+      status_request("after the clash in tile 0");
+      clear_errors();
+      status_request("after CLEAR of the clashes");
+
+      // Near misses leave the flag and the tile field clear
+      fill(256, 176, 4);
+      slot_kernel[0] = near_miss_kernel(tile_base(256, 3), tile_base(256, 4));
+      run_kernel(0, "loads near stores without a clash");
+      expect_clash_flag(1'b0, 0, "loads near stores without a clash");
+      check(model.read_half(tile_base(256, 3) + 11) === clash_marker(3) &&
+            model.read_half(tile_base(256, 3) + 12) === fill_half(tile_base(256, 3) + 6, 4) &&
+            model.read_half(tile_base(256, 4) + 10) === fill_half(tile_base(256, 4) + 6, 4),
+            "bench: loads near stores without a clash, the model's stores differ from the hand-worked ones");
+      read_back(256, 176, "loads near stores without a clash");
+      status_request("after the loads near stores");
+    endtask
+
     // Kernels shared by several runs
 
     // Loop operations with parameter-dependent results and a wrapping store pattern
@@ -2979,6 +3133,7 @@ module kieserite_tb;
       "loops": bench.run_loops();
       "lsu": bench.run_lsu();
       "conflict": bench.run_conflict();
+      "clash": bench.run_clash();
       "kernels": bench.run_kernels();
       "framing": bench.run_framing();
       "core_reset": bench.run_core_reset();

@@ -370,6 +370,8 @@ package kieserite_tb_pkg;
     int conflict_bank;
     int conflict_requester;
     int dropped;
+    bit clash;
+    int clash_tile;
     bit ambiguous;
     string ambiguity;
     bit verbose;
@@ -411,6 +413,8 @@ package kieserite_tb_pkg;
       conflict_bank = 0;
       conflict_requester = 0;
       dropped = 0;
+      clash = 0;
+      clash_tile = 0;
       ambiguous = 0;
       ambiguity = "";
     endfunction
@@ -455,7 +459,6 @@ package kieserite_tb_pkg;
       pattern_t load_pattern [6];
       pattern_t store_pattern [6];
       bit store_issued_last [6];
-      bit store_false_last [6];
       logic [16:0] link_out [12][5];
       request_t requests [$];
       load_return_t returns [$];
@@ -498,7 +501,6 @@ package kieserite_tb_pkg;
         load_walker[c] = walker_start(load_pattern[c], 12);
         store_walker[c] = walker_start(store_pattern[c], 12);
         store_issued_last[c] = 0;
-        store_false_last[c] = 0;
       end
       first_drop_cycle = -1;
 
@@ -647,16 +649,17 @@ package kieserite_tb_pkg;
           if (r == 0) begin
             if (e.ld_en) begin
               if (store_issued_last[c]) begin
-                if (store_false_last[c])
-                  note_ambiguity($sformatf("tile %0d loads at cycle %0d after a store with a false predicate", c, t));
                 returns.push_back('{cycle: t + 4, tile: c, data: 16'h0000});
+                if (!clash) begin
+                  clash = 1;
+                  clash_tile = c;
+                end
               end else begin
                 requests.push_back('{cycle: t + 1, tile: c, store: 0, address: load_walker[c].address, data: 0});
               end
               load_walker[c] = walker_next(load_walker[c], load_pattern[c], 12);
             end
             store_issued_last[c] = e.st_en;
-            store_false_last[c] = 0;
             if (e.st_en) begin
               logic [15:0] data;
               logic unused;
@@ -665,8 +668,6 @@ package kieserite_tb_pkg;
               enable = predicate(n, int'(e.st_psrc)) ^ e.st_pneg;
               if (enable)
                 requests.push_back('{cycle: t + 2, tile: c, store: 1, address: store_walker[c].address, data: data});
-              else
-                store_false_last[c] = 1;
               store_walker[c] = walker_next(store_walker[c], store_pattern[c], 12);
             end
           end
