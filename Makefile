@@ -21,8 +21,8 @@ $(if $(TOP_RTL),,$(error no RTL files read from $(TOP_DESIGN)))
 
 .PHONY: all synth synth-tile synth-top clean FORCE
 .PHONY: layout layout-tile layout-top
-.PHONY: floorplan-tile place-tile cts-tile route-tile finish-tile views-tile picture-tile
-.PHONY: floorplan-top place-top cts-top route-top finish-top picture-top
+.PHONY: floorplan-tile place-tile cts-tile route-tile eco-tile finish-tile views-tile picture-tile
+.PHONY: floorplan-top place-top cts-top route-top eco-top finish-top picture-top
 
 all: synth
 
@@ -89,7 +89,8 @@ $(eval $(call layout_stage_rules,$(TILE_DIR),pdn,flow/tile/pdn.tcl,$(TILE_DIR)/2
 $(eval $(call layout_stage_rules,$(TILE_DIR),place,flow/tile/place.tcl,$(TILE_DIR)/3_pdn.odb,4_place.odb,$(TILE_STAGE_INPUTS)))
 $(eval $(call layout_stage_rules,$(TILE_DIR),cts,flow/tile/cts.tcl,$(TILE_DIR)/4_place.odb,5_cts.odb,$(TILE_STAGE_INPUTS)))
 $(eval $(call layout_stage_rules,$(TILE_DIR),route,flow/tile/route.tcl,$(TILE_DIR)/5_cts.odb,6_route.odb,$(TILE_STAGE_INPUTS)))
-$(eval $(call layout_stage_rules,$(TILE_DIR),finish,flow/tile/finish.tcl,$(TILE_DIR)/6_route.odb,final.odb,$(TILE_STAGE_INPUTS)))
+$(eval $(call layout_stage_rules,$(TILE_DIR),eco,flow/tile/eco.tcl,$(TILE_DIR)/6_route.odb,7_eco.odb,$(TILE_STAGE_INPUTS)))
+$(eval $(call layout_stage_rules,$(TILE_DIR),finish,flow/tile/finish.tcl,$(TILE_DIR)/7_eco.odb,final.odb,$(TILE_STAGE_INPUTS)))
 
 # Tile views, one corner in each session
 # With several corners loaded, every view would take the slow clock-to-output.
@@ -114,7 +115,8 @@ $(eval $(call layout_stage_rules,$(TOP_DIR),pdn,flow/top/pdn.tcl,$(TOP_DIR)/2_pi
 $(eval $(call layout_stage_rules,$(TOP_DIR),place,flow/top/place.tcl,$(TOP_DIR)/3_pdn.odb,4_place.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
 $(eval $(call layout_stage_rules,$(TOP_DIR),cts,flow/top/cts.tcl,$(TOP_DIR)/4_place.odb,5_cts.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
 $(eval $(call layout_stage_rules,$(TOP_DIR),route,flow/top/route.tcl,$(TOP_DIR)/5_cts.odb,6_route.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
-$(eval $(call layout_stage_rules,$(TOP_DIR),finish,flow/top/finish.tcl,$(TOP_DIR)/6_route.odb,final.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(TOP_DIR),eco,flow/top/eco.tcl,$(TOP_DIR)/6_route.odb,7_eco.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(TOP_DIR),finish,flow/top/finish.tcl,$(TOP_DIR)/7_eco.odb,final.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
 
 # GDS
 # The DEF is streamed with the kit's layer map, and the cells' layouts are merged in. The top takes
@@ -155,6 +157,7 @@ floorplan-tile: $(TILE_DIR)/3_pdn.odb
 place-tile: $(TILE_DIR)/4_place.odb
 cts-tile: $(TILE_DIR)/5_cts.odb
 route-tile: $(TILE_DIR)/6_route.odb
+eco-tile: $(TILE_DIR)/7_eco.odb
 finish-tile: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
 views-tile: $(TILE_VIEWS)
 picture-tile: $(TILE_DIR)/final.png
@@ -164,6 +167,7 @@ floorplan-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/4_place.odb
 cts-top: $(TOP_DIR)/5_cts.odb
 route-top: $(TOP_DIR)/6_route.odb
+eco-top: $(TOP_DIR)/7_eco.odb
 finish-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 picture-top: $(TOP_DIR)/final.png
 layout-top: finish-top picture-top
@@ -205,9 +209,9 @@ check-early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TILE) -j $(THREADS)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TOP) -j $(THREADS)
 
-check-floorplan: $(TILE_DIR)/6_route.odb $(TOP_DIR)/6_route.odb
-	python3 scripts/check_floorplan.py tile $(TILE_DIR)/6_route.def
-	python3 scripts/check_floorplan.py top $(TOP_DIR)/6_route.def --tile-lef $(TILE_DIR)/$(TILE).lef
+check-floorplan: $(TILE_DIR)/7_eco.odb $(TOP_DIR)/7_eco.odb
+	python3 scripts/check_floorplan.py tile $(TILE_DIR)/7_eco.def
+	python3 scripts/check_floorplan.py top $(TOP_DIR)/7_eco.def --tile-lef $(TILE_DIR)/$(TILE).lef
 
 check-flow: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	python3 scripts/check_flow.py $(TILE) $(TILE_DIR)/reports

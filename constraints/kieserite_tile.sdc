@@ -69,11 +69,11 @@ set_input_delay {*}$outside -max 3.0 [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en test_mode}]
 
 # Mesh links
-# A neighbor's link register reaches its edge pin within 1.4 ns. The channel (0.1 ns) and the skew
-# between adjacent tiles (0.2 ns) come on top, so a link arrives 1.7 ns after the mean clock.
-# The launch side was first given 1.2 ns; the routed tile needed 1.26 ns to reach its far pin, 250 um
-# from the link registers, while the capture side kept 1.2 ns of slack, so 0.2 ns moved across.
-set mesh_launch 1.4
+# A neighbor's link register reaches its edge pin within 1.5 ns. The channel (0.1 ns) and the skew
+# between adjacent tiles (0.2 ns) come on top, so a link arrives 1.8 ns after the mean clock.
+# The launch side was first given 1.2 ns and then 1.4 ns. The routed tile at 66 % needed up to
+# 1.41 ns to reach its far pin, while the capture side kept 0.23 ns of slack, so 0.1 ns moved across.
+set mesh_launch 1.5
 set mesh_in [get_ports {mesh_w_in* mesh_e_in*}]
 set mesh_out [get_ports {mesh_w_out* mesh_e_out*}]
 set_input_delay {*}$outside -max [expr {$mesh_launch + 0.1 + 0.2}] $mesh_in
@@ -82,29 +82,37 @@ set_output_delay {*}$outside -max [expr {$core_period - $mesh_launch}] $mesh_out
 set_output_delay {*}$outside -min 0.0 $mesh_out
 
 # Load-store requests
-# Every feedthrough crossing of a tile gets 0.6 ns. Requests from the east arrive 3.0 ns after the
-# mean clock, so a repeated slot must leave the west edge by 3.6 ns. Slot 0 leaves this tile's own
-# request register and has 1.0 ns to reach the pin.
-set crossing 0.6
-set request_in 3.0
+# A tile's own request leaves its register and reaches the west pin within 1.0 ns. Each
+# feedthrough crossing of a tile and its channel gets 0.8 ns: the routed tile crosses in
+# about 0.37 ns, and the budget also covers the clock uncertainty, OCV and the layout
+# flow's uncredited clock derate. A slot reaches an east edge after at most four
+# crossings, at 4.2 ns, and leaves the west edge of tile 0 at 5.0 ns.
+set own_reach 1.0
+set request_crossing 0.8
+set request_in [expr {$own_reach + 4 * $request_crossing}]
 set_input_delay {*}$outside -max $request_in [get_ports lsu_req_e_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports lsu_req_e_in*]
-set own_request [bus_bits lsu_req_w_out 0 29]
-set passed_requests [bus_bits lsu_req_w_out 30 179]
-set_output_delay {*}$outside -max [expr {$core_period - 1.0}] $own_request
-set_output_delay {*}$outside -max [expr {$core_period - $request_in - $crossing}] $passed_requests
+set request_bits [llength [get_ports lsu_req_w_out*]]
+set request_width [expr {$request_bits / 6}]
+set own_request [bus_bits lsu_req_w_out 0 [expr {$request_width - 1}]]
+set passed_requests [bus_bits lsu_req_w_out $request_width [expr {$request_bits - 1}]]
+set_output_delay {*}$outside -max [expr {$core_period - $own_reach}] $own_request
+set_output_delay {*}$outside -max [expr {$core_period - $request_in - $request_crossing}] $passed_requests
 set_output_delay {*}$outside -min 0.0 [get_ports lsu_req_w_out*]
 
 # Load-store responses
-# Slot 0 may have crossed five tiles and arrives 4.0 ns after the mean clock. The slots passed on
-# arrive after 1.0 ns and leave the east edge one crossing later.
+# The top's return register drives the slots into tile 0 by 1.0 ns, and each crossing of a
+# tile gets 0.8 ns, as for requests, so slot 0 may have crossed five tiles and arrives 5.0 ns
+# after the mean clock. The slots passed on arrive after 1.0 ns and leave the east edge one
+# crossing later.
 set response_in 1.0
+set response_crossing 0.8
 set own_response [bus_bits lsu_rsp_w_in 0 15]
 set passed_responses [bus_bits lsu_rsp_w_in 16 95]
-set_input_delay {*}$outside -max 4.0 $own_response
+set_input_delay {*}$outside -max [expr {$response_in + 5 * $response_crossing}] $own_response
 set_input_delay {*}$outside -max $response_in $passed_responses
 set_input_delay {*}$outside -min 0.0 [get_ports lsu_rsp_w_in*]
-set_output_delay {*}$outside -max [expr {$core_period - $response_in - $crossing}] [get_ports lsu_rsp_e_out*]
+set_output_delay {*}$outside -max [expr {$core_period - $response_in - $response_crossing}] [get_ports lsu_rsp_e_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports lsu_rsp_e_out*]
 
 # Configuration chain
@@ -130,6 +138,6 @@ set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_out_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
-# The scan return is a bare feedthrough with no clock of its own. Bound each crossing to the
-# feedthrough budget of 0.6 ns.
-set_max_delay $crossing -from [get_ports scan_ret_e_in*] -to [get_ports scan_ret_w_out*]
+# The scan return is a bare feedthrough with no clock of its own. Bound each crossing to
+# 0.6 ns, which leaves the shift path at the east end of the row its margin.
+set_max_delay 0.6 -from [get_ports scan_ret_e_in*] -to [get_ports scan_ret_w_out*]

@@ -110,6 +110,23 @@ The floorplan was later changed from three SRAM columns to two, which moves data
      - Banks 6 and 7 sit at the north end of the far column, and the far column is stacked from the same top edge as the near one, so that their pin channels line up. Since R13 the return multiplexer has a cycle of its own, so only the read register stage must reach the far banks.
      - Placed and routed top timing: bank read registers of banks 6 and 7 at +0.59 and +0.41 ns after placement, top setup slack +0.257 ns at sign-off (``runs/top_sram_columns.rst``); flat setup +0.198 ns
 
+A case found after the RTL freeze changed the request slot and the status, and was worked through in the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - A store in cycle t and a load in cycle t + 1 of one load-store PE meet in its request register. The store wins and the load returns zero without any flag, so a schedule error gives a wrong sample in the radio loop, while the requirements ask the hardware to flag any conflict that occurs. The crossbar cannot see it, since only one request leaves the tile.
+     - serious
+     - The request slot gains a clash bit (31 bits a slot), set beside the store, also with a false store predicate. The top keeps a sticky clash flag and the tile of the first clash in status word 1 (bit 13, bits 18:16), cleared by CLEAR and core reset. The pinout grows by 6 and 5 pins on the west and east edges, which the load-store band takes at the same three-track pitch.
+     - Bench run ``clash`` (one tile, two tiles in one cycle, false predicate, across the context wrap, the store written, CLEAR); ``lsu``; reference model test ``test_store_load_clash``; tile and memory unit benches
+
 The review also worked through these items and found them sound: load-to-use of 5 cycles for every tile with the SRAM's 5.19 ns clock-to-output at the slow corner, the slot shifting and requester numbering, the start countdown, Q15 rounding and the -1 x -1 saturation, 480 context words per kernel within two banks, four 17-bit links per tile edge, edge pin counts against the Metal3 tracks, straight 20 um channel crossings, the crossbar and multiplier stages, the 1.5% plus 1.5% IR-drop split, and hold buffers against the SRAM hold times (tight, near 2%).
 
 In the FIR schedule the windows that end before the first sample arrives produce outputs for negative indices. The schedule writes them to a guard area in front of the output array, and the reference model checks that no store lands outside the output array and its guard area.

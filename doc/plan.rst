@@ -128,7 +128,7 @@ Neighbor path
 
 A value made in one PE is an operand at every neighbor in the next cycle, also across a tile edge. The link registers are the PE's result registers, so the whole cycle is shared between the launching tile, the channel and the capturing tile.
 
-The launch side was first given 1.2 ns. In the routed tile the link registers sit near the middle of the tile, so the far edge pin is about 250 um away and the launch took 1.26 ns, while the capture side kept 1.2 ns of slack. The split was therefore moved by 0.2 ns toward the launch (see ``runs/tile_neighbor_budget.rst``).
+The launch side was first given 1.2 ns. In the routed tile the link registers sit near the middle of the tile, so the far edge pin is about 250 um away and the launch took 1.26 ns, while the capture side kept 1.2 ns of slack. The split was therefore moved by 0.2 ns toward the launch. The tile at 66 % needed up to 1.41 ns for the launch and left the capture side 0.23 ns, so another 0.1 ns moved across (see ``runs/tile_neighbor_budget.rst`` and ``runs/tile_outline_66.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ The launch side was first given 1.2 ns. In the routed tile the link registers si
    * - Skew between adjacent tiles
      - -0.20
    * - Clock-to-output, link select and drive to the far edge pin
-     - -1.40
+     - -1.50
    * - Channel (20 um)
      - -0.10
    * - OCV, 5% of the data path
@@ -152,7 +152,7 @@ The launch side was first given 1.2 ns. In the routed tile the link registers si
    * - Scan flip-flop setup
      - -0.35
    * - Left for the west pin, operand and predicate select, add or compare, saturation and merge
-     - 4.02
+     - 3.92
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -167,33 +167,35 @@ The tile's SDC turns these budgets into port delays counted from the mean clock 
      - Output delay
      - Reason
    * - ``mesh_*_in``
-     - 1.7 ns
+     - 1.8 ns
      -
-     - 1.4 ns launch, 0.1 ns channel, 0.2 ns adjacent skew
+     - 1.5 ns launch, 0.1 ns channel, 0.2 ns adjacent skew
    * - ``mesh_*_out``
      -
-     - 5.266 ns
-     - 1.4 ns from the link register to the pin
+     - 5.166 ns
+     - 1.5 ns from the link register to the pin
    * - ``lsu_req_w_out`` slot 0
      -
      - 5.666 ns
      - 1.0 ns from the request register to the pin
    * - ``lsu_req_e_in`` to ``lsu_req_w_out`` slots 1 to 5
-     - 3.0 ns
-     - 3.066 ns
-     - 0.6 ns for one tile crossing (0.58 mm at 0.8 ns/mm plus buffering)
+     - 4.2 ns
+     - 1.666 ns
+     - 1.0 ns to the own pin and four crossings of 0.8 ns before the east pin, one more after it
    * - ``lsu_rsp_w_in`` slot 0
-     - 4.0 ns
+     - 5.0 ns
      -
-     - up to five tile crossings and the top's return register before it
+     - 1.0 ns from the top's return register and up to five crossings of 0.8 ns
    * - ``lsu_rsp_w_in`` slots 1 to 5 to ``lsu_rsp_e_out``
      - 1.0 ns
-     - 5.066 ns
-     - 0.6 ns for one tile crossing
+     - 4.866 ns
+     - 0.8 ns for one tile crossing
    * - ``cfg_w_in``, ``cfg_e_out``
      - 2.0 ns
      - 5.0 ns
      - one chain register per tile, no latency target
+
+A crossing of a tile and its channel (0.6 mm) takes about 0.37 ns of wire and two buffers. Its 0.8 ns budget also covers the setup uncertainty (0.2 ns), OCV, and the late and early derates that the layout flow's timer puts on the reference register's clock path of a port budget without common-path credit (0.12 ns, see ``runs/flow_port_timing.rst``). Five crossings and the own request's 1.0 ns leave the top 1.67 ns from tile 0's west pin to its request register.
 
 Flat timing of the top with six extracted tiles is the check that the budgets add up across the hierarchy.
 

@@ -87,7 +87,8 @@ proc buffer_bare_inputs {} {
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} { continue }
     set bare {}
     foreach iterm [$net getITerms] {
-      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[$iterm getInst] getMaster]
+      if {![string match sg13g2_buf_* [$master getName]] && [$master getType] ne "CORE_ANTENNACELL"} {
         lappend bare [get_pins [$iterm getName]]
       }
     }
@@ -206,4 +207,215 @@ proc report_connectivity {reports_dir} {
   puts $report "grid_faults [llength $grid_faults] $grid_faults"
   close $report
   puts "connectivity: [llength $unrouted] unrouted nets, [llength $floating] unconnected supply pins, [llength $grid_faults] grid faults"
+}
+
+# Put an antenna diode on a net at a spot, for the detailed placer to legalize
+proc add_antenna_diode {net x y name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  return $diode
+}
+
+# Guard every signal input of a block with a diode beside its pin
+# A block's abstract carries no antenna figures, so the wires that the level above
+# brings to these pins escape both levels' antenna checks.
+proc place_pin_diodes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$master getHeight]))}]
+    add_antenna_diode $net $x $y pin_diode_$count
+    incr count
+  }
+  puts "$count input pins given an antenna diode"
+}
+
+# Guard every gate that a block's output drives with a diode beside it
+proc place_load_diodes {block_master} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} { continue }
+      foreach load [$net getITerms] {
+        set load_master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || [$load_master getType] in {BLOCK CORE_ANTENNACELL}} { continue }
+        lassign [[$load getInst] getLocation] x y
+        add_antenna_diode $net $x $y load_diode_$count
+        incr count
+      }
+    }
+  }
+  puts "$count gates behind block outputs given an antenna diode"
+}
+
+# Route in detail until the router and the antenna check are clean
+# What the router leaves gets another round with a new seed, at most three times.
+# Nets that still break an antenna rule get diodes first, and cells at a knot that
+# the router could not open are moved a site into free room. Returns the counts
+# of router and antenna violations that remain.
+proc route_in_detail {reports_dir top_layer} {
+  set round 0
+  while 1 {
+    file delete -force $reports_dir/route_drc.rpt
+    detailed_route -output_drc $reports_dir/route_drc.rpt -or_seed $round \
+      -bottom_routing_layer Metal1 -top_routing_layer $top_layer -verbose 1
+    set violations [count_route_violations $reports_dir/route_drc.rpt]
+    set antennas [check_antennas -report_file $reports_dir/route_antennas.rpt]
+    puts "route round $round: $violations router violations, $antennas antenna violations"
+    if {($violations == 0 && $antennas == 0) || $round == 3} { break }
+    if {$antennas > 0} {
+      repair_antennas sg13g2_antennanp -ratio_margin 10
+      check_placement
+    }
+    if {$violations > 0} {
+      global_route -start_incremental
+      loosen_route_knots $reports_dir/route_drc.rpt
+      global_route -end_incremental
+    }
+    incr round
+  }
+  return [list $violations $antennas]
+}
+
+# Extract the routed layout and time it with each corner's copy of the wires
+# The kit's rules hold one nominal model. Each corner keeps its resistance and scales every
+# capacitance, to ground and between nets, by 12 % (slow up, fast down). The constraints are
+# read between two reads of the parasitics, because the mean clock arrival needs the wires
+# and the SDC's output loads count only once the SPEF is read again.
+proc read_corner_parasitics {results_dir name sdc_file} {
+  array set cap_factor {slow 1.12 fast 0.88}
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $results_dir/${name}_typ.spef
+  foreach corner {slow fast} {
+    exec python3 $::repo_dir/scripts/scale_spef.py $results_dir/${name}_typ.spef \
+      $results_dir/${name}_$corner.spef --cap-factor $cap_factor($corner) >@ stdout
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/${name}_$corner.spef
+  }
+  read_built_timing $sdc_file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/${name}_$corner.spef
+  }
+}
+
+# Count what an ECO must fix, and write the counts to its report
+proc eco_violations {report title} {
+  set counts [dict create \
+    setup [sta::endpoint_violation_count max] \
+    hold [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  set line [format "%s: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast) %.3f ns (slow);" $title \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+  dict for {kind count} $counts {
+    append line " $kind $count"
+  }
+  puts $line
+  set channel [open $report a]
+  puts $channel $line
+  close $channel
+  return [tcl::mathop::+ {*}[dict values $counts]]
+}
+
+# Fix the last violations on the routed layout
+# Cells that stay as they are keep their place and their wires. New and resized cells
+# are legalized around them, and only the nets of those cells are routed again.
+proc run_eco {design results_dir reports_dir top_layer} {
+  set block [ord::get_db_block]
+  set sdc_file [find_sdc $design]
+  set report $reports_dir/eco.rpt
+  file delete $report
+  read_corner_parasitics $results_dir eco_before $sdc_file
+  report_stage eco_before
+  if {[eco_violations $report before] == 0} {
+    set channel [open $report a]
+    puts $channel "nothing to fix: the routed layout is written unchanged"
+    close $channel
+    puts "eco: nothing to fix, the routed layout is written unchanged"
+    write_db $results_dir/7_eco.odb
+    write_def $results_dir/7_eco.def
+    return
+  }
+
+  # Note every cell's master and place
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Repair on the extracted wires
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin [env_or ECO_SETUP_MARGIN 0.02]
+  repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 0.03]
+
+  # Legalize only what the repair added or resized
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net of a new, resized or moved cell
+  set removed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+        [lindex $before($name) 1] eq [$inst getLocation]} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+  }
+  set gone 0
+  foreach name [array names before] {
+    if {[$block findInst $name] eq "NULL"} { incr gone }
+  }
+  set line "eco: [llength $changed] cells added or resized, $gone removed, wires of $removed nets taken off"
+  puts $line
+  set channel [open $report a]
+  puts $channel $line
+  close $channel
+  global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
+
+  # Route the touched nets and time the result
+  lassign [route_in_detail $reports_dir $top_layer] violations antennas
+  if {$violations > 0 || $antennas > 0} {
+    write_db $results_dir/7_eco_failed.odb
+    error "eco route left $violations violations and $antennas antenna violations"
+  }
+  check_placement
+  read_corner_parasitics $results_dir eco_after $sdc_file
+  report_stage eco_after
+  eco_violations $report after
+  write_db $results_dir/7_eco.odb
+  write_def $results_dir/7_eco.def
 }

@@ -31,6 +31,7 @@ name = [
   "lsu_req_w_out[12]", "lsu_req_w_out[13]", "lsu_req_w_out[14]", "lsu_req_w_out[15]", "lsu_req_w_out[16]", "lsu_req_w_out[17]",
   "lsu_req_w_out[18]", "lsu_req_w_out[19]", "lsu_req_w_out[20]", "lsu_req_w_out[21]", "lsu_req_w_out[22]", "lsu_req_w_out[23]",
   "lsu_req_w_out[24]", "lsu_req_w_out[25]", "lsu_req_w_out[26]", "lsu_req_w_out[27]", "lsu_req_w_out[28]", "lsu_req_w_out[29]",
+  "lsu_req_w_out[30]",
 ]
 output_ns = [0.0, 5.666]
 
@@ -40,23 +41,23 @@ name = [
   "lsu_rsp_w_in[6]", "lsu_rsp_w_in[7]", "lsu_rsp_w_in[8]", "lsu_rsp_w_in[9]", "lsu_rsp_w_in[10]", "lsu_rsp_w_in[11]",
   "lsu_rsp_w_in[12]", "lsu_rsp_w_in[13]", "lsu_rsp_w_in[14]", "lsu_rsp_w_in[15]",
 ]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["mesh_w_in", "mesh_e_in"]
-input_ns = [0.0, 1.7]
+input_ns = [0.0, 1.8]
 
 [[timing.port]]
 name = ["mesh_w_out", "mesh_e_out"]
-output_ns = [0.0, 5.266]
+output_ns = [0.0, 5.166]
 
 [[timing.port]]
 name = ["lsu_req_e_in"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 4.2]
 
 [[timing.port]]
 name = ["lsu_req_w_out"]
-output_ns = [0.0, 3.066]
+output_ns = [0.0, 1.666]
 
 [[timing.port]]
 name = ["lsu_rsp_w_in"]
@@ -64,7 +65,7 @@ input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["lsu_rsp_e_out"]
-output_ns = [0.0, 5.066]
+output_ns = [0.0, 4.866]
 
 [[timing.port]]
 name = ["cfg_w_in"]

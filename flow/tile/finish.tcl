@@ -9,7 +9,7 @@ set reports_dir [env_or REPORTS_DIR $results_dir/reports]
 file mkdir $reports_dir
 
 read_corners
-read_db $results_dir/6_route.odb
+read_db $results_dir/7_eco.odb
 read_built_timing [find_sdc $design]
 
 # Fill the rows
@@ -25,13 +25,7 @@ write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog -remove_cells $fill_cells $results_dir/final.v
 
-# Time the extracted layout at both corners
-# The constraints are read between two reads of the parasitics, because the mean clock
-# arrival needs the wires and the SDC's output loads count only once the SPEF is read again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
-read_built_timing [find_sdc $design]
-read_spef $results_dir/final.spef
+# Time the extracted layout, each corner with its own copy of the wires
+read_corner_parasitics $results_dir final_flow [find_sdc $design]
 report_stage final
 stage_done finish $start

@@ -35,27 +35,39 @@ puts [format "synthesized cell area %.0f um2 in %d cells, %.0f um2 more after th
   $cell_area [llength [$block getInsts]] $scan_growth]
 set cell_area [expr {$cell_area + $scan_growth}]
 
-# Size the core from the cell area
-# The tree, buffering and repair add 15 to 20 % to the synthesized area on this kit,
-# so the cells fill 56 % of the core here and about 66 % once those are in. The height
-# is set by the die strip (1.22 mm, less the 30 um trunk strip and margins), so the
-# width follows from the area: 0.37 mm2 of cells gives about 0.58 x 1.16 mm.
-set utilization [expr {[env_or CORE_UTILIZATION 56] / 100.0}]
+# Size the core for 66 % utilization after the tree and repair
+# Those grew the cell area by 14.7 % on the routed tile of 383,517 um2 after the scan
+# swap (439,787 um2 at the finish). The antenna diodes that the route stage puts at the
+# input pins come on top. The aim stays 0.1 % under 66 % to absorb the spread of repair
+# between runs. The height is set by the die strip (1.22 mm, less the 30 um trunk strip
+# and margins), so the width follows from the area.
+set final_utilization 0.659
+set layout_growth 1.147
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_area [expr {double([$diode getWidth]) * [$diode getHeight] / $dbu / $dbu}]
+set input_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] ni {POWER GROUND}} {
+    incr input_pins
+  }
+}
+set final_area [expr {$cell_area * $layout_growth + $input_pins * $diode_area}]
 set core_rows 306
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($cell_area / $utilization / $core_height / $site_width))}]
+set core_sites [expr {int(ceil($final_area / $final_utilization / $core_height / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 
 # Keep margins on the track grid so that pins and rows share it
-set margin_x [expr {10 * $site_width}]
+set margin_x [expr {4 * $site_width}]
 set margin_y $row_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "tile die %.2f x %.2f um, core %.2f x %.2f um, %.1f %% of the core in cells" \
-  $die_width $die_height $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+puts [format "tile die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, %.1f %% of the core in cells, %.1f %% expected after repair with %d diodes" \
+  $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}] [expr {100.0 * $final_area / ($core_width * $core_height)}] $input_pins]
 
 # Lay tracks on the cells' grid
 # The kit's own tracks miss the cell pins, so every routing layer gets the 0.48 um

@@ -74,14 +74,14 @@ foreach link {0 2 3 1} {
 # Build the load-store band, slot by slot from the mesh up
 # Request slot k and response slot k of a tile line up with those of its
 # neighbours, and the slots that only the west edge has come last, at the north end.
-set request_width 30
 set response_width 16
 set request_bits [bus_bits lsu_req_w_out]
 set response_bits [bus_bits lsu_rsp_w_in]
 set request_in [bus_bits lsu_req_e_in]
 set response_out [bus_bits lsu_rsp_e_out]
 set lsu_slots {}
-set slot_count [expr {[llength $request_bits] / $request_width}]
+set slot_count [expr {[llength $response_bits] / $response_width}]
+set request_width [expr {[llength $request_bits] / $slot_count}]
 for {set slot 0} {$slot < $slot_count} {incr slot} {
   for {set bit 0} {$bit < $request_width} {incr bit} {
     set index [expr {$slot * $request_width + $bit}]

@@ -12,6 +12,11 @@ read_corners
 read_db $results_dir/5_cts.odb
 read_built_timing [find_sdc $design]
 
+# Guard the input pins against the top's wires
+place_pin_diodes
+global_connect
+detailed_placement
+
 # Keep signals on Metal2 to Metal4, under the Metal5 straps
 # Metal2 carries the cells' pin access, so it keeps the most room in hand.
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
@@ -28,11 +33,14 @@ if {[catch {global_route -congestion_report_file $reports_dir/congestion.rpt} me
 stage_done global_route $start
 
 # Repair design rules, setup and hold on the global routes
+# Setup reads about 0.4 ns worse on global routes than once extracted, so only paths
+# beyond that are repaired here. The ECO stage mends what the extracted layout still misses,
+# which keeps repair buffers out of a tile that must stay at 66 %.
 estimate_parasitics -global_routing
 report_stage global_route
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin [env_or SETUP_SLACK_MARGIN 0.0]
+repair_timing -setup -setup_margin [env_or SETUP_SLACK_MARGIN -0.3]
 repair_timing -hold -hold_margin [env_or HOLD_SLACK_MARGIN 0.05]
 repair_design -slew_margin 10 -cap_margin 10
 buffer_bare_inputs
@@ -50,29 +58,7 @@ estimate_parasitics -global_routing
 report_stage global_route_repaired
 
 # Route in detail
-# What the router leaves gets another round with a new seed, at most three times.
-# Nets that still break an antenna rule get diodes first, and cells at a knot that
-# the router could not open are moved a site into free room.
-set round 0
-while 1 {
-  file delete -force $reports_dir/route_drc.rpt
-  detailed_route -output_drc $reports_dir/route_drc.rpt -or_seed $round \
-    -bottom_routing_layer Metal1 -top_routing_layer Metal4 -verbose 1
-  set violations [count_route_violations $reports_dir/route_drc.rpt]
-  set antennas [check_antennas -report_file $reports_dir/route_antennas.rpt]
-  puts "route round $round: $violations router violations, $antennas antenna violations"
-  if {($violations == 0 && $antennas == 0) || $round == 3} { break }
-  if {$antennas > 0} {
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    check_placement
-  }
-  if {$violations > 0} {
-    global_route -start_incremental
-    loosen_route_knots $reports_dir/route_drc.rpt
-    global_route -end_incremental
-  }
-  incr round
-}
+lassign [route_in_detail $reports_dir Metal4] violations antennas
 stage_done detailed_route $start
 if {$violations > 0 || $antennas > 0} {
   write_db $results_dir/6_route_failed.odb

@@ -13,7 +13,7 @@ file mkdir $reports_dir
 read_corners [list $tile_dir/$tile_design.lef $sram_dir/lef/$sram_cell.lef] \
   [list $tile_dir/${tile_design}_slow.lib $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib] \
   [list $tile_dir/${tile_design}_fast.lib $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
-read_db $results_dir/6_route.odb
+read_db $results_dir/7_eco.odb
 read_built_timing [find_sdc $design]
 
 # Fill the rows
@@ -32,13 +32,7 @@ write_verilog -remove_cells $fill_cells $results_dir/final.v
 # Write the abstract that the chip places
 write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
 
-# Time the extracted layout at both corners
-# The constraints are read between two reads of the parasitics, because the mean clock
-# arrival needs the wires and the SDC's output loads count only once the SPEF is read again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
-read_built_timing [find_sdc $design]
-read_spef $results_dir/final.spef
+# Time the extracted layout, each corner with its own copy of the wires
+read_corner_parasitics $results_dir final_flow [find_sdc $design]
 report_stage final
 stage_done finish $start

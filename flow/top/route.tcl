@@ -16,6 +16,11 @@ read_corners [list $tile_dir/$tile_design.lef $sram_dir/lef/$sram_cell.lef] \
 read_db $results_dir/5_cts.odb
 read_built_timing [find_sdc $design]
 
+# Guard the gates behind the tiles' outputs against the tiles' wires
+place_load_diodes $tile_design
+global_connect
+detailed_placement
+
 # Route signals on Metal2 to Metal5
 # Metal2 carries the cells' pin access and Metal3 the channels between SRAMs and
 # tiles, so both keep more room in hand.
@@ -56,29 +61,7 @@ estimate_parasitics -global_routing
 report_stage global_route_repaired
 
 # Route in detail
-# What the router leaves gets another round with a new seed, at most three times.
-# Nets that still break an antenna rule get diodes first, and cells at a knot that
-# the router could not open are moved a site into free room.
-set round 0
-while 1 {
-  file delete -force $reports_dir/route_drc.rpt
-  detailed_route -output_drc $reports_dir/route_drc.rpt -or_seed $round \
-    -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-  set violations [count_route_violations $reports_dir/route_drc.rpt]
-  set antennas [check_antennas -report_file $reports_dir/route_antennas.rpt]
-  puts "route round $round: $violations router violations, $antennas antenna violations"
-  if {($violations == 0 && $antennas == 0) || $round == 3} { break }
-  if {$antennas > 0} {
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    check_placement
-  }
-  if {$violations > 0} {
-    global_route -start_incremental
-    loosen_route_knots $reports_dir/route_drc.rpt
-    global_route -end_incremental
-  }
-  incr round
-}
+lassign [route_in_detail $reports_dir Metal5] violations antennas
 stage_done detailed_route $start
 if {$violations > 0 || $antennas > 0} {
   write_db $results_dir/6_route_failed.odb
