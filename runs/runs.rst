@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per layout run that decided something. Setup figures are at the slow corner and hold figures at the fast corner. "Flow" figures are the router's own timing after extraction; "sign-off" figures are ``signoff run --only slack,electrical`` on the same layout. Area is the standard-cell area with the level's utilization over its free rows.
+One row per layout run that decided something. Setup figures are at the slow corner and hold figures at the fast corner. "Flow" figures are the router's own timing after extraction (from T10 on, each corner with its own extraction); "sign-off" figures are ``signoff run --only slack,electrical`` on the same layout. Area is the standard-cell area with the level's utilization over its free rows.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +66,36 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - 439,787 um2, 64.2%
      - ``tile_neighbor_budget.rst``
+   * - T9
+     - tile
+     - ECO, failed
+     - -3.398 (Magic maximum-RC rules)
+     - -984.6
+     - +0.052
+     - 0
+     - 0
+     - 462,520 um2, 69% after the ECO
+     - ``tile_outline_66.rst``
+   * - T10
+     - tile
+     - final, extracted per corner
+     - +0.060
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 445,582 um2, 66.3% (fail)
+     - ``tile_outline_66.rst``
+   * - T11
+     - tile
+     - final, extracted per corner
+     - +0.012 (sign-off +0.076)
+     - 0
+     - +0.027 (sign-off +0.076)
+     - 0
+     - 0
+     - 442,382 um2, 65.9%
+     - ``tile_outline_66.rst``, ``flow_port_timing.rst``
    * - P1
      - top
      - global route, failed
@@ -126,3 +156,13 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - 408,111 um2, 55.3% (62.3% of the west region)
      - ``top_sram_columns.rst``
+   * - P9
+     - top
+     - final, extracted per corner
+     - +0.325
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 413,021 um2, 56.2% of the free rows
+     - ``tile_outline_66.rst``
