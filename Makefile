@@ -93,14 +93,14 @@ $(eval $(call layout_stage_rules,$(TILE_DIR),eco,flow/tile/eco.tcl,$(TILE_DIR)/6
 $(eval $(call layout_stage_rules,$(TILE_DIR),finish,flow/tile/finish.tcl,$(TILE_DIR)/7_eco.odb,final.odb,$(TILE_STAGE_INPUTS)))
 
 # Tile views, one corner in each session
-# With several corners loaded, every view would take the slow clock-to-output.
-# The slow session also writes the abstract.
+# With several corners loaded, every view would take the slow clock-to-output. Each session
+# reads its corner's extraction. The slow session also writes the abstract.
 define tile_view_rules
-$(TILE_DIR)/views_$(1).key: $(TILE_DIR)/final.odb FORCE
-	$$(call content_key,flow/tile/views.tcl $(TILE_DIR)/final.odb $(TILE_STAGE_INPUTS),$$(LAYOUT_SETTINGS) $(1))
+$(TILE_DIR)/views_$(1).key: $(TILE_DIR)/final.odb $(TILE_DIR)/final_$(1).spef FORCE
+	$$(call content_key,flow/tile/views.tcl $(TILE_DIR)/final.odb $(TILE_DIR)/final_$(1).spef $(TILE_STAGE_INPUTS),$$(LAYOUT_SETTINGS) $(1))
 
 $(TILE_DIR)/$(TILE)_$(1).lib $(2) &: $(TILE_DIR)/views_$(1).key
-	$$(call place_and_route,flow/tile/views.tcl,$(TILE_DIR),views_$(1),CORNER=$(1))
+	$$(call place_and_route,flow/tile/views.tcl,$(TILE_DIR),views_$(1),CORNER=$(1) SPEF_FILE=$(TILE_DIR)/final_$(1).spef)
 endef
 $(eval $(call tile_view_rules,slow,$(TILE_DIR)/$(TILE).lef))
 $(eval $(call tile_view_rules,typ))
@@ -235,26 +235,60 @@ equiv-top: $(TOP_DIR)/final.odb
 	$(call prove_equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/$(TOP))
 
 # Sign-off
-# Every level from its sources to GDS, then the sign-off command on the tile and the top, and the
-# project's own checks. Each step runs even when an earlier one fails; the target fails at the end.
+# Every level from its sources to GDS and its hand-off views, then the sign-off command on the tile
+# and the top with the release bars, and the project's own checks. The antenna deck runs beside
+# the sign-off runs, since it takes longest. Each step runs even when an earlier one fails; the
+# target fails at the end.
 .PHONY: signoff pictures
+SIGNOFF_FLAGS ?= --release
 
-signoff: layout
+signoff: layout handoff
+	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) check-antenna > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
+	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan check-flow check-scan equiv check-levels check-xprop check-current || status=1; \
+	wait $$antenna || status=1; \
+	cat $(CHECKS_DIR)/antenna.log; \
 	exit $$status
 
 # Targets that sign-off does not measure across the hierarchy: flat timing of the top with the six
 # extracted tiles at each corner in a session of its own, core-clock skew, hold-buffer area and
 # the routes between tiles
-.PHONY: check-levels
+.PHONY: check-levels extract
 
-check-levels: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
-	FLAT_CORNER=slow sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
-	FLAT_CORNER=fast sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
-	sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl
+# Corner extraction of both levels from the routed DEF, one corner in each session
+# The scaling of a corner stays in the database, so no session writes two corners. The key waits
+# for the finish stage, which writes the DEF beside the database.
+EXTRACT_CORNERS := slow typ fast
+extraction_version = $(shell $(OPENROAD) -version)
+EXTRACTIONS := $(foreach dir,$(TILE_DIR) $(TOP_DIR),$(foreach corner,$(EXTRACT_CORNERS),$(dir)/final_$(corner).spef))
+
+# $(call extraction_rules,DIR,CORNER,LEFS)
+define extraction_rules
+$(1)/extract_$(2).key: $(1)/final.odb FORCE
+	$$(call content_key,scripts/extract_corners.tcl $(1)/final.def $(TECH_LEF) $(SC_LEF) $(3) $(PLATFORM_DIR)/rcx_patterns.rules,$$(extraction_version) $(2))
+
+$(1)/final_$(2).spef: $(1)/extract_$(2).key
+	@mkdir -p $(1)/logs
+	@echo "extraction: $(2) corner of $$(notdir $(1))"
+	@EXTRACT_CORNER=$(2) EXTRACT_DEF=$(1)/final.def EXTRACT_LEFS='$(3)' EXTRACT_SPEF=$$@ \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/extract_corners.tcl > $(1)/logs/extract_$(2).log 2>&1 \
+	  || { tail -n 20 $(1)/logs/extract_$(2).log; exit 1; }
+	@tail -n 1 $(1)/logs/extract_$(2).log
+endef
+$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extraction_rules,$(TILE_DIR),$(corner))))
+$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extraction_rules,$(TOP_DIR),$(corner),$(SRAM_LEF) $(TILE_DIR)/$(TILE).lef)))
+
+extract: $(EXTRACTIONS)
+
+# Flat timing and skew, with the slow extractions at the slow corner and the fast ones at the fast
+check-levels: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb $(filter %_slow.spef %_fast.spef,$(EXTRACTIONS))
+	FLAT_BUILD_DIR=$(BUILD) FLAT_CORNER=slow sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+	FLAT_BUILD_DIR=$(BUILD) FLAT_CORNER=fast sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+	FLAT_BUILD_DIR=$(BUILD) FLAT_CORNER=slow sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl
+	FLAT_BUILD_DIR=$(BUILD) FLAT_CORNER=fast sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl
 	python3 scripts/hold_buffer_area.py
 	python3 scripts/tile_channel_routes.py
 
@@ -266,22 +300,139 @@ check-current:
 	python3 scripts/current_density.py $(BUILD)/signoff/$(TOP) $(TOP_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF) \
 	  --lef $(SRAM_LEF) --lef $(TILE_DIR)/$(TILE).lef
 
+# Antenna ratios in the GDS of each level, with a stricter copy of the kit's deck
+# The tile's abstract carries no antenna figures, so the router's own check misses the nets that
+# cross its edge. The deck runs on one core for most of its time, about 7 minutes on the tile and 21
+# on the top.
+.PHONY: check-antenna
+ANTENNA_THREADS := 4
+
+check-antenna: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
+	python3 scripts/check_antenna.py $(TILE_DIR)/final.gds $(TILE) --out $(CHECKS_DIR)/antenna/$(TILE) --threads $(ANTENNA_THREADS)
+	python3 scripts/check_antenna.py $(TOP_DIR)/final.gds $(TOP) --out $(CHECKS_DIR)/antenna/$(TOP) --threads $(ANTENNA_THREADS)
+
 # Pictures for the documents, drawn from the routed layouts
 pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
 	convert $(TOP_DIR)/final.png -resize 1200x doc/images/kieserite.png
 	convert $(TILE_DIR)/final.png -resize 400x doc/images/kieserite_tile.png
 
-# Hand-off views of both levels, from the routed databases
+# Hand-off
+# Every view comes from the routed database of its level. Each Liberty is written in a session of
+# its own with that corner's parasitics, and the slow session also writes the abstract and both
+# netlists. A session for each mode writes the constraints as the timer resolved them. The checks
+# compare the abstract with the GDS, each Liberty with the flow's timing of the level at that
+# corner, and the LVS netlist with the functional one, before the manifest is written.
 HANDOFF_DIR := $(BUILD)/handoff
-.PHONY: handoff
+HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
+HANDOFF_SCRIPTS := scripts/handoff_setup.tcl flow/common.tcl /opt/signoff/sdc.tcl
+HANDOFF_LEVELS := $(TILE) $(TOP)
+MODES := func shift
+RELEASE_DIR := release
 
-handoff: layout-tile layout-top
-	@mkdir -p $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP)
-	cp $(TILE_DIR)/final.gds $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(HANDOFF_DIR)/$(TILE)/
-	cp $(foreach corner,$(CORNERS),$(TILE_DIR)/$(TILE)_$(corner).lib) $(TILE_SDC) $(HANDOFF_DIR)/$(TILE)/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_SDC) $(HANDOFF_DIR)/$(TOP)/
-	python3 scripts/pin_order.py $(TILE_DIR)/final.def $(HANDOFF_DIR)/$(TILE)/$(TILE).pins
-	python3 scripts/pin_order.py $(TOP_DIR)/final.def $(HANDOFF_DIR)/$(TOP)/$(TOP).pins
+# Liberty of the cells, the SRAM and the tile at each corner
+CELL_LIB_slow := $(SLOW_LIB)
+CELL_LIB_typ := $(TYP_LIB)
+CELL_LIB_fast := $(FAST_LIB)
+SRAM_LIB_slow := $(SRAM_SLOW_LIB)
+SRAM_LIB_typ := $(SRAM_TYP_LIB)
+SRAM_LIB_fast := $(SRAM_FAST_LIB)
+handoff_libs_$(TILE) = $(CELL_LIB_$(1))
+handoff_libs_$(TOP) = $(CELL_LIB_$(1)) $(SRAM_LIB_$(1)) $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(1).lib
+
+# Parasitics of a level at an extraction corner: maximum RC at slow, nominal at typical, minimum RC at fast
+handoff_spef = $(BUILD)/$(1)/final_$(2).spef
+
+# Boundary arcs that the Liberty check compares with the flow's timing
+HANDOFF_ARCS_$(TILE) := output:clk:mesh_e_out[0] input:clk:mesh_w_in[0] through:lsu_req_e_in[0]
+HANDOFF_ARCS_$(TOP) := output:fabric_clk:m_axis_tdata[0] input:fabric_clk:s_axis_tdata[0] input:clk:scan_in[0]
+
+# Files of each level
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _lvs.v $(CORNERS:%=_%.lib) $(CORNERS:%=_%.spef) \
+  $(MODES:%=_%.sdc) _pins.csv)
+release_views = $(addprefix $(2)/$(1)/$(1),.lef $(CORNERS:%=_%.lib) $(MODES:%=_%.sdc) _pins.csv)
+handoff_results = $(addprefix $(HANDOFF_CHECKS)/$(1)/,lef_gds.txt netlists.txt $(CORNERS:%=liberty_%.txt))
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_results,$(level)))
+
+# $(call handoff_session,LEVEL,CORNER) gives the environment of a hand-off session.
+handoff_session = DESIGN=$(1) CORNER=$(2) SDC_FILE=constraints/$(1).sdc LAYOUT_DB=$(BUILD)/$(1)/final.odb \
+  SPEF_FILE=$(call handoff_spef,$(1),$(2)) LIBERTY_FILES='$(call handoff_libs_$(1),$(2))'
+handoff_inputs = $(HANDOFF_SCRIPTS) constraints/$(1).sdc $(BUILD)/$(1)/final.odb $(call handoff_spef,$(1),$(2)) \
+  $(call handoff_libs_$(1),$(2))
+
+# $(call handoff_level_rules,LEVEL,SETTINGS,BLOCK_NETLISTS), where SETTINGS names the level in
+# flow/settings.mk and the netlists give the ports of its black boxes
+define handoff_level_rules
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_pins.csv: $(BUILD)/$(1)/final.odb scripts/pin_order.py
+	@mkdir -p $$(@D)
+	python3 scripts/pin_order.py $(BUILD)/$(1)/final.def $$@
+
+$(HANDOFF_CHECKS)/$(1)/lef_gds.txt: $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).gds scripts/check_lef_gds.py
+	@mkdir -p $$(@D)
+	$(KLAYOUT_PYTHON) scripts/check_lef_gds.py $$(wordlist 1,2,$$^) --map $(PLATFORM_DIR)/sg13g2.map | tee $$@
+
+# The LVS netlist is proved without its supply connections, which the logic does not read.
+$(HANDOFF_CHECKS)/$(1)/netlists.txt: EQUIVALENCE_REMOVED_PORTS :=
+$(HANDOFF_CHECKS)/$(1)/netlists.txt: $(HANDOFF_DIR)/$(1)/$(1).v $(3) $(HANDOFF_DIR)/$(1)/$(1)_lvs.v scripts/strip_supplies.py
+	@mkdir -p $(HANDOFF_CHECKS)/$(1)/netlist
+	python3 scripts/strip_supplies.py $(HANDOFF_DIR)/$(1)/$(1)_lvs.v $(HANDOFF_CHECKS)/$(1)/netlist/$(1)_lvs.v
+	ln -sfn $(abspath $(BUILD)/$(1)/stages) $(HANDOFF_CHECKS)/$(1)/netlist/stages
+	$$(call prove_equivalence,$(1),$(HANDOFF_DIR)/$(1)/$(1).v $(3),$(HANDOFF_CHECKS)/$(1)/netlist/$(1)_lvs.v,$$($(2)_LIBS),$$($(2)_BLACKBOXES),$(HANDOFF_CHECKS)/$(1)/equiv) | tee $$@
+endef
+
+# $(call handoff_corner_rules,LEVEL,CORNER)
+define handoff_corner_rules
+$(HANDOFF_DIR)/$(1)/views_$(2).key: $(call handoff_inputs,$(1),$(2)) FORCE
+	$$(call content_key,scripts/write_views.tcl $(call handoff_inputs,$(1),$(2)),$$(place_and_route_version) $(1) $(2))
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(addprefix $(HANDOFF_DIR)/$(1)/$(1),.lef .v _lvs.v)) &: $(HANDOFF_DIR)/$(1)/views_$(2).key
+	$$(call place_and_route,scripts/write_views.tcl,$(HANDOFF_DIR)/$(1),views_$(2),$(call handoff_session,$(1),$(2)))
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(call handoff_spef,$(1),$(2))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_CHECKS)/$(1)/arcs_$(2).txt: $(HANDOFF_DIR)/$(1)/views_$(2).key scripts/boundary_timing.tcl
+	$$(call place_and_route,scripts/boundary_timing.tcl,$(HANDOFF_CHECKS)/$(1),arcs_$(2),ARCS='$(HANDOFF_ARCS_$(1))' ARCS_FILE=$$@ $(call handoff_session,$(1),$(2)))
+
+$(HANDOFF_CHECKS)/$(1)/liberty_$(2).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_CHECKS)/$(1)/arcs_$(2).txt scripts/check_liberty.py scripts/liberty.py
+	python3 scripts/check_liberty.py $$(wordlist 1,2,$$^) | tee $$@
+endef
+
+# $(call handoff_mode_rules,LEVEL,MODE) resolves the constraints at the slow corner.
+define handoff_mode_rules
+$(HANDOFF_DIR)/$(1)/sdc_$(2).key: $(call handoff_inputs,$(1),slow) FORCE
+	$$(call content_key,scripts/write_mode_sdc.tcl $(call handoff_inputs,$(1),slow),$$(place_and_route_version) $(1) $(2))
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_DIR)/$(1)/sdc_$(2).key
+	$$(call place_and_route,scripts/write_mode_sdc.tcl,$(HANDOFF_DIR)/$(1),sdc_$(2),MODE=$(2) $(call handoff_session,$(1),slow))
+endef
+
+$(eval $(call handoff_level_rules,$(TILE),TILE))
+$(eval $(call handoff_level_rules,$(TOP),TOP,$(HANDOFF_DIR)/$(TILE)/$(TILE).v))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_corner_rules,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode_rules,$(level),$(mode)))))
+
+# Manifest of the views, for the release notes
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
+	@echo "# bytes sha256 file" > $@.next
+	@cd $(HANDOFF_DIR) && for file in $(HANDOFF_VIEWS:$(HANDOFF_DIR)/%=%); do \
+	  echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $$file"; done >> manifest.txt.next
+	@mv $@.next $@
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $@"
+
+.PHONY: handoff release-views
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+# Copy the text views that an integrator reads into the repository
+release-views: handoff
+	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(RELEASE_DIR)/$(level) && \
+	  cp $(call release_views,$(level),$(HANDOFF_DIR)) $(RELEASE_DIR)/$(level)/ &&) true
 
 # Four-state simulation of the resets: every control output must be known after each reset
 .PHONY: check-xprop

@@ -34,10 +34,44 @@ proc read_views {{extra_lefs {}} {extra_libs {}}} {
   }
 }
 
+# Read the cut resistances of the technology LEF
+proc lef_cut_resistances {} {
+  set channel [open $::platform_dir/lef/sg13g2_tech.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set values {}
+  set layer ""
+  foreach line $lines {
+    set line [string trim $line]
+    if {[string match "#*" $line]} { continue }
+    if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^END\s+(\S+)$} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      lappend values $layer $ohms
+    }
+  }
+  if {[llength $values] == 0} {
+    error "no cut resistance found in the technology LEF"
+  }
+  return $values
+}
+
 # Read constraints and wire values for timing
+# The platform's wire values give each via a tenth of the technology LEF's resistance.
+# Sign-off extracts with the LEF's, so the vias get those back for estimates and extraction.
 proc read_timing {sdc_file} {
   read_sdc $sdc_file
   source $::platform_dir/setRC.tcl
+  foreach {layer ohms} [lef_cut_resistances] {
+    if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 

@@ -79,7 +79,7 @@ for {set index 0} {$index < $tile_count - 1} {incr index} {
 }
 
 if {$failures > 0} {
-  puts "clock skew at the $corner corner: $failures items fail"
+  puts "clock skew at the $corner corner ($corner_rc($corner) RC): $failures items fail"
   exit 1
 }
-puts "clock skew at the $corner corner: every item passes"
+puts "clock skew at the $corner corner ($corner_rc($corner) RC): every item passes"

@@ -46,26 +46,13 @@ array set sram_lib {
 set libs [list $platform_dir/lib/$stdcell_lib($corner) $sram_dir/lib/$sram_cell$sram_lib($corner)]
 
 # Pick each level's extraction for the corner
-# A level that has no SPEF named for the corner is timed with its only extraction at both corners.
-proc corner_spef {level_dir design corner} {
-  set named $level_dir/${design}_views_$corner.spef
-  if {[file exists $named]} {
-    return $named
-  }
-  set plain $level_dir/final.spef
-  puts "note: $design has no $corner extraction of its own, so $plain is used at every corner"
-  return $plain
+# Setup and hold at the slow corner are timed with maximum RC, and at the fast corner with minimum RC.
+array set corner_rc {
+  slow max
+  fast min
 }
-if {[info exists ::env(FLAT_TOP_SPEF)]} {
-  set top_spef $::env(FLAT_TOP_SPEF)
-} else {
-  set top_spef [corner_spef $build_dir/$top $top $corner]
-}
-if {[info exists ::env(FLAT_TILE_SPEF)]} {
-  set tile_spef $::env(FLAT_TILE_SPEF)
-} else {
-  set tile_spef [corner_spef $build_dir/$tile $tile $corner]
-}
+set top_spef $build_dir/$top/final_$corner.spef
+set tile_spef $build_dir/$tile/final_$corner.spef
 
 foreach input [list {*}$libs $top_netlist $tile_netlist $sdc_file $top_spef $tile_spef] {
   if {![file readable $input]} {
@@ -75,8 +62,8 @@ foreach input [list {*}$libs $top_netlist $tile_netlist $sdc_file $top_spef $til
 puts "flat design: corner $corner, mode $::env(SIGNOFF_MODE)"
 puts "  top netlist $top_netlist"
 puts "  tile netlist $tile_netlist"
-puts "  top SPEF $top_spef"
-puts "  tile SPEF $tile_spef (each of u_tile_0 to u_tile_[expr {$tile_count - 1}])"
+puts "  top SPEF $top_spef ($corner_rc($corner) RC)"
+puts "  tile SPEF $tile_spef ($corner_rc($corner) RC, each of u_tile_0 to u_tile_[expr {$tile_count - 1}])"
 puts "  SDC $sdc_file"
 
 # Read cells and netlists

@@ -8,12 +8,15 @@ set report_file $report_dir/flat_timing.rpt
 set report [open $report_file w]
 set paths_file $report_dir/flat_paths.rpt
 file delete $paths_file
-puts $report "flat timing, corner $corner, mode $::env(SIGNOFF_MODE)"
+puts $report "flat timing, corner $corner with $corner_rc($corner) RC, mode $::env(SIGNOFF_MODE)"
+puts $report "SPEFs: $top_spef, $tile_spef"
+set items 0
 set failures 0
 suppress_msg 1010
 
 # Print one item and count a miss
 proc judge {item slack detail} {
+  incr ::items
   if {$slack >= 0.0} {
     set verdict PASS
   } else {
@@ -37,64 +40,65 @@ foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -group_path_count 5 -format end >> $paths_file
 }
 
-# Tile boundary paths
-# A group whose pins or paths are missing fails.
-set last [expr {$tile_count - 1}]
-set boundaries [list \
-  neighbor_east [list u_tile_*/mesh_e_out*] \
-  neighbor_west [list u_tile_*/mesh_w_out*] \
-  load_return_to_tile_$last [list u_tile_$last/lsu_rsp_w_in*] \
-  request_from_tile_$last [list u_tile_$last/lsu_req_w_out* u_tile_0/lsu_req_w_out*]]
-foreach {name patterns} $boundaries {
-  set through {}
-  foreach pattern $patterns {
-    set pins [get_pins -quiet $pattern]
-    if {![llength $pins]} {
-      give_up $name "no pin matches $pattern"
-    }
-    lappend through -through $pins
+# Judge the worst path of a group and report it
+# A group whose pins or paths are missing fails, and so does a worst path that ends elsewhere than
+# expected. The path is read before report_checks, which frees the paths that find_timing_paths found.
+proc judge_path {item through delay {expected_end *}} {
+  set paths [find_timing_paths -path_delay $delay {*}$through -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    give_up $item "no timed path"
   }
-  foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $delay {*}$through -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} {
-      give_up ${name}_${check}_$corner "no timed path through [join $patterns {, }]"
-    }
-    set path [lindex $paths 0]
-    set detail [format "from %s to %s" [get_full_name [get_property $path startpoint]] \
-      [get_full_name [get_property $path endpoint]]]
-    judge ${name}_${check}_$corner [get_property $path slack] $detail
-    report_checks -path_delay $delay {*}$through -fields {slew capacitance fanout} -digits 3 >> $paths_file
+  set path [lindex $paths 0]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {![string match $expected_end $endpoint]} {
+    give_up $item "the worst path ends at $endpoint, not at $expected_end"
   }
+  set detail [format "from %s to %s" [get_full_name [get_property $path startpoint]] $endpoint]
+  judge $item [get_property $path slack] $detail
+  report_checks -path_delay $delay {*}$through -fields {slew capacitance fanout} -digits 3 >> $::paths_file
 }
 
-# Neighbor paths of each adjacent pair
+# Find the pins of a group
+proc boundary_pins {item pattern} {
+  set pins [get_pins -quiet $pattern]
+  if {![llength $pins]} {
+    give_up $item "no pin matches $pattern"
+  }
+  return $pins
+}
+
+# Time each tile edge in both directions
 # A tile's east outputs reach only the next tile east, and its west outputs the next tile west.
+set last [expr {$tile_count - 1}]
 for {set index 0} {$index < $last} {incr index} {
   set east [expr {$index + 1}]
   foreach {from to side} [list $index $east e $east $index w] {
-    set pins [get_pins u_tile_$from/mesh_${side}_out*]
-    set slacks {}
-    foreach delay {max min} {
-      set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1]
-      if {![llength $paths]} {
-        give_up neighbor_$corner "no timed path from u_tile_$from to u_tile_$to"
-      }
-      set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
-      if {![string match u_tile_$to/* $endpoint]} {
-        give_up neighbor_$corner "a path from u_tile_$from/mesh_${side}_out ends at $endpoint"
-      }
-      lappend slacks [get_property [lindex $paths 0] slack]
+    set name neighbor_u_tile_${from}_to_u_tile_$to
+    set pins [boundary_pins $name u_tile_$from/mesh_${side}_out*]
+    foreach {check delay} {setup max hold min} {
+      judge_path ${name}_${check}_$corner [list -through $pins] $delay u_tile_$to/*
     }
-    set line [format "  u_tile_%d to u_tile_%d: setup %.3f ns, hold %.3f ns" $from $to {*}$slacks]
-    puts $line
-    puts $report $line
+  }
+}
+
+# Time the memory paths of the farthest tile
+set boundaries [list \
+  load_return_to_tile_$last [list u_tile_$last/lsu_rsp_w_in*] u_tile_$last/* \
+  request_from_tile_$last [list u_tile_$last/lsu_req_w_out* u_tile_0/lsu_req_w_out*] u_memory*]
+foreach {name patterns expected_end} $boundaries {
+  set through {}
+  foreach pattern $patterns {
+    lappend through -through [boundary_pins $name $pattern]
+  }
+  foreach {check delay} {setup max hold min} {
+    judge_path ${name}_${check}_$corner $through $delay $expected_end
   }
 }
 
 close $report
 puts "reports: $report_file, $paths_file"
 if {$failures > 0} {
-  puts "flat timing at the $corner corner: $failures items fail"
+  puts "flat timing at the $corner corner: $failures of $items items fail"
   exit 1
 }
-puts "flat timing at the $corner corner: every item passes"
+puts "flat timing at the $corner corner: all $items items pass"

@@ -32,12 +32,10 @@ foreach line [split [read $in] "\n"] {
 close $in
 close $out
 
-# Time the extracted layout with its tree
+# Time the layout with this corner's extraction
 # The constraints are read between two reads of the parasitics, because the mean clock
 # arrival needs the wires and the SDC's output loads count only once the SPEF is read again.
-set spef $results_dir/${design}_views_$corner.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+set spef [env_or SPEF_FILE $results_dir/final_$corner.spef]
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc_copy
