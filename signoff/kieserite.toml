@@ -102,3 +102,20 @@ reason = "scan flops, chains and the tiles' lockup latches are inserted by the l
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch ends each scan chain, so that the next flop, clocked later, still takes the last bit"
+
+# Hand-off views in release/, equal to the ones that make handoff has just written
+[[rebuilt]]
+committed = "release/kieserite/*.lef"
+built = "build/handoff/kieserite/*.lef"
+
+[[rebuilt]]
+committed = "release/kieserite/*.lib"
+built = "build/handoff/kieserite/*.lib"
+
+[[rebuilt]]
+committed = "release/kieserite/*.sdc"
+built = "build/handoff/kieserite/*.sdc"
+
+[[rebuilt]]
+committed = "release/kieserite/*.csv"
+built = "build/handoff/kieserite/*.csv"

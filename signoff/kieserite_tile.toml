@@ -115,3 +115,20 @@ reason = "scan flops, chains and the lockup latches are inserted by the layout f
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch ends each scan chain, so that the next flop, clocked later, still takes the last bit"
+
+# Hand-off views in release/, equal to the ones that make handoff has just written
+[[rebuilt]]
+committed = "release/kieserite_tile/*.lef"
+built = "build/handoff/kieserite_tile/*.lef"
+
+[[rebuilt]]
+committed = "release/kieserite_tile/*.lib"
+built = "build/handoff/kieserite_tile/*.lib"
+
+[[rebuilt]]
+committed = "release/kieserite_tile/*.sdc"
+built = "build/handoff/kieserite_tile/*.sdc"
+
+[[rebuilt]]
+committed = "release/kieserite_tile/*.csv"
+built = "build/handoff/kieserite_tile/*.csv"
