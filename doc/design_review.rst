@@ -51,7 +51,7 @@ The plan was reviewed before design work by reviewers who took no part in it and
      - The neighbor-path budget left out OCV and setup. 6.666 - 0.2 - 0.5 - 1.2 - 0.1 leaves 4.67 ns, but 5% OCV (0.28 ns on data, 0.12 ns on the unshared clock) and 0.35 ns of scan-flop setup leave 3.92 ns against about 4.25 ns for select, add, saturate, merge and predicate.
      - serious
      - Budgets derived with OCV and setup, with 0.2 ns of skew between adjacent tiles inside the 0.5 ns global limit. One-hot AND-OR operand selects with the link inputs at the last level. Link registers and operand selects near the tile's mid-height.
-     - Tile timing with the port budgets of ``plan.rst`` (``runs/tile_neighbor_budget.rst``); ``scripts/flat_timing.tcl``: neighbor paths +0.73 ns setup at the slow corner
+     - Tile timing with the port budgets of ``plan.rst`` (``runs/tile_neighbor_budget.rst``); ``scripts/flat_timing.tcl`` with each corner's extraction: every tile edge both ways, worst +0.600 ns setup at the slow corner and +0.427 ns hold at the fast corner
    * - R9
      - The tile outline fitted only at synthesis. 0.37 mm2 of cells in 0.50 x 1.12 mm is 66% before the clock tree and repair, which add 15 to 20% on this kit, giving 74 to 85% after routing.
      - serious
@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers who took no part in it and
      - The load return to tile 5 had almost no margin. From a bank in the westmost SRAM column, stage t + 4 needs about 6.26 ns of 6.67, and wider tiles push it over.
      - serious
      - Data banks beside the crossbar, context banks (read only by the loader) at the far west, feedthrough delay budgeted per millimetre. R13 moves this stage further.
-     - Routed top timing; ``scripts/flat_timing.tcl``: load return to tile 5 +3.31 ns setup at the slow corner
+     - Routed top timing; ``scripts/flat_timing.tcl``: load return to tile 5 +2.775 ns setup at the slow corner
    * - R11
      - The asynchronous assertion of one domain's reset upsets the domain that keeps running. With ``fabric_rst_n`` falling just before a ``clk`` edge, the core-side empty flag and read data change inside the setup window of feeder registers and SRAM pins that are not in reset, so an address can advance without a write. Likewise ``rst_n`` would drop ``s_axis_tready`` in mid-cycle and the master and the FIFO would disagree on a transfer.
      - serious
@@ -108,7 +108,7 @@ The floorplan was later changed from three SRAM columns to two, which moves data
      - Three SRAM columns force a west region of 1.42 mm whose rows are 36.5% full at placement, about 48% after scan and the tree, far under the 62% target and wider than the strip needs. Two columns put banks 6 and 7 about 480 um further from the crossbar, on the stage from the SRAM to the bank read register (5.2 ns of clock-to-output) and on the crossbar stage into the SRAM pins.
      - moderate
      - Banks 6 and 7 sit at the north end of the far column, and the far column is stacked from the same top edge as the near one, so that their pin channels line up. Since R13 the return multiplexer has a cycle of its own, so only the read register stage must reach the far banks.
-     - Placed and routed top timing: bank read registers of banks 6 and 7 at +0.59 and +0.41 ns after placement, top setup slack +0.257 ns at sign-off (``runs/top_sram_columns.rst``); flat setup +0.198 ns
+     - Placed and routed top timing: bank read registers of banks 6 and 7 at +0.59 and +0.41 ns after placement, top setup slack +0.412 ns at sign-off (``runs/top_sram_columns.rst``, ``runs/tile_outline_66.rst``); flat setup +0.100 ns with the slow corner's extraction
 
 A case found after the RTL freeze changed the request slot and the status, and was worked through in the same way:
 

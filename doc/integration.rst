@@ -1,49 +1,206 @@
-Integration notes
-=================
+Kieserite-CGRA integration
+==========================
 
-Kieserite-CGRA is delivered as one hard macro, ``kieserite``, of 4935.76 x 1205.82 um, which holds six copies of the hardened tile ``kieserite_tile`` (601.92 x 1164.24 um) and twelve SRAM macros. The macro is meant to sit in an east-west strip between the front-end block to the north and the CPU subsystem to the south. This guide tells you what you receive, how to connect it and what it expects of the chip.
+Kieserite-CGRA comes to you as one hard macro, ``kieserite``, in IHP SG13G2. It holds six copies of the hardened tile ``kieserite_tile``, twelve SRAM macros and the top's own logic, and it runs from one supply. The macro is an east-west strip that you place between the front-end block to the north and the CPU subsystem to the south. Every signal pin is on its south edge. The function of the ports is given in ``interface.rst``.
 
 Views
 -----
 
-``make handoff`` collects the views of both levels from the routed databases into ``build/handoff``:
+``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/kieserite`` and ``build/handoff/kieserite_tile``. Every file name begins with the name of its level.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Top (``kieserite``)
-     - Tile (``kieserite_tile``)
+     - File
+     - Content
    * - Layout
-     - ``final.gds`` with the tiles and SRAMs merged
-     - ``final.gds``
+     - ``.gds``
+     - the top with the six tiles and the twelve SRAMs merged in
    * - Abstract
-     - ``kieserite.lef``
-     - ``kieserite_tile.lef``
+     - ``.lef``
+     - outline, pins, obstructions and the antenna data of each pin
    * - Timing
-     - use the netlist and SPEF; no Liberty view of the top is made
-     - ``kieserite_tile_slow.lib``, ``_typ.lib``, ``_fast.lib``, each written in a session with that corner alone
+     - ``_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - one timing model for each corner, written in a session of its own with that corner's libraries and extraction
    * - Netlist
-     - ``final.v``, with the tiles and SRAMs as instances
-     - ``final.v``
+     - ``.v``
+     - functional netlist without fill cells, in which the top has the tiles and SRAMs as instances
+   * - LVS netlist
+     - ``_lvs.v``
+     - the netlist with the physical cells and the supply connections
    * - Parasitics
-     - ``final.spef``
-     - ``final.spef``
+     - ``_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the extraction of each corner, in which the top's files hold the top's own nets up to the pins of the tiles and SRAMs
    * - Constraints
-     - ``kieserite.sdc``
-     - ``kieserite_tile.sdc``
+     - ``_func.sdc``, ``_shift.sdc``
+     - the constraints of each mode as the timer resolved them on the extracted layout at the slow corner
    * - Pin order
-     - ``kieserite.pins``
-     - ``kieserite_tile.pins``
+     - ``_pins.csv``
+     - every signal pin with its edge, layer and position (see `Pins`_)
 
-A pin order file lists each edge's pins as you walk the edge (west and east from south to north, south and north from west to east) with their layer and coordinates.
+.. list-table:: Corners
+   :header-rows: 1
 
-Pins and placement
-------------------
+   * - Corner
+     - Liberty
+     - SPEF
+   * - slow
+     - 1.08 V, 125 C
+     - maximum RC, capacitance +12 %
+   * - typ
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - minimum RC, capacitance -12 %
 
-Every signal pin of the top is on its south edge. The stream ports, ``irq_done``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``, ``test_mode`` and the scan ports are on Metal2 between x = 721 and 895 um, inside the west third. ``rst_n`` and ``clk`` enter at x = 1166 and 1176 um, at the west end of the tile row. The north edge has no pins, so the front-end block can abut it.
+The kit has one set of extraction rules, so the corners keep the nominal resistance and scale every capacitance, to ground and between nets. Note that the SRAM's fast library is characterized at -55 C and the top's fast model is built with it. The timing models are made with ``scan_en`` and ``test_mode`` free, so they hold the arcs of the shift paths as well as the functional ones.
 
-Signals route on Metal1 to Metal5 inside the macro. TopMetal1 and TopMetal2 carry its power grid. The supply pins are the TopMetal2 straps ``VDD`` and ``VSS``, 2.2 um wide on a 75.6 um pitch, which your grid must reach from above. The IR-drop limit of 3% is shared out as 1.5% inside the tile and 1.5% in the top's grid, so your grid must deliver the supply to the straps with its own drop accounted separately.
+Before it writes ``build/handoff/manifest.txt``, the hand-off compares each abstract with its GDS, each timing model with the flow's timing of its level at that corner, and the LVS netlist with the functional one. The manifest lists every view with its size in bytes and its SHA-256 checksum.
+
+``make release-views`` copies the LEF, Liberty, SDC and pin order files into ``release/kieserite`` and ``release/kieserite_tile``, and sign-off checks that these copies are equal to the views that ``make handoff`` has just built. The GDS, the netlists and the SPEF stay build products, which you identify by their sizes and checksums in the manifest. ``release.rst`` gives the release commit and the run that made the views.
+
+Outline and placement
+---------------------
+
+You place the macro in orientation N, with its north edge toward the front-end block and its south edge, which carries the pins, toward the CPU subsystem.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``kieserite``
+     - ``kieserite_tile``, for reference
+   * - Outline
+     - 4831.12 x 1205.82 um (5.83 mm2)
+     - 584.64 x 1164.24 um
+   * - Origin
+     - lower-left corner
+     - lower-left corner
+   * - Orientation
+     - N
+     - N
+   * - Position
+     - chosen by you
+     - tile k (0 to 5, west to east) at x = 1194.72 + 604.32 k um, y = 34.02 um
+   * - Layers for cells and signals
+     - Metal1 to Metal5
+     - Metal1 to Metal4
+   * - Supply pins
+     - TopMetal2 straps
+     - Metal5 straps
+
+The tiles stand in one row with 19.68 um channels between them, from x = 1194.72 to 4800.96 um. The SRAMs and the top's logic fill the region west of the row.
+
+Pins
+----
+
+Each signal pin is a Metal2 rectangle 0.2 um wide that reaches 0.8 um into the macro from the south edge, so you bring your wires to it from the south. The pins of the west group are 1.92 um apart, and the bits of a bus rise from west to east. The west, east and north edges have no signal pins.
+
+.. list-table:: Signal pins on the south edge (pin centres)
+   :header-rows: 1
+
+   * - Pins
+     - x (um)
+   * - ``scan_in[0]`` to ``scan_in[6]``
+     - 720.96 to 732.48
+   * - ``scan_out[0]`` to ``scan_out[6]``
+     - 734.40 to 745.92
+   * - ``scan_en``, ``test_mode``
+     - 747.84, 749.76
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - 751.68, 753.60
+   * - ``s_axis_tdata[0]`` to ``s_axis_tdata[31]``
+     - 755.52 to 815.04
+   * - ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - 816.96, 818.88, 820.80
+   * - ``s_axis_tready``
+     - 822.72
+   * - ``m_axis_tready``
+     - 824.64
+   * - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - 826.56, 828.48, 830.40
+   * - ``m_axis_tdata[0]`` to ``m_axis_tdata[31]``
+     - 832.32 to 891.84
+   * - ``irq_done``
+     - 893.76
+   * - ``rst_n``, ``clk``
+     - 1164.96, 1174.56
+
+The stream group lies under the feeders and FIFOs, between the far SRAM column and tile 0. The core clock and reset enter just west of tile 0.
+
+The pin order file ``<level>_pins.csv`` is written by ``scripts/pin_order.py`` from the routed DEF. It has one row for each signal pin, and the supply pins are not in it. The rows run edge by edge in the order west, east, south and north, and along each edge as you walk it (west and east from south to north, south and north from west to east).
+
+.. list-table:: Columns of the pin order file
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``edge``
+     - ``west``, ``east``, ``south`` or ``north``
+   * - ``index``
+     - position of the pin along its edge, from 0
+   * - ``pin``
+     - port name with its bit (``s_axis_tdata[7]``)
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``layer``
+     - layer of the pin shape
+   * - ``offset_um``
+     - distance of the pin centre from the lower-left corner along the edge (y on the west and east edges, x on the south and north edges)
+   * - ``x_um``, ``y_um``
+     - pin centre
+   * - ``width_um``
+     - width of the pin along the edge
+
+Port timing
+-----------
+
+The ports are timed against their clocks, and every budget counts from the mean arrival of that clock at the macro's registers, not from the clock pin. An input delay is the time already used outside the macro, and an output delay is the time left outside it. The minimum delay of every budget is 0.0 ns. Each stream port is registered inside the macro right behind its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay
+     - Output delay
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``m_axis_tready``
+     - ``fabric_clk``
+     - func, shift
+     - 4.0 ns
+     -
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``, ``irq_done``
+     - ``fabric_clk``
+     - func, shift
+     -
+     - 5.0 ns
+   * - ``scan_in[5:0]``
+     - ``clk``
+     - shift (func)
+     - 5.0 ns (2.0 ns)
+     -
+   * - ``scan_in[6]``
+     - ``fabric_clk``
+     - shift (func)
+     - 5.0 ns (2.0 ns)
+     -
+   * - ``scan_out[5:0]``
+     - ``clk``
+     - shift
+     -
+     - 2.0 ns
+   * - ``scan_out[6]``
+     - ``fabric_clk``
+     - shift
+     -
+     - 2.0 ns
+
+``scan_out`` is not timed in func mode. ``scan_en`` and ``test_mode`` are static, and the two resets are asynchronous.
+
+The budgets assume that an ``sg13g2_buf_4`` drives every input and that every output drives 10 fF. Where your driver is weaker or your load heavier, time your side with the Liberty models, whose arcs start at the clock pins and include the macro's own clock insertion delay.
 
 Clocks and resets
 -----------------
@@ -51,54 +208,166 @@ Clocks and resets
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Requirement
+   * - Clock
+     - Frequency
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
    * - ``clk``
-     - 150 MHz core clock. The macro balances its own tree, tiles included, within 0.5 ns.
+     - 150 MHz
+     - 6.666 ns
+     - 0.20 ns, 0.05 ns
+     - tiles, SRAMs, crossbar, feeders, packet parser, loader, kernel controller
    * - ``fabric_clk``
-     - 100 MHz, asynchronous to ``clk``; the clock of both streams and of ``irq_done``
-   * - ``rst_n``
-     - active low, asserted asynchronously, released asynchronously; the macro releases it through a synchronizer in each tile's region and one for the top's logic
-   * - ``fabric_rst_n``
-     - active low, asserted asynchronously; the stream master on ``s_axis`` and the slave on ``m_axis`` must share it
-   * - ``scan_en``, ``test_mode``
-     - tie low in functional mode; both high in scan shift
+     - 100 MHz, asynchronous to ``clk``
+     - 10.0 ns
+     - 0.30 ns, 0.05 ns
+     - stream side of the two FIFOs, ``m_axis`` output register, ``irq_done``
+   * - both, in shift
+     - 50 MHz
+     - 20.0 ns
+     - 0.60 ns, 0.05 ns
+     - scan shift
 
-``interface.rst`` describes what a reset of one domain alone does.
+The two domains meet only in the FIFOs and synchronizers inside the macro, so you can drive the clocks from unrelated sources.
 
-Stream timing
--------------
+Both resets are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain, so you can release it at any time. Each is also carried into the other domain through a two-stage synchronizer. ``rst_n`` is released by one synchronizer for the top's logic and one below each tile. The stream master on ``s_axis`` and the slave on ``m_axis`` are expected to share ``fabric_rst_n``. After both resets have been released, ``s_axis_tready`` rises 8 ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins.
 
-The stream ports are timed against ``fabric_clk`` at its mean arrival at the macro's registers. Inputs on ``s_axis`` and ``m_axis_tready`` may arrive up to 4.0 ns after the clock edge. The macro's outputs on ``s_axis_tready``, ``m_axis`` and ``irq_done`` leave 5.0 ns for the path outside it. Each stream port is registered inside the macro with no logic between pin and register.
-
-Scan
-----
-
-Seven chains shift at 50 MHz, each starting at ``scan_in[k]`` and ending at ``scan_out[k]`` with a lockup latch:
+You can reset one domain alone. The ports then behave as shown below, and ``interface.rst`` (Reset of one domain) gives the full effect.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Clock
-     - Length
-     - Path
-   * - 0 to 3
-     - ``clk``
-     - 5,940 to 5,946 flip-flops
-     - east through the six tiles, then back west through the tiles' return feedthrough
-   * - 4, 5
-     - ``clk``
-     - 1,414 flip-flops each
-     - the top's core-clock logic
-   * - 6
-     - ``fabric_clk``
-     - 667 flip-flops
-     - the top's fabric-clock logic
+   * - Port
+     - ``rst_n`` alone
+     - ``fabric_rst_n`` alone
+   * - ``s_axis_tready``
+     - It is low from the first ``fabric_clk`` edge that sees the reset until 8 ``fabric_clk`` cycles after ``rst_n`` is released.
+     - It is low until 8 ``fabric_clk`` cycles after ``fabric_rst_n`` is released.
+   * - ``m_axis``
+     - The word on offer stays until it is taken. If its packet was still open, one closing word follows (0xFFFFFFFF with ``tuser`` and ``tlast`` high). No further word is offered until ``rst_n`` is released.
+     - ``m_axis_tvalid`` is low during the reset. After the release the output starts again at the first word of a whole packet.
+   * - ``irq_done``
+     - It goes low, because the completion numbers return to 0.
+     - Its synchronizer is reset. The completion numbers in the core domain are kept.
+   * - Programmed state
+     - All core state is reset and both slots are marked not loaded. The context banks keep their contents.
+     - A packet that was being received is discarded without an error. A running kernel runs on.
 
-With ``test_mode`` high, every clock gate is open and every reset synchronizer is bypassed, so the resets come straight from the pins. Take ``scan_out`` after the rising edge: the lockup latch passes the last bit while the clock is low.
+Supply
+------
 
-Hardened tile
+The supply pins of the macro are straps of ``VDD`` and ``VSS`` on TopMetal2, which run east-west across the whole macro from x = 4.8 to 4825.92 um. TopMetal2 is the kit's top metal, so your grid joins these straps on TopMetal2 itself, for example at their west and east ends. Under them, TopMetal1 stripes run north-south and carry the supply down to the tiles' Metal5 straps, the SRAMs' Metal5 grid and the Metal1 rails. TopMetal1 is not a pin layer.
+
+.. list-table:: Supply straps (centre lines)
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Width
+     - Pitch
+     - Position
+   * - TopMetal2 (pins)
+     - ``VSS``
+     - 2.2 um
+     - 75.6 um
+     - 16 straps at y = 17.38 to 1151.38 um
+   * - TopMetal2 (pins)
+     - ``VDD``
+     - 2.2 um
+     - 75.6 um
+     - 16 straps at y = 55.18 to 1189.18 um
+   * - TopMetal1
+     - ``VSS``
+     - 2.2 um
+     - 75.54 um
+     - x = 70.62 to 4754.10 um, and 4811.44 and 4819.44 um east of tile 5
+   * - TopMetal1
+     - ``VDD``
+     - 2.2 um
+     - 75.54 um
+     - x = 108.39 to 4791.87 um, and 4815.44 and 4823.44 um east of tile 5
+   * - Metal5, tile pins
+     - ``VSS``
+     - 4.0 um
+     - 80 um
+     - 15 straps at y = 23.78 to 1143.78 um in tile coordinates
+   * - Metal5, tile pins
+     - ``VDD``
+     - 4.0 um
+     - 80 um
+     - 14 straps at y = 63.78 to 1103.78 um in tile coordinates
+
+The TopMetal1 pitch is one eighth of the tile pitch (604.32 um), so every tile sees the same crossings over its straps. The last two pairs feed the rows east of tile 5, which the tile-fitted stripes miss.
+
+Sign-off limits the static IR drop to 3 % on each rail in total, with 1.5 % inside the tile and 1.5 % in the top's grid, because the drops of the two levels add. The drop in your grid up to the TopMetal2 straps is outside both shares and must be accounted in your own budget.
+
+On the FIR workload, sign-off's power figure for the top is 130.4 mW (release run pending) at the typical corner (1.2 V), which is about 109 mA. This figure comes from the previous layout, with an outline of 4935.76 x 1205.82 um, and is updated with the release run.
+
+Routing over the macro
+----------------------
+
+The macro uses Metal1 to Metal5 for its cells and signals and TopMetal1 and TopMetal2 for its grid, and its abstract obstructs all seven layers over the whole outline. You can route nothing across the macro, so wires between the front-end block and the CPU subsystem must pass around its west or east end. Your only connections are the Metal2 pins on the south edge and the TopMetal2 straps.
+
+Antenna protection
+------------------
+
+Every input pin of the tile has an ``sg13g2_antennanp`` diode beside it inside the tile, and the top places one beside every gate that a tile output drives. The wires between the tiles, and between the tiles and the top, are therefore guarded at every gate they drive.
+
+The top places no diode at its own ports, so the stream pins, like the clock, reset, test and scan pins, have none beside them. If your wires to these pins are long, add a diode at the driver side or in your own top-level routing. The abstract gives the antenna data of each pin (gate area and partial metal areas) for your antenna check.
+
+Memories
+--------
+
+The twelve SRAMs are the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (eight data banks and four context banks). Their test and delay pins are tied inside the macro, and none of them reaches its boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pins
+     - Connection
+   * - ``A_DLY``
+     - tied to 1
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - tied to 0, so the BIST port stays inactive
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - tied to 0
+   * - ``A_REN``
+     - the inverse of ``A_WEN``, so every enabled cycle that does not write reads
+
+The scan chains do not reach into the SRAMs. You can test the data banks through the streams, writing them with FEED_IN packets and reading them back with FEED_OUT (``interface.rst``). The context banks are read only by the loader.
+
+Scan and test
 -------------
 
-The tile is used only inside the macro. Its signal pins lie on the west and east edges at matching offsets, so abutted copies line up across a 19.68 um channel. Its clock, reset and test pins are on the south edge, and its supply pins are Metal5 straps. It routes signals on Metal1 to Metal4. ``plan.rst`` gives its port budgets.
+Every flip-flop is a scan flip-flop, and the layout flow stitches seven chains by placement. Chains do not mix clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Path
+   * - 0
+     - ``clk``
+     - 990 in each tile, 5,940 in all
+     - from ``scan_in[0]`` east through tiles 0 to 5, then back west through the tiles' ``scan_ret`` feedthrough to ``scan_out[0]``
+   * - 1 to 3
+     - ``clk``
+     - 991 in each tile, 5,946 in each chain
+     - as chain 0
+   * - 4, 5
+     - ``clk``
+     - 1,419 each
+     - the top's core-clock registers
+   * - 6
+     - ``fabric_clk``
+     - 667
+     - the top's fabric-clock registers
+
+A tile chain ends in a lockup latch at each tile's ``scan_out``, six in all, and each of the top's chains ends in one lockup latch before its ``scan_out``. The lengths are those of the trial layout at the release outline. The layout flow writes the order of every chain into ``scan_chains.rpt`` and ``scan_chains.json`` beside the level's routed database.
+
+To shift, hold ``test_mode`` and ``scan_en`` high and both resets released (``rst_n`` and ``fabric_rst_n`` high), and run both clocks at 20 ns. ``test_mode`` bypasses every reset synchronizer, so the resets come straight from the pins, and it forces every clock gate open. Apply ``scan_in`` within the input delay of `Port timing`_ and strobe ``scan_out`` in the last 2.0 ns before the next rising edge. ``scan_out`` changes after the falling edge, because the lockup latch is open while the clock is low. In functional mode, tie ``scan_en`` and ``test_mode`` low.
+
+Only the func and shift modes are constrained. Capture cycles, with ``scan_en`` low and ``test_mode`` high, have no constraints of their own.

@@ -207,7 +207,7 @@ Inputs on ``s_axis`` and ``m_axis_tready`` have 4.0 ns of input delay, and the s
 Floorplan
 ---------
 
-The die is an east-west strip of 4.94 x 1.21 mm (5.95 mm2, aspect 4.1:1), under 7 mm2, because the front-end block lies to the north and the CPU subsystem to the south. Tiles of 0.602 x 1.164 mm stand in one row from tile 0 in the west to tile 5 in the east, with 19.68 um channels (41 sites), so every net between tiles crosses a channel straight. The tile outline follows from its synthesized cell area at 56% of the core, which the scan flops, the clock tree and repair raise to about 64%, under the 66% target.
+The die is an east-west strip of 4.83 x 1.21 mm (5.83 mm2, aspect 4.0:1), under 7 mm2, because the front-end block lies to the north and the CPU subsystem to the south. Tiles of 0.585 x 1.164 mm stand in one row from tile 0 in the west to tile 5 in the east, with 19.68 um channels (41 sites), so every net between tiles crosses a channel straight. The tile outline follows from its synthesized cell area with the scan flops, which the clock tree and repair grow by 14.7 %, and from the antenna diode at each of its 445 input pins, so that the routed tile lands just under the 66% target (65.6%, ``runs/tile_outline_66.rst``).
 
 The top's logic and the twelve SRAMs (416.64 x 118.78 um, 0.05 mm2 each) fill a west region of about 1.35 x 1.16 mm. The SRAMs stand in two columns of facing pairs with their pin edges toward 80 um logic channels. Six data banks fill the column next to the crossbar and request registers, which sit along tile 0's west edge. The far column holds data banks 6 and 7 at its north end and the four context banks below them, which only the loader reads. Both columns are stacked from the same top edge, so that their pin channels line up, and stand 60 um apart with no rows between them. The SRAMs block Metal2 and Metal4, so that gap is the only north-south passage west of the crossbar (``runs/top_sram_columns.rst``). The feeders, FIFOs and configuration logic sit in the south-west, next to the stream pins. A strip of about 30 um below the tile row carries the core clock trunk, reset and test controls to each tile's south pins, with soft placement blockages that keep the top's logic out of it (``runs/top_trunk_strip.rst``). Each tile's reset synchronizer and tie cell stand in the strip below that tile.
 
