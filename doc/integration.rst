@@ -302,7 +302,7 @@ The TopMetal1 pitch is one eighth of the tile pitch (604.32 um), so every tile s
 
 Sign-off limits the static IR drop to 3 % on each rail in total, with 1.5 % inside the tile and 1.5 % in the top's grid, because the drops of the two levels add. The drop in your grid up to the TopMetal2 straps is outside both shares and must be accounted in your own budget.
 
-On the FIR workload, sign-off's power figure for the top is 130.4 mW (release run pending) at the typical corner (1.2 V), which is about 109 mA. This figure comes from the previous layout, with an outline of 4935.76 x 1205.82 um, and is updated with the release run.
+On the FIR workload, sign-off's power figure for the whole macro is 128.9 mW at the typical corner (1.2 V), of which each tile takes 15.93 mW, so the macro draws about 107 mA from its straps. The figure comes from the activity of the bench's sustained run, without glitch power (``release.rst`` names the run). The static IR drop that sign-off finds is 0.158% on VDD and 0.149% on VSS in the top's grid and 0.140% and 0.094% inside a tile.
 
 Routing over the macro
 ----------------------

@@ -96,6 +96,16 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - 442,382 um2, 65.9%
      - ``tile_outline_66.rst``, ``flow_port_timing.rst``
+   * - T12
+     - tile
+     - final after the ECO stage, extracted per corner, vias at the LEF's resistance
+     - +0.004 (sign-off +0.100)
+     - 0
+     - +0.021 (sign-off +0.069)
+     - 0
+     - 0
+     - 440,594 um2, 65.6%
+     - ``eco_stage.rst``, ``signoff_release.rst``
    * - P1
      - top
      - global route, failed
@@ -166,3 +176,13 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - 413,021 um2, 56.2% of the free rows
      - ``tile_outline_66.rst``
+   * - P10
+     - top
+     - final, extracted per corner, vias at the LEF's resistance
+     - +0.404 (sign-off +0.412)
+     - 0
+     - +0.032 (sign-off +0.032)
+     - 0
+     - 0
+     - 407,977 um2, 56.2% of the free rows (64.3% of the west region)
+     - ``eco_stage.rst``, ``signoff_release.rst``
