@@ -177,7 +177,7 @@ START queues the slot. The kernel runs exactly its run length in core cycles, th
 
 IRQ_ACK acknowledges all completions up to the given number (see `Interrupt`_).
 
-CLEAR clears the sticky error flags, the feeder wait counter and the discard counter.
+CLEAR clears the sticky error flags, the dropped-request count, the feeder wait counter and the discard counter.
 
 CTX_WRITE, PARAM_WRITE, KERNEL_SETUP and START for a slot that is queued or running are discarded and set the slot-busy error. START for a slot that is not loaded is discarded and sets the not-loaded error. Where both apply, only the slot-busy error is set. A slot becomes free when its status packet has been queued.
 
@@ -270,6 +270,9 @@ A status packet has three words and is sent after every kernel completion and in
    * - 1
      - [18:16]
      - tile index of the first clash
+   * - 1
+     - [31:24]
+     - dropped-request count: tile requests dropped since core reset or CLEAR, by conflicts and clashes (saturating at 255)
    * - 2
      - [15:0]
      - feeder wait counter: cycles in which a feeder request lost in the crossbar and waited (saturating)
@@ -278,6 +281,10 @@ A status packet has three words and is sent after every kernel completion and in
      - discard counter: data words discarded with no pattern armed (saturating)
 
 Bits not named are 0. The bank and requester fields hold their value from the first dropped request until CLEAR, and the clash tile field from the first clash until CLEAR.
+
+The dropped-request count tells you how many samples a kernel lost, where the flags tell you only that one was lost. Every tile request that loses in the crossbar adds one, and every load that a clash drops in a load-store unit adds one. Feeder waits are not counted. A store that carries a clash bit and also loses its bank adds two, one for the dropped load and one for itself. One cycle adds at most 11: the lowest tile on a bank is always served, so at most five of the six tile requests lose in the crossbar, and all six load-store units can clash in the same cycle. The count stops at 255 and stays there until CLEAR or core reset.
+
+A drop is counted one clock edge after the edge that sets its flag: a crossbar drop at the end of the cycle after the crossbar cycle, and a clash at the end of cycle t + 3 (see `Load-store unit`_). Each status word takes the flags and counters in the core cycle in which it enters the output FIFO, so a packet reports the values of that cycle and not those of the completion. CLEAR takes effect on the count one cycle after it clears the flags, and sets it to the number of drops in the cycle in which it cleared the flags, so that, as with the flags, no drop goes unreported. Core reset clears the count, and fabric reset leaves it unchanged.
 
 Interrupt
 ---------
@@ -885,3 +892,8 @@ An addressed beat (kinds 0 to 3) is taken by the tile that receives it with hop 
      - none
 
 A tile loads the countdown that it receives into a counter and decrements it every cycle; the start or stop takes effect at the clock edge that ends the cycle in which the counter is 1. Since each tile receives the beat one cycle after its west neighbor and with a countdown one lower, all six tiles start and stop at the same edge. The top sends a countdown of 8.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the dropped-request count in status word 1 bits 31:24 (see `Output stream packets`_). These bits read 0 in release 1.0, so software that ignores them works with both releases. CLEAR and core reset clear the count. No other field, port, pin or timing changes, and the tiles are those of release 1.0.

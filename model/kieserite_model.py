@@ -335,6 +335,10 @@ class Array:
         self.conflict_requester = 0
         self.clash = 0
         self.clash_tile = 0
+        self.dropped = 0
+        self.dropped_before = 0
+        self.clear_before = False
+        self.clear_now = False
 
     def pe(self, row, column):
         if 0 <= column < TILES:
@@ -401,6 +405,12 @@ class Array:
 
     def crossbar(self, cycle, feeder_requests):
         """Serve the top request registers and the feeder requests; return the feeders that won."""
+        # add the drops of the cycle before, one edge after their flags, as the count register does
+        base = 0 if self.clear_before else self.dropped
+        self.dropped = min(base + self.dropped_before, 0xFF)
+        self.clear_before = self.clear_now
+        self.clear_now = False
+
         # record the first clash, also beside a store with a false predicate
         clashed = [tile.column for tile in self.tiles
                    if tile.top_request is not None and tile.top_request.write and tile.top_request.returns]
@@ -439,6 +449,10 @@ class Array:
             self.conflict = 1
             if self.run is not None:
                 self.run.drops.append((cycle, loser, bank, lost.write, lost.address))
+
+        # count clashed loads and tile losers, added in the next cycle
+        # A clashed store that also loses its bank is in both lists, so it counts twice.
+        self.dropped_before = len(clashed) + len(dropped)
 
         # reads see the bank before this cycle's writes
         writes = []
@@ -676,6 +690,8 @@ class Machine:
         elif command == CMD_STATUS_REQ:
             self.queue_status(0, request=True)
         elif command == CMD_CLEAR:
+            # The crossbar of this step runs after CLEAR, so drops of the clearing cycle are flagged and
+            # counted. The count itself is cleared one cycle later, together with those drops.
             for name in self.errors:
                 self.errors[name] = 0
             self.array.conflict = 0
@@ -683,22 +699,23 @@ class Machine:
             self.array.conflict_requester = 0
             self.array.clash = 0
             self.array.clash_tile = 0
+            self.array.clear_now = True
             self.feeder_wait = 0
             self.discard = 0
 
-    def status_words(self, slot, request):
+    def status_words(self, slot, request, completion):
         array = self.array
-        word0 = (STATUS_CODE << 28) | (slot << 24) | (self.completion << 16) | (int(request) << 8)
+        word0 = (STATUS_CODE << 28) | (slot << 24) | (completion << 16) | (int(request) << 8)
         word1 = (array.conflict | (array.conflict_bank << 1) | (array.conflict_requester << 4)
                  | (self.errors["framing"] << 8) | (self.errors["bad_command"] << 9)
                  | (self.errors["slot_busy"] << 10) | (self.errors["feeder_busy"] << 11)
-                 | (self.errors["not_loaded"] << 12) | (array.clash << 13) | (array.clash_tile << 16))
+                 | (self.errors["not_loaded"] << 12) | (array.clash << 13) | (array.clash_tile << 16)
+                 | (array.dropped << 24))
         word2 = (self.feeder_wait & 0xFFFF) | (self.discard << 16)
         return [word0, word1, word2]
 
     def queue_status(self, slot, request=False):
-        words = self.status_words(slot, request)
-        self.status_queue.append([(word, 1, int(index == 2)) for index, word in enumerate(words)])
+        self.status_queue.append((slot, request, self.completion))
 
     # kernel controller
 
@@ -787,8 +804,10 @@ class Machine:
         self.cycle += 1
 
     def output_arbiter(self):
+        # status words take the flags and counters of the cycle in which they enter the output
         if not self.egress_open and self.status_queue:
-            self.output.extend(self.status_queue.popleft())
+            words = self.status_words(*self.status_queue.popleft())
+            self.output.extend((word, 1, int(index == 2)) for index, word in enumerate(words))
         if not self.egress_open and self.egress_words:
             self.egress_open = True
         while self.egress_open and self.egress_words:
@@ -796,6 +815,16 @@ class Machine:
             self.output.append(word)
             if word[2]:
                 self.egress_open = False
+
+    def core_reset(self):
+        """Core reset alone, between output packets; the context banks, data banks and stream side keep their state."""
+        if self.output and not self.output[-1][2]:
+            raise RuntimeError("core reset inside an output packet is not modelled")
+        kept = (self.input, self.marked, self.output, [slot.words for slot in self.slots], self.array.memory)
+        self.__init__(self.log)
+        self.input, self.marked, self.output, words, self.array.memory = kept
+        for slot, slot_words in zip(self.slots, words):
+            slot.words = slot_words
 
     def busy(self):
         return bool(self.input or self.pending is not None or self.ingress_queue

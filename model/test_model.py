@@ -114,13 +114,12 @@ def test_context_layout():
     assert enc.decode_entry(field)["imm"] == 0xBEEF
 
 
-def kernel_machine(pe_entries, tile_params, run_length, memory=(), ii=None, finish=True):
-    """Load a small kernel through packets; pe_entries[(row, column)] is a list of field dicts."""
+def kernel_stream(pe_entries, tile_params, run_length, memory=(), ii=None):
+    """Packets of a small kernel in slot 0; pe_entries[(row, column)] is a list of field dicts."""
     ii = ii or max(len(entries) for entries in pe_entries.values())
     entries = [[0] * 16 for _ in range(12)]
     for (row, column), fields in pe_entries.items():
         entries[2 * column + row] = [enc.encode_entry(**{**IDLE, **item}) for item in fields]
-    machine = Machine()
     stream = []
     if memory:
         words = enc.halfwords_to_words(memory)
@@ -129,7 +128,12 @@ def kernel_machine(pe_entries, tile_params, run_length, memory=(), ii=None, fini
     for column, values in tile_params.items():
         stream += enc.param_write(0, column, 0, values)
     stream += enc.kernel_setup(0, ii, run_length) + enc.start(0)
-    machine.send(stream)
+    return stream
+
+
+def kernel_machine(pe_entries, tile_params, run_length, memory=(), ii=None, finish=True):
+    machine = Machine()
+    machine.send(kernel_stream(pe_entries, tile_params, run_length, memory, ii))
     if finish:
         machine.run_until_idle()
     return machine
@@ -217,7 +221,7 @@ def test_store_load_clash():
     assert machine.array.memory[52] == 0x7777
     assert machine.array.tiles[2].pes[0].route == (0, 0)
     words = [word[0] for word in machine.take_packets()[-1]]
-    assert words[1] == (1 << 13) | (2 << 16), hex(words[1])
+    assert words[1] == (3 << 24) | (1 << 13) | (2 << 16), hex(words[1])
 
     # CLEAR takes both back to zero
     machine.send(enc.clear() + enc.status_req())
@@ -240,6 +244,213 @@ def test_feeder_wait():
     assert [word[0] for word in data[0]] == [0x00050005]
     assert 150 < machine.feeder_wait < 200 and machine.array.conflict == 0, machine.feeder_wait
     assert enc.status_fields([word[0] for word in status[0]])["feeder_wait"] == machine.feeder_wait
+
+
+def dropped_count(packet):
+    return packet[1][0] >> 24
+
+
+def status_of(packet):
+    return enc.status_fields([word[0] for word in packet])
+
+
+def drop_steps(machine):
+    """Run to idle and return the requests counted in each core cycle that counted any."""
+    added = {}
+    while machine.busy():
+        before = machine.array.dropped
+        cycle = machine.cycle
+        machine.step()
+        if machine.array.dropped != before:
+            added[cycle] = machine.array.dropped - before
+    return added
+
+
+def steady_conflict_machine(tiles, run_length):
+    """Tiles 0 to tiles - 1 load bank 0 in every cycle, so tiles - 1 requests are dropped per cycle."""
+    return kernel_machine({(0, column): [dict(ld_en=1)] for column in range(tiles)},
+                          {column: lsu_params(16 * column, load_stride=0) for column in range(tiles)},
+                          run_length, [0x1111] * 64, finish=False)
+
+
+def all_tiles_clash_entries():
+    """Every tile stores to bank 0 and loads right after, on alternate cycles."""
+    store = dict(st_en=1, st_src=enc.SRC_IMM, imm=0x6543)
+    pe_entries = {(0, column): [store, dict(ld_en=1)] for column in range(6)}
+    tile_params = {column: lsu_params(32 * column + 2, 16 * column) for column in range(6)}
+    return pe_entries, tile_params
+
+
+CONFLICT_KERNEL = (
+    {(0, column): [dict(ld_en=1), dict(), dict(), dict()] for column in range(6)},
+    {column: lsu_params(base) for column, base in enumerate([0, 16, 33, 1, 4, 21])},
+)
+
+
+def test_dropped_conflicts():
+    # tiles 0 to 3 load bank 0 and tiles 4 and 5 bank 2 in cycle 0, so four lose in one crossbar cycle
+    machine = kernel_machine(*CONFLICT_KERNEL, 4, [0x1111] * 64, finish=False)
+    added = drop_steps(machine)
+    run = machine.runs[-1]
+    assert sorted(drop[1] for drop in run.drops) == [1, 2, 3, 5], run.drops
+    assert added == {run.cycle + 2: 4}, added
+    assert machine.array.clash == 0
+    packet = machine.take_packets()[-1]
+    fields = status_of(packet)
+    assert dropped_count(packet) == 4, hex(packet[1][0])
+    assert fields["conflict"] == 1 and fields["conflict_bank"] == 0 and fields["conflict_requester"] == 1
+
+
+def test_dropped_clashes():
+    # tiles 1, 3 and 5 store in cycle 0 and load in cycle 1, tile 3 with a false predicate; tile 0 only loads
+    store = dict(st_en=1, st_src=enc.SRC_IMM, imm=0x2222)
+    false_store = dict(store, st_pneg=1)
+    pe_entries = {(0, 0): [dict(), dict(ld_en=1), dict(), dict()],
+                  (0, 1): [store, dict(ld_en=1), dict(), dict()],
+                  (0, 3): [false_store, dict(ld_en=1), dict(), dict()],
+                  (0, 5): [store, dict(ld_en=1), dict(), dict()]}
+    tile_params = {0: lsu_params(14), 1: lsu_params(18, 2), 3: lsu_params(22, 6), 5: lsu_params(26, 10)}
+    machine = kernel_machine(pe_entries, tile_params, 4, [0x3333] * 32, finish=False)
+    added = drop_steps(machine)
+    run = machine.runs[-1]
+    assert run.drops == [] and machine.array.conflict == 0, run.drops
+    assert run.slot_reuse == [(0, 1), (0, 3), (0, 5)], run.slot_reuse
+    assert [load[1] for load in run.loads] == [0], run.loads
+
+    # counted one edge after the flag, at the end of cycle t + 3
+    assert added == {run.cycle + 3: 3}, added
+    assert machine.array.memory[2] == 0x2222 and machine.array.memory[6] == 0x3333
+    packet = machine.take_packets()[-1]
+    assert dropped_count(packet) == 3 and status_of(packet)["clash_tile"] == 1, hex(packet[1][0])
+
+
+def test_dropped_clash_and_conflict():
+    # tile 1 stores bank 4 in cycle 0 with a clash bit and loses it to the load of tile 0
+    store = dict(st_en=1, st_src=enc.SRC_IMM, imm=0x1234)
+    machine = kernel_machine({(0, 0): [dict(), dict(ld_en=1), dict(), dict()],
+                              (0, 1): [store, dict(ld_en=1), dict(), dict()]},
+                             {0: lsu_params(8, load_stride=0), 1: lsu_params(40, 8)}, 4, [0x4444] * 48,
+                             finish=False)
+    added = drop_steps(machine)
+    run = machine.runs[-1]
+    assert run.drops == [(run.cycle + 2, 1, 4, True, 8)] and run.slot_reuse == [(0, 1)], (run.drops, run.slot_reuse)
+    assert added == {run.cycle + 3: 2}, added
+    assert machine.array.memory[8] == 0x4444
+    packet = machine.take_packets()[-1]
+    fields = status_of(packet)
+    assert dropped_count(packet) == 2 and fields["conflict"] == 1 and fields["clash"] == 1, hex(packet[1][0])
+
+
+def test_dropped_eleven():
+    # six clashed stores on bank 0: tile 0 is served, five lose, and six loads are dropped
+    machine = kernel_machine(*all_tiles_clash_entries(), 2, [0x0101] * 96, finish=False)
+    added = drop_steps(machine)
+    run = machine.runs[-1]
+    assert [drop[1] for drop in run.drops] == [1, 2, 3, 4, 5], run.drops
+    assert added == {run.cycle + 3: 11}, added
+    assert machine.array.memory[0] == 0x6543 and machine.array.memory[16] == 0x0101
+    assert dropped_count(machine.take_packets()[-1]) == 11
+
+
+def test_dropped_saturation():
+    # 30 cycles of 11 drops stop the count at 255, and a second run adds nothing
+    machine = kernel_machine(*all_tiles_clash_entries(), 60, [0x0101] * 96, finish=False)
+    added = drop_steps(machine)
+    assert list(added.values()) == [11] * 23 + [2], added
+    assert len(machine.runs[-1].drops) == 5 * 30 and machine.array.dropped == 255
+    packet = machine.take_packets()[-1]
+    assert packet[1][0] == (255 << 24) | (1 << 13) | 1 | (1 << 4), hex(packet[1][0])
+
+    machine.send(enc.start(0))
+    assert drop_steps(machine) == {} and len(machine.runs) == 2
+    assert len(machine.runs[-1].drops) == 5 * 30
+    assert dropped_count(machine.take_packets()[-1]) == 255
+
+
+def test_dropped_clear():
+    # CLEAR after a run takes the count to zero
+    machine = kernel_machine(*CONFLICT_KERNEL, 4, [0x1111] * 64)
+    assert dropped_count(machine.take_packets()[-1]) == 4
+    machine.send(enc.clear() + enc.status_req())
+    machine.run_until_idle()
+    packet = machine.take_packets()[-1]
+    assert packet[0][0] >> 8 & 1 and packet[1][0] == 0, hex(packet[1][0])
+
+    # CLEAR during a run restarts the count, one cycle later, from the two drops of its own cycle
+    machine = steady_conflict_machine(3, 100)
+    while machine.phase != "run":
+        machine.step()
+    for _ in range(40):
+        machine.step()
+    assert machine.array.dropped > 2 * 30, machine.array.dropped
+    machine.send(enc.clear())
+    while machine.input or machine.pending is not None:
+        machine.step()
+    clear_cycle = machine.cycle - 1
+    run = machine.current
+    assert [drop[1] for drop in run.drops if drop[0] == clear_cycle] == [1, 2], run.drops[-4:]
+    assert machine.array.conflict == 1
+    machine.step()
+    assert machine.array.dropped == 2, machine.array.dropped
+    machine.step()
+    assert machine.array.dropped == 4, machine.array.dropped
+
+    machine.run_until_idle()
+    machine.send(enc.status_req())
+    machine.run_until_idle()
+    after_clear = sum(1 for drop in machine.runs[-1].drops if drop[0] >= clear_cycle)
+    counts = [dropped_count(packet) for packet in machine.take_packets()]
+    assert after_clear == 2 * (run.cycle + 101 - clear_cycle) and counts == [after_clear] * 2, (after_clear, counts)
+
+
+def test_dropped_core_reset():
+    # core reset clears the count, and a reloaded kernel counts from zero
+    machine = kernel_machine(*CONFLICT_KERNEL, 4, [0x1111] * 64)
+    assert dropped_count(machine.take_packets()[-1]) == 4
+    machine.core_reset()
+    assert machine.array.dropped == 0 and not machine.slots[0].loaded
+    machine.send(enc.status_req())
+    machine.run_until_idle()
+    assert [word[0] for word in machine.take_packets()[-1]] == [0xA0000100, 0, 0]
+
+    machine.send(kernel_stream(*CONFLICT_KERNEL, 4))
+    machine.run_until_idle()
+    packet = machine.take_packets()[-1]
+    assert packet[0][0] == 0xA0010000 and dropped_count(packet) == 4, hex(packet[1][0])
+
+
+def test_dropped_feeder_waits():
+    # both feeders wait on bank 0 behind tile 0, which loads it in every cycle
+    machine = steady_conflict_machine(1, 200)
+    while machine.phase != "run":
+        machine.step()
+    machine.send(enc.feed_out(0, (1, 0, 0), (0, 0, 0)) + enc.feed_in(8, (1, 0, 0), (0, 0, 0))
+                 + enc.data_packet([0x00090009]))
+    machine.run_until_idle()
+    assert machine.feeder_wait > 150 and machine.array.dropped == 0, (machine.feeder_wait, machine.array.dropped)
+    assert machine.runs[-1].drops == [] and machine.array.memory[16] == 9
+    packet = [packet for packet in machine.take_packets() if packet[0][1]][-1]
+    fields = status_of(packet)
+    assert dropped_count(packet) == 0 and fields["feeder_wait"] == machine.feeder_wait and not fields["conflict"]
+
+
+def test_dropped_count_on_entry():
+    # a STATUS_REQ held behind an open egress packet reports the count when it enters the output
+    machine = steady_conflict_machine(2, 100)
+    while machine.phase != "run":
+        machine.step()
+    machine.send(enc.feed_out(1, (-1, 0, 0), (1, 0, 0)) + enc.status_req())
+    while not machine.status_queue:
+        machine.step()
+    at_request = machine.array.dropped
+    assert machine.egress_open and 0 < at_request < 20, at_request
+    machine.run_until_idle()
+    packets = machine.take_packets()
+    assert [packet[0][1] for packet in packets] == [0, 1, 1], packets
+    answer, completion = packets[1], packets[2]
+    assert answer[0][0] >> 8 & 1 and not completion[0][0] >> 8 & 1
+    assert dropped_count(answer) == dropped_count(completion) == len(machine.runs[-1].drops) == 100, \
+        (at_request, dropped_count(answer))
 
 
 def test_packets():
