@@ -241,3 +241,112 @@ Sizes
 With two PE rows a tile comes to 17,512 cells, near the 16,000 planned, so ``PE_ROWS`` stays at 2. The whole design has 122,359 cells after synthesis.
 
 Utilization targets are 66% in the tiles and 62% at the top, measured over the rows that each level's own cells may use.
+
+Placed cells
+~~~~~~~~~~~~
+
+The layout flow adds cells to the synthesized netlist, so a level places more cells than synthesis gives it. ``scripts/cell_classes.py`` sorts the cells of a routed DEF into classes by the instance names that the flow gives, and it finds the synthesized cells by their names in the level's synthesized netlist, where a flop keeps its name when it becomes a scan flop. Tie cells and antenna diodes are told by their master. The classes must add up to the placed count, or the script fails. Fillers and decaps are not placed logic and are counted apart. The table is the run of the script at commit ``b4bfd19`` on the databases of release 1.0 (``build/kieserite_tile/final.def`` and ``build/kieserite/final.def``, each with the ``synth.v`` of its level), with the cell areas of the LEF. The chip is six tiles and the top.
+
+.. list-table:: Placed cells by class, release 1.0
+   :header-rows: 1
+
+   * - Class
+     - Tile, cells
+     - Tile, um2
+     - Top, cells
+     - Top, um2
+     - Chip, cells
+     - Chip, um2
+   * - Synthesized logic (names in the netlist)
+     - 16,783
+     - 381,095
+     - 15,172
+     - 329,158
+     - 115,870
+     - 2,615,726
+   * - Port buffers (``input``, ``output``, ``port_buffer``)
+     - 661
+     - 8,290
+     - 91
+     - 726
+     - 4,057
+     - 50,466
+   * - Fanout and design-rule buffers (``fanout``, ``load_slew``, ``max_length``)
+     - 502
+     - 3,803
+     - 626
+     - 5,430
+     - 3,638
+     - 28,248
+   * - Clock tree buffers (``clkbuf_``)
+     - 686
+     - 15,397
+     - 632
+     - 10,658
+     - 4,748
+     - 103,040
+   * - Setup repair, new buffers and rebuilt logic (``rebuffer``, ``remap``)
+     - 3,493
+     - 25,959
+     - 5,252
+     - 43,825
+     - 26,210
+     - 199,577
+   * - Hold buffers (``hold``)
+     - 11
+     - 87
+     - 285
+     - 3,264
+     - 351
+     - 3,787
+   * - Antenna diodes (``pin_diode_``, ``load_diode_``)
+     - 445
+     - 2,422
+     - 190
+     - 1,034
+     - 2,860
+     - 15,568
+   * - Tie cells
+     - 2
+     - 15
+     - 1,363
+     - 9,892
+     - 1,375
+     - 9,979
+   * - Scan enable buffers and lockup latches (``scan_en_buffer_``, ``scan_lockup_``)
+     - 454
+     - 3,527
+     - 462
+     - 3,990
+     - 3,186
+     - 25,153
+   * - Other
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Placed total
+     - 23,037
+     - 440,594
+     - 24,073
+     - 407,977
+     - 162,295
+     - 3,051,543
+   * - Fillers and decaps, not in the total
+     - 27,683
+     - 231,205
+     - 34,431
+     - 327,254
+     - 200,529
+     - 1,714,486
+   * - Synthesized netlist
+     - 17,617
+     - 326,253
+     - 17,102
+     - 293,808
+     - 122,804
+     - 2,251,324
+
+The flow inserts 46,425 cells across the chip, most of them in setup repair (26,210), the clock tree (4,748), the port buffers (4,057) and the design-rule buffers (3,638), and it takes out 6,934 synthesized ones, so 162,295 cells are placed against 122,804 from synthesis. The specification's estimate of about 118,000 is the sum of the estimates in the table above (six tiles of 16,000 and a top of 22,000), which are set against synthesis and leave nothing for the cells that the flow inserts. Synthesis alone exceeds it by 4,804, because each tile came to 1,617 cells over its estimate and the top to 4,898 under its own.

@@ -184,5 +184,5 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - +0.032 (sign-off +0.032)
      - 0
      - 0
-     - 407,977 um2, 56.2% of the free rows (64.3% of the west region)
+     - 407,977 um2, 55.5% of the free rows (62.1% of the west region, ``scripts/check_floorplan.py``)
      - ``eco_stage.rst``, ``signoff_release.rst``

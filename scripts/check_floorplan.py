@@ -222,27 +222,56 @@ class Layout:
         return value / self.scale
 
 
+def clip(box, bound):
+    return (max(box[0], bound[0]), max(box[1], bound[1]), min(box[2], bound[2]), min(box[3], bound[3]))
+
+
+def size(box):
+    return max(0, box[2] - box[0]) * max(0, box[3] - box[1])
+
+
+# Count the row area that cells may use inside a bound: rows are already cut around
+# the blocks, and rows under a placement blockage are taken out
+def free_rows(layout, bound):
+    row_area = 0.0
+    for row in layout.design.rows:
+        row = clip(row, bound)
+        area = size(row) - sum(size(clip(row, blockage)) for blockage in layout.design.blockages)
+        row_area += max(0.0, area) / layout.scale ** 2
+    if row_area <= 0:
+        raise ValueError("no free row area")
+    return row_area
+
+
+# Share of the top's rows west of tile 0, where the SRAMs and nearly all of the top's logic stand
+# Cells that cross the bound count with the part of them west of it.
+def west_region(layout, cells):
+    tile = layout.design.components.get("u_tile_0")
+    if tile is None or tile.master != TILE:
+        raise ValueError("no u_tile_0 to bound the west region")
+    die = layout.design.die
+    bound = (die[0], die[1], layout.box("u_tile_0")[0], die[3])
+    parts = [size(clip(layout.box(name), bound)) for name in cells]
+    cell_area = sum(parts) / layout.scale ** 2
+    row_area = free_rows(layout, bound)
+    return (f"west region {100.0 * cell_area / row_area:.1f} % ({cell_area:.0f} um2 in "
+            f"{sum(part > 0 for part in parts)} cells over {row_area:.0f} um2 of free rows west of "
+            f"x {layout.um(bound[2]):.2f} um), not held to the limit")
+
+
 # 1. Utilization over the core less the blocks
 def check_utilization(layout):
     cells = [name for name in layout.cells if "SPACER" not in layout.master(name).kind]
     if not cells:
         raise ValueError("no standard cells found")
     cell_area = sum(layout.master(name).width * layout.master(name).height for name in cells)
-
-    # Count the row area that cells may use: rows are already cut around the blocks,
-    # and rows under a placement blockage are taken out
-    row_area = 0.0
-    for row in layout.design.rows:
-        area = (row[2] - row[0]) * (row[3] - row[1])
-        for blockage in layout.design.blockages:
-            part = (max(row[0], blockage[0]), max(row[1], blockage[1]), min(row[2], blockage[2]), min(row[3], blockage[3]))
-            area -= max(0, part[2] - part[0]) * max(0, part[3] - part[1])
-        row_area += max(0.0, area) / layout.scale ** 2
-    if row_area <= 0:
-        raise ValueError("no free row area")
+    row_area = free_rows(layout, layout.design.die)
     utilization, limit = 100.0 * cell_area / row_area, UTILIZATION_LIMIT[layout.level]
-    return utilization <= limit, (f"{utilization:.1f} % ({cell_area:.0f} um2 in {len(cells)} cells over "
-                                  f"{row_area:.0f} um2 of free rows), limit {limit:.0f} %")
+    text = (f"{utilization:.1f} % ({cell_area:.0f} um2 in {len(cells)} cells over "
+            f"{row_area:.0f} um2 of free rows), limit {limit:.0f} %")
+    if layout.level == "top":
+        text += f"; {west_region(layout, cells)}"
+    return utilization <= limit, text
 
 
 # Sort the blocks into tiles and SRAMs, and hold them to the planned counts
