@@ -440,3 +440,101 @@ release-views: handoff
 check-xprop:
 	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=core_reset,$(CHECKS_DIR)/xprop/core_reset)
 	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=fabric_reset,$(CHECKS_DIR)/xprop/fabric_reset)
+
+# Release 1.1
+# The release 1.0 RTL and testbench stay as they are. The patches in eco/ are applied to a copy of
+# them under the build folder, which the ECO's synthesis, sign-off and checks read.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.sv))
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_DIR)/sources.key: FORCE
+	$(call content_key,$(ECO_PATCHES) $(ECO_BASE_FILES),$(ECO_PATCHES))
+
+$(ECO_SRC)/applied: $(ECO_DIR)/sources.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(patch) &&) true
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+	@touch $@
+
+# Synthesis of the patched top, the netlist that the ECO copies its changed logic from
+ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
+ECO_TOP_RTL := $(TOP_RTL:rtl/%=$(ECO_SRC)/rtl/%)
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_TOP_DIR)/synth.v
+
+$(ECO_TOP_DIR)/synth.key: $(ECO_SRC)/applied FORCE
+	$(call content_key,$(ECO_TOP_RTL) $(TOP_SDC) $(SYNTHESIS_SCRIPTS) $(TOP_LIBS) $(TOP_LEFS),$(synthesis_version) $(TOP) $(ECO_TOP_RTL) $(TOP_BLACKBOXES) $(TOP_RESETS) $(DONT_USE_CELLS))
+
+$(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.key
+	$(call synthesize,$(TOP),$(ECO_TOP_RTL),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP_BLACKBOXES),$(TOP_RESETS),$(@D))
+
+# Patch of the routed top
+# The patch copies the changed registers' cones from the patched netlist into the release 1.0 top,
+# joins the new flops to a scan chain and clock leaves, and sweeps the gates that drive nothing.
+ECO_PATCH_INPUTS := scripts/eco_patch.py scripts/liberty.py scripts/layout_reader.py $(TOP_DIR)/final.v $(TOP_DIR)/final.def \
+  $(TOP_DIR)/scan_chains.json $(ECO_TOP_DIR)/synth.v $(SLOW_LIB) $(SRAM_LEF) $(TILE_DIR)/$(TILE).lef
+
+.PHONY: eco-patch eco-layout eco-frozen
+
+# Copy the patch's exceptions to the frozen start into the ECO's sign-off configuration
+eco-frozen: $(ECO_TOP_DIR)/frozen.toml
+	cp $< signoff/kieserite_eco_frozen.toml
+
+eco-patch: $(ECO_TOP_DIR)/patch.tcl
+
+$(ECO_TOP_DIR)/patch.key: $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/synth.v FORCE
+	$(call content_key,$(ECO_PATCH_INPUTS),patch)
+
+$(ECO_TOP_DIR)/patch.tcl $(ECO_TOP_DIR)/scan_chains.json $(ECO_TOP_DIR)/frozen.toml &: $(ECO_TOP_DIR)/patch.key
+	python3 scripts/eco_patch.py --old $(TOP_DIR)/final.v --old-def $(TOP_DIR)/final.def --new $(ECO_TOP_DIR)/synth.v \
+	  --lib $(SLOW_LIB) --macro-lef $(SRAM_LEF) --macro-lef $(TILE_DIR)/$(TILE).lef \
+	  --chains $(TOP_DIR)/scan_chains.json --ignore-port 'scan_out*' \
+	  --out-tcl $(ECO_TOP_DIR)/patch.tcl --out-chains $(ECO_TOP_DIR)/scan_chains.json --report $(ECO_TOP_DIR)/patch.rpt \
+	  --out-frozen $(ECO_TOP_DIR)/frozen.toml
+
+# ECO stage on the routed top, then the top's own finish stage
+ECO_ENVIRONMENT := TILE_RESULTS_DIR=$(TILE_DIR) START_DIR=$(TOP_DIR) PATCH_FILE=$(ECO_TOP_DIR)/patch.tcl
+$(eval $(call layout_stage_rules,$(ECO_TOP_DIR),eco,flow/eco/top.tcl,$(ECO_TOP_DIR)/patch.tcl,7_eco.odb,$(TOP_STAGE_INPUTS) $(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef,$(ECO_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(ECO_TOP_DIR),finish,flow/top/finish.tcl,$(ECO_TOP_DIR)/7_eco.odb,final.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
+
+eco-layout: $(ECO_TOP_DIR)/final.odb
+
+# Extraction, GDS and picture of the ECO top
+$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extraction_rules,$(ECO_TOP_DIR),$(corner),$(SRAM_LEF) $(TILE_DIR)/$(TILE).lef)))
+ECO_EXTRACTIONS := $(foreach corner,$(EXTRACT_CORNERS),$(ECO_TOP_DIR)/final_$(corner).spef)
+ECO_GDS_INPUTS := $(ECO_TOP_DIR)/final.def $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TILE_DIR)/$(TILE).lef $(CELL_GDS) $(SRAM_GDS) $(TILE_DIR)/final.gds
+
+$(ECO_TOP_DIR)/gds.key: $(ECO_GDS_INPUTS) FORCE
+	$(call content_key,$(GDS_MERGE) $(ECO_GDS_INPUTS),$(TOP))
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/gds.key
+	$(call stream_gds,$(TOP),$(ECO_TOP_DIR)/final.def,$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TILE_DIR)/$(TILE).lef,$(CELL_GDS) $(SRAM_GDS) $(TILE_DIR)/final.gds,$@)
+
+$(ECO_TOP_DIR)/picture.key: $(ECO_TOP_DIR)/final.def FORCE
+	$(call content_key,flow/picture.tcl $(ECO_TOP_DIR)/final.def $(TILE_DIR)/$(TILE).lef,$(TOP))
+
+$(ECO_TOP_DIR)/final.png: $(ECO_TOP_DIR)/picture.key
+	$(call draw_layout,$(ECO_TOP_DIR)/final.def,$(SRAM_LEF) $(TILE_DIR)/$(TILE).lef,$@)
+
+.PHONY: eco equiv-eco check-scan-eco
+
+eco: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.png $(ECO_EXTRACTIONS)
+
+# Equivalence of the ECO netlist with the patched RTL, and scan shift through its chains
+equiv-eco: $(ECO_TOP_DIR)/final.odb
+	$(call prove_equivalence,$(TOP),$(ECO_TOP_RTL),$(ECO_TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/eco)
+
+check-scan-eco: $(ECO_TOP_DIR)/final.odb
+	python3 scripts/scan_shift/scan_shift.py --netlist $(ECO_TOP_DIR)/final.v --chains $(ECO_TOP_DIR)/scan_chains.json \
+	  --macro-netlist $(TILE_DIR)/final.v --tile-chains $(TILE_DIR)/scan_chains.json \
+	  --expect 0,1,2,3,4,5,6 --build $(CHECKS_DIR)/scan/eco
