@@ -82,7 +82,7 @@ endef
 define simulate_four_state
 	@mkdir -p $(4)
 	@echo "four-state simulation: $(1) $(3)"
-	$(SIMULATOR) sim -f $(2) --top $(1) --seed 1 --cache $(4)/cache $(3) +period_ns=6.666 > $(4)/sim.log 2>&1 \
+	$(SIMULATOR) sim -f $(2) --top $(1) --seed 1 --threads $(THREADS) --cache $(4)/cache $(3) +period_ns=6.666 > $(4)/sim.log 2>&1 \
 	  || { tail -n 30 $(4)/sim.log; exit 1; }
 	@grep 'BENCH' $(4)/sim.log | tail -n 1 | grep -q '^BENCH PASS' || { tail -n 30 $(4)/sim.log; exit 1; }
 	@grep 'BENCH' $(4)/sim.log | tail -n 1
