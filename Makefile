@@ -182,14 +182,17 @@ FORCE:
 # Checks
 # ci runs what continuous integration runs: the model, the unit benches, sign-off's function checks,
 # the layout of both levels through routing, sign-off's early checks on the placed layouts, and the
-# project's floorplan, flow, equivalence and scan checks on the routed ones.
+# project's floorplan, flow, equivalence and scan checks on the routed ones. For release 1.1 it adds
+# sign-off's function checks of the patched RTL, the ECO through detailed routing, and the flow,
+# equivalence and four-state checks of the ECO netlist.
 SIGNOFF ?= signoff
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: ci check-model check-units check-function check-early check-floorplan check-flow check-scan
 .PHONY: equiv equiv-tile equiv-top
 
-ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow equiv check-scan
+ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow equiv check-scan \
+  check-function-eco eco-layout check-flow-eco equiv-eco check-xprop-eco
 
 check-model:
 	python3 model/test_model.py
@@ -235,20 +238,23 @@ equiv-top: $(TOP_DIR)/final.odb
 	$(call prove_equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/$(TOP))
 
 # Sign-off
-# Every level from its sources to GDS and its hand-off views, then the sign-off command on the tile
-# and the top with the release bars, and the project's own checks. The antenna deck runs beside
-# the sign-off runs, since it takes longest. Each step runs even when an earlier one fails; the
-# target fails at the end.
+# Every level from its sources to GDS and its hand-off views, release 1.0 and the ECO of release 1.1,
+# then the sign-off command on the tile, the top and the ECO top with the release bars, and the
+# project's own checks on each. The antenna deck runs beside the sign-off runs, since it takes
+# longest. Each step runs even when an earlier one fails; the target fails at the end.
 .PHONY: signoff pictures
 SIGNOFF_FLAGS ?= --release
 
-signoff: layout handoff
+signoff: layout handoff eco handoff-eco
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(MAKE) check-antenna > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
+	$(MAKE) check-antenna check-antenna-eco > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan check-flow check-scan equiv check-levels check-xprop check-current || status=1; \
+	$(MAKE) -k check-floorplan-eco check-flow-eco check-scan-eco equiv-eco check-levels-eco check-xprop-eco \
+	  check-current-eco || status=1; \
 	wait $$antenna || status=1; \
 	cat $(CHECKS_DIR)/antenna.log; \
 	exit $$status
@@ -322,12 +328,12 @@ pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
 # netlists. A session for each mode writes the constraints as the timer resolved them. The checks
 # compare the abstract with the GDS, each Liberty with the flow's timing of the level at that
 # corner, and the LVS netlist with the functional one, before the manifest is written.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_SCRIPTS := scripts/handoff_setup.tcl flow/common.tcl /opt/signoff/sdc.tcl
-HANDOFF_LEVELS := $(TILE) $(TOP)
+HANDOFF_LEVELS ?= $(TILE) $(TOP)
 MODES := func shift
-RELEASE_DIR := release
+RELEASE_DIR ?= release
 
 # Liberty of the cells, the SRAM and the tile at each corner
 CELL_LIB_slow := $(SLOW_LIB)
@@ -337,10 +343,15 @@ SRAM_LIB_slow := $(SRAM_SLOW_LIB)
 SRAM_LIB_typ := $(SRAM_TYP_LIB)
 SRAM_LIB_fast := $(SRAM_FAST_LIB)
 handoff_libs_$(TILE) = $(CELL_LIB_$(1))
-handoff_libs_$(TOP) = $(CELL_LIB_$(1)) $(SRAM_LIB_$(1)) $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(1).lib
+handoff_libs_$(TOP) = $(CELL_LIB_$(1)) $(SRAM_LIB_$(1)) $(HANDOFF_TILE_DIR)/$(TILE)_$(1).lib
+
+# Routed database of each level, and the tile's views that the top reads
+HANDOFF_SOURCE_$(TILE) ?= $(BUILD)/$(TILE)
+HANDOFF_SOURCE_$(TOP) ?= $(BUILD)/$(TOP)
+HANDOFF_TILE_DIR ?= $(HANDOFF_DIR)/$(TILE)
 
 # Parasitics of a level at an extraction corner: maximum RC at slow, nominal at typical, minimum RC at fast
-handoff_spef = $(BUILD)/$(1)/final_$(2).spef
+handoff_spef = $(HANDOFF_SOURCE_$(1))/final_$(2).spef
 
 # Boundary arcs that the Liberty check compares with the flow's timing
 HANDOFF_ARCS_$(TILE) := output:clk:mesh_e_out[0] input:clk:mesh_w_in[0] through:lsu_req_e_in[0]
@@ -355,21 +366,21 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)
 HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_results,$(level)))
 
 # $(call handoff_session,LEVEL,CORNER) gives the environment of a hand-off session.
-handoff_session = DESIGN=$(1) CORNER=$(2) SDC_FILE=constraints/$(1).sdc LAYOUT_DB=$(BUILD)/$(1)/final.odb \
+handoff_session = DESIGN=$(1) CORNER=$(2) SDC_FILE=constraints/$(1).sdc LAYOUT_DB=$(HANDOFF_SOURCE_$(1))/final.odb \
   SPEF_FILE=$(call handoff_spef,$(1),$(2)) LIBERTY_FILES='$(call handoff_libs_$(1),$(2))'
-handoff_inputs = $(HANDOFF_SCRIPTS) constraints/$(1).sdc $(BUILD)/$(1)/final.odb $(call handoff_spef,$(1),$(2)) \
+handoff_inputs = $(HANDOFF_SCRIPTS) constraints/$(1).sdc $(HANDOFF_SOURCE_$(1))/final.odb $(call handoff_spef,$(1),$(2)) \
   $(call handoff_libs_$(1),$(2))
 
 # $(call handoff_level_rules,LEVEL,SETTINGS,BLOCK_NETLISTS), where SETTINGS names the level in
 # flow/settings.mk and the netlists give the ports of its black boxes
 define handoff_level_rules
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_SOURCE_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_pins.csv: $(BUILD)/$(1)/final.odb scripts/pin_order.py
+$(HANDOFF_DIR)/$(1)/$(1)_pins.csv: $(HANDOFF_SOURCE_$(1))/final.odb scripts/pin_order.py
 	@mkdir -p $$(@D)
-	python3 scripts/pin_order.py $(BUILD)/$(1)/final.def $$@
+	python3 scripts/pin_order.py $(HANDOFF_SOURCE_$(1))/final.def $$@
 
 $(HANDOFF_CHECKS)/$(1)/lef_gds.txt: $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).gds scripts/check_lef_gds.py
 	@mkdir -p $$(@D)
@@ -380,7 +391,7 @@ $(HANDOFF_CHECKS)/$(1)/netlists.txt: EQUIVALENCE_REMOVED_PORTS :=
 $(HANDOFF_CHECKS)/$(1)/netlists.txt: $(HANDOFF_DIR)/$(1)/$(1).v $(3) $(HANDOFF_DIR)/$(1)/$(1)_lvs.v scripts/strip_supplies.py
 	@mkdir -p $(HANDOFF_CHECKS)/$(1)/netlist
 	python3 scripts/strip_supplies.py $(HANDOFF_DIR)/$(1)/$(1)_lvs.v $(HANDOFF_CHECKS)/$(1)/netlist/$(1)_lvs.v
-	ln -sfn $(abspath $(BUILD)/$(1)/stages) $(HANDOFF_CHECKS)/$(1)/netlist/stages
+	ln -sfn $(abspath $(HANDOFF_SOURCE_$(1))/stages) $(HANDOFF_CHECKS)/$(1)/netlist/stages
 	$$(call prove_equivalence,$(1),$(HANDOFF_DIR)/$(1)/$(1).v $(3),$(HANDOFF_CHECKS)/$(1)/netlist/$(1)_lvs.v,$$($(2)_LIBS),$$($(2)_BLACKBOXES),$(HANDOFF_CHECKS)/$(1)/equiv) | tee $$@
 endef
 
@@ -413,7 +424,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_DIR)/$(1)/sdc_$(2).key
 endef
 
 $(eval $(call handoff_level_rules,$(TILE),TILE))
-$(eval $(call handoff_level_rules,$(TOP),TOP,$(HANDOFF_DIR)/$(TILE)/$(TILE).v))
+$(eval $(call handoff_level_rules,$(TOP),TOP,$(HANDOFF_TILE_DIR)/$(TILE).v))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_corner_rules,$(level),$(corner)))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode_rules,$(level),$(mode)))))
 
@@ -496,7 +507,7 @@ $(ECO_TOP_DIR)/patch.key: $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/synth.v FORCE
 	$(call content_key,$(ECO_PATCH_INPUTS),patch)
 
 $(ECO_TOP_DIR)/patch.tcl $(ECO_TOP_DIR)/scan_chains.json $(ECO_TOP_DIR)/frozen.toml &: $(ECO_TOP_DIR)/patch.key
-	python3 scripts/eco_patch.py --old $(TOP_DIR)/final.v --old-def $(TOP_DIR)/final.def --new $(ECO_TOP_DIR)/synth.v \
+	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(TOP_DIR)/final.v --old-def $(TOP_DIR)/final.def --new $(ECO_TOP_DIR)/synth.v \
 	  --lib $(SLOW_LIB) --macro-lef $(SRAM_LEF) --macro-lef $(TILE_DIR)/$(TILE).lef \
 	  --chains $(TOP_DIR)/scan_chains.json --ignore-port 'scan_out*' \
 	  --out-tcl $(ECO_TOP_DIR)/patch.tcl --out-chains $(ECO_TOP_DIR)/scan_chains.json --report $(ECO_TOP_DIR)/patch.rpt \
@@ -538,3 +549,56 @@ check-scan-eco: $(ECO_TOP_DIR)/final.odb
 	python3 scripts/scan_shift/scan_shift.py --netlist $(ECO_TOP_DIR)/final.v --chains $(ECO_TOP_DIR)/scan_chains.json \
 	  --macro-netlist $(TILE_DIR)/final.v --tile-chains $(TILE_DIR)/scan_chains.json \
 	  --expect 0,1,2,3,4,5,6 --build $(CHECKS_DIR)/scan/eco
+
+# Hand-off views of release 1.1, from the ECO database, with release 1.0's tile views
+# Their pins and pin order must equal release 1.0's.
+HANDOFF_ECO_DIR := $(BUILD)/handoff-1.1
+RELEASE_ECO_DIR := release/v1.1
+handoff_eco_settings = HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_LEVELS=$(TOP) HANDOFF_SOURCE_$(TOP)=$(ECO_TOP_DIR) \
+  HANDOFF_TILE_DIR=$(HANDOFF_DIR)/$(TILE)
+
+.PHONY: handoff-eco release-views-eco
+
+handoff-eco: handoff $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_EXTRACTIONS)
+	$(MAKE) handoff $(handoff_eco_settings)
+	python3 scripts/check_same_pins.py $(HANDOFF_DIR)/$(TOP)/$(TOP).lef $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP).lef \
+	  $(HANDOFF_DIR)/$(TOP)/$(TOP)_pins.csv $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP)_pins.csv | tee $(HANDOFF_ECO_DIR)/checks/same_pins.txt
+
+release-views-eco: handoff-eco
+	$(MAKE) release-views $(handoff_eco_settings) RELEASE_DIR=$(RELEASE_ECO_DIR)
+
+# Four-state reset runs of the routed ECO top with the routed tiles and the patched testbench
+ECO_XPROP_DIR := $(CHECKS_DIR)/xprop/eco
+ECO_NETLIST_LIST := $(ECO_XPROP_DIR)/netlist.f
+
+.PHONY: check-xprop-eco
+
+$(ECO_NETLIST_LIST): scripts/netlist_filelist.py $(ECO_SRC)/applied $(TILE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
+	python3 scripts/netlist_filelist.py --bench-list $(ECO_SRC)/tb/files.f --tile $(TILE_DIR)/final.v \
+	  --top $(ECO_TOP_DIR)/final.v --out $@
+
+check-xprop-eco: $(ECO_NETLIST_LIST)
+	$(call simulate_four_state,kieserite_tb,$(ECO_NETLIST_LIST),+test=core_reset,$(ECO_XPROP_DIR)/core_reset)
+	$(call simulate_four_state,kieserite_tb,$(ECO_NETLIST_LIST),+test=fabric_reset,$(ECO_XPROP_DIR)/fabric_reset)
+
+# Sign-off's function checks of the patched RTL and testbench on the ECO's configuration
+.PHONY: check-function-eco check-flow-eco
+
+check-function-eco: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage --out $(CHECKS_DIR)/function/$(TOP)_eco -j $(THREADS)
+
+check-flow-eco: $(ECO_TOP_DIR)/final.odb
+	python3 scripts/check_flow.py $(TOP) $(ECO_TOP_DIR)/reports
+
+# The project's own checks on the ECO top
+.PHONY: check-floorplan-eco check-current-eco check-antenna-eco
+
+check-floorplan-eco: $(ECO_TOP_DIR)/final.odb
+	python3 scripts/check_floorplan.py top $(ECO_TOP_DIR)/7_eco.def --tile-lef $(TILE_DIR)/$(TILE).lef
+
+check-current-eco:
+	python3 scripts/current_density.py $(BUILD)/signoff/$(TOP)-eco $(ECO_TOP_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF) \
+	  --lef $(SRAM_LEF) --lef $(TILE_DIR)/$(TILE).lef
+
+check-antenna-eco: $(ECO_TOP_DIR)/final.gds
+	python3 scripts/check_antenna.py $(ECO_TOP_DIR)/final.gds $(TOP) --out $(CHECKS_DIR)/antenna/eco --threads $(ANTENNA_THREADS)

@@ -284,7 +284,7 @@ Bits not named are 0. The bank and requester fields hold their value from the fi
 
 The dropped-request count tells you how many samples a kernel lost, where the flags tell you only that one was lost. Every tile request that loses in the crossbar adds one, and every load that a clash drops in a load-store unit adds one. Feeder waits are not counted. A store that carries a clash bit and also loses its bank adds two, one for the dropped load and one for itself. One cycle adds at most 11: the lowest tile on a bank is always served, so at most five of the six tile requests lose in the crossbar, and all six load-store units can clash in the same cycle. The count stops at 255 and stays there until CLEAR or core reset.
 
-A drop is counted one clock edge after the edge that sets its flag: a crossbar drop at the end of the cycle after the crossbar cycle, and a clash at the end of cycle t + 3 (see `Load-store unit`_). Each status word takes the flags and counters in the core cycle in which it enters the output FIFO, so a packet reports the values of that cycle and not those of the completion. CLEAR takes effect on the count one cycle after it clears the flags, and sets it to the number of drops in the cycle in which it cleared the flags, so that, as with the flags, no drop goes unreported. Core reset clears the count, and fabric reset leaves it unchanged.
+A drop is counted one clock edge after the edge that sets its flag: a crossbar drop at the end of the cycle after the crossbar cycle, and the clash of a store in cycle t at the end of cycle t + 3 (see `Load-store unit`_). Each status word takes the flags and counters in the core cycle in which it enters the output FIFO, so a packet reports the values of that cycle and not those of the completion. CLEAR takes effect on the count one cycle after it clears the conflict and clash flags, and sets it to the number of drops in the cycle in which it cleared those two flags, so that, as with the flags, no drop goes unreported. Core reset clears the count, and fabric reset leaves it unchanged.
 
 Interrupt
 ---------

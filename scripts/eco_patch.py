@@ -876,7 +876,7 @@ def main():
         for p, n in pins.items():
             if cells.direction(master, p) == "output":
                 swept_nets.add(n)
-    for net in swept_nets:
+    for net in sorted(swept_nets):
         for load, p in loads.get(net, []):
             if load != "port" and old.kind(old_netlist.insts[load][0])["physical"]:
                 removed.append(load)

@@ -218,11 +218,14 @@ if {$violations > 0 || $antennas > 0} {
 
 # Mend what the new wires miss, on the extracted layout
 # Only what fails is repaired: a hold repair with nothing to mend would still pad the narrow
-# endpoints of unchanged logic.
+# endpoints of unchanged logic. Setup is repaired up to a margin that release 1.0's own paths
+# already keep (0.41 ns in the flow), so that only paths through the new logic are sized.
+set setup_target [env_or ECO_SETUP_TARGET 0.3]
 read_corner_parasitics $results_dir functional_eco_routed $sdc_file
 report_stage functional_eco_routed
 set failing [eco_violations $report routed]
-if {$failing > 0} {
+set short [expr {[sta::worst_slack -max -corner slow] < $setup_target}]
+if {$failing > 0 || $short} {
   array set routed {}
   foreach inst [$block getInsts] {
     set routed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -231,8 +234,8 @@ if {$failing > 0} {
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
     repair_design -slew_margin 0 -cap_margin 0
   }
-  if {[sta::endpoint_violation_count max] > 0} {
-    repair_timing -setup -setup_margin 0.02
+  if {[sta::worst_slack -max -corner slow] < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target
   }
   if {[sta::endpoint_violation_count min] > 0} {
     repair_timing -hold -hold_margin 0.03
