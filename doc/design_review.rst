@@ -127,6 +127,38 @@ A case found after the RTL freeze changed the request slot and the status, and w
      - The request slot gains a clash bit (31 bits a slot), set beside the store, also with a false store predicate. The top keeps a sticky clash flag and the tile of the first clash in status word 1 (bit 13, bits 18:16), cleared by CLEAR and core reset. The pinout grows by 6 and 5 pins on the west and east edges, which the load-store band takes at the same three-track pitch.
      - Bench run ``clash`` (one tile, two tiles in one cycle, false predicate, across the context wrap, the store written, CLEAR); ``lsu``; reference model test ``test_store_load_clash``; tile and memory unit benches
 
+Release 1.1 adds the dropped-request count to status word 1 as an ECO. The change, its RTL and testbench patches and the model were worked through in the same way, by a reviewer who took no part in them, and the first layout of the change added R19:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The count added the drops of a cycle in the cycle of the crossbar, behind the grant of every bank: request register, bank decode, grant, drop, a count of 12 bits, an 8-bit add and the saturation in one cycle. On the routed top that path missed setup by 1.73 ns.
+     - serious
+     - The drops, the clashes and CLEAR are registered, and the count adds them one cycle later. The specification counts a drop one clock edge after its flag, and CLEAR clears the count one cycle after the conflict and clash flags.
+     - ECO runs E1 and E2 (``runs/eco_release_1_1.rst``); unit bench ``memory_count`` (the count every cycle); sign-off's slack check on the ECO top
+   * - R20
+     - No run could see in which cycle a drop is counted or when CLEAR acts on the count: every CLEAR of the testbench comes with the array idle. A count that rises with the flag, a CLEAR without its delay and a CLEAR that loses the drops of its own cycle all passed the twelve runs.
+     - moderate
+     - A unit bench of the memory that drives the request registers and CLEAR directly and checks the count against its own model in every cycle.
+     - Unit bench ``memory_count``, seen to fail on each of those three faults
+   * - R21
+     - Saturation was reached only by sums above 256 (252 + 11), so a compare that took 256 for a carry-free sum passed: 255 + 1 and 245 + 11 both gave 0 instead of 255.
+     - moderate
+     - Bench run ``drops`` adds exactly one drop at 255 and reaches exactly 256 once; the unit bench covers 245 + 11, 250 + 11 and 255 + 1.
+     - Bench run ``drops``; unit bench ``memory_count``
+   * - R22
+     - The specification said that CLEAR acts on the count one cycle after "the flags", while the error flags of the parser clear a cycle before the conflict and clash flags, so the rule named two different cycles.
+     - minor
+     - The rule names the conflict and clash flags. The clash cycle is given for a store in cycle t.
+     - ``interface.rst``, Output stream packets
+
 The review also worked through these items and found them sound: load-to-use of 5 cycles for every tile with the SRAM's 5.19 ns clock-to-output at the slow corner, the slot shifting and requester numbering, the start countdown, Q15 rounding and the -1 x -1 saturation, 480 context words per kernel within two banks, four 17-bit links per tile edge, edge pin counts against the Metal3 tracks, straight 20 um channel crossings, the crossbar and multiplier stages, the 1.5% plus 1.5% IR-drop split, and hold buffers against the SRAM hold times (tight, near 2%).
 
 In the FIR schedule the windows that end before the first sample arrives produce outputs for negative indices. The schedule writes them to a guard area in front of the output array, and the reference model checks that no store lands outside the output array and its guard area.

@@ -127,3 +127,20 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1300
+
+# Hand-off views of release 1.1 in release/v1.1, equal to the ones that make handoff-eco has just written
+[[rebuilt]]
+committed = "release/v1.1/kieserite/*.lef"
+built = "build/handoff-1.1/kieserite/*.lef"
+
+[[rebuilt]]
+committed = "release/v1.1/kieserite/*.lib"
+built = "build/handoff-1.1/kieserite/*.lib"
+
+[[rebuilt]]
+committed = "release/v1.1/kieserite/*.sdc"
+built = "build/handoff-1.1/kieserite/*.sdc"
+
+[[rebuilt]]
+committed = "release/v1.1/kieserite/*.csv"
+built = "build/handoff-1.1/kieserite/*.csv"
