@@ -192,7 +192,7 @@ CHECKS_DIR := $(BUILD)/checks
 .PHONY: equiv equiv-tile equiv-top
 
 ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow equiv check-scan \
-  check-function-eco eco-layout check-flow-eco equiv-eco check-xprop-eco
+  check-units-eco check-function-eco eco-layout check-flow-eco equiv-eco check-xprop-eco
 
 check-model:
 	python3 model/test_model.py
@@ -582,7 +582,11 @@ check-xprop-eco: $(ECO_NETLIST_LIST)
 	$(call simulate_four_state,kieserite_tb,$(ECO_NETLIST_LIST),+test=fabric_reset,$(ECO_XPROP_DIR)/fabric_reset)
 
 # Sign-off's function checks of the patched RTL and testbench on the ECO's configuration
-.PHONY: check-function-eco check-flow-eco
+.PHONY: check-function-eco check-flow-eco check-units-eco
+
+# Unit bench of the dropped-request count on the patched memory
+check-units-eco: $(ECO_SRC)/applied
+	$(MAKE) -C tests/unit/memory_count sim
 
 check-function-eco: $(ECO_SRC)/applied
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage --out $(CHECKS_DIR)/function/$(TOP)_eco -j $(THREADS)

@@ -439,8 +439,10 @@ class Design:
             if key not in self.functions:
                 self.functions[key] = compile_function(function)
             self.signature[current] = self.functions[key](values, MASK) & MASK
-            self.depth[current] = 1 + max((self.depth.get(pins[p], 0) for p, entry in cell["pins"].items()
-                                           if entry["direction"] == "input" and p in pins), default=0)
+            # Buffers and inverters add no level, so that a buffered copy of a signal counts as early
+            level = 0 if re.match(r"sg13g2_(buf|inv|dlygate)", master) else 1
+            self.depth[current] = level + max((self.depth.get(pins[p], 0) for p, entry in cell["pins"].items()
+                                               if entry["direction"] == "input" and p in pins), default=0)
             stack.pop()
 
 
@@ -606,14 +608,15 @@ def main():
     copy_of = {}
     origin = {}
     deep_copies = [0]
+    over_fanout = [0]
     load_spots = defaultdict(list)
 
     def new_name(prefix):
         counter[0] += 1
         return f"{prefix}_{counter[0]}"
 
-    def choose(candidates, spot, clock):
-        usable = [net for net in candidates if fanout.get(net, 0) < MAX_FANOUT]
+    def choose(candidates, spot, clock, room=True):
+        usable = [net for net in candidates if fanout.get(net, 0) < MAX_FANOUT or not room]
         if clock:
             usable = [net for net in usable
                       if old.loads.get(net) and all(load in clock_sinks for load in old.loads[net])]
@@ -631,26 +634,6 @@ def main():
             return wire + LEVEL_DBU * old.depth.get(net, 0)
 
         return min(usable, key=cost)
-
-    def choose_full(candidates, spot):
-        # Every copy of the signal is at its fanout limit: a new buffer takes the load from the
-        # driver of the nearest copy, which gains one load.
-        drivers = {}
-        for net in candidates:
-            name, _ = old.driver[net]
-            if name == "port":
-                continue
-            master, pins = old_netlist.insts[name]
-            for p, n in pins.items():
-                if cells.direction(master, p) != "output" and fanout.get(n, 0) < MAX_FANOUT:
-                    drivers[net] = n
-        if not drivers:
-            raise PatchError("no copy of a signal has room for one more load, nor has its driver's input")
-        for net in drivers:
-            if net not in net_spot:
-                net_spot[net] = net_place(net)
-        chosen = min(drivers, key=lambda net: distance(net_spot[net], spot) if net_spot[net] and spot else 0)
-        return chosen
 
     def connect(inst, pin, old_net):
         operations.append(("connect", inst, pin, old_net))
@@ -686,19 +669,15 @@ def main():
                 deep_copies[0] += 1
             if clock:
                 raise PatchError(f"no clock net with room near {spot} for {new_net}")
-        if signature in by_signature and not tainted(new_net) and not later:
-            full = choose_full(by_signature[signature], spot)
-            inst = new_name("eco_buffer")
-            net = new_name("eco_net")
-            copy_of[new_net] = net
-            operations.append(("net", net))
-            operations.append(("inst", inst, "sg13g2_buf_2"))
-            operations.append(("connect", inst, "X", net))
-            added.append((inst, "sg13g2_buf_2", []))
-            added_nets.append(net)
-            fanout[net] = 0
-            connect(inst, "A", full)
-            return net
+            # With every copy at its fanout limit, or made too late, the new netlist's gate is copied.
+            # A register's or a port's signal has no gate to copy: its nearest copy takes one load
+            # more, and the repair after the route buffers it.
+            name, pin = new.driver[new_net]
+            if name == "port" or new.kind(new_netlist.insts[name][0])["sequential"] or \
+                    new.kind(new_netlist.insts[name][0])["macro"]:
+                if name == "port" or name in old_netlist.insts:
+                    over_fanout[0] += 1
+                    return choose(by_signature[signature], spot, clock, room=False)
         name, pin = new.driver[new_net]
         if name == "port":
             raise PatchError(f"port {pin} has no net with room in the layout")
@@ -883,7 +862,8 @@ def main():
     for name in removed:
         operations.append(("remove", old_netlist.db_inst(name)))
     note(f"{len(added)} cells added, {len(removed)} removed; {deep_copies[0]} signals built anew, "
-         f"since the layout makes them more than {DEPTH_SLACK} levels later")
+         f"since the layout makes them more than {DEPTH_SLACK} levels later; {over_fanout[0]} loads on copies "
+         f"at their fanout limit")
 
     # Put the new registers into the nearest scan chain, after its nearest flop
     new_flops = [db_name(name, new_netlist.escaped.get(name, False)) for name in new_cells]
