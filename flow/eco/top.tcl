@@ -218,9 +218,9 @@ if {$violations > 0 || $antennas > 0} {
 
 # Mend what the new wires miss, on the extracted layout
 # Only what fails is repaired: a hold repair with nothing to mend would still pad the narrow
-# endpoints of unchanged logic. Setup is repaired up to a margin that release 1.0's own paths
-# already keep (0.41 ns in the flow), so that only paths through the new logic are sized.
-set setup_target [env_or ECO_SETUP_TARGET 0.3]
+# endpoints of unchanged logic. Setup is repaired below a margin of 0.1 ns, which release 1.0's
+# own paths keep (0.41 ns in the flow), so that only paths through the new logic are touched.
+set setup_target [env_or ECO_SETUP_TARGET 0.1]
 read_corner_parasitics $results_dir functional_eco_routed $sdc_file
 report_stage functional_eco_routed
 set failing [eco_violations $report routed]
@@ -231,6 +231,18 @@ if {$failing > 0 || $short} {
     set routed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+
+  # Hold the start's cells in size and place
+  # A resized cell that no longer fits its site would move, so the repair sizes only the new
+  # cells and buffers the nets.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[info exists before([$inst getName])] && ![$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setDoNotTouch 1
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
     repair_design -slew_margin 0 -cap_margin 0
   }
@@ -240,6 +252,7 @@ if {$failing > 0 || $short} {
   if {[sta::endpoint_violation_count min] > 0} {
     repair_timing -hold -hold_margin 0.03
   }
+
 
   # Legalize only the repaired cells
   set locked {}
@@ -252,8 +265,11 @@ if {$failing > 0 || $short} {
     }
   }
   detailed_placement
-  foreach inst $locked {
+  foreach inst [concat $locked $held] {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
   }
   set repaired 0
   foreach inst [$block getInsts] {
