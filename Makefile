@@ -515,6 +515,7 @@ $(ECO_TOP_DIR)/patch.tcl $(ECO_TOP_DIR)/scan_chains.json $(ECO_TOP_DIR)/frozen.t
 
 # ECO stage on the routed top, then the top's own finish stage
 ECO_ENVIRONMENT := TILE_RESULTS_DIR=$(TILE_DIR) START_DIR=$(TOP_DIR) PATCH_FILE=$(ECO_TOP_DIR)/patch.tcl
+$(ECO_TOP_DIR)/eco.key: $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef
 $(eval $(call layout_stage_rules,$(ECO_TOP_DIR),eco,flow/eco/top.tcl,$(ECO_TOP_DIR)/patch.tcl,7_eco.odb,$(TOP_STAGE_INPUTS) $(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef,$(ECO_ENVIRONMENT)))
 $(eval $(call layout_stage_rules,$(ECO_TOP_DIR),finish,flow/top/finish.tcl,$(ECO_TOP_DIR)/7_eco.odb,final.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
 
@@ -606,3 +607,18 @@ check-current-eco:
 
 check-antenna-eco: $(ECO_TOP_DIR)/final.gds
 	python3 scripts/check_antenna.py $(ECO_TOP_DIR)/final.gds $(TOP) --out $(CHECKS_DIR)/antenna/eco --threads $(ANTENNA_THREADS)
+
+# Flat timing, skew, hold-buffer area and inter-tile routes of the ECO top with release 1.0's tiles
+.PHONY: check-levels-eco
+ECO_LEVELS_DIR := $(CHECKS_DIR)/eco
+ECO_FLAT := FLAT_BUILD_DIR=$(BUILD) FLAT_TOP_DIR=$(ECO_TOP_DIR)
+
+check-levels-eco: $(TILE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb $(TILE_DIR)/final_slow.spef $(TILE_DIR)/final_fast.spef \
+  $(filter %_slow.spef %_fast.spef,$(ECO_EXTRACTIONS))
+	@mkdir -p $(ECO_LEVELS_DIR)/flat/slow $(ECO_LEVELS_DIR)/flat/fast
+	$(ECO_FLAT) FLAT_CORNER=slow FLAT_REPORT_DIR=$(ECO_LEVELS_DIR)/flat/slow sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+	$(ECO_FLAT) FLAT_CORNER=fast FLAT_REPORT_DIR=$(ECO_LEVELS_DIR)/flat/fast sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+	$(ECO_FLAT) FLAT_CORNER=slow sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl | tee $(ECO_LEVELS_DIR)/flat/slow/clock_skew.log
+	$(ECO_FLAT) FLAT_CORNER=fast sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl | tee $(ECO_LEVELS_DIR)/flat/fast/clock_skew.log
+	python3 scripts/hold_buffer_area.py --build $(BUILD) --top-def $(ECO_TOP_DIR)/final.def | tee $(ECO_LEVELS_DIR)/hold_buffer_area.log
+	python3 scripts/tile_channel_routes.py --top-def $(ECO_TOP_DIR)/final.def --tile-lef $(TILE_DIR)/$(TILE).lef | tee $(ECO_LEVELS_DIR)/tile_channel_routes.log

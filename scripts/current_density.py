@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import re
 import sys
 import time
@@ -334,6 +336,19 @@ def check_net(csv_path, shapes, placed, vias, layers):
     return rows, worst, kinds, unjudged
 
 
+def same_layout(report, def_file):
+    """Stop unless the sign-off run whose currents are read had this DEF as its input"""
+    inputs = json.loads(Path(report).read_text()).get("inputs", {})
+    wanted = Path(def_file).resolve()
+    digests = [digest for path, digest in inputs.items() if Path(path).resolve() == wanted]
+    if not digests:
+        raise LayoutError(f"{report} lists no input {def_file}")
+    actual = hashlib.sha256(Path(def_file).read_bytes()).hexdigest()
+    if digests[0] != actual:
+        raise LayoutError(f"the currents in {Path(report).parent} come from another {def_file}")
+    print(f"currents from the sign-off run of {def_file} ({actual[:12]})")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Current density of the supply grids against the technology LEF")
     parser.add_argument("signoff", type=Path, help="the level's sign-off folder, holding ir/NET.current.csv")
@@ -352,6 +367,8 @@ def main():
         if not files:
             raise LayoutError(f"no current files in {folder}")
         nets = [path.name.split(".")[0] for path in files]
+        if not args.csv_dir:
+            same_layout(args.signoff / "report.json", args.def_file)
         print(f"reading {args.tech_lef}")
         layers, tech_vias = read_tech(args.tech_lef)
         for layer, data in layers.items():

@@ -27,8 +27,10 @@ set build_dir [setting FLAT_BUILD_DIR $repo_dir/build]
 set top kieserite
 set tile kieserite_tile
 set tile_count 6
-set top_netlist [setting FLAT_TOP_NETLIST $build_dir/$top/final.v]
-set tile_netlist [setting FLAT_TILE_NETLIST $build_dir/$tile/final.v]
+set top_dir [setting FLAT_TOP_DIR $build_dir/$top]
+set tile_dir $build_dir/$tile
+set top_netlist [setting FLAT_TOP_NETLIST $top_dir/final.v]
+set tile_netlist [setting FLAT_TILE_NETLIST $tile_dir/final.v]
 set sdc_file [setting FLAT_SDC $repo_dir/constraints/$top.sdc]
 
 # Pick the kit's views of the corner
@@ -51,8 +53,8 @@ array set corner_rc {
   slow max
   fast min
 }
-set top_spef $build_dir/$top/final_$corner.spef
-set tile_spef $build_dir/$tile/final_$corner.spef
+set top_spef $top_dir/final_$corner.spef
+set tile_spef $tile_dir/final_$corner.spef
 
 foreach input [list {*}$libs $top_netlist $tile_netlist $sdc_file $top_spef $tile_spef] {
   if {![file readable $input]} {

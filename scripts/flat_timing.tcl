@@ -2,7 +2,14 @@
 
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
-set report_dir [setting FLAT_REPORT_DIR $build_dir/flat/$corner]
+# Pick the report folder
+# The reports of a top read from elsewhere than the build folder go beside its layout, to avoid
+# overwriting the release 1.0 reports when FLAT_REPORT_DIR is not given.
+if {[file normalize $top_dir] eq [file normalize $build_dir/$top]} {
+  set report_dir [setting FLAT_REPORT_DIR $build_dir/flat/$corner]
+} else {
+  set report_dir [setting FLAT_REPORT_DIR $top_dir/flat/$corner]
+}
 file mkdir $report_dir
 set report_file $report_dir/flat_timing.rpt
 set report [open $report_file w]

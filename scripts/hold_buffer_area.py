@@ -51,14 +51,21 @@ def main():
     repo = Path(__file__).resolve().parent.parent
     parser.add_argument("--build", type=Path, default=repo / "build")
     parser.add_argument("--lef", type=Path, help="standard-cell LEF (default: the kit's)")
-    parser.add_argument("--def", dest="defs", action="append", metavar="LEVEL=DEF",
-                        help="layout of a level (default: BUILD/LEVEL/final.def for the tile and the top)")
+    layouts = parser.add_mutually_exclusive_group()
+    layouts.add_argument("--def", dest="defs", action="append", metavar="LEVEL=DEF",
+                         help="layout of a level (default: BUILD/LEVEL/final.def for the tile and the top)")
+    layouts.add_argument("--top-def", type=Path, metavar="DEF",
+                         help="layout of the top, the tile's staying BUILD/kieserite_tile/final.def")
     args = parser.parse_args()
 
     if args.defs:
+        if not all("=" in item for item in args.defs):
+            parser.error("--def takes LEVEL=DEF")
         levels = [tuple(item.split("=", 1)) for item in args.defs]
     else:
         levels = [(level, args.build / level / "final.def") for level in LEVELS]
+    if args.top_def:
+        levels[-1] = (LEVELS[-1], args.top_def)
 
     failures = 0
     try:

@@ -48,7 +48,8 @@ def channel_length(segments, west_edge, east_edge, units):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     repo = Path(__file__).resolve().parent.parent
-    parser.add_argument("--def", dest="def_path", type=Path, default=repo / "build" / "kieserite" / "final.def")
+    parser.add_argument("--def", "--top-def", dest="def_path", type=Path,
+                        default=repo / "build" / "kieserite" / "final.def", help="layout of the top")
     parser.add_argument("--tile-lef", type=Path, default=repo / "build" / TILE / f"{TILE}.lef")
     parser.add_argument("--lef", type=Path, help="standard-cell LEF (default: the kit's)")
     args = parser.parse_args()
