@@ -29,7 +29,7 @@ Each bench in ``tests/unit`` checks one part of the RTL against hand-worked valu
    * - ``top``
      - the asynchronous FIFO under resets of either side in mid-traffic, the stream sides (first-word marks, abort word, discard after a fabric reset), and the packet parser, configuration, loader and kernel controller
 
-``make check-units`` runs them all.
+``make check-units`` runs them all. ``tests/unit/memory_count`` checks the dropped-request count of release 1.1 on the patched memory (``make check-units-eco``). It drives the request registers, CLEAR and the feeder requests directly and compares the count and both flags in every cycle with its own model: five and eleven drops in a cycle, clashes with valid and false stores, feeder waits, CLEAR in a cycle with drops, after drops and without drops, the sums 245 + 11, 250 + 11 and 255 + 1, core reset with drops in flight, and 5,500 cycles of random traffic. It fails on a CLEAR without its delay, on a saturation compare that is off by one, on a count without its register stage and on a CLEAR that loses the drops of its own cycle.
 
 Top-level testbench
 -------------------
@@ -72,6 +72,21 @@ Every run also checks, at each fabric edge after reset, that ``m_axis_tvalid``, 
 
 The ``workload`` run is the sustained run: it gives sign-off the activity for power and the figures ``bench_fir_mul_per_cycle`` and ``bench_fir_alu_per_cycle``.
 
+Release 1.1
+-----------
+
+The testbench of release 1.1 is the release 1.0 bench with ``eco/tb.patch`` applied, which make writes to ``build/eco/src/tb``. The patch adds the dropped-request count to the bench's model and to every comparison of status word 1, so all eleven runs of release 1.0 also check the count, and it adds one run. The twelve runs take about 7 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``drops``
+     - One kernel with six tiles on one bank in a cycle (5 drops), three tiles clashing in a cycle, all six clashing while five of their stores lose (11), a load against two stores on one bank and a clash behind a false store (22 drops), then a second run without CLEAR (44). The count is compared with the model after every completion and STATUS_REQ. A kernel of 5 drops a cycle then saturates it at 255, where it stays through 300 more drops, through exactly one drop at 255 and through a sum of exactly 256 (245 + 11). CLEAR takes it to 0, and drops after it count from 0. Core reset in the middle of a dropping kernel clears both flags, their fields and the count, read by a STATUS_REQ in the first cycle after the reset ends. Two tile requests dropped in the same first cycle, after CLEAR and after core reset, record the lower tile and count both. A fabric reset keeps the count.
+
+The bench cannot place a CLEAR on a given core cycle, so the cycle in which a drop is counted and the cycle in which CLEAR acts on the count are checked by ``tests/unit/memory_count`` alone (design review R20). In the first cycle after a core reset no slot is loaded, so the request in that cycle is a STATUS_REQ, and the first tile request follows in cycle 0 of the next kernel.
+
 What the runs leave unchecked
 -----------------------------
 
@@ -82,4 +97,6 @@ Sign-off's mutation check draws a few faults that no run catches, because no por
 - the tile's running parameter set loaded in other cycles than the START beat's: the parameters of a queued or running slot cannot be written, so the copy holds the same values from the cycle after the START beat on, before the kernel starts,
 - the tile's stop countdown without a reset, which the first START or STOP beat loads before it is used.
 
-The bench avoids two tile requests dropped in the same first cycle, and it does not check that core reset clears the clash flag. Scan ports are held at zero in every run; the scan chains are checked by ``scripts/scan_shift`` on the routed netlists.
+Release 1.0's bench avoids two tile requests dropped in the same first cycle, and it does not check that core reset clears the clash flag; the ``drops`` run of release 1.1 checks both. Sign-off's mutants on the patched RTL leave three alive, of the kinds above: a second synchronizer stage without its reset, the egress feeder's base register loaded while it is not armed, and the tile's start event without its reset. Scan ports are held at zero in every run; the scan chains are checked by ``scripts/scan_shift`` on the routed netlists.
+
+The four-state runs ``core_reset`` and ``fabric_reset`` on the routed netlists (``make check-xprop-eco``) do not show a flop without a reset as unknown when its input is known within a few cycles: with the reset taken off both stages of the interrupt synchronizer, ``core_reset`` still passed, since the bench reads ``irq_done`` only after 8 fabric cycles, and ``fabric_reset`` failed on its value rather than as an unknown.
