@@ -41,7 +41,7 @@ Structure
 
 The top receives words on ``s_axis`` into a 16-word asynchronous FIFO. The stream side marks the first word of each packet. On the core side the packet parser sends data packets to the ingress feeder and executes configuration packets: context words go to the four context banks, loop parameters travel over the configuration chain into the tiles, and START commands queue a kernel slot. The kernel controller takes a queued slot, lets the loader copy its 480 context words into the tiles over the chain, starts the tiles with a countdown so that all six start in the same cycle, stops them after the run length, waits for the pipelines to drain and sends a status packet. The egress feeder and the status packets share a second asynchronous FIFO to ``m_axis``.
 
-Each tile holds two PEs, the tile's context counter, one stage of the configuration chain, the per-slot parameter registers and the feedthroughs. PE (0, c) is the load-store PE, with a load and a store address generator and the tile's request register. The eight data banks sit behind an 8 x 8 crossbar with fixed priority: tiles 0 to 5, then the ingress and egress feeders.
+Each tile holds two PEs, the tile's context counter, one stage of the configuration chain, the per-slot parameter registers and the feedthroughs. PE (0, c) is the load-store PE, with a load and a store address generator and the tile's request register. The eight data banks sit behind an 8 x 8 crossbar with fixed priority: tiles 0 to 5, then the ingress and egress feeders. From release 1.1 the crossbar also counts the dropped tile requests for the status. The drops, clashes and CLEAR of a cycle are registered and added to the count in the next cycle, which keeps the adder off the grant path that sets the flags.
 
 Load-store ports are carried to the top through the tiles to the west of them, as plain wires. Every tile drives its own request into slot 0 of its west request port and shifts the requests arriving on its east port up by one slot, so all six copies share one pinout and need no tile number. Load data returns the same way in the other direction.
 

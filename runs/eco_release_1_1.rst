@@ -1,7 +1,7 @@
 Release 1.1: the dropped-request count as an ECO on the routed top
 ==================================================================
 
-Runs E1 to E5; ``make eco`` (``scripts/eco_patch.py``, ``flow/eco/top.tcl``, then the top's own ``flow/top/finish.tcl``) on release 1.0's routed top, ``build/kieserite/final.odb`` with its extraction at both corners.
+Runs E1 to E6; ``make eco`` (``scripts/eco_patch.py``, ``flow/eco/top.tcl``, then the top's own ``flow/top/finish.tcl``) on release 1.0's routed top, ``build/kieserite/final.odb`` with its extraction at both corners.
 
 Release 1.1 adds the dropped-request count to status word 1. The RTL change is ``eco/rtl.patch``: in the memory, 21 registers (the count, the drops and clashes of the cycle before and a delayed CLEAR) and the count's adder, and in the status builder one field. The tiles, their views, every pin and the outline stay as in release 1.0.
 
@@ -66,11 +66,28 @@ E3 met setup (+0.209 ns routed) with 22 slew and 4 fanout misses, which a repair
      - 322 / 220
      - +0.139 / +0.032, 1 fanout
      - 12 cells
-     - +0.323 / +0.032
+     - +0.323 / +0.032; 3 start cells moved
+   * - E6
+     - 322 / 220
+     - +0.139 / +0.032, 1 fanout
+     - 1 buffer
+     - +0.139 / +0.032
+
+E5 repaired setup up to 0.3 ns and resized three cells of the start, which legalization then moved by a site. Sign-off's frozen check failed on them::
+
+    fail placement: 3 changes: _27636_ (was 1090.08 457.38 R0, is 1090.56 457.38 R0), rebuffer448 (...), rebuffer450 (...)
+
+In E6 the start's cells are locked and untouchable through the repair, and setup is repaired only below 0.1 ns. With the cells held, a repair to 0.3 ns had taken 99 buffers, which the goal of 400 added cells does not allow. E6 is the ECO of release 1.1. Its sign-off figures::
+
+    frozen: cells_added=323 cells_removed=220 cells_resized=0 cells_moved=0 nets_rerouted=1072
+    slack: setup_slack_func_slow_1p08V_125C_ns=0.23995 hold_slack_func_fast_1p32V_m40C_ns=0.031981
+    SIGNOFF PASS kieserite-eco: 32 passed; not applicable: faults, record
+
+The incremental global route of E6 left 21 gcell edges over the adjusted capacity, each with free tracks, and the detailed route had no violation.
 
 Flow figures, setup at the slow corner and hold at the fast one, with the stage's own extraction. Release 1.0's top had +0.410 / +0.032 ns in the same timer.
 
 What failed or went unchecked
 -----------------------------
 
-E1 stopped when fillers were put back over cells that the repair had added, and E1 and E2 missed setup. E4's netlist was not proved equal to the RTL before E5 replaced it, so whether its buffers changed the function is not known. The estimate came after the first runs, as said above.
+E1 stopped when fillers were put back over cells that the repair had added, and E1 and E2 missed setup. E4's netlist was not proved equal to the RTL before E5 replaced it, so whether its buffers changed the function is not known. The estimate came after the first runs, as said above. The new flops hang on clock leaves with room below the fanout limit, and the latest register of the top now sees the clock at 2.400 ns instead of 2.322 ns at the slow corner, so the skew of the whole design grows from 0.211 to 0.289 ns, within the limit of 0.5 ns.

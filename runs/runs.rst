@@ -186,3 +186,63 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - 407,977 um2, 55.5% of the free rows (62.1% of the west region, ``scripts/check_floorplan.py``)
      - ``eco_stage.rst``, ``signoff_release.rst``
+   * - E1
+     - ECO top
+     - functional ECO, count in the crossbar cycle, routed and repaired
+     - -2.068 routed, -0.511 repaired
+     - -91.9 routed
+     - +0.033
+     - -
+     - 0
+     - fill step failed
+     - ``eco_release_1_1.rst``
+   * - E2
+     - ECO top
+     - count registered a cycle later, routed and repaired
+     - -1.475 routed, -0.647 repaired
+     - -48.9 routed
+     - +0.032
+     - -
+     - 0
+     - -
+     - ``eco_release_1_1.rst``
+   * - E3
+     - ECO top
+     - copies at most 3 levels later, final
+     - +0.209 (sign-off +0.292)
+     - 0
+     - +0.032 (sign-off +0.032)
+     - -
+     - 0
+     - 410,639 um2
+     - ``eco_release_1_1.rst``
+   * - E4
+     - ECO top
+     - setup repaired to 0.3 ns, final
+     - +0.300
+     - 0
+     - +0.032
+     - -
+     - 0
+     - -
+     - ``eco_release_1_1.rst``
+   * - E5
+     - ECO top
+     - full copies replaced by gate copies, final
+     - +0.323
+     - 0
+     - +0.032
+     - -
+     - 0
+     - 3 start cells moved
+     - ``eco_release_1_1.rst``
+   * - E6
+     - ECO top
+     - start cells held through the repair, final
+     - +0.139 (sign-off +0.240)
+     - 0
+     - +0.032 (sign-off +0.032)
+     - 21 gcell edges over the adjusted capacity, each with free tracks
+     - 0
+     - 410,288 um2, 55.8% of the free rows
+     - ``eco_release_1_1.rst``
