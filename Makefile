@@ -538,7 +538,11 @@ $(ECO_TOP_DIR)/picture.key: $(ECO_TOP_DIR)/final.def FORCE
 $(ECO_TOP_DIR)/final.png: $(ECO_TOP_DIR)/picture.key
 	$(call draw_layout,$(ECO_TOP_DIR)/final.def,$(SRAM_LEF) $(TILE_DIR)/$(TILE).lef,$@)
 
-.PHONY: eco equiv-eco check-scan-eco
+.PHONY: eco equiv-eco check-scan-eco pictures-eco
+
+# Picture of the ECO top for the documents
+pictures-eco: $(ECO_TOP_DIR)/final.png
+	convert $< -resize 1200x doc/images/kieserite_1_1.png
 
 eco: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.png $(ECO_EXTRACTIONS)
 
