@@ -245,7 +245,7 @@ equiv-top: $(TOP_DIR)/final.odb
 .PHONY: signoff pictures
 SIGNOFF_FLAGS ?= --release
 
-signoff: layout handoff eco handoff-eco
+signoff: layout eco handoff
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	$(MAKE) check-antenna check-antenna-eco > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
@@ -327,7 +327,8 @@ pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
 # its own with that corner's parasitics, and the slow session also writes the abstract and both
 # netlists. A session for each mode writes the constraints as the timer resolved them. The checks
 # compare the abstract with the GDS, each Liberty with the flow's timing of the level at that
-# corner, and the LVS netlist with the functional one, before the manifest is written.
+# corner, and the LVS netlist with the functional one, before the manifest is written. The views of
+# release 1.1's top follow from the ECO database (handoff-eco below).
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_SCRIPTS := scripts/handoff_setup.tcl flow/common.tcl /opt/signoff/sdc.tcl
@@ -436,12 +437,17 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
 	@mv $@.next $@
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $@"
 
-.PHONY: handoff release-views
+.PHONY: handoff handoff-views release-views copy-views
 
-handoff: $(HANDOFF_DIR)/manifest.txt
+# The views of release 1.0's levels, then those of release 1.1's top
+handoff: handoff-views handoff-eco
+
+handoff-views: $(HANDOFF_DIR)/manifest.txt
 
 # Copy the text views that an integrator reads into the repository
-release-views: handoff
+release-views: copy-views release-views-eco
+
+copy-views: handoff-views
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(RELEASE_DIR)/$(level) && \
 	  cp $(call release_views,$(level),$(HANDOFF_DIR)) $(RELEASE_DIR)/$(level)/ &&) true
 
@@ -556,7 +562,8 @@ check-scan-eco: $(ECO_TOP_DIR)/final.odb
 	  --expect 0,1,2,3,4,5,6 --build $(CHECKS_DIR)/scan/eco
 
 # Hand-off views of release 1.1, from the ECO database, with release 1.0's tile views
-# Their pins and pin order must equal release 1.0's.
+# A second make writes them with the hand-off's own rules. Their pins and pin order must equal
+# release 1.0's.
 HANDOFF_ECO_DIR := $(BUILD)/handoff-1.1
 RELEASE_ECO_DIR := release/v1.1
 handoff_eco_settings = HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_LEVELS=$(TOP) HANDOFF_SOURCE_$(TOP)=$(ECO_TOP_DIR) \
@@ -564,13 +571,13 @@ handoff_eco_settings = HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_LEVELS=$(TOP) HAND
 
 .PHONY: handoff-eco release-views-eco
 
-handoff-eco: handoff $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_EXTRACTIONS)
-	$(MAKE) handoff $(handoff_eco_settings)
+handoff-eco: handoff-views $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_EXTRACTIONS)
+	$(MAKE) handoff-views $(handoff_eco_settings)
 	python3 scripts/check_same_pins.py $(HANDOFF_DIR)/$(TOP)/$(TOP).lef $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP).lef \
 	  $(HANDOFF_DIR)/$(TOP)/$(TOP)_pins.csv $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP)_pins.csv | tee $(HANDOFF_ECO_DIR)/checks/same_pins.txt
 
 release-views-eco: handoff-eco
-	$(MAKE) release-views $(handoff_eco_settings) RELEASE_DIR=$(RELEASE_ECO_DIR)
+	$(MAKE) copy-views $(handoff_eco_settings) RELEASE_DIR=$(RELEASE_ECO_DIR)
 
 # Four-state reset runs of the routed ECO top with the routed tiles and the patched testbench
 ECO_XPROP_DIR := $(CHECKS_DIR)/xprop/eco

@@ -61,7 +61,7 @@ Before it writes ``build/handoff/manifest.txt``, the hand-off compares each abst
 
 ``make release-views`` copies the LEF, Liberty, SDC and pin order files into ``release/kieserite`` and ``release/kieserite_tile``, and sign-off checks that these copies are equal to the views that ``make handoff`` has just built. The GDS, the netlists and the SPEF stay build products, which you identify by their sizes and checksums in the manifest. ``release.rst`` gives the release commit and the run that made the views.
 
-Release 1.1 changes only the top's own logic, by an ECO on the routed top of release 1.0. ``make handoff-eco`` writes its top's views in the same form into ``build/handoff-1.1/kieserite`` from the ECO's database, with release 1.0's tile views, and ``make release-views-eco`` copies the text views into ``release/v1.1/kieserite``. The tile's views are those of release 1.0. Before it passes, ``make handoff-eco`` checks that the abstract's pins (names, directions, uses and shapes) and the pin order are exactly those of release 1.0, so a floorplan built for release 1.0 takes release 1.1 unchanged. The outline, the supply pins and the port timing budgets are unchanged as well, and only the timing models' figures differ.
+Release 1.1 changes only the top's own logic, by an ECO on the routed top of release 1.0. ``make handoff`` also writes its top's views in the same form into ``build/handoff-1.1/kieserite`` from the ECO's database, with release 1.0's tile views, and ``make release-views`` copies the text views into ``release/v1.1/kieserite``. The tile's views are those of release 1.0. Before it passes, the hand-off checks that the abstract's pins (names, directions, uses and shapes) and the pin order are exactly those of release 1.0, so a floorplan built for release 1.0 takes release 1.1 unchanged. The outline, the supply pins and the port timing budgets are unchanged as well, and only the timing models' figures differ.
 
 Outline and placement
 ---------------------

@@ -21,6 +21,13 @@ proc note {line} {
   close $channel
 }
 
+# Note setup and hold at both corners
+proc note_slacks {title} {
+  note [format "%s: setup %.3f ns (slow) %.3f ns (fast), hold %.3f ns (slow) %.3f ns (fast)" $title \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -max -corner fast] \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+}
+
 read_corners [list $tile_dir/$tile_design.lef $sram_dir/lef/$sram_cell.lef] \
   [list $tile_dir/${tile_design}_slow.lib $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib] \
   [list $tile_dir/${tile_design}_fast.lib $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
@@ -38,6 +45,7 @@ foreach corner {slow fast} {
 }
 report_stage functional_eco_before
 eco_violations $report before
+note_slacks "start"
 
 # Note every cell's master and place
 array set before {}
@@ -224,6 +232,7 @@ set setup_target [env_or ECO_SETUP_TARGET 0.1]
 read_corner_parasitics $results_dir functional_eco_routed $sdc_file
 report_stage functional_eco_routed
 set failing [eco_violations $report routed]
+note_slacks "routed"
 set short [expr {[sta::worst_slack -max -corner slow] < $setup_target}]
 if {$failing > 0 || $short} {
   array set routed {}
@@ -297,7 +306,34 @@ if {$failing > 0 || $short} {
   read_corner_parasitics $results_dir functional_eco_repaired $sdc_file
   report_stage functional_eco_repaired
   eco_violations $report repaired
+  note_slacks "repaired"
 }
+
+# Count what the ECO changed against the start
+set added 0
+set resized 0
+set moved 0
+set present {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    incr added
+    continue
+  }
+  dict set present $name 1
+  if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[lindex $before($name) 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed 0
+foreach name [array names before] {
+  if {![dict exists $present $name] && ![string match sg13g2_fill_* [lindex $before($name) 0]]} {
+    incr removed
+  }
+}
+note "change: $added cells added, $removed removed, $resized resized, $moved moved, [dict size $rerouted] nets routed again (fillers not counted)"
 
 # Put back every filler that no new, resized or moved cell covers, and fill the rest of the rows
 set changed_boxes {}
