@@ -1,10 +1,81 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Kieserite-CGRA is commit ``7e63c67``, tagged ``v1.1``. It adds the dropped-request count to status word 1 bits 31:24 (``interface.rst``, Changes in release 1.1) and is otherwise release 1.0. The change is an ECO on a frozen design: release 1.0's RTL and testbench stay as they are, so that ``make`` still rebuilds release 1.0 and ``make signoff`` still signs it off, and the RTL and testbench changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies under ``build/eco/src``. The layout is a functional ECO on release 1.0's routed top (``runs/eco_release_1_1.rst``). One ``make signoff`` from a clean checkout of that commit rebuilt release 1.0, applied the ECO and gave SIGNOFF PASS for ``kieserite_tile``, ``kieserite`` and ``kieserite-eco`` under ``signoff run --release``, and passed every check of the project's own on both tops, in 92 minutes (``runs/signoff_release_1_1.rst``). Commits after it change only ``README.rst``, ``doc/`` and ``runs/``.
+
+What changed
+~~~~~~~~~~~~
+
+- Status word 1 bits 31:24 count the tile requests dropped since core reset or CLEAR, by crossbar conflicts and by clashes together, up to 11 in a cycle and saturating at 255. They read 0 in release 1.0, and every other field is unchanged.
+- The memory gains 21 registers: the count, the drops and clashes of the cycle before and a delayed CLEAR. A drop is counted one clock edge after its flag.
+- The testbench gains the run ``drops`` and checks the count in every status packet of every run. The unit bench ``tests/unit/memory_count`` checks the count in every cycle. The reference model counts drops and has a core reset.
+- The ECO top adds 323 cells, removes 220 and moves none of release 1.0's cells; 1,072 nets are routed again. Its pins, pin order, outline and clock tree are release 1.0's, with 21 flops more on the tree.
+
+Views
+~~~~~
+
+The text views of the ECO top are committed in ``release/v1.1/kieserite`` and are those that ``make handoff`` writes into ``build/handoff-1.1``: the LEF, Liberty at the slow, typical and fast corners, SDC of each mode and the pin order. Their pins and pin order are exactly release 1.0's (``scripts/check_same_pins.py``). The tile's views are release 1.0's, in ``release/kieserite_tile``. The GDS, the netlists and the SPEF files of the ECO top are build products in ``build/handoff-1.1/kieserite``.
+
+Targets
+~~~~~~~
+
+Every figure below comes from the release run of release 1.1, on the ECO top with release 1.0's tiles. The tile's own figures are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Release 1.0
+   * - Setup at the slow corner, hold at both (sign-off, top)
+     - +0.240 ns; +0.032 ns fast, +0.189 ns slow
+     - +0.412 ns; +0.032 ns fast, +0.189 ns slow
+   * - Flat timing with six extracted tiles
+     - setup +0.100 ns; hold +0.032 ns fast, +0.189 ns slow
+     - the same
+   * - Core-clock skew, flat
+     - 0.289 ns slow, 0.126 ns fast
+     - 0.211 ns slow, 0.090 ns fast
+   * - Hold buffers (top)
+     - 0.796%
+     - 0.800%
+   * - Utilization of the top's free rows; its west region
+     - 55.8%; 62.4%
+     - 55.5%; 62.1%
+   * - Static IR drop of the top, VDD and VSS
+     - 0.158%, 0.152%
+     - 0.158%, 0.149%
+   * - Current density, worst segment of the top
+     - 0.176 of its limit
+     - 0.176 of its limit
+   * - Placed cells of the top; synthesized
+     - 24,176; 17,107 in the resynthesized patched netlist
+     - 24,073; 17,102
+   * - Power on the FIR workload, all levels
+     - 129.2 mW
+     - 128.9 mW
+   * - Mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+What stays open in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The estimate of the ECO's figures was written after its first two trial runs, not before them (``runs/eco_release_1_1.rst``).
+- The testbench cannot place a CLEAR on a given core cycle, so the cycle in which the count takes a drop and the one in which CLEAR acts on it are checked only by the unit bench.
+- The core-clock skew grew from 0.211 to 0.289 ns at the slow corner, because the new flops hang on clock leaves with room below the fanout limit rather than on a balanced branch.
+- The points that release 1.0 leaves open below hold for release 1.1 as well.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Kieserite-CGRA is commit ``1482943``, tagged ``v1.0``. It holds the RTL and testbench, the constraints, the layout flow of both levels with its ECO stage, the sign-off configuration and the hand-off text views in ``release/``. One ``make signoff`` from a clean checkout of that commit, which took 43 minutes, rebuilt both levels to GDS and their hand-off views, gave SIGNOFF PASS for ``kieserite_tile`` (30 checks) and ``kieserite`` (32 checks) under ``signoff run --release``, with every recorded figure equal to ``runs/signoff.csv``, and passed every check of the project's own (``runs/signoff_release.rst``).
 
 Contents
---------
+~~~~~~~~
 
 The text views that you read are committed in ``release/kieserite`` and ``release/kieserite_tile``, each marked as generated by ``make handoff``. Sign-off's rebuilt check proved them equal to the ones that the release run built.
 
@@ -73,7 +144,7 @@ The GDS, the netlists and the SPEF files are build products of ``make handoff`` 
      - ``5bfa56097eea95924861e0aed85ccf0a3a341b5e3f16cb345d93920aa61bf42b``
 
 Targets
--------
+~~~~~~~
 
 Every figure below comes from the release run.
 
@@ -124,7 +195,7 @@ Every figure below comes from the release run.
      - sign-off's routing check; ``scripts/check_floorplan.py``
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 ``signoff/pending`` is empty. These points are known and written down:
 
@@ -135,7 +206,7 @@ What stays open
 - The top's fast timing model takes the SRAM's fast library, which the kit gives at -55 C.
 
 Known limits of the design
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A schedule must keep two tile requests off one bank in one cycle. The hardware serves the lower tile, drops the other request (a dropped load returns zero) and sets the conflict flag with the bank and requester of the first drop.
 - A schedule must not place a load in the cycle after a store of the same load-store PE. The store is written, the load returns zero and the clash flag records the first tile.
