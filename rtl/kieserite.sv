@@ -345,6 +345,7 @@ module kieserite (
   logic [2:0]                  conflict_requester;
   logic                        clash;
   logic [2:0]                  clash_tile;
+  logic [7:0]                  drop_count;
   logic [15:0]                 feeder_wait_count;
   logic                        egress_data_valid;
   logic [31:0]                 egress_data_word;
@@ -371,6 +372,7 @@ module kieserite (
     .conflict_requester (conflict_requester),
     .clash              (clash),
     .clash_tile         (clash_tile),
+    .drop_count         (drop_count),
     .feeder_wait_count  (feeder_wait_count)
   );
 
@@ -457,6 +459,7 @@ module kieserite (
     .not_loaded_flag    (not_loaded_flag),
     .clash              (clash),
     .clash_tile         (clash_tile),
+    .drop_count         (drop_count),
     .feeder_wait_count  (feeder_wait_count),
     .discard_count      (discard_count),
     .pkt_valid          (status_valid),

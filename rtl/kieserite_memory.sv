@@ -24,6 +24,7 @@ module kieserite_memory #(
   output wire [2:0]              conflict_requester,
   output wire                    clash,
   output wire [2:0]              clash_tile,
+  output wire [7:0]              drop_count,
   output wire [15:0]             feeder_wait_count
 );
 
@@ -317,6 +318,51 @@ module kieserite_memory #(
 
   assign clash = clash_q;
   assign clash_tile = clash_tile_q;
+
+  // Count the dropped tile requests, saturating
+  // The drops of a cycle are registered and added in the next cycle, which keeps the count off the
+  // grant path. The clear is delayed with them. A clash bit stands for a load that its load-store
+  // unit dropped, so a store that carries one and also loses its bank counts twice.
+  logic [TILES-1:0] dropped_q;
+  logic [TILES-1:0] clashed_q;
+  logic             clear_q;
+  logic [7:0]       drop_count_q;
+  logic [7:0]       drop_base;
+  logic [3:0]       drop_number;
+  logic [8:0]       drop_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_q <= '0;
+      clashed_q <= '0;
+      clear_q <= 1'b0;
+    end else begin
+      dropped_q <= dropped;
+      clashed_q <= clashed;
+      clear_q <= clear;
+    end
+  end
+
+  always_comb begin
+    drop_number = '0;
+    for (int k = 0; k < TILES; k++) begin
+      drop_number = drop_number + 4'(dropped_q[k]) + 4'(clashed_q[k]);
+    end
+    drop_base = clear_q ? 8'd0 : drop_count_q;
+    drop_sum = {1'b0, drop_base} + 9'(drop_number);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count_q <= '0;
+    end else if (drop_sum[8]) begin
+      drop_count_q <= 8'hFF;
+    end else begin
+      drop_count_q <= drop_sum[7:0];
+    end
+  end
+
+  assign drop_count = drop_count_q;
 
   // Count feeder wait cycles, saturating
   logic [15:0] wait_count_q;

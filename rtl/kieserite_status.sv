@@ -22,6 +22,7 @@ module kieserite_status (
   input  wire         not_loaded_flag,
   input  wire         clash,
   input  wire  [2:0]  clash_tile,
+  input  wire  [7:0]  drop_count,
   input  wire  [15:0] feeder_wait_count,
   input  wire  [15:0] discard_count,
   output wire         pkt_valid,
@@ -77,7 +78,7 @@ module kieserite_status (
   always_comb begin
     case (word_index)
       2'd0: pkt_data = {4'hA, 3'b0, slot, number, 7'b0, answer, 8'b0};
-      2'd1: pkt_data = {13'b0, clash_tile, 2'b0, clash, not_loaded_flag, feeder_busy_flag, slot_busy_flag,
+      2'd1: pkt_data = {drop_count, 5'b0, clash_tile, 2'b0, clash, not_loaded_flag, feeder_busy_flag, slot_busy_flag,
                         bad_command_flag, framing_flag, 1'b0, conflict_requester, conflict_bank, conflict};
       default: pkt_data = {discard_count, feeder_wait_count};
     endcase

@@ -370,6 +370,9 @@ package kieserite_tb_pkg;
     int conflict_bank;
     int conflict_requester;
     int dropped;
+    int drop_count;
+    int kernel_dropped;
+    int kernel_clashes;
     bit clash;
     int clash_tile;
     bit ambiguous;
@@ -413,6 +416,7 @@ package kieserite_tb_pkg;
       conflict_bank = 0;
       conflict_requester = 0;
       dropped = 0;
+      drop_count = 0;
       clash = 0;
       clash_tile = 0;
       ambiguous = 0;
@@ -430,6 +434,11 @@ package kieserite_tb_pkg;
         memory[(h >> 1) & 2047][31:16] = value;
       else
         memory[(h >> 1) & 2047][15:0] = value;
+    endfunction
+
+    // Add one drop to the count, which stops at 255
+    function void count_drop();
+      if (drop_count < 255) drop_count++;
     endfunction
 
     function void note_ambiguity(string text);
@@ -503,6 +512,8 @@ package kieserite_tb_pkg;
         store_issued_last[c] = 0;
       end
       first_drop_cycle = -1;
+      kernel_dropped = 0;
+      kernel_clashes = 0;
 
       for (int t = 0; t < k.run_length + 8; t++) begin
         bit running;
@@ -650,6 +661,8 @@ package kieserite_tb_pkg;
             if (e.ld_en) begin
               if (store_issued_last[c]) begin
                 returns.push_back('{cycle: t + 4, tile: c, data: 16'h0000});
+                kernel_clashes++;
+                count_drop();
                 if (!clash) begin
                   clash = 1;
                   clash_tile = c;
@@ -679,7 +692,6 @@ package kieserite_tb_pkg;
         // Serve the crossbar cycle t, lowest requester first on each bank
         begin
           int winner [8];
-          int count_this;
           for (int bank = 0; bank < 8; bank++)
             winner[bank] = -1;
           for (int i = 0; i < requests.size(); i++)
@@ -688,7 +700,6 @@ package kieserite_tb_pkg;
               bank = (requests[i].address >> 1) & 7;
               if (winner[bank] < 0 || requests[i].tile < requests[winner[bank]].tile) winner[bank] = i;
             end
-          count_this = 0;
           for (int i = 0; i < requests.size(); i++)
             if (requests[i].cycle == t) begin
               int bank;
@@ -704,9 +715,12 @@ package kieserite_tb_pkg;
                   returns.push_back('{cycle: t + 3, tile: requests[i].tile, data: read_half(requests[i].address)});
               end else begin
                 dropped++;
-                count_this++;
+                kernel_dropped++;
+                count_drop();
                 if (!requests[i].store) returns.push_back('{cycle: t + 3, tile: requests[i].tile, data: 16'h0000});
-                if (!conflict) begin
+
+                // Record the lowest tile of the first cycle with a drop
+                if (!conflict || (t == first_drop_cycle && requests[i].tile < conflict_requester)) begin
                   conflict = 1;
                   conflict_bank = bank;
                   conflict_requester = requests[i].tile;
@@ -714,8 +728,6 @@ package kieserite_tb_pkg;
                 end
               end
             end
-          if (t == first_drop_cycle && count_this > 1)
-            note_ambiguity($sformatf("%0d requests dropped in the first conflict cycle %0d", count_this, t));
           for (int i = requests.size() - 1; i >= 0; i--)
             if (requests[i].cycle == t) requests.delete(i);
         end

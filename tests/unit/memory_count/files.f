@@ -1,6 +1,6 @@
 +define+FUNCTIONAL
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-build/eco/src/rtl/kieserite_sram.sv
-build/eco/src/rtl/kieserite_memory.sv
+rtl/kieserite_sram.sv
+rtl/kieserite_memory.sv
 tests/unit/memory_count/tb_memory_count.sv
