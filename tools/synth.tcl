@@ -23,6 +23,15 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs $::env(RESET_INPUTS)
 
+# Gate the clocks of registers with an enable
+# Each gate is the kit's gate with a test enable, which synthesis ties low and the
+# scan step moves onto scan_en. At most eight registers stand behind a gate, the
+# library's fanout limit, so the clock tree needs no buffer behind it. The link
+# and result registers of the PEs and the context selects launch the tile's
+# tightest paths and are written in most cycles, so they keep their multiplexers.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 3 -max_bits 8 \
+  -except {*alu_reg* *route_reg* *product_reg* *select_ls* *.select*}
+
 # Read the RTL
 set boxes {}
 foreach box $::env(BLACKBOXES) {
@@ -41,6 +50,7 @@ set_clock_latency 0 [all_clocks]
 
 # Build
 synthesize -effort high -stages $results/stages
+write_hints $results/hints
 
 # Write the netlist and reports
 puts "synthesis: [llength [get_cells -quiet -filter {ref_name == sg13g2_slgcp_1}]] clock gates in the netlist"
