@@ -121,6 +121,7 @@ module kieserite (
   );
 
   kieserite_async_fifo #(.WIDTH(35)) u_fifo_in (
+    .test_mode (test_mode),
     .wr_clk   (fabric_clk),
     .wr_rst_n (stream_rst_n),
     .wr_valid (stream_in_valid),
@@ -220,6 +221,7 @@ module kieserite (
   kieserite_config u_config (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .cmd_valid         (cmd_valid),
     .cmd_data          (cmd_data),
     .cmd_header        (cmd_header),
@@ -485,6 +487,7 @@ module kieserite (
   );
 
   kieserite_async_fifo #(.WIDTH(35)) u_fifo_out (
+    .test_mode (test_mode),
     .wr_clk   (clk),
     .wr_rst_n (core_rst_n),
     .wr_valid (egress_valid),

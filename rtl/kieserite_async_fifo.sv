@@ -5,6 +5,7 @@
 module kieserite_async_fifo #(
   parameter int WIDTH = 35
 ) (
+  input  wire             test_mode,
   input  wire             wr_clk,
   input  wire             wr_rst_n,
   input  wire             wr_valid,
@@ -125,12 +126,21 @@ module kieserite_async_fifo #(
 
   // Storage
   // The entries have no reset. A reset of the write side then leaves the words that the read side
-  // may still take before it sees the reset intact.
+  // may still take before it sees the reset intact. Each entry is clocked only in the cycle that
+  // writes it, through a gate that test_mode holds open.
   logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_bin[PTR-2:0]] <= wr_data;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    kieserite_clock_gate u_gate (
+      .clk       (wr_clk),
+      .enable    (wr_push && (wr_bin[PTR-2:0] == (PTR-1)'(e))),
+      .test_en   (test_mode),
+      .gated_clk (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      storage[e] <= wr_data;
     end
   end
 

@@ -5,6 +5,7 @@
 module kieserite_config (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
   input  wire         cmd_valid,
   input  wire [31:0]  cmd_data,
   input  wire         cmd_header,
@@ -333,13 +334,24 @@ module kieserite_config (
   assign param_store = payload_ok && packet_code == OP_PARAM_WRITE
                     && param_index < 7'(PARAMS) && param_tile < 3'd6;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < PARAMS; entry++) begin
+  // Clock each parameter only in the cycle that writes it
+  // The gates hold the parameters still through a kernel run; test_mode holds them open.
+  logic [PARAMS-1:0] param_clk;
+
+  for (genvar entry = 0; entry < PARAMS; entry++) begin : g_param
+    kieserite_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (param_store && param_index[4:0] == 5'(entry)),
+      .test_en   (test_mode),
+      .gated_clk (param_clk[entry])
+    );
+
+    always_ff @(posedge param_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
         param_value[entry] <= '0;
+      end else begin
+        param_value[entry] <= cmd_data[15:0];
       end
-    end else if (param_store) begin
-      param_value[param_index[4:0]] <= cmd_data[15:0];
     end
   end
 
