@@ -188,11 +188,11 @@ FORCE:
 SIGNOFF ?= signoff
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: ci check-model check-units check-function check-early check-floorplan check-flow check-scan
+.PHONY: ci check-model check-units check-function check-early check-floorplan check-flow check-spares check-scan
 .PHONY: equiv equiv-tile equiv-top
 
-ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow equiv check-scan \
-  check-units-eco check-function-eco eco-layout check-flow-eco equiv-eco check-xprop-eco
+ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow check-spares equiv \
+  check-scan
 
 check-model:
 	python3 model/test_model.py
@@ -203,6 +203,7 @@ check-units:
 	$(MAKE) -C tests/unit/tile sim
 	$(MAKE) -C tests/unit/memory sim
 	$(MAKE) -C tests/unit/top sim
+	$(MAKE) -C tests/unit/memory_count sim
 
 check-function:
 	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants --out $(CHECKS_DIR)/function/$(TILE) -j $(THREADS)
@@ -215,6 +216,15 @@ check-early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 check-floorplan: $(TILE_DIR)/7_eco.odb $(TOP_DIR)/7_eco.odb
 	python3 scripts/check_floorplan.py tile $(TILE_DIR)/7_eco.def
 	python3 scripts/check_floorplan.py top $(TOP_DIR)/7_eco.def --tile-lef $(TILE_DIR)/$(TILE).lef
+
+# Spare-cell groups of both routed levels: the mix, the ties, the count, the area and the reach
+SPARE_GROUPS_$(TILE) := 36
+SPARE_GROUPS_$(TOP) := 34
+
+check-spares: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	python3 scripts/spare_cells.py $(TILE_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --min-groups $(SPARE_GROUPS_$(TILE))
+	python3 scripts/spare_cells.py $(TOP_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LEF) \
+	  --lef $(TILE_DIR)/$(TILE).lef --min-groups $(SPARE_GROUPS_$(TOP))
 
 check-flow: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	python3 scripts/check_flow.py $(TILE) $(TILE_DIR)/reports
@@ -237,24 +247,41 @@ equiv-tile: $(TILE_DIR)/final.odb
 equiv-top: $(TOP_DIR)/final.odb
 	$(call prove_equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/$(TOP))
 
+# Equivalence of the routed netlists with release 1.1's RTL
+# Release 1.2 changes only how registers are clocked, so each routed netlist must equal release
+# 1.1's RTL in mission mode, with test_mode, which opens every clock gate, held low. That RTL is
+# release 1.1's commit with its ECO patch applied.
+.PHONY: equiv-release
+RELEASE_1_1_COMMIT := 7e63c67
+RELEASE_1_1_DIR := $(BUILD)/release_1_1
+
+$(RELEASE_1_1_DIR)/applied:
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1_COMMIT) rtl eco | tar -x -C $(RELEASE_1_1_DIR)
+	patch -p1 -s -d $(RELEASE_1_1_DIR) < $(RELEASE_1_1_DIR)/eco/rtl.patch
+	@touch $@
+
+equiv-release: EQUIVALENCE_JOB = tools/equivalence/$(1)_release.yaml
+equiv-release: $(RELEASE_1_1_DIR)/applied $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	$(call prove_equivalence,$(TILE),$(TILE_RTL:rtl/%=$(RELEASE_1_1_DIR)/rtl/%),$(TILE_DIR)/final.v,$(TILE_LIBS),$(TILE_BLACKBOXES),$(BUILD)/equiv/release_1_1/$(TILE))
+	$(call prove_equivalence,$(TOP),$(TOP_RTL:rtl/%=$(RELEASE_1_1_DIR)/rtl/%),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/release_1_1/$(TOP))
+
 # Sign-off
-# Every level from its sources to GDS and its hand-off views, release 1.0 and the ECO of release 1.1,
-# then the sign-off command on the tile, the top and the ECO top with the release bars, and the
-# project's own checks on each. The antenna deck runs beside the sign-off runs, since it takes
+# Both levels from their sources to GDS and their hand-off views, then the sign-off command on the
+# tile and the top with the release bars, and the project's own checks. The antenna deck runs beside the sign-off runs, since it takes
 # longest. Each step runs even when an earlier one fails; the target fails at the end.
 .PHONY: signoff pictures
 SIGNOFF_FLAGS ?= --release
 
-signoff: layout eco handoff
+signoff: layout handoff
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(MAKE) check-antenna check-antenna-eco > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
+	$(MAKE) check-antenna > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
-	$(MAKE) -k check-floorplan check-flow check-scan equiv check-levels check-xprop check-current || status=1; \
-	$(MAKE) -k check-floorplan-eco check-flow-eco check-scan-eco equiv-eco check-levels-eco check-xprop-eco \
-	  check-current-eco || status=1; \
+	$(MAKE) -k check-floorplan check-flow check-spares check-scan equiv check-levels check-xprop check-xprop-netlist \
+	  check-current || status=1; \
 	wait $$antenna || status=1; \
 	cat $(CHECKS_DIR)/antenna.log; \
 	exit $$status
@@ -334,7 +361,7 @@ HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_SCRIPTS := scripts/handoff_setup.tcl flow/common.tcl /opt/signoff/sdc.tcl
 HANDOFF_LEVELS ?= $(TILE) $(TOP)
 MODES := func shift
-RELEASE_DIR ?= release
+RELEASE_DIR ?= release/v1.2
 
 # Liberty of the cells, the SRAM and the tile at each corner
 CELL_LIB_slow := $(SLOW_LIB)
@@ -439,13 +466,23 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
 
 .PHONY: handoff handoff-views release-views copy-views
 
-# The views of release 1.0's levels, then those of release 1.1's top
-handoff: handoff-views handoff-eco
+# The views of both levels, with their pins and pin order held to release 1.1's
+handoff: handoff-views check-same-pins
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
 
+# Pins and pin order of each level against release 1.1's views, whose tile is release 1.0's
+.PHONY: check-same-pins
+SAME_PINS_REFERENCE_$(TILE) := release/v1.0/$(TILE)
+SAME_PINS_REFERENCE_$(TOP) := release/v1.1/$(TOP)
+
+check-same-pins: handoff-views
+	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/check_same_pins.py $(SAME_PINS_REFERENCE_$(level))/$(level).lef \
+	  $(HANDOFF_DIR)/$(level)/$(level).lef $(SAME_PINS_REFERENCE_$(level))/$(level)_pins.csv $(HANDOFF_DIR)/$(level)/$(level)_pins.csv \
+	  | tee $(HANDOFF_CHECKS)/$(level)/same_pins.txt &&) true
+
 # Copy the text views that an integrator reads into the repository
-release-views: copy-views release-views-eco
+release-views: copy-views
 
 copy-views: handoff-views
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(RELEASE_DIR)/$(level) && \
@@ -458,9 +495,12 @@ check-xprop:
 	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=core_reset,$(CHECKS_DIR)/xprop/core_reset)
 	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=fabric_reset,$(CHECKS_DIR)/xprop/fabric_reset)
 
-# Release 1.1
-# The release 1.0 RTL and testbench stay as they are. The patches in eco/ are applied to a copy of
-# them under the build folder, which the ECO's synthesis, sign-off and checks read.
+# ECO on a routed top
+# A fix after a release is a patch of the RTL and the testbench in eco/, applied to a copy of them
+# under the build folder, and a script on the release's routed top. ECO_START_DIR names the routed
+# top that the ECO starts from, with its netlist, DEF, chains and extraction at both corners; by
+# default it is this checkout's own.
+ECO_START_DIR ?= $(TOP_DIR)
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -474,6 +514,7 @@ $(ECO_DIR)/sources.key: FORCE
 	$(call content_key,$(ECO_PATCHES) $(ECO_BASE_FILES),$(ECO_PATCHES))
 
 $(ECO_SRC)/applied: $(ECO_DIR)/sources.key
+	$(if $(ECO_PATCHES),,$(error no patch in eco/, so there is no ECO to build))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -498,8 +539,8 @@ $(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.key
 # Patch of the routed top
 # The patch copies the changed registers' cones from the patched netlist into the release 1.0 top,
 # joins the new flops to a scan chain and clock leaves, and sweeps the gates that drive nothing.
-ECO_PATCH_INPUTS := scripts/eco_patch.py scripts/liberty.py scripts/layout_reader.py $(TOP_DIR)/final.v $(TOP_DIR)/final.def \
-  $(TOP_DIR)/scan_chains.json $(ECO_TOP_DIR)/synth.v $(SLOW_LIB) $(SRAM_LEF) $(TILE_DIR)/$(TILE).lef
+ECO_PATCH_INPUTS := scripts/eco_patch.py scripts/liberty.py scripts/layout_reader.py $(ECO_START_DIR)/final.v $(ECO_START_DIR)/final.def \
+  $(ECO_START_DIR)/scan_chains.json $(ECO_TOP_DIR)/synth.v $(SLOW_LIB) $(SRAM_LEF) $(TILE_DIR)/$(TILE).lef
 
 .PHONY: eco-patch eco-layout eco-frozen
 
@@ -509,20 +550,20 @@ eco-frozen: $(ECO_TOP_DIR)/frozen.toml
 
 eco-patch: $(ECO_TOP_DIR)/patch.tcl
 
-$(ECO_TOP_DIR)/patch.key: $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/synth.v FORCE
+$(ECO_TOP_DIR)/patch.key: $(ECO_START_DIR)/final.odb $(ECO_TOP_DIR)/synth.v FORCE
 	$(call content_key,$(ECO_PATCH_INPUTS),patch)
 
 $(ECO_TOP_DIR)/patch.tcl $(ECO_TOP_DIR)/scan_chains.json $(ECO_TOP_DIR)/frozen.toml &: $(ECO_TOP_DIR)/patch.key
-	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(TOP_DIR)/final.v --old-def $(TOP_DIR)/final.def --new $(ECO_TOP_DIR)/synth.v \
+	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(ECO_START_DIR)/final.v --old-def $(ECO_START_DIR)/final.def --new $(ECO_TOP_DIR)/synth.v \
 	  --lib $(SLOW_LIB) --macro-lef $(SRAM_LEF) --macro-lef $(TILE_DIR)/$(TILE).lef \
-	  --chains $(TOP_DIR)/scan_chains.json --ignore-port 'scan_out*' \
+	  --chains $(ECO_START_DIR)/scan_chains.json --ignore-port 'scan_out*' \
 	  --out-tcl $(ECO_TOP_DIR)/patch.tcl --out-chains $(ECO_TOP_DIR)/scan_chains.json --report $(ECO_TOP_DIR)/patch.rpt \
 	  --out-frozen $(ECO_TOP_DIR)/frozen.toml
 
 # ECO stage on the routed top, then the top's own finish stage
-ECO_ENVIRONMENT := TILE_RESULTS_DIR=$(TILE_DIR) START_DIR=$(TOP_DIR) PATCH_FILE=$(ECO_TOP_DIR)/patch.tcl
-$(ECO_TOP_DIR)/eco.key: $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef
-$(eval $(call layout_stage_rules,$(ECO_TOP_DIR),eco,flow/eco/top.tcl,$(ECO_TOP_DIR)/patch.tcl,7_eco.odb,$(TOP_STAGE_INPUTS) $(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef,$(ECO_ENVIRONMENT)))
+ECO_ENVIRONMENT := TILE_RESULTS_DIR=$(TILE_DIR) START_DIR=$(ECO_START_DIR) PATCH_FILE=$(ECO_TOP_DIR)/patch.tcl
+$(ECO_TOP_DIR)/eco.key: $(ECO_START_DIR)/final_slow.spef $(ECO_START_DIR)/final_fast.spef
+$(eval $(call layout_stage_rules,$(ECO_TOP_DIR),eco,flow/eco/top.tcl,$(ECO_TOP_DIR)/patch.tcl,7_eco.odb,$(TOP_STAGE_INPUTS) $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final_slow.spef $(ECO_START_DIR)/final_fast.spef,$(ECO_ENVIRONMENT)))
 $(eval $(call layout_stage_rules,$(ECO_TOP_DIR),finish,flow/top/finish.tcl,$(ECO_TOP_DIR)/7_eco.odb,final.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
 
 eco-layout: $(ECO_TOP_DIR)/final.odb
@@ -561,47 +602,19 @@ check-scan-eco: $(ECO_TOP_DIR)/final.odb
 	  --macro-netlist $(TILE_DIR)/final.v --tile-chains $(TILE_DIR)/scan_chains.json \
 	  --expect 0,1,2,3,4,5,6 --build $(CHECKS_DIR)/scan/eco
 
-# Hand-off views of release 1.1, from the ECO database, with release 1.0's tile views
-# A second make writes them with the hand-off's own rules. Their pins and pin order must equal
-# release 1.0's.
-HANDOFF_ECO_DIR := $(BUILD)/handoff-1.1
-RELEASE_ECO_DIR := release/v1.1
-handoff_eco_settings = HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_LEVELS=$(TOP) HANDOFF_SOURCE_$(TOP)=$(ECO_TOP_DIR) \
-  HANDOFF_TILE_DIR=$(HANDOFF_DIR)/$(TILE)
+# Four-state reset runs of the routed netlists of both levels with the testbench
+NETLIST_XPROP_DIR := $(CHECKS_DIR)/xprop/netlist
+NETLIST_LIST := $(NETLIST_XPROP_DIR)/netlist.f
 
-.PHONY: handoff-eco release-views-eco
+.PHONY: check-xprop-netlist check-flow-eco
 
-handoff-eco: handoff-views $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_EXTRACTIONS)
-	$(MAKE) handoff-views $(handoff_eco_settings)
-	python3 scripts/check_same_pins.py $(HANDOFF_DIR)/$(TOP)/$(TOP).lef $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP).lef \
-	  $(HANDOFF_DIR)/$(TOP)/$(TOP)_pins.csv $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP)_pins.csv | tee $(HANDOFF_ECO_DIR)/checks/same_pins.txt
+$(NETLIST_LIST): scripts/netlist_filelist.py tb/files.f $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	python3 scripts/netlist_filelist.py --bench-list tb/files.f --tile $(TILE_DIR)/final.v \
+	  --top $(TOP_DIR)/final.v --out $@
 
-release-views-eco: handoff-eco
-	$(MAKE) copy-views $(handoff_eco_settings) RELEASE_DIR=$(RELEASE_ECO_DIR)
-
-# Four-state reset runs of the routed ECO top with the routed tiles and the patched testbench
-ECO_XPROP_DIR := $(CHECKS_DIR)/xprop/eco
-ECO_NETLIST_LIST := $(ECO_XPROP_DIR)/netlist.f
-
-.PHONY: check-xprop-eco
-
-$(ECO_NETLIST_LIST): scripts/netlist_filelist.py $(ECO_SRC)/applied $(TILE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
-	python3 scripts/netlist_filelist.py --bench-list $(ECO_SRC)/tb/files.f --tile $(TILE_DIR)/final.v \
-	  --top $(ECO_TOP_DIR)/final.v --out $@
-
-check-xprop-eco: $(ECO_NETLIST_LIST)
-	$(call simulate_four_state,kieserite_tb,$(ECO_NETLIST_LIST),+test=core_reset,$(ECO_XPROP_DIR)/core_reset)
-	$(call simulate_four_state,kieserite_tb,$(ECO_NETLIST_LIST),+test=fabric_reset,$(ECO_XPROP_DIR)/fabric_reset)
-
-# Sign-off's function checks of the patched RTL and testbench on the ECO's configuration
-.PHONY: check-function-eco check-flow-eco check-units-eco
-
-# Unit bench of the dropped-request count on the patched memory
-check-units-eco: $(ECO_SRC)/applied
-	$(MAKE) -C tests/unit/memory_count sim
-
-check-function-eco: $(ECO_SRC)/applied
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage --out $(CHECKS_DIR)/function/$(TOP)_eco -j $(THREADS)
+check-xprop-netlist: $(NETLIST_LIST)
+	$(call simulate_four_state,kieserite_tb,$(NETLIST_LIST),+test=core_reset,$(NETLIST_XPROP_DIR)/core_reset)
+	$(call simulate_four_state,kieserite_tb,$(NETLIST_LIST),+test=fabric_reset,$(NETLIST_XPROP_DIR)/fabric_reset)
 
 check-flow-eco: $(ECO_TOP_DIR)/final.odb
 	python3 scripts/check_flow.py $(TOP) $(ECO_TOP_DIR)/reports

@@ -24,6 +24,8 @@ CLASSES = [
     ("port buffers", r"(input|output|port_buffer)\d+", None),
     ("fanout and design-rule buffers", r"(fanout|load_slew|max_length)\d+", None),
     ("clock tree", r"clkbuf_\w+", None),
+    ("reset tree", r"reset_tree_\w+", None),
+    ("spare cells", r"spare_\d+_\w+", None),
     ("timing repair", r"(rebuffer|remap)\d+", None),
     ("hold buffers", r"hold\d+", None),
     ("antenna diodes", None, lambda master, kind: kind == "CORE ANTENNACELL"),

@@ -470,9 +470,14 @@ def chain_ends(layout, net):
 
 
 # 5. Scan chains
+SPARE_PREFIX = "spare_"
+
 def check_chains(layout):
     design = layout.design
-    flops = [name for name in layout.cells if "CLK" in layout.master(name).pins and "GCLK" not in layout.master(name).pins]
+    # Spare flops have every input tied and stay off the chains
+    clocked = [name for name in layout.cells if "CLK" in layout.master(name).pins and "GCLK" not in layout.master(name).pins]
+    spares = [name for name in clocked if name.startswith(SPARE_PREFIX)]
+    flops = [name for name in clocked if not name.startswith(SPARE_PREFIX)]
     scan = [name for name in flops if "SCD" in layout.master(name).pins]
     if not flops:
         raise ValueError("no flip-flops found")
@@ -520,7 +525,8 @@ def check_chains(layout):
         lengths.append(f"{index}:{kinds.count('flop')}" if own else f"{index}:{kinds.count('tile')} tile crossings")
     if len(chain_of) < len(flops):
         faults.append(f"{len(flops) - len(chain_of)} flops on no chain")
-    text = f"{len(flops)} flops, {len(scan)} scan flops, {len(chain_of)} on chains ({', '.join(lengths)})"
+    text = (f"{len(flops)} flops, {len(scan)} scan flops, {len(chain_of)} on chains ({', '.join(lengths)}), "
+            f"{len(spares)} spare flops off the chains")
     return not faults, text + (f"; {len(faults)} faults, first: {faults[0]}" if faults else "")
 
 

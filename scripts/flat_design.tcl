@@ -117,9 +117,32 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   give_up load "parasitic annotation report not parsed: $annotation"
 }
 puts "parasitics: $unannotated unannotated and $partial partially annotated drivers"
+
+# Pass over outputs on no net, such as those of spare cells, which drive no wire
+set open_outputs 0
+set lacking {}
 if {$unannotated + $partial > 0} {
   with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
-  puts [join [lrange [split $listing "\n"] 0 20] "\n"]
-  give_up load "[expr {$unannotated + $partial}] drivers lack parasitics"
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} { continue }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      give_up load "unannotated driver $name not found"
+    }
+    if {[$pin net] eq "NULL"} {
+      incr open_outputs
+    } else {
+      lappend lacking $name
+    }
+  }
+  if {$open_outputs + [llength $lacking] != $unannotated + $partial} {
+    give_up load "[expr {$unannotated + $partial}] unannotated drivers reported, [expr {$open_outputs + [llength $lacking]}] listed"
+  }
+}
+puts "parasitics: $open_outputs outputs on no net passed over"
+if {[llength $lacking] > 0} {
+  puts [join [lrange $lacking 0 20] "\n"]
+  give_up load "[llength $lacking] drivers lack parasitics"
 }
 puts "flat design loaded in [expr {[clock seconds] - $load_start}] s"

@@ -105,17 +105,27 @@ reason = "a lockup latch ends each scan chain, so that the next flop, clocked la
 
 # Hand-off views in release/, equal to the ones that make handoff has just written
 [[rebuilt]]
-committed = "release/kieserite/*.lef"
+committed = "release/v1.2/kieserite/*.lef"
 built = "build/handoff/kieserite/*.lef"
 
 [[rebuilt]]
-committed = "release/kieserite/*.lib"
+committed = "release/v1.2/kieserite/*.lib"
 built = "build/handoff/kieserite/*.lib"
 
 [[rebuilt]]
-committed = "release/kieserite/*.sdc"
+committed = "release/v1.2/kieserite/*.sdc"
 built = "build/handoff/kieserite/*.sdc"
 
 [[rebuilt]]
-committed = "release/kieserite/*.csv"
+committed = "release/v1.2/kieserite/*.csv"
 built = "build/handoff/kieserite/*.csv"
+
+# Release 1.2 goals, from the estimate in runs/release_1_2.rst
+# The top's power counts the six tiles at the tile's own figure.
+[[goal]]
+figure = "power_mw"
+max = 90.0
+
+[[goal]]
+figure = "placed_cells"
+max = 23000

@@ -118,17 +118,26 @@ reason = "a lockup latch ends each scan chain, so that the next flop, clocked la
 
 # Hand-off views in release/, equal to the ones that make handoff has just written
 [[rebuilt]]
-committed = "release/kieserite_tile/*.lef"
+committed = "release/v1.2/kieserite_tile/*.lef"
 built = "build/handoff/kieserite_tile/*.lef"
 
 [[rebuilt]]
-committed = "release/kieserite_tile/*.lib"
+committed = "release/v1.2/kieserite_tile/*.lib"
 built = "build/handoff/kieserite_tile/*.lib"
 
 [[rebuilt]]
-committed = "release/kieserite_tile/*.sdc"
+committed = "release/v1.2/kieserite_tile/*.sdc"
 built = "build/handoff/kieserite_tile/*.sdc"
 
 [[rebuilt]]
-committed = "release/kieserite_tile/*.csv"
+committed = "release/v1.2/kieserite_tile/*.csv"
 built = "build/handoff/kieserite_tile/*.csv"
+
+# Release 1.2 goals, from the estimate in runs/release_1_2.rst
+[[goal]]
+figure = "power_mw"
+max = 11.0
+
+[[goal]]
+figure = "placed_cells"
+max = 23000

@@ -209,6 +209,7 @@ proc scan_stitch {domains results_dir args} {
     -scan_in scan_in -scan_out scan_out -scan_enable scan_en
     -sync_patterns {*sync*.stage1*} -column_width 30 -max_fanout 8 -netlist 1
     -lockup_cell sg13g2_dllrq_1 -tie_cell sg13g2_tiehi -buffer_cell sg13g2_buf_2
+    -spare_pattern spare_*
   } $args]
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -217,11 +218,13 @@ proc scan_stitch {domains results_dir args} {
   file mkdir $results_dir
 
   # Sort the scan flops into clock domains
+  # Spare flops have every input tied and stay off the chains.
   set flops_of [dict create]
   set flop_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} { continue }
+    if {[string match [dict get $options -spare_pattern] [$inst getName]]} { continue }
     set clock_net [scan_pin_net $inst CLK]
     if {$clock_net eq "NULL"} {
       error "scan_stitch: [$inst getName] has no clock"

@@ -104,3 +104,53 @@ proc scan_swap {{scan_enable scan_en}} {
   puts [format "scan_swap: done after %d s" [expr {[clock seconds] - $start}]]
   return $swapped
 }
+
+# Open every clock gate in shift
+# Synthesis ties the test enable of the gates that it infers low. Each of them is
+# moved onto the scan enable, so that the registers behind it shift, and a tie cell
+# left driving nothing is removed. The RTL's own gates keep their test enable.
+proc scan_open_clock_gates {{scan_enable scan_en} {gate_master sg13g2_slgcp_1}} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  if {$enable_net eq "NULL"} {
+    error "scan_open_clock_gates: port $scan_enable has no net"
+  }
+  set opened 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_master} { continue }
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    set driver_master ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_master [[[$iterm getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$net ne "NULL" && $driver_master ne "sg13g2_tielo"} {
+      incr kept
+      continue
+    }
+    $test_enable disconnect
+    $test_enable connect $enable_net
+    incr opened
+    if {$net eq "NULL"} { continue }
+    set loads 0
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan_open_clock_gates: $opened inferred gates opened by $scan_enable, $kept gates of the RTL left as they are"
+  return $opened
+}

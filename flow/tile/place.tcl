@@ -16,6 +16,17 @@ set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
 source $flow_dir/scan/swap.tcl
 source $flow_dir/scan/stitch.tcl
 scan_swap scan_en
+scan_open_clock_gates scan_en
+
+# Place the spare groups over the core, held in place from here on
+# The row guides cover the core and are dropped after global placement, so the
+# groups need not keep clear of them.
+source $flow_dir/spare_cells.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
+place_spare_groups spare_ [list $core_box] {5 6} 0
 global_connect
 
 # Place globally inside the row guides, weighting nets by timing
@@ -107,6 +118,14 @@ puts "$input_buffers input buffers fixed beside their pins"
 # Refine from the guided places, with timing repair inside the placer
 global_placement -incremental -timing_driven -density $density
 stage_done incremental_placement $start
+
+# Build the reset tree from the rst_n input buffer
+# Leaves of drive 2 reach eight reset pins each within 400 um, and the trunk of
+# drive 8 is held out of repair, so setup repair strings no chain on the reset.
+source $flow_dir/reset_tree.tcl
+set reset_buffer [lindex [get_cells -of_objects [get_nets -of_objects [get_ports rst_n]]] 0]
+set reset_net [get_nets -of_objects [get_pins -of_objects $reset_buffer -filter "direction == output"]]
+build_reset_tree [get_full_name $reset_net] sg13g2_buf_2 reset_tree_ sg13g2_buf_8
 
 # Repair slew, load and fanout on the placed wires
 estimate_parasitics -placement

@@ -112,7 +112,13 @@ set least_width [expr {2 * $column_pitch + 100.0 + $halo}]
 if {$west_width < $least_width} {
   set west_width $least_width
 }
-set tile_x [expr {$margin_x + ceil($west_width / $site_width) * $site_width}]
+set sized_x [expr {$margin_x + ceil($west_width / $site_width) * $site_width}]
+
+# Keep the outline of the released top
+# The top is a drop-in replacement, so the tile row starts where it did in the
+# first release (2,489 sites from the die edge), and the die width follows.
+set tile_x [expr {2489 * $site_width}]
+puts [format "tile row from x %.2f um, %.2f um at the sizing above" $tile_x $sized_x]
 
 # Set the tile row
 # Channels of 41 sites (19.68 um) keep within the 20 um limit and keep every

@@ -19,6 +19,18 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source $flow_dir/scan/swap.tcl
 source $flow_dir/scan/stitch.tcl
 scan_swap scan_en
+scan_open_clock_gates scan_en
+
+# Place the spare groups over the west region, held in place from here on
+# The region runs from the core's west edge to tile 0. The reset windows below
+# the tiles are regions, which the groups keep clear of.
+source $flow_dir/spare_cells.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set west_edge [[[$block findInst u_tile_0] getBBox] xMin]
+set west_box [lmap value [list [$core xMin] [$core yMin] $west_edge [$core yMax]] {expr {double($value) / $dbu}}]
+place_spare_groups spare_ [list $west_box] 190
 global_connect
 
 # Place globally, weighting nets by timing
@@ -38,9 +50,25 @@ buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $density
 stage_done incremental_placement $start
 
+# Build a reset tree behind each domain's synchronizer
+source $flow_dir/reset_tree.tcl
+foreach sync {core fabric} {
+  set stage ""
+  foreach inst [$block getInsts] {
+    if {[string match u_rst_sync_$sync.stage2* [$inst getName]]} {
+      set stage [$inst getName]
+    }
+  }
+  build_reset_tree [reset_net_behind $stage] sg13g2_buf_2 reset_tree_${sync}_ sg13g2_buf_8
+}
+
 # Repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
 repair_design
+
+# Share the tie cells of each SRAM's constant inputs
+source $flow_dir/ties.tcl
+share_block_ties [list $sram_cell] 8
 
 # Legalise
 detailed_placement
