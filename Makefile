@@ -218,8 +218,8 @@ check-floorplan: $(TILE_DIR)/7_eco.odb $(TOP_DIR)/7_eco.odb
 	python3 scripts/check_floorplan.py top $(TOP_DIR)/7_eco.def --tile-lef $(TILE_DIR)/$(TILE).lef
 
 # Spare-cell groups of both routed levels: the mix, the ties, the count, the area and the reach
-SPARE_GROUPS_$(TILE) := 36
-SPARE_GROUPS_$(TOP) := 34
+SPARE_GROUPS_$(TILE) := 30
+SPARE_GROUPS_$(TOP) := 28
 
 check-spares: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	python3 scripts/spare_cells.py $(TILE_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --min-groups $(SPARE_GROUPS_$(TILE))

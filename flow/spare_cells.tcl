@@ -18,8 +18,10 @@ set spare_tie_loads 8
 # every area, or one number for a pitch in microns, where a grid point whose
 # nearest free segment already holds a group within half a pitch is dropped.
 # Region boxes are kept clear unless avoid_regions is 0, which suits a stage that
-# drops its regions before legalisation. Supplies are left to global_connect.
-proc place_spare_groups {prefix areas spacing {avoid_regions 1}} {
+# drops its regions before legalisation. Soft blockages, which keep only the
+# placer's movable cells out, may be passed over in the same way. Supplies are
+# left to global_connect.
+proc place_spare_groups {prefix areas spacing {avoid_regions 1} {avoid_soft_blockages 1}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -98,6 +100,7 @@ proc place_spare_groups {prefix areas spacing {avoid_regions 1}} {
       [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
   }
   foreach blockage [$block getBlockages] {
+    if {!$avoid_soft_blockages && [$blockage isSoft]} { continue }
     set box [$blockage getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
