@@ -126,21 +126,37 @@ module kieserite_async_fifo #(
 
   // Storage
   // The entries have no reset. A reset of the write side then leaves the words that the read side
-  // may still take before it sees the reset intact. Each entry is clocked only in the cycle that
-  // writes it, through a gate that test_mode holds open.
+  // may still take before it sees the reset intact. Each byte of an entry is clocked only in the
+  // cycle that writes it, through a gate of its own that test_mode holds open; a gate then drives
+  // its registers without a clock tree behind it.
+  localparam int BYTES = (WIDTH + 7) / 8;
+
   logic [WIDTH-1:0] storage [DEPTH];
-  logic [DEPTH-1:0] entry_clk;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    kieserite_clock_gate u_gate (
-      .clk       (wr_clk),
-      .enable    (wr_push && (wr_bin[PTR-2:0] == (PTR-1)'(e))),
-      .test_en   (test_mode),
-      .gated_clk (entry_clk[e])
-    );
+    logic entry_write;
 
-    always_ff @(posedge entry_clk[e]) begin
-      storage[e] <= wr_data;
+    assign entry_write = wr_push && (wr_bin[PTR-2:0] == (PTR-1)'(e));
+
+    for (genvar b = 0; b < BYTES; b++) begin : g_byte
+      localparam int LOW = 8 * b;
+      localparam int BITS = (WIDTH - LOW < 8) ? WIDTH - LOW : 8;
+
+      logic            byte_clk;
+      logic [BITS-1:0] value;
+
+      kieserite_clock_gate u_gate (
+        .clk       (wr_clk),
+        .enable    (entry_write),
+        .test_en   (test_mode),
+        .gated_clk (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        value <= wr_data[LOW +: BITS];
+      end
+
+      assign storage[e][LOW +: BITS] = value;
     end
   end
 

@@ -335,23 +335,31 @@ module kieserite_config (
                     && param_index < 7'(PARAMS) && param_tile < 3'd6;
 
   // Clock each parameter only in the cycle that writes it
-  // The gates hold the parameters still through a kernel run; test_mode holds them open.
-  logic [PARAMS-1:0] param_clk;
+  // The gates hold the parameters still through a kernel run; test_mode holds them open. Each
+  // byte has a gate of its own, which then drives its eight registers without a clock tree
+  // behind it, so these registers are clocked with the rest of the top.
+  logic [1:0] param_clk [PARAMS];
 
   for (genvar entry = 0; entry < PARAMS; entry++) begin : g_param
-    kieserite_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (param_store && param_index[4:0] == 5'(entry)),
-      .test_en   (test_mode),
-      .gated_clk (param_clk[entry])
-    );
+    for (genvar half = 0; half < 2; half++) begin : g_byte
+      kieserite_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (param_store && param_index[4:0] == 5'(entry)),
+        .test_en   (test_mode),
+        .gated_clk (param_clk[entry][half])
+      );
 
-    always_ff @(posedge param_clk[entry] or negedge rst_n) begin
-      if (!rst_n) begin
-        param_value[entry] <= '0;
-      end else begin
-        param_value[entry] <= cmd_data[15:0];
+      logic [7:0] value;
+
+      always_ff @(posedge param_clk[entry][half] or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= cmd_data[half*8 +: 8];
+        end
       end
+
+      assign param_value[entry][half*8 +: 8] = value;
     end
   end
 
