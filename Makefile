@@ -65,10 +65,10 @@ $(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.key
 # a change of content.
 TILE_DIR := $(BUILD)/$(TILE)
 TOP_DIR := $(BUILD)/$(TOP)
-LAYOUT_SCRIPTS := flow/common.tcl flow/timing.tcl /opt/signoff/sdc.tcl
+LAYOUT_SCRIPTS := flow/common.tcl flow/timing.tcl flow/spare_cells.tcl flow/reset_tree.tcl /opt/signoff/sdc.tcl
 SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
 CORNERS := slow typ fast
-TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE_DIR)/$(TILE)_$(corner).lib)
+TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE_DIR)/$(TILE)_$(corner).lib) $(TILE_DIR)/clock_arrival.txt
 LAYOUT_SETTINGS = $(place_and_route_version) $(CTS_ARGS)
 
 # $(call layout_stage_rules,DIR,STAGE,SCRIPT,INPUT,OUTPUT,OTHER_INPUTS,ENVIRONMENT)
@@ -102,7 +102,7 @@ $(TILE_DIR)/views_$(1).key: $(TILE_DIR)/final.odb $(TILE_DIR)/final_$(1).spef FO
 $(TILE_DIR)/$(TILE)_$(1).lib $(2) &: $(TILE_DIR)/views_$(1).key
 	$$(call place_and_route,flow/tile/views.tcl,$(TILE_DIR),views_$(1),CORNER=$(1) SPEF_FILE=$(TILE_DIR)/final_$(1).spef)
 endef
-$(eval $(call tile_view_rules,slow,$(TILE_DIR)/$(TILE).lef))
+$(eval $(call tile_view_rules,slow,$(TILE_DIR)/$(TILE).lef $(TILE_DIR)/clock_arrival.txt))
 $(eval $(call tile_view_rules,typ))
 $(eval $(call tile_view_rules,fast))
 

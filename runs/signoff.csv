@@ -15,35 +15,19 @@ kieserite,setup_slack_ns,0.411778
 kieserite,synth_cells,17102
 kieserite,timed_endpoints,20184
 kieserite,wire_length_um,1.86734e+06
-kieserite-eco,bench_cycles,9751
-kieserite-eco,bench_fir_alu_per_cycle,12
-kieserite-eco,bench_fir_mul_per_cycle,12
-kieserite-eco,cell_area_um2,410288
-kieserite-eco,core_area_um2,5.77696e+06
-kieserite-eco,die_area_um2,5.82546e+06
-kieserite-eco,excepted_endpoints,3339
-kieserite-eco,exceptions,11
-kieserite-eco,hold_slack_ns,0.031981
-kieserite-eco,max_delays_ns,6.666
-kieserite-eco,period_ns,6.666
-kieserite-eco,power_mw,129.176
-kieserite-eco,setup_slack_ns,0.239954
-kieserite-eco,synth_cells,17107
-kieserite-eco,timed_endpoints,20287
-kieserite-eco,wire_length_um,1.90247e+06
 kieserite_tile,bench_cycles,9751
 kieserite_tile,bench_fir_alu_per_cycle,12
 kieserite_tile,bench_fir_mul_per_cycle,12
-kieserite_tile,cell_area_um2,440594
+kieserite_tile,cell_area_um2,434326
 kieserite_tile,core_area_um2,671800
 kieserite_tile,die_area_um2,680661
 kieserite_tile,excepted_endpoints,8
 kieserite_tile,exceptions,6
-kieserite_tile,hold_slack_ns,0.06941
+kieserite_tile,hold_slack_ns,0.074578
 kieserite_tile,max_delays_ns,0.6
 kieserite_tile,period_ns,6.666
-kieserite_tile,power_mw,15.9287
-kieserite_tile,setup_slack_ns,0.09973
-kieserite_tile,synth_cells,17617
-kieserite_tile,timed_endpoints,20783
-kieserite_tile,wire_length_um,1.42413e+06
+kieserite_tile,power_mw,7.14224
+kieserite_tile,setup_slack_ns,0.101541
+kieserite_tile,synth_cells,16272
+kieserite_tile,timed_endpoints,21151
+kieserite_tile,wire_length_um,1.39129e+06

@@ -89,7 +89,7 @@ reason = "single-bit levels of the FIFO link handshake and the interrupt, each t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo_in.storage*", "u_fifo_out.storage*"]
+from = ["u_fifo_in.g_entry*", "u_fifo_out.g_entry*"]
 reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
 
 [[inserted]]

@@ -42,6 +42,21 @@ read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# Write the registers' mean clock arrival at the slow corner
+# The top's clock tree stage balances each tile's clock pin by it, since the late
+# latency of the timing model holds the late derate and more.
+if {$corner eq "slow"} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set channel [open $results_dir/clock_arrival.txt w]
+  puts $channel [format "%.4f" $mean]
+  close $channel
+  puts [format "views: mean late clock arrival %.4f ns over %d registers" $mean [llength $arrivals]]
+}
+
 # Write the timing model, and the abstract once
 write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
 if {$corner eq "slow"} {

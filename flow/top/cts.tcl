@@ -27,6 +27,41 @@ clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_
 set_propagated_clock [all_clocks]
 stage_done clock_tree_synthesis $start
 
+# Balance each tile's clock pin against the top's registers
+# The tree builder balances a tile by the late latency of its timing model, which
+# came out about 0.1 ns above the tile's real one, so the tiles' registers were
+# clocked early against the top's. The tile's own stage gives its registers' mean
+# arrival, and each tile pin that is early by more than half a buffer's delay
+# gets buffers beside it, held out of repair.
+set tile_arrival [string trim [read [set channel [open $tile_dir/clock_arrival.txt]]]]
+close $channel
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set top_arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  lappend top_arrivals [get_property $pin arrival_max_rise]
+}
+set top_arrival [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set step 0.08
+foreach tile [get_cells -filter "ref_name == kieserite_tile" *] {
+  set tile_name [get_full_name $tile]
+  for {set added 0} {$added < 4} {incr added} {
+    set pin [get_pins $tile_name/clk]
+    set early [expr {$top_arrival - [get_property $pin arrival_max_rise] - $tile_arrival}]
+    if {$early < $step / 2} { break }
+    set pin_box [[[$block findInst $tile_name] findITerm clk] getBBox]
+    set location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
+      [expr {double([$pin_box yMin]) / $dbu - 2 * $row_height}]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location $location \
+      -buffer_name ${tile_name}_clock_delay -net_name ${tile_name}_clock_delay]
+    $buffer setDoNotTouch 1
+    estimate_parasitics -placement
+  }
+  puts [format "%s: clock pin %d buffers later, registers %.3f ns before the top's" \
+    $tile_name $added [expr {$top_arrival - [get_property [get_pins $tile_name/clk] arrival_max_rise] - $tile_arrival}]]
+}
+
 # Read the constraints again against the trees
 read_built_timing [find_sdc $design]
 estimate_parasitics -placement

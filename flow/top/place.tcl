@@ -21,20 +21,17 @@ source $flow_dir/scan/stitch.tcl
 scan_swap scan_en
 scan_open_clock_gates scan_en
 
-# Place the spare groups over the west region and the strip, held in place from here on
-# The west region runs from the core's west edge to tile 0, and the strip below
-# the tile row from there to the core's east edge, with one group for each tile.
-# The reset windows in the strip are regions, which the groups keep clear of, and
-# the strip's soft blockages keep out only the placer's cells.
+# Place the spare groups over the west region, held in place from here on
+# The region runs from the core's west edge to tile 0. The strip below the tile
+# row gets none: groups there took rows from the clock trunk's buffers, and the
+# skew across the top's registers grew from 0.10 to 0.17 ns.
 source $flow_dir/spare_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set tile_box [[$block findInst u_tile_0] getBBox]
 set west_box [lmap value [list [$core xMin] [$core yMin] [$tile_box xMin] [$core yMax]] {expr {double($value) / $dbu}}]
-set strip_box [lmap value [list [$tile_box xMin] [$core yMin] [$core xMax] [$tile_box yMin]] {expr {double($value) / $dbu}}]
-place_spare_groups spare_ [list $west_box] 230
-place_spare_groups spare_s [list $strip_box] {6 1} 1 0
+place_spare_groups spare_ [list $west_box] 200
 global_connect
 
 # Place globally, weighting nets by timing
@@ -69,10 +66,6 @@ foreach sync {core fabric} {
 # Repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
 repair_design
-
-# Share the tie cells of each SRAM's constant inputs
-source $flow_dir/ties.tcl
-share_block_ties [list $sram_cell] 8
 
 # Legalise
 detailed_placement
