@@ -23,7 +23,7 @@ CLASSES = [
     (SYNTHESIZED, None, None),
     ("port buffers", r"(input|output|port_buffer)\d+", None),
     ("fanout and design-rule buffers", r"(fanout|load_slew|max_length)\d+", None),
-    ("clock tree", r"clkbuf_\w+", None),
+    ("clock tree", r"clkbuf_\w+|u_tile_\d+_clock_delay\w*", None),
     ("reset tree", r"reset_tree_\w+", None),
     ("spare cells", r"spare_\d+_\w+", None),
     ("timing repair", r"(rebuffer|remap)\d+", None),

@@ -23,6 +23,7 @@ module tb_memory;
   wire                     clash;
   wire  [2:0]              clash_tile;
   wire  [15:0]             feeder_wait_count;
+  wire  [7:0]              drop_count;
 
   logic         in_arm = 1'b0;
   logic [10:0]  in_pattern [7];
@@ -71,7 +72,8 @@ module tb_memory;
     .conflict_requester (conflict_requester),
     .clash              (clash),
     .clash_tile         (clash_tile),
-    .feeder_wait_count  (feeder_wait_count)
+    .feeder_wait_count  (feeder_wait_count),
+    .drop_count         (drop_count)
   );
 
   kieserite_feeder_in u_feeder_in (

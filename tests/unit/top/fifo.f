@@ -1,3 +1,5 @@
+tb/models/sg13g2_slgcp_1.sv
+rtl/kieserite_clock_gate.sv
 rtl/kieserite_sync2.sv
 rtl/kieserite_sync3.sv
 rtl/kieserite_reset_sync.sv

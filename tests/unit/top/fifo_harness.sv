@@ -28,6 +28,7 @@ module fifo_harness #(
   logic       rd_ready;
 
   kieserite_async_fifo #(.WIDTH(35)) dut (
+    .test_mode (1'b0),
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
     .wr_valid (wr_valid),

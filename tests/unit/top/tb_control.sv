@@ -91,6 +91,7 @@ module tb_control;
   kieserite_config u_config (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (1'b0),
     .cmd_valid         (cmd_valid),
     .cmd_data          (cmd_data),
     .cmd_header        (cmd_header),

@@ -64,6 +64,7 @@ module tb_stream;
   );
 
   kieserite_async_fifo #(.WIDTH(35)) u_fifo_in (
+    .test_mode (1'b0),
     .wr_clk   (fabric_clk),
     .wr_rst_n (stream_rst_n),
     .wr_valid (in_valid),
@@ -98,6 +99,7 @@ module tb_stream;
   logic        m_axis_tready = 1'b0;
 
   kieserite_async_fifo #(.WIDTH(35)) u_fifo_out (
+    .test_mode (1'b0),
     .wr_clk   (clk),
     .wr_rst_n (core_rst_n),
     .wr_valid (egress_valid),
