@@ -159,6 +159,60 @@ Release 1.1 adds the dropped-request count to status word 1 as an ECO. The chang
      - The rule names the conflict and clash flags. The clash cycle is given for a store in cycle t.
      - ``interface.rst``, Output stream packets
 
+Release 1.2 is a new implementation of both levels for less power, with spare cells. Its plan and estimate (``runs/release_1_2.rst``) were read before the first trial run by a reviewer who took no part in them, with release 1.1's power and activity reports, netlists and layouts. The reviewer recomputed the figures and found these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - The skew bound had no mechanism. Release 1.1's flat skew was 0.289 ns at the slow corner against the bound of 0.211 ns, and the planned gates add about 70 gated branches a tile, which the tree builder balances only coarsely.
+     - serious
+     - At most eight registers stand behind an inferred gate, so the gate drives its registers directly and the tree builder balances the gates as leaves. The tree keeps its bound of 0.1 ns on its own skew, and the flat skew is measured on every trial layout.
+     - ``make check-levels`` (``scripts/clock_skew.tcl``) on runs P1 to P3
+   * - R24
+     - Gated launch registers would sit on the tile's worst paths. The five worst tile setup paths of release 1.1 (+0.100 to +0.103 ns) start or end at the PEs' product, ALU and select registers, and a gated branch that arrives later takes that time off their slack.
+     - moderate
+     - The PEs' link and result registers and the context selects keep their enable multiplexers and take no inferred gate.
+     - Sign-off's slack check on the tile (run P1)
+   * - R25
+     - The plan's gates conflict with the specification, where every clock gate is the kit's gate behind a wrapper and ``test_mode`` forces it open. Inferred gates with their test enable on ``scan_en`` follow their enables in capture.
+     - serious
+     - The plan states two kinds of gate: the RTL's gates behind the wrapper (context-store entries, and from release 1.2 the FIFO entries and the configuration parameters), which ``test_mode`` opens, and the gates that synthesis infers for registers with an enable, which ``scan_en`` opens in shift and which follow their enables in capture. The proofs hold ``scan_en`` low.
+     - ``doc/plan.rst`` (Clocks and scan); sign-off's rtl and equiv checks; the scan shift simulation through every chain
+   * - R26
+     - One tie cell a value at each SRAM would drive up to 77 pins, over the fanout limit of 8, and repair would buffer or split it again. The pins held are 1,064, not about 1,150.
+     - moderate
+     - Each tie cell serves at most eight pins of one SRAM, in order along its edge, and the shared ties are held out of repair: 1,064 tie cells become 148.
+     - Sign-off's electrical check (fanout); ``scripts/cell_classes.py`` (tie cells at the top, 1,363 to 447)
+   * - R27
+     - The spare groups as planned failed three checks: one tie cell drove the group's 19 inputs, the spare flops are on no scan chain, which the project's chain check counts as a fault, and a spare flop held with dont_touch stops the tree builder.
+     - moderate
+     - Each group has three tie cells of at most eight loads. The chain check leaves out the flops named ``spare_*``, and says how many. The spare flops are placed and held like the other spare cells but are not marked dont_touch.
+     - ``scripts/spare_cells.py``; ``scripts/check_floorplan.py`` (scan chains); the clock-tree stage of both levels
+   * - R28
+     - The west region had no budget. At 62.4% it is above the 62% bound, so it needs at least 2,868 um2 less, while the spare groups add area there. The 210 buffers that carry the FIFO storage's constant reset were also missed.
+     - moderate
+     - The region's fill is measured on every trial layout. The RTL gates of the FIFO entries and the configuration parameters remove their enable logic (the top's synthesized cells fall from 17,107 to 13,503), and the shared ties remove 916 cells. The FIFO storage's reset pins stay tied high through buffers (196 buffers and 32 tie cells for 1,123 pins in run P3); sharing those ties as the SRAMs' are would save about 800 um2 and was not done.
+     - ``scripts/check_floorplan.py top`` (west region 58.1% in run P2)
+   * - R29
+     - The clock tree's cell count had the wrong sign: gated branches use more buffers for their registers than the main tree, so the tree gains cells rather than losing about 100.
+     - minor
+     - The estimate of cells is corrected by the run's count.
+     - ``scripts/cell_classes.py`` (tile clock tree 686 to 734 buffers)
+   * - R30
+     - The chip goal of 95.0 mW gave up 26% of the expected saving, the top's own power of 30.3 mW left out the SRAMs (33.6 mW with them), and the chip's leakage is 0.040 mW, not 0.006 mW.
+     - minor
+     - The top's goal is 90.0 mW, about 15% of the saving given up, and the figures are corrected in the record.
+     - ``signoff/kieserite.toml`` goals; ``runs/release_1_2.rst``
+
+The reviewer also found sound: the power-by-class and register tables (both reproduced), the idle bits (the parameters are written in 0.01% of the FIR run's cycles, the chain's staging in 0.65%, each FIFO entry in at most a sixteenth), the gate's own cost (about 2.2 uW at the typical corner), ``scan_en`` on the inferred gates for shift, capture and the proofs, no synchronizer with an enable, the FIFO's enables in its own write domain, and the size of the reset trees against recovery (about 3.1 ns available at the slow corner). Enable setup at the gates, fast-corner hold with the new branches and shift-mode hold between gated and free branches were left to the runs.
+
 The review also worked through these items and found them sound: load-to-use of 5 cycles for every tile with the SRAM's 5.19 ns clock-to-output at the slow corner, the slot shifting and requester numbering, the start countdown, Q15 rounding and the -1 x -1 saturation, 480 context words per kernel within two banks, four 17-bit links per tile edge, edge pin counts against the Metal3 tracks, straight 20 um channel crossings, the crossbar and multiplier stages, the 1.5% plus 1.5% IR-drop split, and hold buffers against the SRAM hold times (tight, near 2%).
 
 In the FIR schedule the windows that end before the first sample arrives produce outputs for negative indices. The schedule writes them to a guard area in front of the output array, and the reference model checks that no store lands outside the output array and its guard area.

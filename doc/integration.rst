@@ -59,9 +59,9 @@ The kit has one set of extraction rules, so the corners keep the nominal resista
 
 Before it writes ``build/handoff/manifest.txt``, the hand-off compares each abstract with its GDS, each timing model with the flow's timing of its level at that corner, and the LVS netlist with the functional one. The manifest lists every view with its size in bytes and its SHA-256 checksum.
 
-``make release-views`` copies the LEF, Liberty, SDC and pin order files into ``release/kieserite`` and ``release/kieserite_tile``, and sign-off checks that these copies are equal to the views that ``make handoff`` has just built. The GDS, the netlists and the SPEF stay build products, which you identify by their sizes and checksums in the manifest. ``release.rst`` gives the release commit and the run that made the views.
+``make release-views`` copies the LEF, Liberty, SDC and pin order files into ``release/v1.2/kieserite`` and ``release/v1.2/kieserite_tile``, and sign-off checks that these copies are equal to the views that ``make handoff`` has just built. The GDS, the netlists and the SPEF stay build products, which you identify by their sizes and checksums in the manifest. ``release.rst`` gives the release commit and the run that made the views.
 
-Release 1.1 changes only the top's own logic, by an ECO on the routed top of release 1.0. ``make handoff`` also writes its top's views in the same form into ``build/handoff-1.1/kieserite`` from the ECO's database, with release 1.0's tile views, and ``make release-views`` copies the text views into ``release/v1.1/kieserite``. The tile's views are those of release 1.0. Before it passes, the hand-off checks that the abstract's pins (names, directions, uses and shapes) and the pin order are exactly those of release 1.0, so a floorplan built for release 1.0 takes release 1.1 unchanged. The outline, the supply pins and the port timing budgets are unchanged as well, and only the timing models' figures differ.
+Release 1.2 is a drop-in replacement for release 1.1: the same function, outline, pins and pin order at both levels, built anew from synthesis to GDS for less power and with spare cells. Before the hand-off passes, ``make check-same-pins`` compares each abstract's pins (names, directions, uses and shapes) and each pin order with release 1.1's committed views, ``release/v1.1/kieserite`` for the top and ``release/v1.0/kieserite_tile`` for the tile, which release 1.1 kept. The supply pins and the port timing budgets are unchanged, and only the timing models' figures differ. The views of releases 1.0 and 1.1 stay in ``release/v1.0`` and ``release/v1.1`` as the records of their hand-offs; this checkout no longer builds them, and ``release.rst`` gives the commits that do.
 
 Outline and placement
 ---------------------
@@ -361,15 +361,39 @@ Every flip-flop is a scan flip-flop, and the layout flow stitches seven chains b
      - as chain 0
    * - 4, 5
      - ``clk``
-     - 1,419 each
+     - 1,429 and 1,430
      - the top's core-clock registers
    * - 6
      - ``fabric_clk``
      - 667
      - the top's fabric-clock registers
 
-A tile chain ends in a lockup latch at each tile's ``scan_out``, six in all, and each of the top's chains ends in one lockup latch before its ``scan_out``. The lengths are those of the trial layout at the release outline. The layout flow writes the order of every chain into ``scan_chains.rpt`` and ``scan_chains.json`` beside the level's routed database.
+A tile chain ends in a lockup latch at each tile's ``scan_out``, six in all, and each of the top's chains ends in one lockup latch before its ``scan_out``. The lengths are those of release 1.2's layout. The flops of the spare-cell groups (30 in a tile, 28 at the top) are on no chain, with every input tied low. The layout flow writes the order of every chain into ``scan_chains.rpt`` and ``scan_chains.json`` beside the level's routed database.
 
-To shift, hold ``test_mode`` and ``scan_en`` high and both resets released (``rst_n`` and ``fabric_rst_n`` high), and run both clocks at 20 ns. ``test_mode`` bypasses every reset synchronizer, so the resets come straight from the pins, and it forces every clock gate open. Apply ``scan_in`` within the input delay of `Port timing`_ and strobe ``scan_out`` in the last 2.0 ns before the next rising edge. ``scan_out`` changes after the falling edge, because the lockup latch is open while the clock is low. In functional mode, tie ``scan_en`` and ``test_mode`` low.
+To shift, hold ``test_mode`` and ``scan_en`` high and both resets released (``rst_n`` and ``fabric_rst_n`` high), and run both clocks at 20 ns. ``test_mode`` bypasses every reset synchronizer, so the resets come straight from the pins, and it opens the clock gates of the RTL. The gates that synthesis adds for registers with an enable are opened by ``scan_en``, so in shift every gate is open, and in capture those follow their registers' enables. Apply ``scan_in`` within the input delay of `Port timing`_ and strobe ``scan_out`` in the last 2.0 ns before the next rising edge. ``scan_out`` changes after the falling edge, because the lockup latch is open while the clock is low. In functional mode, tie ``scan_en`` and ``test_mode`` low.
 
 Only the func and shift modes are constrained. Capture cycles, with ``scan_en`` low and ``test_mode`` high, have no constraints of their own.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a later fix in metal alone (``plan.rst``, Spare cells). Each group holds two NAND2, two NOR2, two inverters, a MUX2, a buffer, a scan flop with reset and three tie cells, with every input tied low and every output open. ``scripts/spare_cells.py`` lists the groups of a routed DEF with their places, and gives the spare area and the largest distance from a logic cell to the nearest group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare area
+     - Largest distance from a logic cell to a group
+   * - Tile
+     - 30, on a grid of five columns and six rows
+     - 4,572 um2, 1.06% of the placed logic
+     - 110.8 um
+   * - Top
+     - 28, in the west region
+     - 4,268 um2, 1.09% of the placed logic
+     - 3,727 um, from the buffers in the rows east of tile 5; the logic of the west region is within 141.7 um of a group, and 382 cells stand east of it, in the strip below the tiles and east of tile 5
+
+To use a group, disconnect the inputs that the fix needs from the group's tie net, connect them and the output, route the changed nets and leave every other wire as it is. The spare flop joins no scan chain unless the fix stitches it in.
+

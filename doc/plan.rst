@@ -118,7 +118,26 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV on cells and ne
 
 The two domains meet only in the two FIFOs (Gray pointers through three-stage synchronizers), in the reset synchronizers and in the ``irq_done`` level (two stages). Each reset is asserted asynchronously and released through its own two-stage synchronizer, and is also carried into the other domain through a two-stage synchronizer, asserted and released on that domain's edges. Every crossing has a ``set_max_delay`` of one core period with the clock latency ignored, and no hold check.
 
-Every flip-flop is a scan flip-flop, and chains do not mix clocks. The four tile chains run east through the six tiles, with a lockup latch at each tile's ``scan_out``, and come back west through the ``scan_ret`` feedthrough. The top has two core-clock chains and one fabric-clock chain of its own. ``test_mode`` bypasses the reset synchronizers and forces every clock gate open. The clock gates are the kit's latch-based gate with a test enable, one for each context-store entry, enabled only while that entry is loaded.
+Every flip-flop of the logic is a scan flip-flop, and chains do not mix clocks. The four tile chains run east through the six tiles, with a lockup latch at each tile's ``scan_out``, and come back west through the ``scan_ret`` feedthrough. The top has two core-clock chains and one fabric-clock chain of its own. The flops of the spare-cell groups have every input tied and are on no chain. ``test_mode`` bypasses the reset synchronizers.
+
+Every clock gate is the kit's latch-based gate with a test enable (``sg13g2_slgcp_1``). There are two kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Registers behind each gate
+     - Test enable
+   * - In the RTL, behind the wrapper ``kieserite_clock_gate``
+     - one context-store entry of a PE (77 bits); from release 1.2 also one entry of an input or output FIFO (35 bits) and one configuration parameter (16 bits)
+     - ``test_mode``, so every such gate is open in both test modes
+   * - Inferred by synthesis for registers with an enable (184 in a tile, none at the top)
+     - at most eight register bits that share one enable, so the gate drives its registers without a tree behind it; the PEs' link and result registers and the context selects take no gate
+     - ``scan_en``, so the gate is open in shift and follows its enable in capture
+
+The RTL gates of release 1.2 clock a FIFO entry or a parameter only in the cycle that writes it. Each register keeps what it held before, so its value in mission mode is that of release 1.1's RTL, where the same register loaded through an enable. The routed netlists of both levels are proved equal to release 1.1's RTL with ``test_mode`` and ``scan_en`` held low (``make equiv-release``). With ``test_mode`` high the gates are open and these registers load in every cycle, which only capture in test sees.
+
+Each level carries its resets to its flops through a buffer tree built by location after placement: at most eight sinks a buffer, each buffer at the centre of what it drives, leaves of ``sg13g2_buf_2`` and a trunk of ``sg13g2_buf_8``, held out of timing repair. The tile's tree starts at its ``rst_n`` input buffer. The top has one tree behind the core reset synchronizer and one behind the fabric reset synchronizer, each starting at the synchronizer's test-mode bypass.
 
 Timing budgets
 --------------
@@ -207,13 +226,20 @@ Inputs on ``s_axis`` and ``m_axis_tready`` have 4.0 ns of input delay, and the s
 Floorplan
 ---------
 
-The die is an east-west strip of 4.83 x 1.21 mm (5.83 mm2, aspect 4.0:1), under 7 mm2, because the front-end block lies to the north and the CPU subsystem to the south. Tiles of 0.585 x 1.164 mm stand in one row from tile 0 in the west to tile 5 in the east, with 19.68 um channels (41 sites), so every net between tiles crosses a channel straight. The tile outline follows from its synthesized cell area with the scan flops, which the clock tree and repair grow by 14.7 %, and from the antenna diode at each of its 445 input pins, so that the routed tile lands just under the 66% target (65.6%, ``runs/tile_outline_66.rst``).
+The die is an east-west strip of 4.83 x 1.21 mm (5.83 mm2, aspect 4.0:1), under 7 mm2, because the front-end block lies to the north and the CPU subsystem to the south. Tiles of 0.585 x 1.164 mm stand in one row from tile 0 in the west to tile 5 in the east, with 19.68 um channels (41 sites), so every net between tiles crosses a channel straight. The tile outline follows from its synthesized cell area with the scan flops, which the clock tree and repair grow by 14.7 %, and from the antenna diode at each of its 445 input pins, so that the routed tile of release 1.0 landed just under the 66% target (65.6%, ``runs/tile_outline_66.rst``). From release 1.2 both outlines are fixed at release 1.0's sizes, which keeps every later release a drop-in replacement, and the utilization follows from the cells.
 
 The top's logic and the twelve SRAMs (416.64 x 118.78 um, 0.05 mm2 each) fill a west region of about 1.35 x 1.16 mm. The SRAMs stand in two columns of facing pairs with their pin edges toward 80 um logic channels. Six data banks fill the column next to the crossbar and request registers, which sit along tile 0's west edge. The far column holds data banks 6 and 7 at its north end and the four context banks below them, which only the loader reads. Both columns are stacked from the same top edge, so that their pin channels line up, and stand 60 um apart with no rows between them. The SRAMs block Metal2 and Metal4, so that gap is the only north-south passage west of the crossbar (``runs/top_sram_columns.rst``). The feeders, FIFOs and configuration logic sit in the south-west, next to the stream pins. A strip of about 30 um below the tile row carries the core clock trunk, reset and test controls to each tile's south pins, with soft placement blockages that keep the top's logic out of it (``runs/top_trunk_strip.rst``). Each tile's reset synchronizer and tie cell stand in the strip below that tile.
 
 Tile pins lie on the west and east edges at matching offsets, so that the pin a tile drives on its east edge lines up with the pin the next tile reads on its west edge. The mesh links are placed near mid-height, where the two PE rows meet. Clock, reset, ``scan_en`` and ``test_mode`` enter on the south edge. Stream, interrupt, fabric clock, fabric reset and scan pins lie on the west third of the die's south edge, and the core clock and reset enter on the south edge at the west end of the tile row.
 
 Tiles route signals on Metal1 to Metal4 and use Metal5 for straps. The top routes signals on Metal1 to Metal5 and has its grid on Metal5, TopMetal1 and TopMetal2. A tile has Metal1 rails, sparse Metal4 stripes and Metal5 straps, which are its supply pins. The top has a Metal5 macro grid over the SRAMs (whose supply pins run vertically on Metal4), TopMetal1 stripes across the tile and SRAM straps, and TopMetal2 straps. The 3% static IR-drop limit is split into 1.5% in the tile and 1.5% at the top, because the drops of the two levels add.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for fixes in metal alone. A group holds two NAND2, two NOR2 and two inverters (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``), a MUX2 (``sg13g2_mux2_1``), a buffer (``sg13g2_buf_2``), a scan flop with reset (``sg13g2_sdfrbpq_1``, the kind of every flop of the design) and three tie cells (``sg13g2_tielo``). From one group a fix can make an inverted term, any two-input function, a select, a repeater or a registered bit. Every input is tied low, with at most eight pins on a tie cell, and every output is open. A group takes 152.4 um2 in one row.
+
+The groups are placed before global placement and held in place (FIRM), so that the logic is placed around them, and the spare gates are also held out of repair. The spare flops are left free of that mark, because the tree builder stops on a held flop, and they are on no scan chain. The tile has 30 groups on a grid of five columns and six rows over its core. The top has 22 groups 230 um apart over its west region and six in the strip below the tile row. The cells are named ``spare_<group>_<kind><n>`` (``spare_s<n>_`` in the strip), and ``scripts/spare_cells.py`` lists them from a routed DEF and checks their mix, ties, open outputs and placement status.
 
 Sizes
 -----

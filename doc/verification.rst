@@ -87,6 +87,17 @@ The testbench of release 1.1 is the release 1.0 bench with ``eco/tb.patch`` appl
 
 The bench cannot place a CLEAR on a given core cycle, so the cycle in which a drop is counted and the cycle in which CLEAR acts on the count are checked by ``tests/unit/memory_count`` alone (design review R20). In the first cycle after a core reset no slot is loaded, so the request in that cycle is a STATUS_REQ, and the first tile request follows in cycle 0 of the next kernel.
 
+Release 1.2
+-----------
+
+Release 1.2 folds release 1.1's patches into ``rtl/`` and ``tb/``, so the testbench in ``tb/`` is release 1.1's, with its twelve runs, and ``signoff lock`` holds it to the locked copy. Release 1.2 must behave as release 1.1 at every port in every cycle, and its RTL changes only how the FIFO entries and the configuration parameters are clocked. Three checks hold it to that:
+
+- ``make equiv-release`` proves each routed netlist equal to release 1.1's RTL (release 1.1's commit with its patch), with ``scan_en`` and ``test_mode`` held low. A copy of the tile's netlist with one NAND2 made a NOR2 failed it (``NOT-EQUIVALENT``, exit 1).
+- The unit benches run on the new RTL, the FIFO benches through the gated entries.
+- The four-state reset runs ``core_reset`` and ``fabric_reset`` run on the routed netlists of both levels with the clock gates' cell model (``make check-xprop-netlist``), so a gate whose enable is unknown after a reset shows as unknown registers.
+
+The project's new scripts were each seen to fail on a bad input. ``scripts/spare_cells.py`` failed on a DEF without spare cells, on a group whose mix was changed, on an input moved off its tie net, on an output put on a net, on a cell no longer held in place, on a DEF cut in half, on a missing file and on too few groups. ``scripts/power_classes.py`` failed on an instance table that did not add up to the report's total and on a missing activity file. The flat timing script now passes over outputs on no net, the open outputs of the spare cells, and still fails on any other driver without parasitics.
+
 What the runs leave unchecked
 -----------------------------
 

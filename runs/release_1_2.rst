@@ -278,3 +278,95 @@ Goals
 -----
 
 The goals in ``signoff/kieserite_tile.toml`` and ``signoff/kieserite.toml`` are the estimate with a margin of about 15% on the saving: ``power_mw`` at most 11.0 in the tile and at most 95.0 for the chip at the top (the target is 116.2); ``placed_cells`` at most 23,000 in the tile and 23,000 at the top (release 1.1: 23,037 and 24,176).
+
+Review
+------
+
+The estimate was read before the first trial run by a reviewer who took no part in it. Its findings are R23 to R30 of ``doc/design_review.rst``. They changed the plan before the first run: the inferred gates take at most eight registers and leave out the PEs' link and result registers and the context selects (R23, R24); each SRAM tie cell serves at most eight pins and is held out of repair (R26); each spare group has three tie cells, and the spare flops are left off the chains and free of dont_touch (R27). After the review the top's goal became 90.0 mW (R30). The review also corrected three figures of the tables above: the top's own power with its SRAMs is 33.6 mW, the chip's leakage is 0.040 mW, and the SRAMs hold 1,064 tied pins.
+
+Runs
+----
+
+Runs N1 to N3 built both levels from synthesis to GDS with ``make layout`` at 8 threads. Each level took under two minutes of layout.
+
+N1 is the first trial of M1 and M3 to M5 with the clock tree as in release 1.1. Synthesis gated the tile's registers as planned::
+
+    Note: [SEQ-011] module kieserite_tile: 184 clock gates for 1264 bits, of which 0 keep a multiplexer
+    Note: [FLOW-040] 16272 cells, 3963 of them registers, area 314696.3
+
+The top got no gate at all. Synthesis of the top module gave "0 clock gates for 0 bits; no gate for 561 bits in small sets", and naming the FIFO storage and the configuration parameters gave "no enable can be taken". Neither a shut-in-reset option, a wider reset list nor a weight on power changed that, while ``kieserite_config`` synthesized alone was gated. The cause was not found. The tile's layout met the bars at sign-off (``signoff run --only slack,electrical``): setup +0.1015 ns, hold +0.0746 ns, against release 1.1's +0.100 and +0.069 ns. Flat timing gave setup +0.111 ns (slow) and hold +0.090 ns (fast), and the flat skew fell to 0.186 ns at the slow corner, since every inferred gate drives its registers directly. The tile's power on the FIR workload fell from 15.929 to 7.142 mW (sign-off's power check). Two faults showed:
+
+- The SRAMs' shared tie cells were split again by setup repair (``Tie cells held too many pins or too much wire: added 916``), so the top still held 1,363 tie cells.
+- The flat timing script failed on 1,872 outputs without parasitics, which are the open outputs of the spare cells. The script now passes over outputs on no net and counts them; any other driver without parasitics still fails it.
+
+N2 took the top's gating into the RTL: each output FIFO and input FIFO entry and each configuration parameter is clocked through the clock-gate wrapper only in the cycle that writes it. Synthesis of the top fell from 17,107 to 13,503 cells, since the enable logic of those 1,440 bits went. The routed netlists of both levels are proved equal to release 1.1's RTL with ``test_mode`` held low (``make equiv-release``). The shared tie cells are held out of repair (1,064 to 148). The synthesized reset bypass now lay behind buffers that timing-driven global placement put on the synchronizer's output, so the search for the reset net runs through buffers to the first other gate. The top's west region filled 58.1% of its rows (release 1.1: 62.4%), and the top placed 20,048 cells (24,176). The top's own spare groups stood only in the west region, so a logic cell east of tile 5 was 3.7 mm from a group.
+
+N3 adds six spare groups in the strip below the tile row, whose soft blockages keep out only the placer's cells, and spaces the west region's groups 230 um apart (22 groups), so the top's spare cells are 1.14% of its logic area. The farthest logic cell from a group is now a fanout buffer in the rows east of tile 5, 1.2 mm away, where no group fits.
+
+N3's flat skew was 0.243 ns at the slow corner, over release 1.0's 0.211 ns, while N1's was 0.186 ns. The top's own registers now spread 0.164 ns (N1: 0.099 ns), and the latest were the configuration parameters behind their RTL gates, each gate with 16 registers and a tree behind it. Runs N4 to N14 went after the skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top registers' spread (ns)
+     - Tiles' registers against the top's mean (ns)
+     - Flat skew, slow (ns)
+   * - N4
+     - a gate for each byte of a parameter
+     - 0.172
+     - -0.15 to -0.09
+     - 0.304
+   * - N5
+     - each tile clock pin balanced after the tree by the tile's mean register arrival, which the tile's view stage writes (``clock_arrival.txt``)
+     - 0.196
+     - +0.04 to +0.11
+     - 0.254
+   * - N6
+     - a gate for each byte of a FIFO entry, so that no gate needs a tree behind it
+     - 0.169
+     - +0.05 to +0.11
+     - 0.255
+   * - N7
+     - no skew on purpose in the top's tree (``-may_skew 0``)
+     - 0.169
+     - the same tree as N6
+     - 0.255
+   * - N8
+     - a tighter bound for the top's tree (``-max_skew 0.05``)
+     - 0.196
+     - +0.02 to +0.15
+     - 0.271
+   * - N9
+     - release 1.1's top RTL, without the top's gates, to test them as the cause
+     - 0.167
+     - +0.04 to +0.08
+     - 0.245
+   * - N10
+     - the gates back; no spare groups in the strip
+     - 0.204
+     - +0.09 to +0.13
+     - 0.287
+   * - N11
+     - the balancing buffers placed beside each tile pin
+     - 0.182
+     - +0.06 to +0.13
+     - 0.269
+   * - N12
+     - the shared SRAM ties no longer held out of repair (repair splits them again)
+     - 0.131
+     - +0.08 to +0.10
+     - 0.222
+   * - N13
+     - the balancing done on the global routes instead of after the tree
+     - 0.157
+     - +0.07 to +0.12
+     - 0.287
+   * - N14
+     - the balancing back after the tree; the flow without the tie sharing
+     - 0.168
+     - +0.04 to +0.11
+     - 0.242
+
+Two causes were found and mended. Gates with a tree behind them came late (N4, N6), and the tree builder balances each tile by the late latency of its timing model, which put the tiles' registers 0.09 to 0.15 ns early against the top's (N4). The balancing after the tree took that away, but its estimate on the placement came out about 0.1 ns short of the routed tree, so each tile pin took one buffer too many or too few by the routed figures; on the global routes it did no better (N13). The top's own spread moved between 0.13 and 0.20 ns with changes that do not touch the tree (N9 to N14), and N12, the only run under 0.15 ns besides N1, differed from N11 only in the ties. That pair is one sample, and the cause of the spread was not found. The release is N14, with the flat skew of 0.242 ns as a listed miss (``signoff/pending``); the specification's limit of 0.5 ns is met.
