@@ -2,19 +2,19 @@ name,figure,value
 kieserite,bench_cycles,9751
 kieserite,bench_fir_alu_per_cycle,12
 kieserite,bench_fir_mul_per_cycle,12
-kieserite,cell_area_um2,407977
+kieserite,cell_area_um2,396093
 kieserite,core_area_um2,5.77696e+06
 kieserite,die_area_um2,5.82546e+06
-kieserite,excepted_endpoints,3339
+kieserite,excepted_endpoints,3499
 kieserite,exceptions,11
-kieserite,hold_slack_ns,0.031815
+kieserite,hold_slack_ns,0.097574
 kieserite,max_delays_ns,6.666
 kieserite,period_ns,6.666
-kieserite,power_mw,128.918
-kieserite,setup_slack_ns,0.411778
-kieserite,synth_cells,17102
-kieserite,timed_endpoints,20184
-kieserite,wire_length_um,1.86734e+06
+kieserite,power_mw,69.0691
+kieserite,setup_slack_ns,0.32861
+kieserite,synth_cells,13842
+kieserite,timed_endpoints,20687
+kieserite,wire_length_um,1.77343e+06
 kieserite_tile,bench_cycles,9751
 kieserite_tile,bench_fir_alu_per_cycle,12
 kieserite_tile,bench_fir_mul_per_cycle,12
