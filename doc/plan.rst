@@ -376,3 +376,234 @@ The layout flow adds cells to the synthesized netlist, so a level places more ce
      - 2,251,324
 
 The flow inserts 46,425 cells across the chip, most of them in setup repair (26,210), the clock tree (4,748), the port buffers (4,057) and the design-rule buffers (3,638), and it takes out 6,934 synthesized ones, so 162,295 cells are placed against 122,804 from synthesis. The specification's estimate of about 118,000 is the sum of the estimates in the table above (six tiles of 16,000 and a top of 22,000), which are set against synthesis and leave nothing for the cells that the flow inserts. Synthesis alone exceeds it by 4,804, because each tile came to 1,617 cells over its estimate and the top to 4,898 under its own.
+
+Release 1.2 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is built anew at both levels with the same outlines. The tables are the runs of ``scripts/cell_classes.py`` and ``scripts/power_classes.py`` on the routed databases and the sign-off power runs of release 1.2 (run N14) and of release 1.1, whose tile is release 1.0's. The reset trees replace fanout and repair buffers on the resets, and the chain of 14 repair buffers on the tile's reset is gone.
+
+.. list-table:: Placed cells by class
+   :header-rows: 1
+
+   * - Class
+     - Tile 1.2, cells
+     - Tile 1.2, um2
+     - Tile 1.1, cells
+     - Tile 1.1, um2
+     - Top 1.2, cells
+     - Top 1.2, um2
+     - Top 1.1, cells
+     - Top 1.1, um2
+   * - Synthesized logic
+     - 15,366
+     - 368,987
+     - 16,783
+     - 381,095
+     - 12,712
+     - 314,419
+     - 14,977
+     - 327,496
+   * - Port buffers
+     - 661
+     - 8,243
+     - 661
+     - 8,290
+     - 86
+     - 659
+     - 91
+     - 726
+   * - Fanout and design-rule buffers
+     - 464
+     - 3,447
+     - 502
+     - 3,803
+     - 450
+     - 3,852
+     - 625
+     - 5,423
+   * - Clock tree, with the top's tile balancing buffers
+     - 734
+     - 16,656
+     - 686
+     - 15,397
+     - 699
+     - 14,350
+     - 632
+     - 10,658
+   * - Reset tree
+     - 569
+     - 6,222
+     - -
+     - -
+     - 364
+     - 4,042
+     - -
+     - -
+   * - Spare cells
+     - 360
+     - 4,572
+     - -
+     - -
+     - 336
+     - 4,267
+     - -
+     - -
+   * - Setup repair
+     - 2,691
+     - 19,559
+     - 3,493
+     - 25,959
+     - 4,173
+     - 34,582
+     - 5,229
+     - 43,667
+   * - Hold buffers
+     - 63
+     - 457
+     - 11
+     - 87
+     - 475
+     - 5,476
+     - 285
+     - 3,264
+   * - Antenna diodes
+     - 445
+     - 2,422
+     - 445
+     - 2,422
+     - 193
+     - 1,051
+     - 190
+     - 1,034
+   * - Tie cells
+     - 2
+     - 15
+     - 2
+     - 15
+     - 1,363
+     - 9,892
+     - 1,364
+     - 9,899
+   * - Scan enable buffers and lockup latches
+     - 461
+     - 3,745
+     - 454
+     - 3,527
+     - 424
+     - 3,502
+     - 462
+     - 3,990
+   * - ECO cells of release 1.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 321
+     - 4,131
+   * - Placed total
+     - 21,816
+     - 434,326
+     - 23,037
+     - 440,594
+     - 21,275
+     - 396,093
+     - 24,176
+     - 410,288
+   * - Synthesized netlist
+     - 16,272
+     - 314,811
+     - 17,617
+     - 326,253
+     - 13,842
+     - 271,819
+     - 17,107
+     - 293,808
+
+.. list-table:: Power by class on the FIR workload at the typical corner, mW
+   :header-rows: 1
+
+   * - Class
+     - Tile 1.2, cells
+     - Tile 1.2, mW
+     - Tile 1.1, cells
+     - Tile 1.1, mW
+     - Top 1.2, cells
+     - Top 1.2, mW
+     - Top 1.1, cells
+     - Top 1.1, mW
+   * - Registers (scan flops; 1.2 with the spare flops)
+     - 3,993
+     - 2.949
+     - 3,963
+     - 10.523
+     - 3,554
+     - 13.324
+     - 3,526
+     - 20.379
+   * - Clock buffers
+     - 734
+     - 2.884
+     - 686
+     - 4.486
+     - 699
+     - 8.290
+     - 632
+     - 8.961
+   * - Clock gates
+     - 216
+     - 0.502
+     - 32
+     - 0.072
+     - 200
+     - 0.413
+     - 0
+     - 0
+   * - Lockup latches
+     - 4
+     - 0.006
+     - 4
+     - 0.006
+     - 3
+     - 0.012
+     - 3
+     - 0.017
+   * - Combinational logic
+     - 16,869
+     - 0.801
+     - 18,352
+     - 0.841
+     - 16,819
+     - 0.887
+     - 20,015
+     - 0.956
+   * - SRAM macros
+     - -
+     - -
+     - -
+     - -
+     - 12
+     - 3.290
+     - 12
+     - 3.290
+   * - Tiles, at each tile's own figure
+     - -
+     - -
+     - -
+     - -
+     - 6
+     - 42.853
+     - 6
+     - 95.572
+   * - Total (leakage in it)
+     - 
+     - 7.142 (0.006)
+     - 
+     - 15.929 (0.006)
+     - 
+     - 69.069 (0.006)
+     - 
+     - 129.176 (0.006)
+
+The registers of a tile take under a third of what they took, since 1,264 of their bits hold behind closed gates through most of the run. The clock buffers of a tile take a third less, since the tree behind a closed gate is still. At the top the FIFO entries and the parameters hold behind their gates, and the registers that load in every cycle in the RTL (the banks' request, read and return registers, 3.3 mW) are as in release 1.1. The top's own logic with its SRAMs takes 26.2 mW, against 33.6 mW.

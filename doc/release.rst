@@ -1,6 +1,37 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Kieserite-CGRA is a drop-in replacement for release 1.1, built anew from synthesis to GDS at both levels. It has release 1.1's function at every port and in every cycle, release 1.1's outlines, pins and pin order, 47% less power on the FIR workload and spare-cell groups at both levels. Release 1.1's RTL and testbench patches are folded into ``rtl/`` and ``tb/``, and ``doc/interface.rst`` is unchanged. RELEASE_RUN
+
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis turns the enables of the tile's registers into clock gates of at most eight registers each (184 a tile), opened by ``scan_en`` in shift. The PEs' link and result registers and the context selects keep their multiplexers.
+- In the RTL, each byte of an input and output FIFO entry and of a configuration parameter takes its clock from a gate behind the clock-gate wrapper, which opens only in the cycle that writes it (200 gates at the top); ``test_mode`` opens them. Both routed netlists are proved equal to release 1.1's RTL in mission mode (``make equiv-release``).
+- Each level's resets run through a buffer tree built by location, at most eight sinks a buffer, in place of the repair chains: 569 buffers in six levels in a tile, 364 at the top.
+- Both levels carry spare-cell groups placed before global placement and held in place: 30 a tile and 28 at the top, each of two NAND2, two NOR2, two inverters, a MUX2, a buffer, a scan flop with reset and three tie cells, about 1% of the cell area. The spare flops are on no scan chain.
+- The top's clock stage puts a buffer beside each tile clock pin that is early against the top's registers, by the mean register arrival that the tile's view stage writes.
+- The outlines are fixed at release 1.0's sizes. The tile's utilization falls from 65.6% to 64.7%, the top's west region from 62.4% to 60.3%.
+- Power on the FIR workload at the typical corner falls from 129.2 mW to 69.1 mW: 15.929 to 7.142 mW a tile, and 33.6 to 26.2 mW for the top's own logic and SRAMs.
+
+Views
+~~~~~
+
+The text views of both levels are committed in ``release/v1.2`` and are those that ``make handoff`` writes into ``build/handoff``: the LEF, Liberty at the slow, typical and fast corners, SDC of each mode and the pin order. Their pins and pin order equal release 1.1's (``make check-same-pins``). The views of releases 1.0 and 1.1 stay in ``release/v1.0`` and ``release/v1.1`` as the records of their hand-offs; this checkout no longer builds them.
+
+What stays open in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The flat core-clock skew is 0.242 ns at the slow corner, above release 1.0's 0.211 ns, which release 1.2 was to hold; the specification's 0.5 ns is met. The top's own registers spread 0.13 to 0.20 ns from run to run, and eleven runs did not find the cause (``runs/release_1_2.rst``). It stands in ``signoff/pending``.
+- The layout flow's own timer gives the tile -0.018 ns on a feedthrough, where sign-off gives +0.102 ns (``signoff/pending``).
+- Synthesis inferred no clock gate at the top, where every register enable was refused; the top's gates are in the RTL instead.
+- The top's spare groups stand in its west region only.
+- The FIFO storage's reset pins stay tied high through 196 buffers, which a shared tie could save.
+- The points that releases 1.0 and 1.1 leave open hold for release 1.2 as well, but for the ECO's.
+
 Release 1.1
 -----------
 

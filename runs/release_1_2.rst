@@ -370,3 +370,42 @@ N3's flat skew was 0.243 ns at the slow corner, over release 1.0's 0.211 ns, whi
      - 0.242
 
 Two causes were found and mended. Gates with a tree behind them came late (N4, N6), and the tree builder balances each tile by the late latency of its timing model, which put the tiles' registers 0.09 to 0.15 ns early against the top's (N4). The balancing after the tree took that away, but its estimate on the placement came out about 0.1 ns short of the routed tree, so each tile pin took one buffer too many or too few by the routed figures; on the global routes it did no better (N13). The top's own spread moved between 0.13 and 0.20 ns with changes that do not touch the tree (N9 to N14), and N12, the only run under 0.15 ns besides N1, differed from N11 only in the ties. That pair is one sample, and the cause of the spread was not found. The release is N14, with the flat skew of 0.242 ns as a listed miss (``signoff/pending``); the specification's limit of 0.5 ns is met.
+
+Against the estimate
+--------------------
+
+The figures are those of the sign-off runs of N14 that wrote ``runs/signoff.csv`` (``signoff run --record`` on each level in the working tree; the tile's run passed every check, the top's every check but the levels check, which found the tile's run older than the top's last RTL change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimate
+     - Measured
+     - Goal
+   * - Power of a tile
+     - 15.9 to 9.9 mW
+     - 7.142 mW
+     - at most 11.0 mW: met
+   * - Power of the top's own logic and SRAMs
+     - 33.6 to 23.6 mW (30.3 to 20.3 mW without the SRAMs)
+     - 26.2 mW
+     - 
+   * - Power in all
+     - 129.2 to 83 mW
+     - 69.1 mW (-46.5%)
+     - at most 90.0 mW, and the target of 116.2 mW: met
+   * - Placed cells of a tile
+     - 23,037 to about 22,400
+     - 21,816
+     - at most 23,000: met
+   * - Placed cells of the top
+     - 24,176 to about 21,800
+     - 21,275
+     - at most 23,000: met
+   * - Clock tree cells of a tile
+     - 686 to about 586 (R29: wrong sign)
+     - 734
+     - 
+
+The tile saved more than estimated, because the gated bits that toggle save as much as the idle ones and the clock tree behind the gates is still. The top saved less, because synthesis gated none of its registers and only the FIFO entries and the parameters are gated in the RTL; the bank registers, the loader's pair register and the feeders' buffers still load in every cycle. The shared SRAM ties of M5 were given up after N12, so the top keeps 1,363 tie cells.

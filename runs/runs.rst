@@ -246,3 +246,63 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - 410,288 um2, 55.8% of the free rows
      - ``eco_release_1_1.rst``
+   * - N1
+     - tile
+     - release 1.2, clock gates from synthesis, reset tree, spare cells, final
+     - -0.018 (sign-off +0.1015)
+     - -0.018
+     - +0.016 (sign-off +0.0746)
+     - 0
+     - 0
+     - 434,326 um2, 64.7%
+     - ``release_1_2.rst``
+   * - N1
+     - top
+     - release 1.2 without gates at the top, final
+     - +0.406 (sign-off +0.409)
+     - 0
+     - +0.093 (sign-off +0.090)
+     - 0
+     - 0
+     - 24,701 cells; flat skew 0.186 ns
+     - ``release_1_2.rst``
+   * - N2
+     - top
+     - FIFO entries and parameters gated in the RTL, shared SRAM ties, final
+     - +0.402
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 381,496 um2, west region 58.1%
+     - ``release_1_2.rst``
+   * - N3
+     - top
+     - spare groups in the strip below the tiles, final
+     - +0.460
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - flat skew 0.243 ns
+     - ``release_1_2.rst``
+   * - N12
+     - top
+     - tile pins balanced after the tree, ties left to repair, final
+     - +0.224
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - flat skew 0.222 ns
+     - ``release_1_2.rst``
+   * - N14
+     - top
+     - release 1.2 as released, final
+     - +0.258 (sign-off +0.329)
+     - 0
+     - +0.099 (sign-off +0.098)
+     - 0
+     - 0
+     - 396,093 um2, 53.9%, west region 60.3%; flat skew 0.242 ns
+     - ``release_1_2.rst``

@@ -29,7 +29,7 @@ def cell_class(instance, cell):
         return "tiles"
     if cell.startswith("sg13g2_slgcp") or cell.startswith("sg13g2_lgcp"):
         return "clock gates"
-    if re.fullmatch(r"clkbuf_\S+|clkload\d+|cts_\S+", instance):
+    if re.fullmatch(r"clkbuf_\S+|clkload\d+|cts_\S+|u_tile_\d+_clock_delay\S*", instance):
         return "clock buffers"
     if re.match(r"sg13g2_(sdfrbp|dfrbp|sdfbb|dfrbpq|sdfrbpq)", cell):
         return "registers"
