@@ -96,7 +96,7 @@ Release 1.2 folds release 1.1's patches into ``rtl/`` and ``tb/``, so the testbe
 - The unit benches run on the new RTL, the FIFO benches through the gated entries.
 - The four-state reset runs ``core_reset`` and ``fabric_reset`` run on the routed netlists of both levels with the clock gates' cell model (``make check-xprop-netlist``), so a gate whose enable is unknown after a reset shows as unknown registers.
 
-The project's new scripts were each seen to fail on a bad input. ``scripts/spare_cells.py`` failed on a DEF without spare cells, on a group whose mix was changed, on an input moved off its tie net, on an output put on a net, on a cell no longer held in place, on a DEF cut in half, on a missing file and on too few groups. ``scripts/power_classes.py`` failed on an instance table that did not add up to the report's total and on a missing activity file. The flat timing script now passes over outputs on no net, the open outputs of the spare cells, and still fails on any other driver without parasitics.
+The project's new scripts were each seen to fail on a bad input. ``scripts/spare_cells.py`` as released failed on a DEF without spare cells, on a group whose mix was changed and on too few groups. An earlier version, with one tie cell a group, also failed on an input moved off its tie net, on an output put on a net, on a cell no longer held in place, on a DEF cut in half and on a missing file; those tests were not repeated on the released version. ``scripts/power_classes.py`` failed on an instance table that did not add up to the report's total and on a missing activity file. The flat timing script now passes over outputs on no net, the open outputs of the spare cells, and still fails on any other driver without parasitics.
 
 What the runs leave unchecked
 -----------------------------
