@@ -192,7 +192,7 @@ CHECKS_DIR := $(BUILD)/checks
 .PHONY: equiv equiv-tile equiv-top
 
 ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow check-spares equiv \
-  check-scan
+  equiv-release check-scan
 
 check-model:
 	python3 model/test_model.py
@@ -280,8 +280,8 @@ signoff: layout handoff
 	$(MAKE) check-antenna > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
-	$(MAKE) -k check-floorplan check-flow check-spares check-scan equiv check-levels check-xprop check-xprop-netlist \
-	  check-current || status=1; \
+	$(MAKE) -k check-floorplan check-flow check-spares check-scan equiv equiv-release check-levels check-xprop \
+	  check-xprop-netlist check-current || status=1; \
 	wait $$antenna || status=1; \
 	cat $(CHECKS_DIR)/antenna.log; \
 	exit $$status

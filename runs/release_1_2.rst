@@ -409,3 +409,21 @@ The figures are those of the sign-off runs of N14 that wrote ``runs/signoff.csv`
      - 
 
 The tile saved more than estimated, because the gated bits that toggle save as much as the idle ones and the clock tree behind the gates is still. The top saved less, because synthesis gated none of its registers and only the FIFO entries and the parameters are gated in the RTL; the bank registers, the loader's pair register and the feeders' buffers still load in every cycle. The shared SRAM ties of M5 were given up after N12, so the top keeps 1,363 tie cells.
+
+Release run
+-----------
+
+One ``make signoff`` from a clean clone of commit ``f258a75`` (8 threads, 51 minutes, machine shared with a CI run for its first 22 minutes) rebuilt both levels from synthesis, wrote the hand-off views, checked their pins against release 1.1's, and ran the sign-off and the project's own checks. Its DEF files and netlists of both levels are byte-identical to those of the working tree that the record runs read::
+
+    SIGNOFF PASS kieserite_tile: 30 passed; not applicable: frozen, macros, levels, faults
+    SIGNOFF PASS kieserite: 32 passed; not applicable: frozen, faults
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    PASS setup_slow: 0.111 ns WNS, TNS 0.000 ns
+    PASS hold_fast: 0.098 ns WNS, TNS 0.000 ns
+    PASS skew_total_slow: 0.242 ns (limit 0.500 ns) over 26649 registers (min 2.362 ns, max 2.604 ns)
+    PASS hold_area_kieserite: 1.382% (limit 2.0%), 475 hold cells of 5475.9 um2 in 21275 cells of 396092.6 um2
+    check_same_pins: PASS: 95 pins with the same shapes, directions and order
+    antenna: pass: 0 violations tolerated, none fail, in kieserite
+
+Every own check passed: floorplan, flow (the tile's flow-timer figure as listed), spare cells, scan shift through all seven chains, equivalence with the RTL, flat timing and skew against the specification's limits, hold-buffer area, channel routes, the four-state reset runs on the RTL and on the routed netlists, current density (worst segment at 0.174 of its limit in the tile and 0.172 at the top) and the stricter antenna deck. ``make equiv-release`` was not part of that target then; it ran on the routed netlists of the CI dry run, which are byte-identical, and proved both equal to release 1.1's RTL. From the next commit on, ``make signoff`` and ``make ci`` run it.
