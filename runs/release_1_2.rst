@@ -289,14 +289,9 @@ Runs
 
 Runs N1 to N3 built both levels from synthesis to GDS with ``make layout`` at 8 threads. Each level took under two minutes of layout.
 
-N1 is the first trial of M1 and M3 to M5 with the clock tree as in release 1.1. Synthesis gated the tile's registers as planned::
+N1 is the first trial of M1 and M3 to M5 with the clock tree as in release 1.1. Synthesis gated the tile's registers as planned, 1,264 bits behind 184 gates with no enable multiplexer left, and the tile came to 16,272 cells (314,696 um2) against 17,617. The top got no gate at all: synthesis refused every register enable of the top, also when the FIFO storage and the configuration parameters were named to it (``tools/README.rst``, Synthesis, gives its messages). Neither a gate shut by the reset, a wider list of resets nor a weight on power changed that, while ``kieserite_config`` synthesized alone was gated. The cause was not found. The tile's layout met the bars at sign-off (``signoff run --only slack,electrical``): setup +0.1015 ns, hold +0.0746 ns, against release 1.1's +0.100 and +0.069 ns. Flat timing gave setup +0.111 ns (slow) and hold +0.090 ns (fast), and the flat skew fell to 0.186 ns at the slow corner, since every inferred gate drives its registers directly. The tile's power on the FIR workload fell from 15.929 to 7.142 mW (sign-off's power check). Two faults showed:
 
-    Note: [SEQ-011] module kieserite_tile: 184 clock gates for 1264 bits, of which 0 keep a multiplexer
-    Note: [FLOW-040] 16272 cells, 3963 of them registers, area 314696.3
-
-The top got no gate at all. Synthesis of the top module gave "0 clock gates for 0 bits; no gate for 561 bits in small sets", and naming the FIFO storage and the configuration parameters gave "no enable can be taken". Neither a shut-in-reset option, a wider reset list nor a weight on power changed that, while ``kieserite_config`` synthesized alone was gated. The cause was not found. The tile's layout met the bars at sign-off (``signoff run --only slack,electrical``): setup +0.1015 ns, hold +0.0746 ns, against release 1.1's +0.100 and +0.069 ns. Flat timing gave setup +0.111 ns (slow) and hold +0.090 ns (fast), and the flat skew fell to 0.186 ns at the slow corner, since every inferred gate drives its registers directly. The tile's power on the FIR workload fell from 15.929 to 7.142 mW (sign-off's power check). Two faults showed:
-
-- The SRAMs' shared tie cells were split again by setup repair (``Tie cells held too many pins or too much wire: added 916``), so the top still held 1,363 tie cells.
+- Setup repair split the SRAMs' shared tie cells again, adding 916 tie cells, so the top still held 1,363.
 - The flat timing script failed on 1,872 outputs without parasitics, which are the open outputs of the spare cells. The script now passes over outputs on no net and counts them; any other driver without parasitics still fails it.
 
 N2 took the top's gating into the RTL: each output FIFO and input FIFO entry and each configuration parameter is clocked through the clock-gate wrapper only in the cycle that writes it. Synthesis of the top fell from 17,107 to 13,503 cells, since the enable logic of those 1,440 bits went. The routed netlists of both levels are proved equal to release 1.1's RTL with ``test_mode`` held low (``make equiv-release``). The shared tie cells are held out of repair (1,064 to 148). The synthesized reset bypass now lay behind buffers that timing-driven global placement put on the synchronizer's output, so the search for the reset net runs through buffers to the first other gate. The top's west region filled 58.1% of its rows (release 1.1: 62.4%), and the top placed 20,048 cells (24,176). The top's own spare groups stood only in the west region, so a logic cell east of tile 5 was 3.7 mm from a group.
@@ -329,12 +324,12 @@ N3's flat skew was 0.243 ns at the slow corner, over release 1.0's 0.211 ns, whi
      - +0.05 to +0.11
      - 0.255
    * - N7
-     - no skew on purpose in the top's tree (``-may_skew 0``)
+     - no skew on purpose in the top's tree
      - 0.169
      - the same tree as N6
      - 0.255
    * - N8
-     - a tighter bound for the top's tree (``-max_skew 0.05``)
+     - a tighter bound on the top's tree skew (0.05 ns against 0.1 ns)
      - 0.196
      - +0.02 to +0.15
      - 0.271
