@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of Kieserite-CGRA is a drop-in replacement for release 1.1, built anew from synthesis to GDS at both levels. It has release 1.1's function at every port and in every cycle, release 1.1's outlines, pins and pin order, 47% less power on the FIR workload and spare-cell groups at both levels. Release 1.1's RTL and testbench patches are folded into ``rtl/`` and ``tb/``, and ``doc/interface.rst`` is unchanged. Release 1.2 is commit ``f258a75``, tagged ``v1.2``. One ``make signoff`` from a clean checkout of that commit, in 51 minutes at 8 threads, rebuilt both levels and their hand-off views and gave SIGNOFF PASS for ``kieserite_tile`` (30 checks) and ``kieserite`` (32 checks) under ``signoff run --release``, with the goals and the record included, and every check of the project's own passed (``runs/release_1_2.rst``, Release run). Commits after it change only ``README.rst``, ``doc/``, ``runs/``, the check targets of the Makefile and the classes of ``scripts/power_classes.py``.
+Release 1.2 of Kieserite-CGRA is a drop-in replacement for release 1.1, built anew from synthesis to GDS at both levels. It has release 1.1's function at every port and in every cycle, release 1.1's outlines, pins and pin order, 47% less power on the FIR workload and spare-cell groups at both levels. Release 1.1's RTL and testbench patches are folded into ``rtl/`` and ``tb/``, and ``doc/interface.rst`` is unchanged. Release 1.2 is commit ``f258a75``, tagged ``v1.2``. One ``make signoff`` from a clean checkout of that commit, in 51 minutes at 8 threads, rebuilt both levels and their hand-off views and gave SIGNOFF PASS for ``kieserite_tile`` (30 checks) and ``kieserite`` (32 checks) under ``signoff run --release``, with the goals and the record included, and every check of the project's own passed (``runs/release_1_2.rst``, Release run). Commits after it change only ``README.rst``, ``doc/``, ``runs/``, ``tools/README.rst``, the check targets of the Makefile and the classes of ``scripts/power_classes.py``.
 
 Changes in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
