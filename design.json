@@ -50,7 +50,8 @@
       "+test=kernels",
       "+test=framing",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=drops"
     ],
     "seconds": 10
   },

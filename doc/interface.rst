@@ -289,7 +289,24 @@ A drop is counted one clock edge after the edge that sets its flag: a crossbar d
 Interrupt
 ---------
 
-The kernel controller counts completions in an 8-bit completion number, which is 0 after core reset, so the first completion carries number 1. It keeps the last acknowledged number, also 0 after reset. IRQ_ACK with number n sets the acknowledged number to n. ``irq_done`` is high while the completion number differs from the acknowledged number, so it stays high when a later kernel completes before the acknowledge of an earlier one arrives, and falls only when you acknowledge the latest completion. ``irq_done`` is the core-domain level passed through a two-stage synchronizer into the fabric domain.
+The kernel controller counts completions in an 8-bit completion number, which is 0 after core reset, so the first completion carries number 1. It keeps the last acknowledged number, also 0 after reset. IRQ_ACK with number n sets the acknowledged number to n.
+
+``irq_done`` is high while either of these holds:
+
+- the completion number differs from the acknowledged number, so the interrupt stays high when a later kernel completes before the acknowledge of an earlier one arrives, and falls only when you acknowledge the latest completion;
+- any of the five sticky command errors of status word 1 is set: framing (bit 8), bad-command (bit 9), slot-busy (bit 10), feeder-busy (bit 11) or not-loaded (bit 12).
+
+The conflict and clash flags do not raise the interrupt, because they are reported in the status packet of the kernel's completion, which interrupts already. IRQ_ACK never clears an error. CLEAR clears the error flags, so it lowers the interrupt unless a completion is still unacknowledged. Core reset clears the completion numbers and the flags, and so lowers the interrupt.
+
+The interrupt is a core-domain level register, passed through a two-stage synchronizer into the fabric domain. The level register takes the completion numbers and the error flags one ``clk`` edge after they change: an error flag set at edge t raises the level at edge t + 1, and a completion counted at edge t raises it at t + 1 as well. ``irq_done`` rises at the second rising edge of ``fabric_clk`` after the level rises, and falls in the same way. From the ``clk`` edge that sets an error flag to ``irq_done``, the delay is one ``clk`` cycle plus one to two ``fabric_clk`` cycles (16.7 to 26.7 ns at 150 and 100 MHz), and one ``fabric_clk`` cycle more where the first synchronizer stage resolves late.
+
+A driver must handle an interrupt as follows:
+
+1. Send STATUS_REQ and read the status packet.
+2. If a completion number is new, acknowledge it with IRQ_ACK.
+3. If any of bits 8 to 12 of status word 1 is set, handle the error and send CLEAR. An error that is not cleared keeps ``irq_done`` high.
+
+An error that occurs after the STATUS_REQ and before the CLEAR is cleared with the others, so a driver that must see every error sends STATUS_REQ again after CLEAR. Where ``irq_done`` is still high after the acknowledge and the CLEAR, a new completion or error has arrived.
 
 Local memory
 ------------
@@ -897,3 +914,8 @@ Changes in release 1.1
 ----------------------
 
 Release 1.1 adds the dropped-request count in status word 1 bits 31:24 (see `Output stream packets`_). These bits read 0 in release 1.0, so software that ignores them works with both releases. CLEAR and core reset clear the count. No other field, port, pin or timing changes, and the tiles are those of release 1.0.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 raises ``irq_done`` while any of the five sticky command errors is set (framing, bad-command, slot-busy, feeder-busy and not-loaded), as well as while a completion is unacknowledged (see `Interrupt`_). In release 1.2 a START for a slot that is not loaded, queued or running was discarded with only a sticky flag and no completion, so a driver that waited for the interrupt waited for ever. A driver written for release 1.2 must now send CLEAR after an error, or ``irq_done`` stays high. No other field, port, pin or cycle changes, and the tiles are those of release 1.2.

@@ -537,6 +537,7 @@ class Machine:
         self.discard = 0
         self.completion = 0
         self.acknowledged = 0
+        self.irq_level = 0
 
         # kernel controller
         self.queue = deque()
@@ -552,7 +553,8 @@ class Machine:
 
     @property
     def irq_done(self):
-        return self.completion != self.acknowledged
+        """Interrupt as it settles: an unacknowledged completion or any sticky command error."""
+        return self.completion != self.acknowledged or any(self.errors.values())
 
     def parse(self, word):
         data, tuser, tlast = word
@@ -770,6 +772,9 @@ class Machine:
     # one core cycle
 
     def step(self):
+        # The level register takes the numbers and flags of the edge before, so it follows them one edge late.
+        irq_cause = self.irq_done
+
         # stream side: one word per cycle, a complete packet waits for the ingress feeder
         if self.pending is not None:
             if not self.ingress_queue:
@@ -801,6 +806,7 @@ class Machine:
         requests = self.controller()
         self.array.end_cycle(requests or [None] * TILES)
         self.output_arbiter()
+        self.irq_level = int(irq_cause)
         self.cycle += 1
 
     def output_arbiter(self):

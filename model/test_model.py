@@ -491,6 +491,126 @@ def test_irq_and_completion():
     assert machine.runs[-1].run_length == 3 and len(machine.runs[-1].alu_ops) == 3
 
 
+ERRORS = ("framing", "bad_command", "slot_busy", "feeder_busy", "not_loaded")
+
+
+def error_stream(name):
+    """Packets that set one command error and nothing else."""
+    if name == "framing":
+        cut = enc.kernel_setup(0, 1, 5)[:1]
+        return [(cut[0][0], 1, 1)]
+    if name == "bad_command":
+        return enc.config_packet(0xB0000000)
+    if name == "slot_busy":
+        return enc.start(0)
+    if name == "feeder_busy":
+        return enc.feed_in(64, (1, 0, 0), (3, 0, 0)) + enc.feed_in(80, (1, 0, 0), (3, 0, 0))
+    return enc.start(1)
+
+
+def error_machine(name):
+    """Machine whose slot 0 runs a long kernel for slot-busy, otherwise an idle one."""
+    if name != "slot_busy":
+        return Machine()
+    machine = kernel_machine({(0, 0): [dict()]}, {}, 600, finish=False)
+    while not machine.slots[0].busy:
+        machine.step()
+    return machine
+
+
+def step_until(machine, condition, limit=10000):
+    for _ in range(limit):
+        if condition():
+            return machine.cycle
+        machine.step()
+    raise AssertionError("condition not reached")
+
+
+def command(machine, words):
+    """Send packets and step until the parser has executed all of them."""
+    machine.send(words)
+    step_until(machine, lambda: not machine.input and machine.pending is None)
+
+
+def test_irq_on_errors():
+    for name in ERRORS:
+        machine = error_machine(name)
+        assert not machine.irq_done and machine.irq_level == 0, name
+
+        # The flag raises the level at the next edge, with no completion
+        machine.send(error_stream(name))
+        step_until(machine, lambda: machine.errors[name])
+        assert machine.irq_done and machine.irq_level == 0 and machine.completion == 0, name
+        machine.step()
+        assert machine.irq_level == 1, name
+        assert [key for key, value in machine.errors.items() if value] == [name], (name, machine.errors)
+        if name == "feeder_busy":
+            machine.send(enc.data_packet([1, 2, 3, 4]))
+        machine.run_until_idle()
+        completions = [status_of(packet)["completion"] for packet in machine.take_packets() if packet[0][1]]
+        assert completions == ([1] if name == "slot_busy" else []), (name, completions)
+
+        # STATUS_REQ reports the flag, IRQ_ACK of the latest number leaves the interrupt up
+        command(machine, enc.status_req() + enc.irq_ack(machine.completion))
+        machine.run_until_idle()
+        status = status_of(machine.take_packets()[-1])
+        assert status["request"] and status[name] and status["completion"] == machine.completion, (name, status)
+        assert machine.irq_done and machine.errors[name], name
+        machine.step()
+        assert machine.irq_level == 1, name
+
+        # CLEAR lowers the level one edge after the flag falls
+        machine.send(enc.clear())
+        step_until(machine, lambda: not machine.errors[name])
+        assert not machine.irq_done and machine.irq_level == 1, name
+        machine.step()
+        assert machine.irq_level == 0, name
+
+
+def test_irq_error_and_completion():
+    for clear_first in (True, False):
+        machine = kernel_machine({(0, 0): [dict()]}, {}, 3)
+        command(machine, error_stream("bad_command"))
+        assert machine.completion == 1 and machine.irq_done
+        first, second = (enc.clear(), enc.irq_ack(1)) if clear_first else (enc.irq_ack(1), enc.clear())
+        command(machine, first)
+        machine.step()
+        assert machine.irq_done and machine.irq_level == 1, clear_first
+        assert machine.errors["bad_command"] != clear_first and machine.acknowledged != clear_first
+        command(machine, second)
+        machine.step()
+        assert not machine.irq_done and machine.irq_level == 0, clear_first
+
+
+def test_irq_core_reset():
+    machine = kernel_machine({(0, 0): [dict()]}, {}, 3)
+    command(machine, error_stream("not_loaded") + error_stream("bad_command"))
+    machine.step()
+    assert machine.irq_level == 1 and machine.completion == 1
+    machine.core_reset()
+    assert not machine.irq_done and machine.irq_level == 0
+    assert machine.completion == machine.acknowledged == 0 and not any(machine.errors.values())
+
+
+def test_irq_conflict_and_clash():
+    # conflict alone after the acknowledge
+    machine = kernel_machine(*CONFLICT_KERNEL, 4, [0x1111] * 64)
+    command(machine, enc.irq_ack(1))
+    machine.step()
+    assert machine.array.conflict == 1 and not machine.irq_done and machine.irq_level == 0
+
+    # clash alone after the acknowledge, tile 0 loading right after its store
+    store = dict(st_en=1, st_src=enc.SRC_IMM, imm=0x2468)
+    machine = kernel_machine({(0, 0): [store, dict(ld_en=1), dict(), dict()]}, {0: lsu_params(60, 50)}, 4,
+                             [0x2222] * 80)
+    assert machine.array.clash == 1 and machine.array.conflict == 0 and machine.irq_done
+    command(machine, enc.irq_ack(1) + enc.status_req())
+    machine.run_until_idle()
+    status = status_of(machine.take_packets()[-1])
+    assert status["clash"] and not status["conflict"] and status["request"], status
+    assert not machine.irq_done and machine.irq_level == 0
+
+
 def read_hex(name):
     path = CASES / name
     lines = path.read_text().splitlines()
