@@ -28,6 +28,17 @@ define synthesize
 	@grep -h 'FLOW-040' $(8)/synth.log
 endef
 
+# $(call map_onto_cells,TOP,VERILOG,LIB,OUTPUT) maps a small module onto the cells of one Liberty file
+# alone, as the metal-only ECO does onto the spare types. The run fails unless synthesis proved its own
+# steps (PROOF-001).
+define map_onto_cells
+	@mkdir -p $(dir $(4))
+	@echo "synthesis: $(1) onto the cells of $(notdir $(3))"
+	TMPDIR=/tmp $(SYNTHESIS) --top $(1) --lib $(3) --threads 1 -o $(4) $(2) 2>&1 | tee $(basename $(4)).log
+	@grep -q 'PROOF-001.*proved' $(basename $(4)).log || { echo "synthesis: no self-check proof for $(1)"; rm -f $(4); exit 1; }
+
+endef
+
 # Layout
 # $(call place_and_route,SCRIPT,RESULTS,STAGE,ENVIRONMENT) runs one layout stage in its own session and
 # keeps its log in RESULTS/logs. A failed stage prints the end of its log.
