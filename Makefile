@@ -182,9 +182,9 @@ FORCE:
 # Checks
 # ci runs what continuous integration runs: the model, the unit benches, sign-off's function checks,
 # the layout of both levels through routing, sign-off's early checks on the placed layouts, and the
-# project's floorplan, flow, equivalence and scan checks on the routed ones. For release 1.1 it adds
-# sign-off's function checks of the patched RTL, the ECO through detailed routing, and the flow,
-# equivalence and four-state checks of the ECO netlist.
+# project's floorplan, flow, equivalence and scan checks on the routed ones. For release 1.3 it adds
+# sign-off's lock, design and bench checks of the patched RTL and bench, and the metal-only ECO
+# through its detailed route.
 SIGNOFF ?= signoff
 CHECKS_DIR := $(BUILD)/checks
 
@@ -192,7 +192,7 @@ CHECKS_DIR := $(BUILD)/checks
 .PHONY: equiv equiv-tile equiv-top
 
 ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow check-spares equiv \
-  equiv-release check-scan
+  equiv-release check-scan check-function-eco eco-route
 
 check-model:
 	python3 model/test_model.py
@@ -208,6 +208,12 @@ check-units:
 check-function:
 	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants --out $(CHECKS_DIR)/function/$(TILE) -j $(THREADS)
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/function/$(TOP) -j $(THREADS)
+
+# Sign-off's function checks of the patched RTL and bench of the ECO
+.PHONY: check-function-eco
+
+check-function-eco: eco-sources
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CHECKS_DIR)/function/$(TOP)_eco -j $(THREADS)
 
 check-early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TILE) -j $(THREADS)
@@ -268,20 +274,24 @@ equiv-release: $(RELEASE_1_1_DIR)/applied $(TILE_DIR)/final.odb $(TOP_DIR)/final
 	$(call prove_equivalence,$(TOP),$(TOP_RTL:rtl/%=$(RELEASE_1_1_DIR)/rtl/%),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/release_1_1/$(TOP))
 
 # Sign-off
-# Both levels from their sources to GDS and their hand-off views, then the sign-off command on the
-# tile and the top with the release bars, and the project's own checks. The antenna deck runs beside the sign-off runs, since it takes
+# Both levels from their sources to GDS and their hand-off views, the metal-only ECO of the top and
+# its views, then the sign-off command on the tile, the top and the ECO top with the release bars,
+# and the project's own checks on each. The antenna deck runs beside the sign-off runs, since it takes
 # longest. Each step runs even when an earlier one fails; the target fails at the end.
 .PHONY: signoff pictures
 SIGNOFF_FLAGS ?= --release
 
-signoff: layout handoff
+signoff: layout handoff eco handoff-eco eco-sources
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(MAKE) check-antenna > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
+	$(MAKE) check-antenna check-antenna-eco > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan check-flow check-spares check-scan equiv equiv-release check-levels check-xprop \
 	  check-xprop-netlist check-current || status=1; \
+	$(MAKE) -k check-floorplan-eco check-flow-eco check-spares-eco check-scan-eco equiv-eco equiv-release-eco \
+	  check-levels-eco check-xprop-eco check-current-eco check-masks-eco || status=1; \
 	wait $$antenna || status=1; \
 	cat $(CHECKS_DIR)/antenna.log; \
 	exit $$status
@@ -499,7 +509,7 @@ check-xprop:
 # A fix after a release is a patch of the RTL and the testbench in eco/, applied to a copy of them
 # under the build folder, and a script on the release's routed top. ECO_START_DIR names the routed
 # top that the ECO starts from, with its netlist, DEF, chains and extraction at both corners; by
-# default it is this checkout's own.
+# default it is this checkout's own, which is release 1.2's.
 ECO_START_DIR ?= $(TOP_DIR)
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -522,11 +532,11 @@ $(ECO_SRC)/applied: $(ECO_DIR)/sources.key
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 	@touch $@
 
-# Synthesis of the patched top, the netlist that the ECO copies its changed logic from
+# Synthesis of the patched top, the netlist that the change is computed from
 ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
 ECO_TOP_RTL := $(TOP_RTL:rtl/%=$(ECO_SRC)/rtl/%)
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-patch eco-layout
 
 eco-synth: $(ECO_TOP_DIR)/synth.v
 
@@ -536,37 +546,50 @@ $(ECO_TOP_DIR)/synth.key: $(ECO_SRC)/applied FORCE
 $(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.key
 	$(call synthesize,$(TOP),$(ECO_TOP_RTL),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP_BLACKBOXES),$(TOP_RESETS),$(@D))
 
-# Patch of the routed top
-# The patch copies the changed registers' cones from the patched netlist into the release 1.0 top,
-# joins the new flops to a scan chain and clock leaves, and sweeps the gates that drive nothing.
-ECO_PATCH_INPUTS := scripts/eco_patch.py scripts/liberty.py scripts/layout_reader.py $(ECO_START_DIR)/final.v $(ECO_START_DIR)/final.def \
-  $(ECO_START_DIR)/scan_chains.json $(ECO_TOP_DIR)/synth.v $(SLOW_LIB) $(SRAM_LEF) $(TILE_DIR)/$(TILE).lef
-
-.PHONY: eco-patch eco-layout eco-frozen
-
-# Copy the patch's exceptions to the frozen start into the ECO's sign-off configuration
-eco-frozen: $(ECO_TOP_DIR)/frozen.toml
-	cp $< signoff/kieserite_eco_frozen.toml
+# Change onto the spare cells
+# The changed registers' inputs are written as functions of the layout's nets, synthesized onto the
+# spare groups' cell types alone, and given spare cells by place within reach of those registers.
+SPARE_ECO := scripts/spare_eco.py scripts/eco_patch.py scripts/liberty.py scripts/layout_reader.py
+SPARE_REACH_UM := 250
 
 eco-patch: $(ECO_TOP_DIR)/patch.tcl
 
-$(ECO_TOP_DIR)/patch.key: $(ECO_START_DIR)/final.odb $(ECO_TOP_DIR)/synth.v FORCE
-	$(call content_key,$(ECO_PATCH_INPUTS),patch)
+# The start must be release 1.2's routed top, whose DEF and netlist the release run recorded
+ECO_START_SUMS := release/v1.2/$(TOP)/routed.sha256
 
-$(ECO_TOP_DIR)/patch.tcl $(ECO_TOP_DIR)/scan_chains.json $(ECO_TOP_DIR)/frozen.toml &: $(ECO_TOP_DIR)/patch.key
-	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(ECO_START_DIR)/final.v --old-def $(ECO_START_DIR)/final.def --new $(ECO_TOP_DIR)/synth.v \
-	  --lib $(SLOW_LIB) --macro-lef $(SRAM_LEF) --macro-lef $(TILE_DIR)/$(TILE).lef \
-	  --chains $(ECO_START_DIR)/scan_chains.json --ignore-port 'scan_out*' \
-	  --out-tcl $(ECO_TOP_DIR)/patch.tcl --out-chains $(ECO_TOP_DIR)/scan_chains.json --report $(ECO_TOP_DIR)/patch.rpt \
-	  --out-frozen $(ECO_TOP_DIR)/frozen.toml
+$(ECO_TOP_DIR)/start.txt: $(ECO_START_DIR)/final.odb $(ECO_START_SUMS)
+	@mkdir -p $(@D)
+	cd $(ECO_START_DIR) && sha256sum --strict -c $(abspath $(ECO_START_SUMS)) | tee $(abspath $@)
 
-# ECO stage on the routed top, then the top's own finish stage
+$(ECO_TOP_DIR)/cone.key: $(ECO_TOP_DIR)/start.txt $(ECO_TOP_DIR)/synth.v FORCE
+	$(call content_key,$(SPARE_ECO) $(ECO_START_DIR)/final.v $(ECO_START_DIR)/final.def $(ECO_TOP_DIR)/synth.v $(SLOW_LIB) $(SRAM_LEF) $(TILE_DIR)/$(TILE).lef,cone)
+
+$(ECO_TOP_DIR)/cone.v $(ECO_TOP_DIR)/cone.json &: $(ECO_TOP_DIR)/cone.key
+	python3 scripts/spare_eco.py cone --old $(ECO_START_DIR)/final.v --new $(ECO_TOP_DIR)/synth.v --lib $(SLOW_LIB) \
+	  --macro-lef $(SRAM_LEF) --macro-lef $(TILE_DIR)/$(TILE).lef --ignore-port 'scan_out*' \
+	  --out-verilog $(ECO_TOP_DIR)/cone.v --out-json $(ECO_TOP_DIR)/cone.json
+
+$(ECO_TOP_DIR)/spare_slow.lib: $(ECO_START_DIR)/final.odb $(SPARE_ECO) $(SLOW_LIB)
+	python3 scripts/spare_eco.py library --lib $(SLOW_LIB) --def $(ECO_START_DIR)/final.def --out $@
+
+$(ECO_TOP_DIR)/cone_mapped.v: $(ECO_TOP_DIR)/cone.v $(ECO_TOP_DIR)/spare_slow.lib
+	$(call map_onto_cells,eco_cone,$(ECO_TOP_DIR)/cone.v,$(ECO_TOP_DIR)/spare_slow.lib,$@)
+
+$(ECO_TOP_DIR)/patch.tcl $(ECO_TOP_DIR)/patch.json &: $(ECO_TOP_DIR)/cone_mapped.v $(ECO_TOP_DIR)/cone.json $(SPARE_ECO)
+	python3 scripts/spare_eco.py assign --def $(ECO_START_DIR)/final.def --lib $(SLOW_LIB) --lef $(SC_LEF) \
+	  --cone $(ECO_TOP_DIR)/cone.json --mapped $(ECO_TOP_DIR)/cone_mapped.v --reach $(SPARE_REACH_UM) \
+	  --out-tcl $(ECO_TOP_DIR)/patch.tcl --out-json $(ECO_TOP_DIR)/patch.json
+
+# Metal-only stage on the routed top, then the top's own finish stage
+# The scan chains are the start's, since no flop changes.
 ECO_ENVIRONMENT := TILE_RESULTS_DIR=$(TILE_DIR) START_DIR=$(ECO_START_DIR) PATCH_FILE=$(ECO_TOP_DIR)/patch.tcl
-$(ECO_TOP_DIR)/eco.key: $(ECO_START_DIR)/final_slow.spef $(ECO_START_DIR)/final_fast.spef
-$(eval $(call layout_stage_rules,$(ECO_TOP_DIR),eco,flow/eco/top.tcl,$(ECO_TOP_DIR)/patch.tcl,7_eco.odb,$(TOP_STAGE_INPUTS) $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final_slow.spef $(ECO_START_DIR)/final_fast.spef,$(ECO_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(ECO_TOP_DIR),eco,flow/eco/metal.tcl,$(ECO_TOP_DIR)/patch.tcl,7_eco.odb,$(TOP_STAGE_INPUTS) $(ECO_START_DIR)/final.odb,$(ECO_ENVIRONMENT)))
 $(eval $(call layout_stage_rules,$(ECO_TOP_DIR),finish,flow/top/finish.tcl,$(ECO_TOP_DIR)/7_eco.odb,final.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
 
-eco-layout: $(ECO_TOP_DIR)/final.odb
+$(ECO_TOP_DIR)/scan_chains.json: $(ECO_START_DIR)/final.odb
+	cp $(ECO_START_DIR)/scan_chains.json $@
+
+eco-layout: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/scan_chains.json
 
 # Extraction, GDS and picture of the ECO top
 $(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extraction_rules,$(ECO_TOP_DIR),$(corner),$(SRAM_LEF) $(TILE_DIR)/$(TILE).lef)))
@@ -585,22 +608,113 @@ $(ECO_TOP_DIR)/picture.key: $(ECO_TOP_DIR)/final.def FORCE
 $(ECO_TOP_DIR)/final.png: $(ECO_TOP_DIR)/picture.key
 	$(call draw_layout,$(ECO_TOP_DIR)/final.def,$(SRAM_LEF) $(TILE_DIR)/$(TILE).lef,$@)
 
-.PHONY: eco equiv-eco check-scan-eco pictures-eco
+# Masks that the ECO changes, from a layer-by-layer comparison of the two GDS files; it fails on a
+# mask outside the ECO's frozen layers
+ECO_MASKS := $(ECO_TOP_DIR)/$(TOP)_masks.txt
 
-# Picture of the ECO top for the documents
-pictures-eco: $(ECO_TOP_DIR)/final.png
-	convert $< -resize 1200x doc/images/kieserite_1_1.png
+$(ECO_MASKS): $(ECO_START_DIR)/final.gds $(ECO_TOP_DIR)/final.gds scripts/mask_diff.py signoff/$(TOP)_eco.toml
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO_START_DIR)/final.gds $(ECO_TOP_DIR)/final.gds $(TOP) \
+	  --frozen-config signoff/$(TOP)_eco.toml --threads $(ANTENNA_THREADS) --out $@
 
-eco: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.png $(ECO_EXTRACTIONS)
+.PHONY: eco eco-route equiv-eco equiv-eco-rtl check-scan-eco check-masks-eco check-spares-eco
+
+# Picture of the changed region, with the used spare cells and the rerouted nets marked
+$(ECO_TOP_DIR)/region.png: $(ECO_TOP_DIR)/routes.txt $(ECO_TOP_DIR)/patch.tcl flow/eco/picture.tcl
+	PICTURE_DEF=$(ECO_TOP_DIR)/7_eco.def PICTURE_LEFS='$(SRAM_LEF) $(TILE_DIR)/$(TILE).lef' PICTURE_PATCH=$(ECO_TOP_DIR)/patch.tcl \
+	  PICTURE_ROUTES=$(ECO_TOP_DIR)/routes.txt PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit flow/eco/picture.tcl > $(ECO_TOP_DIR)/logs/region_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_TOP_DIR)/logs/region_picture.log; exit 1; }
+
+.PHONY: pictures-eco
+
+pictures-eco: $(ECO_TOP_DIR)/region.png
+	convert $< -resize 900x doc/images/kieserite_1_3_eco.png
+
+eco: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.png $(ECO_EXTRACTIONS) $(ECO_MASKS) \
+  $(ECO_TOP_DIR)/scan_chains.json $(ECO_TOP_DIR)/routes.txt
+
+# Nets that the ECO rerouted, each change held to the frozen layers of the ECO's configuration
+$(ECO_TOP_DIR)/routes.txt: $(ECO_TOP_DIR)/7_eco.odb $(SPARE_ECO) signoff/$(TOP)_eco.toml
+	python3 scripts/spare_eco.py routes --start $(ECO_START_DIR)/final.def --result $(ECO_TOP_DIR)/7_eco.def \
+	  --frozen-config signoff/$(TOP)_eco.toml --out $@
+
+# The ECO through its detailed route, for continuous integration
+eco-route: $(ECO_TOP_DIR)/routes.txt
+
+check-masks-eco: $(ECO_MASKS)
+	cat $(ECO_MASKS)
+
+# Spare cells used and left after the ECO
+check-spares-eco: $(ECO_TOP_DIR)/final.odb
+	python3 scripts/spare_cells.py $(ECO_TOP_DIR)/final.def --start $(ECO_START_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  --lef $(SRAM_LEF) --lef $(TILE_DIR)/$(TILE).lef --min-groups $(SPARE_GROUPS_$(TOP))
 
 # Equivalence of the ECO netlist with the patched RTL, and scan shift through its chains
 equiv-eco: $(ECO_TOP_DIR)/final.odb
 	$(call prove_equivalence,$(TOP),$(ECO_TOP_RTL),$(ECO_TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/eco)
 
-check-scan-eco: $(ECO_TOP_DIR)/final.odb
+check-scan-eco: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/scan_chains.json
 	python3 scripts/scan_shift/scan_shift.py --netlist $(ECO_TOP_DIR)/final.v --chains $(ECO_TOP_DIR)/scan_chains.json \
 	  --macro-netlist $(TILE_DIR)/final.v --tile-chains $(TILE_DIR)/scan_chains.json \
 	  --expect 0,1,2,3,4,5,6 --build $(CHECKS_DIR)/scan/eco
+
+# Equivalence of the ECO top with release 1.2's RTL, everywhere but the level register's next state
+# That input is cut to a new port on both sides: in a copy of release 1.2's RTL by
+# eco/proof/irq_level_cut.patch, and in a copy of the ECO netlist. Release 1.2's synthesis stages
+# guide the search.
+RELEASE_1_2_CUT_DIR := $(BUILD)/release_1_2_cut
+
+$(RELEASE_1_2_CUT_DIR)/applied: eco/proof/irq_level_cut.patch $(TOP_RTL)
+	rm -rf $(RELEASE_1_2_CUT_DIR)/rtl
+	mkdir -p $(RELEASE_1_2_CUT_DIR)
+	cp -r rtl $(RELEASE_1_2_CUT_DIR)/
+	patch -p1 -s --no-backup-if-mismatch -d $(RELEASE_1_2_CUT_DIR) < eco/proof/irq_level_cut.patch
+	@touch $@
+
+$(RELEASE_1_2_CUT_DIR)/eco_cut.v: $(ECO_TOP_DIR)/final.odb scripts/cut_register_input.py
+	python3 scripts/cut_register_input.py $(ECO_TOP_DIR)/final.v --module $(TOP) --instance 'u_config.irq_level$$_DFF_PP0_' \
+	  --port irq_level_next --out $@
+	ln -sfn $(abspath $(TOP_DIR))/stages $(RELEASE_1_2_CUT_DIR)/stages
+
+.PHONY: equiv-release-eco
+
+equiv-release-eco: EQUIVALENCE_JOB = tools/equivalence/$(TOP)_release.yaml
+equiv-release-eco: $(RELEASE_1_2_CUT_DIR)/applied $(RELEASE_1_2_CUT_DIR)/eco_cut.v
+	$(call prove_equivalence,$(TOP),$(TOP_RTL:rtl/%=$(RELEASE_1_2_CUT_DIR)/rtl/%),$(RELEASE_1_2_CUT_DIR)/eco_cut.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/release_1_2_cut)
+
+# Hand-off views of release 1.3, from the ECO database, with release 1.2's tile views
+# A second make writes them with the hand-off's own rules, with the list of changed masks beside
+# them. Their pins and pin order must equal release 1.2's.
+HANDOFF_ECO_DIR := $(BUILD)/handoff-1.3
+RELEASE_ECO_DIR := release/v1.3
+handoff_eco_settings = HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_LEVELS=$(TOP) HANDOFF_SOURCE_$(TOP)=$(ECO_TOP_DIR) \
+  HANDOFF_TILE_DIR=$(HANDOFF_DIR)/$(TILE)
+
+.PHONY: handoff-eco release-views-eco
+
+handoff-eco: handoff-views $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_EXTRACTIONS) $(ECO_MASKS)
+	$(MAKE) handoff-views $(handoff_eco_settings)
+	cp $(ECO_MASKS) $(HANDOFF_ECO_DIR)/$(TOP)/
+	python3 scripts/check_same_pins.py release/v1.2/$(TOP)/$(TOP).lef $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP).lef \
+	  release/v1.2/$(TOP)/$(TOP)_pins.csv $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP)_pins.csv | tee $(HANDOFF_ECO_DIR)/checks/same_pins.txt
+
+release-views-eco: handoff-eco
+	$(MAKE) copy-views $(handoff_eco_settings) RELEASE_DIR=$(RELEASE_ECO_DIR)
+	cp $(ECO_MASKS) $(RELEASE_ECO_DIR)/$(TOP)/
+
+# Four-state reset runs of the routed ECO top with the routed tiles and the patched testbench
+ECO_XPROP_DIR := $(CHECKS_DIR)/xprop/eco
+ECO_NETLIST_LIST := $(ECO_XPROP_DIR)/netlist.f
+
+.PHONY: check-xprop-eco
+
+$(ECO_NETLIST_LIST): scripts/netlist_filelist.py $(ECO_SRC)/applied $(TILE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
+	python3 scripts/netlist_filelist.py --bench-list $(ECO_SRC)/tb/files.f --tile $(TILE_DIR)/final.v \
+	  --top $(ECO_TOP_DIR)/final.v --out $@
+
+check-xprop-eco: $(ECO_NETLIST_LIST)
+	$(call simulate_four_state,kieserite_tb,$(ECO_NETLIST_LIST),+test=core_reset,$(ECO_XPROP_DIR)/core_reset)
+	$(call simulate_four_state,kieserite_tb,$(ECO_NETLIST_LIST),+test=fabric_reset,$(ECO_XPROP_DIR)/fabric_reset)
 
 # Four-state reset runs of the routed netlists of both levels with the testbench
 NETLIST_XPROP_DIR := $(CHECKS_DIR)/xprop/netlist
@@ -632,7 +746,7 @@ check-current-eco:
 check-antenna-eco: $(ECO_TOP_DIR)/final.gds
 	python3 scripts/check_antenna.py $(ECO_TOP_DIR)/final.gds $(TOP) --out $(CHECKS_DIR)/antenna/eco --threads $(ANTENNA_THREADS)
 
-# Flat timing, skew, hold-buffer area and inter-tile routes of the ECO top with release 1.0's tiles
+# Flat timing, skew, hold-buffer area and inter-tile routes of the ECO top with the tiles
 .PHONY: check-levels-eco
 ECO_LEVELS_DIR := $(CHECKS_DIR)/eco
 ECO_FLAT := FLAT_BUILD_DIR=$(BUILD) FLAT_TOP_DIR=$(ECO_TOP_DIR)
