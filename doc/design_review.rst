@@ -211,7 +211,61 @@ Release 1.2 is a new implementation of both levels for less power, with spare ce
      - The top's goal is 90.0 mW, about 15% of the saving given up, and the figures are corrected in the record.
      - ``signoff/kieserite.toml`` goals; ``runs/release_1_2.rst``
 
-The reviewer also found sound: the power-by-class and register tables (both reproduced), the idle bits (the parameters are written in 0.01% of the FIR run's cycles, the chain's staging in 0.65%, each FIFO entry in at most a sixteenth), the gate's own cost (about 2.2 uW at the typical corner), ``scan_en`` on the inferred gates for shift, capture and the proofs, no synchronizer with an enable, the FIFO's enables in its own write domain, and the size of the reset trees against recovery (about 3.1 ns available at the slow corner). Enable setup at the gates, fast-corner hold with the new branches and shift-mode hold between gated and free branches were left to the runs.
+Release 1.3 raises the interrupt on a command error by a metal-only ECO with spare cells. Its estimate (``runs/release_1_3.rst``), the change to the specification and the patch were read by a reviewer who took no part in them, with release 1.2's routed top and the stage's first run by hand. The reviewer found these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - The driver procedure could lose an error. With STATUS_REQ, then a START of an unloaded slot, then CLEAR, the CLEAR erases the not-loaded flag before any answer reports it, the START gives no completion, and a driver that sent STATUS_REQ again after CLEAR still sees no error: the hang of release 1.2 comes back.
+     - moderate
+     - ``doc/interface.rst`` (Interrupt) says that every command error comes from a packet, that the driver sends nothing between its STATUS_REQ and its CLEAR, and that an error from a packet in between is lost. The sentence that promised to recover it is gone.
+     - Bench run ``irq`` (STATUS_REQ, error, CLEAR, STATUS_REQ: the last answer shows no error and ``irq_done`` is low)
+   * - R32
+     - The ECO's start was the build folder's live top, not a fixed copy of release 1.2's, so a rebuild that changed the top would move the start and the mask comparison with it.
+     - moderate
+     - ``release/v1.2/kieserite/routed.sha256`` holds the hashes of release 1.2's routed DEF and netlist, and the change step starts only after the start's files match them.
+     - ``make eco-patch`` (start check), in CI and in ``make signoff``
+   * - R33
+     - The estimate named groups 13 and 12 as the nearest, but group 11 lies nearer the level register (145 um against 240 um), and group 12's NOR2 is 247 um from the level register, 3 um inside the reach of 250 um.
+     - minor
+     - The estimate is corrected. The assignment keeps group 12's NOR2, which lies nearer the framing and feeder-busy flags than group 11's.
+     - ``runs/release_1_3.rst`` (Estimate)
+   * - R34
+     - The estimate's path shape was wrong: the framing, feeder-busy and not-loaded paths run through four cells and up to about 410 um of wire, and the flag and level registers sit on different clock leaves (capture 0.11 ns later at the fast corner).
+     - minor
+     - The estimate is corrected with the stage's own figures of the changed input: setup 4.046 ns at the slow corner, hold 0.333 ns at the fast corner.
+     - The stage's report of the changed input's slack at both corners (run E6)
+   * - R35
+     - Synthesis pairs the cone's inputs by their order, not by place, so the feeder-busy and not-loaded flags, 17 um apart, go to cells in different groups and their branches run 155 um and 228 um.
+     - minor
+     - None. The longer branches cost wire and touched neighbours, not timing (4 ns of setup left). Ordering the leaves by place before mapping is left for a later ECO.
+     - ``build/eco/kieserite/routes.txt`` (17 nets rerouted, within the goal of 40)
+   * - R36
+     - Nothing in the stage stopped a neighbour that the router moves from coming back on Metal4 or Metal5, and the mask comparison runs only in ``make signoff``.
+     - minor
+     - ``scripts/spare_eco.py routes`` compares each net's wiring with the start and fails on a change outside the frozen layers or on more nets than the goal. It runs right after the stage, in CI too, and was seen to fail on trial T2's layout (a branch on Metal4 and Metal5).
+     - ``make eco-route``
+   * - R37
+     - The waiting rule after IRQ_ACK and CLEAR gave no point to sample ``irq_done`` from, since neither command answers.
+     - minor
+     - The procedure's step 4 sends STATUS_REQ and reads its answer before it reads ``irq_done``.
+     - ``doc/interface.rst`` (Interrupt)
+   * - R38
+     - The reset section still said that core reset lowers ``irq_done`` only through the completion numbers, and did not say that ``irq_done`` rises again after a fabric reset while an error is set.
+     - minor
+     - Both bullets are corrected.
+     - Bench run ``irq`` (fabric reset with an error flag set)
+
+The reviewer of release 1.3 also found sound: the interrupt's timing in the RTL against the specification (the level register takes the registered numbers and flags, so a change at edge t shows at t + 1, and no logic lies between the level and the synchronizer), that no error can be set in the cycle of a CLEAR and that CLEAR and IRQ_ACK never share a cycle, the cone's function and its mapping, the patch's wiring, the fifteen touched nets, hold and setup of the changed input on the first stage run, and that the stage's route check fails on a short between a branch and a held wire.
+
+The reviewer of release 1.2 also found sound: the power-by-class and register tables (both reproduced), the idle bits (the parameters are written in 0.01% of the FIR run's cycles, the chain's staging in 0.65%, each FIFO entry in at most a sixteenth), the gate's own cost (about 2.2 uW at the typical corner), ``scan_en`` on the inferred gates for shift, capture and the proofs, no synchronizer with an enable, the FIFO's enables in its own write domain, and the size of the reset trees against recovery (about 3.1 ns available at the slow corner). Enable setup at the gates, fast-corner hold with the new branches and shift-mode hold between gated and free branches were left to the runs.
 
 The review also worked through these items and found them sound: load-to-use of 5 cycles for every tile with the SRAM's 5.19 ns clock-to-output at the slow corner, the slot shifting and requester numbering, the start countdown, Q15 rounding and the -1 x -1 saturation, 480 context words per kernel within two banks, four 17-bit links per tile edge, edge pin counts against the Metal3 tracks, straight 20 um channel crossings, the crossbar and multiplier stages, the 1.5% plus 1.5% IR-drop split, and hold buffers against the SRAM hold times (tight, near 2%).
 

@@ -78,7 +78,7 @@ Top-level ports
      - out
      - 1
      - fabric
-     - level, high while a kernel completion is not acknowledged
+     - level, high while a kernel completion is not acknowledged or a command error is set (see `Interrupt`_)
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -300,13 +300,14 @@ The conflict and clash flags do not raise the interrupt, because they are report
 
 The interrupt is a core-domain level register, passed through a two-stage synchronizer into the fabric domain. The level register takes the completion numbers and the error flags one ``clk`` edge after they change: an error flag set at edge t raises the level at edge t + 1, and a completion counted at edge t raises it at t + 1 as well. ``irq_done`` rises at the second rising edge of ``fabric_clk`` after the level rises, and falls in the same way. From the ``clk`` edge that sets an error flag to ``irq_done``, the delay is one ``clk`` cycle plus one to two ``fabric_clk`` cycles (16.7 to 26.7 ns at 150 and 100 MHz), and one ``fabric_clk`` cycle more where the first synchronizer stage resolves late.
 
-A driver must handle an interrupt as follows:
+Every command error comes from a packet on ``s_axis``, so only the driver that sends packets can cause one. A driver must handle an interrupt as follows, and send no other packet between the STATUS_REQ and the CLEAR:
 
 1. Send STATUS_REQ and read the status packet.
 2. If a completion number is new, acknowledge it with IRQ_ACK.
 3. If any of bits 8 to 12 of status word 1 is set, handle the error and send CLEAR. An error that is not cleared keeps ``irq_done`` high.
+4. Send STATUS_REQ again and read its answer. If ``irq_done`` is still high after that answer has arrived, a new completion has arrived, and you start again at step 1.
 
-An error that occurs after the STATUS_REQ and before the CLEAR is cleared with the others, so a driver that must see every error sends STATUS_REQ again after CLEAR. Where ``irq_done`` is still high after the acknowledge and the CLEAR, a new completion or error has arrived.
+CLEAR erases every error flag that is set when it executes. An error caused by a packet sent between the STATUS_REQ and the CLEAR is therefore lost, and that is why step 3 must follow step 1 with no packet in between. Neither IRQ_ACK nor CLEAR sends an answer, and ``irq_done`` falls only some cycles after they execute, so a driver that samples ``irq_done`` straight after sending them can see it still high. Step 4 waits for an answer that leaves the output FIFO after both have executed.
 
 Local memory
 ------------
@@ -737,11 +738,11 @@ Core reset (``rst_n``) alone:
 - clears both pointers of both FIFOs. The fabric side sees the reset through its synchronizer and clears its pointers on a ``fabric_clk`` edge, so no word stored before the reset is read again.
 - drives ``s_axis_tready`` low from the first ``fabric_clk`` edge that sees the reset until 8 ``fabric_clk`` cycles after the core reset is released. A transfer is possible in the first cycle after that.
 - keeps the word that ``m_axis`` offers until it is taken. If the packet it belongs to was still open (its ``tlast`` word not yet taken), the output then sends one closing word, 0xFFFFFFFF with ``tuser`` = 1 and ``tlast`` = 1, so that the receiver sees the packet end and can tell that it was cut short. No new word is offered until the core reset has been released.
-- lowers ``irq_done``, because both completion numbers return to 0.
+- lowers ``irq_done``, because both completion numbers return to 0 and the error flags are cleared.
 
 Fabric reset (``fabric_rst_n``) alone:
 
-- resets the fabric side of both FIFOs, the ``m_axis`` output register (``m_axis_tvalid`` low) and the ``irq_done`` synchronizer. The stream master and slave are expected to share this reset.
+- resets the fabric side of both FIFOs, the ``m_axis`` output register (``m_axis_tvalid`` low) and the ``irq_done`` synchronizer. The stream master and slave are expected to share this reset. ``irq_done`` falls as soon as ``fabric_rst_n`` is asserted, with no clock edge. The core-domain interrupt level is kept, so where a completion is unacknowledged or an error flag is set, ``irq_done`` rises again at the fourth rising edge of ``fabric_clk`` after ``fabric_rst_n`` is released (two edges for the reset synchronizer and two for the interrupt's), or at the fifth where the release falls close to an edge.
 - clears both pointers of both FIFOs. The core side sees the reset through its synchronizer and clears its pointers on a ``clk`` edge.
 - resets the packet parser, so a packet that was being received is discarded without setting an error. A packet that was already complete and executing finishes.
 - keeps all other core-domain state. A running kernel runs on. A feeder or status packet that was being sent continues into the FIFO after the reset, and the output side discards those words until the first word of a new packet, so ``m_axis`` always starts with a whole packet.

@@ -24,13 +24,14 @@
    // Drive the input stream. The master drops its queue in fabric reset, because it shares that reset.
    typedef struct {
      logic [31:0] data;
-@@ -340,10 +357,21 @@
+@@ -340,10 +357,22 @@
      bit expected_feeder_busy = 1'b0;
      bit expected_not_loaded = 1'b0;
      int expected_discard = 0;
 +    int expected_acknowledged = 0;
 +    // Fabric edge by which word 1 of the last STATUS_REQ answer had left m_axis
 +    longint answer_edge = -1;
++    logic [31:0] answer_flags = 32'hxxxxxxxx;
      int wait_rule = 0;
      int wait_limit = 0;
      array_model model;
@@ -46,7 +47,7 @@
      function logic [31:0] expected_flags();
        return {8'(model.drop_count), 5'h00, 3'(model.clash_tile), 2'b00, model.clash, expected_not_loaded,
                expected_feeder_busy, expected_slot_busy, expected_bad_command, expected_framing, 1'b0,
-@@ -420,11 +448,19 @@
+@@ -420,11 +449,20 @@
        p = data_queue.pop_front();
      endtask
  
@@ -58,6 +59,7 @@
        next_status(p, 3000, what);
        check_status(p, 1'b1, 0, what);
 +      if (p != null) answer_edge = p.end_cycle - 1;
++      answer_flags = (p != null && p.words.size() == 3) ? p.words[1] : 32'hxxxxxxxx;
 +      if (p != null && pending_kernel.size() == 0)
 +        check(irq_done === expected_irq(),
 +              $sformatf("%s: irq_done is %b, expected %0d (completion %0d, acknowledged %0d, error flags %05b)", what,
@@ -66,7 +68,7 @@
      endtask
  
      task clear_errors();
-@@ -510,6 +546,7 @@
+@@ -510,6 +548,7 @@
        pending_slot.delete();
        pending_drops.delete();
        expected_completion = 0;
@@ -74,7 +76,7 @@
        expected_framing = 1'b0;
        expected_bad_command = 1'b0;
        expected_slot_busy = 1'b0;
-@@ -634,6 +671,7 @@
+@@ -634,6 +673,7 @@
  
      task acknowledge(input int number);
        send_command(irq_ack_header(number));
@@ -82,7 +84,7 @@
      endtask
  
      // Feeder traffic, kept in the memory image of the model
-@@ -2268,7 +2306,7 @@
+@@ -2268,7 +2308,7 @@
        send_command(start_header(1));
        expected_not_loaded = 1'b1;
        status_request("START of an empty slot");
@@ -91,7 +93,7 @@
  
        fill(256, 176, 1);
        fill(768, 176, 2);
-@@ -2303,8 +2341,13 @@
+@@ -2303,8 +2343,13 @@
        status_request("after IRQ_ACK 1");
        fabric_cycles(8);
        check(!irq_low_seen && irq_done === 1'b1, "irq_done fell after the acknowledge of completion 1 of 2");
@@ -106,7 +108,7 @@
        read_back(256, 176, "slot 0 results");
        read_back(768, 176, "slot 1 results");
  
-@@ -2812,9 +2855,14 @@
+@@ -2812,9 +2857,14 @@
        check(irq_done === 1'b0, "irq_done is high during the fabric reset");
        ready_after_release(release_edge, "second fabric reset");
        expect_irq(1'b1, 12, "pending completion after the fabric reset");
@@ -122,7 +124,7 @@
        status_request("after CLEAR");
  
        // Two short fabric resets close together, the second while the FIFOs still settle after the first
-@@ -3043,6 +3091,234 @@
+@@ -3043,6 +3093,314 @@
        status_request("after the drops that followed the core reset");
      endtask
  
@@ -236,6 +238,77 @@
 +      check(high == 0, $sformatf("%s: irq_done was high in %0d of %0d fabric cycles", what, high, cycles));
 +    endtask
 +
++    // Error between the driver's STATUS_REQ and its CLEAR, which the CLEAR erases unreported
++    task lose_error(input bit wait_for_irq, input string what);
++      check(irq_done === 1'b0 && !expected_irq(), $sformatf("bench: %s: the interrupt must be idle first", what));
++      status_request({what, ", first STATUS_REQ"});
++      send_command(start_header(1));
++      expected_not_loaded = 1'b1;
++      if (wait_for_irq) expect_irq(1'b1, 10, {what, ", START of the unloaded slot 1"});
++      clear_errors();
++      status_request({what, ", STATUS_REQ after CLEAR"});
++      check(answer_flags[12:8] === 5'h00,
++            $sformatf("%s: the answer after CLEAR shows error bits 12:8 = %05b, expected the error lost", what,
++                      answer_flags[12:8]));
++      hold_irq_low(10, {what, ", after the answer"});
++    endtask
++
++    // Fabric reset alone with an error flag set and every completion acknowledged
++    task fabric_reset_with_error(input string what);
++      int high_in_reset;
++      int first_high;
++      int ready_low;
++      check(irq_done === 1'b1 && expected_errors() != 5'h00 && 8'(expected_completion) == 8'(expected_acknowledged),
++            $sformatf("bench: %s: the fabric reset must find an error alone (irq_done %b)", what, irq_done));
++      progress({what, ": fabric reset"});
++
++      // Assert 3 ns after a fabric_clk edge, so that the fall shows before the next edge
++      @(posedge fabric_clk);
++      #3;
++      fabric_rst_n = 1'b0;
++      assert_edge = fabric_cycle;
++      #1;
++      check(irq_done === 1'b0, $sformatf("%s: irq_done still high 1 ns into the fabric reset", what));
++      high_in_reset = 0;
++      repeat (4) begin
++        @(posedge fabric_clk);
++        #1;
++        if (irq_done !== 1'b0) high_in_reset++;
++      end
++      check(high_in_reset == 0,
++            $sformatf("%s: irq_done high after %0d of 4 fabric_clk edges in the reset", what, high_in_reset));
++
++      // Release 3 ns after an edge too. The reset synchronizer then lets go at the second edge after the release,
++      // with no late resolution possible, and irq_done must follow at the fourth.
++      #2;
++      fabric_rst_n = 1'b1;
++      release_edge = fabric_cycle;
++      check(ready_high_edges(assert_edge + 2, release_edge) == 0,
++            $sformatf("%s: s_axis_tready was high in the fabric reset", what));
++      first_high = 0;
++      for (int n = 1; n <= 8; n++) begin
++        @(posedge fabric_clk);
++        #1;
++        if (first_high == 0 && irq_done === 1'b1) first_high = n;
++        else if (first_high != 0 && irq_done !== 1'b1)
++          fail($sformatf("%s: irq_done fell again at fabric_clk edge %0d after the release", what, n));
++      end
++      check(first_high == 4,
++            $sformatf("%s: irq_done rose at fabric_clk edge %0d after the release, expected edge 4", what,
++                      first_high));
++      ready_after_release(release_edge, what);
++      ready_low = ready_low_edges(release_edge);
++      progress($sformatf("%s: irq_done rose at fabric_clk edge %0d after the release, s_axis_tready at edge %0d",
++                         what, first_high, ready_low));
++
++      // The flag outlives the fabric reset, and CLEAR still lowers the interrupt
++      status_request({what, ", STATUS_REQ after the release"});
++      check(answer_flags[12:8] === expected_errors(),
++            $sformatf("%s: error bits 12:8 after the fabric reset are %05b, expected %05b", what, answer_flags[12:8],
++                      expected_errors()));
++      clear_timed({what, ", CLEAR after the release"});
++    endtask
++
 +    task run_irq();
 +      logic [31:0] packet [$];
 +      logic [31:0] pattern [3];
@@ -265,6 +338,15 @@
 +      packet = {32'hb000_0000};
 +      raise_error(packet, 5'b00010, "command code 0xB");
 +      clear_timed("CLEAR of the bad-command error");
++
++      // An error between the driver's STATUS_REQ and CLEAR is lost, whether or not irq_done rose in between
++      lose_error(1'b1, "error after irq_done rose");
++      lose_error(1'b0, "error with CLEAR right behind it");
++
++      // A fabric reset alone keeps the error, and irq_done returns after the release
++      packet = {start_header(1)};
++      raise_error(packet, 5'b10000, "START of slot 1 before a fabric reset");
++      fabric_reset_with_error("not-loaded error across a fabric reset");
 +
 +      // Slot busy, by a second START of the queued slot
 +      slot_kernel[0] = loop_kernel(0, 256, 400);
@@ -357,7 +439,7 @@
      // Run workload
  
      task read_hex(input string name, output logic [35:0] values [$], output bit ok);
-@@ -3272,19 +3548,16 @@
+@@ -3272,19 +3630,16 @@
  
      // End of a run
  
@@ -381,7 +463,7 @@
      endtask
  
      function new();
-@@ -3299,25 +3572,54 @@
+@@ -3299,25 +3654,54 @@
  
    runner bench;
  
@@ -446,7 +528,7 @@
      fork
        begin
          #(limit_us * 1us);
-@@ -3327,33 +3629,56 @@
+@@ -3327,33 +3711,56 @@
        end
      join_none
  
