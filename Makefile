@@ -581,8 +581,13 @@ $(ECO_TOP_DIR)/patch.tcl $(ECO_TOP_DIR)/patch.json &: $(ECO_TOP_DIR)/cone_mapped
 	  --out-tcl $(ECO_TOP_DIR)/patch.tcl --out-json $(ECO_TOP_DIR)/patch.json
 
 # Metal-only stage on the routed top, then the top's own finish stage
-# The scan chains are the start's, since no flop changes.
-ECO_ENVIRONMENT := TILE_RESULTS_DIR=$(TILE_DIR) START_DIR=$(ECO_START_DIR) PATCH_FILE=$(ECO_TOP_DIR)/patch.tcl
+# The stage routes on ECO_ROUTING_LAYERS alone, and only ECO_CHANGED_LAYERS may differ from the start;
+# the sign-off configuration freezes every layer above them. The scan chains are the start's, since no
+# flop changes.
+ECO_ROUTING_LAYERS := Metal1 Metal2 Metal3
+ECO_CHANGED_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
+ECO_ENVIRONMENT := TILE_RESULTS_DIR=$(TILE_DIR) START_DIR=$(ECO_START_DIR) PATCH_FILE=$(ECO_TOP_DIR)/patch.tcl \
+  ECO_LAYERS='$(ECO_ROUTING_LAYERS)'
 $(eval $(call layout_stage_rules,$(ECO_TOP_DIR),eco,flow/eco/metal.tcl,$(ECO_TOP_DIR)/patch.tcl,7_eco.odb,$(TOP_STAGE_INPUTS) $(ECO_START_DIR)/final.odb,$(ECO_ENVIRONMENT)))
 $(eval $(call layout_stage_rules,$(ECO_TOP_DIR),finish,flow/top/finish.tcl,$(ECO_TOP_DIR)/7_eco.odb,final.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
 
@@ -614,7 +619,7 @@ ECO_MASKS := $(ECO_TOP_DIR)/$(TOP)_masks.txt
 
 $(ECO_MASKS): $(ECO_START_DIR)/final.gds $(ECO_TOP_DIR)/final.gds scripts/mask_diff.py signoff/$(TOP)_eco.toml
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO_START_DIR)/final.gds $(ECO_TOP_DIR)/final.gds $(TOP) \
-	  --frozen-config signoff/$(TOP)_eco.toml --threads $(ANTENNA_THREADS) --out $@
+	  --allowed $(ECO_CHANGED_LAYERS) --frozen-config signoff/$(TOP)_eco.toml --threads $(ANTENNA_THREADS) --out $@
 
 .PHONY: eco eco-route equiv-eco equiv-eco-rtl check-scan-eco check-masks-eco check-spares-eco
 
@@ -636,7 +641,7 @@ eco: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.png 
 # Nets that the ECO rerouted, each change held to the frozen layers of the ECO's configuration
 $(ECO_TOP_DIR)/routes.txt: $(ECO_TOP_DIR)/7_eco.odb $(SPARE_ECO) signoff/$(TOP)_eco.toml
 	python3 scripts/spare_eco.py routes --start $(ECO_START_DIR)/final.def --result $(ECO_TOP_DIR)/7_eco.def \
-	  --frozen-config signoff/$(TOP)_eco.toml --out $@
+	  $(addprefix --layer ,$(ECO_CHANGED_LAYERS)) --frozen-config signoff/$(TOP)_eco.toml --out $@
 
 # The ECO through its detailed route, for continuous integration
 eco-route: $(ECO_TOP_DIR)/routes.txt

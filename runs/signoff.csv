@@ -15,6 +15,22 @@ kieserite,setup_slack_ns,0.32861
 kieserite,synth_cells,13842
 kieserite,timed_endpoints,20687
 kieserite,wire_length_um,1.77343e+06
+kieserite-eco,bench_cycles,9751
+kieserite-eco,bench_fir_alu_per_cycle,12
+kieserite-eco,bench_fir_mul_per_cycle,12
+kieserite-eco,cell_area_um2,396093
+kieserite-eco,core_area_um2,5.77696e+06
+kieserite-eco,die_area_um2,5.82546e+06
+kieserite-eco,excepted_endpoints,3499
+kieserite-eco,exceptions,11
+kieserite-eco,hold_slack_ns,0.097574
+kieserite-eco,max_delays_ns,6.666
+kieserite-eco,period_ns,6.666
+kieserite-eco,power_mw,69.0702
+kieserite-eco,setup_slack_ns,0.328607
+kieserite-eco,synth_cells,13689
+kieserite-eco,timed_endpoints,20687
+kieserite-eco,wire_length_um,1.77444e+06
 kieserite_tile,bench_cycles,9751
 kieserite_tile,bench_fir_alu_per_cycle,12
 kieserite_tile,bench_fir_mul_per_cycle,12

@@ -54,23 +54,31 @@ def read_layer_names(path):
     return names
 
 
+def mask_numbers(items, names, what):
+    numbers = {name: number for number, name in names.items()}
+    result = set()
+    for item in items:
+        if item in numbers:
+            result.add(numbers[item])
+        elif item.isdigit():
+            result.add(int(item))
+        else:
+            raise MaskDiffError(f"{what} layer {item} is not named in the kit's layer map")
+    return result
+
+
 def allowed_masks(args, names):
+    """Masks that may change; the layers that a sign-off file freezes may not"""
+    allowed = mask_numbers(args.allowed, names, "allowed")
     if args.frozen_config:
         config = tomllib.loads(Path(args.frozen_config).read_text())
-        wanted = config.get("frozen", {}).get("layers")
-        if not wanted:
+        frozen = config.get("frozen", {}).get("layers")
+        if not frozen:
             raise MaskDiffError(f"{args.frozen_config}: no layers key in the [frozen] table")
-    else:
-        wanted = args.allowed
-    numbers = {name: number for number, name in names.items()}
-    allowed = set()
-    for item in wanted:
-        if item in numbers:
-            allowed.add(numbers[item])
-        elif item.isdigit():
-            allowed.add(int(item))
-        else:
-            raise MaskDiffError(f"allowed layer {item} is not named in the kit's layer map")
+        both = allowed & mask_numbers(frozen, names, "frozen")
+        if both:
+            listed = ", ".join(names.get(number, str(number)) for number in sorted(both))
+            raise MaskDiffError(f"{listed} both allowed to change and frozen in {args.frozen_config}")
     return allowed
 
 
@@ -150,9 +158,8 @@ def main():
     parser.add_argument("old_gds", type=Path)
     parser.add_argument("new_gds", type=Path)
     parser.add_argument("top")
-    allowed_group = parser.add_mutually_exclusive_group(required=True)
-    allowed_group.add_argument("--allowed", nargs="+", metavar="LAYER", help="kit layer names that may change")
-    allowed_group.add_argument("--frozen-config", metavar="TOML", help="sign-off file whose [frozen] layers may change")
+    parser.add_argument("--allowed", nargs="+", metavar="LAYER", required=True, help="kit layer names that may change")
+    parser.add_argument("--frozen-config", metavar="TOML", help="sign-off file whose [frozen] layers must not change")
     parser.add_argument("--layer-map", type=Path, help="kit .lyp or .map (default: sg13g2.lyp of the PDK)")
     parser.add_argument("--out", type=Path, required=True, help="mask list for the hand-off")
     parser.add_argument("--threads", type=int, default=1)

@@ -536,17 +536,19 @@ def piece_layers(piece):
 
 
 def routes(args):
-    allowed = set(args.layer or [])
+    allowed = set(args.layer)
     max_nets = args.max_nets
     if args.frozen_config:
         import tomllib
         config = tomllib.loads(Path(args.frozen_config).read_text())
-        allowed |= set(config.get("frozen", {}).get("layers", []))
+        frozen = set(config.get("frozen", {}).get("layers", []))
+        if not frozen:
+            raise PatchError(f"{args.frozen_config}: no layers key in the [frozen] table")
+        if allowed & frozen:
+            raise PatchError(f"{', '.join(sorted(allowed & frozen))} both allowed to change and frozen")
         for goal in config.get("goal", []):
             if goal.get("figure") == "nets_rerouted" and "max" in goal:
                 max_nets = int(goal["max"])
-    if not allowed:
-        raise PatchError("no layer may change: give --layer or a configuration with [frozen] layers")
     start = net_routing(args.start)
     result = net_routing(args.result)
     changed = []
@@ -613,8 +615,9 @@ def main():
     step = commands.add_parser("routes", help="nets whose wiring the ECO changed, and on which layers")
     step.add_argument("--start", required=True, help="DEF of the start")
     step.add_argument("--result", required=True, help="DEF after the ECO")
-    step.add_argument("--layer", action="append", help="layer that may change")
-    step.add_argument("--frozen-config", help="sign-off configuration whose [frozen] layers may change")
+    step.add_argument("--layer", action="append", required=True, help="layer that may change")
+    step.add_argument("--frozen-config", help="sign-off configuration whose [frozen] layers must not change, and "
+                      "whose goal bounds the rerouted nets")
     step.add_argument("--max-nets", type=int)
     step.add_argument("--out", required=True)
 

@@ -105,11 +105,12 @@ names = ["scan_lockup_*"]
 reason = "a lockup latch ends each scan chain, so that the next flop, clocked later, still takes the last bit"
 
 # Release 1.2's routed top is the start of the ECO
-# Only Metal1 to Metal3 and their vias may change, and no cell is added, removed, resized or moved.
+# The ECO may change Metal1 to Metal3 and Via1 to Via2 alone, so every layer above them is frozen,
+# and no cell is added, removed, resized or moved.
 [frozen]
 start = "build/kieserite/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3 raises the interrupt on a command error by rewiring spare cells of the routed release 1.2 top in Metal1 to Metal3"
 
 # Goals of the ECO, from the estimate in runs/release_1_3.rst
