@@ -61,6 +61,8 @@ Before it writes ``build/handoff/manifest.txt``, the hand-off compares each abst
 
 ``make release-views`` copies the LEF, Liberty, SDC and pin order files into ``release/v1.2/kieserite`` and ``release/v1.2/kieserite_tile``, and sign-off checks that these copies are equal to the views that ``make handoff`` has just built. The GDS, the netlists and the SPEF stay build products, which you identify by their sizes and checksums in the manifest. ``release.rst`` gives the release commit and the run that made the views.
 
+Release 1.3 changes the top by a metal-only ECO on release 1.2's routed top: ``irq_done`` also stays high while a command error is set (``interface.rst``, Changes in release 1.3). Six spare cells of the top are wired into the interrupt's logic, and only the masks Metal1, Via1, Metal2, Via2 and Metal3 change; every base layer, Metal4, Metal5, the top metals and their vias are release 1.2's. ``make handoff-eco`` writes the top's views of release 1.3 into ``build/handoff-1.3/kieserite``, with ``kieserite_masks.txt``, the list of masks that differ from release 1.2's GDS, for the mask order. ``make release-views-eco`` copies the text views and the mask list into ``release/v1.3/kieserite``. The pins, pin order and outline equal release 1.2's, and the tile's views are release 1.2's. A driver written for release 1.2 must now clear a command error with CLEAR (``interface.rst``, Interrupt).
+
 Release 1.2 is a drop-in replacement for release 1.1: the same function, outline, pins and pin order at both levels, built anew from synthesis to GDS for less power and with spare cells. Before the hand-off passes, ``make check-same-pins`` compares each abstract's pins (names, directions, uses and shapes) and each pin order with release 1.1's committed views, ``release/v1.1/kieserite`` for the top and ``release/v1.0/kieserite_tile`` for the tile, which release 1.1 kept. The supply pins and the port timing budgets are unchanged, and only the timing models' figures differ. The views of releases 1.0 and 1.1 stay in ``release/v1.0`` and ``release/v1.1`` as the records of their hand-offs; this checkout no longer builds them, and ``release.rst`` gives the commits that do.
 
 Outline and placement
@@ -250,8 +252,8 @@ You can reset one domain alone. The ports then behave as shown below, and ``inte
      - The word on offer stays until it is taken. If its packet was still open, one closing word follows (0xFFFFFFFF with ``tuser`` and ``tlast`` high). No further word is offered until ``rst_n`` is released.
      - ``m_axis_tvalid`` is low during the reset. After the release the output starts again at the first word of a whole packet.
    * - ``irq_done``
-     - It goes low, because the completion numbers return to 0.
-     - Its synchronizer is reset. The completion numbers in the core domain are kept.
+     - It goes low, because the completion numbers return to 0 and the error flags are cleared.
+     - It goes low at once, since its synchronizer is reset. The completion numbers and the error flags in the core domain are kept, so it rises again at the fourth ``fabric_clk`` edge after the release where one of them still asks for it.
    * - Programmed state
      - All core state is reset and both slots are marked not loaded. The context banks keep their contents.
      - A packet that was being received is discarded without an error. A running kernel runs on.
@@ -396,4 +398,6 @@ Both levels carry groups of spare cells for a later fix in metal alone (``plan.r
      - 3,727 um, from the buffers in the rows east of tile 5; the logic of the west region is within 141.7 um of a group, and 382 cells stand east of it, in the strip below the tiles and east of tile 5
 
 To use a group, disconnect the inputs that the fix needs from the group's tie net, connect them and the output, route the changed nets and leave every other wire as it is. The spare flop joins no scan chain unless the fix stitches it in.
+
+Release 1.3 uses six of the top's spare cells: both NAND2, both NOR2 and one inverter of group 13, next to the interrupt's level register, and one NOR2 of group 12. No spare flop is used. After the ECO the top keeps 330 spare cells in its 28 groups (``scripts/spare_cells.py --start``, which reports the cells used and left in each group). The tile's spare cells are all unused.
 

@@ -239,7 +239,9 @@ Spare cells
 
 Both levels carry groups of spare cells for fixes in metal alone. A group holds two NAND2, two NOR2 and two inverters (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``), a MUX2 (``sg13g2_mux2_1``), a buffer (``sg13g2_buf_2``), a scan flop with reset (``sg13g2_sdfrbpq_1``, the kind of every flop of the design) and three tie cells (``sg13g2_tielo``). From one group a fix can make an inverted term, any two-input function, a select, a repeater or a registered bit. Every input is tied low, with at most eight pins on a tie cell, and every output is open. A group takes 152.4 um2 in one row.
 
-The groups are placed before global placement and held in place (FIRM), so that the logic is placed around them, and the spare gates are also held out of repair. The spare flops are left free of that mark, because the tree builder stops on a held flop, and they are on no scan chain. The tile has 30 groups on a grid of five columns and six rows over its core. The top has 22 groups 230 um apart over its west region and six in the strip below the tile row. The cells are named ``spare_<group>_<kind><n>`` (``spare_s<n>_`` in the strip), and ``scripts/spare_cells.py`` lists them from a routed DEF and checks their mix, ties, open outputs and placement status.
+The groups are placed before global placement and held in place (FIRM), so that the logic is placed around them, and the spare gates are also held out of repair. The spare flops are left free of that mark, because the tree builder stops on a held flop, and they are on no scan chain. The tile has 30 groups on a grid of five columns and six rows over its core. The top has 28 groups about 200 um apart over its west region, and none in the strip below the tile row or east of tile 5. The cells are named ``spare_<group>_<kind><n>``, and ``scripts/spare_cells.py`` lists them from a routed DEF and checks their mix, ties, open outputs and placement status. After a metal-only ECO, with the start's DEF given, it reports the cells used and left in each group and holds the used ones to their new connections.
+
+Release 1.3 uses six cells of groups 12 and 13 for the interrupt's new logic (``runs/release_1_3.rst``). The metal-only stage computes the changed logic from the patched RTL as a function of nets that the layout already has, maps it onto the spare types alone and gives it the nearest free spare cells, then routes only the touched nets on Metal1 to Metal3. A net that gains a load keeps its wire and gains a branch, so no wire above Metal3 changes.
 
 Sizes
 -----

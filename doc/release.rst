@@ -1,6 +1,45 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Kieserite-CGRA raises ``irq_done`` while any of the five sticky command errors is set (``interface.rst``, Changes in release 1.3). In release 1.2 a START for a slot that was not loaded, or queued or running, was discarded with only a sticky flag and no completion, so a driver that waited for the interrupt waited for ever; the framing, bad-command and feeder-busy errors showed only in a status packet that software asks for after an interrupt. The change is a metal-only ECO on release 1.2's routed top, made with its spare cells: every base layer and every layer from Via3 up stays as release 1.2 has it, and the tile is release 1.2's.
+
+Release 1.2 stays the design that ``make`` builds, and its RTL and testbench are locked. The RTL and testbench changes of release 1.3 are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies under ``build/eco/src``, and the ECO is a scripted stage on release 1.2's routed top (``runs/release_1_3.rst``). ``make signoff`` rebuilds release 1.2, checks that its routed top hashes to release 1.2's (``release/v1.2/kieserite/routed.sha256``), applies the ECO and signs off the tile, release 1.2's top and the ECO top.
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``irq_done`` is high while a completion is unacknowledged, as before, or while any of bits 8 to 12 of status word 1 (framing, bad-command, slot-busy, feeder-busy, not-loaded) is set. The conflict and clash flags do not raise it.
+- IRQ_ACK never clears an error. CLEAR clears the flags and lowers ``irq_done`` unless a completion is still unacknowledged. A driver written for release 1.2 must send CLEAR after an error, or ``irq_done`` stays high.
+- A driver handles an interrupt with STATUS_REQ, IRQ_ACK of a new completion, CLEAR of a set error and STATUS_REQ again, and sends no other packet in between, since an error caused between the first STATUS_REQ and the CLEAR is cleared unseen (``interface.rst``, Interrupt).
+- No other field, port, pin or cycle changes.
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: images/kieserite_1_3_eco.png
+   :alt: Release 1.3's changed region, about 250 x 320 um of the top's west region
+
+The picture shows the changed region with the six used spare cells in green and the 17 rerouted nets in yellow, drawn whole, so the five flag nets show their old wire and their new branch alike (``make pictures-eco``).
+
+- Six spare cells of the top (three NOR2, two NAND2 and an inverter, in groups 12 and 13) compute the OR of the old interrupt condition and the five flags in front of the level register ``u_config.irq_level``. No cell is added, removed, resized or moved, and no spare flop is used.
+- 17 nets are rerouted on Metal1 to Metal3: six new nets, three tie nets, the old condition's net, the five flag nets, each of which keeps its wire and gains a branch, and two neighbours. The masks that differ from release 1.2's are Metal1, Via1, Metal2, Via2 and Metal3 (``release/v1.3/kieserite/kieserite_masks.txt``).
+- Setup and hold of the top are release 1.2's (+0.329 ns and +0.098 ns in sign-off); the changed input has 4.046 ns of setup at the slow corner and 0.333 ns of hold at the fast corner.
+
+Views
+~~~~~
+
+The text views of release 1.3's top are committed in ``release/v1.3/kieserite`` and are those that ``make handoff-eco`` writes into ``build/handoff-1.3``: the LEF, Liberty at the slow, typical and fast corners, SDC of each mode, the pin order and the list of changed masks. Their pins and pin order equal release 1.2's, and the LEF is byte for byte release 1.2's. The tile's views are release 1.2's, in ``release/v1.2/kieserite_tile``.
+
+What stays open in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.2's open items stand: the flat core-clock skew of 0.242 ns against release 1.0's 0.211 ns, and the tile's flow-timer row (``signoff/pending``).
+- Synthesis pairs the cone's inputs by their order, not by place, so two branches are longer than needed (review R35).
+- The interrupt's rise is timed at the ports only, within a window of about 50 ns (``verification.rst``, Release 1.3).
+
 Release 1.2
 -----------
 
@@ -21,6 +60,75 @@ Views
 ~~~~~
 
 The text views of both levels are committed in ``release/v1.2`` and are those that ``make handoff`` writes into ``build/handoff``: the LEF, Liberty at the slow, typical and fast corners, SDC of each mode and the pin order. Their pins and pin order equal release 1.1's (``make check-same-pins``). The views of releases 1.0 and 1.1 stay in ``release/v1.0`` and ``release/v1.1`` as the records of their hand-offs; this checkout no longer builds them.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from release 1.2's release run unless it names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2
+     - Release 1.1
+     - From
+   * - Power on the FIR workload at the typical corner, at most 116.2 mW in all (10% under release 1.1)
+     - 69.1 mW in all; 7.142 mW a tile (goal at most 11.0), 26.2 mW of the top's own logic and SRAMs
+     - 129.2 mW in all; 15.929 mW a tile, 33.6 mW of the top's own
+     - sign-off's power check on each level; goals ``power_mw``
+   * - FIR, 12 multiplies and 12 ALU operations per core cycle
+     - 12.000 and 12.000
+     - the same
+     - bench run ``workload`` in sign-off
+   * - Function equal to release 1.1 at every port
+     - both routed netlists proved equal to release 1.1's RTL in mission mode; release 1.1's twelve bench runs; coverage 97.4% of lines and 95.6% of branches at the top; mutants 29 of 30 at each level, 17 of 20 (tile) and 18 of 20 (top) in control logic
+     - release 1.1's RTL and bench
+     - ``make equiv-release``; sign-off's equiv, rtl, bench, coverage and mutants checks
+   * - Outline, pins and pin order as release 1.1
+     - tile 584.64 x 1164.24 um, top 4831.12 x 1205.82 um; 903 tile and 95 top LEF pins and both pin orders equal to release 1.1's views
+     - the same
+     - ``make check-same-pins``; sign-off's goals check
+   * - Setup at the slow corner, at least release 1.1's
+     - tile +0.102 ns, top +0.329 ns, flat +0.111 ns
+     - tile +0.100 ns, top +0.240 ns, flat +0.100 ns
+     - sign-off's slack check; ``scripts/flat_timing.tcl`` with six extracted tiles
+   * - Hold at the fast corner, at least release 1.1's
+     - tile +0.075 ns, top +0.098 ns, flat +0.098 ns
+     - tile +0.069 ns, top +0.032 ns, flat +0.032 ns
+     - the same
+   * - Core-clock skew, at most 0.211 ns (release 1.0's); the specification's 0.5 ns
+     - 0.242 ns at the slow corner, 0.148 ns at the fast one: miss, listed
+     - 0.289 ns, 0.126 ns
+     - ``scripts/clock_skew.tcl``, flat
+   * - Utilization: 66% in tiles, 62% at the top and in its west region
+     - tile 64.7%; top 53.9%, west region 60.3%
+     - tile 65.6%; top 55.8%, west region 62.4%
+     - ``scripts/check_floorplan.py``
+   * - Placed cells (goals at most 23,000 a level)
+     - 21,816 a tile, 21,275 at the top, 152,171 in all; synthesis 16,272 and 13,842
+     - 23,037, 24,176, 162,398; 17,617 and 17,107
+     - ``scripts/cell_classes.py``
+   * - Spare cells, about 1% of the cell area
+     - 30 groups a tile (1.06%, every logic cell within 111 um of a group), 28 at the top (1.09%, west region within 142 um)
+     - none
+     - ``scripts/spare_cells.py``
+   * - Hold buffers under 2% of cell area
+     - tile 0.105%, top 1.382%
+     - 0.020%, 0.796%
+     - ``scripts/hold_buffer_area.py``
+   * - Each inter-tile route at most 1.5 channel widths
+     - 1.033 channel widths, none buffered
+     - 1.03
+     - ``scripts/tile_channel_routes.py``
+   * - Static IR drop 1.5% a level; DC current density
+     - tile 0.060% VDD, 0.062% VSS; top 0.111% VDD, 0.165% VSS; worst segment at 0.174 (tile) and 0.172 (top) of its limit
+     - top 0.158% VDD, 0.152% VSS; 0.176
+     - sign-off's ir check; ``scripts/current_density.py``
+   * - DRC and LVS; antennas across the block edges
+     - clean at both levels; the stricter antenna deck finds no violation at either level
+     - clean
+     - sign-off's drc, lvs and antenna checks; ``scripts/check_antenna.py``
 
 What stays open in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,6 +98,23 @@ Release 1.2 folds release 1.1's patches into ``rtl/`` and ``tb/``, so the testbe
 
 The project's new scripts were each seen to fail on a bad input. ``scripts/spare_cells.py`` as released failed on a DEF without spare cells, on a group whose mix was changed and on too few groups. An earlier version, with one tie cell a group, also failed on an input moved off its tie net, on an output put on a net, on a cell no longer held in place, on a DEF cut in half and on a missing file; those tests were not repeated on the released version. ``scripts/power_classes.py`` failed on an instance table that did not add up to the report's total and on a missing activity file. The flat timing script now passes over outputs on no net, the open outputs of the spare cells, and still fails on any other driver without parasitics.
 
+Release 1.3
+-----------
+
+Release 1.3's testbench is release 1.2's with ``eco/tb.patch`` applied, which make writes to ``build/eco/src/tb``; ``tb/`` stays release 1.2's, which ``signoff lock`` holds. The patch does three things:
+
+- It adds the run ``irq``. START of a slot never loaded raises ``irq_done`` with no completion; STATUS_REQ then shows the not-loaded flag, IRQ_ACK leaves the interrupt high and CLEAR lowers it. Each of the other four errors (framing, bad-command, slot-busy, feeder-busy) then raises it in turn. An error while a completion is unacknowledged is cleared once before and once after the acknowledge, and ``irq_done`` stays high until both are gone. Core reset lowers it, and a conflict or a clash alone does not raise it. An error sent between a STATUS_REQ and a CLEAR is lost, as ``interface.rst`` says (review R31), and after a fabric reset with an error set ``irq_done`` comes back at the fourth ``fabric_clk`` edge after the release. The rise after each error is checked against a window that the ports allow (below).
+- It checks ``irq_done`` against the state that every status answer reports, in every run, except while a kernel may still complete.
+- It lets ``+test`` take a list of runs, run one after another in one simulation, each after its own power-on reset. Sign-off takes at most twelve runs, and the ECO's configuration lists ``+test=drops,irq`` as its twelfth. Three expectations of release 1.2's runs changed with the specification: in ``kernels`` ``irq_done`` is high after START of an empty slot and IRQ_ACK 2 leaves it high, and in ``fabric_reset`` it falls only after CLEAR.
+
+Sign-off's design check refuses a bench that reaches inside the design, so the rise of ``irq_done`` is timed at the ports only. Its lower bound is the earliest cycle in which the command can act, and the rise was seen exactly there (50 ns, 40 ns for FEED_IN); its upper bound comes from the answer to a STATUS_REQ sent right behind the command and leaves about 50 ns. A third synchronizer stage or one more ``clk`` of level delay would therefore not be caught.
+
+Release 1.2's own configuration had left the ``drops`` run of release 1.1 out of ``design.json``, so release 1.2's sign-off ran eleven runs, not the twelve that its README gave. The run is back in ``design.json`` and passes on release 1.2's RTL.
+
+Mutants that leave each flag out of the interrupt are faults of the ECO's configuration (``tests/cases/faults/irq_without_*.patch``), and each fails a bench run: the framing flag in ``framing``, ``core_reset`` and ``irq``, the not-loaded flag in ``kernels``, ``fabric_reset`` and ``irq``, the others in ``irq``. RTL with release 1.2's interrupt fails five runs. The model's new tests failed on a model with release 1.2's rule, with a flag left out, with no delay of the level, with IRQ_ACK clearing the flags, and with a conflict or a clash raising the interrupt.
+
+The routed ECO top is checked as release 1.2's: gate-level runs of every bench run on the ECO netlist (sign-off's gatesim), the four-state reset runs with the patched bench (``make check-xprop-eco``), the scan shift through all seven chains (``make check-scan-eco``) and the equivalence with the patched RTL (``make equiv-eco``). ``make equiv-release-eco`` proves the ECO netlist equal to release 1.2's RTL in mission mode with the level register's next state cut to a new input on both sides (``eco/proof/irq_level_cut.patch`` on a copy of the RTL, ``scripts/cut_register_input.py`` on a copy of the netlist), so nothing but that next state differs. The cut netlist with one NAND2 made a NOR2 failed it.
+
 What the runs leave unchecked
 -----------------------------
 

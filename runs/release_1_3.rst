@@ -137,3 +137,87 @@ These trials moved one spare input (``spare_13_nor0/A``) from its tie net to ``u
    * - T9
      - one piece of the flag net's Metal3 wire as a pin, the rest of its wire as obstructions, the net's cell pins set aside, routing layers Metal1 to Metal3
      - a branch of 15 shapes on Metal2 and Metal3 from that piece to the spare pin; one neighbour moved on Metal2
+
+Runs of the stage
+~~~~~~~~~~~~~~~~~
+
+The stage ``flow/eco/metal.tcl`` was first run by hand on the patch of ``scripts/spare_eco.py`` (E1 to E5), then through make (E6). Each run starts from release 1.2's routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - E1
+     - each held net's wire detached while the branch is routed, then attached again with the branch appended
+     - 0 router violations in the route, but the held nets came back without wire: 5 opens, and the run failed
+   * - E2
+     - the held wire moved onto a temporary special net
+     - the router saw that wire under the obstructions as another net's: 197 violations, and 79 nets moved, some on Metal4 and Metal5
+   * - E3
+     - the held wire kept on a temporary net and copied back
+     - a wire that had been detached could not be copied: 5 opens again
+   * - E4
+     - each held wire read into its operations before the route and written again after it, with the branch appended
+     - 0 router violations, 0 wiring faults, 0 antenna violations; 17 nets rerouted, the held wires unchanged; one neighbour (``_12881_``) was moved onto Metal4 and Via3
+   * - E5
+     - E4, and each neighbour within 50 um whose wire lies on Metal1 to Metal3 held to those layers
+     - 17 nets rerouted, every change on Metal1 to Metal3 and Via1 to Via2; setup and hold as the start's
+   * - E6
+     - E5 through ``make eco``, with the slack of the changed input reported
+     - as E5; the changed input has 4.046 ns of setup at the slow corner and 0.333 ns of hold at the fast corner
+
+In E6 the stage ran in 29 s and the finish stage in 13 s. The lines of its report (``build/eco/kieserite/reports/metal_eco.rpt``)::
+
+    start: setup 0.258 ns (slow) 2.525 ns (fast), hold 0.316 ns (slow) 0.099 ns (fast)
+    patch: 6 spare cells used, 18 pins moved
+    route: 10 nets routed anew, 5 branches, 0 router violations
+    check: 0 router violations, 0 wiring faults, 0 antenna violations
+    change: 0 cells added, 0 removed, 0 resized, 0 moved
+    routed: setup 0.258 ns (slow) 2.525 ns (fast), hold 0.316 ns (slow) 0.099 ns (fast)
+    changed input u_config.irq_level$_DFF_PP0_/D at the slow corner: setup 4.046 ns, hold 0.955 ns
+    changed input u_config.irq_level$_DFF_PP0_/D at the fast corner: setup 5.606 ns, hold 0.333 ns
+
+The stage's own timer reads 0.258 ns of setup at the slow corner before and after the ECO, where sign-off reads release 1.2's top at +0.329 ns; the flow's extraction is the same before and after, so the comparison holds.
+
+The change step found one changed input, ``u_config.irq_level``'s D, and wrote it exactly, over all 2^21 states of the 21 registers that the old and new cones read, as the OR of the old net ``_13428_`` and the five flags (63 of 64 minterms high). Synthesis mapped it onto three NOR2, two NAND2 and an inverter, as estimated. The assignment took five cells of group 13 and one NOR2 of group 12, as planned.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - E6
+   * - spare cells used
+     - 6 (3 NOR2, 2 NAND2, 1 INV), groups 12 and 13
+     - 6, as estimated; no spare flop
+   * - cells added, removed, resized, moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 15 and up to 25 neighbours (goal 40)
+     - 17: 6 new, 3 tie nets, ``_13428_``, 5 flag nets with a branch, 2 neighbours
+   * - masks changed
+     - Metal1, Via1, Metal2, Via2, Metal3
+     - Metal1, Via1, Metal2, Via2, Metal3 (``scripts/mask_diff.py``: XOR areas 0.56, 0.75, 106.7, 2.53 and 128.7 um2)
+   * - setup of the changed input, slow corner
+     - more than 4 ns
+     - 4.046 ns
+   * - hold of the changed input, fast corner
+     - 0.1 to 0.2 ns
+     - 0.333 ns
+   * - worst setup and hold of the top, the flow's timer
+     - unchanged
+     - unchanged: 0.258 ns (slow), 0.099 ns (fast)
+
+Failure cases
+~~~~~~~~~~~~~
+
+Each new check of the ECO was seen to fail once on a bad input:
+
+- ``scripts/spare_eco.py`` on a change larger than the spares (``irq_level`` taking the parity of the completion number, through ``make eco-patch`` with that patch in a scratch folder): the cone mapped onto 28 cells, and the step stopped with ``the change needs more spare cells than the groups within reach hold: 7 sg13g2_inv_1 needed, 6 unused within 250 um (...); 13 sg13g2_nand2_1 needed, 4 unused within 250 um (...); 8 sg13g2_nor2_1 needed, 6 unused within 250 um (...)``.
+- ``scripts/spare_eco.py routes`` on trial T2's layout (the framing flag's branch on Metal4 and Metal5): ``1 nets change outside the ECO's layers: u_config.framing_flag (Metal4, Metal5, Via3, Via4)``.
+- ``scripts/mask_diff.py`` on a copy of release 1.2's GDS with GatPoly added in a cell and a Metal4 box at the top: ``FAIL: masks outside the allowed list differ: GatPoly (GDS layer 5), Metal4 (GDS layer 50)``, exit 1. Release 1.2's GDS against itself gave no differing mask, and a copy with a Metal2 box passed and listed Metal2. A truncated GDS, an empty or wrong top cell, a missing file and a misspelt allowed layer each ended with an error.
+- The proof against release 1.2's RTL (``make equiv-release-eco``) on a copy of the cut ECO netlist with one NAND2 made a NOR2: not proved (exit 2), where only exit 0 passes.
+- The five faults of the ECO's configuration, each leaving one flag out of the interrupt, each fail a bench run (sign-off's faults check).

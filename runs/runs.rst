@@ -306,3 +306,13 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - 396,093 um2, 53.9%, west region 60.3%; flat skew 0.242 ns
      - ``release_1_2.rst``
+   * - E6
+     - top
+     - release 1.3, metal-only ECO on N14, final
+     - +0.258 (sign-off +0.329)
+     - 0
+     - +0.099 (sign-off +0.098)
+     - 0
+     - 0
+     - 396,093 um2, 53.9%; 6 spare cells used, 17 nets rerouted, Metal1 to Metal3 alone
+     - ``release_1_3.rst``
