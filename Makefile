@@ -633,7 +633,7 @@ $(ECO_TOP_DIR)/region.png: $(ECO_TOP_DIR)/routes.txt $(ECO_TOP_DIR)/patch.tcl fl
 .PHONY: pictures-eco
 
 pictures-eco: $(ECO_TOP_DIR)/region.png
-	convert $< -resize 900x doc/images/kieserite_1_3_eco.png
+	convert $< -resize 800x -colors 64 PNG8:doc/images/kieserite_1_3_eco.png
 
 eco: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.png $(ECO_EXTRACTIONS) $(ECO_MASKS) \
   $(ECO_TOP_DIR)/scan_chains.json $(ECO_TOP_DIR)/routes.txt
