@@ -141,7 +141,7 @@ These trials moved one spare input (``spare_13_nor0/A``) from its tie net to ``u
 Runs of the stage
 ~~~~~~~~~~~~~~~~~
 
-The stage ``flow/eco/metal.tcl`` was first run by hand on the patch of ``scripts/spare_eco.py`` (E1 to E5), then through make (E6). Each run starts from release 1.2's routed top.
+The stage ``flow/eco/metal.tcl`` was first run by hand on the patch of ``scripts/spare_eco.py`` (E1 to E5), then through make (E6, E7). Each run starts from release 1.2's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -167,12 +167,17 @@ The stage ``flow/eco/metal.tcl`` was first run by hand on the patch of ``scripts
    * - E6
      - E5 through ``make eco``, with the slack of the changed input reported
      - as E5; the changed input has 4.046 ns of setup at the slow corner and 0.333 ns of hold at the fast corner
+   * - E7
+     - E6, with a tie net that kept its driver alone removed
+     - as E6; the flat timing with six extracted tiles passes (+0.111 ns setup, +0.098 ns hold at the fast corner, skew 0.242 ns as release 1.2's)
 
-In E6 the stage ran in 29 s and the finish stage in 13 s. The lines of its report (``build/eco/kieserite/reports/metal_eco.rpt``)::
+In E6 the stage ran in 29 s and the finish stage in 13 s. Run E7 removes the first tie net of group 13, which the ECO left with its driver alone: the flat timing check had failed on that driver, which has no parasitics. Its wires and the masks are those of E6. The lines of E7's report (``build/eco/kieserite/reports/metal_eco.rpt``)::
 
     start: setup 0.258 ns (slow) 2.525 ns (fast), hold 0.316 ns (slow) 0.099 ns (fast)
     patch: 6 spare cells used, 18 pins moved
-    route: 10 nets routed anew, 5 branches, 0 router violations
+    patch: 1 nets left with their driver alone are removed
+    route: 1350 neighbours with wire on Metal1-Metal3 alone are held to those layers
+    route: 9 nets routed anew, 5 branches, 0 router violations
     check: 0 router violations, 0 wiring faults, 0 antenna violations
     change: 0 cells added, 0 removed, 0 resized, 0 moved
     routed: setup 0.258 ns (slow) 2.525 ns (fast), hold 0.316 ns (slow) 0.099 ns (fast)
@@ -221,3 +226,43 @@ Each new check of the ECO was seen to fail once on a bad input:
 - ``scripts/mask_diff.py`` on a copy of release 1.2's GDS with GatPoly added in a cell and a Metal4 box at the top: ``FAIL: masks outside the allowed list differ: GatPoly (GDS layer 5), Metal4 (GDS layer 50)``, exit 1. Release 1.2's GDS against itself gave no differing mask, and a copy with a Metal2 box passed and listed Metal2. A truncated GDS, an empty or wrong top cell, a missing file and a misspelt allowed layer each ended with an error.
 - The proof against release 1.2's RTL (``make equiv-release-eco``) on a copy of the cut ECO netlist with one NAND2 made a NOR2: not proved (exit 2), where only exit 0 passes.
 - The five faults of the ECO's configuration, each leaving one flag out of the interrupt, each fail a bench run (sign-off's faults check).
+
+``scripts/spare_cells.py`` was extended to judge a layout after the ECO (``--start``), and every failure case was run again on its current version, on copies of release 1.2's DEFs changed by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Message
+   * - a group's mix changed (NAND2 made NOR2)
+     - ``spare_13: mix differs, extra {'sg13g2_nor2_1': 1}, missing {'sg13g2_nand2_1': 1}``
+   * - a tie cell missing
+     - ``mix differs ... missing {'sg13g2_tielo': 1}`` and five flop pins on no tie net of the group
+   * - a tie net with ten loads
+     - ``spare_13_low0: 10 loads, over the fanout limit of 8``
+   * - a tie net that reaches logic
+     - ``spare_13_low1: reaches _19908_/B1 outside the group``
+   * - a spare output or input on logic, without ``--start``
+     - ``spare_13_nor0/Y: output connected to u_feeder_out.count0_q[5]``; ``spare_13_nor0/A: on u_feeder_out.count0_q[5], not on a tie net of spare_13``
+   * - a spare cell PLACED or UNPLACED
+     - ``spare_13_mux0: PLACED, not FIRM or FIXED``
+   * - a tie output on no net, or a tie net with no load, without ``--start``
+     - ``spare_13_tie0/L_LO: tie output on no net``; ``spare_13_low2: tie net with no load``
+   * - a cell not named by the scheme
+     - ``spare_13_buffer: name is not spare_<group>_<kind><n>``
+   * - too few groups
+     - ``28 groups with spare cells left, fewer than the 29 asked for``
+   * - a logic cell too far from a group (``--max-distance 100`` on the tile)
+     - ``_19908_: 110.8 um from the nearest group spare_26, over 100 um``
+   * - after the ECO: two used outputs on one net, or on a top input's net
+     - ``eco_gates_y: 2 drivers, spare_13_nor0/Y spare_13_nand0/Y``; ``fabric_rst_n: 2 drivers, PIN/fabric_rst_n spare_13_nor0/Y``
+   * - after the ECO: a used output open or without a load, a used input on no net
+     - ``spare_13_nor0/Y: used cell with its output on no net``, and the like
+   * - after the ECO: a NAND2 input still tied low beside logic
+     - ``spare_13_nand0: B still tied low beside logic (...), so sg13g2_nand2_1 ignores its logic inputs``
+   * - after the ECO: a used cell moved
+     - ``spare_13_nor0: location (1084800, 502740) in the start DEF, (1084800, 506520) after the ECO, not a metal-only change``
+   * - after the ECO: a tie net emptied while a former load is still spare
+     - ``spare_13_low2: no load left, but former loads spare_13_buf0/A are not used cells``
+
+A DEF without spare cells, a missing file and a start DEF of the other level also fail. The check does not compare the kind in a cell's name with its cell type, so a NAND2 and a NOR2 that swap names keep the mix and pass.
