@@ -476,8 +476,8 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
 
 .PHONY: handoff handoff-views release-views copy-views
 
-# The views of both levels, with their pins and pin order held to release 1.1's
-handoff: handoff-views check-same-pins
+# The views of both levels, with their pins and pin order held to release 1.1's, and release 1.3's top
+handoff: handoff-views check-same-pins handoff-eco
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
 
