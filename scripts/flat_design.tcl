@@ -118,8 +118,10 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 }
 puts "parasitics: $unannotated unannotated and $partial partially annotated drivers"
 
-# Pass over outputs on no net, such as those of spare cells, which drive no wire
+# Pass over outputs on no net, such as those of spare cells, which drive no wire, and drivers of a
+# net with no load, such as a spare group's tie cell whose loads an ECO took over
 set open_outputs 0
+set loadless 0
 set lacking {}
 if {$unannotated + $partial > 0} {
   with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
@@ -132,15 +134,22 @@ if {$unannotated + $partial > 0} {
     }
     if {[$pin net] eq "NULL"} {
       incr open_outputs
+      continue
+    }
+    set net [get_nets -quiet [get_full_name [$pin net]]]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $net] && ![llength $loads] && ![llength $ports]} {
+      incr loadless
     } else {
       lappend lacking $name
     }
   }
-  if {$open_outputs + [llength $lacking] != $unannotated + $partial} {
-    give_up load "[expr {$unannotated + $partial}] unannotated drivers reported, [expr {$open_outputs + [llength $lacking]}] listed"
+  if {$open_outputs + $loadless + [llength $lacking] != $unannotated + $partial} {
+    give_up load "[expr {$unannotated + $partial}] unannotated drivers reported, [expr {$open_outputs + $loadless + [llength $lacking]}] listed"
   }
 }
-puts "parasitics: $open_outputs outputs on no net passed over"
+puts "parasitics: $open_outputs outputs on no net and $loadless drivers of nets with no load passed over"
 if {[llength $lacking] > 0} {
   puts [join [lrange $lacking 0 20] "\n"]
   give_up load "[llength $lacking] drivers lack parasitics"

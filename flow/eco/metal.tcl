@@ -110,26 +110,16 @@ foreach inst $::used_spares {
 note "patch: [llength $::used_spares] spare cells used, [llength $::new_pins] pins moved"
 
 # Take the wires off the nets that are routed anew
-# A tie net whose every load is now logic is left with its driver alone, so it is removed and the
-# tie cell's output stays open, as a spare output does.
+# A tie net whose every load is now logic keeps its driver alone and no wire: sign-off counts a tie
+# cell with its output on no net as a removed cell.
 set rerouted {}
-set emptied 0
 foreach name $::eco_rerouted_nets {
   set net [find_net $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    $driver setDoNotTouch 0
-    odb::dbNet_destroy $net
-    $driver setDoNotTouch 1
-    incr emptied
-    continue
-  }
   lappend rerouted $net
 }
-note "patch: $emptied nets left with their driver alone are removed"
 
 # Shapes of a net's wire, as {layer x1 y1 x2 y2 kind}
 proc wire_shapes {net} {
