@@ -736,7 +736,7 @@ check-xprop-netlist: $(NETLIST_LIST)
 	$(call simulate_four_state,kieserite_tb,$(NETLIST_LIST),+test=fabric_reset,$(NETLIST_XPROP_DIR)/fabric_reset)
 
 check-flow-eco: $(ECO_TOP_DIR)/final.odb
-	python3 scripts/check_flow.py $(TOP) $(ECO_TOP_DIR)/reports
+	python3 scripts/check_flow.py $(TOP) $(ECO_TOP_DIR)/reports --drc-report metal_eco_check.rpt
 
 # The project's own checks on the ECO top
 .PHONY: check-floorplan-eco check-current-eco check-antenna-eco

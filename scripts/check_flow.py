@@ -52,10 +52,10 @@ def read_checks(reports):
     return items
 
 
-def read_violations(reports):
-    report = reports / "route_drc.rpt"
+def read_violations(reports, name="route_drc.rpt"):
+    report = reports / name
     if not report.exists():
-        raise ValueError("route_drc.rpt is missing")
+        raise ValueError(f"{name} is missing")
     count = report.read_text().count("violation type:")
     return {"drc": (count == 0, f"{count} router violations")}
 
@@ -65,17 +65,21 @@ def main():
     parser.add_argument("level", help="design name, such as kieserite_tile")
     parser.add_argument("reports", type=Path, help="the level's reports folder")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--drc-report", default="route_drc.rpt",
+                        help="the router's violation report in the reports folder; the metal-only ECO writes "
+                             "metal_eco_check.rpt from its check of the joined wires")
     args = parser.parse_args()
 
     print(f"check_flow: {args.level} from {args.reports}")
     pending = read_pending(args.pending)
     items = {}
     failed = 0
-    for reader in (read_timing, read_checks, read_violations):
+    readers = (read_timing, read_checks, lambda reports: read_violations(reports, args.drc_report))
+    for reader, label in zip(readers, ("read_timing", "read_checks", "read_violations")):
         try:
             items.update(reader(args.reports))
         except (OSError, ValueError) as error:
-            print(f"FAIL  {reader.__name__}: {error}")
+            print(f"FAIL  {label}: {error}")
             failed += 1
 
     for item, (good, text) in items.items():
