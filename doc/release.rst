@@ -6,7 +6,7 @@ Release 1.3
 
 Release 1.3 of Kieserite-CGRA raises ``irq_done`` while any of the five sticky command errors is set (``interface.rst``, Changes in release 1.3). In release 1.2 a START for a slot that was not loaded, or queued or running, was discarded with only a sticky flag and no completion, so a driver that waited for the interrupt waited for ever; the framing, bad-command and feeder-busy errors showed only in a status packet that software asks for after an interrupt. The change is a metal-only ECO on release 1.2's routed top, made with its spare cells: every base layer and every layer from Via3 up stays as release 1.2 has it, and the tile is release 1.2's.
 
-Release 1.2 stays the design that ``make`` builds, and its RTL and testbench are locked. The RTL and testbench changes of release 1.3 are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies under ``build/eco/src``, and the ECO is a scripted stage on release 1.2's routed top (``runs/release_1_3.rst``). ``make signoff`` rebuilds release 1.2, checks that its routed top hashes to release 1.2's (``release/v1.2/kieserite/routed.sha256``), applies the ECO and signs off the tile, release 1.2's top and the ECO top.
+Release 1.2 stays the design that ``make`` builds, and its RTL and testbench are locked. The RTL and testbench changes of release 1.3 are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies under ``build/eco/src``, and the ECO is a scripted stage on release 1.2's routed top (``runs/release_1_3.rst``). ``make signoff`` rebuilds release 1.2, checks that its routed top hashes to release 1.2's (``release/v1.2/kieserite/routed.sha256``), applies the ECO and signs off the tile, release 1.2's top and the ECO top. Its release run on commit ``20274aa`` took 51 minutes and gave SIGNOFF PASS for all three, with every own check passing (``runs/release_1_3.rst``, Release runs).
 
 What changed for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~

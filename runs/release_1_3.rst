@@ -141,7 +141,7 @@ These trials moved one spare input (``spare_13_nor0/A``) from its tie net to ``u
 Runs of the stage
 ~~~~~~~~~~~~~~~~~
 
-The stage ``flow/eco/metal.tcl`` was first run by hand on the patch of ``scripts/spare_eco.py`` (E1 to E5), then through make (E6, E7). Each run starts from release 1.2's routed top.
+The stage ``flow/eco/metal.tcl`` was first run by hand on the patch of ``scripts/spare_eco.py`` (E1 to E5), then through make (E6 to E8). Each run starts from release 1.2's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -169,15 +169,17 @@ The stage ``flow/eco/metal.tcl`` was first run by hand on the patch of ``scripts
      - as E5; the changed input has 4.046 ns of setup at the slow corner and 0.333 ns of hold at the fast corner
    * - E7
      - E6, with a tie net that kept its driver alone removed
-     - as E6; the flat timing with six extracted tiles passes (+0.111 ns setup, +0.098 ns hold at the fast corner, skew 0.242 ns as release 1.2's)
+     - as E6; the flat timing with six extracted tiles passes (+0.111 ns setup, +0.098 ns hold at the fast corner, skew 0.242 ns as release 1.2's); sign-off's goals fail in the release run of ``8251f7a``: cells_removed = 1
+   * - E8
+     - E6's tie net kept, without wire; the flat timing check passes over a driver whose net has no load
+     - as E6; every goal met (0 cells added, removed, resized or moved; 17 nets rerouted); flat timing as in E7
 
-In E6 the stage ran in 29 s and the finish stage in 13 s. Run E7 removes the first tie net of group 13, which the ECO left with its driver alone: the flat timing check had failed on that driver, which has no parasitics. Its wires and the masks are those of E6. The lines of E7's report (``build/eco/kieserite/reports/metal_eco.rpt``)::
+In E6 the stage ran in 29 s and the finish stage in 13 s. Run E7 removed the first tie net of group 13, which the ECO left with its driver alone: the flat timing check had failed on that driver, which has no parasitics. Sign-off counts a tie cell whose output is on no net as a removed cell, so the release run of ``8251f7a`` failed the goal cells_removed (1 against at most 0), with every other check of the three configurations passing. Run E8 keeps the net, with no wire, as E6 did, and the flat timing check now passes over a driver whose net has no load, as it passes over an output on no net; it counts them apart (``parasitics: 1866 outputs on no net and 1 drivers of nets with no load passed over``). The wires and the masks of E7 and E8 are those of E6. The lines of E8's report (``build/eco/kieserite/reports/metal_eco.rpt``), in the release run of ``7e861a0``::
 
     start: setup 0.258 ns (slow) 2.525 ns (fast), hold 0.316 ns (slow) 0.099 ns (fast)
     patch: 6 spare cells used, 18 pins moved
-    patch: 1 nets left with their driver alone are removed
     route: 1350 neighbours with wire on Metal1-Metal3 alone are held to those layers
-    route: 9 nets routed anew, 5 branches, 0 router violations
+    route: 10 nets routed anew, 5 branches, 0 router violations
     check: 0 router violations, 0 wiring faults, 0 antenna violations
     change: 0 cells added, 0 removed, 0 resized, 0 moved
     routed: setup 0.258 ns (slow) 2.525 ns (fast), hold 0.316 ns (slow) 0.099 ns (fast)
@@ -215,6 +217,33 @@ The change step found one changed input, ``u_config.irq_level``'s D, and wrote i
    * - worst setup and hold of the top, the flow's timer
      - unchanged
      - unchanged: 0.258 ns (slow), 0.099 ns (fast)
+
+Release runs
+~~~~~~~~~~~~
+
+Each release run is ``make signoff`` in a fresh clone of the commit, with an empty build folder, on 8 threads; it rebuilds release 1.2, checks its routed top against ``release/v1.2/kieserite/routed.sha256``, applies the ECO, writes the hand-off views and runs sign-off with ``--release`` on the three configurations and the project's own checks on both tops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Time
+     - Sign-off
+     - Own checks
+   * - ``8251f7a`` (E7)
+     - about 75 minutes
+     - SIGNOFF PASS for the tile (30 checks) and release 1.2's top (32); ``kieserite-eco`` failed its goals: cells_removed = 1
+     - passed
+   * - ``7e861a0`` (E8)
+     - 49 minutes (09:52 to 10:41)
+     - SIGNOFF PASS for the tile (30 checks), release 1.2's top (32) and the ECO top (34, goals 8 of 8)
+     - all passed but the flow check of the ECO top, which looked for ``route_drc.rpt``, a report that the metal-only stage does not write; ``check_flow.py`` takes ``--drc-report`` since ``20274aa``, and on that run's reports the ECO top passes 6 of 6 items
+   * - ``20274aa`` (E8)
+     - 51 minutes (14:17 to 15:09)
+     - SIGNOFF PASS for the tile (30 checks), release 1.2's top (32) and the ECO top (34, goals 8 of 8)
+     - all passed (make exit 0), the flow check of the ECO top 6 of 6
+
+The figures of the README's release 1.3 table come from the release run of ``20274aa``: sign-off's figures for ``kieserite-eco`` (setup +0.32861 ns, hold +0.097574 ns, power 69.07 mW, 13,689 synthesized cells, 396,093 um2 of cells), the stage's report above, ``scripts/spare_cells.py --start`` (6 used, 330 left in 28 groups), ``scripts/mask_diff.py`` (Metal1, Via1, Metal2, Via2, Metal3), the flat timing (+0.111 ns slow, +0.098 ns fast hold; skew 0.242 ns slow, 0.148 ns fast), hold-buffer area 1.382%, and the current density (worst 0.170 of the limit on VDD Metal1, 0.172 on VSS Metal1).
 
 Failure cases
 ~~~~~~~~~~~~~

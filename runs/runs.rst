@@ -316,3 +316,12 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - 396,093 um2, 53.9%; 6 spare cells used, 17 nets rerouted, Metal1 to Metal3 alone
      - ``release_1_3.rst``
+   * - E8
+     - top
+     - E6 with the emptied tie net kept without wire, final; release run of ``20274aa``
+     - +0.258 (sign-off +0.329)
+     - 0
+     - +0.099 (sign-off +0.098)
+     - 0
+     - 0
+     - as E6; sign-off goals met, cells_removed 0
