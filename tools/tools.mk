@@ -23,6 +23,7 @@ define synthesize
 	@echo "synthesis: $(1) from $(words $(2)) files"
 	DESIGN_TOP='$(1)' RTL_FILES='$(2)' SDC_FILE='$(3)' LIB_FILES='$(4)' LEF_FILES='$(5)' \
 	BLACKBOXES='$(6)' RESET_INPUTS='$(7)' RESULTS_DIR='$(8)' DONT_USE_CELLS='$(DONT_USE_CELLS)' THREADS=$(THREADS) TMPDIR=/tmp \
+	SYNTHESIS_SETUP_MARGIN=$(SYNTHESIS_SETUP_MARGIN) \
 	  $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(8)/synth.log
 	@if grep -n 'SDC-002' $(8)/synth.log; then echo "synthesis: $(3) failed on $(1)"; rm -f $(8)/synth.v; exit 1; fi
 	@grep -h 'FLOW-040' $(8)/synth.log
@@ -95,7 +96,7 @@ endef
 define simulate_four_state
 	@mkdir -p $(4)
 	@echo "four-state simulation: $(1) $(3)"
-	$(SIMULATOR) sim -f $(2) --top $(1) --seed 1 --threads $(THREADS) --cache $(4)/cache $(3) +period_ns=6.666 > $(4)/sim.log 2>&1 \
+	$(SIMULATOR) sim -f $(2) --top $(1) --seed 1 --threads $(THREADS) --cache $(4)/cache $(3) +period_ns=6.0 > $(4)/sim.log 2>&1 \
 	  || { tail -n 30 $(4)/sim.log; exit 1; }
 	@grep 'BENCH' $(4)/sim.log | tail -n 1 | grep -q '^BENCH PASS' || { tail -n 30 $(4)/sim.log; exit 1; }
 	@grep 'BENCH' $(4)/sim.log | tail -n 1
