@@ -45,7 +45,7 @@ endef
 TILE_SYNTH_INPUTS := $(TILE_RTL) $(TILE_SDC) $(SYNTHESIS_SCRIPTS) $(TILE_LIBS) $(TILE_LEFS)
 
 $(BUILD)/$(TILE)/synth.key: FORCE
-	$(call content_key,$(TILE_SYNTH_INPUTS),$(synthesis_version) $(TILE) $(TILE_RTL) $(TILE_BLACKBOXES) $(TILE_RESETS) $(DONT_USE_CELLS))
+	$(call content_key,$(TILE_SYNTH_INPUTS),$(synthesis_version) $(TILE) $(TILE_RTL) $(TILE_BLACKBOXES) $(TILE_RESETS) $(DONT_USE_CELLS) $(SYNTHESIS_SETUP_MARGIN))
 
 $(BUILD)/$(TILE)/synth.v: $(BUILD)/$(TILE)/synth.key
 	$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(TILE_LIBS),$(TILE_LEFS),$(TILE_BLACKBOXES),$(TILE_RESETS),$(@D))
@@ -54,7 +54,7 @@ $(BUILD)/$(TILE)/synth.v: $(BUILD)/$(TILE)/synth.key
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(SYNTHESIS_SCRIPTS) $(TOP_LIBS) $(TOP_LEFS)
 
 $(BUILD)/$(TOP)/synth.key: FORCE
-	$(call content_key,$(TOP_SYNTH_INPUTS),$(synthesis_version) $(TOP) $(TOP_RTL) $(TOP_BLACKBOXES) $(TOP_RESETS) $(DONT_USE_CELLS))
+	$(call content_key,$(TOP_SYNTH_INPUTS),$(synthesis_version) $(TOP) $(TOP_RTL) $(TOP_BLACKBOXES) $(TOP_RESETS) $(DONT_USE_CELLS) $(SYNTHESIS_SETUP_MARGIN))
 
 $(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.key
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP_BLACKBOXES),$(TOP_RESETS),$(@D))
@@ -182,9 +182,8 @@ FORCE:
 # Checks
 # ci runs what continuous integration runs: the model, the unit benches, sign-off's function checks,
 # the layout of both levels through routing, sign-off's early checks on the placed layouts, and the
-# project's floorplan, flow, equivalence and scan checks on the routed ones. For release 1.3 it adds
-# sign-off's lock, design and bench checks of the patched RTL and bench, and the metal-only ECO
-# through its detailed route.
+# project's floorplan, flow, equivalence and scan checks on the routed ones, with the proof of both
+# routed netlists against release 1.3's RTL.
 SIGNOFF ?= signoff
 CHECKS_DIR := $(BUILD)/checks
 
@@ -192,7 +191,7 @@ CHECKS_DIR := $(BUILD)/checks
 .PHONY: equiv equiv-tile equiv-top
 
 ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow check-spares equiv \
-  equiv-release check-scan check-function-eco eco-route
+  equiv-release check-scan
 
 check-model:
 	python3 model/test_model.py
@@ -213,7 +212,7 @@ check-function:
 .PHONY: check-function-eco
 
 check-function-eco: eco-sources
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CHECKS_DIR)/function/$(TOP)_eco -j $(THREADS)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(CHECKS_DIR)/function/$(TOP)_eco -j $(THREADS)
 
 check-early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TILE) -j $(THREADS)
@@ -253,45 +252,42 @@ equiv-tile: $(TILE_DIR)/final.odb
 equiv-top: $(TOP_DIR)/final.odb
 	$(call prove_equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/$(TOP))
 
-# Equivalence of the routed netlists with release 1.1's RTL
-# Release 1.2 changes only how registers are clocked, so each routed netlist must equal release
-# 1.1's RTL in mission mode, with test_mode, which opens every clock gate, held low. That RTL is
-# release 1.1's commit with its ECO patch applied.
+# Equivalence of the routed netlists with release 1.3's RTL
+# Release 1.4 changes the RTL for speed alone, so each routed netlist must equal release 1.3's RTL
+# in mission mode. That RTL is release 1.3's commit with its ECO patch applied. Registers are
+# matched freely, since the multiplier's stage registers now hold the rounding half.
 .PHONY: equiv-release
-RELEASE_1_1_COMMIT := 7e63c67
-RELEASE_1_1_DIR := $(BUILD)/release_1_1
+RELEASE_1_3_COMMIT := 64ca679
+RELEASE_1_3_DIR := $(BUILD)/release_1_3
 
-$(RELEASE_1_1_DIR)/applied:
-	rm -rf $(RELEASE_1_1_DIR)
-	mkdir -p $(RELEASE_1_1_DIR)
-	git archive $(RELEASE_1_1_COMMIT) rtl eco | tar -x -C $(RELEASE_1_1_DIR)
-	patch -p1 -s -d $(RELEASE_1_1_DIR) < $(RELEASE_1_1_DIR)/eco/rtl.patch
+$(RELEASE_1_3_DIR)/applied:
+	rm -rf $(RELEASE_1_3_DIR)
+	mkdir -p $(RELEASE_1_3_DIR)
+	git archive $(RELEASE_1_3_COMMIT) rtl eco | tar -x -C $(RELEASE_1_3_DIR)
+	patch -p1 -s -d $(RELEASE_1_3_DIR) < $(RELEASE_1_3_DIR)/eco/rtl.patch
 	@touch $@
 
 equiv-release: EQUIVALENCE_JOB = tools/equivalence/$(1)_release.yaml
-equiv-release: $(RELEASE_1_1_DIR)/applied $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
-	$(call prove_equivalence,$(TILE),$(TILE_RTL:rtl/%=$(RELEASE_1_1_DIR)/rtl/%),$(TILE_DIR)/final.v,$(TILE_LIBS),$(TILE_BLACKBOXES),$(BUILD)/equiv/release_1_1/$(TILE))
-	$(call prove_equivalence,$(TOP),$(TOP_RTL:rtl/%=$(RELEASE_1_1_DIR)/rtl/%),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/release_1_1/$(TOP))
+equiv-release: $(RELEASE_1_3_DIR)/applied $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	$(call prove_equivalence,$(TILE),$(TILE_RTL:rtl/%=$(RELEASE_1_3_DIR)/rtl/%),$(TILE_DIR)/final.v,$(TILE_LIBS),$(TILE_BLACKBOXES),$(BUILD)/equiv/release_1_3/$(TILE))
+	$(call prove_equivalence,$(TOP),$(TOP_RTL:rtl/%=$(RELEASE_1_3_DIR)/rtl/%),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/release_1_3/$(TOP))
 
 # Sign-off
-# Both levels from their sources to GDS and their hand-off views, the metal-only ECO of the top and
-# its views, then the sign-off command on the tile, the top and the ECO top with the release bars,
-# and the project's own checks on each. The antenna deck runs beside the sign-off runs, since it takes
-# longest. Each step runs even when an earlier one fails; the target fails at the end.
+# Both levels from their sources to GDS and their hand-off views, then the sign-off command on the
+# tile and the top with the release bars, and the project's own checks on each. The antenna deck
+# runs beside the sign-off runs, since it takes longest. Each step runs even when an earlier one
+# fails; the target fails at the end.
 .PHONY: signoff pictures
 SIGNOFF_FLAGS ?= --release
 
-signoff: layout handoff eco handoff-eco eco-sources
+signoff: layout handoff
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(MAKE) check-antenna check-antenna-eco > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
+	$(MAKE) check-antenna > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan check-flow check-spares check-scan equiv equiv-release check-levels check-xprop \
 	  check-xprop-netlist check-current || status=1; \
-	$(MAKE) -k check-floorplan-eco check-flow-eco check-spares-eco check-scan-eco equiv-eco equiv-release-eco \
-	  check-levels-eco check-xprop-eco check-current-eco check-masks-eco || status=1; \
 	wait $$antenna || status=1; \
 	cat $(CHECKS_DIR)/antenna.log; \
 	exit $$status
@@ -365,13 +361,13 @@ pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
 # netlists. A session for each mode writes the constraints as the timer resolved them. The checks
 # compare the abstract with the GDS, each Liberty with the flow's timing of the level at that
 # corner, and the LVS netlist with the functional one, before the manifest is written. The views of
-# release 1.1's top follow from the ECO database (handoff-eco below).
+# an ECO's top follow from the ECO database (handoff-eco below).
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_SCRIPTS := scripts/handoff_setup.tcl flow/common.tcl /opt/signoff/sdc.tcl
 HANDOFF_LEVELS ?= $(TILE) $(TOP)
 MODES := func shift
-RELEASE_DIR ?= release/v1.2
+RELEASE_DIR ?= release/v1.4
 
 # Liberty of the cells, the SRAM and the tile at each corner
 CELL_LIB_slow := $(SLOW_LIB)
@@ -476,23 +472,25 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
 
 .PHONY: handoff handoff-views release-views copy-views
 
-# The views of both levels, with their pins and pin order held to release 1.1's, and release 1.3's top
-handoff: handoff-views check-same-pins handoff-eco
+# The views of both levels, with their pins and pin order held to release 1.3's
+handoff: handoff-views check-same-pins
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
 
-# Pins and pin order of each level against release 1.1's views, whose tile is release 1.0's
+# Pins and pin order of each level against release 1.3's views, whose tile is release 1.2's
 .PHONY: check-same-pins
-SAME_PINS_REFERENCE_$(TILE) := release/v1.0/$(TILE)
-SAME_PINS_REFERENCE_$(TOP) := release/v1.1/$(TOP)
+SAME_PINS_REFERENCE_$(TILE) := release/v1.2/$(TILE)
+SAME_PINS_REFERENCE_$(TOP) := release/v1.3/$(TOP)
 
 check-same-pins: handoff-views
 	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/check_same_pins.py $(SAME_PINS_REFERENCE_$(level))/$(level).lef \
 	  $(HANDOFF_DIR)/$(level)/$(level).lef $(SAME_PINS_REFERENCE_$(level))/$(level)_pins.csv $(HANDOFF_DIR)/$(level)/$(level)_pins.csv \
 	  | tee $(HANDOFF_CHECKS)/$(level)/same_pins.txt &&) true
 
-# Copy the text views that an integrator reads into the repository
+# Copy the text views that an integrator reads into the repository, with the sums of the routed
+# top that a later ECO starts from
 release-views: copy-views
+	cd $(TOP_DIR) && sha256sum final.def final.v > $(abspath $(RELEASE_DIR))/$(TOP)/routed.sha256
 
 copy-views: handoff-views
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(RELEASE_DIR)/$(level) && \
@@ -509,8 +507,10 @@ check-xprop:
 # A fix after a release is a patch of the RTL and the testbench in eco/, applied to a copy of them
 # under the build folder, and a script on the release's routed top. ECO_START_DIR names the routed
 # top that the ECO starts from, with its netlist, DEF, chains and extraction at both corners; by
-# default it is this checkout's own, which is release 1.2's.
+# default it is this checkout's own, which is release 1.4's. The ECO has its own sign-off
+# configuration, ECO_CONFIG, with the [frozen] table of the change.
 ECO_START_DIR ?= $(TOP_DIR)
+ECO_CONFIG ?= $(ECO_CONFIG)
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -554,8 +554,8 @@ SPARE_REACH_UM := 250
 
 eco-patch: $(ECO_TOP_DIR)/patch.tcl
 
-# The start must be release 1.2's routed top, whose DEF and netlist the release run recorded
-ECO_START_SUMS := release/v1.2/$(TOP)/routed.sha256
+# The start must be the release's routed top, whose DEF and netlist the release run recorded
+ECO_START_SUMS ?= $(RELEASE_DIR)/$(TOP)/routed.sha256
 
 $(ECO_TOP_DIR)/start.txt: $(ECO_START_DIR)/final.odb $(ECO_START_SUMS)
 	@mkdir -p $(@D)
@@ -617,9 +617,9 @@ $(ECO_TOP_DIR)/final.png: $(ECO_TOP_DIR)/picture.key
 # mask outside the ECO's frozen layers
 ECO_MASKS := $(ECO_TOP_DIR)/$(TOP)_masks.txt
 
-$(ECO_MASKS): $(ECO_START_DIR)/final.gds $(ECO_TOP_DIR)/final.gds scripts/mask_diff.py signoff/$(TOP)_eco.toml
+$(ECO_MASKS): $(ECO_START_DIR)/final.gds $(ECO_TOP_DIR)/final.gds scripts/mask_diff.py $(ECO_CONFIG)
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO_START_DIR)/final.gds $(ECO_TOP_DIR)/final.gds $(TOP) \
-	  --allowed $(ECO_CHANGED_LAYERS) --frozen-config signoff/$(TOP)_eco.toml --threads $(ANTENNA_THREADS) --out $@
+	  --allowed $(ECO_CHANGED_LAYERS) --frozen-config $(ECO_CONFIG) --threads $(ANTENNA_THREADS) --out $@
 
 .PHONY: eco eco-route equiv-eco equiv-eco-rtl check-scan-eco check-masks-eco check-spares-eco
 
@@ -633,15 +633,15 @@ $(ECO_TOP_DIR)/region.png: $(ECO_TOP_DIR)/routes.txt $(ECO_TOP_DIR)/patch.tcl fl
 .PHONY: pictures-eco
 
 pictures-eco: $(ECO_TOP_DIR)/region.png
-	convert $< -resize 800x -colors 64 PNG8:doc/images/kieserite_1_3_eco.png
+	convert $< -resize 800x -colors 64 PNG8:doc/images/kieserite_eco.png
 
 eco: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.png $(ECO_EXTRACTIONS) $(ECO_MASKS) \
   $(ECO_TOP_DIR)/scan_chains.json $(ECO_TOP_DIR)/routes.txt
 
 # Nets that the ECO rerouted, each change held to the frozen layers of the ECO's configuration
-$(ECO_TOP_DIR)/routes.txt: $(ECO_TOP_DIR)/7_eco.odb $(SPARE_ECO) signoff/$(TOP)_eco.toml
+$(ECO_TOP_DIR)/routes.txt: $(ECO_TOP_DIR)/7_eco.odb $(SPARE_ECO) $(ECO_CONFIG)
 	python3 scripts/spare_eco.py routes --start $(ECO_START_DIR)/final.def --result $(ECO_TOP_DIR)/7_eco.def \
-	  $(addprefix --layer ,$(ECO_CHANGED_LAYERS)) --frozen-config signoff/$(TOP)_eco.toml --out $@
+	  $(addprefix --layer ,$(ECO_CHANGED_LAYERS)) --frozen-config $(ECO_CONFIG) --out $@
 
 # The ECO through its detailed route, for continuous integration
 eco-route: $(ECO_TOP_DIR)/routes.txt
@@ -663,35 +663,11 @@ check-scan-eco: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/scan_chains.json
 	  --macro-netlist $(TILE_DIR)/final.v --tile-chains $(TILE_DIR)/scan_chains.json \
 	  --expect 0,1,2,3,4,5,6 --build $(CHECKS_DIR)/scan/eco
 
-# Equivalence of the ECO top with release 1.2's RTL, everywhere but the level register's next state
-# That input is cut to a new port on both sides: in a copy of release 1.2's RTL by
-# eco/proof/irq_level_cut.patch, and in a copy of the ECO netlist. Release 1.2's synthesis stages
-# guide the search.
-RELEASE_1_2_CUT_DIR := $(BUILD)/release_1_2_cut
-
-$(RELEASE_1_2_CUT_DIR)/applied: eco/proof/irq_level_cut.patch $(TOP_RTL)
-	rm -rf $(RELEASE_1_2_CUT_DIR)/rtl
-	mkdir -p $(RELEASE_1_2_CUT_DIR)
-	cp -r rtl $(RELEASE_1_2_CUT_DIR)/
-	patch -p1 -s --no-backup-if-mismatch -d $(RELEASE_1_2_CUT_DIR) < eco/proof/irq_level_cut.patch
-	@touch $@
-
-$(RELEASE_1_2_CUT_DIR)/eco_cut.v: $(ECO_TOP_DIR)/final.odb scripts/cut_register_input.py
-	python3 scripts/cut_register_input.py $(ECO_TOP_DIR)/final.v --module $(TOP) --instance 'u_config.irq_level$$_DFF_PP0_' \
-	  --port irq_level_next --out $@
-	ln -sfn $(abspath $(TOP_DIR))/stages $(RELEASE_1_2_CUT_DIR)/stages
-
-.PHONY: equiv-release-eco
-
-equiv-release-eco: EQUIVALENCE_JOB = tools/equivalence/$(TOP)_release.yaml
-equiv-release-eco: $(RELEASE_1_2_CUT_DIR)/applied $(RELEASE_1_2_CUT_DIR)/eco_cut.v
-	$(call prove_equivalence,$(TOP),$(TOP_RTL:rtl/%=$(RELEASE_1_2_CUT_DIR)/rtl/%),$(RELEASE_1_2_CUT_DIR)/eco_cut.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/release_1_2_cut)
-
-# Hand-off views of release 1.3, from the ECO database, with release 1.2's tile views
+# Hand-off views of the ECO top, from the ECO database, with the release's tile views
 # A second make writes them with the hand-off's own rules, with the list of changed masks beside
-# them. Their pins and pin order must equal release 1.2's.
-HANDOFF_ECO_DIR := $(BUILD)/handoff-1.3
-RELEASE_ECO_DIR := release/v1.3
+# them. Their pins and pin order must equal the release's. RELEASE_ECO_DIR names the new release.
+HANDOFF_ECO_DIR := $(BUILD)/handoff-eco
+RELEASE_ECO_DIR ?= release/eco
 handoff_eco_settings = HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_LEVELS=$(TOP) HANDOFF_SOURCE_$(TOP)=$(ECO_TOP_DIR) \
   HANDOFF_TILE_DIR=$(HANDOFF_DIR)/$(TILE)
 
@@ -700,8 +676,8 @@ handoff_eco_settings = HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_LEVELS=$(TOP) HAND
 handoff-eco: handoff-views $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_EXTRACTIONS) $(ECO_MASKS)
 	$(MAKE) handoff-views $(handoff_eco_settings)
 	cp $(ECO_MASKS) $(HANDOFF_ECO_DIR)/$(TOP)/
-	python3 scripts/check_same_pins.py release/v1.2/$(TOP)/$(TOP).lef $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP).lef \
-	  release/v1.2/$(TOP)/$(TOP)_pins.csv $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP)_pins.csv | tee $(HANDOFF_ECO_DIR)/checks/same_pins.txt
+	python3 scripts/check_same_pins.py $(RELEASE_DIR)/$(TOP)/$(TOP).lef $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP).lef \
+	  $(RELEASE_DIR)/$(TOP)/$(TOP)_pins.csv $(HANDOFF_ECO_DIR)/$(TOP)/$(TOP)_pins.csv | tee $(HANDOFF_ECO_DIR)/checks/same_pins.txt
 
 release-views-eco: handoff-eco
 	$(MAKE) copy-views $(handoff_eco_settings) RELEASE_DIR=$(RELEASE_ECO_DIR)

@@ -33,6 +33,9 @@ DONT_USE_CELLS := \
   sg13g2_fill* \
   sg13g2_decap*
 
+# Raise the setup uncertainty by this much while synthesis builds the netlist
+SYNTHESIS_SETUP_MARGIN ?= 0.0
+
 # Tile level
 TILE := kieserite_tile
 TILE_DESIGN := designs/$(TILE).json

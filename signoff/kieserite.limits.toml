@@ -1,4 +1,5 @@
 # Kieserite-CGRA top level: limits from the specification
+# From release 1.4, the faster speed grade: core clock 166.7 MHz (6.0 ns, 3% setup uncertainty)
 kind = "block"
 kit = "ihp-sg13g2"
 # cells is the ceiling for synthesis: twice the specification's estimate of 22,000 of the top's own
@@ -12,13 +13,13 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [timing]
-max_delay_ns = 6.666
+max_delay_ns = 6.0
 
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 6.666
-uncertainty_ns = [0.05, 0.20]
+period_ns = 6.0
+uncertainty_ns = [0.05, 0.18]
 
 [[timing.clock]]
 name = ["fabric_clk"]

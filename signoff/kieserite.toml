@@ -105,27 +105,48 @@ reason = "a lockup latch ends each scan chain, so that the next flop, clocked la
 
 # Hand-off views in release/, equal to the ones that make handoff has just written
 [[rebuilt]]
-committed = "release/v1.2/kieserite/*.lef"
+committed = "release/v1.4/kieserite/*.lef"
 built = "build/handoff/kieserite/*.lef"
 
 [[rebuilt]]
-committed = "release/v1.2/kieserite/*.lib"
+committed = "release/v1.4/kieserite/*.lib"
 built = "build/handoff/kieserite/*.lib"
 
 [[rebuilt]]
-committed = "release/v1.2/kieserite/*.sdc"
+committed = "release/v1.4/kieserite/*.sdc"
 built = "build/handoff/kieserite/*.sdc"
 
 [[rebuilt]]
-committed = "release/v1.2/kieserite/*.csv"
+committed = "release/v1.4/kieserite/*.csv"
 built = "build/handoff/kieserite/*.csv"
 
-# Release 1.2 goals, from the estimate in runs/release_1_2.rst
+# Release 1.4 goals, from the plan in runs/release_1_4.rst
 # The top's power counts the six tiles at the tile's own figure.
 [[goal]]
 figure = "power_mw"
-max = 90.0
+max = 84.0
 
 [[goal]]
 figure = "placed_cells"
 max = 23000
+
+# Each flag left out of the interrupt must fail a bench run
+[[fault]]
+patch = "tests/cases/faults/irq_without_framing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_without_bad_command.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_without_slot_busy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_without_feeder_busy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_without_not_loaded.patch"
+fails = "bench"

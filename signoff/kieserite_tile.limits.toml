@@ -1,4 +1,5 @@
 # Kieserite-CGRA tile: limits from the specification
+# From release 1.4, the faster speed grade: core clock 166.7 MHz (6.0 ns, 3% setup uncertainty)
 kind = "block"
 kit = "ihp-sg13g2"
 # cells is the ceiling for synthesis: twice the specification's estimate of 16,000 per tile
@@ -14,8 +15,8 @@ top_supply_layer = "Metal5"
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 6.666
-uncertainty_ns = [0.05, 0.20]
+period_ns = 6.0
+uncertainty_ns = [0.05, 0.18]
 
 [[timing.clock]]
 name = ["*"]

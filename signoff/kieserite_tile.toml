@@ -33,7 +33,7 @@ name = [
   "lsu_req_w_out[24]", "lsu_req_w_out[25]", "lsu_req_w_out[26]", "lsu_req_w_out[27]", "lsu_req_w_out[28]", "lsu_req_w_out[29]",
   "lsu_req_w_out[30]",
 ]
-output_ns = [0.0, 5.666]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = [
@@ -41,15 +41,15 @@ name = [
   "lsu_rsp_w_in[6]", "lsu_rsp_w_in[7]", "lsu_rsp_w_in[8]", "lsu_rsp_w_in[9]", "lsu_rsp_w_in[10]", "lsu_rsp_w_in[11]",
   "lsu_rsp_w_in[12]", "lsu_rsp_w_in[13]", "lsu_rsp_w_in[14]", "lsu_rsp_w_in[15]",
 ]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["mesh_w_in", "mesh_e_in"]
-input_ns = [0.0, 1.8]
+input_ns = [0.0, 1.7]
 
 [[timing.port]]
 name = ["mesh_w_out", "mesh_e_out"]
-output_ns = [0.0, 5.166]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["lsu_req_e_in"]
@@ -57,7 +57,7 @@ input_ns = [0.0, 4.2]
 
 [[timing.port]]
 name = ["lsu_req_w_out"]
-output_ns = [0.0, 1.666]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["lsu_rsp_w_in"]
@@ -65,15 +65,15 @@ input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["lsu_rsp_e_out"]
-output_ns = [0.0, 4.866]
+output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = ["cfg_w_in"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 1.6]
 
 [[timing.port]]
 name = ["cfg_e_out"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 4.6]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -118,22 +118,22 @@ reason = "a lockup latch ends each scan chain, so that the next flop, clocked la
 
 # Hand-off views in release/, equal to the ones that make handoff has just written
 [[rebuilt]]
-committed = "release/v1.2/kieserite_tile/*.lef"
+committed = "release/v1.4/kieserite_tile/*.lef"
 built = "build/handoff/kieserite_tile/*.lef"
 
 [[rebuilt]]
-committed = "release/v1.2/kieserite_tile/*.lib"
+committed = "release/v1.4/kieserite_tile/*.lib"
 built = "build/handoff/kieserite_tile/*.lib"
 
 [[rebuilt]]
-committed = "release/v1.2/kieserite_tile/*.sdc"
+committed = "release/v1.4/kieserite_tile/*.sdc"
 built = "build/handoff/kieserite_tile/*.sdc"
 
 [[rebuilt]]
-committed = "release/v1.2/kieserite_tile/*.csv"
+committed = "release/v1.4/kieserite_tile/*.csv"
 built = "build/handoff/kieserite_tile/*.csv"
 
-# Release 1.2 goals, from the estimate in runs/release_1_2.rst
+# Release 1.4 goals, from the plan in runs/release_1_4.rst
 [[goal]]
 figure = "power_mw"
 max = 11.0
