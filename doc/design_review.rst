@@ -262,6 +262,38 @@ Release 1.3 raises the interrupt on a command error by a metal-only ECO with spa
      - minor
      - Both bullets are corrected.
      - Bench run ``irq`` (fabric reset with an error flag set)
+   * - R39
+     - Release 1.4's plan clocked the bank read registers 0.4 ns later by buffers on their own leaves. The "0.24 ns" that the SRAM's clock came late was the 5% derate on about 2 ns of unshared tree, not skew, so the lag would add 0.38 ns of real skew for 0.36 ns of slack and take the spread over all registers to at least 0.35 ns, over the plan's 0.3 ns budget.
+     - serious
+     - The read registers are moved behind buffers on their SRAM's own leaf net, so the SRAM and its registers share the tree up to the last buffer, and the registers are clocked one buffer after the SRAM.
+     - ``flow/top/cts.tcl``; the top's runs in ``runs/release_1_4.rst``; skew in ``make check-levels``
+   * - R40
+     - Any later clock at the read registers cuts hold from the registers that feed them: 16 ends had under 0.20 ns, such as the scan path from ``u_feeder_in.head_data_q[5]`` into ``read_q[2][4]`` (+0.150 ns), and the loader's pair registers behind ``bank_q`` have only +0.36 ns of setup, not 1.53 ns.
+     - minor
+     - The move comes before the tree's hold repair, and the hold buffers count in the 2% budget. The plan names the pair registers' slack.
+     - The top's runs (hold at the fast corner); ``scripts/hold_buffer_area.py``
+   * - R41
+     - Release 1.3's tile fills 64.7% of its free rows, so 2.1% of growth takes it over 66%, while the plan expected a few percent from repair at 6.0 ns and synthesis already added 0.7%.
+     - serious
+     - The plan states the area headroom (9,000 um2) and the floorplan check runs on every tile run.
+     - ``scripts/check_floorplan.py`` on each tile run
+   * - R42
+     - The adjacent skew term fell from 0.2 to 0.1 ns, but the skew script still judged 0.2 ns, and the tile pins are balanced in steps of 0.08 ns, so two adjacent tiles can differ by 0.08 ns from the step alone.
+     - minor
+     - ``scripts/clock_skew.tcl`` judges the plan's budgets (0.1 ns adjacent, 0.3 ns total) beside the specification's 0.5 ns.
+     - ``make check-levels``
+   * - R43
+     - The tile's ``scan_in`` budget at the core period stayed at 5.0 ns, which leaves the first flop 0.82 ns at 6.0 ns; three scan inputs missed by up to 0.05 ns in release 1.3 timed at 6.0 ns.
+     - minor
+     - 4.6 ns at the core period: the lockup latch presents its bit by 4.0 ns, and channel and skew take 0.6 ns.
+     - The tile's scan port class in each run
+   * - R44
+     - Two figures of the plan were wrong: the capture side had 4.666 ns at 6.666 ns, not 4.47 ns, and the failing tile ends in the flat top add up to 852, not 846.
+     - minor
+     - Corrected.
+     - ``runs/release_1_4.rst``
+
+The reviewer of release 1.4's timing plan also found sound: the port budgets against the constraints at both periods, the request and response chains, the neighbor split, the configuration chain's split, the multiplier's rounding bits and nonzero flag and the address generator's priority (both simulated against release 1.3's RTL with no mismatch), the later stages' slack with the bank registers moved, and the power estimate.
 
 The reviewer of release 1.3 also found sound: the interrupt's timing in the RTL against the specification (the level register takes the registered numbers and flags, so a change at edge t shows at t + 1, and no logic lies between the level and the synchronizer), that no error can be set in the cycle of a CLEAR and that CLEAR and IRQ_ACK never share a cycle, the cone's function and its mapping, the patch's wiring, the fifteen touched nets, hold and setup of the changed input on the first stage run, and that the stage's route check fails on a short between a branch and a held wire.
 

@@ -4,7 +4,8 @@ source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 set clock_name clk
 set total_limit 0.5
-set adjacent_limit 0.2
+set total_budget 0.3
+set adjacent_budget 0.1
 set failures 0
 
 proc judge {item value limit detail} {
@@ -68,13 +69,16 @@ foreach group $groups {
 # Judge the spread and each adjacent pair
 set lowest [tcl::mathfunc::min {*}$all]
 set highest [tcl::mathfunc::max {*}$all]
+# The specification limits the spread to 0.5 ns, and the timing plan's split of the neighbor
+# path assumes 0.3 ns over all registers and 0.1 ns between adjacent tiles' means.
 judge skew_total_$corner [expr {$highest - $lowest}] $total_limit \
   [format "over %d registers (min %.3f ns, max %.3f ns)" [llength $all] $lowest $highest]
+judge skew_total_budget_$corner [expr {$highest - $lowest}] $total_budget "the timing plan's budget"
 for {set index 0} {$index < $tile_count - 1} {incr index} {
   set west u_tile_$index
   set east u_tile_[expr {$index + 1}]
   set difference [expr {abs($mean($east) - $mean($west))}]
-  judge skew_${west}_${east}_$corner $difference $adjacent_limit \
+  judge skew_${west}_${east}_$corner $difference $adjacent_budget \
     [format "difference of means (%.3f ns, %.3f ns)" $mean($west) $mean($east)]
 }
 
