@@ -12,14 +12,23 @@ if {$mode ni {flow func shift}} {
   error "kieserite.sdc: unknown mode $mode"
 }
 
+# Synthesis margin
+# Synthesis builds against a larger setup uncertainty, since its estimate leaves out the scan flops,
+# the clock tree's skew and the long wires of the layout. Layout and sign-off leave it at 0.
+if {[info exists ::env(SYNTHESIS_SETUP_MARGIN)]} {
+  set setup_margin $::env(SYNTHESIS_SETUP_MARGIN)
+} else {
+  set setup_margin 0.0
+}
+
 # Core clock
-set core_period 6.666
+set core_period 6.0
 if {$mode eq "shift"} {
   create_clock -name clk -period 20.0 [get_ports clk]
   set_clock_uncertainty -setup 0.60 [get_clocks clk]
 } else {
   create_clock -name clk -period $core_period [get_ports clk]
-  set_clock_uncertainty -setup 0.20 [get_clocks clk]
+  set_clock_uncertainty -setup [expr {0.18 + $setup_margin}] [get_clocks clk]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -29,7 +38,7 @@ if {$mode eq "shift"} {
   set_clock_uncertainty -setup 0.60 [get_clocks fabric_clk]
 } else {
   create_clock -name fabric_clk -period 10.0 [get_ports fabric_clk]
-  set_clock_uncertainty -setup 0.30 [get_clocks fabric_clk]
+  set_clock_uncertainty -setup [expr {0.30 + $setup_margin}] [get_clocks fabric_clk]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
 

@@ -12,14 +12,23 @@ if {$mode ni {flow func shift}} {
   error "kieserite_tile.sdc: unknown mode $mode"
 }
 
+# Synthesis margin
+# Synthesis builds against a larger setup uncertainty, since its estimate leaves out the scan flops,
+# the clock tree's skew and the long wires of the layout. Layout and sign-off leave it at 0.
+if {[info exists ::env(SYNTHESIS_SETUP_MARGIN)]} {
+  set setup_margin $::env(SYNTHESIS_SETUP_MARGIN)
+} else {
+  set setup_margin 0.0
+}
+
 # Core clock
-set core_period 6.666
+set core_period 6.0
 if {$mode eq "shift"} {
   create_clock -name clk -period 20.0 [get_ports clk]
   set_clock_uncertainty -setup 0.60 [get_clocks clk]
 } else {
   create_clock -name clk -period $core_period [get_ports clk]
-  set_clock_uncertainty -setup 0.20 [get_clocks clk]
+  set_clock_uncertainty -setup [expr {0.18 + $setup_margin}] [get_clocks clk]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -70,13 +79,14 @@ set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en test_mode}]
 
 # Mesh links
 # A neighbor's link register reaches its edge pin within 1.5 ns. The channel (0.1 ns) and the skew
-# between adjacent tiles (0.2 ns) come on top, so a link arrives 1.8 ns after the mean clock.
-# The launch side was first given 1.2 ns and then 1.4 ns. The routed tile at 66 % needed up to
-# 1.41 ns to reach its far pin, while the capture side kept 0.23 ns of slack, so 0.1 ns moved across.
+# between adjacent tiles (0.1 ns) come on top, so a link arrives 1.7 ns after the mean clock.
+# Adjacent tiles' mean arrivals differed by 0.075 ns at most in release 1.3.
 set mesh_launch 1.5
+set channel 0.1
+set adjacent_skew 0.1
 set mesh_in [get_ports {mesh_w_in* mesh_e_in*}]
 set mesh_out [get_ports {mesh_w_out* mesh_e_out*}]
-set_input_delay {*}$outside -max [expr {$mesh_launch + 0.1 + 0.2}] $mesh_in
+set_input_delay {*}$outside -max [expr {$mesh_launch + $channel + $adjacent_skew}] $mesh_in
 set_input_delay {*}$outside -min 0.0 $mesh_in
 set_output_delay {*}$outside -max [expr {$core_period - $mesh_launch}] $mesh_out
 set_output_delay {*}$outside -min 0.0 $mesh_out
@@ -102,11 +112,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports lsu_req_w_out*]
 
 # Load-store responses
 # The top's return register drives the slots into tile 0 by 1.0 ns, and each crossing of a
-# tile gets 0.8 ns, as for requests, so slot 0 may have crossed five tiles and arrives 5.0 ns
-# after the mean clock. The slots passed on arrive after 1.0 ns and leave the east edge one
-# crossing later.
+# tile gets 0.7 ns, so slot 0 may have crossed five tiles and arrives 4.5 ns after the mean
+# clock. The slots passed on arrive after 1.0 ns and leave the east edge one crossing later.
 set response_in 1.0
-set response_crossing 0.8
+set response_crossing 0.7
 set own_response [bus_bits lsu_rsp_w_in 0 15]
 set passed_responses [bus_bits lsu_rsp_w_in 16 95]
 set_input_delay {*}$outside -max [expr {$response_in + 5 * $response_crossing}] $own_response
@@ -116,22 +125,24 @@ set_output_delay {*}$outside -max [expr {$core_period - $response_in - $response
 set_output_delay {*}$outside -min 0.0 [get_ports lsu_rsp_e_out*]
 
 # Configuration chain
-# The west neighbor's chain register drives cfg_w_in. The chain register here has 1.666 ns to the east pin.
-set_input_delay {*}$outside -max 2.0 [get_ports cfg_w_in*]
+# The chain register reaches the east pin within 1.4 ns, and the link's channel and skew come on top.
+set chain_launch 1.4
+set_input_delay {*}$outside -max [expr {$chain_launch + $channel + $adjacent_skew}] [get_ports cfg_w_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports cfg_w_in*]
-set_output_delay {*}$outside -max 5.0 [get_ports cfg_e_out*]
+set_output_delay {*}$outside -max [expr {$core_period - $chain_launch}] [get_ports cfg_e_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports cfg_e_out*]
 
 # Scan chains
 # The lockup latch at scan_out opens on the falling edge. In shift it must present its bit 12.0 ns
 # after the mean clock, and the next tile sees it 0.3 ns later (channel and skew), which leaves
-# 7.1 ns to its first flop. At the core period the same split is 4.666 and 5.0 ns.
+# 7.1 ns to its first flop. At the core period the latch presents its bit 4.0 ns after the mean
+# clock and the next tile sees it by 4.6 ns, which leaves 1.4 ns to its first flop.
 if {$mode eq "shift"} {
   set scan_out_delay 8.0
   set scan_in_delay 12.3
 } else {
   set scan_out_delay 2.0
-  set scan_in_delay 5.0
+  set scan_in_delay 4.6
 }
 set_input_delay {*}$outside -max $scan_in_delay [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]

@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.666,
-      "target_ns": 6.666
+      "period_ns": 6.0,
+      "target_ns": 6.0
     }
   ],
   "reset": {

@@ -18,17 +18,19 @@ module kieserite_mul (
   // Offset that replaces the sign extension of the eight Booth rows
   localparam logic [31:0] SIGN_OFFSET = 32'haaab0000;
 
-  localparam logic [31:0] ROUND_HALF = 32'h00004000;
   localparam logic [15:0] MOST_POSITIVE = 16'h7fff;
   localparam logic [15:0] MOST_NEGATIVE = 16'h8000;
 
   wire issue = run && predicate && ((op == OP_Q15) || (op == OP_LOW));
+  wire q15 = (op == OP_Q15);
 
   function automatic logic [31:0] majority(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
     majority = (x & y) | (x & z) | (y & z);
   endfunction
 
   // Recode b into radix-4 Booth digits and form the rows
+  // The Q15 rounding half (0x4000) rides in bits that the shifted rows leave empty, as 0x3fff in
+  // row 7 and 1 in row 1, so that the second stage is a plain two-row add.
   logic [16:0] b_padded;
   logic [16:0] digit_row;
   logic        digit_one;
@@ -50,6 +52,8 @@ module kieserite_mul (
       rows[i] = {15'b0, !digit_row[16], digit_row[15:0]} << (2 * i);
       negative_bits[2 * i] = digit_negative;
     end
+    rows[7][13:0] = {14{q15}};
+    rows[1][0] = q15;
     rows[8] = SIGN_OFFSET | negative_bits;
   end
 
@@ -96,17 +100,29 @@ module kieserite_mul (
       partial_sum <= level_4[0];
       partial_carry <= level_4[1];
       stage_valid <= issue;
-      stage_q15 <= (op == OP_Q15);
+      stage_q15 <= q15;
     end
   end
 
-  // Add the two rows with the rounding half for Q15
-  wire [31:0] total = partial_sum + partial_carry + (stage_q15 ? ROUND_HALF : 32'b0);
+  // Add the two rows
+  wire [31:0] total;
+
+  kieserite_adder #(.WIDTH(32)) u_add (
+    .a         (partial_sum),
+    .b         (partial_carry),
+    .carry_in  (1'b0),
+    .sum       (total),
+    .carry_out (),
+    .overflow  ()
+  );
 
   // Saturate the Q15 result from the top two bits
   wire q15_overflow = total[31] ^ total[30];
   wire [15:0] q15_word = q15_overflow ? (total[31] ? MOST_NEGATIVE : MOST_POSITIVE) : total[30:15];
   wire [15:0] result_word = stage_q15 ? q15_word : total[15:0];
+
+  // Flag a nonzero result beside the saturation, since a saturated word is never zero
+  wire result_nonzero = stage_q15 ? (q15_overflow || (|total[30:15])) : (|total[15:0]);
 
   // Multiply register
   logic [16:0] product_reg;
@@ -117,7 +133,7 @@ module kieserite_mul (
     end else if (start) begin
       product_reg <= 17'b0;
     end else if (stage_valid) begin
-      product_reg <= {|result_word, result_word};
+      product_reg <= {result_nonzero, result_word};
     end
   end
 

@@ -83,7 +83,7 @@ input_ns = [0.0, 3.0]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.6]
 
 [[timing.port]]
 name = ["scan_in"]

@@ -62,6 +62,105 @@ foreach tile [get_cells -filter "ref_name == kieserite_tile" *] {
     $tile_name $added [expr {$top_arrival - [get_property [get_pins $tile_name/clk] arrival_max_rise] - $tile_arrival}]]
 }
 
+# Clock each bank's read registers from its SRAM's own leaf buffer
+# The SRAM's clock-to-output takes most of the cycle into its read register. On the built tree
+# the SRAM and its registers share only the trunk, so the derates on the rest of both branches
+# cost about 0.19 ns. The registers are taken off their leaves and put behind buffers on the
+# SRAM's leaf net, eight to a buffer, so only that last buffer is unshared and the registers
+# are clocked one buffer after the SRAM. Stage t+3 behind them has time to spare.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  return none
+}
+
+set moved 0
+set bank_buffers 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach {sram_pattern register_pattern} {
+  u_memory.g_bank*u_sram.u_macro u_memory.read_q
+  u_context_banks.g_bank*u_sram.u_macro u_context_banks.bank_q
+} {
+  foreach sram [get_cells $sram_pattern] {
+    set sram_name [get_full_name $sram]
+    if {![regexp {g_bank\[(\d+)\]} $sram_name -> bank]} {
+      error "cts.tcl: no bank index in $sram_name"
+    }
+    set leaf [[[$block findInst $sram_name] findITerm A_CLK] getNet]
+    if {$leaf eq "NULL"} {
+      error "cts.tcl: $sram_name has no clock net"
+    }
+
+    # Give the leaf a driver for the added buffers
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        [$iterm getInst] swapMaster $buffer_master
+      }
+    }
+
+    # Collect the bank's read registers, west to east
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {[string first "$register_pattern\[$bank\]" [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} {
+        lappend registers [list [lindex [$inst getLocation] 0] $inst]
+      }
+    }
+    if {![llength $registers]} {
+      error "cts.tcl: no read registers of $sram_name"
+    }
+    set registers [lmap entry [lsort -integer -index 0 $registers] {lindex $entry 1}]
+
+    # Put each group of eight behind a buffer at its centre
+    set prefix [string map {. _} $register_pattern]_${bank}_clock
+    for {set first 0} {$first < [llength $registers]} {incr first 8} {
+      set group [lrange $registers $first [expr {$first + 7}]]
+      set name ${prefix}_[expr {$first / 8}]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      [$buffer findITerm A] connect $leaf
+      [$buffer findITerm X] connect $net
+      set x 0
+      set y 0
+      foreach inst $group {
+        set clock_pin [$inst findITerm CLK]
+        set driver [clock_driver [$clock_pin getNet]]
+        if {![string match sg13g2_buf_* $driver]} {
+          error "cts.tcl: [$inst getName] is clocked through $driver, not a tree buffer"
+        }
+        $clock_pin disconnect
+        $clock_pin connect $net
+        incr x [lindex [$inst getLocation] 0]
+        incr y [lindex [$inst getLocation] 1]
+        incr moved
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      incr bank_buffers
+    }
+  }
+}
+
+# Remove the clock buffers that drive nothing now
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} { continue }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} { continue }
+  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+global_connect
+puts "bank read registers: $moved moved behind $bank_buffers buffers on their SRAMs' leaves, $removed empty clock buffers removed"
+estimate_parasitics -placement
+
 # Read the constraints again against the trees
 read_built_timing [find_sdc $design]
 estimate_parasitics -placement
