@@ -224,7 +224,7 @@ check-floorplan: $(TILE_DIR)/7_eco.odb $(TOP_DIR)/7_eco.odb
 
 # Spare-cell groups of both routed levels: the mix, the ties, the count, the area and the reach
 SPARE_GROUPS_$(TILE) := 30
-SPARE_GROUPS_$(TOP) := 28
+SPARE_GROUPS_$(TOP) := 36
 
 check-spares: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	python3 scripts/spare_cells.py $(TILE_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --min-groups $(SPARE_GROUPS_$(TILE))
@@ -510,7 +510,7 @@ check-xprop:
 # default it is this checkout's own, which is release 1.4's. The ECO has its own sign-off
 # configuration, ECO_CONFIG, with the [frozen] table of the change.
 ECO_START_DIR ?= $(TOP_DIR)
-ECO_CONFIG ?= $(ECO_CONFIG)
+ECO_CONFIG ?= signoff/$(TOP)_eco.toml
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))

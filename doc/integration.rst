@@ -59,9 +59,11 @@ The kit has one set of extraction rules, so the corners keep the nominal resista
 
 Before it writes ``build/handoff/manifest.txt``, the hand-off compares each abstract with its GDS, each timing model with the flow's timing of its level at that corner, and the LVS netlist with the functional one. The manifest lists every view with its size in bytes and its SHA-256 checksum.
 
-``make release-views`` copies the LEF, Liberty, SDC and pin order files into ``release/v1.2/kieserite`` and ``release/v1.2/kieserite_tile``, and sign-off checks that these copies are equal to the views that ``make handoff`` has just built. The GDS, the netlists and the SPEF stay build products, which you identify by their sizes and checksums in the manifest. ``release.rst`` gives the release commit and the run that made the views.
+``make release-views`` copies the LEF, Liberty, SDC and pin order files into ``release/v1.4/kieserite`` and ``release/v1.4/kieserite_tile``, and sign-off checks that these copies are equal to the views that ``make handoff`` has just built. The GDS, the netlists and the SPEF stay build products, which you identify by their sizes and checksums in the manifest. ``release.rst`` gives the release commit and the run that made the views.
 
-Release 1.3 changes the top by a metal-only ECO on release 1.2's routed top: ``irq_done`` also stays high while a command error is set (``interface.rst``, Changes in release 1.3). Six spare cells of the top are wired into the interrupt's logic, and only the masks Metal1, Via1, Metal2, Via2 and Metal3 change; every base layer, Metal4, Metal5, the top metals and their vias are release 1.2's. ``make handoff-eco`` writes the top's views of release 1.3 into ``build/handoff-1.3/kieserite``, with ``kieserite_masks.txt``, the list of masks that differ from release 1.2's GDS, for the mask order. ``make release-views-eco`` copies the text views and the mask list into ``release/v1.3/kieserite``. The pins, pin order and outline equal release 1.2's, and the tile's views are release 1.2's. A driver written for release 1.2 must now clear a command error with CLEAR (``interface.rst``, Interrupt).
+Release 1.4 is a drop-in replacement for release 1.3 at 166.7 MHz. It is built anew from synthesis to GDS at both levels, with release 1.3's function, cycle behaviour, outline, pins and pin order, and with release 1.3's fabric clock, scan shift and stream and interrupt budgets. Four things change for your integration. Your SDC creates the core clock with a period of 6.0 ns and a setup uncertainty of 0.18 ns, and the hold uncertainty stays 0.05 ns. The timing models of both levels, the tile's included, give new figures for the same pins. The hand-off views are in ``release/v1.4``. The power changes, and its figures are in ``release.rst`` (Changes in release 1.4). Nothing changes for software. Before the hand-off passes, ``make check-same-pins`` compares each abstract's pins and each pin order with ``release/v1.3/kieserite`` for the top and ``release/v1.2/kieserite_tile`` for the tile.
+
+Release 1.3 changed the top by a metal-only ECO on release 1.2's routed top: ``irq_done`` also stays high while a command error is set (``interface.rst``, Changes in release 1.3). Six spare cells of the top were wired into the interrupt's logic, and only the masks Metal1, Via1, Metal2, Via2 and Metal3 changed; every base layer, Metal4, Metal5, the top metals and their vias were release 1.2's. ``make handoff-eco`` wrote the top's views of release 1.3 into ``build/handoff-1.3/kieserite``, with ``kieserite_masks.txt``, the list of masks that differ from release 1.2's GDS, for the mask order. ``make release-views-eco`` copied the text views and the mask list into ``release/v1.3/kieserite``. The pins, pin order and outline equal release 1.2's, and the tile's views are release 1.2's. A driver written for release 1.2 must now clear a command error with CLEAR (``interface.rst``, Interrupt).
 
 Release 1.2 is a drop-in replacement for release 1.1: the same function, outline, pins and pin order at both levels, built anew from synthesis to GDS for less power and with spare cells. Before the hand-off passes, ``make check-same-pins`` compares each abstract's pins (names, directions, uses and shapes) and each pin order with release 1.1's committed views, ``release/v1.1/kieserite`` for the top and ``release/v1.0/kieserite_tile`` for the tile, which release 1.1 kept. The supply pins and the port timing budgets are unchanged, and only the timing models' figures differ. The views of releases 1.0 and 1.1 stay in ``release/v1.0`` and ``release/v1.1`` as the records of their hand-offs; this checkout no longer builds them, and ``release.rst`` gives the commits that do.
 
@@ -218,9 +220,9 @@ Clocks and resets
      - Uncertainty (setup, hold)
      - Domain
    * - ``clk``
-     - 150 MHz
-     - 6.666 ns
-     - 0.20 ns, 0.05 ns
+     - 166.7 MHz
+     - 6.0 ns
+     - 0.18 ns, 0.05 ns
      - tiles, SRAMs, crossbar, feeders, packet parser, loader, kernel controller
    * - ``fabric_clk``
      - 100 MHz, asynchronous to ``clk``
@@ -306,7 +308,7 @@ The TopMetal1 pitch is one eighth of the tile pitch (604.32 um), so every tile s
 
 Sign-off limits the static IR drop to 3 % on each rail in total, with 1.5 % inside the tile and 1.5 % in the top's grid, because the drops of the two levels add. The drop in your grid up to the TopMetal2 straps is outside both shares and must be accounted in your own budget.
 
-On the FIR workload, sign-off's power figure for the whole macro is 128.9 mW at the typical corner (1.2 V), of which each tile takes 15.93 mW, so the macro draws about 107 mA from its straps. The figure comes from the activity of the bench's sustained run, without glitch power (``release.rst`` names the run). The static IR drop that sign-off finds is 0.158% on VDD and 0.149% on VSS in the top's grid and 0.140% and 0.094% inside a tile.
+Sign-off's power figure for the whole macro on the FIR workload at the typical corner (1.2 V) and 166.7 MHz is given in ``release.rst`` (Changes in release 1.4), with each tile's share. The figure comes from the activity of the bench's sustained run, without glitch power (``release.rst`` names the run). The static IR drop that sign-off finds in the top's grid and inside a tile is recorded with each release in ``release.rst``.
 
 Routing over the macro
 ----------------------
@@ -370,7 +372,7 @@ Every flip-flop is a scan flip-flop, and the layout flow stitches seven chains b
      - 667
      - the top's fabric-clock registers
 
-A tile chain ends in a lockup latch at each tile's ``scan_out``, six in all, and each of the top's chains ends in one lockup latch before its ``scan_out``. The lengths are those of release 1.2's layout. The flops of the spare-cell groups (30 in a tile, 28 at the top) are on no chain, with every input tied low. The layout flow writes the order of every chain into ``scan_chains.rpt`` and ``scan_chains.json`` beside the level's routed database.
+A tile chain ends in a lockup latch at each tile's ``scan_out``, six in all, and each of the top's chains ends in one lockup latch before its ``scan_out``. The lengths are those of release 1.2's layout. The flops of the spare-cell groups (30 in a tile, 36 at the top) are on no chain, with every input tied low. The layout flow writes the order of every chain into ``scan_chains.rpt`` and ``scan_chains.json`` beside the level's routed database.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and both resets released (``rst_n`` and ``fabric_rst_n`` high), and run both clocks at 20 ns. ``test_mode`` bypasses every reset synchronizer, so the resets come straight from the pins, and it opens the clock gates of the RTL. The gates that synthesis adds for registers with an enable are opened by ``scan_en``, so in shift every gate is open, and in capture those follow their registers' enables. Apply ``scan_in`` within the input delay of `Port timing`_ and strobe ``scan_out`` in the last 2.0 ns before the next rising edge. ``scan_out`` changes after the falling edge, because the lockup latch is open while the clock is low. In functional mode, tie ``scan_en`` and ``test_mode`` low.
 
@@ -393,11 +395,11 @@ Both levels carry groups of spare cells for a later fix in metal alone (``plan.r
      - 4,572 um2, 1.06% of the placed logic
      - 110.8 um
    * - Top
-     - 28, in the west region
-     - 4,268 um2, 1.09% of the placed logic
-     - 3,727 um, from the buffers in the rows east of tile 5; the logic of the west region is within 141.7 um of a group, and 382 cells stand east of it, in the strip below the tiles and east of tile 5
+     - 36: 28 in the west region and 8 along the strip below the tiles
+     - 36 groups of 152.4 um2 (5,486 um2)
+     - in ``release.rst`` for release 1.4; with the west region's 28 groups alone it was 3,727 um, from the buffers in the rows east of tile 5
 
 To use a group, disconnect the inputs that the fix needs from the group's tie net, connect them and the output, route the changed nets and leave every other wire as it is. The spare flop joins no scan chain unless the fix stitches it in.
 
-Release 1.3 uses six of the top's spare cells: both NAND2, both NOR2 and one inverter of group 13, next to the interrupt's level register, and one NOR2 of group 12. No spare flop is used. After the ECO the top keeps 330 spare cells in its 28 groups (``scripts/spare_cells.py --start``, which reports the cells used and left in each group). The tile's spare cells are all unused.
+Release 1.3 used six of the top's spare cells: both NAND2, both NOR2 and one inverter of group 13, next to the interrupt's level register, and one NOR2 of group 12. No spare flop was used. After the ECO the top kept 330 spare cells in its 28 groups (``scripts/spare_cells.py --start``, which reports the cells used and left in each group), and the tile's spare cells were all unused. Release 1.4 is built anew, so every spare cell of both levels is unused again. The top's eight groups along the strip below the tiles are placed after the clock tree is built, in free row segments, so no tree buffer moves for them.
 

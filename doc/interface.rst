@@ -18,7 +18,7 @@ Top-level ports
      - in
      - 1
      - core
-     - core clock, 150 MHz (6.666 ns)
+     - core clock, 166.7 MHz (6.0 ns)
    * - ``rst_n``
      - in
      - 1
@@ -298,7 +298,7 @@ The kernel controller counts completions in an 8-bit completion number, which is
 
 The conflict and clash flags do not raise the interrupt, because they are reported in the status packet of the kernel's completion, which interrupts already. IRQ_ACK never clears an error. CLEAR clears the error flags, so it lowers the interrupt unless a completion is still unacknowledged. Core reset clears the completion numbers and the flags, and so lowers the interrupt.
 
-The interrupt is a core-domain level register, passed through a two-stage synchronizer into the fabric domain. The level register takes the completion numbers and the error flags one ``clk`` edge after they change: an error flag set at edge t raises the level at edge t + 1, and a completion counted at edge t raises it at t + 1 as well. ``irq_done`` rises at the second rising edge of ``fabric_clk`` after the level rises, and falls in the same way. From the ``clk`` edge that sets an error flag to ``irq_done``, the delay is one ``clk`` cycle plus one to two ``fabric_clk`` cycles (16.7 to 26.7 ns at 150 and 100 MHz), and one ``fabric_clk`` cycle more where the first synchronizer stage resolves late.
+The interrupt is a core-domain level register, passed through a two-stage synchronizer into the fabric domain. The level register takes the completion numbers and the error flags one ``clk`` edge after they change: an error flag set at edge t raises the level at edge t + 1, and a completion counted at edge t raises it at t + 1 as well. ``irq_done`` rises at the second rising edge of ``fabric_clk`` after the level rises, and falls in the same way. From the ``clk`` edge that sets an error flag to ``irq_done``, the delay is one ``clk`` cycle plus one to two ``fabric_clk`` cycles (16.0 to 26.0 ns at 166.7 and 100 MHz), and one ``fabric_clk`` cycle more where the first synchronizer stage resolves late.
 
 Every command error comes from a packet on ``s_axis``, so only the driver that sends packets can cause one. A driver must handle an interrupt as follows, and send no other packet between the STATUS_REQ and the CLEAR:
 

@@ -1,7 +1,7 @@
 Kieserite-CGRA plan
 ===================
 
-Kieserite-CGRA is the loop accelerator of a narrowband software-radio SoC for industrial and satellite terminals. It runs modulo-scheduled inner loops (filters, correlators, mixers) on a 2 x 6 mesh of twelve processing elements (PEs), fed from 8 KB of banked local memory by two stream engines. It is built in IHP SG13G2 at 150 MHz as six identical hardened tiles and a top level that holds the memories, the feeders and the configuration logic.
+Kieserite-CGRA is the loop accelerator of a narrowband software-radio SoC for industrial and satellite terminals. It runs modulo-scheduled inner loops (filters, correlators, mixers) on a 2 x 6 mesh of twelve processing elements (PEs), fed from 8 KB of banked local memory by two stream engines. It is built in IHP SG13G2 at 166.7 MHz as six identical hardened tiles and a top level that holds the memories, the feeders and the configuration logic.
 
 The programmer's view, with every port, register, packet and encoding, is in ``interface.rst``. This document is the implementation plan: structure, pipelines, clocks, budgets, floorplan and sizes.
 
@@ -22,7 +22,7 @@ Levels and names
      - six instances ``u_tile_0`` (west) to ``u_tile_5`` (east)
    * - Core clock
      - ``clk``
-     - 6.666 ns, every PE, the banks, the crossbar and the control logic
+     - 6.0 ns, every PE, the banks, the crossbar and the control logic
    * - Fabric clock
      - ``fabric_clk``
      - 10.0 ns, asynchronous to ``clk``, the stream side of the FIFOs and ``irq_done``
@@ -53,9 +53,9 @@ The array is sized on a 12-tap FIR, output-stationary at II = 12. Samples enter 
 Pipelines
 ---------
 
-A PE executes one context entry per cycle. The context entry for cycle t is read from the 16-entry store and registered in cycle t - 1, so the 16:1 read multiplexer is off the datapath. Operand selects are one-hot AND-OR selects decoded from the registered context, with the link inputs at the last level. The ALU writes its register at the end of the cycle. The multiplier has two stages and writes its register at the end of the next cycle.
+A PE executes one context entry per cycle. The context entry for cycle t is read from the 16-entry store and registered in cycle t - 1, so the 16:1 read multiplexer is off the datapath. Operand selects are one-hot AND-OR selects decoded from the registered context, with the link inputs at the last level. The ALU writes its register at the end of the cycle. The multiplier has two stages and writes its register at the end of the next cycle. Its first stage reduces the Booth rows to a sum row and a carry row. For Q15 the rounding half (0x4000) is carried in bits that the shifted Booth rows leave at 0, as 0x3fff in row 7 and 1 in row 1. The second stage is therefore a two-row add on a 32-bit prefix adder, followed by the saturation select, and the nonzero flag is formed beside that select.
 
-The load path is six register stages long and gives a load-to-use of five cycles from every tile. A load address needs no operand, so the request register is filled one cycle ahead of the load's context cycle.
+The load path is six register stages long and gives a load-to-use of five cycles from every tile. A load address needs no operand, so the request register is filled one cycle ahead of the load's context cycle. Each address generator compares its three indices with their counts and forms the three next addresses on prefix adders in parallel, and the advancing level then only selects among the finished sums.
 
 .. list-table:: Load path of a load in context cycle t (estimates at the slow corner)
    :header-rows: 1
@@ -78,7 +78,7 @@ The load path is six register stages long and gives a load-to-use of five cycles
      - 3.0 ns
    * - t + 2
      - SRAM, bank read register
-     - SRAM clock-to-output (5.2 ns); the register sits at the bank pins
+     - SRAM clock-to-output (5.2 ns), into a register at the bank pins that is clocked from its SRAM's own clock leaf, one buffer after the SRAM
      - 5.6 ns
    * - t + 3
      - bank read register, return register
@@ -89,7 +89,9 @@ The load path is six register stages long and gives a load-to-use of five cycles
      - feedthrough to tile 5 (3.3 mm)
      - 3.5 ns
 
-Stage t + 2 is the tightest: 5.2 ns of clock-to-output plus 0.35 ns of setup, 0.20 ns of uncertainty and 0.26 ns of OCV leave about 0.65 ns, which the bank's clock arrival must not eat. The data banks therefore stand next to the crossbar, with their read registers at the macro pins. The context banks are read only by the loader, which has no latency target, so they stand at the far west.
+Stage t + 2 is the tightest. Its 5.2 ns of clock-to-output plus 0.35 ns of setup, 0.18 ns of uncertainty and about 0.26 ns of OCV come to 5.99 ns against the 6.0 ns period, which leaves about 0.01 ns and no room for the derates on separate clock branches of the SRAM and its read register. After the clock tree is built, the layout flow therefore moves each bank's read registers behind buffers on the SRAM's own leaf net, eight to a buffer. Only that last buffer is unshared, so the 5% derates apply to it alone, and the registers are clocked one buffer after the SRAM. Stage t + 3 behind them pays that buffer, which it can afford (+1.53 ns in release 1.3 timed at 6.0 ns, ``runs/release_1_4.rst``). The context banks' read registers are clocked in the same way.
+
+The data banks stand next to the crossbar, with their read registers at the macro pins. The context banks are read only by the loader, which has no latency target, so they stand at the far west.
 
 Clocks, resets and scan
 -----------------------
@@ -102,8 +104,8 @@ Clocks, resets and scan
      - Uncertainty (setup, hold)
      - Domain
    * - ``clk``
-     - 6.666 ns
-     - 0.20 ns, 0.05 ns
+     - 6.0 ns
+     - 0.18 ns, 0.05 ns
      - PEs, tiles, banks, crossbar, feeders, parser, loader, kernel controller, FIFO read or write side
    * - ``fabric_clk``
      - 10.0 ns
@@ -114,7 +116,7 @@ Clocks, resets and scan
      - 0.60 ns, 0.05 ns
      - scan shift
 
-Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets, and hold also at the fast corner. The core clock may skew by at most 0.5 ns across all tiles and the top. Adjacent tiles get 0.2 ns of it, because their clock pins are 0.6 mm apart on one trunk.
+Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets, and hold also at the fast corner. The specification allows the core clock to skew by at most 0.5 ns across all tiles and the top. Within that limit the skew budget is 0.3 ns over all registers of the top and the six tiles, and 0.1 ns between the mean arrivals of adjacent tiles, whose clock pins are 0.6 mm apart on one trunk. Release 1.3 measured 0.242 ns and 0.075 ns. ``scripts/clock_skew.tcl`` judges both budgets beside the specification's limit.
 
 The two domains meet only in the two FIFOs (Gray pointers through three-stage synchronizers), in the reset synchronizers and in the ``irq_done`` level (two stages). Each reset is asserted asynchronously and released through its own two-stage synchronizer, and is also carried into the other domain through a two-stage synchronizer, asserted and released on that domain's edges. Every crossing has a ``set_max_delay`` of one core period with the clock latency ignored, and no hold check.
 
@@ -135,6 +137,8 @@ Every clock gate is the kit's latch-based gate with a test enable (``sg13g2_slgc
      - at most eight register bits that share one enable, so the gate drives its registers without a tree behind it; the PEs' link and result registers and the context selects take no gate
      - ``scan_en``, so the gate is open in shift and follows its enable in capture
 
+Synthesis infers no gate at the top. Every register of the top is cleared through a reset synchronizer whose output passes the test-mode bypass multiplexer, and synthesis keeps the enable multiplexer of a register behind a clear that is neither a declared reset input nor timed to the clock. With the synchronizer's output taken straight from its second stage or from the port, trial syntheses gated 787 or 943 bits (run P3 in ``runs/release_1_4.rst``). The bypass is needed for scan, so the top's RTL gates (FIFO entries and configuration parameters, 200 gates) stand in for the inferred ones.
+
 The RTL gates of release 1.2 clock a FIFO entry or a parameter only in the cycle that writes it. Each register keeps what it held before, so its value in mission mode is that of release 1.1's RTL, where the same register loaded through an enable. The routed netlists of both levels are proved equal to release 1.1's RTL with ``test_mode`` and ``scan_en`` held low (``make equiv-release``). With ``test_mode`` high the gates are open and these registers load in every cycle, which only capture in test sees.
 
 Each level carries its resets to its flops through a buffer tree built by location after placement: at most eight sinks a buffer, each buffer at the centre of what it drives, leaves of ``sg13g2_buf_2`` and a trunk of ``sg13g2_buf_8``, held out of timing repair. The tile's tree starts at its ``rst_n`` input buffer. The top has one tree behind the core reset synchronizer and one behind the fabric reset synchronizer, each starting at the synchronizer's test-mode bypass.
@@ -147,30 +151,45 @@ Neighbor path
 
 A value made in one PE is an operand at every neighbor in the next cycle, also across a tile edge. The link registers are the PE's result registers, so the whole cycle is shared between the launching tile, the channel and the capturing tile.
 
-The launch side was first given 1.2 ns. In the routed tile the link registers sit near the middle of the tile, so the far edge pin is about 250 um away and the launch took 1.26 ns, while the capture side kept 1.2 ns of slack. The split was therefore moved by 0.2 ns toward the launch. The tile at 66 % needed up to 1.41 ns for the launch and left the capture side 0.23 ns, so another 0.1 ns moved across (see ``runs/tile_neighbor_budget.rst`` and ``runs/tile_outline_66.rst``).
+The launch side gets 1.5 ns from the link register to the far edge pin, which is about 250 um away because the link registers sit near the middle of the tile. The channel takes 0.1 ns and the skew between adjacent tiles 0.1 ns, so the capture side has 4.12 ns after the setup uncertainty. The OCV rows are 5% of the whole data path (launch, channel and capture logic, 5.0 ns at 6.0 ns) and of the unshared clock path.
+
+The launch was first given 1.2 ns and grew to 1.5 ns with the routed tile (``runs/tile_neighbor_budget.rst``, ``runs/tile_outline_66.rst``). At 6.0 ns the launch keeps 1.5 ns, although release 1.3's took about 1.2 ns, and the adjacent skew term falls from 0.2 to 0.1 ns, since release 1.3's adjacent tiles differed by at most 0.075 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
-     - ns
+     - Release 1.4, ns
+     - Release 1.3, ns
    * - Period
+     - 6.0
      - 6.666
    * - Setup uncertainty
+     - -0.18
      - -0.20
    * - Skew between adjacent tiles
+     - -0.10
      - -0.20
    * - Clock-to-output, link select and drive to the far edge pin
      - -1.50
+     - -1.50
    * - Channel (20 um)
      - -0.10
+     - -0.10
+   * - Capture side after uncertainty
+     - 4.12
+     - 4.666
    * - OCV, 5% of the data path
+     - -0.25
      - -0.28
    * - OCV, 5% of the unshared clock path
      - -0.12
+     - -0.12
    * - Scan flip-flop setup
      - -0.35
+     - -0.35
    * - Left for the west pin, operand and predicate select, add or compare, saturation and merge
+     - 3.40
      - 3.92
 
 Tile port budgets
@@ -186,35 +205,41 @@ The tile's SDC turns these budgets into port delays counted from the mean clock 
      - Output delay
      - Reason
    * - ``mesh_*_in``
-     - 1.8 ns
+     - 1.7 ns
      -
-     - 1.5 ns launch, 0.1 ns channel, 0.2 ns adjacent skew
+     - 1.5 ns launch, 0.1 ns channel, 0.1 ns adjacent skew
    * - ``mesh_*_out``
      -
-     - 5.166 ns
+     - 4.5 ns
      - 1.5 ns from the link register to the pin
    * - ``lsu_req_w_out`` slot 0
      -
-     - 5.666 ns
+     - 5.0 ns
      - 1.0 ns from the request register to the pin
    * - ``lsu_req_e_in`` to ``lsu_req_w_out`` slots 1 to 5
      - 4.2 ns
-     - 1.666 ns
+     - 1.0 ns
      - 1.0 ns to the own pin and four crossings of 0.8 ns before the east pin, one more after it
    * - ``lsu_rsp_w_in`` slot 0
-     - 5.0 ns
+     - 4.5 ns
      -
-     - 1.0 ns from the top's return register and up to five crossings of 0.8 ns
+     - 1.0 ns from the top's return register and up to five crossings of 0.7 ns
    * - ``lsu_rsp_w_in`` slots 1 to 5 to ``lsu_rsp_e_out``
      - 1.0 ns
-     - 4.866 ns
-     - 0.8 ns for one tile crossing
+     - 4.3 ns
+     - 0.7 ns for one tile crossing
    * - ``cfg_w_in``, ``cfg_e_out``
+     - 1.6 ns
+     - 4.6 ns
+     - one chain register per tile, no latency target; 1.4 ns from the chain register to the east pin, with the neighbor path's 0.1 ns channel and 0.1 ns adjacent skew
+   * - ``scan_in``, ``scan_out`` at the core period
+     - 4.6 ns
      - 2.0 ns
-     - 5.0 ns
-     - one chain register per tile, no latency target
+     - the lockup latch presents its bit 4.0 ns after the mean clock, and the next tile sees it by 4.6 ns
 
-A crossing of a tile and its channel (0.6 mm) takes about 0.37 ns of wire and two buffers. Its 0.8 ns budget also covers the setup uncertainty (0.2 ns), OCV, and the late and early derates that the layout flow's timer puts on the reference register's clock path of a port budget without common-path credit (0.12 ns, see ``runs/flow_port_timing.rst``). Five crossings and the own request's 1.0 ns leave the top 1.67 ns from tile 0's west pin to its request register.
+A crossing of a tile and its channel (0.6 mm) takes about 0.37 ns of wire and two buffers. A request crossing gets 0.8 ns, which also covers the setup uncertainty (0.18 ns), OCV, and the late and early derates that the layout flow's timer puts on the reference register's clock path of a port budget without common-path credit (0.12 ns, see ``runs/flow_port_timing.rst``). Five request crossings and the own request's 1.0 ns leave the top 1.0 ns from tile 0's west pin to its request register. Release 1.3's flat timing at 6.0 ns gave that stage 2.26 ns to spare.
+
+A response crossing gets 0.7 ns, so slot 0 of ``lsu_rsp_w_in`` may have crossed five tiles and arrives 4.5 ns after the mean clock. That leaves the tile 1.5 ns to its load data register, 0.5 ns more than with 0.8 ns crossings.
 
 Flat timing of the top with six extracted tiles is the check that the budgets add up across the hierarchy.
 
@@ -239,7 +264,7 @@ Spare cells
 
 Both levels carry groups of spare cells for fixes in metal alone. A group holds two NAND2, two NOR2 and two inverters (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``), a MUX2 (``sg13g2_mux2_1``), a buffer (``sg13g2_buf_2``), a scan flop with reset (``sg13g2_sdfrbpq_1``, the kind of every flop of the design) and three tie cells (``sg13g2_tielo``). From one group a fix can make an inverted term, any two-input function, a select, a repeater or a registered bit. Every input is tied low, with at most eight pins on a tie cell, and every output is open. A group takes 152.4 um2 in one row.
 
-The groups are placed before global placement and held in place (FIRM), so that the logic is placed around them, and the spare gates are also held out of repair. The spare flops are left free of that mark, because the tree builder stops on a held flop, and they are on no scan chain. The tile has 30 groups on a grid of five columns and six rows over its core. The top has 28 groups about 200 um apart over its west region, and none in the strip below the tile row or east of tile 5. The cells are named ``spare_<group>_<kind><n>``, and ``scripts/spare_cells.py`` lists them from a routed DEF and checks their mix, ties, open outputs and placement status. After a metal-only ECO, with the start's DEF given, it reports the cells used and left in each group and holds the used ones to their new connections.
+The groups are placed before global placement and held in place (FIRM), so that the logic is placed around them, and the spare gates are also held out of repair. The spare flops are left free of that mark, because the tree builder stops on a held flop, and they are on no scan chain. The tile has 30 groups on a grid of five columns and six rows over its core. The top has 28 groups about 200 um apart over its west region and eight along the strip below the tiles, 36 in all. The eight in the strip are placed after the clock tree is built and repaired, in free row segments only, so no tree buffer moves for them. The cells are named ``spare_<group>_<kind><n>``, and ``scripts/spare_cells.py`` lists them from a routed DEF and checks their mix, ties, open outputs and placement status. After a metal-only ECO, with the start's DEF given, it reports the cells used and left in each group and holds the used ones to their new connections.
 
 Release 1.3 uses six cells of groups 12 and 13 for the interrupt's new logic (``runs/release_1_3.rst``). The metal-only stage computes the changed logic from the patched RTL as a function of nets that the layout already has, maps it onto the spare types alone and gives it the nearest free spare cells, then routes only the touched nets on Metal1 to Metal3. A net that gains a load keeps its wire and gains a branch, so no wire above Metal3 changes.
 

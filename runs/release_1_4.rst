@@ -257,7 +257,27 @@ Release 1.3 drew 69.07 mW on the FIR workload at 150 MHz (sign-off's power check
 Open items that the new base can close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Clock gates at the top: synthesis reports ``0 clock gates for 0 bits`` for the top module, so its enable registers never become candidates. A top synthesis with the reset exceptions taken out of the SDC gave the same (run P3), so the exceptions are not the cause.
+- Clock gates at the top: synthesis reports ``0 clock gates for 0 bits`` for the top module, so its enable registers never become candidates. Trial syntheses of the top at 6.0 ns (run P3) found the cause:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Trial
+       - Synthesis's gating report for the top module
+     * - As built
+       - 0 gates for 0 bits
+     * - Reset exceptions (``set_max_delay`` and ``set_false_path -hold`` from the reset ports) taken out of the SDC
+       - 0 gates for 0 bits
+     * - Register policy left free instead of keeping every register
+       - 0 gates for 0 bits
+     * - Mission-mode SDC, with ``test_mode`` held at 0 by case analysis
+       - 0 gates for 0 bits
+     * - Reset synchronizers' output taken from the reset port alone (a copy of the RTL)
+       - 131 gates for 943 bits
+     * - Reset synchronizers' output taken from their second stage alone, without the test-mode bypass (a copy of the RTL)
+       - 111 gates for 787 bits
+
+  Every register of the top is cleared through ``kieserite_reset_sync``, whose output is ``test_mode ? rst_n_in : stage2``. Synthesis keeps the enable multiplexer of any register behind a clear that is neither a declared reset input nor timed to the clock, and it treats this multiplexed clear as neither. The bypass is what lets scan control every reset pin, so it stays, and the top's RTL gates (200, on the FIFO entries and the configuration parameters) stand in for the inferred ones.
 - Spare groups at the top stand in the west region only; groups are to be placed along the strip below the tiles as well, away from the clock trunk.
 - The flat skew is judged against the 0.3 ns budget above.
 - The flow timer's tile figure is judged again at 6.0 ns.

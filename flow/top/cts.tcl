@@ -104,7 +104,8 @@ foreach {sram_pattern register_pattern} {
     # Collect the bank's read registers, west to east
     set registers {}
     foreach inst [$block getInsts] {
-      if {[string first "$register_pattern\[$bank\]" [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} {
+      set plain [string map [list \\ {}] [$inst getName]]
+      if {[string first "$register_pattern\[$bank\]" $plain] == 0 && [$inst findITerm CLK] ne "NULL"} {
         lappend registers [list [lindex [$inst getLocation] 0] $inst]
       }
     }
@@ -118,7 +119,7 @@ foreach {sram_pattern register_pattern} {
     for {set first 0} {$first < [llength $registers]} {incr first 8} {
       set group [lrange $registers $first [expr {$first + 7}]]
       set name ${prefix}_[expr {$first / 8}]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       set buffer [odb::dbInst_create $block $buffer_master $name]
       [$buffer findITerm A] connect $leaf
@@ -171,6 +172,17 @@ report_stage cts_before_repair
 repair_timing -setup -setup_margin [env_or SETUP_SLACK_MARGIN 0.05]
 repair_timing -hold -hold_margin [env_or HOLD_SLACK_MARGIN 0.1]
 stage_done repair_timing $start
+
+# Place spare groups along the strip below the tiles
+# The repeaters of the strip stood up to 3.7 mm from the west region's groups. Groups placed
+# here, once the trunk is built and repaired, take only free row segments, so no tree buffer
+# moves for them.
+source $flow_dir/spare_cells.tcl
+set core [$block getCoreArea]
+set tile_box [[$block findInst u_tile_0] getBBox]
+set strip_box [lmap value [list [$tile_box xMin] [$core yMin] [$core xMax] [$tile_box yMin]] {expr {double($value) / $dbu}}]
+place_spare_groups spare_strip [list $strip_box] {8 1} 1 0
+global_connect
 
 # Legalise
 detailed_placement
