@@ -51,7 +51,7 @@
       "+test=framing",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=drops"
+      "+test=drops,irq"
     ],
     "seconds": 10
   },
