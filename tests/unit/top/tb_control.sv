@@ -593,13 +593,16 @@ module tb_control;
     expect_flag("irq after acknowledging the older completion", irq_level, 1'b1);
     send_header(32'h5000_0002, 1'b1);
     idle(5);
-    expect_flag("irq after acknowledging the latest completion", irq_level, 1'b0);
+    expect_flag("irq after acknowledging the latest completion, slot-busy error set", irq_level, 1'b1);
     send_header(32'h8000_0000, 1'b1);
     take_status(words);
     if (words[0] != 32'hA002_0100 || words[1] != 32'h0000_0400) begin
       $display("%t ERROR: STATUS_REQ words %h %h", $time, words[0], words[1]);
       errors++;
     end
+    clear_flags();
+    idle(5);
+    expect_flag("irq after CLEAR of the slot-busy error", irq_level, 1'b0);
 
     // Place the clash flag and tile in word 1
     $display("tb_control: clash flag and tile in status word 1");
@@ -607,7 +610,7 @@ module tb_control;
     clash_tile = 3'd5;
     send_header(32'h8000_0000, 1'b1);
     take_status(words);
-    if (words[1] != 32'h0005_2400) begin
+    if (words[1] != 32'h0005_2000) begin
       $display("%t ERROR: STATUS_REQ word 1 with a clash at tile 5 is %h", $time, words[1]);
       errors++;
     end
