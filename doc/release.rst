@@ -1,12 +1,51 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Kieserite-CGRA is the faster speed grade: the core clock runs at 166.7 MHz (6.0 ns, 0.18 ns of setup uncertainty) in place of 150 MHz, and the design is a drop-in replacement for release 1.3. Its function, with the interrupt on command errors, its cycle behaviour, the fabric clock, scan shift, the stream and interrupt budgets, the outlines, the pins and their order are release 1.3's. It is a new base, built from synthesis to GDS at both levels, so every mask differs. Release 1.3's RTL and testbench patches are folded into ``rtl/`` and ``tb/``. One ``make signoff`` from a clean clone of commit ``21f57e1``, in 61 minutes at 8 threads, rebuilt both levels and their hand-off views and gave SIGNOFF PASS for ``kieserite_tile`` (30 checks) and ``kieserite`` (33 checks) under ``signoff run --release``, and every check of the project's own passed (``runs/release_1_4.rst``, Release run).
+
+Changes in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+For software nothing changes: every register, packet, field and cycle is release 1.3's.
+
+For integration:
+
+- The core clock is 6.0 ns. The committed SDC of each level (``release/v1.4/*/*_func.sdc``) creates ``clk`` at 6.0 ns with a setup uncertainty of 0.18 ns; hold uncertainty, the fabric clock and the shift mode are unchanged. The crossings' ``set_max_delay`` follows the core period (6.0 ns).
+- The timing views of both levels are new (``release/v1.4``); their pins, pin order and outlines equal release 1.3's (``make check-same-pins``).
+- The tile's port budgets follow the new split of the neighbor path (``plan.rst``, Tile port budgets). An integrator who builds the row from the views sees them only through the Liberty arcs.
+- Power on the FIR workload at the typical corner is 74.57 mW in all, against 69.07 mW at 150 MHz.
+
+In the design:
+
+- The multiplier carries the Q15 rounding half in bits of its Booth rows that are otherwise 0, so its second stage is a two-row add on a 32-bit prefix adder, and its nonzero flag is formed beside the saturation.
+- The address generators form their three compares and three next addresses at once and select among them.
+- At the top each bank's read registers are clocked by buffers on the SRAM's own clock leaf, so the SRAM and its registers share the tree up to the last buffer (384 registers behind 48 buffers).
+- The top has eight more spare groups along the strip below the tiles, placed after the clock tree is built, 36 in all.
+- The top's missing clock gates have a cause: its registers are cleared through the reset synchronizers' test-mode bypass multiplexer, which synthesis treats as neither a declared nor a timed reset. The RTL gates stand in.
+
+Views
+~~~~~
+
+The text views of both levels are committed in ``release/v1.4`` and are those that ``make handoff`` writes into ``build/handoff``: the LEF, Liberty at the slow, typical and fast corners, SDC of each mode and the pin order, with ``routed.sha256``, the hashes of the routed top from which a later ECO starts. The views of releases 1.0 to 1.3 stay in ``release/v1.0`` to ``release/v1.3``.
+
+What stays open in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The layout flow's own timer gives the tile -0.034 ns on the response feedthrough, where sign-off gives +0.061 ns (``signoff/pending``).
+- The rows east of tile 5 are 25 um wide, narrower than a spare group, so a buffer there stands 1.2 mm from the nearest group.
+- The top's synthesis infers no clock gate (above).
+- The skew script's budget items were not seen to fail on a layout (``verification.rst``, Release 1.4).
+- The points that earlier releases leave open hold, but for the ECO's and the skew against release 1.0's, which the plan's budget replaces.
+
 Release 1.3
 -----------
 
 Release 1.3 of Kieserite-CGRA raises ``irq_done`` while any of the five sticky command errors is set (``interface.rst``, Changes in release 1.3). In release 1.2 a START for a slot that was not loaded, or queued or running, was discarded with only a sticky flag and no completion, so a driver that waited for the interrupt waited for ever; the framing, bad-command and feeder-busy errors showed only in a status packet that software asks for after an interrupt. The change is a metal-only ECO on release 1.2's routed top, made with its spare cells: every base layer and every layer from Via3 up stays as release 1.2 has it, and the tile is release 1.2's.
 
-Release 1.2 stays the design that ``make`` builds, and its RTL and testbench are locked. The RTL and testbench changes of release 1.3 are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies under ``build/eco/src``, and the ECO is a scripted stage on release 1.2's routed top (``runs/release_1_3.rst``). ``make signoff`` rebuilds release 1.2, checks that its routed top hashes to release 1.2's (``release/v1.2/kieserite/routed.sha256``), applies the ECO and signs off the tile, release 1.2's top and the ECO top. Its release run on commit ``20274aa`` took 51 minutes and gave SIGNOFF PASS for all three, with every own check passing (``runs/release_1_3.rst``, Release runs).
+Release 1.2 stays the design that ``make`` builds, and its RTL and testbench are locked. The RTL and testbench changes of release 1.3 are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies under ``build/eco/src``, and the ECO is a scripted stage on release 1.2's routed top (``runs/release_1_3.rst``). ``make signoff`` rebuilds release 1.2, checks that its routed top hashes to release 1.2's (``release/v1.2/kieserite/routed.sha256``), applies the ECO and signs off the tile, release 1.2's top and the ECO top. Its release run on commit ``20274aa`` took 51 minutes and gave SIGNOFF PASS for all three, with every own check passing (``runs/release_1_3.rst``, Release runs). Release 1.3 is commit ``64ca679``, tagged ``v1.3``, and is rebuilt from that commit; release 1.4 folds its patches into ``rtl/`` and ``tb/``.
 
 What changed for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~

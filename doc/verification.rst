@@ -115,6 +115,19 @@ Mutants that leave each flag out of the interrupt are faults of the ECO's config
 
 The routed ECO top is checked as release 1.2's: gate-level runs of every bench run on the ECO netlist (sign-off's gatesim), the four-state reset runs with the patched bench (``make check-xprop-eco``), the scan shift through all seven chains (``make check-scan-eco``) and the equivalence with the patched RTL (``make equiv-eco``). ``make equiv-release-eco`` proves the ECO netlist equal to release 1.2's RTL in mission mode with the level register's next state cut to a new input on both sides (``eco/proof/irq_level_cut.patch`` on a copy of the RTL, ``scripts/cut_register_input.py`` on a copy of the netlist), so nothing but that next state differs. The cut netlist with one NAND2 made a NOR2 failed it.
 
+Release 1.4
+-----------
+
+Release 1.4 folds release 1.3's patches into ``rtl/`` and ``tb/``, so the testbench in ``tb/`` is release 1.3's, with its twelve runs (the twelfth being ``+test=drops,irq``), and ``signoff lock`` holds it to the locked copy. The RTL changes for speed alone, so three checks hold release 1.4 to release 1.3:
+
+- ``make equiv-release`` proves each routed netlist equal to release 1.3's RTL (commit ``64ca679`` with its patch) with ``scan_en`` and ``test_mode`` held low. The multiplier's stage registers now hold the rounding half, so no relation between single registers holds from any power-up, and the tile's proof starts from two cycles of reset; without it the search ended without an answer after 422 s. A copy of the tile's netlist with one NAND2 made a NOR2 failed the proof from reset (``NOT-EQUIVALENT``, exit 1).
+- The faults that leave a flag out of the interrupt move from the ECO's configuration to the top's, each still failing a bench run.
+- The reviewer of the timing plan simulated the new multiplier against release 1.3's (400,000 vectors, both operations) and the new address generator (300,000 random cycles with restarts and wraps), with no mismatch; those simulations are not part of the repository.
+
+Sign-off draws its mutants from the RTL, so the changed multiplier and address generator draw a new set. Four survive in the tile (13, 101 and 104: the running parameter set loaded in other cycles than the START beat's; 94: the stop countdown without a reset) and five at the top (27 and 29: a synchronizer stage without its reset; 96: the egress feeder's base register loaded while it is not armed; 99: the tile's start event without a reset; 21: bit 9 of a store pattern's third-level count in tile 3 stuck at 0). The first eight are of the kinds listed below. Mutant 21 is new: since it survives, no run reaches a compare of the third level in which bit 9 of the count decides, which a count of 512 or more would need; the bench's counts were not read to confirm this. The bench is release 1.3's frozen bench, so the test that would catch it is left for a release whose bench may change.
+
+``scripts/path_classes.py`` fails on a line that it cannot read and on any path that no class takes; it stopped on 167 paths of the tile before the clock-gate, scan-port and other classes were added. The skew script's budget items (0.1 ns adjacent, 0.3 ns total) use the same comparison as its limit items but were not seen to fail on a layout, since no layout of release 1.4 exceeded them.
+
 What the runs leave unchecked
 -----------------------------
 

@@ -286,3 +286,246 @@ Review
 ~~~~~~
 
 One reviewer with no part in the plan read it, the constraints and the RTL changes before the first layout run, and recomputed its budgets from release 1.3's path data. The six faults that it showed are rows R39 to R44 of ``doc/design_review.rst``; the plan above carries their fixes. It also simulated the multiplier against release 1.3's RTL (400,000 vectors, both operations, every ``b`` for four edge values of ``a``) and the address generator (300,000 random cycles with restarts and wraps), with no mismatch, and found the port budgets, the request and response chains (1.0 + 5 x 0.8 + 1.0 and 1.0 + 5 x 0.7 + 1.5 ns) and the neighbor split consistent.
+
+Runs
+----
+
+P1 to P3 came before the first layout run at 6.0 ns, F1 to F3 after the review. Every layout run starts from synthesis at 6.0 ns with the RTL of commit ``31df4f3`` or later, at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Change
+     - Result
+   * - P1
+     - both, flat
+     - release 1.3 rebuilt from ``64ca679`` and timed at 6.0 ns
+     - the tables of the plan: setup -0.538 ns in the tile, -0.317 ns at the top
+   * - P2
+     - tile
+     - synthesis at 6.0 ns with the multiplier and address generator changes
+     - 16,308 cells, 317,025 um2, met by synthesis's estimate with 0.001 ns to spare; synthesis setup margins of 0.4 and 0.6 ns were tried beside it and gave 1.6 and 2.3% more area, so the flow builds without a margin
+   * - P3
+     - top
+     - trial syntheses for the missing clock gates
+     - cause found (open items above)
+   * - F1
+     - tile
+     - first layout at 6.0 ns
+     - sign-off setup +0.061 ns, hold +0.074 ns; 438,372 um2, 65.3% of the free rows
+   * - F1
+     - top
+     - first layout at 6.0 ns, bank read registers behind their SRAMs' leaves
+     - sign-off setup +0.023 ns (a context bank read), hold +0.096 ns
+   * - F2
+     - top
+     - F1 with eight spare groups along the strip, placed after the clock tree
+     - layout as F1, but the flat timing stopped at loading: each new clock buffer and its net had one name, so the SPEF's internal nodes of the net read as pins of the buffer (1,993 unannotated drivers counted, 2,377 listed)
+   * - F3
+     - top
+     - F2 with the nets renamed
+     - sign-off setup +0.036 ns, hold +0.042 ns; flat +0.036 ns slow setup, +0.042 ns fast hold; skew 0.265 ns slow, 0.127 ns fast
+
+In F1 the tile met 6.0 ns at its first layout. The repair at the new period took the cells that the 6.666 ns netlist had left at single drive, and the tile grew from 434,326 to 438,372 um2 (65.3%, within the 2.1% of headroom that review R41 set). The layout flow's own timer still gives the response feedthrough -0.034 ns, where sign-off gives the tile +0.061 ns; the difference is the reference clock's derates that the flow charges to every output budget (``runs/flow_port_timing.rst``), and it stays in ``signoff/pending``.
+
+At the top the worst path moved from the data bank reads to the context bank reads once the read registers hung on their SRAMs' leaves: 384 registers behind 48 buffers, and 30 clock buffers left without a load were removed. Stage t+2 went from -0.300 to +0.170 ns and the context bank reads from -0.254 to +0.036 ns, while stage t+3 behind them kept +1.670 ns. The hold repair after the move added buffers on the scan paths into the read registers, and the top's hold buffers take 1.293% of its cell area.
+
+The spare groups along the strip take free row segments after the tree is built and repaired, so no tree buffer moved for them, and the flat skew stayed at 0.265 ns against the plan's 0.3 ns. The eight groups stand 454 um apart along the strip, so a cell of the strip lies within about 230 um of a group by their pitch; that was not measured cell by cell. The farthest cell from any group is a fanout buffer in the rows east of tile 5, at their north end, 1,204 um from the nearest strip group; those rows are 25 um wide, narrower than a group (40.3 um), so no group fits there.
+
+Release 1.3 at 6.0 ns against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at the slow corner and hold at the fast corner, worst slack of each class in ns, from ``scripts/path_classes.py`` on run P1 and on runs F1 (tile) and F3 (top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, release 1.3 at 6.0 ns
+     - Setup, release 1.4
+     - Hold, release 1.4
+   * - Tile: link launch to the tile edge
+     - +0.121
+     - +0.086
+     - +0.253
+   * - Tile: neighbor capture, operand and predicate select, ALU
+     - -0.489
+     - +0.061
+     - +0.127
+   * - Tile: ALU result and route registers
+     - -0.534
+     - +0.108
+     - +0.164
+   * - Tile: multiplier stage 1
+     - -0.515
+     - +0.175
+     - +0.140
+   * - Tile: multiplier stage 2
+     - -0.513
+     - +0.356
+     - +0.141
+   * - Tile: address generators
+     - -0.535
+     - +1.086
+     - +0.142
+   * - Tile: load stage t-1
+     - +0.216
+     - +0.167
+     - +0.128
+   * - Tile: load stage t+4
+     - -0.148
+     - +0.456
+     - +0.088
+   * - Tile: request feedthrough
+     - +0.141
+     - +0.158
+     - +0.080
+   * - Tile: response feedthrough
+     - +0.217
+     - +0.090
+     - +0.074
+   * - Tile: configuration chain
+     - -0.538
+     - +0.301
+     - +0.081
+   * - Tile: context store and selects
+     - -0.050
+     - +0.460
+     - +0.083
+   * - Tile: scan shift
+     - +0.185
+     - +0.221
+     - +0.074
+   * - Top: load stage t
+     - +2.260
+     - +2.232
+     - +0.351
+   * - Top: load stage t+1
+     - +0.004
+     - +0.779
+     - +0.054
+   * - Top: load stage t+2
+     - -0.300
+     - +0.170
+     - +1.739
+   * - Top: load stage t+3
+     - +1.531
+     - +1.670
+     - +0.166
+   * - Top: load stage t+4
+     - +2.209
+     - +2.323
+     - +0.244
+   * - Top: context bank SRAM reads
+     - -0.254
+     - +0.036
+     - no hold check
+   * - Top: configuration, parser, loader and kernel control
+     - -0.285
+     - +0.479
+     - +0.110
+   * - Top: feeders and memory arbitration
+     - -0.317
+     - +0.649
+     - +0.069
+   * - Top: streams and FIFOs
+     - +0.056
+     - +0.784
+     - +0.111
+   * - Top: clock-domain crossings
+     - +2.074
+     - +2.414
+     - +0.145
+   * - Top: scan shift
+     - +0.974
+     - +1.480
+     - +0.042
+
+In the flat top of F3 with six extracted tiles every class passes at both corners, with +0.036 ns of setup (a context bank read) and +0.042 ns of hold at worst. The neighbor paths through the mesh pins keep +0.422 ns at the slow corner (``scripts/flat_timing.tcl``), while the tile alone keeps +0.086 ns on the launch side and +0.061 ns on the capture side against its budgets, so the split holds with room.
+
+The tile's own ports are timed at release 1.4's budgets in the right-hand columns and at release 1.3's in the left one, so the load stage t+4 and the capture side gain from the new split as well as from the logic.
+
+Release run
+-----------
+
+Each release run is ``make signoff`` in a fresh clone of the commit, with an empty build folder, on 8 threads: both levels from synthesis to GDS, their hand-off views, sign-off with ``--release`` on both levels, and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Time
+     - Sign-off
+     - Own checks
+   * - ``2a9702c``
+     - 59 minutes (18:27 to 19:26)
+     - SIGNOFF FAIL for both levels on the record check alone: ``runs/signoff.csv`` still held release 1.3's figures (period 6.666 ns, 9,751 bench cycles, 69.07 mW), and the top's levels check failed on the tile's verdict; every other check passed (29 at the tile, 31 at the top)
+     - all passed
+   * - ``21f57e1``
+     - 61 minutes (20:00 to 21:01)
+     - SIGNOFF PASS for the tile (30 checks) and the top (33 checks), the record check included
+     - all passed (make exit 0)
+
+Between the two runs ``runs/signoff.csv`` was written anew by ``signoff run --record`` on each level of the working tree, whose layouts hash to the release run's (``release/v1.4/kieserite/routed.sha256``), and release 1.3's ECO rows were taken out of it. The second run rebuilt the same routed top (same hashes of ``final.def`` and ``final.v``). Its figures: power 74.57 mW in all and 7.463 mW a tile (goal 84.0 mW); coverage 97.8% of lines and 96.0% of branches at the top; mutants 27 of 30 at the top and 29 of 30 in the tile; IR drop 0.211% at the top and 0.063% in the tile; DRC and LVS clean; the stricter antenna deck found no violation at either level; current density at most 0.465 of the limit (top, VSS Metal1 inside a cell) and 0.145 (tile). CI (``.ci/run``, empty HOME) passed on ``792cf3c`` in 32 minutes, at low priority beside the second release run.
+
+Worst paths of the release run, in mission mode, from sign-off's reports (``build/signoff/LEVEL/timing/func/CORNER``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner, check
+     - From
+     - To
+     - Slack (ns)
+   * - tile, slow, setup
+     - ``mesh_w_in[0]``
+     - ``u_pe_0.alu_reg[16]``
+     - +0.0610
+   * - tile, slow, hold
+     - ``lsu_rsp_w_in[60]``
+     - ``lsu_rsp_e_out[44]``
+     - +0.2538
+   * - tile, fast, setup
+     - ``lsu_rsp_w_in[30]``
+     - ``lsu_rsp_e_out[14]``
+     - +0.3357
+   * - tile, fast, hold
+     - ``lsu_rsp_w_in[60]``
+     - ``lsu_rsp_e_out[44]``
+     - +0.0743
+   * - top, slow, setup
+     - ``u_context_banks.g_bank[0].u_sram.u_macro``
+     - ``u_context_banks.bank_q[0][20]``
+     - +0.0362
+   * - top, slow, hold
+     - ``u_config.ctx_wr_data[26]``
+     - ``u_context_banks.g_bank[0].u_sram.u_macro``
+     - +0.2300
+   * - top, fast, setup
+     - ``u_tile_2`` (scan lockup latch, falling edge)
+     - ``u_tile_3``
+     - +2.2468
+   * - top, fast, hold
+     - ``u_config.ctx_wr_data[16]``
+     - ``u_context_banks.g_bank[0].u_sram.u_macro``
+     - +0.0423
+
+The tile's worst setup path at the slow corner and the top's worst hold path at the fast corner::
+
+    Startpoint: mesh_w_in[0] (input port clocked by clk)
+    Endpoint: u_pe_0.alu_reg[16]$_DFFE_PN0P_
+                                            6.6005   data arrival time
+                                 -0.1800    6.9970   clock uncertainty
+                                 -0.3355    6.6615   library setup time
+                                            0.0610   slack (MET)
+
+    Startpoint: u_config.ctx_wr_data[16]$_DFFE_PP0P_
+    Endpoint: u_context_banks.g_bank[0].u_sram.u_macro
+                                            1.3996   data arrival time
+                                  0.0500    1.1155   clock uncertainty
+                                  0.3015    1.3573   library hold time
+                                            0.0423   slack (MET)
+
+The top's worst setup path is a context bank read, about 5.4 ns of the SRAM's clock-to-output with derates into a register beside it, and the tile's is the neighbor capture side from a west mesh input into the ALU register.

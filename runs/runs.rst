@@ -325,3 +325,34 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - 0
      - as E6; sign-off goals met, cells_removed 0
+     - ``release_1_3.rst``
+   * - F1
+     - tile
+     - release 1.4 at 6.0 ns, first layout, final
+     - -0.034 (sign-off +0.061)
+     - -0.089
+     - +0.020 (sign-off +0.074)
+     - 0
+     - 0
+     - 438,372 um2, 65.3%
+     - ``release_1_4.rst``
+   * - F1
+     - top
+     - release 1.4 at 6.0 ns, bank read registers on their SRAMs' leaves, final
+     - +0.037 (sign-off +0.023)
+     - 0
+     - +0.098 (sign-off +0.096)
+     - 0
+     - 0
+     - -
+     - ``release_1_4.rst``
+   * - F3
+     - top
+     - F1 with spare groups along the strip after the tree, final
+     - +0.033 (sign-off +0.036)
+     - 0
+     - +0.044 (sign-off +0.042)
+     - 0
+     - 0
+     - 400,796 um2, 54.5%, west region 60.8%; flat skew 0.265 ns
+     - ``release_1_4.rst``
