@@ -74,8 +74,8 @@ define draw_layout
 endef
 
 # Equivalence
-# $(call prove_equivalence,TOP,RTL,NETLIST,LIBS,BLACKBOXES,RESULTS) proves a netlist of the flow equal to
-# the RTL, with the synthesis stages beside the netlist as hints and the job tools/equivalence/TOP.yaml,
+# $(call prove_equivalence,TOP,RTL,NETLIST,LIBS,BLACKBOXES,RESULTS[,STAGES]) proves a netlist of the flow
+# equal to the RTL, with the synthesis stages (STAGES, or beside the netlist) as hints and the job tools/equivalence/TOP.yaml,
 # or EQUIVALENCE_JOB where it is set.
 # The scan outputs, which the RTL ties off, are taken off both sides. Any exit but 0 fails the recipe,
 # because a real difference can also end without an answer.
@@ -83,7 +83,7 @@ EQUIVALENCE_REMOVED_PORTS := scan_out
 
 define prove_equivalence
 	SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) \
-	  tools/equivalence/prove.sh --top $(1) --netlist $(3) --stages $(dir $(3))stages \
+	  tools/equivalence/prove.sh --top $(1) --netlist $(3) --stages $(if $(7),$(7),$(dir $(3))stages) \
 	  $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
 	  $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--remove-port $(port)) $(if $(EQUIVALENCE_JOB),--job $(EQUIVALENCE_JOB)) \
   --threads $(THREADS) --results $(6) $(2)
