@@ -63,8 +63,11 @@ $(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.key
 # Each stage reads the database of the stage before it and writes its own, with a DEF beside it.
 # Its key hashes the script, that database and the other inputs, so a stage runs again only after
 # a change of content.
-TILE_DIR := $(BUILD)/$(TILE)
-TOP_DIR := $(BUILD)/$(TOP)
+# Synthesis serves every variant of a module, and each level lays out in its own folder.
+TILE_SYNTH := $(BUILD)/$(TILE)/synth.v
+TOP_SYNTH := $(BUILD)/$(TOP)/synth.v
+TILE_DIR := $(BUILD)/$(TILE_LEVEL)
+TOP_DIR := $(BUILD)/$(TOP_LEVEL)
 LAYOUT_SCRIPTS := flow/common.tcl flow/timing.tcl flow/spare_cells.tcl flow/reset_tree.tcl /opt/signoff/sdc.tcl
 SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
 CORNERS := slow typ fast
@@ -82,25 +85,25 @@ endef
 
 # Tile stages
 TILE_STAGE_INPUTS := $(LAYOUT_SCRIPTS) $(TILE_SDC) $(SCAN_SCRIPTS)
-TILE_ENVIRONMENT := SYNTH_NETLIST_FILES=$(TILE_DIR)/synth.v
-$(eval $(call layout_stage_rules,$(TILE_DIR),floorplan,flow/tile/floorplan.tcl,$(TILE_DIR)/synth.v,1_floorplan.odb,$(TILE_STAGE_INPUTS),$(TILE_ENVIRONMENT)))
-$(eval $(call layout_stage_rules,$(TILE_DIR),pins,flow/tile/pins.tcl,$(TILE_DIR)/1_floorplan.odb,2_pins.odb,$(TILE_STAGE_INPUTS)))
-$(eval $(call layout_stage_rules,$(TILE_DIR),pdn,flow/tile/pdn.tcl,$(TILE_DIR)/2_pins.odb,3_pdn.odb,$(TILE_STAGE_INPUTS)))
-$(eval $(call layout_stage_rules,$(TILE_DIR),place,flow/tile/place.tcl,$(TILE_DIR)/3_pdn.odb,4_place.odb,$(TILE_STAGE_INPUTS)))
-$(eval $(call layout_stage_rules,$(TILE_DIR),cts,flow/tile/cts.tcl,$(TILE_DIR)/4_place.odb,5_cts.odb,$(TILE_STAGE_INPUTS)))
-$(eval $(call layout_stage_rules,$(TILE_DIR),route,flow/tile/route.tcl,$(TILE_DIR)/5_cts.odb,6_route.odb,$(TILE_STAGE_INPUTS)))
-$(eval $(call layout_stage_rules,$(TILE_DIR),eco,flow/tile/eco.tcl,$(TILE_DIR)/6_route.odb,7_eco.odb,$(TILE_STAGE_INPUTS)))
-$(eval $(call layout_stage_rules,$(TILE_DIR),finish,flow/tile/finish.tcl,$(TILE_DIR)/7_eco.odb,final.odb,$(TILE_STAGE_INPUTS)))
+TILE_ENVIRONMENT := $(TILE_OUTLINE)
+$(eval $(call layout_stage_rules,$(TILE_DIR),floorplan,flow/tile/floorplan.tcl,$(TILE_SYNTH),1_floorplan.odb,$(TILE_STAGE_INPUTS),SYNTH_NETLIST_FILES=$(TILE_SYNTH) $(TILE_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(TILE_DIR),pins,flow/tile/pins.tcl,$(TILE_DIR)/1_floorplan.odb,2_pins.odb,$(TILE_STAGE_INPUTS),$(TILE_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(TILE_DIR),pdn,flow/tile/pdn.tcl,$(TILE_DIR)/2_pins.odb,3_pdn.odb,$(TILE_STAGE_INPUTS),$(TILE_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(TILE_DIR),place,flow/tile/place.tcl,$(TILE_DIR)/3_pdn.odb,4_place.odb,$(TILE_STAGE_INPUTS),$(TILE_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(TILE_DIR),cts,flow/tile/cts.tcl,$(TILE_DIR)/4_place.odb,5_cts.odb,$(TILE_STAGE_INPUTS),$(TILE_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(TILE_DIR),route,flow/tile/route.tcl,$(TILE_DIR)/5_cts.odb,6_route.odb,$(TILE_STAGE_INPUTS),$(TILE_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(TILE_DIR),eco,flow/tile/eco.tcl,$(TILE_DIR)/6_route.odb,7_eco.odb,$(TILE_STAGE_INPUTS),$(TILE_ENVIRONMENT)))
+$(eval $(call layout_stage_rules,$(TILE_DIR),finish,flow/tile/finish.tcl,$(TILE_DIR)/7_eco.odb,final.odb,$(TILE_STAGE_INPUTS),$(TILE_ENVIRONMENT)))
 
 # Tile views, one corner in each session
 # With several corners loaded, every view would take the slow clock-to-output. Each session
 # reads its corner's extraction. The slow session also writes the abstract.
 define tile_view_rules
 $(TILE_DIR)/views_$(1).key: $(TILE_DIR)/final.odb $(TILE_DIR)/final_$(1).spef FORCE
-	$$(call content_key,flow/tile/views.tcl $(TILE_DIR)/final.odb $(TILE_DIR)/final_$(1).spef $(TILE_STAGE_INPUTS),$$(LAYOUT_SETTINGS) $(1))
+	$$(call content_key,flow/tile/views.tcl $(TILE_DIR)/final.odb $(TILE_DIR)/final_$(1).spef $(TILE_STAGE_INPUTS),$$(LAYOUT_SETTINGS) $(1) $(TILE_ENVIRONMENT))
 
 $(TILE_DIR)/$(TILE)_$(1).lib $(2) &: $(TILE_DIR)/views_$(1).key
-	$$(call place_and_route,flow/tile/views.tcl,$(TILE_DIR),views_$(1),CORNER=$(1) SPEF_FILE=$(TILE_DIR)/final_$(1).spef)
+	$$(call place_and_route,flow/tile/views.tcl,$(TILE_DIR),views_$(1),CORNER=$(1) SPEF_FILE=$(TILE_DIR)/final_$(1).spef $(TILE_ENVIRONMENT))
 endef
 $(eval $(call tile_view_rules,slow,$(TILE_DIR)/$(TILE).lef $(TILE_DIR)/clock_arrival.txt))
 $(eval $(call tile_view_rules,typ))
@@ -108,8 +111,8 @@ $(eval $(call tile_view_rules,fast))
 
 # Top stages, with the tile's views
 TOP_STAGE_INPUTS := $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SCAN_SCRIPTS) $(TILE_VIEWS)
-TOP_ENVIRONMENT := TILE_RESULTS_DIR=$(TILE_DIR)
-$(eval $(call layout_stage_rules,$(TOP_DIR),floorplan,flow/top/floorplan.tcl,$(TOP_DIR)/synth.v,1_floorplan.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT) SYNTH_NETLIST_FILES=$(TOP_DIR)/synth.v))
+TOP_ENVIRONMENT := TILE_RESULTS_DIR=$(TILE_DIR) $(TOP_OUTLINE)
+$(eval $(call layout_stage_rules,$(TOP_DIR),floorplan,flow/top/floorplan.tcl,$(TOP_SYNTH),1_floorplan.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT) SYNTH_NETLIST_FILES=$(TOP_SYNTH)))
 $(eval $(call layout_stage_rules,$(TOP_DIR),pins,flow/top/pins.tcl,$(TOP_DIR)/1_floorplan.odb,2_pins.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
 $(eval $(call layout_stage_rules,$(TOP_DIR),pdn,flow/top/pdn.tcl,$(TOP_DIR)/2_pins.odb,3_pdn.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
 $(eval $(call layout_stage_rules,$(TOP_DIR),place,flow/top/place.tcl,$(TOP_DIR)/3_pdn.odb,4_place.odb,$(TOP_STAGE_INPUTS),$(TOP_ENVIRONMENT)))
@@ -175,7 +178,7 @@ layout-top: finish-top picture-top
 layout: layout-tile layout-top
 
 clean:
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(TILE_DIR) $(TOP_DIR)
 
 FORCE:
 
@@ -183,7 +186,8 @@ FORCE:
 # ci runs what continuous integration runs: the model, the unit benches, sign-off's function checks,
 # the layout of both levels through routing, sign-off's early checks on the placed layouts, and the
 # project's floorplan, flow, equivalence and scan checks on the routed ones, with the proof of both
-# routed netlists against release 1.3's RTL.
+# routed netlists against release 1.3's RTL and their hashes against release 1.4's. The low-profile
+# derivative follows through placement.
 SIGNOFF ?= signoff
 CHECKS_DIR := $(BUILD)/checks
 
@@ -191,7 +195,14 @@ CHECKS_DIR := $(BUILD)/checks
 .PHONY: equiv equiv-tile equiv-top
 
 ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow check-spares equiv \
-  equiv-release check-scan
+  equiv-release check-scan check-release-1-4 ci-derivative
+
+# The low-profile derivative: the tile through its views and the top through placement, with
+# sign-off's early checks and the floorplan check on both placed levels
+.PHONY: ci-derivative
+
+ci-derivative:
+	$(foreach variant,$(VARIANTS),$(MAKE) VARIANT=$(variant) FLOORPLAN_STAGE=4_place check-early check-floorplan &&) true
 
 check-model:
 	python3 model/test_model.py
@@ -215,42 +226,55 @@ check-function-eco: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(CHECKS_DIR)/function/$(TOP)_eco -j $(THREADS)
 
 check-early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
-	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TILE) -j $(THREADS)
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TOP) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TILE_LEVEL).toml --early $(TILE_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TILE_LEVEL) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --early $(TOP_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TOP_LEVEL) -j $(THREADS)
 
-check-floorplan: $(TILE_DIR)/7_eco.odb $(TOP_DIR)/7_eco.odb
-	python3 scripts/check_floorplan.py tile $(TILE_DIR)/7_eco.def
-	python3 scripts/check_floorplan.py top $(TOP_DIR)/7_eco.def --tile-lef $(TILE_DIR)/$(TILE).lef
+# The outline goals come from each level's limits.
+FLOORPLAN_STAGE ?= 7_eco
+
+check-floorplan: $(TILE_DIR)/$(FLOORPLAN_STAGE).odb $(TOP_DIR)/$(FLOORPLAN_STAGE).odb
+	python3 scripts/check_floorplan.py tile $(TILE_DIR)/$(FLOORPLAN_STAGE).def --limits signoff/$(TILE_LEVEL).limits.toml
+	python3 scripts/check_floorplan.py top $(TOP_DIR)/$(FLOORPLAN_STAGE).def --tile-lef $(TILE_DIR)/$(TILE).lef \
+	  --limits signoff/$(TOP_LEVEL).limits.toml
 
 # Spare-cell groups of both routed levels: the mix, the ties, the count, the area and the reach
+# The derivative's levels are held to the metal-only stage's reach cell by cell.
 SPARE_GROUPS_$(TILE) := 30
 SPARE_GROUPS_$(TOP) := 36
+# The rows east of tile 5 are narrower than a group, and their tie cells, which hold tile 5's
+# unused east inputs at 0, are listed with their distance instead.
+SPARE_GROUPS_$(TILE)_h900 := 30
+SPARE_GROUPS_$(TOP)_h900 := 37
+SPARE_CHECK_$(TILE)_h900 = --max-distance $(SPARE_REACH_UM)
+SPARE_CHECK_$(TOP)_h900 = --max-distance $(SPARE_REACH_UM) \
+  --list-ties-east-of-blocks 'holds an unused east input of tile 5 at a constant, which no change of function reaches'
 
 check-spares: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
-	python3 scripts/spare_cells.py $(TILE_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --min-groups $(SPARE_GROUPS_$(TILE))
+	python3 scripts/spare_cells.py $(TILE_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --min-groups $(SPARE_GROUPS_$(TILE_LEVEL)) \
+	  $(SPARE_CHECK_$(TILE_LEVEL))
 	python3 scripts/spare_cells.py $(TOP_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LEF) \
-	  --lef $(TILE_DIR)/$(TILE).lef --min-groups $(SPARE_GROUPS_$(TOP))
+	  --lef $(TILE_DIR)/$(TILE).lef --min-groups $(SPARE_GROUPS_$(TOP_LEVEL)) $(SPARE_CHECK_$(TOP_LEVEL))
 
 check-flow: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
-	python3 scripts/check_flow.py $(TILE) $(TILE_DIR)/reports
-	python3 scripts/check_flow.py $(TOP) $(TOP_DIR)/reports
+	python3 scripts/check_flow.py $(TILE_LEVEL) $(TILE_DIR)/reports
+	python3 scripts/check_flow.py $(TOP_LEVEL) $(TOP_DIR)/reports
 
 # Scan shift through every chain, the tile's alone and the top's with all six tiles
 check-scan: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	python3 scripts/scan_shift/scan_shift.py --netlist $(TILE_DIR)/final.v --chains $(TILE_DIR)/scan_chains.json \
-	  --expect 0,1,2,3 --build $(CHECKS_DIR)/scan/$(TILE)
+	  --expect 0,1,2,3 --build $(CHECKS_DIR)/scan/$(TILE_LEVEL)
 	python3 scripts/scan_shift/scan_shift.py --netlist $(TOP_DIR)/final.v --chains $(TOP_DIR)/scan_chains.json \
 	  --macro-netlist $(TILE_DIR)/final.v --tile-chains $(TILE_DIR)/scan_chains.json \
-	  --expect 0,1,2,3,4,5,6 --build $(CHECKS_DIR)/scan/$(TOP)
+	  --expect 0,1,2,3,4,5,6 --build $(CHECKS_DIR)/scan/$(TOP_LEVEL)
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv: equiv-tile equiv-top
 
 equiv-tile: $(TILE_DIR)/final.odb
-	$(call prove_equivalence,$(TILE),$(TILE_RTL),$(TILE_DIR)/final.v,$(TILE_LIBS),$(TILE_BLACKBOXES),$(BUILD)/equiv/$(TILE))
+	$(call prove_equivalence,$(TILE),$(TILE_RTL),$(TILE_DIR)/final.v,$(TILE_LIBS),$(TILE_BLACKBOXES),$(BUILD)/equiv/$(TILE_LEVEL),$(dir $(TILE_SYNTH))stages)
 
 equiv-top: $(TOP_DIR)/final.odb
-	$(call prove_equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/$(TOP))
+	$(call prove_equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/$(TOP_LEVEL),$(dir $(TOP_SYNTH))stages)
 
 # Equivalence of the routed netlists with release 1.3's RTL
 # Release 1.4 changes the RTL for speed alone, so each routed netlist must equal release 1.3's RTL
@@ -277,20 +301,44 @@ equiv-release: $(RELEASE_1_3_DIR)/applied $(TILE_DIR)/final.odb $(TOP_DIR)/final
 # tile and the top with the release bars, and the project's own checks on each. The antenna deck
 # runs beside the sign-off runs, since it takes longest. Each step runs even when an earlier one
 # fails; the target fails at the end.
-.PHONY: signoff pictures
+.PHONY: signoff signoff-design pictures
 SIGNOFF_FLAGS ?= --release
 
-signoff: layout handoff
+signoff: synth
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; pids=; \
+	for variant in $(VARIANTS); do \
+	  $(MAKE) signoff-design VARIANT=$$variant > $(CHECKS_DIR)/signoff_$$variant.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	$(MAKE) signoff-design || status=1; \
+	$(MAKE) check-release-1-4 || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in $(VARIANTS); do echo "signoff: design $$variant"; cat $(CHECKS_DIR)/signoff_$$variant.log; done; \
+	exit $$status
+
+# One design, VARIANT's
+# The checks that follow from the RTL alone and the proof against release 1.3's RTL run with
+# release 1.4's design only.
+SIGNOFF_RTL_CHECKS = $(if $(VARIANT),,equiv-release check-xprop)
+
+signoff-design: layout handoff
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(MAKE) check-antenna > $(CHECKS_DIR)/antenna.log 2>&1 & antenna=$$!; \
-	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
-	$(MAKE) -k check-floorplan check-flow check-spares check-scan equiv equiv-release check-levels check-xprop \
+	$(MAKE) check-antenna > $(CHECKS_DIR)/antenna_$(TOP_LEVEL).log 2>&1 & antenna=$$!; \
+	$(SIGNOFF) run signoff/$(TILE_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(MAKE) -k check-floorplan check-flow check-spares check-scan equiv $(SIGNOFF_RTL_CHECKS) check-levels \
 	  check-xprop-netlist check-current || status=1; \
 	wait $$antenna || status=1; \
-	cat $(CHECKS_DIR)/antenna.log; \
+	cat $(CHECKS_DIR)/antenna_$(TOP_LEVEL).log; \
 	exit $$status
+
+# Release 1.4's routed levels, unchanged by later work
+.PHONY: check-release-1-4
+
+check-release-1-4: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TOP)/final.odb
+	cd $(BUILD)/$(TILE) && sha256sum --strict -c $(abspath release/v1.4/$(TILE)/routed.sha256)
+	cd $(BUILD)/$(TOP) && sha256sum --strict -c $(abspath release/v1.4/$(TOP)/routed.sha256)
 
 # Targets that sign-off does not measure across the hierarchy: flat timing of the top with the six
 # extracted tiles at each corner in a session of its own, core-clock skew, hold-buffer area and
@@ -323,20 +371,23 @@ $(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extraction_rules,$(TOP_DIR),$(
 extract: $(EXTRACTIONS)
 
 # Flat timing and skew, with the slow extractions at the slow corner and the fast ones at the fast
+# The derivative's reports go beside its top.
+LEVELS_FLAT := FLAT_BUILD_DIR=$(BUILD) FLAT_TILE_DIR=$(TILE_DIR) FLAT_TOP_DIR=$(TOP_DIR)
+
 check-levels: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb $(filter %_slow.spef %_fast.spef,$(EXTRACTIONS))
-	FLAT_BUILD_DIR=$(BUILD) FLAT_CORNER=slow sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
-	FLAT_BUILD_DIR=$(BUILD) FLAT_CORNER=fast sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
-	FLAT_BUILD_DIR=$(BUILD) FLAT_CORNER=slow sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl
-	FLAT_BUILD_DIR=$(BUILD) FLAT_CORNER=fast sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl
-	python3 scripts/hold_buffer_area.py
-	python3 scripts/tile_channel_routes.py
+	$(LEVELS_FLAT) FLAT_CORNER=slow sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+	$(LEVELS_FLAT) FLAT_CORNER=fast sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+	$(LEVELS_FLAT) FLAT_CORNER=slow sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl
+	$(LEVELS_FLAT) FLAT_CORNER=fast sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl
+	python3 scripts/hold_buffer_area.py --def $(TILE_LEVEL)=$(TILE_DIR)/final.def --def $(TOP_LEVEL)=$(TOP_DIR)/final.def
+	python3 scripts/tile_channel_routes.py --top-def $(TOP_DIR)/final.def --tile-lef $(TILE_DIR)/$(TILE).lef
 
 # DC current density of both grids, from the currents of sign-off's IR-drop runs
 .PHONY: check-current
 
 check-current:
-	python3 scripts/current_density.py $(BUILD)/signoff/$(TILE) $(TILE_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF)
-	python3 scripts/current_density.py $(BUILD)/signoff/$(TOP) $(TOP_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF) \
+	python3 scripts/current_density.py $(BUILD)/signoff/$(TILE_LEVEL) $(TILE_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF)
+	python3 scripts/current_density.py $(BUILD)/signoff/$(TOP_LEVEL) $(TOP_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF) \
 	  --lef $(SRAM_LEF) --lef $(TILE_DIR)/$(TILE).lef
 
 # Antenna ratios in the GDS of each level, with a stricter copy of the kit's deck
@@ -347,13 +398,13 @@ check-current:
 ANTENNA_THREADS := 4
 
 check-antenna: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
-	python3 scripts/check_antenna.py $(TILE_DIR)/final.gds $(TILE) --out $(CHECKS_DIR)/antenna/$(TILE) --threads $(ANTENNA_THREADS)
-	python3 scripts/check_antenna.py $(TOP_DIR)/final.gds $(TOP) --out $(CHECKS_DIR)/antenna/$(TOP) --threads $(ANTENNA_THREADS)
+	python3 scripts/check_antenna.py $(TILE_DIR)/final.gds $(TILE) --out $(CHECKS_DIR)/antenna/$(TILE_LEVEL) --threads $(ANTENNA_THREADS)
+	python3 scripts/check_antenna.py $(TOP_DIR)/final.gds $(TOP) --out $(CHECKS_DIR)/antenna/$(TOP_LEVEL) --threads $(ANTENNA_THREADS)
 
 # Pictures for the documents, drawn from the routed layouts
 pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
-	convert $(TOP_DIR)/final.png -resize 1200x doc/images/kieserite.png
-	convert $(TILE_DIR)/final.png -resize 400x doc/images/kieserite_tile.png
+	convert $(TOP_DIR)/final.png -resize 1200x doc/images/$(TOP_LEVEL).png
+	convert $(TILE_DIR)/final.png -resize 400x doc/images/$(TILE_LEVEL).png
 
 # Hand-off
 # Every view comes from the routed database of its level. Each Liberty is written in a session of
@@ -365,9 +416,12 @@ pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_SCRIPTS := scripts/handoff_setup.tcl flow/common.tcl /opt/signoff/sdc.tcl
-HANDOFF_LEVELS ?= $(TILE) $(TOP)
+HANDOFF_LEVELS ?= $(TILE_LEVEL) $(TOP_LEVEL)
 MODES := func shift
-RELEASE_DIR ?= release/v1.4
+RELEASE_DIR ?= $(if $(VARIANT),$(RELEASE_DIR_$(VARIANT)),release/v1.4)
+
+# Module of a level, whose name the views carry inside
+level_module = $(if $(filter $(TILE_LEVEL),$(1)),$(TILE),$(TOP))
 
 # Liberty of the cells, the SRAM and the tile at each corner
 CELL_LIB_slow := $(SLOW_LIB)
@@ -376,20 +430,20 @@ CELL_LIB_fast := $(FAST_LIB)
 SRAM_LIB_slow := $(SRAM_SLOW_LIB)
 SRAM_LIB_typ := $(SRAM_TYP_LIB)
 SRAM_LIB_fast := $(SRAM_FAST_LIB)
-handoff_libs_$(TILE) = $(CELL_LIB_$(1))
-handoff_libs_$(TOP) = $(CELL_LIB_$(1)) $(SRAM_LIB_$(1)) $(HANDOFF_TILE_DIR)/$(TILE)_$(1).lib
+handoff_libs_$(TILE_LEVEL) = $(CELL_LIB_$(1))
+handoff_libs_$(TOP_LEVEL) = $(CELL_LIB_$(1)) $(SRAM_LIB_$(1)) $(HANDOFF_TILE_DIR)/$(TILE_LEVEL)_$(1).lib
 
 # Routed database of each level, and the tile's views that the top reads
-HANDOFF_SOURCE_$(TILE) ?= $(BUILD)/$(TILE)
-HANDOFF_SOURCE_$(TOP) ?= $(BUILD)/$(TOP)
-HANDOFF_TILE_DIR ?= $(HANDOFF_DIR)/$(TILE)
+HANDOFF_SOURCE_$(TILE_LEVEL) ?= $(TILE_DIR)
+HANDOFF_SOURCE_$(TOP_LEVEL) ?= $(TOP_DIR)
+HANDOFF_TILE_DIR ?= $(HANDOFF_DIR)/$(TILE_LEVEL)
 
 # Parasitics of a level at an extraction corner: maximum RC at slow, nominal at typical, minimum RC at fast
 handoff_spef = $(HANDOFF_SOURCE_$(1))/final_$(2).spef
 
 # Boundary arcs that the Liberty check compares with the flow's timing
-HANDOFF_ARCS_$(TILE) := output:clk:mesh_e_out[0] input:clk:mesh_w_in[0] through:lsu_req_e_in[0]
-HANDOFF_ARCS_$(TOP) := output:fabric_clk:m_axis_tdata[0] input:fabric_clk:s_axis_tdata[0] input:clk:scan_in[0]
+HANDOFF_ARCS_$(TILE_LEVEL) := output:clk:mesh_e_out[0] input:clk:mesh_w_in[0] through:lsu_req_e_in[0]
+HANDOFF_ARCS_$(TOP_LEVEL) := output:fabric_clk:m_axis_tdata[0] input:fabric_clk:s_axis_tdata[0] input:clk:scan_in[0]
 
 # Files of each level
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _lvs.v $(CORNERS:%=_%.lib) $(CORNERS:%=_%.spef) \
@@ -400,9 +454,9 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)
 HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_results,$(level)))
 
 # $(call handoff_session,LEVEL,CORNER) gives the environment of a hand-off session.
-handoff_session = DESIGN=$(1) CORNER=$(2) SDC_FILE=constraints/$(1).sdc LAYOUT_DB=$(HANDOFF_SOURCE_$(1))/final.odb \
+handoff_session = DESIGN=$(1) CORNER=$(2) SDC_FILE=constraints/$(call level_module,$(1)).sdc LAYOUT_DB=$(HANDOFF_SOURCE_$(1))/final.odb $(VARIANT:%=OUTLINE=%) \
   SPEF_FILE=$(call handoff_spef,$(1),$(2)) LIBERTY_FILES='$(call handoff_libs_$(1),$(2))'
-handoff_inputs = $(HANDOFF_SCRIPTS) constraints/$(1).sdc $(HANDOFF_SOURCE_$(1))/final.odb $(call handoff_spef,$(1),$(2)) \
+handoff_inputs = $(HANDOFF_SCRIPTS) constraints/$(call level_module,$(1)).sdc $(HANDOFF_SOURCE_$(1))/final.odb $(call handoff_spef,$(1),$(2)) \
   $(call handoff_libs_$(1),$(2))
 
 # $(call handoff_level_rules,LEVEL,SETTINGS,BLOCK_NETLISTS), where SETTINGS names the level in
@@ -425,8 +479,8 @@ $(HANDOFF_CHECKS)/$(1)/netlists.txt: EQUIVALENCE_REMOVED_PORTS :=
 $(HANDOFF_CHECKS)/$(1)/netlists.txt: $(HANDOFF_DIR)/$(1)/$(1).v $(3) $(HANDOFF_DIR)/$(1)/$(1)_lvs.v scripts/strip_supplies.py
 	@mkdir -p $(HANDOFF_CHECKS)/$(1)/netlist
 	python3 scripts/strip_supplies.py $(HANDOFF_DIR)/$(1)/$(1)_lvs.v $(HANDOFF_CHECKS)/$(1)/netlist/$(1)_lvs.v
-	ln -sfn $(abspath $(HANDOFF_SOURCE_$(1))/stages) $(HANDOFF_CHECKS)/$(1)/netlist/stages
-	$$(call prove_equivalence,$(1),$(HANDOFF_DIR)/$(1)/$(1).v $(3),$(HANDOFF_CHECKS)/$(1)/netlist/$(1)_lvs.v,$$($(2)_LIBS),$$($(2)_BLACKBOXES),$(HANDOFF_CHECKS)/$(1)/equiv) | tee $$@
+	ln -sfn $(abspath $(dir $($(2)_SYNTH))stages) $(HANDOFF_CHECKS)/$(1)/netlist/stages
+	$$(call prove_equivalence,$($(2)),$(HANDOFF_DIR)/$(1)/$(1).v $(3),$(HANDOFF_CHECKS)/$(1)/netlist/$(1)_lvs.v,$$($(2)_LIBS),$$($(2)_BLACKBOXES),$(HANDOFF_CHECKS)/$(1)/equiv) | tee $$@
 endef
 
 # $(call handoff_corner_rules,LEVEL,CORNER)
@@ -457,40 +511,49 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_DIR)/$(1)/sdc_$(2).key
 	$$(call place_and_route,scripts/write_mode_sdc.tcl,$(HANDOFF_DIR)/$(1),sdc_$(2),MODE=$(2) $(call handoff_session,$(1),slow))
 endef
 
-$(eval $(call handoff_level_rules,$(TILE),TILE))
-$(eval $(call handoff_level_rules,$(TOP),TOP,$(HANDOFF_TILE_DIR)/$(TILE).v))
+$(eval $(call handoff_level_rules,$(TILE_LEVEL),TILE))
+$(eval $(call handoff_level_rules,$(TOP_LEVEL),TOP,$(HANDOFF_TILE_DIR)/$(TILE_LEVEL).v))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_corner_rules,$(level),$(corner)))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode_rules,$(level),$(mode)))))
 
 # Manifest of the views, for the release notes
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest$(VARIANT:%=_%).txt
+
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
 	@echo "# bytes sha256 file" > $@.next
 	@cd $(HANDOFF_DIR) && for file in $(HANDOFF_VIEWS:$(HANDOFF_DIR)/%=%); do \
-	  echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $$file"; done >> manifest.txt.next
+	  echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $$file"; done >> $(notdir $@).next
 	@mv $@.next $@
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $@"
 
 .PHONY: handoff handoff-views release-views copy-views
 
-# The views of both levels, with their pins and pin order held to release 1.3's
+# The views of both levels, with their pins and pin order held to the reference release's
 handoff: handoff-views check-same-pins
 
-handoff-views: $(HANDOFF_DIR)/manifest.txt
+handoff-views: $(HANDOFF_MANIFEST)
 
 # Pins and pin order of each level against release 1.3's views, whose tile is release 1.2's
+# The derivative's levels keep release 1.4's names, order and edges on their own outline, so
+# only those are compared, with the tile's east and west pins at matching offsets.
 .PHONY: check-same-pins
-SAME_PINS_REFERENCE_$(TILE) := release/v1.2/$(TILE)
-SAME_PINS_REFERENCE_$(TOP) := release/v1.3/$(TOP)
+SAME_PINS_REFERENCE_$(TILE) := release/v1.2/$(TILE)/$(TILE)
+SAME_PINS_REFERENCE_$(TOP) := release/v1.3/$(TOP)/$(TOP)
+SAME_PINS_REFERENCE_$(TILE)_h900 := release/v1.4/$(TILE)/$(TILE)
+SAME_PINS_REFERENCE_$(TOP)_h900 := release/v1.4/$(TOP)/$(TOP)
+SAME_PINS_MODE_$(TILE)_h900 := --order-only
+SAME_PINS_MODE_$(TOP)_h900 := --order-only
 
 check-same-pins: handoff-views
-	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/check_same_pins.py $(SAME_PINS_REFERENCE_$(level))/$(level).lef \
-	  $(HANDOFF_DIR)/$(level)/$(level).lef $(SAME_PINS_REFERENCE_$(level))/$(level)_pins.csv $(HANDOFF_DIR)/$(level)/$(level)_pins.csv \
+	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/check_same_pins.py $(SAME_PINS_MODE_$(level)) $(SAME_PINS_REFERENCE_$(level)).lef \
+	  $(HANDOFF_DIR)/$(level)/$(level).lef $(SAME_PINS_REFERENCE_$(level))_pins.csv $(HANDOFF_DIR)/$(level)/$(level)_pins.csv \
 	  | tee $(HANDOFF_CHECKS)/$(level)/same_pins.txt &&) true
 
 # Copy the text views that an integrator reads into the repository, with the sums of the routed
-# top that a later ECO starts from
+# levels that a later ECO starts from
 release-views: copy-views
-	cd $(TOP_DIR) && sha256sum final.def final.v > $(abspath $(RELEASE_DIR))/$(TOP)/routed.sha256
+	cd $(TILE_DIR) && sha256sum final.def final.v > $(abspath $(RELEASE_DIR))/$(TILE_LEVEL)/routed.sha256
+	cd $(TOP_DIR) && sha256sum final.def final.v > $(abspath $(RELEASE_DIR))/$(TOP_LEVEL)/routed.sha256
 
 copy-views: handoff-views
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(RELEASE_DIR)/$(level) && \
@@ -698,7 +761,7 @@ check-xprop-eco: $(ECO_NETLIST_LIST)
 	$(call simulate_four_state,kieserite_tb,$(ECO_NETLIST_LIST),+test=fabric_reset,$(ECO_XPROP_DIR)/fabric_reset)
 
 # Four-state reset runs of the routed netlists of both levels with the testbench
-NETLIST_XPROP_DIR := $(CHECKS_DIR)/xprop/netlist
+NETLIST_XPROP_DIR := $(CHECKS_DIR)/xprop/netlist$(VARIANT:%=_%)
 NETLIST_LIST := $(NETLIST_XPROP_DIR)/netlist.f
 
 .PHONY: check-xprop-netlist check-flow-eco

@@ -21,6 +21,17 @@ if {[info exists ::env(SYNTHESIS_SETUP_MARGIN)]} {
   set setup_margin 0.0
 }
 
+# Outline
+# The low-profile derivative (OUTLINE h900) has its own port budgets below.
+if {[info exists ::env(OUTLINE)]} {
+  set outline $::env(OUTLINE)
+} else {
+  set outline strip
+}
+if {$outline ni {strip h900}} {
+  error "kieserite_tile.sdc: unknown outline $outline"
+}
+
 # Core clock
 set core_period 6.0
 if {$mode eq "shift"} {
@@ -81,8 +92,15 @@ set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en test_mode}]
 # A neighbor's link register reaches its edge pin within 1.5 ns. The channel (0.1 ns) and the skew
 # between adjacent tiles (0.1 ns) come on top, so a link arrives 1.7 ns after the mean clock.
 # Adjacent tiles' mean arrivals differed by 0.075 ns at most in release 1.3.
+# The low-profile tile (OUTLINE h900) is 35 % wider, so both sides of the link carry about 0.1 mm
+# more wire. Its channel allowance is 0.05 ns: the 19.68 um crossing itself takes a few
+# picoseconds, and release 1.4's flat top met every neighbor path by 0.42 ns or more.
 set mesh_launch 1.5
-set channel 0.1
+if {$outline eq "h900"} {
+  set channel 0.05
+} else {
+  set channel 0.1
+}
 set adjacent_skew 0.1
 set mesh_in [get_ports {mesh_w_in* mesh_e_in*}]
 set mesh_out [get_ports {mesh_w_out* mesh_e_out*}]
@@ -114,8 +132,15 @@ set_output_delay {*}$outside -min 0.0 [get_ports lsu_req_w_out*]
 # The top's return register drives the slots into tile 0 by 1.0 ns, and each crossing of a
 # tile gets 0.7 ns, so slot 0 may have crossed five tiles and arrives 4.5 ns after the mean
 # clock. The slots passed on arrive after 1.0 ns and leave the east edge one crossing later.
-set response_in 1.0
-set response_crossing 0.7
+# A crossing of the low-profile tile takes 0.8 ns, so the top's share falls to 0.5 ns, which
+# release 1.4's flat top met by over 2 ns, and slot 0 still arrives at 4.5 ns.
+if {$outline eq "h900"} {
+  set response_in 0.5
+  set response_crossing 0.8
+} else {
+  set response_in 1.0
+  set response_crossing 0.7
+}
 set own_response [bus_bits lsu_rsp_w_in 0 15]
 set passed_responses [bus_bits lsu_rsp_w_in 16 95]
 set_input_delay {*}$outside -max [expr {$response_in + 5 * $response_crossing}] $own_response

@@ -36,8 +36,16 @@ DONT_USE_CELLS := \
 # Raise the setup uncertainty by this much while synthesis builds the netlist
 SYNTHESIS_SETUP_MARGIN ?= 0.0
 
+# Design variant
+# Release 1.4's levels by default. VARIANT=h900 gives the low-profile derivative for a slot 0.90 mm
+# high: the same modules and synthesized netlists, laid out in its own outline with its own pins
+# and budgets. Each level builds in a folder of its own name.
+VARIANT ?=
+VARIANTS := h900
+
 # Tile level
 TILE := kieserite_tile
+TILE_LEVEL := $(TILE)$(VARIANT:%=_%)
 TILE_DESIGN := designs/$(TILE).json
 TILE_SDC := constraints/$(TILE).sdc
 TILE_LIBS := $(SLOW_LIB)
@@ -48,9 +56,23 @@ TILE_RESETS := rst_n
 # Top level
 # The tile is hardened on its own, so the top reads it as a black box until its views exist.
 TOP := kieserite
+TOP_LEVEL := $(TOP)$(VARIANT:%=_%)
 TOP_DESIGN := design.json
 TOP_SDC := constraints/$(TOP).sdc
 TOP_LIBS := $(SLOW_LIB) $(SRAM_SLOW_LIB)
 TOP_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 TOP_BLACKBOXES := $(TILE)
 TOP_RESETS := rst_n fabric_rst_n
+
+# Outline of each variant, handed to every layout stage of the level
+# The low-profile tile has 225 rows (858 um high) and 1,650 sites, the most within its die-area
+# goal, and repairs at global route from a smaller margin. Its top starts the tile row 3,319
+# sites from the die edge, within the top's die-area goal, ties its constant inputs in the
+# windows of the strip, places twelve spare groups along the strip and stacks the SRAMs in
+# three columns of four.
+TILE_OUTLINE_h900 := OUTLINE=h900 TILE_CORE_ROWS=225 TILE_CORE_SITES=1650 ROUTE_SETUP_MARGIN=-0.15
+TOP_OUTLINE_h900 := OUTLINE=h900 TOP_TILE_X_SITES=3319 TOP_SRAM_COLUMNS=3 TOP_STRIP_SPARE_GROUPS=12 TOP_WINDOW_TIES=1 TOP_READ_REGISTERS_BY_SRAM=1
+RELEASE_DIR_h900 := release/v1.5
+$(if $(VARIANT),$(if $(TILE_OUTLINE_$(VARIANT)),,$(error unknown VARIANT $(VARIANT))))
+TILE_OUTLINE := $(TILE_OUTLINE_$(VARIANT))
+TOP_OUTLINE := $(TOP_OUTLINE_$(VARIANT))

@@ -6,6 +6,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 from types import SimpleNamespace
 
@@ -34,6 +35,7 @@ TILE_PAIRS = [("mesh_e_out", "mesh_w_in"), ("mesh_e_in", "mesh_w_out"), ("lsu_re
               ("scan_ret_e_in", "scan_ret_w_out")]
 TOP_WEST_THIRD = ["s_axis_*", "m_axis_*", "irq_done", "fabric_clk", "fabric_rst_n", "scan_*", "test_mode"]
 TOP_SOUTH = ["clk", "rst_n"]
+OUTLINE_FIGURES = ("die_area_um2", "die_height_um")
 
 
 def say(text):
@@ -569,6 +571,33 @@ def check_layers(layout):
     return not faults, text + (f"; {faults[0]}" if faults else "")
 
 
+# Outline goals of a level's limits, each with a max, a min or both
+def read_goals(path):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") in OUTLINE_FIGURES]
+    if not goals:
+        raise ValueError(f"{path} has no {' or '.join(OUTLINE_FIGURES)} goal")
+    for goal in goals:
+        values = [goal[key] for key in ("min", "max") if key in goal]
+        if not values or not all(type(value) in (int, float) for value in values):
+            raise ValueError(f"{path}: goal {goal['figure']} has no numeric min or max")
+    return goals
+
+
+# 7. Die outline against a goal of the limits
+def check_goal(layout, goal):
+    die = layout.design.die
+    width, height = layout.um(die[2] - die[0]), layout.um(die[3] - die[1])
+    if goal["figure"] == "die_area_um2":
+        value, text = width * height, f"{width * height:.0f} um2"
+    else:
+        value, text = height, f"{height:.2f} um"
+    bound = ", ".join(f"{key} {goal[key]}" for key in ("min", "max") if key in goal)
+    good = goal.get("min", value) <= value <= goal.get("max", value)
+    return good, f"{text} ({width:.2f} x {height:.2f} um die), {bound}"
+
+
 CHECKS = [("utilization", check_utilization), ("keep-outs", check_keepouts), ("pin sides", check_pins),
           ("macro placement", check_blocks), ("scan chains", check_chains), ("routing layers", check_layers)]
 
@@ -580,6 +609,7 @@ def main():
     parser.add_argument("--tile-lef", type=Path, help="tile abstract, needed for the top")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="further LEF")
     parser.add_argument("--flow", type=Path, default=REPOSITORY / "flow")
+    parser.add_argument("--limits", type=Path, help="limits TOML of the level, whose outline goals are checked")
     try:
         arguments = parser.parse_args()
     except SystemExit as stop:
@@ -605,6 +635,14 @@ def main():
         design = layout.design
         say(f"read {len(design.components)} components, {len(design.pins)} pins, {len(design.nets)} nets, "
             f"{len(design.rows)} rows, {'routed' if design.routed else 'not routed'}")
+        checks = list(CHECKS)
+        if arguments.limits:
+            say(f"reading {arguments.limits}")
+            goals = read_goals(arguments.limits)
+            checks += [(f"outline {goal['figure']}", lambda layout, goal=goal: check_goal(layout, goal))
+                       for goal in goals]
+        else:
+            say("no --limits given, outline goals not checked")
     except Exception as error:
         print(f"FAIL  reading inputs: {type(error).__name__}: {error}")
         print("check_floorplan: 0 passed, 1 failed")
@@ -612,7 +650,7 @@ def main():
 
     # Run every check, counting one that cannot run as failed
     passed = failed = 0
-    for name, check in CHECKS:
+    for name, check in checks:
         say(f"checking {name}")
         try:
             good, text = check(layout)

@@ -28,7 +28,7 @@ set top kieserite
 set tile kieserite_tile
 set tile_count 6
 set top_dir [setting FLAT_TOP_DIR $build_dir/$top]
-set tile_dir $build_dir/$tile
+set tile_dir [setting FLAT_TILE_DIR $build_dir/$tile]
 set top_netlist [setting FLAT_TOP_NETLIST $top_dir/final.v]
 set tile_netlist [setting FLAT_TILE_NETLIST $tile_dir/final.v]
 set sdc_file [setting FLAT_SDC $repo_dir/constraints/$top.sdc]

@@ -21,8 +21,9 @@ PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap)_")
 def measure(level, def_path, sizes):
     print(f"{level}: reading {def_path}")
     layout = read_def(def_path, with_nets=False)
-    if layout["design"] != level:
-        raise LayoutError(f"{def_path} holds {layout['design']}, not {level}")
+    module = next((name for name in LEVELS if level == name or level.startswith(name + "_")), None)
+    if layout["design"] != module:
+        raise LayoutError(f"{def_path} holds {layout['design']}, not {module or level}")
     cell_area = 0.0
     hold_area = 0.0
     cells = 0

@@ -170,7 +170,7 @@ def check_used_cell(layout, macros, name, info, failures, notes, checked_nets):
         notes.append(f"{name}: every input still tied low, so it drives a constant ({outputs})")
 
 
-def check(def_path, lef_paths, prefix, min_groups, start_path=None, max_distance=None):
+def check(def_path, lef_paths, prefix, min_groups, start_path=None, max_distance=None, listed_reason=None):
     say(f"reading {', '.join(lef_paths)}")
     macros = read_lef_macros(lef_paths)
     if not any(macro["class"].startswith("CORE") for macro in macros.values()):
@@ -359,23 +359,63 @@ def check(def_path, lef_paths, prefix, min_groups, start_path=None, max_distance
     say(f"{design}: {len(groups)} groups, {len(left_names)} spare cells left, {spare_area:.1f} um2, "
         f"{100 * spare_area / logic_area:.2f} % of {logic_area:.1f} um2 in {len(logic)} placed logic cells")
 
-    # Find the logic cell farthest from every group with a cell left
+    # Bound the strip east of the easternmost block, whose tie cells are listed and not held to the reach
+    listed_from = None
+    if listed_reason is not None:
+        blocks = [name for name, component in components.items()
+                  if macros[component["master"]]["class"].startswith("BLOCK") and component["location"] is not None]
+        if not blocks:
+            raise LayoutError(f"{design}: no placed block to bound the strip of listed tie cells")
+        east = max(blocks, key=lambda name: box(name)[2])
+        listed_from = box(east)[2]
+        listed_block = east
+        say(f"{design}: tie cells east of {east} (x {listed_from:.2f} um) are listed, not held to the reach")
+
+    # Find the distance of every logic cell to the nearest group with a cell left
     live = [row for row in table if row[3]]
     centres = [((x0 + x1) / 2, (y0 + y1) / 2, label) for label, cells, used, left, x0, y0, x1, y1, rows in live]
     if centres:
         worst = (-1.0, "", "")
+        far = []
+        listed = []
         for name in logic:
             x0, y0, x1, y1 = box(name)
             x, y = (x0 + x1) / 2, (y0 + y1) / 2
             distance, label = min((math.hypot(x - cx, y - cy), label) for cx, cy, label in centres)
+            master = components[name]["master"]
+            if listed_from is not None and x0 >= listed_from and master.startswith("sg13g2_tie"):
+                load_pins = [(component, pin) for output in signal_pins(macros[master], "OUTPUT")
+                             for component, pin in layout["terminals_of"].get(layout["net_of"].get((name, output)), [])
+                             if component != name]
+                loads = [f"{component}/{pin}" for component, pin in load_pins]
+                # A tie that drives anything but the block's own pins is held to the reach like any cell.
+                if not load_pins or any(component != listed_block for component, pin in load_pins):
+                    if distance > worst[0]:
+                        worst = (distance, name, label)
+                    if max_distance is not None and distance > max_distance:
+                        far.append((distance, name, master, x0, y0, label))
+                    continue
+                listed.append((distance, f"{name} ({master} at {x0:.2f} {y0:.2f} um) {distance:.1f} um from {label}, "
+                                         f"driving {' '.join(loads) or 'nothing'}"))
+                continue
             if distance > worst[0]:
                 worst = (distance, name, label)
+            if max_distance is not None and distance > max_distance:
+                far.append((distance, name, master, x0, y0, label))
+        for distance, item in sorted(listed, reverse=True):
+            say(f"listed: {item}: {listed_reason}")
+        if listed_from is not None:
+            say(f"{design}: {cells_text(len(listed))} listed east of x {listed_from:.2f} um")
         distance, name, label = worst
-        x0, y0, x1, y1 = box(name)
-        say(f"{design}: largest distance to a group centre {distance:.1f} um, from {name} "
-            f"({components[name]['master']} at {x0:.2f} {y0:.2f} um) to {label}")
-        if max_distance is not None and distance > max_distance:
-            failures.append(f"{name}: {distance:.1f} um from the nearest group {label}, over {max_distance:g} um")
+        if name:
+            x0, y0, x1, y1 = box(name)
+            say(f"{design}: largest distance to a group centre {distance:.1f} um, from {name} "
+                f"({components[name]['master']} at {x0:.2f} {y0:.2f} um) to {label}")
+        if max_distance is not None:
+            say(f"{design}: {cells_text(len(far))} farther than {max_distance:g} um from every group")
+        for distance, name, master, x0, y0, label in sorted(far, reverse=True):
+            failures.append(f"{name} ({master} at {x0:.2f} {y0:.2f} um): {distance:.1f} um from the nearest group "
+                            f"{label}, over {max_distance:g} um")
 
     if len(live) < min_groups:
         failures.append(f"{len(live)} groups with spare cells left, fewer than the {min_groups} asked for")
@@ -392,11 +432,14 @@ def main():
                         help="DEF before a metal-only ECO; judges the DEF as that ECO's result")
     parser.add_argument("--max-distance", type=float, metavar="UM",
                         help="fail if a logic cell is farther than this from every group")
+    parser.add_argument("--list-ties-east-of-blocks", metavar="REASON", dest="listed_reason",
+                        help="list, with this reason, the tie cells east of the easternmost block instead of "
+                             "holding them to --max-distance")
     arguments = parser.parse_args()
     try:
         design, groups, used, left, failures, notes = check(
             arguments.def_file, arguments.lef, arguments.prefix, arguments.min_groups,
-            arguments.start, arguments.max_distance)
+            arguments.start, arguments.max_distance, arguments.listed_reason)
     except (LayoutError, OSError, ValueError, TypeError, IndexError, KeyError) as error:
         print(f"FAIL spare_cells: {error}")
         return 1

@@ -52,14 +52,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 set final_area [expr {$cell_area * $layout_growth + $input_pins * $diode_area}]
-set core_rows 306
+set core_rows [env_or TILE_CORE_ROWS 306]
 set core_height [expr {$core_rows * $row_height}]
 set sized_sites [expr {int(ceil($final_area / $final_utilization / $core_height / $site_width))}]
 
 # Keep the outline of the released tile
 # The tile is a drop-in replacement, so its core stays at the 1,210 sites that
 # the first release was sized to, and the utilization follows from the cells.
-set core_sites 1210
+# The low-profile tile sets its rows and sites from its strip's height.
+set core_sites [env_or TILE_CORE_SITES 1210]
 set core_width [expr {$core_sites * $site_width}]
 puts [format "tile core %d sites wide, %d sites at the sizing above" $core_sites $sized_sites]
 

@@ -35,12 +35,13 @@ stage_done global_route $start
 # Repair design rules, setup and hold on the global routes
 # Setup reads about 0.4 ns worse on global routes than once extracted, so only paths
 # beyond that are repaired here. The ECO stage mends what the extracted layout still misses,
-# which keeps repair buffers out of a tile that must stay at 66 %.
+# which keeps repair buffers out of a tile that must stay at 66 %. The low-profile tile reads
+# only about 0.2 ns worse, so it repairs from a smaller margin.
 estimate_parasitics -global_routing
 report_stage global_route
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin [env_or SETUP_SLACK_MARGIN -0.3]
+repair_timing -setup -setup_margin [env_or ROUTE_SETUP_MARGIN -0.3]
 repair_timing -hold -hold_margin [env_or HOLD_SLACK_MARGIN 0.05]
 repair_design -slew_margin 10 -cap_margin 10
 buffer_bare_inputs

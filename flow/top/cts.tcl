@@ -181,7 +181,7 @@ source $flow_dir/spare_cells.tcl
 set core [$block getCoreArea]
 set tile_box [[$block findInst u_tile_0] getBBox]
 set strip_box [lmap value [list [$tile_box xMin] [$core yMin] [$core xMax] [$tile_box yMin]] {expr {double($value) / $dbu}}]
-place_spare_groups spare_strip [list $strip_box] {8 1} 1 0
+place_spare_groups spare_strip [list $strip_box] [list [env_or TOP_STRIP_SPARE_GROUPS 8] 1] 1 0
 global_connect
 
 # Legalise

@@ -86,13 +86,19 @@ set core_top [expr {$margin_y + $core_rows * $row_height}]
 set die_height [expr {$core_top + $margin_y}]
 
 # Set the SRAM stacks
-# The SRAMs stand in two columns of facing pairs: the upper SRAM of a pair stands
+# The SRAMs stand in columns of facing pairs: the upper SRAM of a pair stands
 # upright with its pins on its lower edge and the lower one is mirrored, so both
 # pin edges face an 80 um logic channel. Rows keep 10 um from every block.
-# The SRAMs block Metal2 and Metal4, so the gap between the columns is the only
+# The SRAMs block Metal2 and Metal4, so the gap between two columns is the only
 # way north and south for the far column's wires west of the crossbar. At two
 # halos (20 um) it ran over its capacity along its whole length, so it is 60 um
 # wide and holds no rows, which the supply stripes could not reach there.
+# Two columns of six fill the released strip. Three pairs do not fit the
+# low-profile core (892 um), so it takes three columns of four.
+set columns [env_or TOP_SRAM_COLUMNS 2]
+if {$columns ni {2 3}} {
+  error "TOP_SRAM_COLUMNS must be 2 or 3"
+}
 set halo 10.0
 set pin_channel 80.0
 set back_gap 20.0
@@ -107,8 +113,8 @@ set pair_height [expr {2 * $sram_height + $pin_channel}]
 set utilization [expr {[env_or CORE_UTILIZATION 53] / 100.0}]
 set core_height [expr {$core_top - $margin_y}]
 set sram_keepout [expr {12 * ($sram_width + 2 * $halo) * ($sram_height + 2 * $halo)}]
-set west_width [expr {($cell_area / $utilization + $sram_keepout) / $core_height + $column_gap - 2 * $halo}]
-set least_width [expr {2 * $column_pitch + 100.0 + $halo}]
+set west_width [expr {($cell_area / $utilization + $sram_keepout) / $core_height + ($columns - 1) * ($column_gap - 2 * $halo)}]
+set least_width [expr {$columns * $column_pitch + 100.0 + $halo}]
 if {$west_width < $least_width} {
   set west_width $least_width
 }
@@ -116,8 +122,9 @@ set sized_x [expr {$margin_x + ceil($west_width / $site_width) * $site_width}]
 
 # Keep the outline of the released top
 # The top is a drop-in replacement, so the tile row starts where it did in the
-# first release (2,489 sites from the die edge), and the die width follows.
-set tile_x [expr {2489 * $site_width}]
+# first release (2,489 sites from the die edge), and the die width follows. The
+# low-profile top sets its own start, within its die-area goal.
+set tile_x [expr {[env_or TOP_TILE_X_SITES 2489] * $site_width}]
 puts [format "tile row from x %.2f um, %.2f um at the sizing above" $tile_x $sized_x]
 
 # Set the tile row
@@ -179,26 +186,82 @@ proc place_pairs {banks x top} {
 # the die instead, their nets climbed the 20 um gap between the columns and
 # detoured the clock leaves there by up to six times their length.
 # Width over the least goes to the crossbar strip.
+# With three columns, the two nearest tile 0 hold the data banks and the far one
+# the context banks, which only the loader reads.
 set far_x $margin_x
-set near_x [expr {$far_x + $column_pitch}]
+set near_x [expr {$far_x + ($columns - 1) * $column_pitch}]
 set stack_top [expr {floor(($core_top - $halo) / $track_y) * $track_y}]
-place_pairs [lrange $data_banks 0 5] $near_x $stack_top
-place_pairs [concat [lrange $data_banks 6 7] $context_banks] $far_x $stack_top
+if {$columns == 2} {
+  place_pairs [lrange $data_banks 0 5] $near_x $stack_top
+  place_pairs [concat [lrange $data_banks 6 7] $context_banks] $far_x $stack_top
+} else {
+  place_pairs [lrange $data_banks 0 3] $near_x $stack_top
+  place_pairs [lrange $data_banks 4 7] [expr {$far_x + $column_pitch}] $stack_top
+  place_pairs $context_banks $far_x $stack_top
+}
 puts [format "crossbar strip %.2f um wide" [expr {$tile_x - $near_x - $sram_width - 2 * $halo}]]
 
-# Keep rows clear of the blocks and of the gap between the columns
+# Keep rows clear of the blocks and of the gaps between the columns
 cut_rows -halo_width_x $halo -halo_width_y $halo
-set gap_west [dbu [expr {$far_x + $sram_width}]]
-set gap_east [dbu $near_x]
 set gap_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] >= $gap_west && [$box xMax] <= $gap_east} {
-    odb::dbRow_destroy $row
-    incr gap_rows
+for {set column 0} {$column < $columns - 1} {incr column} {
+  set gap_west [dbu [expr {$far_x + $column * $column_pitch + $sram_width}]]
+  set gap_east [dbu [expr {$far_x + ($column + 1) * $column_pitch}]]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_west && [$box xMax] <= $gap_east} {
+      odb::dbRow_destroy $row
+      incr gap_rows
+    }
   }
 }
 puts "$gap_rows rows removed between the SRAM columns"
+
+# Tie a list of inputs from new tie cells at x and y
+# Released top: one tie takes every input. The low-profile top keeps each tie within the
+# fanout limit of 8, in groups of neighbouring pins, since repair otherwise copied the tie
+# and put the copy, with a chain of inverters, as far as the rows east of tile 5. An empty
+# y puts each tie level with its pins.
+proc tie_inputs {name master_name iterms x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {[env_or TOP_WINDOW_TIES 0]} {
+    set sorted {}
+    foreach iterm $iterms {
+      lappend sorted [list [[$iterm getBBox] yMin] $iterm]
+    }
+    set iterms [lmap entry [lsort -integer -index 0 $sorted] {lindex $entry 1}]
+    set groups {}
+    for {set first 0} {$first < [llength $iterms]} {incr first 8} {
+      lappend groups ${name}_[expr {$first / 8}] [lrange $iterms $first [expr {$first + 7}]]
+    }
+  } else {
+    set groups [list $name $iterms]
+  }
+  set ties {}
+  foreach {tie_name group} $groups {
+    set tie [odb::dbInst_create $::block $master $tie_name]
+    set tie_net [odb::dbNet_create $::block ${tie_name}_net]
+    foreach tie_pin [$tie getITerms] {
+      if {[$tie_pin isOutputSignal]} {
+        $tie_pin connect $tie_net
+      }
+    }
+    set pin_y 0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $tie_net
+      incr pin_y [[$iterm getBBox] yMin]
+    }
+    if {$y eq ""} {
+      $tie setLocation $x [expr {$pin_y / [llength $group]}]
+    } else {
+      $tie setLocation $x $y
+    }
+    $tie setPlacementStatus PLACED
+    lappend ties $tie
+  }
+  return $ties
+}
 
 # Keep each tile's reset synchronizer in the strip below it
 # Its flops and the test bypass that drives the tile's reset pin stay within
@@ -230,34 +293,42 @@ foreach tile $tiles {
   # Synthesis drives every constant of the top from one tie cell. The west inputs of
   # tiles 1 to 5 stand in channels without rows, so their tie sits in the window
   # below, where repair can buffer the wire up the channel. Tile 0 has rows beside it.
-  set tied {}
+  # The low-profile top also ties its synchronizer's data input there: on the shared
+  # tie, which also holds the FIFO flops' reset pins, repair ran a buffer chain along
+  # the whole strip and into the rows east of tile 5.
+  set tied_inputs {}
   foreach iterm [$tile getITerms] {
-    set net [$iterm getNet]
-    if {$index == 0 || ![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getBBox] xMax] > $pin_x} { continue }
-    foreach driver [$net getITerms] {
-      set master [[$driver getInst] getMaster]
-      if {[$driver isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
-        dict lappend tied [$master getName] $iterm
+    if {$index == 0 || ![$iterm isInputSignal] || [[$iterm getBBox] xMax] > $pin_x} { continue }
+    lappend tied_inputs west $iterm
+  }
+  if {[env_or TOP_WINDOW_TIES 0]} {
+    foreach inst $members {
+      if {[string match "u_rst_sync_tile_${index}.*" [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend tied_inputs sync $iterm
+          }
+        }
       }
     }
   }
-  dict for {master_name iterms} $tied {
-    set master [[ord::get_db] findMaster $master_name]
-    set tie [odb::dbInst_create $block $master tie_${index}_west_$master_name]
-    set tie_net [odb::dbNet_create $block tie_${index}_west_${master_name}_net]
-    foreach tie_pin [$tie getITerms] {
-      if {[$tie_pin isOutputSignal]} {
-        $tie_pin connect $tie_net
+  set tied {}
+  foreach {use iterm} $tied_inputs {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    foreach driver [$net getITerms] {
+      set master [[$driver getInst] getMaster]
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
+        dict lappend tied ${use}_[$master getName] $iterm
       }
     }
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $tie_net
+  }
+  dict for {key iterms} $tied {
+    regexp {^[a-z]+_(.*)$} $key -> master_name
+    foreach tie [tie_inputs tie_${index}_$key $master_name $iterms $pin_x [expr {$core_bottom + [dbu $row_height]}]] {
+      lappend members $tie
     }
-    $tie setLocation $pin_x [expr {$core_bottom + [dbu $row_height]}]
-    $tie setPlacementStatus PLACED
-    lappend members $tie
-    puts "tile $index: [llength $iterms] west inputs tied by $master_name in the window below"
+    puts "tile $index: [llength $iterms] inputs tied by $master_name in the window below"
   }
   set region [odb::dbRegion_create $block reset_sync_$index]
   odb::dbBox_create $region [expr {$pin_x - [dbu $sync_reach]}] $core_bottom \
@@ -267,6 +338,29 @@ foreach tile $tiles {
   }
   lappend windows [expr {$pin_x - [dbu $sync_reach]}] [expr {$pin_x + [dbu $sync_reach]}]
   puts "tile $index: [llength $members] reset synchronizer cells kept below its reset pin"
+}
+
+# Give tile 5's tied east inputs a tie cell of their own in the rows east of it
+# On the shared tie the placer put that cell among those inputs, and repair ran a chain of
+# inverters along the strip to its other loads in the west region.
+if {[env_or TOP_WINDOW_TIES 0]} {
+  set last_tile [lindex $tiles end]
+  set tile_east [[$last_tile getBBox] xMax]
+  set east_inputs {}
+  foreach iterm [$last_tile getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getBBox] xMax] < $tile_east} { continue }
+    foreach driver [$net getITerms] {
+      set master [[$driver getInst] getMaster]
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
+        dict lappend east_inputs [$master getName] $iterm
+      }
+    }
+  }
+  dict for {master_name iterms} $east_inputs {
+    set ties [tie_inputs tie_east_$master_name $master_name $iterms [expr {$tile_east + [dbu $halo]}] {}]
+    puts "tile [expr {[llength $tiles] - 1}]: [llength $iterms] east inputs tied by [llength $ties] $master_name in the rows east of it"
+  }
 }
 
 # Keep the top's own logic out of the rest of the strip

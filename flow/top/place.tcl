@@ -51,6 +51,78 @@ buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $density
 stage_done incremental_placement $start
 
+# Move each bank's read registers beside their SRAM's data pins
+# In the low-profile top the far and middle columns stand 0.5 to 1 mm west of the
+# crossbar, and the placer drew their banks' read registers toward it, up to 400 um
+# from the SRAM: a context bank's read missed by 0.05 ns, and the buffers that clock
+# those registers from the SRAM's leaf came 0.2 ns late. Each register moves, with
+# the gates that feed it alone, into the SRAM's pin channel level with the data pin
+# that it reads; legalisation spreads them over the channel's rows.
+if {[env_or TOP_READ_REGISTERS_BY_SRAM 0]} {
+  set row_step [expr {int(round($row_height * $dbu))}]
+  set halo_step [expr {int(round(10.0 * $dbu))}]
+  set moved_registers 0
+  set moved_gates 0
+  foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $sram_cell} { continue }
+    set sram_name [$sram getName]
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} $sram_name -> bank]} {
+      error "place.tcl: no bank index in $sram_name"
+    }
+    if {[string match u_memory.* [string map [list \\ {}] $sram_name]]} {
+      set register_pattern u_memory.read_q
+    } else {
+      set register_pattern u_context_banks.bank_q
+    }
+    set box [$sram getBBox]
+    if {[$sram getOrient] eq "R0"} {
+      set channel_y [expr {[$box yMin] - $halo_step - 2 * $row_step}]
+    } else {
+      set channel_y [expr {[$box yMax] + $halo_step + $row_step}]
+    }
+    foreach inst [$block getInsts] {
+      set plain [string map [list \\ {}] [$inst getName]]
+      if {[string first "$register_pattern\[$bank\]" $plain] != 0 || [$inst findITerm D] eq "NULL"} { continue }
+
+      # Collect the gates that feed the register alone, back to the SRAM's pin
+      set cone {}
+      set pin_x {}
+      set frontier [list [$inst findITerm D]]
+      while {[llength $frontier]} {
+        set iterm [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} { continue }
+          set gate [$driver getInst]
+          if {$gate eq $sram} {
+            set pin_x [[$driver getBBox] xMin]
+          } elseif {![[$gate getMaster] isBlock] && [llength [$net getITerms]] == 2 && [llength $cone] < 8 &&
+                    [$gate getPlacementStatus] eq "PLACED" && [lsearch -exact $cone $gate] < 0 &&
+                    [[$gate getMaster] getType] eq "CORE" && [$gate findITerm CLK] eq "NULL"} {
+            lappend cone $gate
+            foreach input [$gate getITerms] {
+              if {[$input isInputSignal]} {
+                lappend frontier $input
+              }
+            }
+          }
+        }
+      }
+      if {$pin_x eq ""} {
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      foreach cell [concat [list $inst] $cone] {
+        $cell setLocation $pin_x $channel_y
+      }
+      incr moved_registers
+      incr moved_gates [llength $cone]
+    }
+  }
+  puts "read registers: $moved_registers moved beside their SRAMs' data pins with $moved_gates gates"
+}
+
 # Build a reset tree behind each domain's synchronizer
 source $flow_dir/reset_tree.tcl
 foreach sync {core fabric} {
