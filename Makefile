@@ -202,7 +202,8 @@ ci: check-model check-units check-xprop check-function layout check-early check-
 .PHONY: ci-derivative
 
 ci-derivative:
-	$(foreach variant,$(VARIANTS),$(MAKE) VARIANT=$(variant) FLOORPLAN_STAGE=4_place check-early check-floorplan &&) true
+	$(foreach variant,$(VARIANTS),$(MAKE) VARIANT=$(variant) views-tile && \
+	  $(MAKE) VARIANT=$(variant) FLOORPLAN_STAGE=4_place check-early check-floorplan &&) true
 
 check-model:
 	python3 model/test_model.py
