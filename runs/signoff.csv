@@ -15,6 +15,22 @@ kieserite,setup_slack_ns,0.036181
 kieserite,synth_cells,13799
 kieserite,timed_endpoints,20687
 kieserite,wire_length_um,1.79147e+06
+kieserite_h900,bench_cycles,10398
+kieserite_h900,bench_fir_alu_per_cycle,12
+kieserite_h900,bench_fir_mul_per_cycle,12
+kieserite_h900,cell_area_um2,397470
+kieserite_h900,core_area_um2,5.78667e+06
+kieserite_h900,die_area_um2,5.84471e+06
+kieserite_h900,excepted_endpoints,3499
+kieserite_h900,exceptions,11
+kieserite_h900,hold_slack_ns,0.078878
+kieserite_h900,max_delays_ns,6
+kieserite_h900,period_ns,6
+kieserite_h900,power_mw,75.7769
+kieserite_h900,setup_slack_ns,0.049479
+kieserite_h900,synth_cells,13799
+kieserite_h900,timed_endpoints,20687
+kieserite_h900,wire_length_um,1.9298e+06
 kieserite_tile,bench_cycles,10398
 kieserite_tile,bench_fir_alu_per_cycle,12
 kieserite_tile,bench_fir_mul_per_cycle,12
@@ -31,3 +47,19 @@ kieserite_tile,setup_slack_ns,0.060979
 kieserite_tile,synth_cells,16308
 kieserite_tile,timed_endpoints,21159
 kieserite_tile,wire_length_um,1.37175e+06
+kieserite_tile_h900,bench_cycles,10398
+kieserite_tile_h900,bench_fir_alu_per_cycle,12
+kieserite_tile_h900,bench_fir_mul_per_cycle,12
+kieserite_tile_h900,cell_area_um2,441532
+kieserite_tile_h900,core_area_um2,673596
+kieserite_tile_h900,die_area_um2,682878
+kieserite_tile_h900,excepted_endpoints,8
+kieserite_tile_h900,exceptions,6
+kieserite_tile_h900,hold_slack_ns,0.085505
+kieserite_tile_h900,max_delays_ns,0.6
+kieserite_tile_h900,period_ns,6
+kieserite_tile_h900,power_mw,7.8104
+kieserite_tile_h900,setup_slack_ns,0.072334
+kieserite_tile_h900,synth_cells,16308
+kieserite_tile_h900,timed_endpoints,21159
+kieserite_tile_h900,wire_length_um,1.4474e+06
