@@ -293,6 +293,83 @@ Release 1.3 raises the interrupt on a command error by a metal-only ECO with spa
      - Corrected.
      - ``runs/release_1_4.rst``
 
+Low-profile derivative
+----------------------
+
+The plan for the low-profile derivative (release 1.5) was reviewed before any layout of it by a reviewer with no part in it, who read the requirements, the derivative's plan and limits against release 1.4's records, views and floorplan scripts, and recomputed the outline, pin and chain figures (D1 to D5). A second reviewer with no part in the plan read ``runs/release_1_5.rst`` with the figures of trial runs H1 to H5, the derivative's scripts, limits and trial layouts (R45 to R51). The plan in ``runs/release_1_5.rst`` carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Two columns of six SRAMs were counted as bare macros, but release 1.4 stacks facing pairs with 80 um pin channels and 20 um gaps: 3 x (2 x 118.78 + 80) + 2 x 20 = 993 um against an 892 um core, so the lowest SRAM would stand below the die.
+     - serious
+     - Three columns of two pairs (655 um high), the data banks in the two columns nearest tile 0 and the context banks at the far west. The outline arithmetic carries the second gap and states the length left under the area goal.
+     - The derivative top's floorplan in every run from H1 (``flow/top/floorplan.tcl``, ``TOP_SRAM_COLUMNS``); ``scripts/check_floorplan.py``; sign-off's die-area goal
+   * - D2
+     - The tile pin plan put all 472 west pins at 1.68 um, which leaves 7 um of an 858 um edge and moves the mesh band 80 to 310 um off the mid-height link registers, which the capture side cannot pay for.
+     - serious
+     - The mesh band stays centred at mid-height. The plan split the load-store band around it, but the split reorders 789 pins against release 1.4's pin order (runs H1 to H3). The load-store band stays above the mesh at 0.84 um instead, which keeps release 1.4's order exactly; pin access and Metal3 demand were checked on trial runs H4 and H5b.
+     - Runs H4 and H5b (router violations, global-route capacity, load-store slack); ``scripts/check_same_pins.py --order-only`` in ``make handoff VARIANT=h900``
+   * - D3
+     - The locked top limits bounded only the die area, so a 903 um die would have passed a release run.
+     - serious
+     - A goal ``die_height_um`` of at most 900 in the locked limits of ``kieserite_h900``, and the floorplan check reads both outline goals from each level's limits.
+     - Sign-off's goals on ``kieserite_h900``; ``scripts/check_floorplan.py --limits``, which fails on the derivative's top raised by 1 um (``runs/release_1_5.rst``)
+   * - D4
+     - Requirements item 8 asks for a strip near 4:1, while the same areas 0.90 mm high give at least 6.4:1, and the plan said that every limit held.
+     - serious
+     - The plan states which parts of item 8 the derivative keeps and that it departs from "near 4:1" by design (7.2:1); release 1.4 keeps the 4:1 outline for the first slot.
+     - ``README.rst``, ``doc/integration.rst`` and ``runs/release_1_5.rst``
+   * - D5
+     - The rows east of tile 5 stay about 25 um wide, narrower than a spare group (40.3 um), and their north end is about 850 um from the nearest group, beyond the metal-only ECO stage's reach of 250 um.
+     - serious
+     - Those rows hold only the tie cells of tile 5's unused east inputs, on a tie of their own, and the spare-cell check lists each of them with its distance instead of failing; every other cell of both derivative levels is held to 250 um, cell by cell.
+     - ``scripts/spare_cells.py --max-distance 250 --list-ties-east-of-blocks`` in ``make check-spares VARIANT=h900``
+   * - R45
+     - The spare-cell check listed the shared tie from synthesis as a tie of tile 5's unused inputs, although it stood in the rows east of tile 5 and fed eight inverters strung 4.6 mm west to two flops of the west region (252 um from the nearest group in one trial).
+     - moderate
+     - The floorplan gives tile 5's tied east inputs ties of their own in those rows, so the shared tie stays with its loads, and the check lists a tie only when every load is a pin of the easternmost block; any other cell there is held to 250 um.
+     - ``make check-spares VARIANT=h900``; run H7 failed it with two cells (532 and 316 um), run H9 passes with 204 um at worst
+   * - R46
+     - The trial already measured 0.353 ns of skew over all registers against the plan's 0.3 ns, and the plan's fallback was to list the miss.
+     - moderate
+     - The placement stage moves each bank's read registers, with the gates that feed them alone, beside their SRAM's data pins, so the buffers that clock them from the SRAM's leaf stand close to it.
+     - ``make check-levels VARIANT=h900``: 0.289 ns slow and 0.142 ns fast in run H9
+   * - R47
+     - Flat timing of the derivative (requirements item 10) had been run only at the slow corner and failed there by 0.022 ns, inside a tile older than the one the plan rests on.
+     - serious
+     - Flat timing at both corners on the final tile and top, recorded in each run from H7.
+     - ``scripts/flat_timing.tcl`` in ``make check-levels VARIANT=h900``; run H9 and the release run
+   * - R48
+     - The flow's own timer gives the derivative tile -0.005 ns on a link launch, which ``signoff/pending`` did not list, so the flow check would fail.
+     - moderate
+     - ``flow_kieserite_tile_h900_setup`` in ``signoff/pending``, with sign-off's +0.072 ns on the same layout; the cause is release 1.4's (``runs/flow_port_timing.rst``).
+     - ``scripts/check_flow.py`` in ``make check-flow VARIANT=h900``
+   * - R49
+     - The trial runs behind the plan were not recorded, and one ran with a pin script that is not the repository's.
+     - minor
+     - Runs H1 to H9 are recorded with their settings; the trial's pin script gave the same pin database as the committed one.
+     - ``runs/release_1_5.rst`` and ``runs/runs.rst``
+   * - R50
+     - The power-grid argument took the straps as running north-south; Metal5 and TopMetal2 run east-west, so the tile's straps get longer and fewer and are fed a third less often.
+     - minor
+     - Corrected; the drops are measured by sign-off's ir check.
+     - Sign-off's ir check on both derivative levels
+   * - R51
+     - The plan gave the crossbar strip as 209.92 um; the floorplan leaves 198.40 um of rows once the tile row starts at 3,319 sites.
+     - minor
+     - Corrected.
+     - ``build/kieserite_h900/logs/floorplan.log``
+
+The second reviewer of the derivative also found sound: the tile's outline (1,651 sites would pass the die-area goal) and the top's, rebuilt from the DEF; the SRAM stack and its channels; the pin bands and counts; the port budgets against the constraints, the sign-off configuration and the plan, with the neighbor split and both load chains; the trial tile's class slacks and utilization; the hold buffers, channels, west-region utilization and cell counts; and the power estimate. It did not check shift-mode timing, DRC, LVS or the scan chains, which the release run covers.
+
 The reviewer of release 1.4's timing plan also found sound: the port budgets against the constraints at both periods, the request and response chains, the neighbor split, the configuration chain's split, the multiplier's rounding bits and nonzero flag and the address generator's priority (both simulated against release 1.3's RTL with no mismatch), the later stages' slack with the bank registers moved, and the power estimate.
 
 The reviewer of release 1.3 also found sound: the interrupt's timing in the RTL against the specification (the level register takes the registered numbers and flags, so a change at edge t shows at t + 1, and no logic lies between the level and the synchronizer), that no error can be set in the cycle of a CLEAR and that CLEAR and IRQ_ACK never share a cycle, the cone's function and its mapping, the patch's wiring, the fifteen touched nets, hold and setup of the changed input on the first stage run, and that the stage's route check fails on a short between a branch and a held wire.

@@ -378,6 +378,33 @@ To shift, hold ``test_mode`` and ``scan_en`` high and both resets released (``rs
 
 Only the func and shift modes are constrained. Capture cycles, with ``scan_en`` low and ``test_mode`` high, have no constraints of their own.
 
+Low-profile derivative
+----------------------
+
+Release 1.5 adds a second design of the same macro for a slot 0.90 mm high: ``kieserite_h900``, with six tiles ``kieserite_tile_h900``. It is release 1.4's netlist laid out again, so its function, ports, pin order, clocks, modes, port budgets at the macro's pins and software are release 1.4's, and everything in the sections above holds for it but the figures of this section. The strip is 7.2:1 instead of near 4:1, because the utilization limits fix the areas. You use one design or the other, never both, because they share every cell name: the macros are ``kieserite`` and ``kieserite_tile`` in the LEF and Liberty files of both, and in both GDS files the top cell and the tile cell carry these names with different layouts (the SRAM and the standard cells are the same). Keep the two designs' views in separate libraries, and read only one of them into a session or a GDS merge. The views come from ``make handoff VARIANT=h900`` into ``build/handoff/kieserite_h900`` and ``build/handoff/kieserite_tile_h900``, with file names that begin with the level, and the text views are committed in ``release/v1.5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``kieserite_h900``
+     - ``kieserite_tile_h900``, for reference
+   * - Outline
+     - 6496.72 x 899.64 um (5.84 mm2)
+     - 795.84 x 858.06 um
+   * - Position
+     - chosen by you, orientation N
+     - tile k (0 to 5, west to east) at x = 1593.12 + 815.52 k um, y = 34.02 um
+   * - Layers for cells and signals
+     - Metal1 to Metal5
+     - Metal1 to Metal4
+
+The signal pins are release 1.4's, in the same order and with the same spacing, moved east with the wider west region: each pin of the stream group lies 199.20 um east of its place in release 1.4 (``scan_in[0]`` at 920.16 um to ``irq_done`` at 1092.96 um), and ``rst_n`` and ``clk`` lie at 1563.36 and 1572.96 um, just west of tile 0. The whole group stays within the west third of the south edge. ``release/v1.5/kieserite_h900/kieserite_h900_pins.csv`` gives every pin.
+
+The supply pins are TopMetal2 straps from x = 4.8 to 6491.52 um, 12 of ``VSS`` at y = 17.38 to 848.98 um and 12 of ``VDD`` at y = 55.18 to 886.78 um, 2.2 um wide at a pitch of 75.6 um. The TopMetal1 stripes under them repeat eight times per tile pitch (101.94 um). The tile's Metal5 straps are 11 of ``VSS`` and 10 of ``VDD`` at a pitch of 80 um. The IR-drop shares and the power of the derivative are given in ``release.rst`` (Changes in release 1.5).
+
+The core clock's tree runs about 4.5 mm along the strip below the tiles, from ``clk`` to tile 5's clock pin. The registers of the top and the six tiles are clocked within 0.3 ns of each other at the slow corner and adjacent tiles within 0.1 ns, and the timing models carry the macro's latency as in release 1.4.
+
 Spare cells
 -----------
 

@@ -128,6 +128,13 @@ Sign-off draws its mutants from the RTL, so the changed multiplier and address g
 
 ``scripts/path_classes.py`` fails on a line that it cannot read and on any path that no class takes; it stopped on 167 paths of the tile before the clock-gate, scan-port and other classes were added. The skew script's budget items (0.1 ns adjacent, 0.3 ns total) use the same comparison as its limit items but were not seen to fail on a layout, since no layout of release 1.4 exceeded them.
 
+Release 1.5
+-----------
+
+The low-profile derivative has release 1.4's RTL and testbench, so its function is verified by the same bench on the RTL, and sign-off's configurations of ``kieserite_tile_h900`` and ``kieserite_h900`` run it again with their own layouts: the bench, coverage and mutants on the RTL (the same mutants survive as in release 1.4, since they are drawn from the same RTL), the gate-level runs on the synthesized and routed netlists of the derivative, and the equivalence of each derivative routed netlist with its synthesized netlist. The project's own checks run on the derivative as on release 1.4 (``make signoff-design VARIANT=h900``): the proof of each routed netlist against the RTL, scan shift through every chain, the four-state reset runs on the routed netlists, flat timing with six extracted tiles at both corners, skew, hold-buffer area, channel routes, current density, the stricter antenna deck, the floorplan check and the spare-cell check.
+
+Four checks are new or wider, and each was run once on a bad input (``runs/release_1_5.rst``, Checks seen to fail): the floorplan check reads the outline goals of each level's limits and failed on the derivative top raised by 1 um; the pin check compares names, order and edges without offsets, with every east-west pair of the tile at one offset, and failed on a swapped pair; the spare-cell check holds every cell of the derivative to 250 um of a group and lists only ties that feed tile 5's own pins, and failed on run H7's top; ``make check-release-1-4`` compares release 1.4's routed DEF and netlist of both levels with their recorded hashes, and failed on a changed hash. The skew script's budget items, which no layout of release 1.4 exceeded, failed on the derivative's runs H2 and H7 (0.353 and 0.367 ns over all registers) and, for the adjacent tiles, on release 1.4's flat top with tile 3's clock delayed 0.224 ns in a copy of its SPEF.
+
 What the runs leave unchecked
 -----------------------------
 

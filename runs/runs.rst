@@ -356,3 +356,113 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - 400,796 um2, 54.5%, west region 60.8%; flat skew 0.265 ns
      - ``release_1_4.rst``
+   * - H1
+     - kieserite_tile_h900
+     - release 1.4's tile in 225 rows x 1,646 sites, load-store band split, final
+     - -0.110 (sign-off -0.017)
+     - -8.510
+     - +0.040
+     - 0
+     - 0
+     - 440,779 um2, 65.6%
+     - ``release_1_5.rst``
+   * - H1
+     - kieserite_h900
+     - three SRAM columns, tile row at 3,343 sites, final
+     - +0.024
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - west region 59.1% at placement; sign-off slew 1.013 ns on a tie chain
+     - ``release_1_5.rst``
+   * - H2
+     - kieserite_tile_h900
+     - channel allowance 0.05 ns, final
+     - -0.128 (extracted, own timer -0.022)
+     - -12.857
+     - +0.045
+     - 0
+     - 0
+     - 439,306 um2, 65.4%
+     - ``release_1_5.rst``
+   * - H2
+     - kieserite_h900
+     - each synchronizer tied in its window, final
+     - +0.027
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - west region 59.0%; flat -0.022 ns, skew 0.353 ns
+     - ``release_1_5.rst``
+   * - H3
+     - kieserite_tile_h900
+     - repair at global route from -0.15 ns, final
+     - -0.123 (extracted +0.002)
+     - -3.338
+     - +0.037
+     - 0
+     - 0
+     - 442,258 um2, 65.8%
+     - ``release_1_5.rst``
+   * - H4
+     - kieserite_tile_h900
+     - release 1.4's pin order, response crossings 0.8 ns, final
+     - -0.052 (extracted +0.073)
+     - -0.732
+     - +0.039
+     - 0
+     - 0
+     - 443,866 um2, 66.06% (over)
+     - ``release_1_5.rst``
+   * - H5a
+     - kieserite_tile_h900
+     - H4 with repair from -0.2 ns, final
+     - -0.090 (extracted +0.033)
+     - -1.515
+     - +0.038
+     - 0
+     - 0
+     - 443,666 um2, 66.03% (over)
+     - ``release_1_5.rst``
+   * - H5b, H6
+     - kieserite_tile_h900
+     - H4 at 1,650 sites, final (H6 the same DEF)
+     - -0.005 (sign-off +0.072)
+     - -0.005
+     - +0.034 (sign-off +0.086)
+     - 0
+     - 0
+     - 441,532 um2, 65.55%
+     - ``release_1_5.rst``
+   * - H7
+     - kieserite_h900
+     - tile row at 3,319 sites, twelve strip groups, tile 5's east inputs tied apart, final
+     - -0.057 (sign-off -0.052)
+     - -0.145
+     - +0.088
+     - 0
+     - 0
+     - flat -0.052 ns, skew 0.367 ns
+     - ``release_1_5.rst``
+   * - H8
+     - kieserite_h900
+     - read registers held in placement regions
+     - placement -9.591
+     - -
+     - -
+     - global route stopped (GRT-0116)
+     - -
+     - top registers spilled east of tile 5
+     - ``release_1_5.rst``
+   * - H9
+     - kieserite_h900
+     - read registers moved beside their SRAMs, ties of at most eight loads, final
+     - +0.049 (sign-off +0.049)
+     - 0
+     - +0.080 (sign-off +0.079)
+     - 0
+     - 0
+     - west region 59.9% at placement; flat +0.049 ns, skew 0.289 ns
+     - ``release_1_5.rst``
