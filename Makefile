@@ -35,10 +35,11 @@ synth-top: $(BUILD)/$(TOP)/synth.v
 # Content keys
 # A key is rewritten only when the hash of its inputs changes, so the stage behind it runs again
 # after a change of content and never after a change of date alone.
+# Both designs may check the shared synthesis keys at once, so each check writes a file of its own.
 define content_key
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "inputs changed: $@"; fi
+	@next=$@.next.$$$$; { echo '$(2)'; sha256sum $(1); } > $$next; \
+	  if cmp -s $$next $@; then rm $$next; else mv $$next $@; echo "inputs changed: $@"; fi
 endef
 
 # Tile synthesis
