@@ -35,6 +35,9 @@ Levels and names
    * - Sizing parameter
      - ``PE_ROWS``
      - PE rows per tile, 1 or 2; 2 is built
+   * - Low-profile derivative
+     - ``kieserite_h900``, ``kieserite_tile_h900``
+     - the same modules laid out for a slot 0.90 mm high (release 1.5, ``VARIANT=h900``)
 
 Structure
 ---------
@@ -258,6 +261,11 @@ The top's logic and the twelve SRAMs (416.64 x 118.78 um, 0.05 mm2 each) fill a 
 Tile pins lie on the west and east edges at matching offsets, so that the pin a tile drives on its east edge lines up with the pin the next tile reads on its west edge. The mesh links are placed near mid-height, where the two PE rows meet. Clock, reset, ``scan_en`` and ``test_mode`` enter on the south edge. Stream, interrupt, fabric clock, fabric reset and scan pins lie on the west third of the die's south edge, and the core clock and reset enter on the south edge at the west end of the tile row.
 
 Tiles route signals on Metal1 to Metal4 and use Metal5 for straps. The top routes signals on Metal1 to Metal5 and has its grid on Metal5, TopMetal1 and TopMetal2. A tile has Metal1 rails, sparse Metal4 stripes and Metal5 straps, which are its supply pins. The top has a Metal5 macro grid over the SRAMs (whose supply pins run vertically on Metal4), TopMetal1 stripes across the tile and SRAM straps, and TopMetal2 straps. The 3% static IR-drop limit is split into 1.5% in the tile and 1.5% at the top, because the drops of the two levels add.
+
+Low-profile floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative of release 1.5 fits the same design into a slot 0.90 mm high, a strip of 6.50 x 0.90 mm (5.84 mm2, 7.2:1). The specification's "near 4:1" gives way, since the utilization limits fix the areas; the rest of the outline's rules hold. Its tile is 0.796 x 0.858 mm, 225 rows by 1,650 sites, the widest that the die-area goal allows, because its longer wires grow the cells after repair to 65.55% of the core. Its top stands the SRAMs in three columns of two facing pairs, since three pairs do not fit the 892 um core: data banks 0 to 3 in the column next to the crossbar, 4 to 7 in the middle one and the four context banks in the far west column. After placement each bank's read registers move beside their SRAM's data pins, which keeps the clock skew over all registers within 0.3 ns. The tile pins keep release 1.4's order, with the mesh band centred at mid-height and the load-store slots at 0.84 um above it. The wider tile takes 0.8 ns for a response crossing, the top's share of the response chain falls to 0.5 ns, and the channel allowance of the neighbor path to 0.05 ns. ``runs/release_1_5.rst`` derives every figure.
 
 Spare cells
 ~~~~~~~~~~~

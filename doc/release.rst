@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds the low-profile derivative of release 1.4, ``kieserite_h900`` with six tiles ``kieserite_tile_h900``, for an SoC whose blocks to the north and south leave a slot only 0.90 mm high. It is release 1.4's netlist laid out again at both levels in a strip 6,496.72 x 899.64 um (7.2:1, where the specification asks for near 4:1, because the utilization limits fix the areas). Its RTL, function, cycle behaviour, clocks (core 6.0 ns, fabric 10.0 ns, scan shift 20 ns), modes, testbench, port names and pin order are release 1.4's. Release 1.4 stays the design for the first slot, and this checkout still builds its levels to the same routed DEF and netlist. One ``make signoff`` from a clean clone of commit ``71583f7`` built both designs side by side and gave SIGNOFF PASS under ``signoff run --release`` at all four levels, with every check of the project's own passing (``runs/release_1_5.rst``, Release run).
+
+Changes in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+For software nothing changes: every register, packet, field and cycle is release 1.4's, in both designs.
+
+For integration, the derivative is a second macro, not a replacement:
+
+- Outline 6,496.72 x 899.64 um (5.84 mm2), the tile 795.84 x 858.06 um. The signal pins keep release 1.4's names, order, layer and spacing on the south edge, moved east with the wider west region (``integration.rst``, Low-profile derivative).
+- Its cells share release 1.4's names (``kieserite``, ``kieserite_tile``) with different layouts and timing, so you keep the two designs' views apart and read only one of them.
+- Its views are in ``release/v1.5``, with file names that begin with the level.
+- The tile's port budgets give the wider tile a response crossing of 0.8 ns, the top's share of the response chain 0.5 ns, and a channel allowance of 0.05 ns on the neighbor path (``runs/release_1_5.rst``, Timing split). The macro's own budgets at its pins are release 1.4's.
+- Power on the FIR workload at the typical corner is 75.78 mW in all and 7.81 mW a tile, against release 1.4's 74.57 and 7.463 mW. The static IR drop is 0.176% (VDD) and 0.245% (VSS) in the top's grid and 0.072% and 0.064% inside a tile.
+
+In the design and the flow:
+
+- The flow builds either design from the same scripts: ``VARIANT=h900`` gives each level of the derivative its own folder and its settings (``flow/settings.mk``), and every figure of release 1.4's outline is a setting with release 1.4's value by default.
+- The top stands the twelve SRAMs in three columns of two facing pairs, the data banks in the two columns nearest tile 0 and the context banks at the far west; after placement it moves each bank's read registers beside their SRAM's data pins.
+- Constant inputs get ties of their own: each tile's reset synchronizer in its window of the strip, and tile 5's unused east inputs in the rows east of it, each tie with at most eight loads.
+- Twelve spare groups stand along the strip, 37 at the top in all; every cell of both derivative levels lies within 250 um of a group but the ties east of tile 5, which the check lists.
+
+Views
+~~~~~
+
+The text views of the derivative's levels are committed in ``release/v1.5``: LEF, Liberty at the slow, typical and fast corners, SDC of each mode and the pin order of ``kieserite_tile_h900`` and ``kieserite_h900``, with ``routed.sha256`` of both routed levels. Release 1.4's views stay in ``release/v1.4``, which now also holds the tile's ``routed.sha256``.
+
+What stays open in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The layout flow's own timer gives the derivative's tile -0.005 ns on a link launch, where sign-off gives +0.072 ns (``signoff/pending``), as it does for release 1.4's tile.
+- The derivative's outline leaves 291 um2 under the top's die-area goal and 122 um2 under the tile's; the tile is at 65.5% of the 66% limit, and the west region's rows are 62.4% full after routing (the top's rows as a whole 54.4%), so a change that adds cells has almost no room.
+- The open items of release 1.4 below stand for both designs, but for the skew script's budget items, which are now seen to fail (``verification.rst``, Release 1.5).
+
 Release 1.4
 -----------
 

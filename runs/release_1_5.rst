@@ -259,3 +259,101 @@ Each check that this release adds or widens was run once on a bad input:
 - ``scripts/spare_cells.py --max-distance 250`` on H7's top failed two cells (532.0 and 315.7 um); ``--list-ties-east-of-blocks`` lists a tie only when all its loads are pins of the easternmost block.
 - ``scripts/hold_buffer_area.py`` given the derivative's top DEF as the tile level: ``FAIL hold_area_kieserite_tile_h900: ... holds kieserite, not kieserite_tile``.
 - ``make check-release-1-4``: ``sha256sum -c`` with one digit of the tile's DEF hash changed reports ``final.def: FAILED``, exit 1.
+
+Release run
+-----------
+
+The release run is ``make signoff`` in a fresh clone of commit ``71583f7`` with an empty build folder, at 8 threads: synthesis once, then both designs side by side, each from its layout and hand-off views through ``signoff run --release`` on its tile and top and the project's own checks, and at the end ``make check-release-1-4``. It took 58 minutes (00:37 to 01:35) and ended with exit 0.
+
+- SIGNOFF PASS for ``kieserite_tile`` (30 checks), ``kieserite`` (33), ``kieserite_tile_h900`` (30) and ``kieserite_h900`` (33), the record and rebuilt checks included.
+- Release 1.4's levels rebuilt to the routed DEF and netlist hashes of ``release/v1.4`` (``make check-release-1-4``), and the derivative's to those of ``release/v1.5``, which runs H6 and H9 had given.
+- Every own check of both designs passed: floorplan with the outline goals (die 899.64 um high, 5,844,709 um2; tile 682,878 um2) and utilization (tile 65.5%, top 54.4% of its rows; the west region alone 62.4%, which the check reports without holding it to the limit, against 60.8% in release 1.4 and the plan's "near 62%"), flow (the derivative tile's -0.005 ns of the flow timer listed), spare cells (tile 106.7 um and top 204.0 um at worst, the 223 ties east of tile 5 listed), scan shift through every chain, equivalence of each routed netlist with the RTL, the four-state reset runs on the routed netlists, flat timing, skew, hold-buffer area, channel routes, current density (worst 0.251 of the limit, top VSS Metal1; tile 0.183), the stricter antenna deck (no violation at either level) and the pin check against release 1.4's names, order and edges (903 tile pins with 425 pairs at one offset, 95 top pins).
+
+.. list-table:: Derivative's worst slack per class, against release 1.4 (ns, setup at the slow corner, from ``scripts/path_classes.py`` and ``scripts/flat_timing.tcl``)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.4 (F1, F3)
+     - Derivative (H6, H9)
+   * - Tile: link launch to the far edge pin
+     - +0.086
+     - +0.101
+   * - Tile: neighbor capture
+     - +0.061
+     - +0.074
+   * - Tile: ALU result and route registers
+     - +0.108
+     - +0.072
+   * - Tile: response feedthrough (budget 0.7 ns, derivative 0.8 ns)
+     - +0.090
+     - +0.167
+   * - Top: context bank SRAM reads
+     - +0.036
+     - +0.049
+   * - Top: load stage t+1, request register to the data bank SRAM inputs
+     - +0.779
+     - +0.282
+   * - Top: load stage t+2, data bank SRAM to the read register
+     - +0.170
+     - +0.181 (H7: +0.029)
+   * - Flat: neighbor paths through the mesh pins
+     - +0.422
+     - +0.423
+   * - Flat: load return to tile 5 and request from tile 5
+     - +2.32, +2.23
+     - +2.085, +2.016
+
+Worst paths of the release run in mission mode, from sign-off's reports (``build/signoff/LEVEL/timing/func/CORNER``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner, check
+     - Slack (ns)
+     - Startpoint
+     - Endpoint
+   * - ``kieserite_tile_h900``, slow, setup
+     - +0.072
+     - ``u_pe_0.u_loop.count_nonzero``
+     - ``u_pe_0.alu_reg[4]``
+   * - ``kieserite_tile_h900``, slow, hold
+     - +0.281
+     - ``cfg_w_in[20]``
+     - ``u_chain.staging[52]``
+   * - ``kieserite_tile_h900``, fast, setup
+     - +0.409
+     - ``scan_ret_e_in[2]``
+     - ``scan_ret_w_out[2]``
+   * - ``kieserite_tile_h900``, fast, hold
+     - +0.086
+     - ``lsu_rsp_w_in[15]``
+     - ``u_lsu.load_data[15]``
+   * - ``kieserite_h900``, slow, setup
+     - +0.049
+     - ``u_context_banks.g_bank[2].u_sram.u_macro``
+     - ``u_context_banks.bank_q[2][19]``
+   * - ``kieserite_h900``, slow, hold
+     - +0.291
+     - ``s_axis_tdata[4]``
+     - ``u_fifo_in.g_entry[7].g_byte[0].value[4]``
+   * - ``kieserite_h900``, fast, setup
+     - +2.161
+     - ``u_tile_0``
+     - ``u_tile_1``
+   * - ``kieserite_h900``, fast, hold
+     - +0.079
+     - ``s_axis_tdata[4]``
+     - ``u_fifo_in.g_entry[7].g_byte[0].value[4]``
+
+The top's worst setup path is still a context bank read, now with its read register beside the SRAM: 5.452 ns of the SRAM's clock-to-output and 0.132 ns of gates to the register, where H7 had 0.284 ns::
+
+    2.5839 ^ u_context_banks.g_bank[2].u_sram.u_macro/A_CLK
+    8.0363 ^ u_context_banks.g_bank[2].u_sram.u_macro/A_DOUT[19]
+    8.1687 ^ u_context_banks.bank_q[2][19]$_DFFE_PP0P_/D    data arrival time
+   -0.1800   clock uncertainty
+    0.2453   clock reconvergence pessimism
+   -0.3223   library setup time
+    8.2182   data required time
+    0.0495   slack (MET)
+
+Not checked here: the derivative's power and IR figures rest on the same typical-corner activity of the bench's sustained run as release 1.4's, without glitch power.
