@@ -356,4 +356,6 @@ The top's worst setup path is still a context bank read, now with its read regis
     8.2182   data required time
     0.0495   slack (MET)
 
+CI (``.ci/run`` with an empty HOME) passed on commit ``71583f7`` in 32 minutes (01:50 to 02:22) on an otherwise idle machine, the derivative's tile through its views and its top through placement with sign-off's early checks and the floorplan check included.
+
 Not checked here: the derivative's power and IR figures rest on the same typical-corner activity of the bench's sustained run as release 1.4's, without glitch power.
