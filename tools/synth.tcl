@@ -37,7 +37,11 @@ set boxes {}
 foreach box $::env(BLACKBOXES) {
   lappend boxes -blackbox $box
 }
-read_rtl -top $top {*}$boxes {*}$::env(RTL_FILES)
+set defines {}
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : {}}] {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$boxes {*}$defines {*}$::env(RTL_FILES)
 
 # Read the constraints
 puts "synthesis: constraints $::env(SDC_FILE)"

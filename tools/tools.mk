@@ -14,7 +14,7 @@ simulator_version = $(shell $(SIMULATOR) --version)
 equivalence_version = $(shell $(EQUIVALENCE) --version)
 
 # Synthesis
-# $(call synthesize,TOP,RTL,SDC,LIBS,LEFS,BLACKBOXES,RESETS,RESULTS) runs tools/synth.tcl. A constraint that
+# $(call synthesize,TOP,RTL,SDC,LIBS,LEFS,BLACKBOXES,RESETS,RESULTS[,DEFINES]) runs tools/synth.tcl. A constraint that
 # fails only warns there (SDC-002), so the log is searched and such a run fails.
 SYNTHESIS_SCRIPTS := tools/synth.tcl /opt/signoff/sdc.tcl
 
@@ -22,7 +22,7 @@ define synthesize
 	@mkdir -p $(8)
 	@echo "synthesis: $(1) from $(words $(2)) files"
 	DESIGN_TOP='$(1)' RTL_FILES='$(2)' SDC_FILE='$(3)' LIB_FILES='$(4)' LEF_FILES='$(5)' \
-	BLACKBOXES='$(6)' RESET_INPUTS='$(7)' RESULTS_DIR='$(8)' DONT_USE_CELLS='$(DONT_USE_CELLS)' THREADS=$(THREADS) TMPDIR=/tmp \
+	BLACKBOXES='$(6)' RESET_INPUTS='$(7)' RESULTS_DIR='$(8)' RTL_DEFINES='$(9)' DONT_USE_CELLS='$(DONT_USE_CELLS)' THREADS=$(THREADS) TMPDIR=/tmp \
 	SYNTHESIS_SETUP_MARGIN=$(SYNTHESIS_SETUP_MARGIN) \
 	  $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(8)/synth.log
 	@if grep -n 'SDC-002' $(8)/synth.log; then echo "synthesis: $(3) failed on $(1)"; rm -f $(8)/synth.v; exit 1; fi
@@ -77,6 +77,7 @@ endef
 # $(call prove_equivalence,TOP,RTL,NETLIST,LIBS,BLACKBOXES,RESULTS[,STAGES]) proves a netlist of the flow
 # equal to the RTL, with the synthesis stages (STAGES, or beside the netlist) as hints and the job tools/equivalence/TOP.yaml,
 # or EQUIVALENCE_JOB where it is set.
+# The RTL is read with the defines of EQUIVALENCE_DEFINES.
 # The scan outputs, which the RTL ties off, are taken off both sides. Any exit but 0 fails the recipe,
 # because a real difference can also end without an answer.
 EQUIVALENCE_REMOVED_PORTS := scan_out
@@ -86,17 +87,18 @@ define prove_equivalence
 	  tools/equivalence/prove.sh --top $(1) --netlist $(3) --stages $(if $(7),$(7),$(dir $(3))stages) \
 	  $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
 	  $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--remove-port $(port)) $(if $(EQUIVALENCE_JOB),--job $(EQUIVALENCE_JOB)) \
+  $(foreach define,$(EQUIVALENCE_DEFINES),--define $(define)) \
   --threads $(THREADS) --results $(6) $(2)
 endef
 
 # Four-state simulation
-# $(call simulate_four_state,TOP,FILELIST,PLUSARGS,RESULTS) runs one bench run in four states, where an
-# unknown value on a checked output fails the bench's own checks. The run passes on exit 0 with
-# BENCH PASS as its last bench line.
+# $(call simulate_four_state,TOP,FILELIST,PLUSARGS,RESULTS) runs one bench run in four states, with the
+# defines of SIMULATION_DEFINES, where an unknown value on a checked output fails the bench's own checks.
+# The run passes on exit 0 with BENCH PASS as its last bench line.
 define simulate_four_state
 	@mkdir -p $(4)
 	@echo "four-state simulation: $(1) $(3)"
-	$(SIMULATOR) sim -f $(2) --top $(1) --seed 1 --threads $(THREADS) --cache $(4)/cache $(3) +period_ns=6.0 > $(4)/sim.log 2>&1 \
+	$(SIMULATOR) sim -f $(2) $(foreach define,$(SIMULATION_DEFINES),-D $(define)) --top $(1) --seed 1 --threads $(THREADS) --cache $(4)/cache $(3) +period_ns=6.0 > $(4)/sim.log 2>&1 \
 	  || { tail -n 30 $(4)/sim.log; exit 1; }
 	@grep 'BENCH' $(4)/sim.log | tail -n 1 | grep -q '^BENCH PASS' || { tail -n 30 $(4)/sim.log; exit 1; }
 	@grep 'BENCH' $(4)/sim.log | tail -n 1

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: prove.sh --top NAME --netlist FILE --stages DIR --results DIR --lib FILE [--lib FILE].. [--blackbox NAME].. [--remove-port NAME].. [--threads N] [--job FILE] RTL.." >&2
+  echo "usage: prove.sh --top NAME --netlist FILE --stages DIR --results DIR --lib FILE [--lib FILE].. [--blackbox NAME].. [--remove-port NAME].. [--define NAME=VALUE].. [--threads N] [--job FILE] RTL.." >&2
   exit 4
 }
 
@@ -22,6 +22,7 @@ threads=8
 libs=()
 boxes=()
 removed=()
+defines=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --top) top="$2"; shift 2 ;;
@@ -33,6 +34,7 @@ while [ $# -gt 0 ]; do
     --lib) libs+=("$2"); shift 2 ;;
     --blackbox) boxes+=("$2"); shift 2 ;;
     --remove-port) removed+=("$2"); shift 2 ;;
+    --define) defines+=("$2"); shift 2 ;;
     --*) usage ;;
     *) break ;;
   esac
@@ -62,6 +64,7 @@ reference_options=()
 for lib in "${libs[@]}"; do reference_options+=(--lib "$lib"); done
 for box in "${boxes[@]}"; do reference_options+=(--blackbox "$box"); done
 for port in "${removed[@]}"; do reference_options+=(--remove-port "$port"); done
+for define in "${defines[@]}"; do reference_options+=(-D "$define"); done
 say "writing the reference"
 start=$(date +%s.%N)
 "${SYNTHESIS:-gatesyn}" ref --top "$top" "${reference_options[@]}" -o "$results/inputs/ref.v" \
