@@ -142,7 +142,7 @@ The parser handles one packet at a time, in stream order. A packet takes effect 
      - 1 word, [19:0] run length in core cycles (1 to 1,048,575)
    * - 0x4
      - START
-     - [24] slot
+     - [24] slot, [17] store page and [16] load page (see `Two pages of local memory`_)
      - none
    * - 0x5
      - IRQ_ACK
@@ -150,11 +150,11 @@ The parser handles one packet at a time, in stream order. A packet takes effect 
      - none
    * - 0x6
      - FEED_IN
-     - [10:0] base word address
+     - [16] page, [10:0] base word address
      - 3 pattern words
    * - 0x7
      - FEED_OUT
-     - [10:0] base word address
+     - [16] page, [10:0] base word address
      - 3 pattern words
    * - 0x8
      - STATUS_REQ
@@ -234,6 +234,9 @@ A status packet has three words and is sent after every kernel completion and in
    * - 0
      - [24]
      - slot of the completed kernel (0 for STATUS_REQ)
+   * - 0
+     - [26:25]
+     - store page and load page of the completed kernel (0 for STATUS_REQ, and always 0 in the 8 KB design)
    * - 0
      - [23:16]
      - completion number: that of this completion, or the latest one for STATUS_REQ
@@ -360,6 +363,87 @@ The outcome of requests to one address is fixed by the order in which they reach
      - the order is free; read results only after the kernel's completion
 
 The context banks are four more 256 x 32 memories: banks 0 and 1 hold slot 0, banks 2 and 3 slot 1. Only CTX_WRITE writes them and only the loader reads them.
+
+Two pages of local memory
+-------------------------
+
+The 16 KB derivative (``kieserite_16k``) has two pages of local memory, each with eight banks of 256 x 32 bits, laid out and addressed exactly as the 8 KB memory above. Bank b of page 0 and bank b of page 1 are separate SRAMs that share crossbar port b. Everything else in this document holds for the derivative unchanged: the ports, the tiles, the pipeline and the load-to-use of five cycles, the commands, the patterns and the status packet, except where this section says otherwise. Release 1.4's design (``kieserite``) has one page, ignores the page bits below and must be given 0 in them.
+
+The page count is chosen when the design is built. A program written for the 8 KB design has 0 in every page bit, so it runs in page 0 of the derivative with the same results.
+
+Page bits
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Bit
+     - Meaning
+   * - START header
+     - [16]
+     - load page: the page that every tile load of this kernel reads
+   * - START header
+     - [17]
+     - store page: the page that every tile store of this kernel writes
+   * - FEED_IN header
+     - [16]
+     - the page that the ingress pattern writes
+   * - FEED_OUT header
+     - [16]
+     - the page that the egress pattern reads
+   * - status word 0
+     - [25]
+     - load page of the completed kernel (0 in an answer to STATUS_REQ)
+   * - status word 0
+     - [26]
+     - store page of the completed kernel (0 in an answer to STATUS_REQ)
+
+The pages of a START travel with the queued slot and take effect when the kernel controller takes that slot, before the load of its contexts. They stay in force until the next kernel is taken, so no request of a kernel changes page while it is in flight. After core reset both pages are 0. A FEED_IN or FEED_OUT that is discarded with the feeder-busy error leaves the armed pattern and its page unchanged.
+
+Addresses within a page
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile addresses its halfwords with 12 bits and a feeder its words with 11 bits, as in the 8 KB design, and both wrap within the page that they use. The bank, row and half of an access are those of the table in `Local memory`_, and the page selects which of the two SRAMs of that bank is accessed. A tile request that writes goes to the kernel's store page, and one that reads goes to its load page. A kernel can therefore read 8 KB from one page and write 8 KB into the other, and a loop over more than 4,096 halfwords reads its first samples again.
+
+Only the SRAM that a granted request addresses is enabled in a cycle. The SRAMs of the other page, and every bank that no request reaches, stay disabled.
+
+Crossbar and ordering
+~~~~~~~~~~~~~~~~~~~~~
+
+Arbitration is by bank index, whatever the page. In each core cycle crossbar port b serves at most one request, to either page, and conflicts, drops, waits, the conflict flag, the clash flag and both counters follow `Local memory`_ exactly. Two requests to bank b on different pages in one cycle therefore meet, as two requests to bank b did in the 8 KB design, and the bank field of the status packet gives the bank index without the page.
+
+The outcome of requests to one address, with the page as part of the address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - store (context cycle t), then load of the same address from any tile (context cycle t + 2 or later), load page equal to store page
+     - the load returns the stored value
+   * - load page different from store page
+     - a kernel's loads never read what its own stores wrote
+   * - store and load, or two requests of any kind, on bank b of either page in one crossbar cycle
+     - as for one bank in `Local memory`_: the lower requester is served, a tile request that loses is dropped and flagged, a feeder waits
+   * - ingress feeder writes to page p and a running kernel's loads from page p
+     - the order is free; fill a page before a kernel reads it
+   * - egress feeder reads from page p and a running kernel's stores to page p
+     - the order is free; read results only after the kernel's completion
+   * - egress feeder reads from page p and a queued kernel whose store page is p
+     - the kernel is not taken while the egress feeder still has reads to issue on page p, so its stores never overwrite a word that FEED_OUT has not yet read
+   * - feeder and kernel on different pages
+     - no ordering is needed, apart from the bank arbitration above
+
+The egress feeder still has reads to issue from the FEED_OUT that armed it until the crossbar has granted the last read of its pattern. A stalled ``m_axis`` keeps the feeder from issuing once its read buffer is full, so it also holds a queued kernel back. The kernel controller checks this only while it is idle with a slot queued. A FEED_OUT that arrives after a kernel has been taken is not ordered against that kernel. Input and result buffers that share a page are the program's to keep apart.
+
+Double buffering
+~~~~~~~~~~~~~~~~
+
+The pages are meant for double buffering. While a kernel reads and writes page 0, FEED_IN fills page 1 with the next block and FEED_OUT drains page 1's results of the block before. The next START names page 1 for both its load and its store page, and can be queued at once: it is taken when the running kernel has drained and the egress feeder has issued every read of page 1. The sequence is then repeated with the pages exchanged.
+
+The kernel is the slowest part of this loop. Each kernel takes its run length R in core cycles and the fixed cost of the kernel controller, about 600 cycles: the load of 96 context pairs at 6 cycles each (576 cycles), the start, and the 17 cycles from the last kernel cycle to the status packet. A block of R samples and R results is R / 2 words each way, which FEED_IN and FEED_OUT move beside the kernel in about R / 2 x 10.0 / 6.0 = 0.83 R core cycles each at one word per ``fabric_clk`` cycle. Where every START is queued ahead, N blocks of the 12-tap FIR, which completes one output per kernel cycle once its pipeline is full, give 12 x M / C multiplies per core cycle, where M is the number of outputs of all blocks and C the number of core cycles from the first START to the last completion. The testbench runs N = 4 blocks of R = 960 samples with 941 complete outputs each and fails where C exceeds four times the first block's time from START to completion by more than 5 %. That time is about 960 + 1,280 = 2,240 cycles, because the kernel controller reads the five words of each context pair before it sends its six beats (about 13 cycles per pair), so ``pingpong_mul_per_cycle`` is expected near 12 x 3,764 / (4 x 2,240) = 5.04.
+
 
 The array
 ---------
@@ -920,3 +1004,8 @@ Changes in release 1.3
 ----------------------
 
 Release 1.3 raises ``irq_done`` while any of the five sticky command errors is set (framing, bad-command, slot-busy, feeder-busy and not-loaded), as well as while a completion is unacknowledged (see `Interrupt`_). In release 1.2 a START for a slot that is not loaded, queued or running was discarded with only a sticky flag and no completion, so a driver that waited for the interrupt waited for ever. A driver written for release 1.2 must now send CLEAR after an error, or ``irq_done`` stays high. No other field, port, pin or cycle changes, and the tiles are those of release 1.2.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 adds the 16 KB derivative (``kieserite_16k``) with the page bits of `Two pages of local memory`_. The page bits are free in earlier releases and must be 0 there, so a program for release 1.4 runs unchanged in page 0 of the derivative. Release 1.4's design is unchanged, and the derivative uses its tiles.
