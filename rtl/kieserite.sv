@@ -1,8 +1,14 @@
 // Kieserite-CGRA top level
 
+`ifndef KIESERITE_PAGES
+`define KIESERITE_PAGES 1
+`endif
+
 `default_nettype none
 
-module kieserite (
+module kieserite #(
+  parameter int PAGES = `KIESERITE_PAGES
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        fabric_clk,
@@ -186,6 +192,8 @@ module kieserite (
   logic        queue_slot;
   logic [3:0]  queue_ii_minus1;
   logic [19:0] queue_run_length;
+  logic        queue_load_page;
+  logic        queue_store_page;
   logic        queue_pop;
   logic        running;
   logic        running_slot;
@@ -196,6 +204,7 @@ module kieserite (
   logic [10:0] pattern_count0;
   logic [10:0] pattern_count1;
   logic [10:0] pattern_count2;
+  logic        pattern_page;
   logic        feed_in_arm;
   logic        feed_in_armed;
   logic        feed_in_discard;
@@ -218,7 +227,7 @@ module kieserite (
   logic        not_loaded_flag;
   logic [15:0] discard_count;
 
-  kieserite_config u_config (
+  kieserite_config #(.PAGES(PAGES)) u_config (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
@@ -239,6 +248,8 @@ module kieserite (
     .queue_slot        (queue_slot),
     .queue_ii_minus1   (queue_ii_minus1),
     .queue_run_length  (queue_run_length),
+    .queue_load_page   (queue_load_page),
+    .queue_store_page  (queue_store_page),
     .queue_pop         (queue_pop),
     .running           (running),
     .running_slot      (running_slot),
@@ -249,6 +260,7 @@ module kieserite (
     .pattern_count0    (pattern_count0),
     .pattern_count1    (pattern_count1),
     .pattern_count2    (pattern_count2),
+    .pattern_page      (pattern_page),
     .feed_in_arm       (feed_in_arm),
     .feed_in_armed     (feed_in_armed),
     .feed_in_discard   (feed_in_discard),
@@ -283,6 +295,10 @@ module kieserite (
   logic        done_valid;
   logic        done_slot;
   logic        done_ready;
+  logic        kernel_load_page;
+  logic        kernel_store_page;
+  logic        egress_pending;
+  logic        egress_page;
 
   kieserite_context_banks u_context_banks (
     .clk        (clk),
@@ -311,23 +327,29 @@ module kieserite (
     .beat_ready (loader_beat_ready)
   );
 
-  kieserite_kernel_ctrl u_kernel_ctrl (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .queue_valid      (queue_valid),
-    .queue_slot       (queue_slot),
-    .queue_ii_minus1  (queue_ii_minus1),
-    .queue_run_length (queue_run_length),
-    .queue_pop        (queue_pop),
-    .load_start       (load_start),
-    .load_slot        (load_slot),
-    .load_done        (load_done),
-    .beat             (kernel_beat),
-    .done_valid       (done_valid),
-    .done_slot        (done_slot),
-    .done_ready       (done_ready),
-    .running          (running),
-    .running_slot     (running_slot)
+  kieserite_kernel_ctrl #(.PAGES(PAGES)) u_kernel_ctrl (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .queue_valid       (queue_valid),
+    .queue_slot        (queue_slot),
+    .queue_ii_minus1   (queue_ii_minus1),
+    .queue_run_length  (queue_run_length),
+    .queue_load_page   (queue_load_page),
+    .queue_store_page  (queue_store_page),
+    .queue_pop         (queue_pop),
+    .load_start        (load_start),
+    .load_slot         (load_slot),
+    .load_done         (load_done),
+    .beat              (kernel_beat),
+    .done_valid        (done_valid),
+    .done_slot         (done_slot),
+    .done_ready        (done_ready),
+    .running           (running),
+    .running_slot      (running_slot),
+    .egress_pending    (egress_pending),
+    .egress_page       (egress_page),
+    .kernel_load_page  (kernel_load_page),
+    .kernel_store_page (kernel_store_page)
   );
 
   // Local memory and feeders
@@ -336,9 +358,11 @@ module kieserite (
   logic                        in_req_valid;
   logic [10:0]                 in_req_addr;
   logic [31:0]                 in_req_data;
+  logic                        in_req_page;
   logic                        in_grant;
   logic                        out_req_valid;
   logic [10:0]                 out_req_addr;
+  logic                        out_req_page;
   logic                        out_grant;
   logic [31:0]                 out_rdata;
   logic                        out_rdata_valid;
@@ -354,17 +378,21 @@ module kieserite (
   logic                        egress_data_last;
   logic                        egress_data_ready;
 
-  kieserite_memory u_memory (
+  kieserite_memory #(.PAGES(PAGES)) u_memory (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .tile_req           (tile_req),
+    .load_page          (kernel_load_page),
+    .store_page         (kernel_store_page),
     .tile_rsp           (tile_rsp),
     .in_req_valid       (in_req_valid),
     .in_req_addr        (in_req_addr),
     .in_req_data        (in_req_data),
+    .in_req_page        (in_req_page),
     .in_grant           (in_grant),
     .out_req_valid      (out_req_valid),
     .out_req_addr       (out_req_addr),
+    .out_req_page       (out_req_page),
     .out_grant          (out_grant),
     .out_rdata          (out_rdata),
     .out_rdata_valid    (out_rdata_valid),
@@ -378,7 +406,7 @@ module kieserite (
     .feeder_wait_count  (feeder_wait_count)
   );
 
-  kieserite_feeder_in u_feeder_in (
+  kieserite_feeder_in #(.PAGES(PAGES)) u_feeder_in (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .arm           (feed_in_arm),
@@ -389,6 +417,7 @@ module kieserite (
     .count0        (pattern_count0),
     .count1        (pattern_count1),
     .count2        (pattern_count2),
+    .page          (pattern_page),
     .armed         (feed_in_armed),
     .word_valid    (feed_word_valid),
     .word_data     (feed_word_data),
@@ -399,10 +428,11 @@ module kieserite (
     .mem_req_valid (in_req_valid),
     .mem_req_addr  (in_req_addr),
     .mem_req_data  (in_req_data),
+    .mem_req_page  (in_req_page),
     .mem_grant     (in_grant)
   );
 
-  kieserite_feeder_out u_feeder_out (
+  kieserite_feeder_out #(.PAGES(PAGES)) u_feeder_out (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .arm             (feed_out_arm),
@@ -413,9 +443,13 @@ module kieserite (
     .count0          (pattern_count0),
     .count1          (pattern_count1),
     .count2          (pattern_count2),
+    .page            (pattern_page),
     .busy            (feed_out_busy),
+    .reads_pending   (egress_pending),
+    .reads_page      (egress_page),
     .mem_req_valid   (out_req_valid),
     .mem_req_addr    (out_req_addr),
+    .mem_req_page    (out_req_page),
     .mem_grant       (out_grant),
     .mem_rdata       (out_rdata),
     .mem_rdata_valid (out_rdata_valid),
@@ -441,11 +475,13 @@ module kieserite (
   logic        egress_rd_link;
   logic        egress_rd_run;
 
-  kieserite_status u_status (
+  kieserite_status #(.PAGES(PAGES)) u_status (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .done_valid         (done_valid),
     .done_slot          (done_slot),
+    .done_load_page     (kernel_load_page),
+    .done_store_page    (kernel_store_page),
     .done_ready         (done_ready),
     .request_valid      (status_req_valid),
     .request_ready      (status_req_ready),

@@ -2,7 +2,9 @@
 
 `default_nettype none
 
-module kieserite_config (
+module kieserite_config #(
+  parameter int PAGES = 1
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         test_mode,
@@ -23,6 +25,8 @@ module kieserite_config (
   output wire         queue_slot,
   output wire [3:0]   queue_ii_minus1,
   output wire [19:0]  queue_run_length,
+  output wire         queue_load_page,
+  output wire         queue_store_page,
   input  wire         queue_pop,
   input  wire         running,
   input  wire         running_slot,
@@ -33,6 +37,7 @@ module kieserite_config (
   output logic [10:0] pattern_count0,
   output logic [10:0] pattern_count1,
   output logic [10:0] pattern_count2,
+  output wire         pattern_page,
   output logic        feed_in_arm,
   input  wire         feed_in_armed,
   input  wire         feed_in_discard,
@@ -275,6 +280,63 @@ module kieserite_config (
   assign queue_slot       = queue_entry_slot[0];
   assign queue_ii_minus1  = slot_ii_minus1[queue_entry_slot[0]];
   assign queue_run_length = slot_run_length[queue_entry_slot[0]];
+
+  // Queue the pages with the slots
+  // Each entry keeps the load page (header bit 16) and the store page (bit 17) of its START, and
+  // moves with the slot entry beside it.
+  if (PAGES > 1) begin : g_pages
+    logic [1:0] entry_load_page;
+    logic [1:0] entry_store_page;
+    logic [1:0] load_page_next;
+    logic [1:0] store_page_next;
+    logic       feed_page;
+
+    always_comb begin
+      load_page_next  = entry_load_page;
+      store_page_next = entry_store_page;
+      if (queue_pop) begin
+        load_page_next  = {entry_load_page[1], entry_load_page[1]};
+        store_page_next = {entry_store_page[1], entry_store_page[1]};
+      end
+      if (push_start) begin
+        if (queue_pop ? !queue_entry_valid[1] : !queue_entry_valid[0]) begin
+          load_page_next[0]  = cmd_data[16];
+          store_page_next[0] = cmd_data[17];
+        end else begin
+          load_page_next[1]  = cmd_data[16];
+          store_page_next[1] = cmd_data[17];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_load_page  <= '0;
+        entry_store_page <= '0;
+      end else begin
+        entry_load_page  <= load_page_next;
+        entry_store_page <= store_page_next;
+      end
+    end
+
+    assign queue_load_page  = entry_load_page[0];
+    assign queue_store_page = entry_store_page[0];
+
+    // Keep the page of an accepted feeder header with the pattern
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        feed_page <= 1'b0;
+      end else if (header && (code == OP_FEED_IN || code == OP_FEED_OUT) && !header_reject) begin
+        feed_page <= cmd_data[16];
+      end
+    end
+
+    assign pattern_page = feed_page;
+  end else begin : g_pages
+    assign queue_load_page  = 1'b0;
+    assign queue_store_page = 1'b0;
+    assign pattern_page     = 1'b0;
+  end
 
   // Collect the feeder pattern
   // Both feeders copy the pattern when armed, so one set of registers serves both.

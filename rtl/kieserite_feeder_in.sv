@@ -2,7 +2,9 @@
 
 `default_nettype none
 
-module kieserite_feeder_in (
+module kieserite_feeder_in #(
+  parameter int PAGES = 1
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        arm,
@@ -13,6 +15,7 @@ module kieserite_feeder_in (
   input  wire [10:0] count0,
   input  wire [10:0] count1,
   input  wire [10:0] count2,
+  input  wire        page,
   output wire        armed,
   input  wire        word_valid,
   input  wire [31:0] word_data,
@@ -23,6 +26,7 @@ module kieserite_feeder_in (
   output wire        mem_req_valid,
   output wire [10:0] mem_req_addr,
   output wire [31:0] mem_req_data,
+  output wire        mem_req_page,
   input  wire        mem_grant
 );
 
@@ -152,6 +156,24 @@ module kieserite_feeder_in (
   assign mem_req_valid = head_valid_q;
   assign mem_req_addr = head_addr_q;
   assign mem_req_data = head_data_q;
+
+  // Hold the page with the pattern
+  // A new pattern is refused while any write is queued, so every queued write belongs to this page.
+  if (PAGES > 1) begin : g_page
+    logic page_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        page_q <= 1'b0;
+      end else if (arm) begin
+        page_q <= page;
+      end
+    end
+
+    assign mem_req_page = page_q;
+  end else begin : g_page
+    assign mem_req_page = 1'b0;
+  end
 
   assign idle = !head_valid_q && !tail_valid_q;
   assign armed = starting_q || active_q || !idle;

@@ -2,7 +2,9 @@
 
 `default_nettype none
 
-module kieserite_feeder_out (
+module kieserite_feeder_out #(
+  parameter int PAGES = 1
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        arm,
@@ -13,9 +15,13 @@ module kieserite_feeder_out (
   input  wire [10:0] count0,
   input  wire [10:0] count1,
   input  wire [10:0] count2,
+  input  wire        page,
   output wire        busy,
+  output wire        reads_pending,
+  output wire        reads_page,
   output wire        mem_req_valid,
   output wire [10:0] mem_req_addr,
+  output wire        mem_req_page,
   input  wire        mem_grant,
   input  wire [31:0] mem_rdata,
   input  wire        mem_rdata_valid,
@@ -171,6 +177,29 @@ module kieserite_feeder_out (
   assign pop = pkt_valid && pkt_ready;
 
   assign busy = starting_q || active_q || (reserved_q != 3'd0);
+
+  // Hold the page with the pattern
+  // Reads remain to be issued from the arm pulse until the last one is granted. In the cycle of the
+  // pulse the new page is still at the input.
+  if (PAGES > 1) begin : g_page
+    logic page_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        page_q <= 1'b0;
+      end else if (arm) begin
+        page_q <= page;
+      end
+    end
+
+    assign mem_req_page = page_q;
+    assign reads_pending = arm || starting_q || active_q || req_valid_q;
+    assign reads_page = arm ? page : page_q;
+  end else begin : g_page
+    assign mem_req_page = 1'b0;
+    assign reads_pending = 1'b0;
+    assign reads_page = 1'b0;
+  end
 
 endmodule
 

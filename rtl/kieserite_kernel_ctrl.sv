@@ -2,13 +2,17 @@
 
 `default_nettype none
 
-module kieserite_kernel_ctrl (
+module kieserite_kernel_ctrl #(
+  parameter int PAGES = 1
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         queue_valid,
   input  wire         queue_slot,
   input  wire [3:0]   queue_ii_minus1,
   input  wire [19:0]  queue_run_length,
+  input  wire         queue_load_page,
+  input  wire         queue_store_page,
   output wire         queue_pop,
   output wire         load_start,
   output wire         load_slot,
@@ -18,7 +22,11 @@ module kieserite_kernel_ctrl (
   output wire         done_slot,
   input  wire         done_ready,
   output wire         running,
-  output wire         running_slot
+  output wire         running_slot,
+  input  wire         egress_pending,
+  input  wire         egress_page,
+  output wire         kernel_load_page,
+  output wire         kernel_store_page
 );
 
   localparam logic [2:0] KIND_START = 3'd4;
@@ -45,7 +53,9 @@ module kieserite_kernel_ctrl (
   logic [19:0] run_length;
   logic [19:0] count;
 
-  assign queue_pop    = (state == IDLE) && queue_valid;
+  logic        take;
+
+  assign queue_pop    = (state == IDLE) && take;
   assign load_start   = queue_pop;
   assign load_slot    = queue_slot;
   assign running      = (state != IDLE);
@@ -64,7 +74,7 @@ module kieserite_kernel_ctrl (
     end else begin
       case (state)
         IDLE: begin
-          if (queue_valid) begin
+          if (take) begin
             slot       <= queue_slot;
             ii_minus1  <= queue_ii_minus1;
             run_length <= queue_run_length;
@@ -106,6 +116,33 @@ module kieserite_kernel_ctrl (
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // Take the pages of the slot
+  // A kernel waits while the egress feeder has reads to issue on its store page, so that its stores
+  // cannot overwrite a word before the feeder has read it.
+  if (PAGES > 1) begin : g_pages
+    logic load_page_q;
+    logic store_page_q;
+
+    assign take = queue_valid && !(egress_pending && egress_page == queue_store_page);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load_page_q  <= 1'b0;
+        store_page_q <= 1'b0;
+      end else if (queue_pop) begin
+        load_page_q  <= queue_load_page;
+        store_page_q <= queue_store_page;
+      end
+    end
+
+    assign kernel_load_page  = load_page_q;
+    assign kernel_store_page = store_page_q;
+  end else begin : g_pages
+    assign take              = queue_valid;
+    assign kernel_load_page  = 1'b0;
+    assign kernel_store_page = 1'b0;
   end
 
   // Issue the START and STOP beats

@@ -3,18 +3,23 @@
 `default_nettype none
 
 module kieserite_memory #(
+  parameter  int PAGES = 1,
   localparam int SLOT_WIDTH = 31
 ) (
   input  wire                    clk,
   input  wire                    rst_n,
   input  wire [6*SLOT_WIDTH-1:0] tile_req,
+  input  wire                    load_page,
+  input  wire                    store_page,
   output wire [95:0]             tile_rsp,
   input  wire                    in_req_valid,
   input  wire [10:0]             in_req_addr,
   input  wire [31:0]             in_req_data,
+  input  wire                    in_req_page,
   output wire                    in_grant,
   input  wire                    out_req_valid,
   input  wire [10:0]             out_req_addr,
+  input  wire                    out_req_page,
   output wire                    out_grant,
   output wire [31:0]             out_rdata,
   output wire                    out_rdata_valid,
@@ -128,16 +133,82 @@ module kieserite_memory #(
     end
   end
 
+  // Find the page of each request
+  // A tile write goes to the kernel's store page and a tile read to its load page. All page bits
+  // come from registers that hold still while requests are in flight, so the page adds no depth to
+  // the crossbar.
+  logic [REQUESTERS-1:0] req_page;
+
+  if (PAGES > 1) begin : g_request_page
+    always_comb begin
+      for (int k = 0; k < TILES; k++) begin
+        req_page[k] = req_write[k] ? store_page : load_page;
+      end
+      req_page[INGRESS] = in_req_page;
+      req_page[EGRESS] = out_req_page;
+    end
+  end else begin : g_request_page
+    assign req_page = '0;
+  end
+
+  // Enable only the SRAM of the granted request
+  // Both SRAMs of a bank share the crossbar port, so they differ in the enable alone.
+  logic [BANKS-1:0] sram_enable [PAGES];
+
+  if (PAGES > 1) begin : g_sram_enable
+    always_comb begin
+      for (int b = 0; b < BANKS; b++) begin
+        sram_enable[0][b] = |(grant[b] & ~req_page);
+        sram_enable[1][b] = |(grant[b] & req_page);
+      end
+    end
+  end else begin : g_sram_enable
+    assign sram_enable[0] = bank_enable;
+  end
+
+  logic [31:0] page1_rdata [BANKS];
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     kieserite_sram u_sram (
       .clk    (clk),
-      .enable (bank_enable[b]),
+      .enable (sram_enable[0][b]),
       .write  (bank_write[b]),
       .addr   (bank_addr[b]),
       .wdata  (bank_wdata[b]),
       .wmask  (bank_wmask[b]),
       .rdata  (bank_rdata[b])
     );
+
+    if (PAGES > 1) begin : g_page1
+      kieserite_sram u_sram (
+        .clk    (clk),
+        .enable (sram_enable[1][b]),
+        .write  (bank_write[b]),
+        .addr   (bank_addr[b]),
+        .wdata  (bank_wdata[b]),
+        .wmask  (bank_wmask[b]),
+        .rdata  (page1_rdata[b])
+      );
+    end
+  end
+
+  // Check the enables against the decoded requests
+  logic [BANKS-1:0] sram_addressed [PAGES];
+
+  always_comb begin
+    for (int p = 0; p < PAGES; p++) begin
+      sram_addressed[p] = '0;
+      for (int r = 0; r < REQUESTERS; r++) begin
+        if (req_valid[r] && granted[r] && req_page[r] == 1'(p)) begin
+          sram_addressed[p][req_bank[r]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PAGES; p++) begin : g_enable_check
+    assert property (@(posedge clk) disable iff (!rst_n) (sram_enable[p] & ~sram_addressed[p]) == '0);
+    assert property (@(posedge clk) disable iff (!rst_n) (sram_addressed[p] & ~sram_enable[p]) == '0);
   end
 
   // Capture the bank outputs
@@ -152,6 +223,22 @@ module kieserite_memory #(
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         read_q[b] <= bank_rdata[b];
+      end
+    end
+  end
+
+  logic [31:0] read_page1_q [BANKS];
+
+  if (PAGES > 1) begin : g_page1_read
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int b = 0; b < BANKS; b++) begin
+          read_page1_q[b] <= '0;
+        end
+      end else begin
+        for (int b = 0; b < BANKS; b++) begin
+          read_page1_q[b] <= page1_rdata[b];
+        end
       end
     end
   end
@@ -200,31 +287,85 @@ module kieserite_memory #(
     end
   end
 
+  // Track the page of each served read
+  logic [TILES-1:0] load_page_q1;
+  logic [TILES-1:0] load_page_q2;
+  logic             egress_page_q1;
+  logic             egress_page_q2;
+
+  if (PAGES > 1) begin : g_page_track
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load_page_q1 <= '0;
+        load_page_q2 <= '0;
+        egress_page_q1 <= 1'b0;
+        egress_page_q2 <= 1'b0;
+      end else begin
+        load_page_q1 <= req_page[TILES-1:0];
+        load_page_q2 <= load_page_q1;
+        egress_page_q1 <= req_page[EGRESS];
+        egress_page_q2 <= egress_page_q1;
+      end
+    end
+  end
+
   // Select the return data
   // A load that was dropped or never sent returns zero.
   logic [15:0] return_q [TILES];
   logic [31:0] egress_data_q;
   logic        egress_valid_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < TILES; k++) begin
-        return_q[k] <= '0;
-      end
-      egress_data_q <= '0;
-      egress_valid_q <= 1'b0;
-    end else begin
-      for (int k = 0; k < TILES; k++) begin
-        if (!load_q2[k]) begin
+  if (PAGES > 1) begin : g_return
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < TILES; k++) begin
           return_q[k] <= '0;
-        end else if (half_q2[k]) begin
-          return_q[k] <= read_q[load_bank_q2[k]][31:16];
-        end else begin
-          return_q[k] <= read_q[load_bank_q2[k]][15:0];
         end
+        egress_data_q <= '0;
+        egress_valid_q <= 1'b0;
+      end else begin
+        for (int k = 0; k < TILES; k++) begin
+          if (!load_q2[k]) begin
+            return_q[k] <= '0;
+          end else if (load_page_q2[k] && half_q2[k]) begin
+            return_q[k] <= read_page1_q[load_bank_q2[k]][31:16];
+          end else if (load_page_q2[k]) begin
+            return_q[k] <= read_page1_q[load_bank_q2[k]][15:0];
+          end else if (half_q2[k]) begin
+            return_q[k] <= read_q[load_bank_q2[k]][31:16];
+          end else begin
+            return_q[k] <= read_q[load_bank_q2[k]][15:0];
+          end
+        end
+        if (egress_page_q2) begin
+          egress_data_q <= read_page1_q[egress_bank_q2];
+        end else begin
+          egress_data_q <= read_q[egress_bank_q2];
+        end
+        egress_valid_q <= egress_q2;
       end
-      egress_data_q <= read_q[egress_bank_q2];
-      egress_valid_q <= egress_q2;
+    end
+  end else begin : g_return
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < TILES; k++) begin
+          return_q[k] <= '0;
+        end
+        egress_data_q <= '0;
+        egress_valid_q <= 1'b0;
+      end else begin
+        for (int k = 0; k < TILES; k++) begin
+          if (!load_q2[k]) begin
+            return_q[k] <= '0;
+          end else if (half_q2[k]) begin
+            return_q[k] <= read_q[load_bank_q2[k]][31:16];
+          end else begin
+            return_q[k] <= read_q[load_bank_q2[k]][15:0];
+          end
+        end
+        egress_data_q <= read_q[egress_bank_q2];
+        egress_valid_q <= egress_q2;
+      end
     end
   end
 

@@ -2,11 +2,15 @@
 
 `default_nettype none
 
-module kieserite_status (
+module kieserite_status #(
+  parameter int PAGES = 1
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         done_valid,
   input  wire         done_slot,
+  input  wire         done_load_page,
+  input  wire         done_store_page,
   output wire         done_ready,
   input  wire         request_valid,
   output wire         request_ready,
@@ -73,11 +77,33 @@ module kieserite_status (
     end
   end
 
+  // Keep the pages of the completed kernel
+  // An answer to STATUS_REQ reports page 0 for both.
+  logic [1:0] pages;
+
+  if (PAGES > 1) begin : g_pages
+    logic [1:0] pages_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pages_q <= '0;
+      end else if (take_done) begin
+        pages_q <= {done_store_page, done_load_page};
+      end else if (take_request) begin
+        pages_q <= '0;
+      end
+    end
+
+    assign pages = pages_q;
+  end else begin : g_pages
+    assign pages = '0;
+  end
+
   // Send the three words
   // Flags and counters are read as each word leaves, so the packet reports the latest values.
   always_comb begin
     case (word_index)
-      2'd0: pkt_data = {4'hA, 3'b0, slot, number, 7'b0, answer, 8'b0};
+      2'd0: pkt_data = {4'hA, 1'b0, pages, slot, number, 7'b0, answer, 8'b0};
       2'd1: pkt_data = {drop_count, 5'b0, clash_tile, 2'b0, clash, not_loaded_flag, feeder_busy_flag, slot_busy_flag,
                         bad_command_flag, framing_flag, 1'b0, conflict_requester, conflict_bank, conflict};
       default: pkt_data = {discard_count, feeder_wait_count};

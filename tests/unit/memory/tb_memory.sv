@@ -3,7 +3,9 @@
 `timescale 1ns/1ps
 `default_nettype none
 
-module tb_memory;
+module tb_memory #(
+  parameter int PAGES = 1
+);
 
   // Generate the clock
   logic clk = 1'b0;
@@ -15,6 +17,12 @@ module tb_memory;
   localparam int SLOT_WIDTH = 31;
 
   logic [6*SLOT_WIDTH-1:0] tile_req = '0;
+  logic                    load_page = 1'b0;
+  logic                    store_page = 1'b0;
+  logic                    in_page = 1'b0;
+  logic                    out_page = 1'b0;
+  wire                     in_req_page;
+  wire                     out_req_page;
   wire  [95:0]             tile_rsp;
   logic                    clear = 1'b0;
   wire                     conflict;
@@ -52,17 +60,21 @@ module tb_memory;
   wire          pkt_last;
   logic         pkt_ready = 1'b0;
 
-  kieserite_memory u_memory (
+  kieserite_memory #(.PAGES(PAGES)) u_memory (
     .clk                (clk),
     .rst_n              (rst_n),
     .tile_req           (tile_req),
+    .load_page          (load_page),
+    .store_page         (store_page),
     .tile_rsp           (tile_rsp),
     .in_req_valid       (in_req_valid),
     .in_req_addr        (in_req_addr),
     .in_req_data        (in_req_data),
+    .in_req_page        (in_req_page),
     .in_grant           (in_grant),
     .out_req_valid      (out_req_valid),
     .out_req_addr       (out_req_addr),
+    .out_req_page       (out_req_page),
     .out_grant          (out_grant),
     .out_rdata          (out_rdata),
     .out_rdata_valid    (out_rdata_valid),
@@ -76,7 +88,7 @@ module tb_memory;
     .drop_count         (drop_count)
   );
 
-  kieserite_feeder_in u_feeder_in (
+  kieserite_feeder_in #(.PAGES(PAGES)) u_feeder_in (
     .clk           (clk),
     .rst_n         (rst_n),
     .arm           (in_arm),
@@ -87,6 +99,7 @@ module tb_memory;
     .count0        (in_pattern[4]),
     .count1        (in_pattern[5]),
     .count2        (in_pattern[6]),
+    .page          (in_page),
     .armed         (in_armed),
     .word_valid    (word_valid),
     .word_data     (word_data),
@@ -97,10 +110,11 @@ module tb_memory;
     .mem_req_valid (in_req_valid),
     .mem_req_addr  (in_req_addr),
     .mem_req_data  (in_req_data),
+    .mem_req_page  (in_req_page),
     .mem_grant     (in_grant)
   );
 
-  kieserite_feeder_out u_feeder_out (
+  kieserite_feeder_out #(.PAGES(PAGES)) u_feeder_out (
     .clk             (clk),
     .rst_n           (rst_n),
     .arm             (out_arm),
@@ -111,9 +125,13 @@ module tb_memory;
     .count0          (out_pattern[4]),
     .count1          (out_pattern[5]),
     .count2          (out_pattern[6]),
+    .page            (out_page),
     .busy            (out_busy),
+    .reads_pending   (),
+    .reads_page      (),
     .mem_req_valid   (out_req_valid),
     .mem_req_addr    (out_req_addr),
+    .mem_req_page    (out_req_page),
     .mem_grant       (out_grant),
     .mem_rdata       (out_rdata),
     .mem_rdata_valid (out_rdata_valid),
@@ -175,7 +193,10 @@ module tb_memory;
   endfunction
 
   // Hold the reference state
-  logic [31:0]           ref_mem [2048];
+  logic [31:0]           ref_mem [2][2048];
+  bit                    model_in_page = 1'b0;
+  bit                    model_out_page = 1'b0;
+  bit [7:0]              expect_enable [2];
   logic [SLOT_WIDTH-1:0] crossbar_slot [6];
   logic [15:0]           expect_rsp [8][6];
   logic                  expect_out_valid [8];
@@ -212,12 +233,26 @@ module tb_memory;
     end
   end
 
+  // Read the enable pin of every SRAM
+  logic [7:0] sram_enable [2];
+
+  for (genvar b = 0; b < 8; b++) begin : g_enable
+    assign sram_enable[0][b] = u_memory.g_bank[b].u_sram.u_macro.A_MEN;
+
+    if (PAGES > 1) begin : g_page1
+      assign sram_enable[1][b] = u_memory.g_bank[b].g_page1.u_sram.u_macro.A_MEN;
+    end else begin : g_page1
+      assign sram_enable[1][b] = 1'b0;
+    end
+  end
+
   // Check every cycle against the reference at mid-cycle
   always @(negedge clk) begin
     if (rst_n) begin
       int slot;
       bit [7:0] valid;
       int bank [8];
+      bit page [8];
       bit [7:0] winner;
       bit [7:0] bank_taken;
       bit first;
@@ -257,16 +292,27 @@ module tb_memory;
       bank[6] = in_req_addr[2:0];
       valid[7] = out_req_valid;
       bank[7] = out_req_addr[2:0];
+      for (int k = 0; k < 6; k++) begin
+        page[k] = crossbar_slot[k][28] ? store_page : load_page;
+      end
+      page[6] = model_in_page;
+      page[7] = model_out_page;
       bank_taken = '0;
       winner = '0;
+      expect_enable[0] = '0;
+      expect_enable[1] = '0;
       for (int r = 0; r < 8; r++) begin
         if (valid[r] && !bank_taken[bank[r]]) begin
           winner[r] = 1'b1;
           bank_taken[bank[r]] = 1'b1;
+          expect_enable[page[r]][bank[r]] = 1'b1;
         end
       end
       check(in_grant === winner[6], $sformatf("ingress grant %b, expected %b", in_grant, winner[6]));
       check(out_grant === winner[7], $sformatf("egress grant %b, expected %b", out_grant, winner[7]));
+      check(in_req_page === model_in_page && out_req_page === model_out_page, "feeder request pages");
+      check(sram_enable[0] === expect_enable[0], $sformatf("page 0 enables %b, expected %b", sram_enable[0], expect_enable[0]));
+      check(sram_enable[1] === expect_enable[1], $sformatf("page 1 enables %b, expected %b", sram_enable[1], expect_enable[1]));
 
       // apply the served accesses
       for (int k = 0; k < 6; k++) begin
@@ -275,12 +321,13 @@ module tb_memory;
           word = crossbar_slot[k][27:17];
           if (crossbar_slot[k][28]) begin
             if (crossbar_slot[k][16]) begin
-              ref_mem[word][31:16] = crossbar_slot[k][15:0];
+              ref_mem[page[k]][word][31:16] = crossbar_slot[k][15:0];
             end else begin
-              ref_mem[word][15:0] = crossbar_slot[k][15:0];
+              ref_mem[page[k]][word][15:0] = crossbar_slot[k][15:0];
             end
           end else begin
-            expect_rsp[(cycle + 3) % 8][k] = crossbar_slot[k][16] ? ref_mem[word][31:16] : ref_mem[word][15:0];
+            expect_rsp[(cycle + 3) % 8][k] = crossbar_slot[k][16] ? ref_mem[page[k]][word][31:16]
+                                                                  : ref_mem[page[k]][word][15:0];
           end
         end
       end
@@ -292,7 +339,7 @@ module tb_memory;
           check({in_req_addr, in_req_data} === entry,
                 $sformatf("ingress write %h:%h, expected %h:%h", in_req_addr, in_req_data, entry[42:32], entry[31:0]));
         end
-        ref_mem[in_req_addr] = in_req_data;
+        ref_mem[page[6]][in_req_addr] = in_req_data;
         ingress_writes++;
       end
       if (winner[7]) begin
@@ -303,8 +350,8 @@ module tb_memory;
           check(int'(out_req_addr) == address, $sformatf("egress read of %h, expected %h", out_req_addr, address));
         end
         expect_out_valid[(cycle + 3) % 8] = 1'b1;
-        expect_out_data[(cycle + 3) % 8] = ref_mem[out_req_addr];
-        expect_pkt.push_back(ref_mem[out_req_addr]);
+        expect_out_data[(cycle + 3) % 8] = ref_mem[page[7]][out_req_addr];
+        expect_pkt.push_back(ref_mem[page[7]][out_req_addr]);
       end
 
       // update the conflict record and the wait counter
@@ -342,6 +389,14 @@ module tb_memory;
       waits = int'((valid[6] && !winner[6]) || (valid[7] && !winner[7]));
       feeder_waits += waits;
       model_wait = (model_wait + waits > 65535) ? 65535 : model_wait + waits;
+
+      // take the feeder pages armed in this cycle
+      if (in_arm) begin
+        model_in_page = in_page;
+      end
+      if (out_arm) begin
+        model_out_page = out_page;
+      end
 
       // move the presented tile requests into the crossbar
       for (int k = 0; k < 6; k++) begin
@@ -580,6 +635,66 @@ module tb_memory;
     check(ingress_writes == 2048, $sformatf("%0d ingress writes", ingress_writes));
     check(!in_armed && discards == 0, "ingress feeder disarmed without discards");
 
+    if (PAGES > 1) begin
+      $display("tb_memory: fill page 1 with other values");
+      in_page = 1'b1;
+      pattern = '{0, 1, 0, 0, 2047, 0, 0};
+      arm_ingress(pattern);
+      tick();
+      words.delete();
+      for (int w = 0; w < 2048; w++) begin
+        words.push_back(~fill_value(w));
+      end
+      send_packet(words);
+      wait_ingress_idle();
+      in_page = 1'b0;
+      check(ingress_writes == 4096, $sformatf("%0d ingress writes", ingress_writes));
+
+      $display("tb_memory: loads follow the load page and stores the store page");
+      load_page = 1'b1;
+      load_exact(2, 12'h0A5, ~fill_half(12'h0A5));
+      store_page = 1'b1;
+      issue(3, 1'b1, 12'h0A5, 16'h1EAF);
+      tick();
+      load_exact(2, 12'h0A5, 16'h1EAF);
+      load_page = 1'b0;
+      load_exact(2, 12'h0A5, fill_half(12'h0A5));
+      issue(3, 1'b1, 12'h0A7, 16'h0C0A);
+      tick();
+      load_exact(4, 12'h0A7, fill_half(12'h0A7));
+      load_page = 1'b1;
+      load_exact(4, 12'h0A7, 16'h0C0A);
+      load_page = 1'b0;
+      store_page = 1'b0;
+
+      $display("tb_memory: one bank on both pages in one cycle");
+      store_page = 1'b1;
+      issue(1, 1'b0, 12'h016, 0);
+      issue(2, 1'b1, 12'h116, 16'h2B2B);
+      tick();
+      tick(4);
+      check(tile_rsp[16 +: 16] === fill_half(12'h016), "tile 1 reads page 0 of bank 3");
+      check(conflict && conflict_bank == 3'd3 && conflict_requester == 3'd2, "store to page 1 of bank 3 dropped");
+      store_page = 1'b0;
+      load_page = 1'b1;
+      load_exact(0, 12'h116, ~fill_half(12'h116));
+      load_page = 1'b0;
+      clear_next = 1'b1;
+      tick(2);
+
+      $display("tb_memory: egress reads page 1 beside tile loads of page 0");
+      out_page = 1'b1;
+      pattern = '{11'h0A0, 1, 0, 0, 15, 0, 0};
+      arm_egress(pattern);
+      tick();
+      for (int i = 0; i < 30; i++) begin
+        issue(5, 1'b0, 12'h300 + 2 * i, 0);
+        tick();
+      end
+      wait_egress_done();
+      out_page = 1'b0;
+    end
+
     $display("tb_memory: exact load timing on every tile");
     for (int k = 0; k < 6; k++) begin
       load_exact(k, 12'h123 + 37 * k, fill_half(12'h123 + 37 * k));
@@ -770,11 +885,13 @@ module tb_memory;
     saved_drops = tile_drops;
     for (int round = 0; round < 6; round++) begin
       random_pattern(pattern);
+      in_page = (PAGES > 1) && 1'($urandom_range(1));
       arm_ingress(pattern);
       tick();
       random_words($urandom_range(1, 120), words);
       send_packet(words);
       random_pattern(pattern);
+      out_page = (PAGES > 1) && 1'($urandom_range(1));
       arm_egress(pattern);
       tick();
       ready_percent = $urandom_range(10, 100);
@@ -789,6 +906,10 @@ module tb_memory;
         if ($urandom_range(99) < 2) begin
           clear_next = 1'b1;
         end
+        if (PAGES > 1 && $urandom_range(99) < 5) begin
+          load_page = 1'($urandom_range(1));
+          store_page = 1'($urandom_range(1));
+        end
         tick();
       end
       wait_ingress_idle();
@@ -796,6 +917,8 @@ module tb_memory;
       wait_egress_done();
       tick(6);
     end
+    load_page = 1'b0;
+    store_page = 1'b0;
     check(tile_drops > saved_drops, "random traffic produced conflicts");
     check(clashes > 0, "random traffic carried clash bits");
 

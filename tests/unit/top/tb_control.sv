@@ -109,6 +109,8 @@ module tb_control;
     .queue_slot        (queue_slot),
     .queue_ii_minus1   (queue_ii_minus1),
     .queue_run_length  (queue_run_length),
+    .queue_load_page   (),
+    .queue_store_page  (),
     .queue_pop         (queue_pop),
     .running           (running),
     .running_slot      (running_slot),
@@ -119,6 +121,7 @@ module tb_control;
     .pattern_count0    (pattern[4]),
     .pattern_count1    (pattern[5]),
     .pattern_count2    (pattern[6]),
+    .pattern_page      (),
     .feed_in_arm       (feed_in_arm),
     .feed_in_armed     (feed_in_armed),
     .feed_in_discard   (feed_in_discard),
@@ -158,6 +161,7 @@ module tb_control;
     .count0        (pattern[4]),
     .count1        (pattern[5]),
     .count2        (pattern[6]),
+    .page          (1'b0),
     .armed         (feed_in_armed),
     .word_valid    (feed_word_valid),
     .word_data     (feed_word_data),
@@ -168,6 +172,7 @@ module tb_control;
     .mem_req_valid (in_req_valid),
     .mem_req_addr  (in_req_addr),
     .mem_req_data  (in_req_data),
+    .mem_req_page  (),
     .mem_grant     (1'b1)
   );
 
@@ -211,22 +216,28 @@ module tb_control;
   );
 
   kieserite_kernel_ctrl u_kernel_ctrl (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .queue_valid      (queue_valid),
-    .queue_slot       (queue_slot),
-    .queue_ii_minus1  (queue_ii_minus1),
-    .queue_run_length (queue_run_length),
-    .queue_pop        (queue_pop),
-    .load_start       (load_start),
-    .load_slot        (load_slot),
-    .load_done        (load_done),
-    .beat             (kernel_beat),
-    .done_valid       (done_valid),
-    .done_slot        (done_slot),
-    .done_ready       (done_ready),
-    .running          (running),
-    .running_slot     (running_slot)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .queue_valid       (queue_valid),
+    .queue_slot        (queue_slot),
+    .queue_ii_minus1   (queue_ii_minus1),
+    .queue_run_length  (queue_run_length),
+    .queue_load_page   (1'b0),
+    .queue_store_page  (1'b0),
+    .queue_pop         (queue_pop),
+    .load_start        (load_start),
+    .load_slot         (load_slot),
+    .load_done         (load_done),
+    .beat              (kernel_beat),
+    .done_valid        (done_valid),
+    .done_slot         (done_slot),
+    .done_ready        (done_ready),
+    .running           (running),
+    .running_slot      (running_slot),
+    .egress_pending    (1'b0),
+    .egress_page       (1'b0),
+    .kernel_load_page  (),
+    .kernel_store_page ()
   );
 
   logic        clash = 1'b0;
@@ -244,6 +255,8 @@ module tb_control;
     .rst_n              (rst_n),
     .done_valid         (done_valid),
     .done_slot          (done_slot),
+    .done_load_page     (1'b0),
+    .done_store_page    (1'b0),
     .done_ready         (done_ready),
     .request_valid      (status_req_valid),
     .request_ready      (status_req_ready),
