@@ -30,7 +30,7 @@ synth: synth-tile synth-top
 
 synth-tile: $(BUILD)/$(TILE)/synth.v
 
-synth-top: $(BUILD)/$(TOP)/synth.v
+synth-top: $(TOP_SYNTH_DIR)/synth.v
 
 # Content keys
 # A key is rewritten only when the hash of its inputs changes, so the stage behind it runs again
@@ -54,11 +54,11 @@ $(BUILD)/$(TILE)/synth.v: $(BUILD)/$(TILE)/synth.key
 # Top synthesis, with the tile as a black box
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(SYNTHESIS_SCRIPTS) $(TOP_LIBS) $(TOP_LEFS)
 
-$(BUILD)/$(TOP)/synth.key: FORCE
-	$(call content_key,$(TOP_SYNTH_INPUTS),$(synthesis_version) $(TOP) $(TOP_RTL) $(TOP_BLACKBOXES) $(TOP_RESETS) $(DONT_USE_CELLS) $(SYNTHESIS_SETUP_MARGIN))
+$(TOP_SYNTH_DIR)/synth.key: FORCE
+	$(call content_key,$(TOP_SYNTH_INPUTS),$(synthesis_version) $(TOP) $(TOP_RTL) $(TOP_BLACKBOXES) $(TOP_RESETS) $(DONT_USE_CELLS) $(SYNTHESIS_SETUP_MARGIN) $(TOP_DEFINES))
 
-$(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.key
-	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP_BLACKBOXES),$(TOP_RESETS),$(@D))
+$(TOP_SYNTH_DIR)/synth.v: $(TOP_SYNTH_DIR)/synth.key
+	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP_BLACKBOXES),$(TOP_RESETS),$(@D),$(TOP_DEFINES))
 
 # Layout
 # Each stage reads the database of the stage before it and writes its own, with a DEF beside it.
@@ -66,7 +66,7 @@ $(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.key
 # a change of content.
 # Synthesis serves every variant of a module, and each level lays out in its own folder.
 TILE_SYNTH := $(BUILD)/$(TILE)/synth.v
-TOP_SYNTH := $(BUILD)/$(TOP)/synth.v
+TOP_SYNTH := $(TOP_SYNTH_DIR)/synth.v
 TILE_DIR := $(BUILD)/$(TILE_LEVEL)
 TOP_DIR := $(BUILD)/$(TOP_LEVEL)
 LAYOUT_SCRIPTS := flow/common.tcl flow/timing.tcl flow/spare_cells.tcl flow/reset_tree.tcl /opt/signoff/sdc.tcl
@@ -176,7 +176,11 @@ finish-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 picture-top: $(TOP_DIR)/final.png
 layout-top: finish-top picture-top
 
-layout: layout-tile layout-top
+# A derivative on release 1.4's tile lays out its top alone, and leaves the tile's views, checks and
+# sign-off to release 1.4's design.
+TILE_SHARED := $(if $(VARIANT),$(filter $(TILE),$(TILE_LEVEL)))
+
+layout: $(if $(TILE_SHARED),,layout-tile) layout-top
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(TILE_DIR) $(TOP_DIR)
@@ -195,16 +199,38 @@ CHECKS_DIR := $(BUILD)/checks
 .PHONY: ci check-model check-units check-function check-early check-floorplan check-flow check-spares check-scan
 .PHONY: equiv equiv-tile equiv-top
 
-ci: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow check-spares equiv \
-  equiv-release check-scan check-release-1-4 ci-derivative
+# The three designs run side by side once synthesis is done: the low-profile derivative from its
+# own tile, and the 16 KB derivative once release 1.4's tile has its views.
+ci: synth
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(MAKE) ci-h900 > $(CHECKS_DIR)/ci_h900.log 2>&1 & low_profile=$$!; \
+	$(MAKE) views-tile || status=1; \
+	$(MAKE) ci-16k > $(CHECKS_DIR)/ci_16k.log 2>&1 & pages=$$!; \
+	$(MAKE) ci-base || status=1; \
+	wait $$low_profile || { echo "ci: the low-profile derivative failed"; status=1; }; \
+	wait $$pages || { echo "ci: the 16 KB derivative failed"; status=1; }; \
+	echo "ci: low-profile derivative"; cat $(CHECKS_DIR)/ci_h900.log; \
+	echo "ci: 16 KB derivative"; cat $(CHECKS_DIR)/ci_16k.log; \
+	exit $$status
 
-# The low-profile derivative: the tile through its views and the top through placement, with
-# sign-off's early checks and the floorplan check on both placed levels
-.PHONY: ci-derivative
+.PHONY: ci-base ci-h900 ci-16k
 
-ci-derivative:
-	$(foreach variant,$(VARIANTS),$(MAKE) VARIANT=$(variant) views-tile && \
-	  $(MAKE) VARIANT=$(variant) FLOORPLAN_STAGE=4_place check-early check-floorplan &&) true
+ci-base: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow check-spares equiv \
+  equiv-release check-scan check-release-1-4
+
+# The low-profile derivative through routing, held to release 1.5's routed levels, with sign-off's
+# early checks and the floorplan check on both placed levels
+ci-h900:
+	$(MAKE) VARIANT=h900 finish-tile finish-top
+	$(MAKE) check-release-1-5
+	$(MAKE) VARIANT=h900 FLOORPLAN_STAGE=4_place check-early check-floorplan
+
+# The 16 KB derivative's function checks, and its top through placement with sign-off's early
+# checks and the floorplan check
+ci-16k:
+	$(MAKE) VARIANT=16k check-function
+	$(MAKE) VARIANT=16k FLOORPLAN_STAGE=4_place check-early check-floorplan
 
 check-model:
 	python3 model/test_model.py
@@ -218,8 +244,8 @@ check-units:
 	$(MAKE) -C tests/unit/memory_count sim
 
 check-function:
-	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants --out $(CHECKS_DIR)/function/$(TILE) -j $(THREADS)
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/function/$(TOP) -j $(THREADS)
+	$(if $(TILE_SHARED),,$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants --out $(CHECKS_DIR)/function/$(TILE) -j $(THREADS))
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/function/$(TOP_LEVEL) -j $(THREADS)
 
 # Sign-off's function checks of the patched RTL and bench of the ECO
 .PHONY: check-function-eco
@@ -228,14 +254,14 @@ check-function-eco: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(CHECKS_DIR)/function/$(TOP)_eco -j $(THREADS)
 
 check-early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
-	$(SIGNOFF) run signoff/$(TILE_LEVEL).toml --early $(TILE_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TILE_LEVEL) -j $(THREADS)
+	$(if $(TILE_SHARED),,$(SIGNOFF) run signoff/$(TILE_LEVEL).toml --early $(TILE_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TILE_LEVEL) -j $(THREADS))
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --early $(TOP_DIR)/4_place.def --out $(CHECKS_DIR)/early/$(TOP_LEVEL) -j $(THREADS)
 
 # The outline goals come from each level's limits.
 FLOORPLAN_STAGE ?= 7_eco
 
 check-floorplan: $(TILE_DIR)/$(FLOORPLAN_STAGE).odb $(TOP_DIR)/$(FLOORPLAN_STAGE).odb
-	python3 scripts/check_floorplan.py tile $(TILE_DIR)/$(FLOORPLAN_STAGE).def --limits signoff/$(TILE_LEVEL).limits.toml
+	$(if $(TILE_SHARED),,python3 scripts/check_floorplan.py tile $(TILE_DIR)/$(FLOORPLAN_STAGE).def --limits signoff/$(TILE_LEVEL).limits.toml)
 	python3 scripts/check_floorplan.py top $(TOP_DIR)/$(FLOORPLAN_STAGE).def --tile-lef $(TILE_DIR)/$(TILE).lef \
 	  --limits signoff/$(TOP_LEVEL).limits.toml
 
@@ -252,29 +278,30 @@ SPARE_CHECK_$(TOP)_h900 = --max-distance $(SPARE_REACH_UM) \
   --list-ties-east-of-blocks 'holds an unused east input of tile 5 at a constant, which no change of function reaches'
 
 check-spares: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
-	python3 scripts/spare_cells.py $(TILE_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --min-groups $(SPARE_GROUPS_$(TILE_LEVEL)) \
-	  $(SPARE_CHECK_$(TILE_LEVEL))
+	$(if $(TILE_SHARED),,python3 scripts/spare_cells.py $(TILE_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  --min-groups $(SPARE_GROUPS_$(TILE_LEVEL)) $(SPARE_CHECK_$(TILE_LEVEL)))
 	python3 scripts/spare_cells.py $(TOP_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LEF) \
 	  --lef $(TILE_DIR)/$(TILE).lef --min-groups $(SPARE_GROUPS_$(TOP_LEVEL)) $(SPARE_CHECK_$(TOP_LEVEL))
 
 check-flow: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
-	python3 scripts/check_flow.py $(TILE_LEVEL) $(TILE_DIR)/reports
+	$(if $(TILE_SHARED),,python3 scripts/check_flow.py $(TILE_LEVEL) $(TILE_DIR)/reports)
 	python3 scripts/check_flow.py $(TOP_LEVEL) $(TOP_DIR)/reports
 
 # Scan shift through every chain, the tile's alone and the top's with all six tiles
 check-scan: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
-	python3 scripts/scan_shift/scan_shift.py --netlist $(TILE_DIR)/final.v --chains $(TILE_DIR)/scan_chains.json \
-	  --expect 0,1,2,3 --build $(CHECKS_DIR)/scan/$(TILE_LEVEL)
+	$(if $(TILE_SHARED),,python3 scripts/scan_shift/scan_shift.py --netlist $(TILE_DIR)/final.v --chains $(TILE_DIR)/scan_chains.json \
+	  --expect 0,1,2,3 --build $(CHECKS_DIR)/scan/$(TILE_LEVEL))
 	python3 scripts/scan_shift/scan_shift.py --netlist $(TOP_DIR)/final.v --chains $(TOP_DIR)/scan_chains.json \
 	  --macro-netlist $(TILE_DIR)/final.v --tile-chains $(TILE_DIR)/scan_chains.json \
 	  --expect 0,1,2,3,4,5,6 --build $(CHECKS_DIR)/scan/$(TOP_LEVEL)
 
 # Equivalence of the last netlist of the flow with the RTL
-equiv: equiv-tile equiv-top
+equiv: $(if $(TILE_SHARED),,equiv-tile) equiv-top
 
 equiv-tile: $(TILE_DIR)/final.odb
 	$(call prove_equivalence,$(TILE),$(TILE_RTL),$(TILE_DIR)/final.v,$(TILE_LIBS),$(TILE_BLACKBOXES),$(BUILD)/equiv/$(TILE_LEVEL),$(dir $(TILE_SYNTH))stages)
 
+equiv-top: EQUIVALENCE_DEFINES = $(TOP_DEFINES)
 equiv-top: $(TOP_DIR)/final.odb
 	$(call prove_equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/$(TOP_LEVEL),$(dir $(TOP_SYNTH))stages)
 
@@ -299,35 +326,49 @@ equiv-release: $(RELEASE_1_3_DIR)/applied $(TILE_DIR)/final.odb $(TOP_DIR)/final
 	$(call prove_equivalence,$(TOP),$(TOP_RTL:rtl/%=$(RELEASE_1_3_DIR)/rtl/%),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/release_1_3/$(TOP))
 
 # Sign-off
-# Both levels from their sources to GDS and their hand-off views, then the sign-off command on the
-# tile and the top with the release bars, and the project's own checks on each. The antenna deck
-# runs beside the sign-off runs, since it takes longest. Each step runs even when an earlier one
-# fails; the target fails at the end.
+# Each design's levels from their sources to GDS and their hand-off views, then the sign-off command
+# on each level with the release bars, and the project's own checks on each. The antenna deck runs
+# beside the sign-off runs, since it takes longest. Release 1.4's tile is laid out first, because
+# the 16 KB top reads it. Each step runs even when an earlier one fails; the target fails at the end.
 .PHONY: signoff signoff-design pictures
 SIGNOFF_FLAGS ?= --release
 
 signoff: synth
 	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(TILE_SIGNOFF_MARK)
 	@status=0; pids=; \
-	for variant in $(VARIANTS); do \
-	  $(MAKE) signoff-design VARIANT=$$variant > $(CHECKS_DIR)/signoff_$$variant.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	$(MAKE) signoff-design || status=1; \
+	$(MAKE) signoff-design VARIANT=h900 > $(CHECKS_DIR)/signoff_h900.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) layout-tile handoff-tile || status=1; \
+	{ $(MAKE) VARIANT=16k layout handoff && $(MAKE) wait-tile-signoff && $(MAKE) VARIANT=16k signoff-design; } \
+	  > $(CHECKS_DIR)/signoff_16k.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) signoff-design TILE_SIGNOFF_DONE=$(TILE_SIGNOFF_MARK) || status=1; \
 	$(MAKE) check-release-1-4 || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(MAKE) check-release-1-5 || status=1; \
 	for variant in $(VARIANTS); do echo "signoff: design $$variant"; cat $(CHECKS_DIR)/signoff_$$variant.log; done; \
 	exit $$status
+
+# The 16 KB top's levels check reads the sign-off report of release 1.4's tile, so its sign-off
+# waits until that run has written it.
+TILE_SIGNOFF_MARK := $(CHECKS_DIR)/tile_signoff.done
+.PHONY: wait-tile-signoff handoff-tile
+
+wait-tile-signoff:
+	@for second in $$(seq 0 30 10800); do [ -e $(TILE_SIGNOFF_MARK) ] && break; sleep 30; done
+	@test -e $(TILE_SIGNOFF_MARK) || { echo "signoff: no sign-off run of $(TILE) after three hours"; exit 1; }
+	@echo "signoff: $(TILE) signed off with status $$(cat $(TILE_SIGNOFF_MARK))"
 
 # One design, VARIANT's
 # The checks that follow from the RTL alone and the proof against release 1.3's RTL run with
 # release 1.4's design only.
-SIGNOFF_RTL_CHECKS = $(if $(VARIANT),,equiv-release check-xprop)
+SIGNOFF_RTL_CHECKS = $(if $(VARIANT),$(if $(TOP_DEFINES),check-xprop),equiv-release check-xprop)
 
 signoff-design: layout handoff
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	$(MAKE) check-antenna > $(CHECKS_DIR)/antenna_$(TOP_LEVEL).log 2>&1 & antenna=$$!; \
-	$(SIGNOFF) run signoff/$(TILE_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(if $(TILE_SHARED),,$(SIGNOFF) run signoff/$(TILE_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1;) \
+	$(if $(TILE_SIGNOFF_DONE),echo $$status > $(TILE_SIGNOFF_DONE);) \
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan check-flow check-spares check-scan equiv $(SIGNOFF_RTL_CHECKS) check-levels \
 	  check-xprop-netlist check-current || status=1; \
@@ -335,12 +376,20 @@ signoff-design: layout handoff
 	cat $(CHECKS_DIR)/antenna_$(TOP_LEVEL).log; \
 	exit $$status
 
-# Release 1.4's routed levels, unchanged by later work
+# Release 1.4's synthesized top and routed levels, unchanged by later work
 .PHONY: check-release-1-4
 
 check-release-1-4: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TOP)/final.odb
+	cd $(BUILD)/$(TOP) && sha256sum --strict -c $(abspath release/v1.4/$(TOP)/synth.sha256)
 	cd $(BUILD)/$(TILE) && sha256sum --strict -c $(abspath release/v1.4/$(TILE)/routed.sha256)
 	cd $(BUILD)/$(TOP) && sha256sum --strict -c $(abspath release/v1.4/$(TOP)/routed.sha256)
+
+# Release 1.5's routed levels, which its own make calls build
+.PHONY: check-release-1-5
+
+check-release-1-5:
+	cd $(BUILD)/$(TILE)_h900 && sha256sum --strict -c $(abspath release/v1.5/$(TILE)_h900/routed.sha256)
+	cd $(BUILD)/$(TOP)_h900 && sha256sum --strict -c $(abspath release/v1.5/$(TOP)_h900/routed.sha256)
 
 # Targets that sign-off does not measure across the hierarchy: flat timing of the top with the six
 # extracted tiles at each corner in a session of its own, core-clock skew, hold-buffer area and
@@ -388,7 +437,7 @@ check-levels: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb $(filter %_slow.spef %_
 .PHONY: check-current
 
 check-current:
-	python3 scripts/current_density.py $(BUILD)/signoff/$(TILE_LEVEL) $(TILE_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF)
+	$(if $(TILE_SHARED),,python3 scripts/current_density.py $(BUILD)/signoff/$(TILE_LEVEL) $(TILE_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF))
 	python3 scripts/current_density.py $(BUILD)/signoff/$(TOP_LEVEL) $(TOP_DIR)/final.def $(TECH_LEF) --lef $(SC_LEF) \
 	  --lef $(SRAM_LEF) --lef $(TILE_DIR)/$(TILE).lef
 
@@ -400,13 +449,14 @@ check-current:
 ANTENNA_THREADS := 4
 
 check-antenna: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
-	python3 scripts/check_antenna.py $(TILE_DIR)/final.gds $(TILE) --out $(CHECKS_DIR)/antenna/$(TILE_LEVEL) --threads $(ANTENNA_THREADS)
+	$(if $(TILE_SHARED),,python3 scripts/check_antenna.py $(TILE_DIR)/final.gds $(TILE) --out $(CHECKS_DIR)/antenna/$(TILE_LEVEL) \
+	  --threads $(ANTENNA_THREADS))
 	python3 scripts/check_antenna.py $(TOP_DIR)/final.gds $(TOP) --out $(CHECKS_DIR)/antenna/$(TOP_LEVEL) --threads $(ANTENNA_THREADS)
 
 # Pictures for the documents, drawn from the routed layouts
 pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
 	convert $(TOP_DIR)/final.png -resize 1200x doc/images/$(TOP_LEVEL).png
-	convert $(TILE_DIR)/final.png -resize 400x doc/images/$(TILE_LEVEL).png
+	$(if $(TILE_SHARED),,convert $(TILE_DIR)/final.png -resize 400x doc/images/$(TILE_LEVEL).png)
 
 # Hand-off
 # Every view comes from the routed database of its level. Each Liberty is written in a session of
@@ -418,7 +468,7 @@ pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_SCRIPTS := scripts/handoff_setup.tcl flow/common.tcl /opt/signoff/sdc.tcl
-HANDOFF_LEVELS ?= $(TILE_LEVEL) $(TOP_LEVEL)
+HANDOFF_LEVELS ?= $(if $(TILE_SHARED),,$(TILE_LEVEL)) $(TOP_LEVEL)
 MODES := func shift
 RELEASE_DIR ?= $(if $(VARIANT),$(RELEASE_DIR_$(VARIANT)),release/v1.4)
 
@@ -535,6 +585,9 @@ handoff: handoff-views check-same-pins
 
 handoff-views: $(HANDOFF_MANIFEST)
 
+# The tile's views alone, which the 16 KB top reads
+handoff-tile: $(call handoff_views,$(TILE_LEVEL)) $(call handoff_results,$(TILE_LEVEL))
+
 # Pins and pin order of each level against release 1.3's views, whose tile is release 1.2's
 # The derivative's levels keep release 1.4's names, order and edges on their own outline, so
 # only those are compared, with the tile's east and west pins at matching offsets.
@@ -545,6 +598,8 @@ SAME_PINS_REFERENCE_$(TILE)_h900 := release/v1.4/$(TILE)/$(TILE)
 SAME_PINS_REFERENCE_$(TOP)_h900 := release/v1.4/$(TOP)/$(TOP)
 SAME_PINS_MODE_$(TILE)_h900 := --order-only
 SAME_PINS_MODE_$(TOP)_h900 := --order-only
+SAME_PINS_REFERENCE_$(TOP)_16k := release/v1.4/$(TOP)/$(TOP)
+SAME_PINS_MODE_$(TOP)_16k := --order-only
 
 check-same-pins: handoff-views
 	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/check_same_pins.py $(SAME_PINS_MODE_$(level)) $(SAME_PINS_REFERENCE_$(level)).lef \
@@ -554,7 +609,7 @@ check-same-pins: handoff-views
 # Copy the text views that an integrator reads into the repository, with the sums of the routed
 # levels that a later ECO starts from
 release-views: copy-views
-	cd $(TILE_DIR) && sha256sum final.def final.v > $(abspath $(RELEASE_DIR))/$(TILE_LEVEL)/routed.sha256
+	$(if $(TILE_SHARED),,cd $(TILE_DIR) && sha256sum final.def final.v > $(abspath $(RELEASE_DIR))/$(TILE_LEVEL)/routed.sha256)
 	cd $(TOP_DIR) && sha256sum final.def final.v > $(abspath $(RELEASE_DIR))/$(TOP_LEVEL)/routed.sha256
 
 copy-views: handoff-views
@@ -564,9 +619,12 @@ copy-views: handoff-views
 # Four-state simulation of the resets: every control output must be known after each reset
 .PHONY: check-xprop
 
+SIMULATION_DEFINES = $(TOP_DEFINES)
+XPROP_DIR := $(CHECKS_DIR)/xprop$(VARIANT:%=_%)
+
 check-xprop:
-	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=core_reset,$(CHECKS_DIR)/xprop/core_reset)
-	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=fabric_reset,$(CHECKS_DIR)/xprop/fabric_reset)
+	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=core_reset,$(XPROP_DIR)/core_reset)
+	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=fabric_reset,$(XPROP_DIR)/fabric_reset)
 
 # ECO on a routed top
 # A fix after a release is a patch of the RTL and the testbench in eco/, applied to a copy of them

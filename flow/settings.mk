@@ -41,11 +41,18 @@ SYNTHESIS_SETUP_MARGIN ?= 0.0
 # high: the same modules and synthesized netlists, laid out in its own outline with its own pins
 # and budgets. Each level builds in a folder of its own name.
 VARIANT ?=
-VARIANTS := h900
+VARIANTS := h900 16k
+$(if $(VARIANT),$(if $(filter $(VARIANT),$(VARIANTS)),,$(error unknown VARIANT $(VARIANT))))
+
+# The 16 KB derivative (VARIANT=16k) has two pages of data memory. Its top is synthesized with two
+# pages from its own design JSON into its own folder, and it uses release 1.4's tile as it is.
+TILE_LEVEL_16k := kieserite_tile
+TOP_DESIGN_16k := designs/kieserite_16k.json
+TOP_DEFINES_16k := KIESERITE_PAGES=2
 
 # Tile level
 TILE := kieserite_tile
-TILE_LEVEL := $(TILE)$(VARIANT:%=_%)
+TILE_LEVEL := $(or $(TILE_LEVEL_$(VARIANT)),$(TILE)$(VARIANT:%=_%))
 TILE_DESIGN := designs/$(TILE).json
 TILE_SDC := constraints/$(TILE).sdc
 TILE_LIBS := $(SLOW_LIB)
@@ -57,7 +64,9 @@ TILE_RESETS := rst_n
 # The tile is hardened on its own, so the top reads it as a black box until its views exist.
 TOP := kieserite
 TOP_LEVEL := $(TOP)$(VARIANT:%=_%)
-TOP_DESIGN := design.json
+TOP_DESIGN := $(or $(TOP_DESIGN_$(VARIANT)),design.json)
+TOP_DEFINES := $(TOP_DEFINES_$(VARIANT))
+TOP_SYNTH_DIR = $(BUILD)/$(if $(TOP_DEFINES),$(TOP_LEVEL),$(TOP))
 TOP_SDC := constraints/$(TOP).sdc
 TOP_LIBS := $(SLOW_LIB) $(SRAM_SLOW_LIB)
 TOP_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
@@ -73,6 +82,9 @@ TOP_RESETS := rst_n fabric_rst_n
 TILE_OUTLINE_h900 := OUTLINE=h900 TILE_CORE_ROWS=225 TILE_CORE_SITES=1650 ROUTE_SETUP_MARGIN=-0.15
 TOP_OUTLINE_h900 := OUTLINE=h900 TOP_TILE_X_SITES=3319 TOP_SRAM_COLUMNS=3 TOP_STRIP_SPARE_GROUPS=12 TOP_WINDOW_TIES=1 TOP_READ_REGISTERS_BY_SRAM=1
 RELEASE_DIR_h900 := release/v1.5
-$(if $(VARIANT),$(if $(TILE_OUTLINE_$(VARIANT)),,$(error unknown VARIANT $(VARIANT))))
+
+# The 16 KB top stands in release 1.4's slot with its twenty SRAMs in three columns.
+TOP_OUTLINE_16k := OUTLINE=16k TOP_TILE_X_SITES=3780 TOP_SRAM_COLUMNS=3 TOP_WINDOW_TIES=1 TOP_READ_REGISTERS_BY_SRAM=1
+RELEASE_DIR_16k := release/v1.6
 TILE_OUTLINE := $(TILE_OUTLINE_$(VARIANT))
 TOP_OUTLINE := $(TOP_OUTLINE_$(VARIANT))
