@@ -383,11 +383,108 @@ def run_fir(corrupt_tap=None, log=print):
     return cases, taps, samples, failures
 
 
+PINGPONG_BLOCKS = 4
+PINGPONG_LENGTH = 960
+PINGPONG_OUTPUT_BASE = OUTPUT_BASE[1]
+
+
+@dataclass
+class PingPong:
+    setup: list
+    readback: list
+    samples: list
+    packets: list
+    outputs: int
+    mapping: list
+    cycles: int
+    status: list
+
+
+def block_samples(block):
+    return make_samples(PINGPONG_LENGTH, seed=0x1D872B41 + 0x9E37 * (block + 1))
+
+
+def paged(packet, page):
+    """Set the page bit of a FEED_IN, FEED_OUT or START header."""
+    data, tuser, tlast = packet[0]
+    return [(data | (page << 16), tuser, tlast)] + packet[1:]
+
+
+def start_pages(slot, page):
+    data, tuser, tlast = enc.start(slot)[0]
+    return [(data | (page << 17) | (page << 16), tuser, tlast)]
+
+
+def run_pingpong(taps, blocks=PINGPONG_BLOCKS, log=print):
+    """Double-buffered FIR: block j runs in slot j % 2 on page j % 2 while the other page is drained and refilled."""
+    schedule = fir_schedule(taps, PINGPONG_OUTPUT_BASE, samples=PINGPONG_LENGTH)
+    readback = readback_stream(schedule, PINGPONG_LENGTH)
+    region_words = region_halfwords(PINGPONG_LENGTH) // 2
+    clear = [(enc.CMD_FEED_IN << 28 | readback[0][0] & 0x7FF, 1, 0)] + readback[1:] + enc.data_packet([0] * region_words)
+    setup = kernel_stream(schedule, 0, PINGPONG_LENGTH) + kernel_stream(schedule, 1, PINGPONG_LENGTH)
+    samples = [block_samples(block) for block in range(blocks)]
+
+    def feed(block):
+        words = enc.halfwords_to_words(samples[block])
+        return paged(enc.feed_in(SAMPLE_BASE // 2, (1, 0, 0), (len(words) - 1, 0, 0)), block % 2) + enc.data_packet(words)
+
+    machine = Machine(log=log, pages=2)
+    machine.send(setup + clear + paged(clear, 1) + feed(0))
+    machine.run_until_idle()
+    first_start = machine.cycle
+    machine.send(start_pages(0, 0) + feed(1) + start_pages(1, 1))
+    packets, status = [], []
+    for block in range(blocks):
+        while len(machine.runs) <= block:
+            machine.step()
+        last_completion = machine.cycle
+        page = block % 2
+        machine.send(paged(readback, page))
+        if block + 2 < blocks:
+            machine.send(feed(block + 2) + start_pages(page, page))
+    machine.run_until_idle()
+    for packet in machine.take_packets():
+        words = [word[0] for word in packet]
+        (status if packet[0][1] else packets).append(words)
+    cycles = last_completion - first_start
+
+    count = 0
+    while count in stored_outputs(PINGPONG_LENGTH):
+        count += 1
+    mapping = [output_address(schedule.output_base, n) - schedule.region_start for n in range(count)]
+    return PingPong(setup, readback, samples, packets, count, mapping, cycles, status)
+
+
+def check_pingpong(result, taps, log):
+    failures = []
+    if len(result.packets) != len(result.samples):
+        return [f"{len(result.packets)} read-back packets for {len(result.samples)} blocks"]
+    for block, (packet, samples) in enumerate(zip(result.packets, result.samples)):
+        halves = []
+        for word in packet:
+            halves += [word & 0xFFFF, word >> 16]
+        image = [0] * len(halves)
+        for n, index in enumerate(result.mapping):
+            image[index] = direct_fir(samples, taps, n) & 0xFFFF
+        wrong = sum(1 for seen, expected in zip(halves, image) if seen != expected)
+        if wrong:
+            failures.append(f"block {block}: {wrong} read-back halfwords differ from the direct FIR")
+        word0 = result.status[block][0]
+        pages = (word0 >> 25) & 3
+        if (word0 >> 24) & 1 != block % 2 or pages != 3 * (block % 2):
+            failures.append(f"block {block}: status word 0 {word0:08x} has the wrong slot or pages")
+    rate = TAPS * result.outputs * len(result.samples) / result.cycles
+    log(f"ping-pong: {len(result.samples)} blocks of {PINGPONG_LENGTH} samples, {result.outputs} outputs each, "
+        f"{result.cycles} core cycles from the first START to the last completion, {rate:.3f} multiplies per cycle")
+    return failures
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the FIR schedule on the cycle model.")
     parser.add_argument("--corrupt-tap", type=int, metavar="J", help="put a wrong h[J] into the contexts")
     args = parser.parse_args(argv)
-    _, _, _, failures = run_fir(args.corrupt_tap)
+    _, taps, _, failures = run_fir(args.corrupt_tap)
+    failures += check_pingpong(run_pingpong(taps, log=lambda text: None), taps, print)
     if failures:
         for text in failures:
             print(f"FAIL {text}")

@@ -19,8 +19,9 @@ DRAIN_CYCLES = 8
 PARAMS = 20
 INGRESS, EGRESS = 6, 7
 
-# Loader duration is not visible at the ports; three chain beats per entry plus the start countdown.
-LOAD_CYCLES = 3 * ENTRIES * PE_COUNT + 8
+# Loader duration: 13 cycles per entry pair (five reads, two of read latency, six chain beats) plus
+# the start countdown
+LOAD_CYCLES = 13 * ENTRIES * PE_COUNT // 2 + 8
 
 ZERO = (0, 0)
 
@@ -90,6 +91,7 @@ class Request:
     address: int = 0
     data: int = 0
     returns: bool = False
+    page: int = 0
 
 
 @dataclass
@@ -293,10 +295,10 @@ class Tile:
         self.top_request = None
         self.returns = deque([None, None, None])
 
-    def load_request(self):
+    def load_request(self, page):
         address = self.load_pattern.address
         self.load_pattern.step()
-        return Request(True, False, address, 0, True)
+        return Request(True, False, address, 0, True, page)
 
     def end_cycle(self, new_request):
         """Clock edge: request pipeline and load return."""
@@ -314,6 +316,8 @@ class KernelRun:
     slot: int
     ii: int
     run_length: int
+    load_page: int = 0
+    store_page: int = 0
     mul_ops: list = field(default_factory=list)
     alu_ops: list = field(default_factory=list)
     stores: list = field(default_factory=list)
@@ -324,11 +328,12 @@ class KernelRun:
 
 
 class Array:
-    """Six tiles, the crossbar and the eight data banks."""
+    """Six tiles, the crossbar and the eight data banks of every page."""
 
-    def __init__(self):
+    def __init__(self, pages=1):
         self.tiles = [Tile(column) for column in range(TILES)]
-        self.memory = [0] * HALFWORDS
+        self.pages = pages
+        self.memory = [0] * (HALFWORDS * pages)
         self.run = None
         self.conflict = 0
         self.conflict_bank = 0
@@ -367,7 +372,7 @@ class Array:
             tile.install(run.slot)
             first = tile.pes[0].contexts[0]
             # a load in kernel cycle 0 fills the request register at the start edge
-            requests.append(tile.load_request() if run.run_length > 0 and first["ld_en"] else None)
+            requests.append(tile.load_request(run.load_page) if run.run_length > 0 and first["ld_en"] else None)
         return requests
 
     def issue(self, cycle):
@@ -389,11 +394,11 @@ class Array:
                     store = (data, predicate)
             load = None
             if cycle + 1 < run.run_length and tile.pes[0].contexts[next_entry]["ld_en"]:
-                load = tile.load_request()
+                load = tile.load_request(run.load_page)
             if store is not None:
                 address = tile.store_pattern.address
                 tile.store_pattern.step()
-                request = Request(bool(store[1]), True, address, store[0] & 0xFFFF, load is not None)
+                request = Request(bool(store[1]), True, address, store[0] & 0xFFFF, load is not None, run.store_page)
                 if load is not None:
                     run.slot_reuse.append((cycle, tile.column))
             else:
@@ -458,22 +463,23 @@ class Array:
         writes = []
         feeder_won = {}
         for requester, request in sorted(served, key=lambda item: item[0]):
+            offset = HALFWORDS * (request.page % self.pages)
             if requester < TILES:
                 tile = self.tiles[requester]
                 if request.write:
-                    writes.append((request.address, request.data))
+                    writes.append((offset + request.address, request.data))
                     if self.run is not None:
-                        self.run.stores.append((cycle, requester, request.address, request.data))
+                        self.run.stores.append((cycle, requester, request.address, request.data, request.page))
                 else:
-                    tile.returning = signed16(self.memory[request.address])
+                    tile.returning = signed16(self.memory[offset + request.address])
                     if self.run is not None:
-                        self.run.loads.append((cycle, requester, request.address))
+                        self.run.loads.append((cycle, requester, request.address, request.page))
             elif request.write:
-                writes.append((2 * request.address, request.data & 0xFFFF))
-                writes.append((2 * request.address + 1, request.data >> 16))
+                writes.append((offset + 2 * request.address, request.data & 0xFFFF))
+                writes.append((offset + 2 * request.address + 1, request.data >> 16))
                 feeder_won[requester] = None
             else:
-                word = self.memory[2 * request.address] | (self.memory[2 * request.address + 1] << 16)
+                word = self.memory[offset + 2 * request.address] | (self.memory[offset + 2 * request.address + 1] << 16)
                 feeder_won[requester] = word
         for address, data in writes:
             self.memory[address] = data
@@ -507,8 +513,9 @@ COMMAND_LENGTH = {
 class Machine:
     """Top level: packet parser, kernel slots and controller, feeders, output stream."""
 
-    def __init__(self, log=None):
-        self.array = Array()
+    def __init__(self, log=None, pages=1):
+        self.pages = pages
+        self.array = Array(pages)
         self.slots = [Slot(), Slot()]
         self.cycle = 0
         self.log = log or (lambda message: None)
@@ -528,7 +535,9 @@ class Machine:
         # feeders
         self.ingress_pattern = None
         self.ingress_queue = deque()
+        self.ingress_page = 0
         self.egress_pattern = None
+        self.egress_page = 0
         self.egress_remaining = 0
 
         # status
@@ -643,7 +652,7 @@ class Machine:
         if self.ingress_pattern is None:
             self.discard = min(self.discard + 1, 0xFFFF)
             return
-        self.ingress_queue.append((self.ingress_pattern.address, data))
+        self.ingress_queue.append((self.ingress_pattern.address, data, self.ingress_page))
         if self.ingress_pattern.step() or tlast:
             self.ingress_pattern = None
 
@@ -672,8 +681,10 @@ class Machine:
                 self.errors["not_loaded"] = 1
                 return
             slot.busy = True
-            self.queue.append(slot_index)
-            self.log(f"  START slot {slot_index} queued, II {slot.ii}, run length {slot.run_length}")
+            load_page, store_page = self.page_bit(header, 16), self.page_bit(header, 17)
+            self.queue.append((slot_index, load_page, store_page))
+            self.log(f"  START slot {slot_index} queued, II {slot.ii}, run length {slot.run_length}, "
+                     f"load page {load_page}, store page {store_page}")
         elif command == CMD_IRQ_ACK:
             self.acknowledged = header & 0xFF
         elif command == CMD_FEED_IN:
@@ -682,15 +693,17 @@ class Machine:
                 return
             strides, counts = unpack_pattern(packet[1:4])
             self.ingress_pattern = AddressPattern(header & 0x7FF, strides, counts, bits=11)
+            self.ingress_page = self.page_bit(header, 16)
         elif command == CMD_FEED_OUT:
             if self.egress_pattern is not None or self.egress_words:
                 self.errors["feeder_busy"] = 1
                 return
             strides, counts = unpack_pattern(packet[1:4])
             self.egress_pattern = AddressPattern(header & 0x7FF, strides, counts, bits=11)
+            self.egress_page = self.page_bit(header, 16)
             self.egress_remaining = self.egress_pattern.length()
         elif command == CMD_STATUS_REQ:
-            self.queue_status(0, request=True)
+            self.queue_status((0, 0, 0), request=True)
         elif command == CMD_CLEAR:
             # The crossbar of this step runs after CLEAR, so drops of the clearing cycle are flagged and
             # counted. The count itself is cleared one cycle later, together with those drops.
@@ -705,9 +718,15 @@ class Machine:
             self.feeder_wait = 0
             self.discard = 0
 
-    def status_words(self, slot, request, completion):
+    def page_bit(self, header, bit):
+        # a one-page design ignores the page bits
+        return (header >> bit) & 1 if self.pages > 1 else 0
+
+    def status_words(self, kernel, request, completion):
         array = self.array
-        word0 = (STATUS_CODE << 28) | (slot << 24) | (completion << 16) | (int(request) << 8)
+        slot, load_page, store_page = kernel
+        word0 = ((STATUS_CODE << 28) | (store_page << 26) | (load_page << 25) | (slot << 24) | (completion << 16)
+                 | (int(request) << 8))
         word1 = (array.conflict | (array.conflict_bank << 1) | (array.conflict_requester << 4)
                  | (self.errors["framing"] << 8) | (self.errors["bad_command"] << 9)
                  | (self.errors["slot_busy"] << 10) | (self.errors["feeder_busy"] << 11)
@@ -716,20 +735,24 @@ class Machine:
         word2 = (self.feeder_wait & 0xFFFF) | (self.discard << 16)
         return [word0, word1, word2]
 
-    def queue_status(self, slot, request=False):
-        self.status_queue.append((slot, request, self.completion))
+    def queue_status(self, kernel, request=False):
+        self.status_queue.append((kernel, request, self.completion))
 
     # kernel controller
 
+    def egress_holds(self, store_page):
+        """A queued kernel waits while the egress feeder still has reads to issue on its store page."""
+        return self.pages > 1 and self.egress_pattern is not None and self.egress_page == store_page
+
     def controller(self):
-        if self.phase == "idle" and self.queue:
+        if self.phase == "idle" and self.queue and not self.egress_holds(self.queue[0][2]):
             self.phase = "load"
             self.phase_count = LOAD_CYCLES
-            self.active_slot = self.queue.popleft()
+            self.active_kernel = self.queue.popleft()
         if self.phase == "load":
             self.phase_count -= 1
             if self.phase_count == 0:
-                return self.install(self.active_slot)
+                return self.install(*self.active_kernel)
             return None
         if self.phase == "run":
             requests = self.array.issue(self.kernel_cycle)
@@ -745,25 +768,25 @@ class Machine:
                 self.finish()
         return None
 
-    def install(self, slot_index):
+    def install(self, slot_index, load_page=0, store_page=0):
         slot = self.slots[slot_index]
         for pe_number in range(PE_COUNT):
             pe = self.array.tiles[pe_number // 2].pes[pe_number % 2]
             pe.contexts = [decode_entry(entry_from_words(slot.words, pe_number, entry)) for entry in range(ENTRIES)]
-        self.current = KernelRun(slot_index, slot.ii, slot.run_length)
+        self.current = KernelRun(slot_index, slot.ii, slot.run_length, load_page, store_page)
         self.current.cycle = self.cycle + 1
         requests = self.array.start(self.current)
         self.kernel_cycle = 0
         self.phase = "run" if slot.run_length > 0 else "drain"
         self.phase_count = DRAIN_CYCLES
-        self.log(f"  kernel slot {slot_index} starts at core cycle {self.cycle + 1}")
+        self.log(f"  kernel slot {slot_index} starts at core cycle {self.cycle + 1}, pages {load_page} and {store_page}")
         return requests
 
     def finish(self):
         run = self.current
         self.array.run = None
         self.completion = (self.completion + 1) & 0xFF
-        self.queue_status(run.slot)
+        self.queue_status((run.slot, run.load_page, run.store_page))
         self.slots[run.slot].busy = False
         self.runs.append(run)
         self.phase = "idle"
@@ -785,10 +808,10 @@ class Machine:
 
         feeder_requests = {}
         if self.ingress_queue:
-            address, data = self.ingress_queue[0]
-            feeder_requests[INGRESS] = Request(True, True, address, data)
+            address, data, page = self.ingress_queue[0]
+            feeder_requests[INGRESS] = Request(True, True, address, data, page=page)
         if self.egress_pattern is not None:
-            feeder_requests[EGRESS] = Request(True, False, self.egress_pattern.address)
+            feeder_requests[EGRESS] = Request(True, False, self.egress_pattern.address, page=self.egress_page)
 
         won = self.array.crossbar(self.cycle, feeder_requests)
         if len(won) < len(feeder_requests):
@@ -827,7 +850,7 @@ class Machine:
         if self.output and not self.output[-1][2]:
             raise RuntimeError("core reset inside an output packet is not modelled")
         kept = (self.input, self.marked, self.output, [slot.words for slot in self.slots], self.array.memory)
-        self.__init__(self.log)
+        self.__init__(self.log, self.pages)
         self.input, self.marked, self.output, words, self.array.memory = kept
         for slot, slot_words in zip(self.slots, words):
             slot.words = slot_words

@@ -46,6 +46,16 @@ def write_cases(directory=CASES):
         The read-back data packets word by word, 8 hex digits, from the model run. Halfwords that
         no output maps to are 0.
 
+    pingpong_setup.stream.hex, pingpong_readback.stream.hex
+        The 16 KB design's double-buffered FIR: the same FIR in both slots with run length 960 and the
+        output region of kernel B, without START, and one FEED_OUT of that region in page 0.
+        Block j runs in slot j % 2 with load and store page j % 2.
+    pingpong_samples.hex
+        The samples of every block in turn, 960 each, 4 hex digits each, at halfword 0 of its page.
+    pingpong_map.hex, pingpong_expected.hex
+        As map_b.hex and expected_b.hex, for each block with a zero history; the read-back packets
+        of all blocks in turn, from the model run of the whole sequence.
+
     After each kernel the model sends status words a0010000 00000000 00000000 (A, completion 1)
     and a1020000 00000000 00000000 (B, completion 2). A read-back that overlaps a kernel run adds
     feeder wait cycles to word 2. Send readback_b only after readback_a's packet has arrived,
@@ -67,6 +77,20 @@ def write_cases(directory=CASES):
         write_hex(directory / f"expected_{case.name}.hex", [f"{word:08x}" for word in case.packet])
     write_hex(directory / "taps.hex", [f"{tap & 0xFFFF:04x}" for tap in taps])
     write_hex(directory / "samples.hex", [f"{sample & 0xFFFF:04x}" for sample in samples])
+
+    print("run the double-buffered FIR on the model of the 16 KB design")
+    pingpong = fir.run_pingpong(taps, log=lambda text: None)
+    failures = fir.check_pingpong(pingpong, taps, lambda text: print(f"  {text}"))
+    if failures:
+        for text in failures:
+            print(f"FAIL {text}")
+        raise SystemExit("ping-pong model run failed, no ping-pong files written")
+    write_hex(directory / "pingpong_setup.stream.hex", [enc.stream_hex(word) for word in pingpong.setup])
+    write_hex(directory / "pingpong_readback.stream.hex", [enc.stream_hex(word) for word in pingpong.readback])
+    write_hex(directory / "pingpong_samples.hex",
+              [f"{sample & 0xFFFF:04x}" for block in pingpong.samples for sample in block])
+    write_hex(directory / "pingpong_map.hex", [f"{index:04x}" for index in pingpong.mapping])
+    write_hex(directory / "pingpong_expected.hex", [f"{word:08x}" for packet in pingpong.packets for word in packet])
     first, second = cases
     print(f"K1 = {first.outputs} (N1 = {first.run_length}), K2 = {second.outputs} (N2 = {second.run_length})")
 

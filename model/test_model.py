@@ -1,6 +1,7 @@
 # Kieserite-CGRA model checks
 
 import sys
+from collections import deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -609,6 +610,143 @@ def test_irq_conflict_and_clash():
     status = status_of(machine.take_packets()[-1])
     assert status["clash"] and not status["conflict"] and status["request"], status
     assert not machine.irq_done and machine.irq_level == 0
+
+
+def paged(packets, page):
+    data, tuser, tlast = packets[0]
+    return [(data | (page << 16), tuser, tlast)] + packets[1:]
+
+
+def start_pages(slot, load_page, store_page):
+    data, tuser, tlast = enc.start(slot)[0]
+    return [(data | (store_page << 17) | (load_page << 16), tuser, tlast)]
+
+
+def page_kernel(load_page, store_page, pages=2, memory=(), finish=True):
+    """Tile 0 copies halfwords 0 to 7 to 40 to 47, tile 3 stores a marker at halfword 1000."""
+    copy = [dict(ld_en=1)] + [dict()] * 4 + [dict(st_en=1, st_src=enc.SRC_LOAD)] + [dict()] * 2
+    marker = [dict(st_en=1, st_src=enc.SRC_IMM, imm=0x0DD0)] + [dict()] * 7
+    stream = kernel_stream({(0, 0): copy, (0, 3): marker}, {0: lsu_params(0, 40), 3: lsu_params(0, 1000, 0, 0)}, 64)
+    stream = stream[:-1] + start_pages(0, load_page, store_page)
+    machine = Machine(pages=pages)
+    for page, halfwords in enumerate(memory):
+        words = enc.halfwords_to_words(halfwords)
+        machine.send(paged(enc.feed_in(0, (1, 0, 0), (len(words) - 1, 0, 0)), page) + enc.data_packet(words))
+    machine.send(stream)
+    if finish:
+        machine.run_until_idle()
+    return machine
+
+
+def test_pages_ignored_in_one_page():
+    machine = page_kernel(1, 1, pages=1, memory=[[0x1000 + index for index in range(64)]])
+    assert len(machine.array.memory) == 4096
+    assert machine.array.memory[40:48] == [0x1000 + index for index in range(8)]
+    assert machine.take_packets()[-1][0][0] == 0xA0010000
+
+
+def test_load_and_store_pages():
+    page0 = [0x1000 + index for index in range(64)]
+    page1 = [0x2000 + index for index in range(64)]
+    machine = page_kernel(0, 1, memory=[page0, page1])
+    memory = machine.array.memory
+    assert memory[:64] == page0, "stores into page 1 changed page 0"
+    assert memory[4096 + 40:4096 + 48] == page0[:8] and memory[4096 + 1000] == 0x0DD0
+    assert memory[1000] == 0
+    assert {store[4] for store in machine.runs[-1].stores} == {1}
+    assert {load[3] for load in machine.runs[-1].loads} == {0}
+    word0 = machine.take_packets()[-1][0][0]
+    assert word0 == 0xA0010000 | (1 << 26), hex(word0)
+
+    machine = page_kernel(1, 0, memory=[page0, page1])
+    assert machine.array.memory[40:48] == page1[:8]
+    assert machine.array.memory[4096:4096 + 64] == page1
+    assert machine.take_packets()[-1][0][0] == 0xA0010000 | (1 << 25)
+
+    # a STATUS_REQ after it reports no page
+    machine.send(enc.status_req())
+    machine.run_until_idle()
+    assert machine.take_packets()[-1][0][0] == 0xA0010100
+
+
+def test_feeder_pages_and_wrap():
+    machine = Machine(pages=2)
+    machine.send(paged(enc.feed_in(2046, (1, 0, 0), (3, 0, 0)), 1) + enc.data_packet([11, 12, 13, 14]))
+    machine.send(enc.feed_in(2046, (1, 0, 0), (3, 0, 0)) + enc.data_packet([21, 22, 23, 24]))
+    machine.send(paged(enc.feed_out(2046, (1, 0, 0), (3, 0, 0)), 1) + enc.feed_out(0, (2046, 0, 0), (1, 0, 0)))
+    machine.run_until_idle()
+    data = [[word[0] for word in packet] for packet in machine.take_packets()]
+    assert data == [[11, 12, 13, 14], [23, 21]], data
+    assert machine.array.memory[4096 + 2 * 2046] == 11 and machine.array.memory[2 * 2046] == 21
+
+
+def test_tile_wrap_within_page():
+    # loads from halfword 4094 on wrap to halfwords 0 and 1 of page 1, and stores 5 apart from 4089 on to 3 and 8
+    page1 = [0x3000 + index for index in range(4)]
+    copy = [dict(ld_en=1)] + [dict()] * 4 + [dict(st_en=1, st_src=enc.SRC_LOAD)] + [dict()] * 2
+    stream = kernel_stream({(0, 0): copy}, {0: lsu_params(4094, 4089, store_stride=5)}, 32)[:-1] + start_pages(0, 1, 1)
+    machine = Machine(pages=2)
+    tail = enc.halfwords_to_words([0x3ffe, 0x3fff])
+    machine.send(paged(enc.feed_in(2047, (1, 0, 0), (0, 0, 0)), 1) + enc.data_packet(tail))
+    machine.send(paged(enc.feed_in(0, (1, 0, 0), (1, 0, 0)), 1) + enc.data_packet(enc.halfwords_to_words(page1)))
+    machine.send(stream)
+    machine.run_until_idle()
+    memory = machine.array.memory
+    assert [load[2] for load in machine.runs[-1].loads] == [4094, 4095, 0, 1], machine.runs[-1].loads
+    assert memory[8185] == 0x3ffe and memory[8190] == 0x3fff, memory[8185:]
+    assert memory[4099] == 0x3000 and memory[4104] == 0x3001, memory[4096:4105]
+    assert not any(memory[:4096])
+
+
+def test_page_bank_conflict():
+    # tile 0 loads bank 4 of page 0 while tile 1 stores bank 4 of page 1 in one crossbar cycle: tile 1 is dropped
+    store = dict(st_en=1, st_src=enc.SRC_IMM, imm=0x1234)
+    stream = kernel_stream({(0, 0): [dict(), dict(ld_en=1), dict(), dict()], (0, 1): [store, dict(), dict(), dict()]},
+                           {0: lsu_params(8, load_stride=0), 1: lsu_params(0, 8)}, 4)[:-1] + start_pages(0, 0, 1)
+    machine = Machine(pages=2)
+    machine.send(stream)
+    machine.run_until_idle()
+    run = machine.runs[-1]
+    assert run.drops == [(run.cycle + 2, 1, 4, True, 8)], run.drops
+    assert machine.array.memory[4096 + 8] == 0
+    status = status_of(machine.take_packets()[-1])
+    assert status["conflict"] == 1 and status["conflict_bank"] == 4 and status["conflict_requester"] == 1
+
+
+def test_egress_interlock():
+    # a FEED_OUT of page 1 holds a queued kernel that stores into page 1, not one that stores into page 0
+    for store_page in (1, 0):
+        old = [0x4000 + index for index in range(64)]
+        machine = page_kernel(0, store_page, memory=[[0x1000 + index for index in range(64)], old], finish=False)
+        stream = machine.input
+        machine.input = deque()
+        machine.send(list(stream)[:-1])
+        machine.run_until_idle()
+        armed = machine.cycle
+        machine.send(paged(enc.feed_out(0, (1, 0, 0), (2047, 0, 0)), 1) + list(stream)[-1:])
+        machine.run_until_idle()
+        data = [packet for packet in machine.take_packets() if not packet[0][1]][0]
+        words = [word[0] for word in data]
+        started = machine.runs[-1].cycle - armed
+        if store_page == 1:
+            assert words[20:24] == enc.halfwords_to_words(old[40:48]), "the kernel overwrote words not yet read"
+            assert started > 2048, started
+        else:
+            assert started < 2048, started
+            assert machine.array.memory[40:48] == [0x1000 + index for index in range(8)]
+
+
+def test_pingpong():
+    taps = fir.make_taps()
+    result = fir.run_pingpong(taps, log=lambda text: None)
+    assert fir.check_pingpong(result, taps, lambda text: print(f"    {text}")) == []
+    rate = fir.TAPS * result.outputs * len(result.samples) / result.cycles
+    expected = 12 * 3764 / (4 * (960 + 1280))
+    assert abs(rate - expected) < 0.05 * expected, rate
+    assert [word[0] & 0x7000000 for word in result.status] == [0, 0x7000000, 0, 0x7000000]
+    assert stream_from_hex("pingpong_setup.stream.hex") == result.setup
+    assert read_hex("pingpong_expected.hex") == [word for packet in result.packets for word in packet]
+    assert read_hex("pingpong_map.hex") == result.mapping
 
 
 def read_hex(name):
