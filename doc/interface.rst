@@ -442,8 +442,7 @@ Double buffering
 
 The pages are meant for double buffering. While a kernel reads and writes page 0, FEED_IN fills page 1 with the next block and FEED_OUT drains page 1's results of the block before. The next START names page 1 for both its load and its store page, and can be queued at once: it is taken when the running kernel has drained and the egress feeder has issued every read of page 1. The sequence is then repeated with the pages exchanged.
 
-The kernel is the slowest part of this loop. Each kernel takes its run length R in core cycles and the fixed cost of the kernel controller, about 600 cycles: the load of 96 context pairs at 6 cycles each (576 cycles), the start, and the 17 cycles from the last kernel cycle to the status packet. A block of R samples and R results is R / 2 words each way, which FEED_IN and FEED_OUT move beside the kernel in about R / 2 x 10.0 / 6.0 = 0.83 R core cycles each at one word per ``fabric_clk`` cycle. Where every START is queued ahead, N blocks of the 12-tap FIR, which completes one output per kernel cycle once its pipeline is full, give 12 x M / C multiplies per core cycle, where M is the number of outputs of all blocks and C the number of core cycles from the first START to the last completion. The testbench runs N = 4 blocks of R = 960 samples with 941 complete outputs each and fails where C exceeds four times the first block's time from START to completion by more than 5 %. That time is about 960 + 1,280 = 2,240 cycles, because the kernel controller reads the five words of each context pair before it sends its six beats (about 13 cycles per pair), so ``pingpong_mul_per_cycle`` is expected near 12 x 3,764 / (4 x 2,240) = 5.04.
-
+The kernel is the slowest part of this loop. Each kernel takes its run length R in core cycles and the fixed cost of the kernel controller, about 1,280 cycles: the load of 96 context pairs at 13 cycles each (1,248 cycles, because the loader reads the five words of a pair, waits two cycles for the last one and then sends six beats on the configuration chain), the start, and the 17 cycles from the last kernel cycle to the status packet. A block of R samples and R results is R / 2 words each way, which FEED_IN and FEED_OUT move beside the kernel in about R / 2 x 10.0 / 6.0 = 0.83 R core cycles each at one word per ``fabric_clk`` cycle. Where every START is queued ahead, N blocks of the 12-tap FIR, which completes one output per kernel cycle once its pipeline is full, give 12 x M / C multiplies per core cycle, where M is the number of outputs of all blocks and C the number of core cycles from the first START to the last completion. The testbench runs N = 4 blocks of R = 960 samples with 941 complete outputs each, so ``pingpong_mul_per_cycle`` is expected near 12 x 3,764 / (4 x (960 + 1,280)) = 5.04. The run fails where C exceeds four times the first block's time from START to completion by more than 5%.
 
 The array
 ---------

@@ -151,3 +151,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/irq_without_not_loaded.patch"
 fails = "bench"
+
+# An SRAM of the idle page must never be enabled
+[[fault]]
+patch = "tests/cases/faults/sram_enable_idle_page.patch"
+fails = "bench"

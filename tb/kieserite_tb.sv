@@ -5,6 +5,13 @@
 module kieserite_tb;
   import kieserite_tb_pkg::*;
 
+  // Page count of the design, from the bench's own defines
+`ifdef KIESERITE_PAGES
+  localparam int PAGES = `KIESERITE_PAGES;
+`else
+  localparam int PAGES = 1;
+`endif
+
   // Clocks and resets
   real core_period_ns = 6.666;
   logic clk = 1'b0;
@@ -386,7 +393,7 @@ module kieserite_tb;
                         w[10], w[11], w[12], w[13], w[18:16], w[31:24], {w[23:19], w[15:14], w[7]})};
     endfunction
 
-    function void check_status(rx_packet p, bit reply, int slot, string what);
+    function void check_status(rx_packet p, bit reply, int slot, string what, int pages = 0);
       logic [31:0] word0;
       logic [31:0] word1;
       int discard;
@@ -395,12 +402,12 @@ module kieserite_tb;
         fail($sformatf("%s: status packet cut short (%0d words)", what, p.words.size()));
         return;
       end
-      word0 = {4'ha, 3'b000, 1'(slot), 8'(expected_completion), 7'h00, reply, 8'h00};
+      word0 = {4'ha, 1'b0, 2'(pages), 1'(slot), 8'(expected_completion), 7'h00, reply, 8'h00};
       check(p.words[0] === word0,
-            {$sformatf("%s: status word 0 expected %08h (slot %0d, completion %0d, reply %0d), ", what, word0, slot,
-                       expected_completion & 255, reply),
-             $sformatf("seen %08h (slot %0d, completion %0d, reply %0d)", p.words[0], p.words[0][24],
-                       p.words[0][23:16], p.words[0][8])});
+            {$sformatf("%s: status word 0 expected %08h (slot %0d, pages %0d, completion %0d, reply %0d), ", what,
+                       word0, slot, pages, expected_completion & 255, reply),
+             $sformatf("seen %08h (slot %0d, pages %0d, completion %0d, reply %0d)", p.words[0], p.words[0][24],
+                       p.words[0][26:25], p.words[0][23:16], p.words[0][8])});
       word1 = expected_flags();
       check(p.words[1] === word1, $sformatf("%s: status word 1 expected %08h (%s), seen %08h (%s)", what, word1,
                                             describe_flags(word1), p.words[1], describe_flags(p.words[1])));
@@ -519,9 +526,10 @@ module kieserite_tb;
         for (int t = 0; t < k.run_length; t++)
           if (k.entry[2 * c][t % k.ii].st_en) begin
             if (t < 64 && k.note[c][t] != "")
-              store_label[w.address] = $sformatf("%s, tile %0d cycle %0d: %s", what, c, t, k.note[c][t]);
+              store_label[4096 * k.store_page + w.address] = $sformatf("%s, tile %0d cycle %0d: %s", what, c, t,
+                                                                        k.note[c][t]);
             else
-              store_label[w.address] = $sformatf("%s, tile %0d cycle %0d", what, c, t);
+              store_label[4096 * k.store_page + w.address] = $sformatf("%s, tile %0d cycle %0d", what, c, t);
             w = walker_next(w, p, 12);
           end
       end
@@ -628,7 +636,7 @@ module kieserite_tb;
 
     task start_kernel(input int slot, input int drops = 0);
       if (!slot_loaded[slot] || slot_busy[slot]) fail($sformatf("bench: START of slot %0d that cannot run", slot));
-      send_command(start_header(slot));
+      send_command(start_header(slot, slot_kernel[slot].load_page, slot_kernel[slot].store_page));
       pending_kernel.push_back(slot_kernel[slot].copy());
       pending_slot.push_back(slot);
       pending_drops.push_back(drops);
@@ -660,7 +668,7 @@ module kieserite_tb;
       expected_completion++;
       slot_busy[slot] = 1'b0;
       if (p == null) return;
-      check_status(p, 1'b0, slot, $sformatf("%s completion", what));
+      check_status(p, 1'b0, slot, $sformatf("%s completion", what), 2 * k.store_page + k.load_page);
       expect_irq(1'b1, 12, $sformatf("%s completion", what));
       progress($sformatf("%s completed in slot %0d as number %0d", what, slot, expected_completion));
     endtask
@@ -681,21 +689,21 @@ module kieserite_tb;
       return {4'(4'hc ^ tag), 12'(address), 4'(4'h3 ^ tag), 12'(address)};
     endfunction
 
-    task feed_in(input pattern_t p, input logic [31:0] data [$]);
-      arm_feed(1'b0, p);
-      feed_data(p, data);
+    task feed_in(input pattern_t p, input logic [31:0] data [$], input int page = 0);
+      arm_feed(1'b0, p, page);
+      feed_data(p, data, page);
     endtask
 
-    task arm_feed(input bit egress, input pattern_t p);
+    task arm_feed(input bit egress, input pattern_t p, input int page = 0);
       logic [31:0] pattern [3];
       logic [31:0] packet [$];
       feed_words(p, pattern);
-      packet = {feed_header(egress, p.base), pattern[0], pattern[1], pattern[2]};
+      packet = {feed_header(egress, p.base, page), pattern[0], pattern[1], pattern[2]};
       send_config(packet);
     endtask
 
     // Send the data packet for an armed ingress pattern and keep its words in the model memory
-    task feed_data(input pattern_t p, input logic [31:0] data [$]);
+    task feed_data(input pattern_t p, input logic [31:0] data [$], input int page = 0);
       walker_t w;
       int length;
       send_packet(data, 1'b0);
@@ -703,31 +711,31 @@ module kieserite_tb;
       length = pattern_length(p);
       for (int i = 0; i < data.size(); i++)
         if (i < length) begin
-          model.memory[w.address] = data[i];
-          store_label.delete(2 * w.address);
-          store_label.delete(2 * w.address + 1);
+          model.memory[2048 * page + w.address] = data[i];
+          store_label.delete(4096 * page + 2 * w.address);
+          store_label.delete(4096 * page + 2 * w.address + 1);
           w = walker_next(w, p, 11);
         end else begin
           expected_discard++;
         end
     endtask
 
-    task fill(input int base, input int count, input int tag = 0);
+    task fill(input int base, input int count, input int tag = 0, input int page = 0);
       logic [31:0] data [$];
       for (int i = 0; i < count; i++)
         data.push_back(fill_value(base + i, tag));
-      feed_in(make_pattern(base, 1, count - 1), data);
+      feed_in(make_pattern(base, 1, count - 1), data, page);
     endtask
 
-    task feed_out(input pattern_t p, input string what);
+    task feed_out(input pattern_t p, input string what, input int page = 0);
       rx_packet data;
-      arm_feed(1'b1, p);
+      arm_feed(1'b1, p, page);
       next_data(data, 400 + 3 * pattern_length(p), what);
-      check_feed_out(p, data, what);
+      check_feed_out(p, data, what, page);
     endtask
 
     // Compare an egress packet with the model memory along its pattern
-    function void check_feed_out(pattern_t p, rx_packet data, string what);
+    function void check_feed_out(pattern_t p, rx_packet data, string what, int page = 0);
       walker_t w;
       int length;
       int wrong;
@@ -740,16 +748,17 @@ module kieserite_tb;
       wrong = 0;
       for (int i = 0; i < length && i < data.words.size(); i++) begin
         logic [31:0] expected;
-        expected = model.memory[w.address];
+        expected = model.memory[2048 * page + w.address];
         if ($isunknown(expected)) begin
-          fail($sformatf("bench: %s reads word %0d, which the bench never wrote", what, w.address));
+          fail($sformatf("bench: %s reads word %0d of page %0d, which the bench never wrote", what, w.address, page));
         end else begin
           checks++;
           if (data.words[i] !== expected) begin
             wrong++;
             if (wrong <= 8)
-              fail($sformatf("%s: word %0d (bank %0d row %0d) expected %08h, seen %08h%s", what, w.address,
-                             w.address & 7, w.address >> 3, expected, data.words[i], word_story(w.address)));
+              fail($sformatf("%s: page %0d word %0d (bank %0d row %0d) expected %08h, seen %08h%s", what, page,
+                             w.address, w.address & 7, w.address >> 3, expected, data.words[i],
+                             word_story(2048 * page + w.address)));
           end
         end
         w = walker_next(w, p, 11);
@@ -757,8 +766,8 @@ module kieserite_tb;
       if (wrong > 8) fail($sformatf("%s: %0d words differ in all", what, wrong));
     endfunction
 
-    task read_back(input int base, input int count, input string what);
-      feed_out(make_pattern(base, 1, count - 1), what);
+    task read_back(input int base, input int count, input string what, input int page = 0);
+      feed_out(make_pattern(base, 1, count - 1), what, page);
     endtask
 
     // Resets
@@ -3401,6 +3410,480 @@ module kieserite_tb;
       status_request("after CLEAR of the clash");
     endtask
 
+    // Two-page runs
+
+    function bit two_pages(string what);
+      if (PAGES >= 2) return 1'b1;
+      fail($sformatf("%s needs the two-page design, and this bench is built for %0d page", what, PAGES));
+      return 1'b0;
+    endfunction
+
+    // Every tile copies 8 halfwords of its own region, loaded in entry 0 and stored in entry 5
+    function kernel page_copy_kernel(int load_page, int store_page, int region, int offset);
+      kernel k;
+      k = fresh_kernel(8, 64);
+      k.load_page = load_page;
+      k.store_page = store_page;
+      for (int c = 0; c < 6; c++) begin
+        k.entry[pe(0, c)][0].ld_en = 1'b1;
+        k.entry[pe(0, c)][5] = stored(k.entry[pe(0, c)][5], SRC_LOAD);
+        k.set_load_pattern(c, make_pattern(tile_base(region, c), 1, 7));
+        k.set_store_pattern(c, make_pattern(tile_base(region, c) + offset, 1, 7));
+      end
+      return k;
+    endfunction
+
+    // Tile 0 walks up across halfword 4095 and tile 3 down across halfword 0, both in page 1
+    function kernel page_wrap_kernel();
+      kernel k;
+      k = fresh_kernel(8, 64);
+      k.load_page = 1;
+      k.store_page = 1;
+      k.entry[pe(0, 0)][0].ld_en = 1'b1;
+      k.entry[pe(0, 0)][5] = stored(k.entry[pe(0, 0)][5], SRC_LOAD);
+      k.set_load_pattern(0, make_pattern(4092, 1, 7));
+      k.set_store_pattern(0, make_pattern(4094, 1, 7));
+      k.entry[pe(0, 3)][1].ld_en = 1'b1;
+      k.entry[pe(0, 3)][6] = stored(k.entry[pe(0, 3)][6], SRC_LOAD);
+      k.set_load_pattern(3, make_pattern(6, -1, 7));
+      k.set_store_pattern(3, make_pattern(1, -1, 7));
+      return k;
+    endfunction
+
+    task run_pages();
+      logic [31:0] data [$];
+      if (!two_pages("pages")) return;
+      fill(256, 200, 1);
+      fill(256, 200, 2, 1);
+
+      // Loads from one page and stores into the other, both ways
+      slot_kernel[0] = page_copy_kernel(0, 1, 256, 32);
+      run_kernel(0, "load page 0, store page 1");
+      read_back(256, 200, "page 0 after stores into page 1");
+      read_back(256, 200, "page 1 after stores from page 0", 1);
+      slot_kernel[1] = page_copy_kernel(1, 0, 256, 48);
+      run_kernel(1, "load page 1, store page 0");
+      read_back(256, 200, "page 0 after stores from page 1");
+      read_back(256, 200, "page 1 after stores into page 0", 1);
+
+      // Word and halfword addresses wrap within the page
+      for (int page = 0; page < 2; page++) begin
+        data.delete();
+        for (int i = 0; i < 12; i++)
+          data.push_back(fill_value(2044 + i, 5 + page));
+        feed_in(make_pattern(2044, 1, 11), data, page);
+      end
+      slot_kernel[0] = page_wrap_kernel();
+      run_kernel(0, "tile addresses wrapping in page 1");
+      for (int page = 0; page < 2; page++) begin
+        feed_out(make_pattern(2044, 1, 11), $sformatf("page %0d across word 2047", page), page);
+        feed_out(make_pattern(3, -1, 7), $sformatf("page %0d down across word 0", page), page);
+      end
+      status_request("after the page kernels");
+    endtask
+
+    // Tiles 1 and 3 meet on bank 5 and tiles 0 and 4 on bank 2, loads in page 0 and stores in page 1
+    function kernel page_collision_kernel();
+      kernel k;
+      k = fresh_kernel(16, 16);
+      k.load_page = 0;
+      k.store_page = 1;
+      k.entry[pe(0, 1)][6].imm = 16'h1111;
+      k.entry[pe(0, 1)][6] = stored(k.entry[pe(0, 1)][6], SRC_IMM);
+      k.set_store_pattern(1, make_pattern(half_address(5, 41, 0), 0, 0));
+      k.entry[pe(0, 3)][7].ld_en = 1'b1;
+      k.entry[pe(0, 3)][12] = stored(k.entry[pe(0, 3)][12], SRC_LOAD);
+      k.set_load_pattern(3, make_pattern(half_address(5, 40, 1), 0, 0));
+      k.set_store_pattern(3, make_pattern(half_address(3, 50, 0), 0, 0));
+      k.entry[pe(0, 0)][9].ld_en = 1'b1;
+      k.entry[pe(0, 0)][14] = stored(k.entry[pe(0, 0)][14], SRC_LOAD);
+      k.set_load_pattern(0, make_pattern(half_address(2, 42, 0), 0, 0));
+      k.set_store_pattern(0, make_pattern(half_address(0, 50, 0), 0, 0));
+      k.entry[pe(0, 4)][8].imm = 16'h4444;
+      k.entry[pe(0, 4)][8] = stored(k.entry[pe(0, 4)][8], SRC_IMM);
+      k.set_store_pattern(4, make_pattern(half_address(2, 43, 0), 0, 0));
+      return k;
+    endfunction
+
+    task run_page_conflict();
+      logic [31:0] data [$];
+      int run_length;
+      if (!two_pages("page_conflict")) return;
+      fill(320, 128, 1);
+      fill(320, 128, 2, 1);
+      slot_kernel[0] = page_collision_kernel();
+      run_kernel(0, "one bank of both pages in one cycle", 2);
+      check(model.conflict && model.conflict_bank == 5 && model.conflict_requester == 3,
+            $sformatf("bench: the model records bank %0d requester %0d, worked by hand bank 5 requester 3",
+                      model.conflict_bank, model.conflict_requester));
+      read_back(320, 128, "page 0 after the page conflicts");
+      read_back(320, 128, "page 1 after the page conflicts", 1);
+      status_request("after the page conflicts");
+      clear_errors();
+
+      // Ingress writes into page 1 wait while tile 0 loads bank 0 of page 0 in every cycle
+      run_length = 3000;
+      fill(0, 64, 2);
+      fill(480, 256, 3);
+      slot_kernel[1] = busy_bank_kernel(run_length);
+      upload(1);
+      start_kernel(1);
+      #12us;
+      progress("ingress feeder writes bank 0 of page 1 while the kernel loads bank 0 of page 0");
+      for (int i = 0; i < 16; i++)
+        data.push_back(32'hfeed1000 + 32'(i));
+      feed_in(make_pattern(800, 8, 15), data, 1);
+      wait_rule = WAIT_SOME;
+      wait_limit = run_length + 16;
+      finish_kernel("feeder into page 1 beside loads of page 0");
+      feed_out(make_pattern(800, 8, 15), "page 1 words after the feeder waits", 1);
+      read_back(480, 256, "tile 1 copy of the page 0 loads");
+      status_request("after the feeder waits across pages");
+      clear_errors();
+      status_request("after CLEAR of the page conflicts");
+    endtask
+
+    // Every tile stores a count into its own bank in every cycle, 66 words from word base of the store page
+    function kernel overwrite_kernel(int base, int store_page);
+      kernel k;
+      k = fresh_kernel(1, 22);
+      k.store_page = store_page;
+      for (int c = 0; c < 6; c++) begin
+        k.entry[pe(0, c)][0] = stored(alu_entry(OP_ADD, SRC_ALU, SRC_IMM, 'h0101 * (c + 1)), SRC_ALU);
+        k.set_store_pattern(c, make_pattern(2 * base + 22 * c, 1, 21));
+      end
+      return k;
+    endfunction
+
+    task run_interlock();
+      rx_packet data;
+      pattern_t outgoing;
+      if (!two_pages("interlock")) return;
+      fill(1024, 256, 1, 1);
+      slot_kernel[0] = overwrite_kernel(1214, 1);
+      upload(0);
+      slot_kernel[1] = overwrite_kernel(1214, 0);
+      upload(1);
+
+      // A START with store page 1 waits behind the stalled FEED_OUT of page 1
+      outgoing = make_pattern(1024, 1, 255);
+      ready_hold = 1'b1;
+      arm_feed(1'b1, outgoing, 1);
+      fabric_cycles(40);
+      start_kernel(0);
+      progress("START with store page 1 queued behind a stalled FEED_OUT of page 1");
+      fabric_cycles(1500);
+      check(irq_done === 1'b0, "the kernel that stores into page 1 was taken while FEED_OUT still had page 1 to read");
+      ready_hold = 1'b0;
+      next_data(data, 3000, "FEED_OUT of page 1 ahead of the queued kernel");
+      check_feed_out(outgoing, data, "FEED_OUT of page 1 ahead of the queued kernel", 1);
+      finish_kernel("kernel held behind the FEED_OUT of its store page");
+      read_back(1024, 256, "page 1 after the held kernel", 1);
+      acknowledge(1);
+      expect_irq(1'b0, 40, "IRQ_ACK of the held kernel");
+
+      // A START with store page 0 is taken beside the stalled FEED_OUT of page 1
+      fill(1024, 256, 2);
+      fill(1024, 256, 3, 1);
+      ready_hold = 1'b1;
+      arm_feed(1'b1, outgoing, 1);
+      fabric_cycles(40);
+      start_kernel(1);
+      progress("START with store page 0 beside a stalled FEED_OUT of page 1");
+      expect_irq(1'b1, 1500, "kernel on page 0 beside the stalled FEED_OUT of page 1");
+      ready_hold = 1'b0;
+      next_data(data, 3000, "FEED_OUT of page 1 beside the kernel on page 0");
+      check_feed_out(outgoing, data, "FEED_OUT of page 1 beside the kernel on page 0", 1);
+      finish_kernel("kernel on page 0 beside the FEED_OUT of page 1");
+      read_back(1024, 256, "page 0 after the kernel beside the FEED_OUT", 0);
+      acknowledge(2);
+      expect_irq(1'b0, 40, "IRQ_ACK of the kernel beside the FEED_OUT");
+      status_request("after the egress interlock");
+    endtask
+
+    task run_page_status();
+      logic [31:0] data [$];
+      rx_packet sent;
+      pattern_t p;
+      if (!two_pages("page_status")) return;
+      fill(256, 200, 1);
+      fill(256, 200, 2, 1);
+
+      // Each pair of pages comes back in its completion
+      for (int i = 0; i < 4; i++) begin
+        slot_kernel[i % 2] = page_copy_kernel(i % 2, i / 2, 256, 16 + 8 * i);
+        run_kernel(i % 2, $sformatf("load page %0d, store page %0d", i % 2, i / 2));
+      end
+      read_back(256, 200, "page 0 after kernels on all pairs of pages");
+      read_back(256, 200, "page 1 after kernels on all pairs of pages", 1);
+      status_request("STATUS_REQ after a kernel on page 1");
+
+      // A refused FEED_IN leaves the armed pattern and its page
+      fill(1500, 8, 4);
+      p = make_pattern(1500, 1, 7);
+      arm_feed(1'b0, p, 1);
+      arm_feed(1'b0, p, 0);
+      expected_feeder_busy = 1'b1;
+      for (int i = 0; i < 8; i++)
+        data.push_back(32'h9a9e0000 + 32'(i));
+      feed_data(p, data, 1);
+      read_back(1500, 8, "page 1 after a refused FEED_IN of page 0", 1);
+      read_back(1500, 8, "page 0 after a refused FEED_IN of page 0");
+
+      // A refused FEED_OUT leaves the armed pattern and its page
+      ready_hold = 1'b1;
+      arm_feed(1'b1, p, 1);
+      arm_feed(1'b1, p, 0);
+      ready_hold = 1'b0;
+      next_data(sent, 400, "FEED_OUT of page 1 ahead of a refused FEED_OUT of page 0");
+      check_feed_out(p, sent, "FEED_OUT of page 1 ahead of a refused FEED_OUT of page 0", 1);
+      status_request("refused FEED_IN and FEED_OUT");
+      clear_errors();
+      status_request("after CLEAR of the feeder-busy error");
+    endtask
+
+    // Reset of one domain while page 0 runs, page 1 drains and a kernel on page 1 waits
+    task run_pingpong_reset(input bit core);
+      rx_packet data;
+      int cut_before;
+      string what;
+      if (!two_pages(core ? "pingpong_core_reset" : "pingpong_fabric_reset")) return;
+      what = core ? "core reset" : "fabric reset";
+      fill(256, 200, 1);
+      fill(256, 200, 2, 1);
+      fill(1200, 64, 3, 1);
+      slot_kernel[0] = loop_kernel(0, 256, 3000);
+      slot_kernel[1] = page_copy_kernel(1, 1, 256, 32);
+      upload(0);
+      upload(1);
+      start_kernel(0);
+      #12us;
+      fill(1300, 32, 4, 1);
+      arm_feed(1'b1, make_pattern(1200, 1, 63), 1);
+      start_kernel(1);
+      fabric_cycles(30);
+      cut_before = cut_packets;
+      progress($sformatf("%s while page 0 runs and page 1 drains", what));
+      if (core) begin
+        core_reset_pulse(60.0, what);
+        forget_core_state();
+
+        // The stores of the cut kernel are unknown
+        for (int c = 0; c < 6; c++)
+          for (int i = 0; i < 32; i++)
+            model.memory[(tile_base(256, c) + i) >> 1] = 'x;
+        fabric_cycles(60);
+        check(open_packet == null, "core reset in ping-pong: m_axis left a packet open");
+        if (data_queue.size() > 0) begin
+          data = data_queue.pop_front();
+          check(data.words.size() > 0 && data.words.size() <= 64,
+                $sformatf("core reset in ping-pong: egress packet of %0d words", data.words.size()));
+          for (int j = 0; j < data.words.size() && j < 64; j++)
+            check(data.words[j] === model.memory[2048 + 1200 + j],
+                  $sformatf("core reset in ping-pong: egress word %0d expected %08h, seen %08h", j,
+                            model.memory[2048 + 1200 + j], data.words[j]));
+        end
+        status_request("after the core reset in ping-pong");
+        upload(1);
+        upload(0);
+        run_kernel(1, "page 1 kernel after the core reset");
+        run_kernel(0, "page 0 kernel after the core reset");
+      end else begin
+        fabric_reset_pulse(47.0);
+        check(cut_packets == cut_before + 1, "the FEED_OUT of page 1 was not cut by the fabric reset");
+        ready_after_release(release_edge, what);
+        wait_rule = WAIT_ANY;
+        finish_kernel("page 0 kernel across the fabric reset");
+        finish_kernel("page 1 kernel queued across the fabric reset");
+        check(data_queue.size() == 0, "m_axis sent the tail of the FEED_OUT cut by the fabric reset");
+        acknowledge(2);
+      end
+      read_back(256, 200, $sformatf("page 0 after the %s", what));
+      read_back(256, 200, $sformatf("page 1 after the %s", what), 1);
+      read_back(1200, 64, $sformatf("page 1 drained words after the %s", what), 1);
+      read_back(1300, 32, $sformatf("page 1 words written before the %s", what), 1);
+      status_request($sformatf("after the %s in ping-pong", what));
+    endtask
+
+    // Double-buffered FIR over both pages
+
+    task run_pingpong();
+      string names [6];
+      logic [35:0] files [6][$];
+      stream_packet setup [$];
+      stream_packet readback [$];
+      logic [15:0] taps [$];
+      logic [31:0] drain [$];
+      logic [31:0] clear [$];
+      int length;
+      int blocks;
+      int region_words;
+      int outputs;
+      longint first_start;
+      longint first_completion;
+      longint last_completion;
+      real per_cycle;
+      real expected_rate;
+      bit ok;
+      bit all_ok;
+      if (!two_pages("pingpong")) return;
+      names = '{"pingpong_setup.stream.hex", "pingpong_readback.stream.hex", "pingpong_samples.hex",
+                "pingpong_map.hex", "pingpong_expected.hex", "taps.hex"};
+      all_ok = 1'b1;
+      foreach (names[i]) begin
+        read_hex(names[i], files[i], ok);
+        all_ok &= ok;
+      end
+      if (!all_ok) return;
+      stream_packets(names[0], files[0], setup, ok);
+      all_ok &= ok;
+      stream_packets(names[1], files[1], readback, ok);
+      all_ok &= ok;
+      foreach (files[5][i])
+        taps.push_back(files[5][i][15:0]);
+      if (!all_ok) return;
+
+      // Run length from the KERNEL_SETUP of both slots, which must agree
+      length = 0;
+      foreach (setup[i])
+        if (setup[i].configuration && setup[i].words[0][31:28] == CMD_KERNEL_SETUP && setup[i].words.size() == 2) begin
+          if (length != 0 && length != int'(setup[i].words[1][19:0]))
+            fail("pingpong_setup.stream.hex sets up two run lengths");
+          length = int'(setup[i].words[1][19:0]);
+        end else if (setup[i].configuration && setup[i].words[0][31:28] inside {CMD_START, CMD_FEED_IN, CMD_FEED_OUT,
+                                                                                 CMD_STATUS_REQ}) begin
+          fail($sformatf("pingpong_setup.stream.hex packet %0d has command %0h", i, setup[i].words[0][31:28]));
+          return;
+        end
+      if (length == 0 || readback.size() != 1 || readback[0].words.size() != 4 ||
+          readback[0].words[0][31:28] != CMD_FEED_OUT) begin
+        fail("the ping-pong files hold no run length or no single FEED_OUT");
+        return;
+      end
+      blocks = files[2].size() / length;
+      region_words = (readback[0].words[2][21:11] + 1) * (readback[0].words[3][10:0] + 1) *
+                     (readback[0].words[3][21:11] + 1);
+      outputs = files[3].size();
+      check(blocks >= 4 && files[2].size() == blocks * length && files[4].size() == blocks * region_words,
+            $sformatf("ping-pong files: %0d samples and %0d expected words for blocks of %0d samples and %0d words",
+                      files[2].size(), files[4].size(), length, region_words));
+      if (blocks < 4 || files[4].size() != blocks * region_words) return;
+      progress($sformatf("ping-pong FIR over %0d blocks of %0d samples", blocks, length));
+
+      // Both slots, then the output regions of both pages cleared
+      foreach (setup[i])
+        send_packet(setup[i].words, setup[i].configuration);
+      for (int page = 0; page < 2; page++) begin
+        clear = {readback[0].words[0] & ~32'hf0010000 | {CMD_FEED_IN, 28'h0} | 32'(page << 16),
+                 readback[0].words[1], readback[0].words[2], readback[0].words[3]};
+        send_config(clear);
+        clear.delete();
+        for (int i = 0; i < region_words; i++)
+          clear.push_back(32'h0);
+        send_packet(clear, 1'b0);
+      end
+      wait_rule = WAIT_ANY;
+
+      // Block 0 runs on page 0 while block 1 fills page 1
+      pingpong_feed(files[2], 0, length);
+      send_command(start_header(0, 0, 0));
+      first_start = core_cycle;
+      pingpong_feed(files[2], 1, length);
+      send_command(start_header(1, 1, 1));
+
+      // Each completion drains its page and refills it for the block after next
+      for (int block = 0; block < blocks; block++) begin
+        rx_packet p;
+        int page;
+        page = block % 2;
+        next_status(p, 20000, $sformatf("ping-pong block %0d", block));
+        last_completion = core_cycle;
+        if (block == 0) first_completion = core_cycle;
+        expected_completion++;
+        check_status(p, 1'b0, page, $sformatf("ping-pong block %0d completion", block), 3 * page);
+        if (block > 0) pingpong_check(files, block - 1, length, region_words, taps);
+        drain = readback[0].words;
+        drain[0] = drain[0] | 32'(page << 16);
+        send_config(drain);
+        if (block + 2 < blocks) begin
+          pingpong_feed(files[2], block + 2, length);
+          send_command(start_header(page, page, page));
+        end
+      end
+      pingpong_check(files, blocks - 1, length, region_words, taps);
+
+      // The loop is kernel-bound when every block takes no longer than the first, which nothing delayed
+      per_cycle = 12.0 * outputs * blocks / real'(last_completion - first_start);
+      expected_rate = 12.0 * outputs / real'(first_completion - first_start);
+      $display("FIGURE pingpong_mul_per_cycle %0.3f", per_cycle);
+      progress($sformatf("%0d outputs in %0d core cycles from the first START to the last status packet, %0d for block 0",
+                         outputs * blocks, last_completion - first_start, first_completion - first_start));
+      check(per_cycle >= 0.95 * expected_rate && per_cycle <= 12.0 * outputs / length,
+            $sformatf("ping-pong gives %0.3f multiplies per cycle, expected %0.3f (block 0 alone) within 5 percent",
+                      per_cycle, expected_rate));
+      acknowledge(expected_completion);
+      expect_irq(1'b0, 40, "IRQ_ACK after the ping-pong");
+      status_request("after the ping-pong");
+    endtask
+
+    // Samples of one block into halfword 0 of its page
+    task pingpong_feed(input logic [35:0] samples [$], input int block, input int length);
+      logic [31:0] words [$];
+      logic [31:0] packet [$];
+      pattern_t p;
+      for (int i = 0; i < length; i += 2)
+        words.push_back({samples[block * length + i + 1][15:0], samples[block * length + i][15:0]});
+      p = make_pattern(0, 1, words.size() - 1);
+      arm_feed(1'b0, p, block % 2);
+      send_packet(words, 1'b0);
+    endtask
+
+    // Check one drained block word by word against the model and output by output against the direct FIR
+    task pingpong_check(input logic [35:0] files [6][$], input int block, input int length, input int region_words,
+                        input logic [15:0] taps [$]);
+      rx_packet data;
+      logic [15:0] samples [$];
+      int wrong;
+      int matched;
+      next_data(data, 8000, $sformatf("ping-pong block %0d read-back", block));
+      if (data == null) return;
+      check(!data.aborted && data.words.size() == region_words,
+            $sformatf("ping-pong block %0d: read-back of %0d words, expected %0d", block, data.words.size(),
+                      region_words));
+      wrong = 0;
+      for (int i = 0; i < region_words && i < data.words.size(); i++) begin
+        checks++;
+        if (data.words[i] !== files[4][block * region_words + i][31:0]) begin
+          wrong++;
+          if (wrong <= 8)
+            fail($sformatf("ping-pong block %0d word %0d: expected %08h, seen %08h", block, i,
+                           files[4][block * region_words + i][31:0], data.words[i]));
+        end
+      end
+      for (int i = 0; i < length; i++)
+        samples.push_back(files[2][block * length + i][15:0]);
+      matched = 0;
+      foreach (files[3][n]) begin
+        int h;
+        logic [15:0] seen;
+        h = int'(files[3][n]);
+        if (h / 2 >= data.words.size()) continue;
+        seen = h[0] ? data.words[h / 2][31:16] : data.words[h / 2][15:0];
+        checks++;
+        if (seen === fir_output(taps, samples, n)) begin
+          matched++;
+        end else begin
+          wrong++;
+          if (wrong <= 8)
+            fail($sformatf("ping-pong block %0d output %0d: direct FIR gives %04h, seen %04h", block, n,
+                           fir_output(taps, samples, n), seen));
+        end
+      end
+      if (wrong > 8) fail($sformatf("ping-pong block %0d: %0d words or outputs differ in all", block, wrong));
+      progress($sformatf("ping-pong block %0d: %0d of %0d outputs match the direct FIR", block, matched,
+                         files[3].size()));
+    endtask
+
     // Run workload
 
     task read_hex(input string name, output logic [35:0] values [$], output bit ok);
@@ -3746,6 +4229,13 @@ module kieserite_tb;
         "fabric_reset": bench.run_fabric_reset();
         "drops": bench.run_drops();
         "irq": bench.run_irq();
+        "pages": bench.run_pages();
+        "page_conflict": bench.run_page_conflict();
+        "interlock": bench.run_interlock();
+        "page_status": bench.run_page_status();
+        "pingpong": bench.run_pingpong();
+        "pingpong_core_reset": bench.run_pingpong_reset(1'b1);
+        "pingpong_fabric_reset": bench.run_pingpong_reset(1'b0);
         default: fail($sformatf("unknown test '%s'", names[i]));
       endcase
       bench.finish_run(passed);

@@ -148,16 +148,16 @@ package kieserite_tb_pkg;
     return {CMD_KERNEL_SETUP, 3'b000, 1'(slot), 4'b0000, 4'(ii - 1), 16'h0000};
   endfunction
 
-  function automatic logic [31:0] start_header(int slot);
-    return {CMD_START, 3'b000, 1'(slot), 24'h000000};
+  function automatic logic [31:0] start_header(int slot, int load_page = 0, int store_page = 0);
+    return {CMD_START, 3'b000, 1'(slot), 6'h00, 1'(store_page), 1'(load_page), 16'h0000};
   endfunction
 
   function automatic logic [31:0] irq_ack_header(int number);
     return {CMD_IRQ_ACK, 20'h00000, 8'(number)};
   endfunction
 
-  function automatic logic [31:0] feed_header(bit egress, int base);
-    return {egress ? CMD_FEED_OUT : CMD_FEED_IN, 17'h00000, 11'(base)};
+  function automatic logic [31:0] feed_header(bit egress, int base, int page = 0);
+    return {egress ? CMD_FEED_OUT : CMD_FEED_IN, 11'h000, 1'(page), 5'h00, 11'(base)};
   endfunction
 
   function automatic logic [31:0] simple_header(logic [3:0] command);
@@ -305,11 +305,15 @@ package kieserite_tb_pkg;
     logic [15:0] param [6][20];
     int ii;
     int run_length;
+    int load_page;
+    int store_page;
     string note [6][64];
 
     function new();
       ii = 1;
       run_length = 1;
+      load_page = 0;
+      store_page = 0;
       for (int n = 0; n < 12; n++)
         for (int e = 0; e < 16; e++)
           entry[n][e] = idle_entry();
@@ -325,6 +329,8 @@ package kieserite_tb_pkg;
       k.param = param;
       k.ii = ii;
       k.run_length = run_length;
+      k.load_page = load_page;
+      k.store_page = store_page;
       k.note = note;
       return k;
     endfunction
@@ -363,9 +369,9 @@ package kieserite_tb_pkg;
     endfunction
   endclass
 
-  // Cycle model of the array and the local memory for one kernel run
+  // Cycle model of the array and the local memory for one kernel run. Word w of page p is memory[2048 p + w].
   class array_model;
-    logic [31:0] memory [2048];
+    logic [31:0] memory [4096];
     bit conflict;
     int conflict_bank;
     int conflict_requester;
@@ -396,6 +402,7 @@ package kieserite_tb_pkg;
       int tile;
       bit store;
       int address;
+      int page;
       logic [15:0] data;
     } request_t;
 
@@ -406,7 +413,7 @@ package kieserite_tb_pkg;
     } load_return_t;
 
     function new();
-      for (int i = 0; i < 2048; i++)
+      for (int i = 0; i < 4096; i++)
         memory[i] = 'x;
       clear_flags();
     endfunction
@@ -423,17 +430,17 @@ package kieserite_tb_pkg;
       ambiguity = "";
     endfunction
 
-    function logic [15:0] read_half(int h);
+    function logic [15:0] read_half(int h, int page = 0);
       logic [31:0] w;
-      w = memory[(h >> 1) & 2047];
+      w = memory[2048 * page + ((h >> 1) & 2047)];
       return h[0] ? w[31:16] : w[15:0];
     endfunction
 
-    function void write_half(int h, logic [15:0] value);
+    function void write_half(int h, logic [15:0] value, int page = 0);
       if (h[0])
-        memory[(h >> 1) & 2047][31:16] = value;
+        memory[2048 * page + ((h >> 1) & 2047)][31:16] = value;
       else
-        memory[(h >> 1) & 2047][15:0] = value;
+        memory[2048 * page + ((h >> 1) & 2047)][15:0] = value;
     endfunction
 
     // Add one drop to the count, which stops at 255
@@ -668,7 +675,8 @@ package kieserite_tb_pkg;
                   clash_tile = c;
                 end
               end else begin
-                requests.push_back('{cycle: t + 1, tile: c, store: 0, address: load_walker[c].address, data: 0});
+                requests.push_back('{cycle: t + 1, tile: c, store: 0, address: load_walker[c].address,
+                                     page: k.load_page, data: 0});
               end
               load_walker[c] = walker_next(load_walker[c], load_pattern[c], 12);
             end
@@ -680,7 +688,8 @@ package kieserite_tb_pkg;
               {unused, data} = operand(n, int'(e.st_src), e.imm);
               enable = predicate(n, int'(e.st_psrc)) ^ e.st_pneg;
               if (enable)
-                requests.push_back('{cycle: t + 2, tile: c, store: 1, address: store_walker[c].address, data: data});
+                requests.push_back('{cycle: t + 2, tile: c, store: 1, address: store_walker[c].address,
+                                     page: k.store_page, data: data});
               store_walker[c] = walker_next(store_walker[c], store_pattern[c], 12);
             end
           end
@@ -705,14 +714,15 @@ package kieserite_tb_pkg;
               int bank;
               bank = (requests[i].address >> 1) & 7;
               if (verbose)
-                $display("model: crossbar cycle %0d tile %0d %s halfword %0d bank %0d data %04h %s", t,
-                         requests[i].tile, requests[i].store ? "store" : "load", requests[i].address, bank,
-                         requests[i].data, (winner[bank] == i) ? "served" : "dropped");
+                $display("model: crossbar cycle %0d tile %0d %s page %0d halfword %0d bank %0d data %04h %s", t,
+                         requests[i].tile, requests[i].store ? "store" : "load", requests[i].page,
+                         requests[i].address, bank, requests[i].data, (winner[bank] == i) ? "served" : "dropped");
               if (winner[bank] == i) begin
                 if (requests[i].store)
-                  write_half(requests[i].address, requests[i].data);
+                  write_half(requests[i].address, requests[i].data, requests[i].page);
                 else
-                  returns.push_back('{cycle: t + 3, tile: requests[i].tile, data: read_half(requests[i].address)});
+                  returns.push_back('{cycle: t + 3, tile: requests[i].tile,
+                                      data: read_half(requests[i].address, requests[i].page)});
               end else begin
                 dropped++;
                 kernel_dropped++;
