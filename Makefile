@@ -277,6 +277,9 @@ SPARE_CHECK_$(TILE)_h900 = --max-distance $(SPARE_REACH_UM)
 SPARE_CHECK_$(TOP)_h900 = --max-distance $(SPARE_REACH_UM) \
   --list-ties-east-of-blocks 'holds an unused east input of tile 5 at a constant, which no change of function reaches'
 
+SPARE_GROUPS_$(TOP)_16k := 50
+SPARE_CHECK_$(TOP)_16k = $(SPARE_CHECK_$(TOP)_h900)
+
 check-spares: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	$(if $(TILE_SHARED),,python3 scripts/spare_cells.py $(TILE_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  --min-groups $(SPARE_GROUPS_$(TILE_LEVEL)) $(SPARE_CHECK_$(TILE_LEVEL)))

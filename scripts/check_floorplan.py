@@ -20,6 +20,12 @@ UTILIZATION_LIMIT = {"tile": 66.0, "top": 62.0}
 SIGNAL_TOP_LAYER = {"tile": "Metal4", "top": "Metal5"}
 SUPPLY_TOP_LAYER = {"tile": "Metal5"}
 BLOCK_COUNT = {"tile": {}, "top": {"tile": 6, "sram": 12}}
+
+# Levels whose plan departs from release 1.4's top, named by their limits file
+# The two-page top has twenty SRAMs, two of them single with their pins toward the
+# core's south edge, and holds its west region to the top's utilization limit.
+LEVEL_PLANS = {"kieserite_16k": {"sram": 20, "singles": 2, "west_limit": 62.0}}
+SINGLE_CHANNEL_MIN = 40.0
 CHANNEL_LIMIT = 20.0
 OWN_CHAINS = {"tile": [0, 1, 2, 3], "top": [4, 5, 6]}
 TILE_CHAINS = [0, 1, 2, 3]
@@ -192,8 +198,9 @@ def read_def(path, library):
 
 
 class Layout:
-    def __init__(self, level, design, library, flow):
+    def __init__(self, level, design, library, flow, plan=None):
         self.level, self.design, self.library, self.flow, self.scale = level, design, library, flow, design.scale
+        self.plan = plan or {}
         unknown = sorted({item.master for item in design.components.values()} - set(library["macros"]))
         if unknown:
             raise ValueError(f"{len(unknown)} masters not in the LEFs, for example {unknown[0]}")
@@ -256,9 +263,11 @@ def west_region(layout, cells):
     parts = [size(clip(layout.box(name), bound)) for name in cells]
     cell_area = sum(parts) / layout.scale ** 2
     row_area = free_rows(layout, bound)
-    return (f"west region {100.0 * cell_area / row_area:.1f} % ({cell_area:.0f} um2 in "
-            f"{sum(part > 0 for part in parts)} cells over {row_area:.0f} um2 of free rows west of "
-            f"x {layout.um(bound[2]):.2f} um), not held to the limit")
+    utilization, limit = 100.0 * cell_area / row_area, layout.plan.get("west_limit")
+    text = (f"west region {utilization:.1f} % ({cell_area:.0f} um2 in {sum(part > 0 for part in parts)} cells "
+            f"over {row_area:.0f} um2 of free rows west of x {layout.um(bound[2]):.2f} um), ")
+    text += f"limit {limit:.0f} %" if limit else "not held to the limit"
+    return limit is None or utilization <= limit, text
 
 
 # 1. Utilization over the core less the blocks
@@ -271,9 +280,11 @@ def check_utilization(layout):
     utilization, limit = 100.0 * cell_area / row_area, UTILIZATION_LIMIT[layout.level]
     text = (f"{utilization:.1f} % ({cell_area:.0f} um2 in {len(cells)} cells over "
             f"{row_area:.0f} um2 of free rows), limit {limit:.0f} %")
+    west_good = True
     if layout.level == "top":
-        text += f"; {west_region(layout, cells)}"
-    return utilization <= limit, text
+        west_good, west_text = west_region(layout, cells)
+        text += f"; {west_text}"
+    return utilization <= limit and west_good, text
 
 
 # Sort the blocks into tiles and SRAMs, and hold them to the planned counts
@@ -282,8 +293,11 @@ def find_blocks(layout):
     for name in layout.blocks:
         groups["tile" if layout.master(name).name == TILE else "sram"].append(name)
     found = {kind: len(names) for kind, names in groups.items() if names}
-    if found != BLOCK_COUNT[layout.level]:
-        raise ValueError(f"found blocks {found or 'none'}, planned {BLOCK_COUNT[layout.level] or 'none'}")
+    planned = dict(BLOCK_COUNT[layout.level])
+    if "sram" in planned and "sram" in layout.plan:
+        planned["sram"] = layout.plan["sram"]
+    if found != planned:
+        raise ValueError(f"found blocks {found or 'none'}, planned {planned or 'none'}")
     return groups
 
 
@@ -431,12 +445,27 @@ def check_blocks(layout):
             partner[name] = best[0]
             gaps.append(layout.um(best[1]))
     unpaired = [name for name in sram_edge if partner.get(partner.get(name)) != name]
-    if unpaired:
-        faults.append(f"{len(unpaired)} SRAMs without a facing partner ({unpaired[0]})")
+
+    # Let the planned single SRAMs stand alone, each facing the core's south edge over a channel
+    singles, single_channels = layout.plan.get("singles", 0), []
+    if singles and len(unpaired) == singles:
+        core_south = min(row[1] for row in layout.design.rows)
+        for name in unpaired:
+            channel = layout.um(layout.box(name)[1] - core_south)
+            single_channels.append(channel)
+            if sram_edge[name] != "south" or channel < SINGLE_CHANNEL_MIN:
+                faults.append(f"single SRAM {name} faces {sram_edge[name]} over {channel:.2f} um "
+                              f"(planned south, at least {SINGLE_CHANNEL_MIN:.0f} um)")
+    elif unpaired or singles:
+        faults.append(f"{len(unpaired)} SRAMs without a facing partner, {singles} planned"
+                      + (f" ({unpaired[0]})" if unpaired else ""))
     text = (f"{len(tiles)} tiles {'/'.join(sorted(orients))}, channels {min(channels):.2f} to {max(channels):.2f} um "
             f"(limit {CHANNEL_LIMIT:.0f}), {facing} facing tile pins; {len(sram_edge)} SRAMs in "
             f"{(len(sram_edge) - len(unpaired)) // 2} facing pairs, pin channels {min(gaps or [0]):.2f} "
             f"to {max(gaps or [0]):.2f} um")
+    if single_channels:
+        text += (f", {len(single_channels)} single SRAMs facing the south edge over "
+                 f"{min(single_channels):.2f} to {max(single_channels):.2f} um")
     return not faults, text + (f"; {faults[0]}" if faults else "")
 
 
@@ -631,7 +660,11 @@ def main():
             read_lef(path, library)
         say(f"read {len(library['macros'])} macros, {len(library['layers'])} routing layers")
         say(f"reading {arguments.def_file}")
-        layout = Layout(arguments.level, read_def(arguments.def_file, library), library, arguments.flow)
+        level_name = arguments.limits.name.split(".")[0] if arguments.limits else None
+        plan = LEVEL_PLANS.get(level_name) if arguments.level == "top" else None
+        if plan:
+            say(f"plan of {level_name}: {plan}")
+        layout = Layout(arguments.level, read_def(arguments.def_file, library), library, arguments.flow, plan)
         design = layout.design
         say(f"read {len(design.components)} components, {len(design.pins)} pins, {len(design.nets)} nets, "
             f"{len(design.rows)} rows, {'routed' if design.routed else 'not routed'}")

@@ -80,18 +80,68 @@ proc clock_driver {net} {
 set moved 0
 set bank_buffers 0
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-foreach {sram_pattern register_pattern} {
+set bank_groups {
   u_memory.g_bank*u_sram.u_macro u_memory.read_q
   u_context_banks.g_bank*u_sram.u_macro u_context_banks.bank_q
-} {
+}
+
+# Add the page-1 banks of the two-page top, which the first pattern also matches
+if {[env_or OUTLINE ""] eq "16k"} {
+  lappend bank_groups u_memory.g_bank*.g_page1.u_sram.u_macro u_memory.read_page1_q
+}
+foreach {sram_pattern register_pattern} $bank_groups {
   foreach sram [get_cells $sram_pattern] {
     set sram_name [get_full_name $sram]
+    if {$register_pattern eq "u_memory.read_q" && [string match *.g_page1.* $sram_name]} { continue }
     if {![regexp {g_bank\[(\d+)\]} $sram_name -> bank]} {
       error "cts.tcl: no bank index in $sram_name"
     }
     set leaf [[[$block findInst $sram_name] findITerm A_CLK] getNet]
     if {$leaf eq "NULL"} {
       error "cts.tcl: $sram_name has no clock net"
+    }
+
+    # Give each SRAM of the two-page top a leaf buffer of its own
+    # The tree builder put both SRAMs of some facing pairs on one leaf, and their eight group
+    # buffers then gave that leaf ten loads against the fanout limit of 8. A copy of the leaf
+    # buffer on the same parent net keeps both SRAMs and their registers at the same depth.
+    if {[env_or OUTLINE ""] eq "16k"} {
+      set shared 0
+      foreach iterm [$leaf getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $sram_cell && [$iterm getInst] ne [$block findInst $sram_name]} {
+          set shared 1
+        }
+        if {[$iterm isOutputSignal]} {
+          set leaf_driver [$iterm getInst]
+        }
+      }
+      if {$shared} {
+        set clock_pin [[$block findInst $sram_name] findITerm A_CLK]
+        set name [string map {. _} $register_pattern]_${bank}_clock_leaf
+        set copy [odb::dbInst_create $block $buffer_master $name]
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        set parent [[$leaf_driver findITerm A] getNet]
+        if {[llength [$parent getITerms]] > 8} {
+          # Hang the copy on the shared leaf instead, one buffer deeper, when its parent is full.
+          set parent [$clock_pin getNet]
+        }
+        [$copy findITerm A] connect $parent
+        [$copy findITerm X] connect $leaf
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+        set pin_box [$clock_pin getBBox]
+        set step [expr {int(round(12.0 * $dbu))}]
+        if {[[$block findInst $sram_name] getOrient] eq "R0"} {
+          set copy_y [expr {[$pin_box yMin] - $step - int(round($row_height * $dbu))}]
+        } else {
+          set copy_y [expr {[$pin_box yMax] + $step}]
+        }
+        $copy setLocation [$pin_box xMin] $copy_y
+        $copy setPlacementStatus PLACED
+        $copy setDoNotTouch 1
+        puts "$sram_name: own leaf buffer beside [$leaf_driver getName], parent net [llength [$parent getITerms]] pins"
+      }
     }
 
     # Give the leaf a driver for the added buffers
@@ -161,6 +211,62 @@ foreach inst [$block getInsts] {
 global_connect
 puts "bank read registers: $moved moved behind $bank_buffers buffers on their SRAMs' leaves, $removed empty clock buffers removed"
 estimate_parasitics -placement
+
+# List the clock arrivals of the top's own registers
+proc top_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {![string match u_tile_* [get_full_name $pin]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+# Delay the two-page top's early register leaves by a buffer
+# The loader, configuration and FIFO registers stand at the strip's south end beside the
+# clock pin, and their leaves came 0.26 ns before the read registers behind the SRAMs' leaves
+# (0.37 ns in the flat top against the 0.3 ns budget). Each leaf that clocks registers alone
+# and whose mean arrival lies more than 0.05 ns before the median register gets a copy of
+# its own buffer in front of it, which leaves the load on the tree above unchanged. Leaves
+# that feed the tiles' delay buffers are left alone, since their registers lie in the tiles.
+if {[env_or OUTLINE ""] eq "16k"} {
+  set arrivals [lsort -real [top_arrivals]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  set early_leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_clk$} [$inst getName]]} { continue }
+    set sinks {}
+    set others 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        incr others
+      }
+      lappend sinks $iterm
+    }
+    if {$others || ![llength $sinks]} { continue }
+    set total 0.0
+    foreach iterm $sinks {
+      set total [expr {$total + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
+    }
+    if {$total / [llength $sinks] < $median - 0.05} {
+      lappend early_leaves $inst
+    }
+  }
+  foreach inst $early_leaves {
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins [$inst getName]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name [$inst getName]_delay -net_name [$inst getName]_delay]
+    $buffer setDoNotTouch 1
+  }
+  estimate_parasitics -placement
+  set arrivals [top_arrivals]
+  puts [format "early leaves: %d delayed by a buffer, the top's registers spread %.3f ns before and %.3f ns after" \
+    [llength $early_leaves] $spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
 
 # Read the constraints again against the trees
 read_built_timing [find_sdc $design]

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 set start [clock seconds]
 set design kieserite
 set tile_design kieserite_tile
+set outline [env_or OUTLINE ""]
 set results_dir [env_or RESULTS_DIR $repo_dir/build/pd_top]
 set tile_dir [env_or TILE_RESULTS_DIR $repo_dir/build/pd_tile]
 file mkdir $results_dir
@@ -23,8 +24,10 @@ proc dbu {value} { expr {int(round($value * $::dbu))} }
 # Find the tiles and the banks
 # Tiles are ordered by the number in their name, west to east. Data banks are
 # the SRAMs inside the memory, ordered by bank number, and the others hold contexts.
+# The two-page top has a second data bank of each number, in page 1.
 set tiles {}
 set data_banks {}
+set page1_banks {}
 set context_banks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -34,7 +37,9 @@ foreach inst [$block getInsts] {
     }
     lappend tiles [list $index $inst]
   } elseif {[$master getName] eq $sram_cell} {
-    if {[regexp {memory.*bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    if {[regexp {memory.*bank\\?\[(\d+)\\?\].*g_page1} [$inst getName] -> index]} {
+      lappend page1_banks [list $index $inst]
+    } elseif {[regexp {memory.*bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
       lappend data_banks [list $index $inst]
     } else {
       lappend context_banks [list [$inst getName] $inst]
@@ -43,11 +48,15 @@ foreach inst [$block getInsts] {
 }
 set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
 set data_banks [lmap entry [lsort -integer -index 0 $data_banks] {lindex $entry 1}]
+set page1_banks [lmap entry [lsort -integer -index 0 $page1_banks] {lindex $entry 1}]
 set context_banks [lmap entry [lsort -dictionary -index 0 $context_banks] {lindex $entry 1}]
-puts "found [llength $tiles] tiles, [llength $data_banks] data banks, [llength $context_banks] context banks"
-if {[llength $tiles] != 6 || [llength $data_banks] != 8 || [llength $context_banks] != 4} {
-  error "expected 6 tiles, 8 data banks and 4 context banks"
+puts "found [llength $tiles] tiles, [llength $data_banks] + [llength $page1_banks] data banks, [llength $context_banks] context banks"
+set pages [expr {$outline eq "16k" ? 2 : 1}]
+if {[llength $tiles] != 6 || [llength $data_banks] != 8 || [llength $page1_banks] != 8 * ($pages - 1) ||
+    [llength $context_banks] != 4} {
+  error "expected 6 tiles, $pages pages of 8 data banks and 4 context banks"
 }
+set srams [expr {[llength $data_banks] + [llength $page1_banks] + [llength $context_banks]}]
 
 # Sum the top's own cell area, with every flop at its scan twin's size
 set cell_area 0.0
@@ -112,7 +121,7 @@ set pair_height [expr {2 * $sram_height + $pin_channel}]
 # strip of at least 100 um along tile 0 set the least width.
 set utilization [expr {[env_or CORE_UTILIZATION 53] / 100.0}]
 set core_height [expr {$core_top - $margin_y}]
-set sram_keepout [expr {12 * ($sram_width + 2 * $halo) * ($sram_height + 2 * $halo)}]
+set sram_keepout [expr {$srams * ($sram_width + 2 * $halo) * ($sram_height + 2 * $halo)}]
 set west_width [expr {($cell_area / $utilization + $sram_keepout) / $core_height + ($columns - 1) * ($column_gap - 2 * $halo)}]
 set least_width [expr {$columns * $column_pitch + 100.0 + $halo}]
 if {$west_width < $least_width} {
@@ -174,6 +183,7 @@ proc place_pairs {banks x top} {
     place_block $lower $x $y MX
     set y [expr {$y - $::back_gap}]
   }
+  return $y
 }
 
 # Place the SRAM columns
@@ -191,7 +201,41 @@ proc place_pairs {banks x top} {
 set far_x $margin_x
 set near_x [expr {$far_x + ($columns - 1) * $column_pitch}]
 set stack_top [expr {floor(($core_top - $halo) / $track_y) * $track_y}]
-if {$columns == 2} {
+set gap_columns {}
+for {set column 0} {$column < $columns - 1} {incr column} {
+  lappend gap_columns [expr {$far_x + $column * $column_pitch}]
+}
+if {$outline eq "16k"} {
+  # Place the two-page top's columns of seven
+  # Each column holds three facing pairs and a single SRAM below them, whose pins
+  # face a channel of about 57 um along the core's south edge. Bank b of page 0
+  # and bank b of page 1 form one pair, page 0 above, so port b's address, data
+  # and enables reach both SRAMs in one channel. The crossbar strip stands
+  # between the middle and east columns, within one column of every data pair,
+  # and the east column stands 60 um from tile 0, where rows hold the ties and
+  # repeaters of tile 0's west pins. The east and middle columns hold six data
+  # pairs, the west column the last two above the context pair. The context
+  # singles take the west and middle columns' bottom slots, so the rows south of
+  # the east column stay open beside the stream, clock and reset pins.
+  set page_pairs {}
+  foreach page0 $data_banks page1 $page1_banks {
+    lappend page_pairs $page0 $page1
+  }
+  set east_x [expr {$tile_x - ceil($column_gap / $site_width) * $site_width - $sram_width}]
+  set middle_x [expr {$far_x + $column_pitch}]
+  place_pairs [lrange $page_pairs 0 5] $east_x $stack_top
+  set single_y [expr {[place_pairs [lrange $page_pairs 6 11] $middle_x $stack_top] - $sram_height}]
+  place_block [lindex $context_banks 3] $middle_x $single_y R0
+  place_pairs [concat [lrange $page_pairs 12 15] [lrange $context_banks 0 1]] $far_x $stack_top
+  place_block [lindex $context_banks 2] $far_x $single_y R0
+  set gap_columns [list $far_x]
+  set strip_west [expr {$middle_x + $sram_width}]
+  set strip_east $east_x
+  puts [format "single SRAMs from y %.2f um, %.2f um of channel below them" $single_y [expr {$single_y - $margin_y}]]
+  if {$single_y - $margin_y < 2 * $halo + 4 * $row_height} {
+    error "the single SRAMs leave less than four rows below them"
+  }
+} elseif {$columns == 2} {
   place_pairs [lrange $data_banks 0 5] $near_x $stack_top
   place_pairs [concat [lrange $data_banks 6 7] $context_banks] $far_x $stack_top
 } else {
@@ -199,14 +243,18 @@ if {$columns == 2} {
   place_pairs [lrange $data_banks 4 7] [expr {$far_x + $column_pitch}] $stack_top
   place_pairs $context_banks $far_x $stack_top
 }
-puts [format "crossbar strip %.2f um wide" [expr {$tile_x - $near_x - $sram_width - 2 * $halo}]]
+if {$outline ne "16k"} {
+  set strip_west [expr {$near_x + $sram_width}]
+  set strip_east $tile_x
+}
+puts [format "crossbar strip %.2f um wide" [expr {$strip_east - $strip_west - 2 * $halo}]]
 
 # Keep rows clear of the blocks and of the gaps between the columns
 cut_rows -halo_width_x $halo -halo_width_y $halo
 set gap_rows 0
-for {set column 0} {$column < $columns - 1} {incr column} {
-  set gap_west [dbu [expr {$far_x + $column * $column_pitch + $sram_width}]]
-  set gap_east [dbu [expr {$far_x + ($column + 1) * $column_pitch}]]
+foreach column_x $gap_columns {
+  set gap_west [dbu [expr {$column_x + $sram_width}]]
+  set gap_east [dbu [expr {$column_x + $column_pitch}]]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMin] >= $gap_west && [$box xMax] <= $gap_east} {

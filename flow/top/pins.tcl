@@ -74,6 +74,23 @@ set stream_pins [ordered_ports {
 }]
 set stream_step 4
 set centre [expr {($far_column_east + $tile_x) / 2}]
+
+# Centre them under the two-page top's crossbar strip instead
+# Its columns leave no rows under them, so the stream-side logic stands at the
+# strip's south end, between the middle and east SRAM columns.
+if {[env_or OUTLINE ""] eq "16k"} {
+  set column_west {}
+  set column_east {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_cell} {
+      lappend column_west [[$inst getBBox] xMin]
+      lappend column_east [[$inst getBBox] xMax]
+    }
+  }
+  set strip_west [expr {double([lindex [lsort -integer -unique $column_east] end-1]) / $dbu}]
+  set strip_east [expr {double([lindex [lsort -integer -unique $column_west] end]) / $dbu}]
+  set centre [expr {($strip_west + $strip_east) / 2}]
+}
 set first [expr {int(round($centre / $track_x)) - $stream_step * [llength $stream_pins] / 2}]
 set last [expr {$first + $stream_step * ([llength $stream_pins] - 1)}]
 if {$last * $track_x > $die_width / 3} {

@@ -69,7 +69,10 @@ if {[env_or TOP_READ_REGISTERS_BY_SRAM 0]} {
     if {![regexp {g_bank\\?\[(\d+)\\?\]} $sram_name -> bank]} {
       error "place.tcl: no bank index in $sram_name"
     }
-    if {[string match u_memory.* [string map [list \\ {}] $sram_name]]} {
+    set plain_sram [string map [list \\ {}] $sram_name]
+    if {[string match u_memory.*.g_page1.* $plain_sram]} {
+      set register_pattern u_memory.read_page1_q
+    } elseif {[string match u_memory.* $plain_sram]} {
       set register_pattern u_memory.read_q
     } else {
       set register_pattern u_context_banks.bank_q
