@@ -370,6 +370,118 @@ The plan for the low-profile derivative (release 1.5) was reviewed before any la
 
 The second reviewer of the derivative also found sound: the tile's outline (1,651 sites would pass the die-area goal) and the top's, rebuilt from the DEF; the SRAM stack and its channels; the pin bands and counts; the port budgets against the constraints, the sign-off configuration and the plan, with the neighbor split and both load chains; the trial tile's class slacks and utilization; the hold buffers, channels, west-region utilization and cell counts; and the power estimate. It did not check shift-mode timing, DRC, LVS or the scan chains, which the release run covers.
 
+16 KB derivative
+----------------
+
+The plan for the 16 KB derivative (release 1.6) was reviewed before the design work by a reviewer with no part in it, who read the requirements, the derivative's plan and its limits against release 1.4's specification, memory RTL, run records and the SRAM's views, and recomputed the outline and stage figures (P1 to P5). A second reviewer with no part in the plan read ``runs/release_1_6.rst`` with the figures of trial runs F0 to F4, the two-page RTL, the floorplan scripts and the trial layouts (Q1 to Q14). The specification in ``interface.rst`` and the plan in ``runs/release_1_6.rst`` carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Ping-pong as first written let the next kernel overwrite results that FEED_OUT had not yet read: a kernel on page 0 ends, the queued START on page 1 is taken and stores into page 1 while a 1,024-word FEED_OUT of page 1 still reads it, for longer when ``m_axis`` stalls. The ordering table left egress reads and a running kernel's stores unordered, and the kernel controller waited only for the array.
+     - serious
+     - A queued kernel is not taken while the egress feeder still has reads to issue on its store page; the ordering table has the page rows.
+     - bench run ``drops,irq,interlock``: a FEED_OUT of page 1 with ``m_axis`` stalled and a START with store page 1 queued, every drained word checked
+   * - P2
+     - The stated purpose, buffers longer than 8 KB, was not delivered: with one page per kernel and the tile's 12-bit halfword addresses wrapping within the page, a loop over 5,000 samples reads sample 0 again at sample 4,096.
+     - serious
+     - The purpose is double buffering and split working sets. START names a load page (bit 16) and a store page (bit 17), chosen at the top by the request's write bit, so a kernel reads 8 KB from one page and writes 8 KB into the other with the tile unchanged. "Store, then load" holds when the pages are equal.
+     - bench run ``lsu,pages``: copies between the pages both ways, and wraps within a page; the reference model's page tests
+   * - P3
+     - A column of seven SRAMs with release 1.4's channels is 1,191.5 um and ended 3.3 um outside the core; the row band under the columns, where release 1.4 keeps the feeders, FIFOs and configuration logic, was gone, and the west region's rows came to about 61% against 62%.
+     - serious
+     - The single SRAM of each column gets a 56.72 um channel; the stream-side logic stands at the south end of the crossbar strip beside the stream pins, and the strip is lengthened until the west region's rows are within 62%.
+     - ``scripts/check_floorplan.py`` with the west region held to 62%; sign-off's die-area and die-height goals
+   * - P4
+     - Release 1.4's SRAM wrapper reads whenever it is enabled and not written, so an enable shared by both pages would read every SRAM of the idle page each cycle (about 0.4 to 0.7 mW more).
+     - moderate
+     - Each SRAM is enabled only by a granted request of its page and bank.
+     - the enable assertions in the memory RTL, in every bench run; the fault ``sram_enable_idle_page``, which only they see, fails the bench; sign-off's power check
+   * - P5
+     - Keeping releases 1.4's and 1.5's routed hashes rested on release 1.4's top synthesizing to the same netlist once the top takes a page count, which nothing checked; the plan also did not state its departure from requirements item 4 and the twelve SRAMs.
+     - moderate
+     - The hash of release 1.4's synthesized top was recorded before the RTL change and is compared after it; the departures are stated in the plan, the release notes and the integration notes.
+     - ``make check-release-1-4`` and ``make check-release-1-5`` in CI and in ``make signoff``
+   * - Q1
+     - The goal of at most 23,000 placed cells, copied from release 1.4's configuration, does not fit the derivative: 27,864 cells on F4 by a count of non-filler instances, against 21,538 for release 1.4, mostly buffers on the buses that span three columns.
+     - serious
+     - The derivative's goal is set from its own measured count with a margin, and the reason is written beside it in its sign-off configuration.
+     - sign-off's goals check on ``kieserite_16k``
+   * - Q2
+     - The flat top of F4 measured 0.368 ns of skew over all registers against the plan's 0.3 ns, and the plan did not say so.
+     - serious
+     - Register-only leaves that come more than 0.05 ns before the median register get a copy of their own buffer in front (runs F5 to F8).
+     - ``scripts/clock_skew.tcl`` in ``make check-levels VARIANT=16k``: F8 0.287 ns slow, 0.112 ns fast, adjacent tiles at most 0.092 ns
+   * - Q3
+     - CI took the derivative only through placement, although its routed top exists, and CI already took 32 minutes without it.
+     - serious
+     - CI runs the three designs side by side; the 16 KB top goes through placement with its function, early and floorplan checks, which the release asks for, and the release run covers its routed checks. CI's time is measured on an idle machine against 45 minutes.
+     - the CI run recorded in this release's record
+   * - Q4
+     - ``make check-spares`` had no settings for the derivative: an empty group count and no reach, so ``make signoff`` would fail, and the ties east of tile 5 would fail at up to 992 um.
+     - moderate
+     - The derivative takes release 1.5's reach and list of the ties east of tile 5, with its own group count.
+     - ``make check-spares VARIANT=16k``: 50 groups, 227 um at worst; without the list the ties fail
+   * - Q5
+     - The timing table set the top's own slacks of the tile-5 chains beside release 1.4's flat ones; on the flat measure the chains lost 0.76 and 0.47 ns, and the top's share of the request chain is about 1.16 ns against its 1.0 ns.
+     - moderate
+     - The plan quotes the flat slacks and lists the top's share as over its budget; the tile is unchanged and its request leaves tile 0 about 1.6 ns ahead of its budget.
+     - flat timing in ``make check-levels VARIANT=16k``
+   * - Q6
+     - Banks 6 and 7 stand 1.39 to 1.81 mm from tile 0, not 1.25 to 1.67 mm.
+     - minor
+     - Corrected.
+     - ``build/kieserite_16k/final.def``
+   * - Q7
+     - The single SRAM's channel holds 12 rows outside the SRAM's halo, not 15.
+     - minor
+     - Corrected.
+     - ``build/kieserite_16k/final.def``
+   * - Q8
+     - Hold at the SRAM inputs is tight at the fast corner (+0.09 to +0.10 ns), and the two SRAMs of a pair share their input nets on different leaves, which the plan did not name.
+     - moderate
+     - Named among the risks; the copy of the leaf buffer stands on the shared leaf's parent net, so both SRAMs of a pair are clocked at the same depth.
+     - sign-off's slack check at the fast corner
+   * - Q9
+     - The power and IR-drop figures of the plan were estimates, although routed layouts existed.
+     - moderate
+     - Measured by sign-off's power and ir checks and given in the record.
+     - sign-off's power and ir checks on ``kieserite_16k``
+   * - Q10
+     - The plan cited runs that the repository did not record, and the scripts had moved past the run that it quoted.
+     - moderate
+     - The runs are recorded in ``runs/release_1_6.rst``, and the plan quotes the last run, whose scripts are committed.
+     - the release run, which rebuilds the layout from the committed scripts
+   * - Q11
+     - The routing cost of three columns was not named: 125 of the 347 grid edges over their adjusted capacity lay in the 60 um gap between the west and middle columns.
+     - minor
+     - Named among the risks; the router's report is read on every run.
+     - the router's congestion report, with no overflow
+   * - Q12
+     - The risk table named the wrong stages: the worst request path in F4 was the middle column's, and the context read (+0.050 ns) and the SRAM read stage (+0.18 ns) were missing.
+     - minor
+     - Each stage is listed with its next step.
+     - the stage table of ``runs/release_1_6.rst``
+   * - Q13
+     - The enable assertion computes the page from the same signals as the logic it checks, so it cannot see a wrong page choice, and it had not been seen to fail.
+     - minor
+     - A wrong page choice changes the data, which the bench's page tests check word by word; a fault that enables an idle page's SRAM without changing any output must fail the bench through the assertion.
+     - sign-off's faults check with ``sram_enable_idle_page``; bench runs ``lsu,pages`` and ``kernels,pingpong``
+   * - Q14
+     - The derivative's 4.52:1 was not stated beside its other departures.
+     - minor
+     - Stated in the plan, the release notes and the integration notes.
+     - ``runs/release_1_6.rst``, ``doc/integration.rst``
+
+The second reviewer of the 16 KB derivative also found sound: the outline (6,572,684 um2, 1,205.82 um high, 4.52:1), the column, west-region and strip arithmetic, the utilization at placement and after routing, the SRAMs' orientations against their LEF, the pins within the west third, the clock leaves within the fanout limit, flat timing at both corners on F4, the hold-buffer count, the chain lengths and the page logic of the RTL. It did not rerun the per-bank slacks, and it did not check power, IR drop, DRC, LVS, antennas, the bench, scan shift, equivalence, the hashes of releases 1.4 and 1.5 or CI's time, which the release run and CI cover.
+
 The reviewer of release 1.4's timing plan also found sound: the port budgets against the constraints at both periods, the request and response chains, the neighbor split, the configuration chain's split, the multiplier's rounding bits and nonzero flag and the address generator's priority (both simulated against release 1.3's RTL with no mismatch), the later stages' slack with the bank registers moved, and the power estimate.
 
 The reviewer of release 1.3 also found sound: the interrupt's timing in the RTL against the specification (the level register takes the registered numbers and flags, so a change at edge t shows at t + 1, and no logic lies between the level and the synchronizer), that no error can be set in the cycle of a CLEAR and that CLEAR and IRQ_ACK never share a cycle, the cone's function and its mapping, the patch's wiring, the fifteen touched nets, hold and setup of the changed input on the first stage run, and that the stage's route check fails on a short between a branch and a held wire.
