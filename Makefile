@@ -226,10 +226,10 @@ ci-h900:
 	$(MAKE) check-release-1-5
 	$(MAKE) VARIANT=h900 FLOORPLAN_STAGE=4_place check-early check-floorplan
 
-# The 16 KB derivative's function checks, and its top through placement with sign-off's early
-# checks and the floorplan check
+# The 16 KB derivative's bench, and its top through placement with sign-off's early checks and the
+# floorplan check. Its coverage and mutants run in make signoff.
 ci-16k:
-	$(MAKE) VARIANT=16k check-function
+	$(SIGNOFF) run signoff/$(TOP)_16k.toml --only lock,design,bench --out $(CHECKS_DIR)/function/$(TOP)_16k -j $(THREADS)
 	$(MAKE) VARIANT=16k FLOORPLAN_STAGE=4_place check-early check-floorplan
 
 check-model:

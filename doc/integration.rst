@@ -405,6 +405,38 @@ The supply pins are TopMetal2 straps from x = 4.8 to 6491.52 um, 12 of ``VSS`` a
 
 The core clock's tree runs about 4.5 mm along the strip below the tiles, from ``clk`` to tile 5's clock pin. The registers of the top and the six tiles are clocked within 0.3 ns of each other at the slow corner and adjacent tiles within 0.1 ns, and the timing models carry the macro's latency as in release 1.4.
 
+16 KB derivative
+----------------
+
+Release 1.6 adds ``kieserite_16k``, release 1.4's design with 16 KB of local memory in two pages, for SoCs that double-buffer their radio loops. It stands in release 1.4's slot, 1,205.82 um high, on six copies of release 1.4's ``kieserite_tile``, and its ports, pin order, clocks, modes and port budgets at the macro's pins are release 1.4's, so everything in the sections above holds for it but the figures of this section. It departs from the specification by design in its memory (sixteen data banks and 16 KB against eight banks and 8 KB, twenty SRAMs against twelve) and in its aspect of 4.52:1 against near 4:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``kieserite_16k``
+     - ``kieserite_tile``, release 1.4's
+   * - Outline
+     - 5450.80 x 1205.82 um (6.57 mm2)
+     - 584.64 x 1164.24 um
+   * - Position
+     - chosen by you, orientation N
+     - tile k (0 to 5, west to east) at x = 1814.40 + 604.32 k um, y = 34.02 um
+   * - Layers for cells and signals
+     - Metal1 to Metal5
+     - Metal1 to Metal4
+   * - SRAMs
+     - twenty ``RM_IHPSG13_1P_256x32_c2_bm_bist`` in three columns at the west end
+     - none
+
+The signal pins are release 1.4's, in the same order and with the same spacing on the south edge. The stream group lies 309.60 um east of its place in release 1.4 (``scan_in[0]`` at 1030.56 um to ``irq_done`` at 1203.36 um), centred under the crossbar strip, and ``rst_n`` and ``clk`` lie at 1784.64 and 1794.24 um, just west of tile 0. The whole group stays within the west third of the south edge. ``release/v1.6/kieserite_16k/kieserite_16k_pins.csv`` gives every pin.
+
+The supply pins are TopMetal2 straps from x = 4.8 to 5445.6 um, 16 of ``VSS`` at y = 17.38 to 1151.38 um and 16 of ``VDD`` at y = 55.18 to 1189.18 um, 2.2 um wide at a pitch of 75.6 um, as in release 1.4. The core clock's tree runs along the strip below the tiles, as in release 1.4, and the SRAMs and the top's registers hang on it in the west region. The registers of the top and the six tiles are clocked within 0.3 ns of each other at the slow corner and adjacent tiles within 0.1 ns (``release.rst``, Release 1.6). The power and IR drop are given in ``release.rst``.
+
+For software the derivative has the page bits of ``interface.rst`` (Two pages of local memory): START's load page (header bit 16) and store page (bit 17), the page of FEED_IN and FEED_OUT (bit 16), and the completed kernel's pages in status word 0 (bits 25 and 26). A program written for release 1.4 has 0 in those bits and runs in page 0 with the same results. Tile addresses and feeder patterns wrap within their page, so a kernel reaches at most 8 KB for its loads and 8 KB for its stores.
+
+The tile is release 1.4's hardened block, the same cell with the same layout, netlist and timing views (``release/v1.4/kieserite_tile``), and the derivative's views read it from there. The top is a different macro with release 1.4's cell name: ``kieserite`` in the LEF, the Liberty and as the GDS top cell of both releases, with different layouts. You use one design or the other, never both; keep the two tops' views in separate libraries, and read only one of them into a session or a GDS merge. The tile, the SRAM and the standard cells may be shared. The views come from ``make handoff VARIANT=16k`` into ``build/handoff/kieserite_16k``, with file names that begin with the level, and the text views are committed in ``release/v1.6``.
+
 Spare cells
 -----------
 

@@ -127,9 +127,11 @@ built = "build/handoff/kieserite_16k/*.csv"
 figure = "power_mw"
 max = 84.0
 
+# The buses that span three SRAM columns take about 6,000 more buffers than release 1.4's top
+# (27,831 placed cells in run F8), so the ceiling is that count with 8% to spare.
 [[goal]]
 figure = "placed_cells"
-max = 23000
+max = 30000
 
 # Each flag left out of the interrupt must fail a bench run
 [[fault]]
