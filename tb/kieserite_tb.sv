@@ -2013,6 +2013,23 @@ module kieserite_tb;
       return k;
     endfunction
 
+    // Eight stores per tile that step all three levels of a pattern whose count2 has bit 9, 10 or 11 set, so the
+    // fifth store is the first to take the outer loop
+    function kernel outer_count_kernel(int region);
+      kernel k;
+      k = fresh_kernel(16, 16);
+      for (int c = 0; c < 6; c++) begin
+        int n;
+        n = pe(0, c);
+        for (int e = 0; e < 16; e += 2) begin
+          k.entry[n][e].imm = 16'h6300 + 16'(16 * c + e);
+          k.entry[n][e] = stored(k.entry[n][e], SRC_IMM);
+        end
+        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 1, 1, 1, 1, 'h200 << (c % 3)));
+      end
+      return k;
+    endfunction
+
     task run_lsu();
       fill(256, 176, 1);
       fill(768, 176, 2);
@@ -2023,6 +2040,12 @@ module kieserite_tb;
       slot_kernel[1] = store_load_kernel(256);
       run_kernel(1, "store then load");
       read_back(256, 176, "store then load");
+
+      // Step the outer loop of store patterns with a count2 of 512 and more
+      fill(256, 176, 4);
+      slot_kernel[0] = outer_count_kernel(256);
+      run_kernel(0, "stores on the outer loop of a long pattern");
+      read_back(256, 176, "stores on the outer loop of a long pattern");
       status_request("after the load-store kernels");
     endtask
 
