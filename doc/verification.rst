@@ -135,13 +135,47 @@ The low-profile derivative has release 1.4's RTL and testbench, so its function 
 
 Four checks are new or wider, and each was run once on a bad input (``runs/release_1_5.rst``, Checks seen to fail): the floorplan check reads the outline goals of each level's limits and failed on the derivative top raised by 1 um; the pin check compares names, order and edges without offsets, with every east-west pair of the tile at one offset, and failed on a swapped pair; the spare-cell check holds every cell of the derivative to 250 um of a group and lists only ties that feed tile 5's own pins, and failed on run H7's top; ``make check-release-1-4`` compares release 1.4's routed DEF and netlist of both levels with their recorded hashes, and failed on a changed hash. The skew script's budget items, which no layout of release 1.4 exceeded, failed on the derivative's runs H2 and H7 (0.353 and 0.367 ns over all registers) and, for the adjacent tiles, on release 1.4's flat top with tile 3's clock delayed 0.224 ns in a copy of its SPEF.
 
+Release 1.6
+-----------
+
+The 16 KB derivative's function was specified first (``interface.rst``, Two pages of local memory) and modelled in ``model/kieserite_model.py`` with a page count, whose seven new tests failed with the page offset broken and with the interlock left out. The testbench, written from the specification by someone other than the RTL's author, reads the page count from the bench define ``KIESERITE_PAGES``. Release 1.4's twelve runs keep every check and pass on release 1.4's design, on the low-profile derivative and on the 16 KB derivative with the page bits at 0. The derivative's own twelve runs (``designs/kieserite_16k.json``) add these tests to them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Test
+     - What it checks
+   * - ``lsu,pages``
+     - ``pages``
+     - copies with load page 0 and store page 1 and the reverse, both pages read back after each; tile loads and stores that wrap across halfword 4,095 and 0 in page 1, and FEED_OUT patterns that wrap across word 2,047 and 0 in both pages
+   * - ``conflict,page_conflict``
+     - ``page_conflict``
+     - a store of page 1 and a load of page 0 on one bank in one cycle (dropped and flagged with its bank and requester), and an ingress write of page 1 that waits behind a tile load of page 0 on the same bank
+   * - ``kernels,pingpong``
+     - ``pingpong``
+     - four FIR blocks of 960 samples with slot and page alternating and every START queued ahead, FEED_IN and FEED_OUT on the other page while a kernel runs, every word read back checked against the model and all 941 outputs of each block against the direct FIR; prints ``pingpong_mul_per_cycle``
+   * - ``framing,page_status``
+     - ``page_status``
+     - the pages of every completion's status for all four page pairs, 0 in answers to STATUS_REQ, and a refused FEED_IN or FEED_OUT that keeps the armed pattern and page
+   * - ``core_reset,pingpong_core_reset``, ``fabric_reset,pingpong_fabric_reset``
+     - ``pingpong_core_reset``, ``pingpong_fabric_reset``
+     - a reset of one domain while a kernel runs on page 0, page 1 drains and a START for page 1 is queued: the cut packet, the status after the reset, both slots run again, and the data written before the reset
+   * - ``drops,irq,interlock``
+     - ``interlock``
+     - a START with store page 1 queued behind a FEED_OUT of page 1 with ``m_axis`` stalled: ``irq_done`` stays low for 1,500 fabric cycles, every drained word equals the data before the kernel, and the kernel's stores follow; a START with store page 0 completes while ``m_axis`` is still stalled
+
+The memory's assertions hold every SRAM enable to a granted request of its page and bank in every run. They compute the page from the same decode as the logic, so a wrong page choice is left to the page tests, which see it in the data; the fault ``tests/cases/faults/sram_enable_idle_page.patch``, which enables an idle page's SRAM and changes no output, fails the bench through them. The ``lsu`` run also stores along a three-level pattern whose outer count has bit 9, 10 or 11 set, which catches a stuck count bit in a tile's address generator (mutant 21 of both designs).
+
+The project's own checks run on the derivative's routed top as on release 1.4's (``make signoff-design VARIANT=16k``): the proof of the routed netlist against the two-page RTL, scan shift through every chain, the four-state reset runs on the routed netlist and on the RTL with two pages, flat timing with six extracted tiles at both corners, skew, hold-buffer area, channel routes, current density, the stricter antenna deck, the floorplan check with the west region held to 62% and the spare-cell check. ``make check-release-1-4`` also compares release 1.4's synthesized top with its recorded hash, which failed on a netlist with one cell changed.
+
 What the runs leave unchecked
 -----------------------------
 
 Sign-off's mutation check draws a few faults that no run catches, because no port shows them:
 
-- a lost reset on the start event of a tile or on a second synchronizer stage, which takes the reset value from its input at the first clock edge of any reset,
-- the egress feeder's base register loaded while it is not armed, which matters only when a finished pattern returns to its base, and a feeder stops there,
+- a lost reset on the start event of a tile or on a first or second synchronizer stage, which takes the reset value from its input at the first clock edge of any reset (mutants 27, 29 and 99 of release 1.6's draw on both designs; sign-off proved 29 equal on the derivative),
+- the egress feeder's base register loaded while it is not armed, which matters only when a finished pattern returns to its base, and a feeder stops there (mutant 96); no header can be taken in the cycle before the arm, so the base it holds is always the armed one,
 - the tile's running parameter set loaded in other cycles than the START beat's: the parameters of a queued or running slot cannot be written, so the copy holds the same values from the cycle after the START beat on, before the kernel starts,
 - the tile's stop countdown without a reset, which the first START or STOP beat loads before it is used.
 

@@ -15,6 +15,23 @@ kieserite,setup_slack_ns,0.036181
 kieserite,synth_cells,13799
 kieserite,timed_endpoints,20687
 kieserite,wire_length_um,1.79147e+06
+kieserite_16k,bench_cycles,10398
+kieserite_16k,bench_fir_alu_per_cycle,12
+kieserite_16k,bench_fir_mul_per_cycle,12
+kieserite_16k,bench_pingpong_mul_per_cycle,5.062
+kieserite_16k,cell_area_um2,465557
+kieserite_16k,core_area_um2,6.51949e+06
+kieserite_16k,die_area_um2,6.57268e+06
+kieserite_16k,excepted_endpoints,3519
+kieserite_16k,exceptions,11
+kieserite_16k,hold_slack_ns,0.060395
+kieserite_16k,max_delays_ns,6
+kieserite_16k,period_ns,6
+kieserite_16k,power_mw,79.0429
+kieserite_16k,setup_slack_ns,0.05634
+kieserite_16k,synth_cells,15791
+kieserite_16k,timed_endpoints,23292
+kieserite_16k,wire_length_um,2.43593e+06
 kieserite_h900,bench_cycles,10398
 kieserite_h900,bench_fir_alu_per_cycle,12
 kieserite_h900,bench_fir_mul_per_cycle,12
