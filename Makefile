@@ -457,8 +457,19 @@ check-antenna: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	python3 scripts/check_antenna.py $(TOP_DIR)/final.gds $(TOP) --out $(CHECKS_DIR)/antenna/$(TOP_LEVEL) --threads $(ANTENNA_THREADS)
 
 # Pictures for the documents, drawn from the routed layouts
-pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png
+# The west region of the top is drawn on its own as well, at a scale where the SRAMs, their
+# channels and the crossbar strip can be told apart.
+WEST_PICTURE_AREA = 0 0 $(shell awk '$$2 == "u_tile_0" && $$3 == "$(TILE)" { print $$7 / 1000 + 20; exit }' $(TOP_DIR)/final.def 2>/dev/null) 1206
+
+$(TOP_DIR)/west.png: $(TOP_DIR)/picture.key
+	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_LEFS='$(SRAM_LEF) $(TILE_DIR)/$(TILE).lef' PICTURE_PNG=$@ \
+	  PICTURE_AREA='$(WEST_PICTURE_AREA)' QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(TOP_DIR)/logs/west_picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/west_picture.log; exit 1; }
+
+pictures: $(TILE_DIR)/final.png $(TOP_DIR)/final.png $(TOP_DIR)/west.png
 	convert $(TOP_DIR)/final.png -resize 1200x doc/images/$(TOP_LEVEL).png
+	convert $(TOP_DIR)/west.png -resize 1200x -colors 64 PNG8:doc/images/$(TOP_LEVEL)_west.png
 	$(if $(TILE_SHARED),,convert $(TILE_DIR)/final.png -resize 400x doc/images/$(TILE_LEVEL).png)
 
 # Hand-off
