@@ -267,6 +267,11 @@ Low-profile floorplan
 
 The derivative of release 1.5 fits the same design into a slot 0.90 mm high, a strip of 6.50 x 0.90 mm (5.84 mm2, 7.2:1). The specification's "near 4:1" gives way, since the utilization limits fix the areas; the rest of the outline's rules hold. Its tile is 0.796 x 0.858 mm, 225 rows by 1,650 sites, the widest that the die-area goal allows, because its longer wires grow the cells after repair to 65.55% of the core. Its top stands the SRAMs in three columns of two facing pairs, since three pairs do not fit the 892 um core: data banks 0 to 3 in the column next to the crossbar, 4 to 7 in the middle one and the four context banks in the far west column. After placement each bank's read registers move beside their SRAM's data pins, which keeps the clock skew over all registers within 0.3 ns. The tile pins keep release 1.4's order, with the mesh band centred at mid-height and the load-store slots at 0.84 um above it. The wider tile takes 0.8 ns for a response crossing, the top's share of the response chain falls to 0.5 ns, and the channel allowance of the neighbor path to 0.05 ns. ``runs/release_1_5.rst`` derives every figure.
 
+16 KB floorplan
+~~~~~~~~~~~~~~~
+
+The derivative of release 1.6 has two pages of data memory, twenty SRAMs in all, on release 1.4's tiles in release 1.4's slot: 5.45 x 1.21 mm (6.57 mm2, 4.52:1). A column of seven SRAMs does not fit the 1,198 um core with release 1.4's 80 um channels, so each column holds three facing pairs and a single whose pins face a 56.72 um channel along the core's south edge. Bank b of page 0 and bank b of page 1 form one facing pair and share crossbar port b's nets in its channel. Data banks 0 to 2 stand in the east column, 60 um from tile 0, banks 3 to 5 in the middle one, banks 6 and 7 and the context banks in the west column, and the crossbar strip between the middle and east columns, within one column of every data pair but banks 6 and 7. The columns leave no row band under them, so the feeders, FIFOs and configuration logic stand at the strip's south end beside the stream pins, and the strip is long enough for the west region's rows to stay within 62%. Placement moves each SRAM's read registers beside its data pins, the clock stage gives each SRAM that shares a leaf a leaf buffer of its own, and register-only leaves that come early are delayed by a copy of their buffer, which keeps the skew over all registers within 0.3 ns. ``runs/release_1_6.rst`` derives every figure.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -1,6 +1,50 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 adds the 16 KB derivative, ``kieserite_16k``: release 1.4's design with two pages of eight 256 x 32 data banks, on six copies of release 1.4's hardened ``kieserite_tile``, in release 1.4's slot (5,450.80 x 1,205.82 um, 6.57 mm2). It departs from the specification by design in its memory (16 KB in sixteen data banks and twenty SRAMs, against eight banks, 8 KB and twelve SRAMs) and in its aspect of 4.52:1. Releases 1.4 and 1.5 stay the products for their slots, and this checkout still builds their levels to the same routed DEF and netlist. One ``make signoff`` from a clean clone of commit ``@RELCOMMIT@`` built the three designs side by side and gave SIGNOFF PASS under ``signoff run --release`` at all five levels, with every check of the project's own passing (``runs/release_1_6.rst``, Release run).
+
+Changes in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+For software, in the derivative alone (``interface.rst``, Two pages of local memory):
+
+- START header bit 16 names the kernel's load page and bit 17 its store page. Every tile load of the kernel reads the load page and every tile store writes the store page, so a kernel reads up to 8 KB from one page and writes up to 8 KB into the other. "Store, then load of the same address" holds when the two pages are equal.
+- FEED_IN and FEED_OUT header bit 16 names the page of the pattern. Feeder word addresses and tile halfword addresses wrap within their page.
+- Status word 0 bits 25 and 26 give the completed kernel's load and store page, 0 in an answer to STATUS_REQ.
+- A queued kernel is not taken while the egress feeder still has reads to issue on that kernel's store page, so a double-buffered program can queue the next START at once.
+- Arbitration stays by bank index whatever the page: bank b of both pages shares crossbar port b, and conflicts, drops and waits are release 1.4's.
+- A program written for release 1.4 has 0 in the page bits and runs unchanged in page 0. In release 1.4's design the page bits stay ignored and must be 0.
+
+For integration, the derivative is another macro, not a replacement:
+
+- Outline 5,450.80 x 1,205.82 um, release 1.4's height. The signal pins keep release 1.4's names, order, layer and spacing on the south edge, moved east with the longer west region (``integration.rst``, 16 KB derivative).
+- Its tiles are release 1.4's ``kieserite_tile``, the same cell with the same views. Its top is a different macro under release 1.4's name ``kieserite``, so you keep the two tops' views apart and read only one of them.
+- Its views are in ``release/v1.6``, with file names that begin with the level.
+- Power on the FIR workload at the typical corner is 79.04 mW in all, against release 1.4's 74.57 mW, with the six tiles at the tile's own figure. The static IR drop in the top's grid is 0.146% (VDD) and 0.106% (VSS).
+
+In the design and the flow:
+
+- The top's RTL takes the page count as a design-time choice (``KIESERITE_PAGES``, 1 by default). With one page, release 1.4's top synthesizes to its recorded netlist, which ``make check-release-1-4`` now compares.
+- The derivative stands its twenty SRAMs in three columns of three facing pairs and a single, bank b of page 0 above bank b of page 1, with the crossbar strip between the middle and east columns and the feeders, FIFOs and configuration logic at the strip's south end beside the stream pins.
+- Each SRAM is enabled only by a granted request of its page and bank, which assertions in the memory RTL hold in every bench run.
+- The clock stage gives each SRAM that shares a leaf a leaf buffer of its own, and delays register-only leaves that come early, which keeps the skew within the plan's 0.3 ns.
+
+Views
+~~~~~
+
+The text views of ``kieserite_16k`` are committed in ``release/v1.6``: LEF, Liberty at the slow, typical and fast corners, SDC of each mode and the pin order, with ``routed.sha256`` of the routed top. Release 1.4's views stay in ``release/v1.4``, which now also holds ``synth.sha256`` of release 1.4's synthesized top, and the derivative's tile views are those of ``release/v1.4/kieserite_tile``.
+
+What stays open in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's share of the request chain is 1.03 ns against the 1.0 ns that the tile's budgets leave it, because the crossbar strip stands behind the east SRAM column; the chain meets with +1.400 ns on the flat top.
+- The skew over all registers (0.287 ns) and between tiles 4 and 5 (0.092 ns) leave little of the plan's budgets, and the step that delays early leaves is set on this netlist, so a change of the top's RTL needs the flat checks again.
+- CI takes the derivative through placement; its routed checks run in ``make signoff``.
+- The open items of release 1.4 below stand for all three designs.
+
 Release 1.5
 -----------
 

@@ -466,3 +466,53 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - west region 59.9% at placement; flat +0.049 ns, skew 0.289 ns
      - ``release_1_5.rst``
+   * - F0
+     - kieserite_16k
+     - release 1.4's netlist with eight SRAMs added by hand, placement
+     - ideal clocks, t+1 +0.832
+     - -
+     - -
+     - -
+     - -
+     - west region 56.7% at placement
+     - ``release_1_6.rst``
+   * - F1
+     - kieserite_16k
+     - the two-page netlist, tile row at 3,650 sites, placement
+     - ideal clocks, t+1 +0.743
+     - -
+     - -
+     - -
+     - -
+     - west region 64.3% at placement, over the limit
+     - ``release_1_6.rst``
+   * - F2
+     - kieserite_16k
+     - tile row at 3,780 sites, final
+     - +0.053
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - west region 51.0%; nine clock leaves over the fanout limit
+     - ``release_1_6.rst``
+   * - F4
+     - kieserite_16k
+     - a leaf buffer of its own for each SRAM that shares a leaf, final
+     - +0.050
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - west region 51.2%; flat skew 0.368 ns
+     - ``release_1_6.rst``
+   * - F8
+     - kieserite_16k
+     - early register leaves delayed by a copy of their buffer, final
+     - +0.053 (sign-off +0.056)
+     - 0
+     - +0.060 (sign-off +0.060)
+     - 0
+     - 0
+     - west region 51.2%; flat skew 0.287 ns
+     - ``release_1_6.rst``
