@@ -4,7 +4,7 @@ Releases
 Release 1.6
 -----------
 
-Release 1.6 adds the 16 KB derivative, ``kieserite_16k``: release 1.4's design with two pages of eight 256 x 32 data banks, on six copies of release 1.4's hardened ``kieserite_tile``, in release 1.4's slot (5,450.80 x 1,205.82 um, 6.57 mm2). It departs from the specification by design in its memory (16 KB in sixteen data banks and twenty SRAMs, against eight banks, 8 KB and twelve SRAMs) and in its aspect of 4.52:1. Releases 1.4 and 1.5 stay the products for their slots, and this checkout still builds their levels to the same routed DEF and netlist. One ``make signoff`` from a clean clone of commit ``@RELCOMMIT@`` built the three designs side by side and gave SIGNOFF PASS under ``signoff run --release`` at all five levels, with every check of the project's own passing (``runs/release_1_6.rst``, Release run).
+Release 1.6 adds the 16 KB derivative, ``kieserite_16k``: release 1.4's design with two pages of eight 256 x 32 data banks, on six copies of release 1.4's hardened ``kieserite_tile``, in release 1.4's slot (5,450.80 x 1,205.82 um, 6.57 mm2). It departs from the specification by design in its memory (16 KB in sixteen data banks and twenty SRAMs, against eight banks, 8 KB and twelve SRAMs) and in its aspect of 4.52:1. Releases 1.4 and 1.5 stay the products for their slots, and this checkout still builds their levels to the same routed DEF and netlist. One ``make signoff`` from a clean clone of commit ``0ff66b7`` built the three designs side by side and gave SIGNOFF PASS under ``signoff run --release`` at all five levels, with every check of the project's own passing (``runs/release_1_6.rst``, Release run).
 
 Changes in release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -41,9 +41,9 @@ What stays open in release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's share of the request chain is 1.03 ns against the 1.0 ns that the tile's budgets leave it, because the crossbar strip stands behind the east SRAM column; the chain meets with +1.400 ns on the flat top.
-- The skew over all registers (0.287 ns) and between tiles 4 and 5 (0.092 ns) leave little of the plan's budgets, and the step that delays early leaves is set on this netlist, so a change of the top's RTL needs the flat checks again.
+- The skew over the flip-flops of both levels (0.287 ns) and between tiles 4 and 5 (0.092 ns) leave little of the plan's budgets, and sign-off's skew figure for the top, which also counts the lockup latches at the ends of its scan chains, is 0.311 ns, over the plan's 0.3 ns and within the specification's 0.5 ns, and the step that delays early leaves is set on this netlist, so a change of the top's RTL needs the flat checks again.
 - CI takes the derivative through placement; its routed checks run in ``make signoff``.
-- The open items of release 1.4 below stand for all three designs.
+- The open items of release 1.4 below stand for all three designs. The bench's new ``lsu`` check raises release 1.4's top to 28 of 30 mutants caught.
 
 Release 1.5
 -----------

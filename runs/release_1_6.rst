@@ -216,3 +216,126 @@ Checks seen to fail
 - ``scripts/check_floorplan.py`` with the derivative's limits on a copy of F4's DEF with the die 1 um higher: ``FAIL outline die_height_um: 1206.82 um (5450.80 x 1206.82 um die), max 1206``, exit 1; and on a copy with every fifth row west of tile 0 deleted: ``FAIL utilization: 58.8 % ... west region 63.8 % ... limit 62 %``, exit 1.
 - The fault ``tests/cases/faults/sram_enable_idle_page.patch``, which enables each page-1 SRAM whenever its bank reads in page 0 and changes no output, fails the bench through the memory's enable assertions (sign-off's faults check).
 - The reference model's page tests failed with the page offset of the memory broken (five tests) and with the interlock left out (one test).
+
+Release run
+-----------
+
+The release run is ``make signoff`` in a fresh clone of commit ``0ff66b7`` with an empty build folder, at 8 threads: synthesis of release 1.4's levels, release 1.4's tile through its layout and hand-off views, then the three designs side by side, each through ``signoff run --release`` on its levels and the project's own checks, the 16 KB top's sign-off once the tile's report was written, and at the end ``make check-release-1-4`` and ``make check-release-1-5``. It took 79 minutes (05:32 to 06:51) and ended with exit 0.
+
+- SIGNOFF PASS for ``kieserite_tile`` (30 checks), ``kieserite`` (33), ``kieserite_tile_h900`` (30), ``kieserite_h900`` (33) and ``kieserite_16k`` (33), the record, rebuilt, levels and faults checks included.
+- Release 1.4's synthesized top and both routed levels, and release 1.5's routed levels, rebuilt to their recorded hashes; the 16 KB top rebuilt to the routed DEF and netlist of run F8 (``release/v1.6/kieserite_16k/routed.sha256``).
+- Every own check of the 16 KB top passed: floorplan with the outline goals (die 1,205.82 um high, 6,572,684 um2) and utilization (47.4% of the rows, 51.2% in the west region), flow, spare cells (50 groups, 227.3 um at worst, the ties east of tile 5 listed), scan shift through all seven chains with the six tiles' chains, equivalence of the routed netlist with the two-page RTL, the four-state reset runs on the RTL and on the routed netlist, flat timing, skew, hold-buffer area, channel routes, current density (worst 0.191 of the limit, VDD Metal1), the stricter antenna deck (no violation) and the pin check against release 1.4's names, order and edges (95 pins).
+
+.. list-table:: 16 KB top's worst slack per class against release 1.4's top (ns, from ``scripts/path_classes.py`` on the routed tops; setup at the slow corner, hold at the fast corner)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.4 setup
+     - 16 KB setup
+     - Release 1.4 hold
+     - 16 KB hold
+   * - context bank SRAM reads
+     - +0.036
+     - +0.056
+     - -
+     - -
+   * - load stage t+2, data bank SRAM to the read register
+     - +0.170
+     - +0.183
+     - +1.739
+     - +1.740
+   * - configuration, parser, loader and kernel control
+     - +0.479
+     - +0.479
+     - +0.110
+     - +0.105
+   * - feeders and memory arbitration
+     - +0.649
+     - +0.331
+     - +0.069
+     - +0.115
+   * - load stage t+1, request register to the data bank SRAM inputs
+     - +0.779
+     - +0.710
+     - +0.054
+     - +0.060
+   * - load stage t+3, read register to the return register
+     - +1.670
+     - +0.691
+     - +0.166
+     - +0.170
+   * - load stage t, tile request pins to the request register
+     - +2.232
+     - +1.400
+     - +0.351
+     - +0.277
+   * - load stage t+4, return register to the tile pins
+     - +2.323
+     - +1.832
+     - +0.244
+     - +0.374
+   * - neighbor path through the channel (tile views)
+     - +0.422
+     - +0.441
+     - +0.412
+     - +0.410
+   * - streams and FIFOs
+     - +0.784
+     - +0.915
+     - +0.111
+     - +0.092
+   * - context bank SRAM inputs
+     - +1.498
+     - +1.388
+     - +0.042
+     - +0.071
+
+The request chain, on the flat top with six extracted tiles, leaves tile 0's west pin at 5.539 ns and reaches the request register's D pin at 6.087 ns (0.548 ns), and with the register's setup of 0.478 ns the top uses 1.03 ns of the chain against its 1.0 ns; the chain meets with +1.400 ns. The response chain reaches tile 0's west pin 0.92 ns after the return register's clock edge, within its 1.0 ns.
+
+Worst paths of the 16 KB top in mission mode, from sign-off's reports (``build/signoff/kieserite_16k/timing/func/CORNER``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - Slack (ns)
+     - Startpoint
+     - Endpoint
+   * - slow, setup
+     - +0.056
+     - ``u_context_banks.g_bank[2].u_sram.u_macro``
+     - ``u_context_banks.bank_q[2][15]``
+   * - slow, hold
+     - +0.286
+     - ``u_feeder_in.head_data_q[17]``
+     - ``u_memory.g_bank[5].u_sram.u_macro`` (``A_DIN[17]``)
+   * - fast, setup
+     - +2.247
+     - ``u_tile_3``
+     - ``u_tile_4``
+   * - fast, hold
+     - +0.060
+     - ``u_feeder_in.head_data_q[17]``
+     - ``u_memory.g_bank[5].u_sram.u_macro`` (``A_DIN[17]``)
+
+The worst setup path is a context bank read, as in release 1.4: the SRAM's clock pin at 2.331 ns, 5.451 ns of clock-to-output and two gates to the register::
+
+   2.3313 ^ u_context_banks.g_bank[2].u_sram.u_macro/A_CLK (RM_IHPSG13_1P_256x32_c2_bm_bist)
+   7.7827 ^ u_context_banks.g_bank[2].u_sram.u_macro/A_DOUT[15] (RM_IHPSG13_1P_256x32_c2_bm_bist)
+   7.8579 v _23224_/Y (sg13g2_nand2_2)
+   7.9131 ^ u_context_banks.bank_q[2][15]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+            0.0563   slack (MET)
+
+The worst hold path at the fast corner is the ingress feeder's write data into bank 5 of page 0, the SRAM input hold that the plan names among its risks::
+
+   0.9207 ^ u_feeder_in.head_data_q[17]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+   1.0533 v u_feeder_in.head_data_q[17]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
+   1.3196 v load_slew23156/X (sg13g2_buf_1)
+   1.4090 v u_memory.g_bank[5].u_sram.u_macro/A_DIN[17] (RM_IHPSG13_1P_256x32_c2_bm_bist)
+            0.0604   slack (MET)
+
+The other four levels gave release 1.4's and release 1.5's figures, since their layouts are byte for byte the same: setup +0.061 and +0.036 ns, hold +0.074 and +0.042 ns for release 1.4's tile and top, setup +0.072 and +0.049 ns, hold +0.086 and +0.079 ns for release 1.5's.
+
+Sign-off's own skew figure for the top (``clock_skew_ns``) is 0.311 ns: it also counts the lockup latches that end the top's scan chains, whose gates are clocked early (``scan_lockup_4`` at 2.150 ns in shift mode, against the latest flip-flop at 2.462 ns). For release 1.4 and 1.5 this figure equals the flat one (0.265 and 0.289 ns). Over the flip-flops of both levels the 16 KB top stays within the plan's 0.3 ns, and with the latches it exceeds it by 0.011 ns; both lie within the specification's 0.5 ns.
+
+Sign-off's figures of the 16 KB top: 15,791 synthesized cells, 27,831 placed cells, 465,557 um2 of cells, 79.04 mW on the FIR workload at the typical corner with the six tiles at the tile's own figure, static IR drop 0.146% (VDD) and 0.106% (VSS), skew 0.287 ns at the slow corner and 0.112 ns at the fast one, adjacent tiles at most 0.092 ns, hold buffers 0.394% of the cell area, the bench's FIR at 12 multiplies and 12 ALU operations per cycle and the ping-pong at 5.062 multiplies per cycle, coverage 97.7% of lines and 96.1% of branches, mutants 29 of 30 and 18 of 20 in control logic.
