@@ -222,7 +222,8 @@ ci-base: check-model check-units check-xprop check-function layout check-early c
 # The low-profile derivative through routing, held to release 1.5's routed levels, with sign-off's
 # early checks and the floorplan check on both placed levels
 ci-h900:
-	$(MAKE) VARIANT=h900 finish-tile finish-top
+	$(MAKE) VARIANT=h900 views-tile finish-tile
+	$(MAKE) VARIANT=h900 finish-top
 	$(MAKE) check-release-1-5
 	$(MAKE) VARIANT=h900 FLOORPLAN_STAGE=4_place check-early check-floorplan
 
