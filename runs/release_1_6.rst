@@ -3,7 +3,7 @@ Release 1.6: the 16 KB derivative
 
 Release 1.6 adds a design for SoCs whose radio loops need more buffer than 8 KB. The derivative, ``kieserite_16k``, is release 1.4's design with two pages of eight 256 x 32 data banks, so that the feeders fill and drain one page while a kernel works on the other, and a kernel can read one page and write the other. It stands in release 1.4's slot (the die at most 1,206 um high) on six copies of release 1.4's hardened ``kieserite_tile``, unchanged, with its views and routed hashes, and under the specification's 7 mm2 at 6.0 ns. The clocks, the modes, the ports and their order, the pipeline with its load-to-use of 5 cycles, the crossbar and its rules, and every other limit of the specification are release 1.4's.
 
-The derivative departs from the specification in two places, by design. It has 16 KB of local memory in sixteen data banks, where requirements item 4 asks for eight banks and 8 KB, and twenty SRAM macros where the specification names twelve. Releases 1.4 and 1.5 stay the products for their slots and build from the same checkout to their recorded routed hashes.
+The derivative departs from the specification in three places. It has 16 KB of local memory in sixteen data banks, where the specification asks for eight banks and 8 KB, and twenty SRAM macros where the specification names twelve, both by design, and its outline of 4.52:1 is longer than "near 4:1", because the slot fixes its height (Outline below). Releases 1.4 and 1.5 stay the products for their slots and build from the same checkout to their recorded routed hashes.
 
 You build the derivative with ``VARIANT=16k`` on any flow target, for example ``make layout VARIANT=16k``. The page count is a design-time choice of the top's RTL (``KIESERITE_PAGES``, 1 by default), which ``designs/kieserite_16k.json`` and ``flow/settings.mk`` set to 2. The top synthesizes into ``build/kieserite_16k`` and lays out there with ``OUTLINE=16k``, reading release 1.4's tile from ``build/kieserite_tile``. The stage scripts are release 1.4's, with the derivative's floorplan as a branch of the floorplan stage.
 
@@ -221,6 +221,8 @@ Release run
 -----------
 
 The release run is ``make signoff`` in a fresh clone of commit ``0ff66b7`` with an empty build folder, at 8 threads: synthesis of release 1.4's levels, release 1.4's tile through its layout and hand-off views, then the three designs side by side, each through ``signoff run --release`` on its levels and the project's own checks, the 16 KB top's sign-off once the tile's report was written, and at the end ``make check-release-1-4`` and ``make check-release-1-5``. It took 79 minutes (05:32 to 06:51) and ended with exit 0.
+
+CI (``.ci/run`` with an empty HOME) passed on commit ``8803cea`` in 32 minutes (07:04 to 07:36) on an otherwise idle machine, with the three designs side by side: the low-profile derivative through routing with release 1.5's hashes, and the 16 KB top through placement with its bench, early and floorplan checks. A first CI run on ``df5b37c`` failed, because it built the low-profile top's floorplan before its tile's views; ``8803cea`` builds the tile with its views first.
 
 - SIGNOFF PASS for ``kieserite_tile`` (30 checks), ``kieserite`` (33), ``kieserite_tile_h900`` (30), ``kieserite_h900`` (33) and ``kieserite_16k`` (33), the record, rebuilt, levels and faults checks included.
 - Release 1.4's synthesized top and both routed levels, and release 1.5's routed levels, rebuilt to their recorded hashes; the 16 KB top rebuilt to the routed DEF and netlist of run F8 (``release/v1.6/kieserite_16k/routed.sha256``).
