@@ -225,7 +225,7 @@ The release run is ``make signoff`` in a fresh clone of commit ``0ff66b7`` with 
 CI (``.ci/run`` with an empty HOME) passed on commit ``8803cea`` in 32 minutes (07:04 to 07:36) on an otherwise idle machine, with the three designs side by side: the low-profile derivative through routing with release 1.5's hashes, and the 16 KB top through placement with its bench, early and floorplan checks. A first CI run on ``df5b37c`` failed, because it built the low-profile top's floorplan before its tile's views; ``8803cea`` builds the tile with its views first.
 
 - SIGNOFF PASS for ``kieserite_tile`` (30 checks), ``kieserite`` (33), ``kieserite_tile_h900`` (30), ``kieserite_h900`` (33) and ``kieserite_16k`` (33), the record, rebuilt, levels and faults checks included.
-- Release 1.4's synthesized top and both routed levels, and release 1.5's routed levels, rebuilt to their recorded hashes; the 16 KB top rebuilt to the routed DEF and netlist of run F8 (``release/v1.6/kieserite_16k/routed.sha256``).
+- Release 1.4's synthesized top and both routed levels, and release 1.5's routed levels, rebuilt to their recorded hashes; the 16 KB top rebuilt to the routed DEF and netlist of run F8 (``release/v1.6/kieserite_16k/routed.sha256``). The pictures ``doc/images/kieserite_16k.png`` and ``kieserite_16k_west.png`` are drawn from that DEF.
 - Every own check of the 16 KB top passed: floorplan with the outline goals (die 1,205.82 um high, 6,572,684 um2) and utilization (47.4% of the rows, 51.2% in the west region), flow, spare cells (50 groups, 227.3 um at worst, the ties east of tile 5 listed), scan shift through all seven chains with the six tiles' chains, equivalence of the routed netlist with the two-page RTL, the four-state reset runs on the RTL and on the routed netlist, flat timing, skew, hold-buffer area, channel routes, current density (worst 0.191 of the limit, VDD Metal1), the stricter antenna deck (no violation) and the pin check against release 1.4's names, order and edges (95 pins).
 
 .. list-table:: 16 KB top's worst slack per class against release 1.4's top (ns, from ``scripts/path_classes.py`` on the routed tops; setup at the slow corner, hold at the fast corner)
