@@ -104,7 +104,7 @@ After both resets have been released, ``s_axis_tready`` stays low for 8 more ``f
 Programming model
 -----------------
 
-A program for the array is a *kernel*: the context words of all twelve PEs, the loop parameters of every PE and load-store unit, an initiation interval (II) and a run length in core cycles. The accelerator holds two kernel slots (0 and 1). You fill a slot with configuration packets, then send a START packet for it. The kernel controller queues the slot, waits until the array is idle, copies the slot's context words into the tiles (the *load*), runs the kernel for its run length, waits 8 cycles for the pipelines to drain, sends a status packet on ``m_axis`` and raises ``irq_done``. It then takes the next queued slot, if any.
+A program for the array is a *kernel*: the context words of all twelve PEs, the loop parameters of every PE and load-store unit, an initiation interval (II) and a run length in core cycles. The accelerator holds two kernel slots (0 and 1). You fill a slot with configuration packets, then send a START packet for it. The kernel controller queues the slot, waits until the array is idle, copies the slot's context words into the tiles (the *load*, which the 16 KB design skips where the tiles already hold them, see `Resident kernels`_), runs the kernel for its run length, waits 8 cycles for the pipelines to drain, sends a status packet on ``m_axis`` and raises ``irq_done``. It then takes the next queued slot, if any.
 
 While one slot runs you can fill the other one and queue it, because the contexts of a slot stay in its own context banks and its loop parameters in its own parameter registers in the tiles until the loader installs them.
 
@@ -442,7 +442,88 @@ Double buffering
 
 The pages are meant for double buffering. While a kernel reads and writes page 0, FEED_IN fills page 1 with the next block and FEED_OUT drains page 1's results of the block before. The next START names page 1 for both its load and its store page, and can be queued at once: it is taken when the running kernel has drained and the egress feeder has issued every read of page 1. The sequence is then repeated with the pages exchanged.
 
-The kernel is the slowest part of this loop. Each kernel takes its run length R in core cycles and the fixed cost of the kernel controller, about 1,280 cycles: the load of 96 context pairs at 13 cycles each (1,248 cycles, because the loader reads the five words of a pair, waits two cycles for the last one and then sends six beats on the configuration chain), the start, and the 17 cycles from the last kernel cycle to the status packet. A block of R samples and R results is R / 2 words each way, which FEED_IN and FEED_OUT move beside the kernel in about R / 2 x 10.0 / 6.0 = 0.83 R core cycles each at one word per ``fabric_clk`` cycle. Where every START is queued ahead, N blocks of the 12-tap FIR, which completes one output per kernel cycle once its pipeline is full, give 12 x M / C multiplies per core cycle, where M is the number of outputs of all blocks and C the number of core cycles from the first START to the last completion. The testbench runs N = 4 blocks of R = 960 samples with 941 complete outputs each, so ``pingpong_mul_per_cycle`` is expected near 12 x 3,764 / (4 x (960 + 1,280)) = 5.04. The run fails where C exceeds four times the first block's time from START to completion by more than 5%.
+The kernel is the slowest part of this loop. A block of R samples and R results is R / 2 words each way, which FEED_IN and FEED_OUT move beside the kernel in about R / 2 x 10.0 / 6.0 = 0.83 R core cycles each at one word per ``fabric_clk`` cycle. Each kernel takes its run length R in core cycles, 19 cycles of the kernel controller (the start, the 16 cycles from the last kernel cycle to the status request, and the return to idle), and the load of its contexts where it needs one (see `Resident kernels`_). Where every START is queued ahead, N blocks of the 12-tap FIR, which completes one output per kernel cycle once its pipeline is full, give 12 x M / C multiplies per core cycle, where M is the number of outputs of all blocks and C the number of core cycles from the first START to the last completion.
+
+The testbench runs N = 4 blocks of R = 960 samples with 941 complete outputs each (M = 3,764), with the same kernel written into both slots. C is expected to be the sum of the kernels' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Loads
+     - Expected C (core cycles)
+     - Expected ``pingpong_mul_per_cycle``
+   * - ``kieserite_16k``
+     - the first START only, 583 cycles, since both slots become resident
+     - 4 x (960 + 19) + 583 = 4,499
+     - 12 x 3,764 / 4,499 = 10.04
+   * - ``kieserite_16k`` of release 1.6
+     - every START, 1,248 cycles
+     - 4 x (960 + 19 + 1,248) = 8,908
+     - 5.07
+
+The measured C also holds the few cycles that the first START spends in the ingress FIFO and that the last status packet spends in the egress FIFO. The run fails where C exceeds the expected value by more than 5%.
+
+Resident kernels
+----------------
+
+The 16 KB design (``kieserite_16k``) skips the load of a slot whose contexts the tiles already hold, and loads the others in about half the time of the 8 KB design. Programs need no change, and every result, status packet and error is the same as in the 8 KB design. Only the time from a START to its completion is shorter.
+
+The kernel controller keeps a resident bit for each slot. A set bit means that the tiles' context stores hold exactly the 480 context words of that slot. When the controller takes a queued slot whose bit is set, it skips the load and goes straight to the start, which selects the slot's parameter set and II in every tile as after a load. PARAM_WRITE and KERNEL_SETUP between two runs of a resident slot therefore take effect exactly as they do after a load. A resident START with a run length of 0 issues nothing and goes straight to its drain cycles and status packet.
+
+.. list-table:: Resident bits
+   :header-rows: 1
+
+   * - Event
+     - Effect on the resident bits
+   * - core reset
+     - both bits cleared
+   * - a load begins (the controller takes a slot whose bit is clear)
+     - both bits cleared
+   * - the load of slot s completes
+     - bit s set; bit s' of the other slot set where the comparison below passed
+   * - CTX_WRITE header for slot s accepted (not discarded with the slot-busy error)
+     - bit s cleared, in the same cycle in which the slot is marked not loaded; this wins over a load that completes in that cycle
+   * - CTX_WRITE, PARAM_WRITE or KERNEL_SETUP discarded with the slot-busy error
+     - none
+   * - fabric reset
+     - none
+
+While the loader copies slot s, it also reads the other slot s' at the same word address and compares the two words in all 32 bits. The comparison passes when all of these hold:
+
+- all 480 words of s' equal those of s;
+- s' is loaded (see Configuration commands) in every cycle from the first cycle of the load to the cycle of its last chain beat, so a CTX_WRITE of s' that is in progress when the load begins, or whose header is accepted during the load, fails it;
+- no comparison read of s' yielded to a write of a CTX_WRITE. The context banks are single-port, so a write of slot s' to the macro that the comparison reads in that cycle goes first and the comparison counts as a mismatch.
+
+The comparison is how the specification's double-buffering recipe benefits: you write the same kernel into both slots and alternate them, and the first load makes both slots resident. Where the two slots hold different kernels, every START loads.
+
+The loader reads the five words of the next entry pair while the six beats of the current pair leave on the configuration chain, one beat per core cycle, so a load takes 6 cycles a pair and 7 more for the first pair's reads, 583 core cycles in all. The 8 KB design reads a pair and then sends it, 13 cycles a pair or 1,248 cycles. The chain beats of PARAM_WRITE go ahead of the loader's beats, so a PARAM_WRITE for the other slot during a load, and the packets behind it on ``s_axis``, are not held until the load ends. Each parameter beat that goes ahead can delay the load by one cycle.
+
+.. list-table:: Core cycles of one kernel, taken by the controller in cycle a
+   :header-rows: 1
+
+   * - Case
+     - START beat leaves the controller
+     - Status request, for run length R
+   * - resident slot
+     - a + 1
+     - a + R + 18
+   * - load in ``kieserite_16k``
+     - a + 584
+     - a + R + 601
+   * - load in the 8 KB designs
+     - a + 1,249
+     - a + R + 1,266
+   * - run length 0, resident slot
+     - none
+     - a + 18
+   * - run length 0, with a load
+     - none
+     - a + load + 18
+
+The controller is idle again in the cycle after the status request is taken, and it takes the next queued slot in that cycle, so kernels that follow each other without a load start R + 19 cycles apart.
+
+Shift mode leaves every register undefined, the resident bits among them. You must apply a core reset after shift mode, before the design is used again.
 
 The array
 ---------
@@ -817,7 +898,7 @@ Reset of one domain
 
 Core reset (``rst_n``) alone:
 
-- resets all core-domain state: tiles, kernel controller, slots (not loaded, not queued), KERNEL_SETUP values, parameter registers, feeders, packet parser, error flags, counters and completion numbers. The context banks keep their contents, but both slots are not loaded.
+- resets all core-domain state: tiles, kernel controller, slots (not loaded, not queued), KERNEL_SETUP values, parameter registers, feeders, packet parser, error flags, counters and completion numbers. The context banks keep their contents, but both slots are not loaded and, in the 16 KB design, not resident.
 - clears both pointers of both FIFOs. The fabric side sees the reset through its synchronizer and clears its pointers on a ``fabric_clk`` edge, so no word stored before the reset is read again.
 - drives ``s_axis_tready`` low from the first ``fabric_clk`` edge that sees the reset until 8 ``fabric_clk`` cycles after the core reset is released. A transfer is possible in the first cycle after that.
 - keeps the word that ``m_axis`` offers until it is taken. If the packet it belongs to was still open (its ``tlast`` word not yet taken), the output then sends one closing word, 0xFFFFFFFF with ``tuser`` = 1 and ``tlast`` = 1, so that the receiver sees the packet end and can tell that it was cut short. No new word is offered until the core reset has been released.
@@ -1008,3 +1089,8 @@ Changes in release 1.6
 ----------------------
 
 Release 1.6 adds the 16 KB derivative (``kieserite_16k``) with the page bits of `Two pages of local memory`_. The page bits are free in earlier releases and must be 0 there, so a program for release 1.4 runs unchanged in page 0 of the derivative. Release 1.4's design is unchanged, and the derivative uses its tiles.
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 is a new layout of the 16 KB design (``kieserite_16k``) with the resident bits and the pipelined loader of `Resident kernels`_. A START of a resident slot costs its run length and 19 cycles, a load 583 cycles instead of 1,248, and parameter beats go ahead of the loader's beats. Programs written for release 1.6 give the same results, status packets and errors, only sooner. You must now apply a core reset after shift mode. The ports, pin order, packets, pages and the tiles are release 1.6's, and the 8 KB designs of releases 1.4 and 1.5 are unchanged.

@@ -62,3 +62,9 @@ max = 7000000
 [[goal]]
 figure = "die_height_um"
 max = 1206
+
+# Double-buffered throughput of the 16 KB design: the bench's four-block ping-pong FIR,
+# multiplies per core cycle from the first START to the last completion (release 1.7)
+[[goal]]
+figure = "bench_pingpong_mul_per_cycle"
+min = 9.0
