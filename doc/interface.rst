@@ -442,7 +442,7 @@ Double buffering
 
 The pages are meant for double buffering. While a kernel reads and writes page 0, FEED_IN fills page 1 with the next block and FEED_OUT drains page 1's results of the block before. The next START names page 1 for both its load and its store page, and can be queued at once: it is taken when the running kernel has drained and the egress feeder has issued every read of page 1. The sequence is then repeated with the pages exchanged.
 
-The kernel is the slowest part of this loop. A block of R samples and R results is R / 2 words each way, which FEED_IN and FEED_OUT move beside the kernel in about R / 2 x 10.0 / 6.0 = 0.83 R core cycles each at one word per ``fabric_clk`` cycle. Each kernel takes its run length R in core cycles, 19 cycles of the kernel controller (the start, the 16 cycles from the last kernel cycle to the status request, and the return to idle), and the load of its contexts where it needs one (see `Resident kernels`_). Where every START is queued ahead, N blocks of the 12-tap FIR, which completes one output per kernel cycle once its pipeline is full, give 12 x M / C multiplies per core cycle, where M is the number of outputs of all blocks and C the number of core cycles from the first START to the last completion.
+The kernel is the slowest part of this loop. A block of R samples and R results is R / 2 words each way, which FEED_IN and FEED_OUT move beside the kernel in about R / 2 x 10.0 / 6.0 = 0.83 R core cycles each at one word per ``fabric_clk`` cycle. Each kernel takes its run length R in core cycles, 19 cycles of the kernel controller (the cycle that takes the slot, the start, the 16 cycles after the STOP beat and the status request), and the load of its contexts where it needs one (see `Resident kernels`_). Where every START is queued ahead, N blocks of the 12-tap FIR, which completes one output per kernel cycle once its pipeline is full, give 12 x M / C multiplies per core cycle, where M is the number of outputs of all blocks and C the number of core cycles from the first START to the last completion.
 
 The testbench runs N = 4 blocks of R = 960 samples with 941 complete outputs each (M = 3,764), with the same kernel written into both slots. C is expected to be the sum of the kernels' times:
 
@@ -454,9 +454,9 @@ The testbench runs N = 4 blocks of R = 960 samples with 941 complete outputs eac
      - Expected C (core cycles)
      - Expected ``pingpong_mul_per_cycle``
    * - ``kieserite_16k``
-     - the first START only, 583 cycles, since both slots become resident
-     - 4 x (960 + 19) + 583 = 4,499
-     - 12 x 3,764 / 4,499 = 10.04
+     - the first START only, 579 cycles, since both slots become resident
+     - 4 x (960 + 19) + 579 = 4,495
+     - 12 x 3,764 / 4,495 = 10.05
    * - ``kieserite_16k`` of release 1.6
      - every START, 1,248 cycles
      - 4 x (960 + 19 + 1,248) = 8,908
@@ -497,7 +497,7 @@ While the loader copies slot s, it also reads the other slot s' at the same word
 
 The comparison is how the specification's double-buffering recipe benefits: you write the same kernel into both slots and alternate them, and the first load makes both slots resident. Where the two slots hold different kernels, every START loads.
 
-The loader reads the five words of the next entry pair while the six beats of the current pair leave on the configuration chain, one beat per core cycle, so a load takes 6 cycles a pair and 7 more for the first pair's reads, 583 core cycles in all. The 8 KB design reads a pair and then sends it, 13 cycles a pair or 1,248 cycles. The chain beats of PARAM_WRITE go ahead of the loader's beats, so a PARAM_WRITE for the other slot during a load, and the packets behind it on ``s_axis``, are not held until the load ends. Each parameter beat that goes ahead can delay the load by one cycle.
+The loader reads the five words of the next entry pair while the six beats of the current pair leave on the configuration chain, one beat per core cycle, so a load takes 6 cycles a pair and 3 more for the first pair's reads, 579 core cycles in all. A word of the next pair is read as soon as the last beat that uses its place in the pair register has left. The 8 KB design reads a pair and then sends it, 13 cycles a pair or 1,248 cycles. The chain beats of PARAM_WRITE go ahead of the loader's beats, so a PARAM_WRITE for the other slot during a load, and the packets behind it on ``s_axis``, are not held until the load ends. Each parameter beat that goes ahead can delay the load by one cycle.
 
 .. list-table:: Core cycles of one kernel, taken by the controller in cycle a
    :header-rows: 1
@@ -509,8 +509,8 @@ The loader reads the five words of the next entry pair while the six beats of th
      - a + 1
      - a + R + 18
    * - load in ``kieserite_16k``
-     - a + 584
-     - a + R + 601
+     - a + 580
+     - a + R + 597
    * - load in the 8 KB designs
      - a + 1,249
      - a + R + 1,266
@@ -1093,4 +1093,4 @@ Release 1.6 adds the 16 KB derivative (``kieserite_16k``) with the page bits of 
 Changes in release 1.7
 ----------------------
 
-Release 1.7 is a new layout of the 16 KB design (``kieserite_16k``) with the resident bits and the pipelined loader of `Resident kernels`_. A START of a resident slot costs its run length and 19 cycles, a load 583 cycles instead of 1,248, and parameter beats go ahead of the loader's beats. Programs written for release 1.6 give the same results, status packets and errors, only sooner. You must now apply a core reset after shift mode. The ports, pin order, packets, pages and the tiles are release 1.6's, and the 8 KB designs of releases 1.4 and 1.5 are unchanged.
+Release 1.7 is a new layout of the 16 KB design (``kieserite_16k``) with the resident bits and the pipelined loader of `Resident kernels`_. A START of a resident slot costs its run length and 19 cycles, a load 579 cycles instead of 1,248, and parameter beats go ahead of the loader's beats. Programs written for release 1.6 give the same results, status packets and errors, only sooner. You must now apply a core reset after shift mode. The ports, pin order, packets, pages and the tiles are release 1.6's, and the 8 KB designs of releases 1.4 and 1.5 are unchanged.

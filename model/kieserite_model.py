@@ -19,9 +19,22 @@ DRAIN_CYCLES = 8
 PARAMS = 20
 INGRESS, EGRESS = 6, 7
 
-# Loader duration: 13 cycles per entry pair (five reads, two of read latency, six chain beats) plus
-# the start countdown
-LOAD_CYCLES = 13 * ENTRIES * PE_COUNT // 2 + 8
+# loader
+PAIRS = ENTRIES * PE_COUNT // 2
+CONTEXT_BANK_WORDS = 256
+PAIR_READS = 5
+READ_LATENCY = 2
+PAIR_BEATS = 6
+SERIAL_LOAD_CYCLES = PAIRS * (PAIR_READS + READ_LATENCY + PAIR_BEATS)
+# The pipelined loader sends the first beat as soon as the first word has landed.
+PIPELINED_LOAD_CYCLES = PAIRS * PAIR_BEATS + READ_LATENCY + 1
+
+# Parameter beats ahead of the pipelined loader are not modelled. PARAM_WRITE takes effect when it
+# executes and never delays a load, although each of its beats can delay the hardware's load by one cycle.
+
+# Tile 0 registers the START beat and then counts down 8 cycles, so kernel cycle 0 is 10 cycles after
+# the cycle in which the beat leaves the controller.
+START_COUNTDOWN = 8
 
 ZERO = (0, 0)
 
@@ -325,6 +338,11 @@ class KernelRun:
     drops: list = field(default_factory=list)
     slot_reuse: list = field(default_factory=list)
     cycle: int = 0
+    taken: int = 0
+    load_cycles: int = 0
+    start_beat: int = None
+    status_request: int = None
+    compare_yields: list = field(default_factory=list)
 
 
 class Array:
@@ -499,6 +517,7 @@ class Array:
 class Slot:
     loaded: bool = False
     busy: bool = False
+    resident: bool = False
     ii: int = 1
     run_length: int = 0
     words: list = field(default_factory=lambda: [0] * SLOT_WORDS)
@@ -511,10 +530,16 @@ COMMAND_LENGTH = {
 
 
 class Machine:
-    """Top level: packet parser, kernel slots and controller, feeders, output stream."""
+    """Top level: packet parser, kernel slots and controller, feeders, output stream.
 
-    def __init__(self, log=None, pages=1):
+    With reuse set, the controller keeps a resident bit for each slot and loads with the pipelined loader,
+    as in the 16 KB design of release 1.7. Without it, every START loads with the serial loader.
+    """
+
+    def __init__(self, log=None, pages=1, reuse=False):
         self.pages = pages
+        self.reuse = reuse
+        self.load_cycles = PIPELINED_LOAD_CYCLES if reuse else SERIAL_LOAD_CYCLES
         self.array = Array(pages)
         self.slots = [Slot(), Slot()]
         self.cycle = 0
@@ -531,6 +556,10 @@ class Machine:
         self.status_queue = deque()
         self.egress_words = deque()
         self.egress_open = False
+
+        # context bank write register
+        self.context_write = None
+        self.context_writing = None
 
         # feeders
         self.ingress_pattern = None
@@ -553,6 +582,9 @@ class Machine:
         self.phase = "idle"
         self.phase_count = 0
         self.kernel_cycle = 0
+        self.load_cycle = 0
+        self.other_matches = False
+        self.current = None
         self.runs = []
 
     # stream input
@@ -617,6 +649,7 @@ class Machine:
             slot = self.slots[(data >> 24) & 1]
             if not slot.busy:
                 slot.loaded = False
+                slot.resident = False
         elif command == CMD_PARAM_WRITE:
             length = ((data >> 8) & 0x1F) + 1
         elif command in COMMAND_LENGTH:
@@ -638,15 +671,15 @@ class Machine:
             self.parse_state = "config"
 
     def context_word(self, data):
-        # write CTX_WRITE words as they arrive, as the hardware does
+        # register each CTX_WRITE word as it arrives, for the bank write in the next cycle
         header = self.packet[0]
         if header >> 28 != CMD_CTX_WRITE:
             return
-        slot = self.slots[(header >> 24) & 1]
-        if slot.busy:
+        slot_index = (header >> 24) & 1
+        if self.slots[slot_index].busy:
             return
         offset = len(self.packet) - 2
-        slot.words[((header & 0x1FF) + offset) % SLOT_WORDS] = data
+        self.context_write = (slot_index, ((header & 0x1FF) + offset) % SLOT_WORDS, data)
 
     def ingress_word(self, data, tlast):
         if self.ingress_pattern is None:
@@ -746,13 +779,26 @@ class Machine:
 
     def controller(self):
         if self.phase == "idle" and self.queue and not self.egress_holds(self.queue[0][2]):
-            self.phase = "load"
-            self.phase_count = LOAD_CYCLES
-            self.active_kernel = self.queue.popleft()
+            self.take(*self.queue.popleft())
+            return None
         if self.phase == "load":
+            if self.reuse:
+                self.compare(self.load_cycle)
+            self.load_cycle += 1
+            if self.load_cycle == self.load_cycles:
+                self.complete_load()
+            return None
+        if self.phase == "start":
+            # a kernel with a run length of 0 sends no START beat but keeps its timing
+            if self.current.run_length > 0:
+                self.current.start_beat = self.cycle
+            self.phase = "countdown"
+            self.phase_count = START_COUNTDOWN + 1
+            return None
+        if self.phase == "countdown":
             self.phase_count -= 1
             if self.phase_count == 0:
-                return self.install(*self.active_kernel)
+                return self.install()
             return None
         if self.phase == "run":
             requests = self.array.issue(self.kernel_cycle)
@@ -768,22 +814,75 @@ class Machine:
                 self.finish()
         return None
 
-    def install(self, slot_index, load_page=0, store_page=0):
+    def take(self, slot_index, load_page, store_page):
         slot = self.slots[slot_index]
+        self.current = KernelRun(slot_index, slot.ii, slot.run_length, load_page, store_page, taken=self.cycle)
+        if slot.resident:
+            self.phase = "start"
+            self.log(f"  slot {slot_index} taken at core cycle {self.cycle}, resident")
+            return
+
+        # the load overwrites the tiles' contexts, so neither slot stays resident
+        for each in self.slots:
+            each.resident = False
+        self.current.load_cycles = self.load_cycles
+        self.phase = "load"
+        self.load_cycle = 0
+        self.other_matches = True
+        self.log(f"  slot {slot_index} taken at core cycle {self.cycle}, load of {self.load_cycles} cycles")
+
+    def compare(self, load_cycle):
+        """Compare the other slot with the loaded one. Word 5p + j of both is read in load cycle 6p + j."""
+        source = self.slots[self.current.slot]
+        other_index = 1 - self.current.slot
+        other = self.slots[other_index]
+        if not other.loaded:
+            self.other_matches = False
+        pair, read = divmod(load_cycle, PAIR_BEATS)
+        if read >= PAIR_READS or pair >= PAIRS:
+            return
+        address = PAIR_READS * pair + read
+
+        # The context bank is single-port, so a CTX_WRITE write to it goes first and the comparison read
+        # that yields counts as a mismatch.
+        if self.context_writing == (other_index, address // CONTEXT_BANK_WORDS):
+            self.other_matches = False
+            self.current.compare_yields.append((self.cycle, address))
+        elif other.words[address] != source.words[address]:
+            self.other_matches = False
+
+    def complete_load(self):
+        # The load completes in the cycle of its last chain beat. A CTX_WRITE header of the other slot
+        # accepted in that cycle has already failed the comparison, so its clear wins.
+        run = self.current
+        slot = self.slots[run.slot]
         for pe_number in range(PE_COUNT):
             pe = self.array.tiles[pe_number // 2].pes[pe_number % 2]
             pe.contexts = [decode_entry(entry_from_words(slot.words, pe_number, entry)) for entry in range(ENTRIES)]
-        self.current = KernelRun(slot_index, slot.ii, slot.run_length, load_page, store_page)
-        self.current.cycle = self.cycle + 1
-        requests = self.array.start(self.current)
+        if self.reuse:
+            slot.resident = True
+            if self.other_matches:
+                self.slots[1 - run.slot].resident = True
+        self.phase = "start"
+
+    def install(self):
+        """Start edge: select the slot's parameters and II in every tile; return the requests for the edge."""
+        run = self.current
+        run.cycle = self.cycle + 1
         self.kernel_cycle = 0
-        self.phase = "run" if slot.run_length > 0 else "drain"
         self.phase_count = DRAIN_CYCLES
-        self.log(f"  kernel slot {slot_index} starts at core cycle {self.cycle + 1}, pages {load_page} and {store_page}")
-        return requests
+        if run.run_length == 0:
+            self.phase = "drain"
+            self.log(f"  kernel slot {run.slot} has a run length of 0 and drains from core cycle {run.cycle}")
+            return None
+        self.phase = "run"
+        self.log(f"  kernel slot {run.slot} starts at core cycle {run.cycle}, "
+                 f"pages {run.load_page} and {run.store_page}")
+        return self.array.start(run)
 
     def finish(self):
         run = self.current
+        run.status_request = self.cycle
         self.array.run = None
         self.completion = (self.completion + 1) & 0xFF
         self.queue_status((run.slot, run.load_page, run.store_page))
@@ -797,6 +896,14 @@ class Machine:
     def step(self):
         # The level register takes the numbers and flags of the edge before, so it follows them one edge late.
         irq_cause = self.irq_done
+
+        # context bank write of the word registered in the cycle before
+        self.context_writing = None
+        if self.context_write is not None:
+            slot_index, address, data = self.context_write
+            self.slots[slot_index].words[address] = data
+            self.context_writing = (slot_index, address // CONTEXT_BANK_WORDS)
+            self.context_write = None
 
         # stream side: one word per cycle, a complete packet waits for the ingress feeder
         if self.pending is not None:
@@ -850,13 +957,13 @@ class Machine:
         if self.output and not self.output[-1][2]:
             raise RuntimeError("core reset inside an output packet is not modelled")
         kept = (self.input, self.marked, self.output, [slot.words for slot in self.slots], self.array.memory)
-        self.__init__(self.log, self.pages)
+        self.__init__(self.log, self.pages, self.reuse)
         self.input, self.marked, self.output, words, self.array.memory = kept
         for slot, slot_words in zip(self.slots, words):
             slot.words = slot_words
 
     def busy(self):
-        return bool(self.input or self.pending is not None or self.ingress_queue
+        return bool(self.input or self.pending is not None or self.context_write is not None or self.ingress_queue
                     or self.egress_pattern is not None or self.egress_words or self.status_queue
                     or self.queue or self.phase != "idle")
 

@@ -736,17 +736,320 @@ def test_egress_interlock():
             assert machine.array.memory[40:48] == [0x1000 + index for index in range(8)]
 
 
+def marker_words(marker):
+    """Context words of a kernel whose tile 0 stores the marker in every cycle."""
+    entries = [[] for _ in range(enc.PE_COUNT)]
+    entries[0] = [enc.encode_entry(**IDLE, st_en=1, st_src=enc.SRC_IMM, imm=marker)]
+    return enc.context_words(entries)[:enc.PE_COUNT * enc.PE_WORDS]
+
+
+def slot_stream(slot, words, store_base, run_length=None):
+    stream = enc.ctx_write(slot, 0, words) + enc.param_write(slot, 0, 0, lsu_params(0, store_base))
+    if run_length is not None:
+        stream += enc.kernel_setup(slot, 1, run_length)
+    return stream
+
+
+def resident_machine(first, second, run_length=4):
+    """16 KB design of release 1.7 with both slots written; slot 0 stores at halfword 100, slot 1 at 200."""
+    machine = Machine(pages=2, reuse=True)
+    machine.send(slot_stream(0, first, 100, run_length) + slot_stream(1, second, 200, run_length))
+    machine.run_until_idle()
+    return machine
+
+
+def new_runs(machine, stream):
+    count = len(machine.runs)
+    machine.send(stream)
+    machine.run_until_idle()
+    return machine.runs[count:]
+
+
+def stored(run):
+    return {(store[2], store[3]) for store in run.stores}
+
+
+def status_cycles(machine):
+    """Run to idle; return the core cycle in which each completion's status packet entered the output."""
+    cycles = []
+    first_word = not machine.output or bool(machine.output[-1][2])
+    while machine.busy():
+        count = len(machine.output)
+        cycle = machine.cycle
+        machine.step()
+        for data, tuser, tlast in machine.output[count:]:
+            if first_word and tuser and not data >> 8 & 1:
+                cycles.append(cycle)
+            first_word = bool(tlast)
+    return cycles
+
+
+# START beat and status request after the controller takes the slot in cycle a, from the cycle table
+TAKE_TO_BEAT = {"resident": 1, "pipelined": 580, "serial": 1249}
+TAKE_TO_STATUS = {"resident": 18, "pipelined": 597, "serial": 1266}
+LOADS = {"resident": 0, "pipelined": 579, "serial": 1248}
+
+
+def check_timing(run, status_cycle, case):
+    label = (case, run.slot, run.run_length)
+    assert run.load_cycles == LOADS[case], (label, run.load_cycles)
+    if run.run_length:
+        assert run.start_beat == run.taken + TAKE_TO_BEAT[case], (label, run.start_beat - run.taken)
+        assert run.cycle == run.start_beat + 10, (label, run.cycle - run.start_beat)
+    else:
+        assert run.start_beat is None and run.mul_ops == [] and run.stores == [], label
+    assert status_cycle == run.status_request == run.taken + run.run_length + TAKE_TO_STATUS[case], \
+        (label, status_cycle - run.taken)
+
+
+def test_cycle_table():
+    words = marker_words(0x1111)
+    for pages, reuse, loaded in ((2, True, "pipelined"), (2, False, "serial"), (1, False, "serial")):
+        again = "resident" if reuse else loaded
+
+        # Run length 0 after core reset, then 40 and 30, with the next START queued behind each. The last
+        # pair starts with slot 1 just rewritten with its own words, which clears its bit.
+        machine = Machine(pages=pages, reuse=reuse)
+        machine.send(slot_stream(0, words, 100) + slot_stream(1, words, 200))
+        machine.run_until_idle()
+        setup = enc.kernel_setup(0, 1, 40) + enc.kernel_setup(1, 1, 30)
+        phases = (([], enc.start(0) + enc.start(1), (0, 0), (loaded, again)),
+                  (setup, enc.start(0) + enc.start(1), (40, 30), (again, again)),
+                  (enc.ctx_write(1, 0, words), enc.start(1) + enc.start(0), (30, 40), (loaded, again)))
+        seen = []
+        for prefix, stream, lengths, cases in phases:
+            machine.send(prefix)
+            machine.run_until_idle()
+            count = len(machine.runs)
+            machine.send(stream)
+            cycles = status_cycles(machine)
+            first, second = machine.runs[count:]
+            check_timing(first, cycles[0], cases[0])
+            check_timing(second, cycles[1], cases[1])
+            assert second.taken == first.status_request + 1, (second.taken, first.status_request)
+            if lengths[0]:
+                gap = second.start_beat - first.start_beat
+                assert gap == lengths[0] + 19 + LOADS[cases[1]], gap
+                for run in (first, second):
+                    base = 100 if run.slot == 0 else 200
+                    assert stored(run) == {(base + index, 0x1111) for index in range(run.run_length)}, run.slot
+            for case, run in zip(cases, (first, second)):
+                beat = "none" if run.start_beat is None else f"a + {run.start_beat - run.taken}"
+                seen.append(f"{case} R {run.run_length}: beat {beat}, status a + {run.status_request - run.taken}")
+        print(f"    {pages} page(s), reuse {reuse}:")
+        for index in range(0, len(seen), 2):
+            print(f"      {'; '.join(seen[index:index + 2])}")
+
+
+def test_resident_pingpong():
+    # the same kernel in both slots: the first load makes both slots resident
+    words = marker_words(0x1111)
+    machine = resident_machine(words, words)
+    runs = new_runs(machine, start_pages(0, 0, 0) + start_pages(1, 1, 1))
+    runs += new_runs(machine, start_pages(0, 0, 0) + start_pages(1, 1, 1))
+    assert [run.load_cycles for run in runs] == [579, 0, 0, 0], [run.load_cycles for run in runs]
+    assert [run.slot for run in runs] == [0, 1, 0, 1]
+    for run in runs:
+        base = 100 if run.slot == 0 else 200
+        assert stored(run) == {(base + index, 0x1111) for index in range(4)}, run.slot
+        assert {store[4] for store in run.stores} == {run.store_page}
+    assert machine.slots[0].resident and machine.slots[1].resident
+    assert [runs[1].taken - runs[0].status_request, runs[3].taken - runs[2].status_request] == [1, 1]
+
+
+def test_resident_other_slot_differs():
+    first, second = marker_words(0x1111), marker_words(0x1112)
+    changed = [index for index in range(len(first)) if first[index] != second[index]]
+    assert len(changed) == 1, changed
+
+    # one word differs: slot 1 is not resident, and each START loads its own contexts
+    machine = resident_machine(first, second)
+    assert new_runs(machine, enc.start(0))[0].load_cycles == 579
+    assert machine.slots[0].resident and not machine.slots[1].resident
+    run = new_runs(machine, enc.start(1))[0]
+    assert run.load_cycles == 579 and {data for _, data in stored(run)} == {0x1112}
+    assert machine.slots[1].resident and not machine.slots[0].resident
+    run = new_runs(machine, enc.start(0))[0]
+    assert run.load_cycles == 579 and {data for _, data in stored(run)} == {0x1111}
+    print(f"    slot 1 differs in word {changed[0]}: every START loads")
+
+    # a reserved bit of one entry counts, the 32 words that the loader never reads do not
+    reserved = list(first)
+    reserved[2] |= 1 << 15
+    assert enc.entry_from_words(reserved, 0, 0) == enc.entry_from_words(first, 0, 0)
+    for other, resident in ((reserved, False), (first + [0] * 31 + [0xFFFFFFFF], True)):
+        machine = Machine(pages=2, reuse=True)
+        machine.send(slot_stream(0, first, 100, 4) + enc.ctx_write(1, 0, other) + enc.start(0) + enc.start(1))
+        machine.run_until_idle()
+        assert [run.load_cycles for run in machine.runs] == [579, 0 if resident else 579], len(other)
+
+
+def held_load(machine, remaining, packet):
+    """Hold START 0 behind a FEED_OUT of its store page and send the packet when the feeder has `remaining`
+    reads left; return the run of slot 0."""
+    machine.send(enc.feed_out(0, (1, 0, 0), (63, 0, 0)) + enc.start(0))
+    step_until(machine, lambda: machine.queue and machine.egress_remaining == remaining
+               and not machine.input and machine.pending is None)
+    machine.send(packet)
+    machine.run_until_idle()
+    return machine.runs[-1]
+
+
+def test_resident_compare_yield():
+    # A one-word CTX_WRITE of slot 1 with its own value lands around the load's first comparison reads.
+    # With three reads left it is written before the load, with two it completes in the load's first cycle
+    # and its write takes the bank from the read of word 0, and with one the slot is not loaded in that cycle
+    # and the write also takes the bank from the read of word 1.
+    words = marker_words(0x1111)
+    for remaining, resident, yielded in ((3, True, []), (2, False, [(1, 0)]), (1, False, [(2, 1)])):
+        machine = resident_machine(words, words)
+        run = held_load(machine, remaining, enc.ctx_write(1, 0, words[:1]))
+        assert run.load_cycles == 579 and machine.slots[1].loaded and machine.slots[1].words[:480] == words
+        assert machine.slots[1].resident == resident, remaining
+        yields = [(cycle - run.taken, address) for cycle, address in run.compare_yields]
+        assert yields == yielded, (remaining, yields)
+        assert new_runs(machine, enc.start(1))[0].load_cycles == (0 if resident else 579), remaining
+        print(f"    {remaining} reads left: comparison reads that yielded {yields}, slot 1 resident {resident}")
+
+
+def test_resident_rewrite_during_load():
+    first, second = marker_words(0x1111), marker_words(0x1112)
+    word = [index for index in range(len(first)) if first[index] != second[index]][0]
+
+    # a header accepted in load cycle 400 changes a word that the comparison has already read
+    machine = resident_machine(first, first)
+    machine.send(enc.start(0))
+    step_until(machine, lambda: machine.phase == "load" and machine.load_cycle == 400)
+    machine.send(enc.ctx_write(1, word, second[word:word + 1]))
+    machine.run_until_idle()
+    run = machine.runs[-1]
+    assert run.compare_yields == [] and machine.slots[1].loaded and not machine.slots[1].resident
+    run = new_runs(machine, enc.start(1))[0]
+    assert run.load_cycles == 579 and {data for _, data in stored(run)} == {0x1112}
+
+    # a header accepted in the cycle of the last chain beat wins over the load's completion
+    machine = resident_machine(first, first)
+    machine.send(enc.start(0))
+    step_until(machine, lambda: machine.phase == "load" and machine.load_cycle == 578)
+    machine.send(enc.ctx_write(1, 0, first[:1]))
+    machine.step()
+    assert machine.phase == "start" and machine.slots[0].resident and not machine.slots[1].resident
+    machine.run_until_idle()
+    assert machine.runs[-1].compare_yields == [] and machine.slots[1].loaded and not machine.slots[1].resident
+
+    # a CTX_WRITE of words 470 to 479 in progress when the load begins, with their own values
+    machine = resident_machine(first, first)
+    run = held_load(machine, 3, enc.ctx_write(1, 470, first[470:]))
+    assert run.compare_yields == [] and machine.slots[1].loaded and not machine.slots[1].resident
+    assert new_runs(machine, enc.start(1))[0].load_cycles == 579
+
+
+def test_resident_cut_short():
+    # slot 1 holds slot 0's words, but its last CTX_WRITE was cut short before the load of slot 0
+    words = marker_words(0x1111)
+    machine = resident_machine(words, words)
+    cut = enc.ctx_write(1, 0, words[:8])[:5]
+    cut[-1] = (cut[-1][0], 0, 1)
+    machine.send(cut + enc.start(0))
+    machine.run_until_idle()
+    assert machine.errors["framing"] and machine.slots[1].words == machine.slots[0].words
+    assert machine.slots[0].resident and not machine.slots[1].loaded and not machine.slots[1].resident
+    assert new_runs(machine, enc.start(1)) == [] and machine.errors["not_loaded"]
+
+    # a complete CTX_WRITE makes it startable, and its load makes both resident
+    runs = new_runs(machine, enc.clear() + enc.ctx_write(1, 0, words) + enc.start(1) + enc.start(0))
+    assert [run.load_cycles for run in runs] == [579, 0] and not any(machine.errors.values())
+
+
+def test_resident_ctx_write():
+    first, second = marker_words(0x1111), marker_words(0x1112)
+    machine = resident_machine(first, first)
+    new_runs(machine, enc.start(0))
+    assert machine.slots[0].resident and machine.slots[1].resident
+
+    # the same words still clear the slot's own bit, and its load sets both again
+    machine.send(enc.ctx_write(1, 0, first))
+    machine.run_until_idle()
+    assert machine.slots[0].resident and not machine.slots[1].resident
+    runs = new_runs(machine, enc.start(1) + enc.start(0))
+    assert [run.load_cycles for run in runs] == [579, 0]
+
+    # new contexts in slot 1 load and run, and slot 0 loads again after them
+    runs = new_runs(machine, enc.ctx_write(1, 0, second) + enc.start(1) + enc.start(0))
+    runs += new_runs(machine, enc.start(0))
+    assert [run.load_cycles for run in runs] == [579, 579, 0], [run.load_cycles for run in runs]
+    assert [{data for _, data in stored(run)} for run in runs] == [{0x1112}, {0x1111}, {0x1111}]
+    assert machine.slots[0].resident and not machine.slots[1].resident
+
+
+def test_resident_discarded_commands():
+    first, second = marker_words(0x1111), marker_words(0x1112)
+    machine = resident_machine(first, first, run_length=600)
+    new_runs(machine, enc.start(0))
+
+    # CTX_WRITE, PARAM_WRITE and KERNEL_SETUP of the running slot are discarded and leave both bits set
+    machine.send(enc.start(0))
+    step_until(machine, lambda: machine.phase == "run")
+    command(machine, enc.ctx_write(0, 0, second) + enc.param_write(0, 0, 13, [300]) + enc.kernel_setup(0, 1, 5))
+    assert machine.phase == "run" and machine.errors["slot_busy"]
+    machine.run_until_idle()
+    assert machine.slots[0].resident and machine.slots[1].resident and machine.slots[0].run_length == 600
+    run = new_runs(machine, enc.clear() + enc.start(0))[0]
+    assert run.load_cycles == 0 and {data for _, data in stored(run)} == {0x1111}
+
+    # accepted PARAM_WRITE and KERNEL_SETUP keep the bit and take effect at the next resident START
+    run = new_runs(machine, enc.param_write(0, 0, 13, [300]) + enc.kernel_setup(0, 1, 5) + enc.start(0))[0]
+    assert run.load_cycles == 0 and stored(run) == {(300 + index, 0x1111) for index in range(5)}
+
+
+def test_resident_core_reset():
+    words = marker_words(0x1111)
+    machine = resident_machine(words, words)
+    new_runs(machine, enc.start(0))
+    assert machine.slots[0].resident and machine.slots[1].resident
+    machine.core_reset()
+    assert not any(slot.resident or slot.loaded for slot in machine.slots)
+    assert machine.slots[0].words[:480] == words and machine.reuse
+    runs = new_runs(machine, enc.ctx_write(0, 0, words[:1]) + enc.start(0) + enc.start(1))
+    assert [run.load_cycles for run in runs] == [579] and machine.errors["not_loaded"]
+    assert machine.slots[0].resident and not machine.slots[1].resident
+
+
+def pingpong_on(reuse):
+    """Run fir.run_pingpong on the 16 KB design with or without resident kernels; return it and its machine."""
+    machines = []
+
+    def build(**arguments):
+        machines.append(Machine(reuse=reuse, **arguments))
+        return machines[-1]
+
+    # run_pingpong builds its own machine, so the design is chosen by swapping the class it calls
+    original = fir.Machine
+    fir.Machine = build
+    try:
+        result = fir.run_pingpong(fir.make_taps(), log=lambda text: None)
+    finally:
+        fir.Machine = original
+    return result, machines[0]
+
+
 def test_pingpong():
     taps = fir.make_taps()
-    result = fir.run_pingpong(taps, log=lambda text: None)
-    assert fir.check_pingpong(result, taps, lambda text: print(f"    {text}")) == []
-    rate = fir.TAPS * result.outputs * len(result.samples) / result.cycles
-    expected = 12 * 3764 / (4 * (960 + 1280))
-    assert abs(rate - expected) < 0.05 * expected, rate
-    assert [word[0] & 0x7000000 for word in result.status] == [0, 0x7000000, 0, 0x7000000]
-    assert stream_from_hex("pingpong_setup.stream.hex") == result.setup
-    assert read_hex("pingpong_expected.hex") == [word for packet in result.packets for word in packet]
-    assert read_hex("pingpong_map.hex") == result.mapping
+
+    # expected C and multiplies per cycle of "Double buffering", for release 1.7 and release 1.6
+    for reuse, expected, rate_expected, loads in ((True, 4495, 10.05, [579, 0, 0, 0]),
+                                                  (False, 8908, 5.07, [1248] * 4)):
+        result, machine = pingpong_on(reuse)
+        assert machine.pages == 2
+        assert fir.check_pingpong(result, taps, lambda text: print(f"    {text}")) == []
+        rate = fir.TAPS * result.outputs * len(result.samples) / result.cycles
+        assert [run.load_cycles for run in machine.runs] == loads, [run.load_cycles for run in machine.runs]
+        assert expected <= result.cycles <= 1.05 * expected, (reuse, result.cycles)
+        assert abs(rate - rate_expected) < 0.05 * rate_expected and result.outputs == 941, (reuse, rate)
+        assert [word[0] & 0x7000000 for word in result.status] == [0, 0x7000000, 0, 0x7000000]
+        assert stream_from_hex("pingpong_setup.stream.hex") == result.setup
+        assert read_hex("pingpong_expected.hex") == [word for packet in result.packets for word in packet]
+        assert read_hex("pingpong_map.hex") == result.mapping
 
 
 def read_hex(name):
