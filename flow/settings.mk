@@ -48,7 +48,7 @@ $(if $(VARIANT),$(if $(filter $(VARIANT),$(VARIANTS)),,$(error unknown VARIANT $
 # pages from its own design JSON into its own folder, and it uses release 1.4's tile as it is.
 TILE_LEVEL_16k := kieserite_tile
 TOP_DESIGN_16k := designs/kieserite_16k.json
-TOP_DEFINES_16k := KIESERITE_PAGES=2
+TOP_DEFINES_16k := KIESERITE_PAGES=2 KIESERITE_REUSE=1
 
 # Tile level
 TILE := kieserite_tile

@@ -4,10 +4,15 @@
 `define KIESERITE_PAGES 1
 `endif
 
+`ifndef KIESERITE_REUSE
+`define KIESERITE_REUSE 0
+`endif
+
 `default_nettype none
 
 module kieserite #(
-  parameter int PAGES = `KIESERITE_PAGES
+  parameter int PAGES = `KIESERITE_PAGES,
+  parameter bit REUSE = `KIESERITE_REUSE
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -197,6 +202,8 @@ module kieserite #(
   logic        queue_pop;
   logic        running;
   logic        running_slot;
+  logic [1:0]  slot_loaded;
+  logic [1:0]  slot_written;
   logic [10:0] pattern_base;
   logic [10:0] pattern_stride0;
   logic [10:0] pattern_stride1;
@@ -227,7 +234,7 @@ module kieserite #(
   logic        not_loaded_flag;
   logic [15:0] discard_count;
 
-  kieserite_config #(.PAGES(PAGES)) u_config (
+  kieserite_config #(.PAGES(PAGES), .PARAM_FIRST(REUSE)) u_config (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
@@ -253,6 +260,8 @@ module kieserite #(
     .queue_pop         (queue_pop),
     .running           (running),
     .running_slot      (running_slot),
+    .slot_loaded       (slot_loaded),
+    .slot_written      (slot_written),
     .pattern_base      (pattern_base),
     .pattern_stride0   (pattern_stride0),
     .pattern_stride1   (pattern_stride1),
@@ -292,6 +301,9 @@ module kieserite #(
   logic        ctx_rd_slot;
   logic [8:0]  ctx_rd_addr;
   logic [31:0] ctx_rd_data;
+  logic [31:0] ctx_compare_data;
+  logic        ctx_compare_lost;
+  logic        load_other_match;
   logic        done_valid;
   logic        done_slot;
   logic        done_ready;
@@ -300,34 +312,40 @@ module kieserite #(
   logic        egress_pending;
   logic        egress_page;
 
-  kieserite_context_banks u_context_banks (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .write_en   (ctx_wr_en),
-    .write_slot (ctx_wr_slot),
-    .write_addr (ctx_wr_addr),
-    .write_data (ctx_wr_data),
-    .read_en    (ctx_rd_en),
-    .read_slot  (ctx_rd_slot),
-    .read_addr  (ctx_rd_addr),
-    .read_data  (ctx_rd_data)
+  kieserite_context_banks #(.COMPARE(REUSE)) u_context_banks (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .write_en     (ctx_wr_en),
+    .write_slot   (ctx_wr_slot),
+    .write_addr   (ctx_wr_addr),
+    .write_data   (ctx_wr_data),
+    .read_en      (ctx_rd_en),
+    .read_slot    (ctx_rd_slot),
+    .read_addr    (ctx_rd_addr),
+    .read_data    (ctx_rd_data),
+    .compare_data (ctx_compare_data),
+    .compare_lost (ctx_compare_lost)
   );
 
-  kieserite_loader u_loader (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .start      (load_start),
-    .slot       (load_slot),
-    .done       (load_done),
-    .read_en    (ctx_rd_en),
-    .read_slot  (ctx_rd_slot),
-    .read_addr  (ctx_rd_addr),
-    .read_data  (ctx_rd_data),
-    .beat       (loader_beat),
-    .beat_ready (loader_beat_ready)
+  kieserite_loader #(.PIPELINED(REUSE)) u_loader (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .start        (load_start),
+    .slot         (load_slot),
+    .done         (load_done),
+    .read_en      (ctx_rd_en),
+    .read_slot    (ctx_rd_slot),
+    .read_addr    (ctx_rd_addr),
+    .read_data    (ctx_rd_data),
+    .compare_data (ctx_compare_data),
+    .compare_lost (ctx_compare_lost),
+    .other_loaded (slot_loaded[!ctx_rd_slot]),
+    .other_match  (load_other_match),
+    .beat         (loader_beat),
+    .beat_ready   (loader_beat_ready)
   );
 
-  kieserite_kernel_ctrl #(.PAGES(PAGES)) u_kernel_ctrl (
+  kieserite_kernel_ctrl #(.PAGES(PAGES), .REUSE(REUSE)) u_kernel_ctrl (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .queue_valid       (queue_valid),
@@ -340,6 +358,9 @@ module kieserite #(
     .load_start        (load_start),
     .load_slot         (load_slot),
     .load_done         (load_done),
+    .load_other_match  (load_other_match),
+    .slot_loaded       (slot_loaded),
+    .slot_written      (slot_written),
     .beat              (kernel_beat),
     .done_valid        (done_valid),
     .done_slot         (done_slot),

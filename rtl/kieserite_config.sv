@@ -3,7 +3,8 @@
 `default_nettype none
 
 module kieserite_config #(
-  parameter int PAGES = 1
+  parameter int PAGES = 1,
+  parameter bit PARAM_FIRST = 1'b0
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -30,6 +31,8 @@ module kieserite_config #(
   input  wire         queue_pop,
   input  wire         running,
   input  wire         running_slot,
+  output wire [1:0]   slot_loaded,
+  output wire [1:0]   slot_written,
   output logic [10:0] pattern_base,
   output logic [10:0] pattern_stride0,
   output logic [10:0] pattern_stride1,
@@ -227,6 +230,10 @@ module kieserite_config #(
       loaded[packet_slot] <= 1'b1;
     end
   end
+
+  assign slot_loaded     = loaded;
+  assign slot_written[0] = header && code == OP_CTX_WRITE && !slot_busy && !slot;
+  assign slot_written[1] = header && code == OP_CTX_WRITE && !slot_busy && slot;
 
   // Keep the kernel setup of each slot
   logic [3:0]  slot_ii_minus1 [2];
@@ -499,20 +506,40 @@ module kieserite_config #(
 
   // Arbitrate the chain
   // Kernel beats go first and are never held, because the run length is the distance between START and STOP.
+  // With PARAM_FIRST the parameter beats go ahead of the loader's, so that a PARAM_WRITE for the
+  // other slot, and the packets behind it, do not wait for a whole load. They touch no tile's
+  // staging register, so they may fall between the beats of a pair.
   logic [45:0] beat_next;
 
-  assign loader_beat_ready = !kernel_beat[45];
-  assign param_beat_ready  = !kernel_beat[45] && !loader_beat[45];
+  if (PARAM_FIRST) begin : g_arbiter
+    assign loader_beat_ready = !kernel_beat[45] && !(state == EMIT && emit_written);
+    assign param_beat_ready  = !kernel_beat[45];
 
-  always_comb begin
-    if (kernel_beat[45]) begin
-      beat_next = kernel_beat;
-    end else if (loader_beat[45]) begin
-      beat_next = loader_beat;
-    end else if (state == EMIT && emit_written) begin
-      beat_next = param_beat;
-    end else begin
-      beat_next = '0;
+    always_comb begin
+      if (kernel_beat[45]) begin
+        beat_next = kernel_beat;
+      end else if (state == EMIT && emit_written) begin
+        beat_next = param_beat;
+      end else if (loader_beat[45]) begin
+        beat_next = loader_beat;
+      end else begin
+        beat_next = '0;
+      end
+    end
+  end else begin : g_arbiter
+    assign loader_beat_ready = !kernel_beat[45];
+    assign param_beat_ready  = !kernel_beat[45] && !loader_beat[45];
+
+    always_comb begin
+      if (kernel_beat[45]) begin
+        beat_next = kernel_beat;
+      end else if (loader_beat[45]) begin
+        beat_next = loader_beat;
+      end else if (state == EMIT && emit_written) begin
+        beat_next = param_beat;
+      end else begin
+        beat_next = '0;
+      end
     end
   end
 

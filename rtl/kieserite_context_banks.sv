@@ -2,7 +2,9 @@
 
 `default_nettype none
 
-module kieserite_context_banks (
+module kieserite_context_banks #(
+  parameter bit COMPARE = 1'b0
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        write_en,
@@ -12,7 +14,9 @@ module kieserite_context_banks (
   input  wire        read_en,
   input  wire        read_slot,
   input  wire [8:0]  read_addr,
-  output wire [31:0] read_data
+  output wire [31:0] read_data,
+  output wire [31:0] compare_data,
+  output wire        compare_lost
 );
 
   localparam int BANKS = 4;
@@ -28,6 +32,25 @@ module kieserite_context_banks (
   assign write_bank = {write_slot, write_addr[8]};
   assign read_bank  = {read_slot, read_addr[8]};
 
+  // Read the other slot at the same address beside each read
+  // Its banks are never those of the read, so both reads run in the same cycle. A write to the
+  // bank that the comparison reads goes first, and the loader counts the word as a mismatch.
+  logic [1:0]       compare_bank;
+  logic [BANKS-1:0] bank_compare;
+
+  assign compare_bank = {!read_slot, read_addr[8]};
+
+  if (COMPARE) begin : g_compare
+    assign compare_lost = read_en && write_en && write_bank == compare_bank;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign bank_compare[bank] = read_en && compare_bank == 2'(bank) && !(write_en && write_bank == 2'(bank));
+    end
+  end else begin : g_compare
+    assign compare_lost = 1'b0;
+    assign bank_compare = '0;
+  end
+
   // Banks 0 and 1 hold slot 0, banks 2 and 3 slot 1
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic bank_write;
@@ -38,7 +61,7 @@ module kieserite_context_banks (
 
     kieserite_sram u_sram (
       .clk   (clk),
-      .enable(bank_write || bank_read),
+      .enable(bank_write || bank_read || bank_compare[bank]),
       .write (bank_write),
       .addr  (bank_write ? write_addr[7:0] : read_addr[7:0]),
       .wdata (write_data),
@@ -59,7 +82,7 @@ module kieserite_context_banks (
       if (!rst_n) begin
         read_issued[bank] <= 1'b0;
       end else begin
-        read_issued[bank] <= bank_read;
+        read_issued[bank] <= bank_read || bank_compare[bank];
       end
     end
   end
@@ -75,7 +98,8 @@ module kieserite_context_banks (
     end
   end
 
-  assign read_data = bank_q[read_bank_d2];
+  assign read_data    = bank_q[read_bank_d2];
+  assign compare_data = bank_q[{!read_bank_d2[1], read_bank_d2[0]}];
 
 endmodule
 

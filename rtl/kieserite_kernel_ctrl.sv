@@ -3,7 +3,8 @@
 `default_nettype none
 
 module kieserite_kernel_ctrl #(
-  parameter int PAGES = 1
+  parameter int PAGES = 1,
+  parameter bit REUSE = 1'b0
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -17,6 +18,9 @@ module kieserite_kernel_ctrl #(
   output wire         load_start,
   output wire         load_slot,
   input  wire         load_done,
+  input  wire         load_other_match,
+  input  wire [1:0]   slot_loaded,
+  input  wire [1:0]   slot_written,
   output logic [45:0] beat,
   output wire         done_valid,
   output wire         done_slot,
@@ -54,9 +58,10 @@ module kieserite_kernel_ctrl #(
   logic [19:0] count;
 
   logic        take;
+  logic        take_resident;
 
   assign queue_pop    = (state == IDLE) && take;
-  assign load_start   = queue_pop;
+  assign load_start   = queue_pop && !take_resident;
   assign load_slot    = queue_slot;
   assign running      = (state != IDLE);
   assign running_slot = slot;
@@ -78,7 +83,14 @@ module kieserite_kernel_ctrl #(
             slot       <= queue_slot;
             ii_minus1  <= queue_ii_minus1;
             run_length <= queue_run_length;
-            state      <= LOAD;
+          end
+          if (take && take_resident && queue_run_length == 20'd0) begin
+            count <= STOP_TO_DRAINED;
+            state <= DRAIN;
+          end else if (take && take_resident) begin
+            state <= START;
+          end else if (take) begin
+            state <= LOAD;
           end
         end
         LOAD: begin
@@ -143,6 +155,35 @@ module kieserite_kernel_ctrl #(
     assign take              = queue_valid;
     assign kernel_load_page  = 1'b0;
     assign kernel_store_page = 1'b0;
+  end
+
+  // Keep the resident slots
+  // A set bit means that the tiles hold exactly the slot's contexts, so its START skips the load.
+  // Every load clears both bits as it begins. At its end the loaded slot is resident, and the other
+  // one too where every word matched and the slot stayed loaded. An accepted CTX_WRITE header
+  // clears its own slot's bit and wins over a load that ends in the same cycle.
+  if (REUSE) begin : g_resident
+    logic [1:0] resident;
+
+    assign take_resident = resident[queue_slot];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        resident <= '0;
+      end else begin
+        for (int s = 0; s < 2; s++) begin
+          if (slot_written[s]) begin
+            resident[s] <= 1'b0;
+          end else if (load_start) begin
+            resident[s] <= 1'b0;
+          end else if (state == LOAD && load_done) begin
+            resident[s] <= (slot == 1'(s)) || (load_other_match && slot_loaded[s]);
+          end
+        end
+      end
+    end
+  end else begin : g_resident
+    assign take_resident = 1'b0;
   end
 
   // Issue the START and STOP beats
