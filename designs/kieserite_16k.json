@@ -44,18 +44,19 @@
       "+test=alu",
       "+test=pred",
       "+test=loops",
-      "+test=lsu,pages",
+      "+test=lsu,pages,resident_empty",
       "+test=conflict,page_conflict",
-      "+test=clash",
-      "+test=kernels,pingpong",
-      "+test=framing,page_status",
-      "+test=core_reset,pingpong_core_reset",
+      "+test=clash,resident",
+      "+test=kernels,pingpong,alternate",
+      "+test=framing,page_status,resident_params",
+      "+test=core_reset,pingpong_core_reset,resident_reset",
       "+test=fabric_reset,pingpong_fabric_reset",
       "+test=drops,irq,interlock"
     ],
     "seconds": 10,
     "defines": [
-      "KIESERITE_PAGES=2"
+      "KIESERITE_PAGES=2",
+      "KIESERITE_REUSE=1"
     ]
   },
   "spec": "doc/interface.rst",
@@ -83,6 +84,7 @@
     ]
   },
   "defines": [
-    "KIESERITE_PAGES=2"
+    "KIESERITE_PAGES=2",
+    "KIESERITE_REUSE=1"
   ]
 }

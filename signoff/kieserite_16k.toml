@@ -158,3 +158,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/sram_enable_idle_page.patch"
 fails = "bench"
+
+# A CTX_WRITE must clear its slot's resident bit
+[[fault]]
+patch = "tests/cases/faults/resident_kept_on_ctx_write.patch"
+fails = "bench"

@@ -12,6 +12,23 @@ module kieserite_tb;
   localparam int PAGES = 1;
 `endif
 
+  // Resident kernels and the pipelined loader, from the bench's own defines
+`ifdef KIESERITE_REUSE
+  localparam bit REUSE = `KIESERITE_REUSE;
+`else
+  localparam bit REUSE = 1'b0;
+`endif
+
+  // Kernel controller cycles of the specification's cycle table
+  localparam int LOAD_CYCLES = REUSE ? 579 : 1248;
+  localparam int REPORT_CYCLES = 18;
+  localparam int KERNEL_CYCLES = 19;
+
+  // A kernel's time at the ports is compared with a STATUS_REQ round trip. The window allows for the phase of
+  // the fabric clock at both ends and for a START taking a cycle or two more than STATUS_REQ to act.
+  localparam real EARLY_CYCLES = 4.0;
+  localparam real LATE_CYCLES = 8.0;
+
   // Clocks and resets
   real core_period_ns = 6.666;
   logic clk = 1'b0;
@@ -78,6 +95,10 @@ module kieserite_tb;
   int checks = 0;
   int failures = 0;
   longint start_cycle = 0;
+`ifdef KIESERITE_PROBE
+  int probe_loaded_starts = 0;
+  int probe_resident_starts = 0;
+`endif
 
   function automatic void fail(string what);
     failures++;
@@ -514,6 +535,10 @@ module kieserite_tb;
     int pending_slot [$];
     int pending_drops [$];
 
+    // Fabric edges of the last START transfer and of the end of the last completion
+    longint start_edge = -1;
+    longint completion_edge = -1;
+
     // Last kernel store to each halfword, printed with a read-back mismatch
     string store_label [int];
 
@@ -637,6 +662,7 @@ module kieserite_tb;
     task start_kernel(input int slot, input int drops = 0);
       if (!slot_loaded[slot] || slot_busy[slot]) fail($sformatf("bench: START of slot %0d that cannot run", slot));
       send_command(start_header(slot, slot_kernel[slot].load_page, slot_kernel[slot].store_page));
+      start_edge = input_log[input_log.size() - 1].cycle;
       pending_kernel.push_back(slot_kernel[slot].copy());
       pending_slot.push_back(slot);
       pending_drops.push_back(drops);
@@ -668,6 +694,7 @@ module kieserite_tb;
       expected_completion++;
       slot_busy[slot] = 1'b0;
       if (p == null) return;
+      completion_edge = p.end_cycle;
       check_status(p, 1'b0, slot, $sformatf("%s completion", what), 2 * k.store_page + k.load_page);
       expect_irq(1'b1, 12, $sformatf("%s completion", what));
       progress($sformatf("%s completed in slot %0d as number %0d", what, slot, expected_completion));
@@ -3747,6 +3774,8 @@ module kieserite_tb;
       longint last_completion;
       real per_cycle;
       real expected_rate;
+      int expected_span;
+      int span;
       bit ok;
       bit all_ok;
       if (!two_pages("pingpong")) return;
@@ -3794,8 +3823,10 @@ module kieserite_tb;
       progress($sformatf("ping-pong FIR over %0d blocks of %0d samples", blocks, length));
 
       // Both slots, then the output regions of both pages cleared
-      foreach (setup[i])
+      foreach (setup[i]) begin
         send_packet(setup[i].words, setup[i].configuration);
+        if (setup[i].configuration) record_context(setup[i].words);
+      end
       for (int page = 0; page < 2; page++) begin
         clear = {readback[0].words[0] & ~32'hf0010000 | {CMD_FEED_IN, 28'h0} | 32'(page << 16),
                  readback[0].words[1], readback[0].words[2], readback[0].words[3]};
@@ -3844,6 +3875,16 @@ module kieserite_tb;
       check(per_cycle >= 0.95 * expected_rate && per_cycle <= 12.0 * outputs / length,
             $sformatf("ping-pong gives %0.3f multiplies per cycle, expected %0.3f (block 0 alone) within 5 percent",
                       per_cycle, expected_rate));
+
+      // Compare the span with the kernels' own time, with one load where both slots become resident
+      if (REUSE) expected_span = blocks * (length + KERNEL_CYCLES) + LOAD_CYCLES;
+      else expected_span = blocks * (length + KERNEL_CYCLES + LOAD_CYCLES);
+      span = int'(last_completion - first_start);
+      progress($sformatf("ping-pong took %0d core cycles, the kernels alone %0d (%0d blocks of %0d cycles, %0d %s)",
+                         span, expected_span, blocks, length, REUSE ? 1 : blocks, "loads"));
+      check(real'(span) <= 1.05 * real'(expected_span),
+            $sformatf("ping-pong took %0d core cycles from the first START to the last status packet, %s %0d",
+                      span, "expected at most 5 percent over", expected_span));
       acknowledge(expected_completion);
       expect_irq(1'b0, 40, "IRQ_ACK after the ping-pong");
       status_request("after the ping-pong");
@@ -3905,6 +3946,397 @@ module kieserite_tb;
       if (wrong > 8) fail($sformatf("ping-pong block %0d: %0d words or outputs differ in all", block, wrong));
       progress($sformatf("ping-pong block %0d: %0d of %0d outputs match the direct FIR", block, matched,
                          files[3].size()));
+    endtask
+
+    // Resident kernels
+
+    real round_trip = 0.0;
+
+    // Keep the words of a whole CTX_WRITE in the image of its slot
+    function void record_context(logic [31:0] words [$]);
+      int slot;
+      int address;
+      int count;
+      if (words.size() == 0 || words[0][31:28] != CMD_CTX_WRITE) return;
+      slot = int'(words[0][24]);
+      address = int'(words[0][8:0]);
+      count = int'(words[0][20:12]) + 1;
+      if (words.size() != count + 1) begin
+        bank_valid[slot] = 1'b0;
+        return;
+      end
+      for (int i = 0; i < count; i++) begin
+        if (address < 480) bank_image[slot][address] = words[1 + i];
+        address = (address + 1) % 512;
+      end
+      bank_valid[slot] = 1'b1;
+      for (int i = 0; i < 480; i++)
+        if ($isunknown(bank_image[slot][i])) bank_valid[slot] = 1'b0;
+    endfunction
+
+    // Write words of a slot with one CTX_WRITE and keep them in its image
+    task write_context(input int slot, input int address, input logic [31:0] words [$]);
+      logic [31:0] packet [$];
+      packet = {ctx_write_header(slot, words.size(), address)};
+      foreach (words[i])
+        packet.push_back(words[i]);
+      send_config(packet);
+      record_context(packet);
+      slot_loaded[slot] = 1'b1;
+    endtask
+
+    function real core_cycles_between(longint first, longint last);
+      if (first < 0 || last < first || last >= longint'(fabric_edge_times.size())) return -1.0;
+      return (fabric_edge_times[last] - fabric_edge_times[first]) / core_period_ns;
+    endfunction
+
+    function void note_without_reuse(string what);
+      if (!REUSE)
+        progress($sformatf("note: %s leaves out its resident-kernel checks, because the bench is built without %s",
+                           what, "KIESERITE_REUSE, and expects a load at every START instead"));
+    endfunction
+
+    // Time STATUS_REQ from its transfer to the end of its answer, the shortest of three
+    task measure_round_trip();
+      round_trip = 1.0e9;
+      repeat (3) begin
+        rx_packet p;
+        longint sent;
+        send_command(simple_header(CMD_STATUS_REQ));
+        sent = input_log[input_log.size() - 1].cycle;
+        next_status(p, 3000, "STATUS_REQ timed for the round trip");
+        check_status(p, 1'b1, 0, "STATUS_REQ timed for the round trip");
+        if (p != null && core_cycles_between(sent, p.end_cycle) < round_trip)
+          round_trip = core_cycles_between(sent, p.end_cycle);
+      end
+      progress($sformatf("STATUS_REQ round trip of %0.1f core cycles", round_trip));
+    endtask
+
+    // Compare the time of a START with the cycle table
+    real kernel_time = 0.0;
+
+    function void check_kernel_time(int run_length, bit load, string what, int late_beats = 0);
+      real expected;
+      bit loads;
+      string kind;
+      loads = load || !REUSE;
+      kind = loads ? "with a load" : "no load";
+      kernel_time = core_cycles_between(start_edge, completion_edge);
+      expected = round_trip + real'((loads ? LOAD_CYCLES : 0) + run_length + REPORT_CYCLES);
+      check(kernel_time >= expected - EARLY_CYCLES && kernel_time <= expected + LATE_CYCLES + real'(late_beats),
+            $sformatf("%s: %0.1f core cycles from START to the end of its status packet, expected %0.1f %s",
+                      what, kernel_time, expected,
+                      $sformatf("(round trip %0.1f, run length %0d, %s) within -%0.0f to +%0.0f", round_trip,
+                                run_length, kind, EARLY_CYCLES, LATE_CYCLES + real'(late_beats))));
+      progress($sformatf("%s took %0.1f core cycles, %0.1f beyond the round trip (%s)", what, kernel_time,
+                         kernel_time - round_trip, kind));
+    endfunction
+
+    // Run a slot, check its time and read back its stores
+    task timed_kernel(input int slot, input bit load, input int region, input int tag, input string what);
+      fill(region, 184, tag);
+      start_kernel(slot);
+      finish_kernel(what);
+      check_kernel_time(slot_kernel[slot].run_length, load, what);
+      read_back(region, 184, what);
+    endtask
+
+    // Require the probe to have seen a skipped load
+    function void expect_probed_starts(string what);
+`ifdef KIESERITE_PROBE
+      check(!REUSE || probe_resident_starts > 0,
+            $sformatf("%s: the context store probe saw no START without a load", what));
+`else
+      progress($sformatf("note: %s is judged at the ports alone, because the bench is built without KIESERITE_PROBE",
+                         what));
+`endif
+    endfunction
+
+    // Run resident
+    task run_resident();
+      kernel base;
+      kernel changed;
+      logic [31:0] image [480];
+      logic [31:0] other [480];
+      logic [31:0] words [$];
+      logic [31:0] packet [$];
+      real header_at;
+      int differ;
+      int word;
+      int n;
+      note_without_reuse("resident");
+      base = loop_kernel(0, 256, 200);
+
+      // Change one immediate bit, which lies in one context word alone
+      changed = base.copy();
+      n = pe(0, 2);
+      changed.entry[n][0].imm = changed.entry[n][0].imm ^ 16'h0002;
+      base.context_words(image);
+      changed.context_words(other);
+      differ = 0;
+      word = -1;
+      for (int i = 0; i < 480; i++)
+        if (image[i] !== other[i]) begin
+          differ++;
+          word = i;
+        end
+      if (differ != 1) begin
+        fail($sformatf("bench: the changed kernel differs in %0d context words, not one", differ));
+        return;
+      end
+      measure_round_trip();
+
+      // Load equal slots once
+      slot_kernel[0] = base.copy();
+      slot_kernel[1] = base.copy();
+      upload(0);
+      upload(1);
+      timed_kernel(0, 1'b1, 256, 1, "slot 0, first START");
+      timed_kernel(1, 1'b0, 256, 2, "slot 1 equal to slot 0");
+      timed_kernel(0, 1'b0, 256, 3, "slot 0 after slot 1");
+
+      // Change one word of slot 1, whose load then leaves slot 0 out
+      progress($sformatf("slot 1 rewritten with context word %0d changed", word));
+      slot_kernel[1] = changed.copy();
+      upload(1);
+      timed_kernel(0, 1'b0, 256, 4, "slot 0 beside slot 1 one word apart");
+      timed_kernel(1, 1'b1, 256, 5, "slot 1 one word apart");
+      timed_kernel(0, 1'b1, 256, 6, "slot 0 after the load of slot 1 one word apart");
+
+      // Make slot 1 equal again
+      slot_kernel[1] = base.copy();
+      upload(1);
+      timed_kernel(1, 1'b1, 256, 7, "slot 1 equal again");
+      timed_kernel(0, 1'b0, 256, 8, "slot 0 after the load of the equal slot 1");
+
+      // Rewrite a word of slot 0, then one of slot 1 during the load of slot 0
+      words = {image[0]};
+      write_context(0, 0, words);
+      fill(256, 184, 9);
+      start_kernel(0);
+      fabric_cycles(60);
+      write_context(1, 0, words);
+      header_at = core_cycles_between(start_edge, input_log[input_log.size() - 2].cycle);
+      if (header_at < 0.0 || header_at > real'(LOAD_CYCLES) - 100.0)
+        fail($sformatf("bench: the CTX_WRITE header went %0.1f core cycles after START, not inside the load",
+                       header_at));
+      finish_kernel("slot 0 rewritten with its own word");
+      check_kernel_time(base.run_length, 1'b1, "slot 0 rewritten with its own word");
+      read_back(256, 184, "slot 0 rewritten with its own word");
+      timed_kernel(1, 1'b1, 256, 10, "slot 1 rewritten during the load of slot 0");
+      timed_kernel(0, 1'b0, 256, 11, "slot 0 after the load of slot 1");
+
+      // Cut a CTX_WRITE of slot 1 short, then write it again
+      packet = {ctx_write_header(1, 8, 80), ~image[80], ~image[81], ~image[82]};
+      send_config(packet);
+      expected_framing = 1'b1;
+      slot_loaded[1] = 1'b0;
+      bank_valid[1] = 1'b0;
+      for (int i = 80; i < 83; i++)
+        bank_image[1][i] = 'x;
+      send_command(start_header(1));
+      expected_not_loaded = 1'b1;
+      status_request("START of slot 1 after a cut CTX_WRITE");
+      clear_errors();
+      timed_kernel(0, 1'b0, 256, 12, "slot 0 beside the cut slot 1");
+      words.delete();
+      for (int i = 80; i < 88; i++)
+        words.push_back(image[i]);
+      write_context(1, 80, words);
+      timed_kernel(1, 1'b1, 256, 13, "slot 1 written again after the cut");
+      timed_kernel(0, 1'b0, 256, 14, "slot 0 after the load of the rewritten slot 1");
+
+      // Write the resident slot 0 before its next START
+      slot_kernel[0] = loop_kernel(3, 256, 200);
+      upload(0);
+      timed_kernel(0, 1'b1, 256, 15, "slot 0 written while resident");
+      timed_kernel(1, 1'b1, 256, 1, "slot 1 after the load of a different slot 0");
+      status_request("after the resident kernels");
+      expect_probed_starts("resident");
+    endtask
+
+    // Run resident_empty
+    task run_resident_empty();
+      logic [31:0] words [$];
+      note_without_reuse("resident_empty");
+      measure_round_trip();
+      fill(600, 184, 1);
+      slot_kernel[0] = loop_kernel(1, 256, 200);
+      upload(0);
+      timed_kernel(0, 1'b1, 256, 2, "first START");
+
+      // Run no cycle, so nothing is stored
+      slot_kernel[0].run_length = 0;
+      upload(0);
+      timed_kernel(0, 1'b0, 256, 3, "run length 0, resident");
+
+      // Change the store patterns and run length between resident runs
+      slot_kernel[0].run_length = 150;
+      for (int c = 0; c < 6; c++)
+        slot_kernel[0].set_store_pattern(c, make_pattern(tile_base(600, c), 1, 31));
+      upload(0);
+      timed_kernel(0, 1'b0, 600, 4, "new parameters and run length, resident");
+      read_back(256, 184, "region of the old store patterns");
+
+      // Load with run length 0, which leaves the slot resident
+      words = {bank_image[0][0]};
+      write_context(0, 0, words);
+      slot_kernel[0].run_length = 0;
+      upload(0);
+      timed_kernel(0, 1'b1, 600, 5, "run length 0 with a load");
+      slot_kernel[0].run_length = 200;
+      upload(0);
+      timed_kernel(0, 1'b0, 600, 6, "after the load of run length 0");
+      status_request("after the runs of length 0");
+      expect_probed_starts("resident_empty");
+    endtask
+
+    // Run resident_params
+    task run_resident_params();
+      logic [31:0] data [$];
+      pattern_t incoming;
+      real data_at;
+      note_without_reuse("resident_params");
+      measure_round_trip();
+      fill(256, 184, 1);
+      fill(768, 184, 2);
+      fill(1100, 184, 3);
+      slot_kernel[0] = loop_kernel(0, 256, 200);
+      slot_kernel[1] = loop_kernel(2, 768, 200);
+      upload(0);
+      upload(1);
+
+      // Wait for the parameter beats of the uploads, so that the START finds the parser idle
+      fabric_cycles(40);
+      start_kernel(0);
+
+      // Move the stores of slot 1 with six parameter beats, then feed 64 words
+      for (int c = 0; c < 6; c++)
+        slot_kernel[1].set_store_pattern(c, make_pattern(tile_base(1100, c), 1, 31));
+      upload(1);
+      incoming = make_pattern(1500, 1, 63);
+      for (int i = 0; i < 64; i++)
+        data.push_back(32'h5a5a_0000 + 32'(i));
+      feed_in(incoming, data);
+      data_at = core_cycles_between(start_edge, input_log[input_log.size() - 1].cycle);
+      progress($sformatf("PARAM_WRITE, FEED_IN and 64 words went within %0.1f core cycles of the START", data_at));
+      if (REUSE)
+        check(data_at >= 0.0 && data_at < real'(LOAD_CYCLES),
+              $sformatf("s_axis took the packets behind PARAM_WRITE %0.1f core cycles after START, %s %0d", data_at,
+                        "not within the load of", LOAD_CYCLES));
+      finish_kernel("slot 0 loaded beside PARAM_WRITE and FEED_IN");
+      if (REUSE)
+        check_kernel_time(200, 1'b1, "slot 0 loaded beside PARAM_WRITE and FEED_IN", 6);
+      else
+        progress("note: the time of a load beside PARAM_WRITE is given only for resident kernels, and is not checked");
+      read_back(256, 184, "slot 0 loaded beside PARAM_WRITE and FEED_IN");
+      feed_out(incoming, "words fed in during the load");
+
+      // Run slot 1 with its new parameters, then again without a load
+      timed_kernel(1, 1'b1, 1100, 4, "slot 1 with the parameters written during the load");
+      read_back(768, 184, "region of the old store patterns of slot 1");
+      timed_kernel(1, 1'b0, 1100, 5, "slot 1 again");
+      status_request("after the parameters written during a load");
+      expect_probed_starts("resident_params");
+    endtask
+
+    // Run alternate
+    // Each time at the ports is good to a fabric cycle (1.7 core cycles), so the load time is taken from the
+    // means of two resident and four loading STARTs.
+    task run_alternate();
+      real baseline;
+      real load_sum;
+      int load_cycles;
+      note_without_reuse("alternate");
+      measure_round_trip();
+      fill(768, 184, 1);
+      slot_kernel[0] = loop_kernel(0, 256, 200);
+      slot_kernel[1] = loop_kernel(1, 768, 200);
+      upload(0);
+      upload(1);
+      timed_kernel(0, 1'b1, 256, 2, "kernel A, first START");
+      baseline = 0.0;
+      for (int i = 0; i < 2; i++) begin
+        timed_kernel(0, 1'b0, 256, 3 + i, "kernel A again");
+        baseline += kernel_time / 2.0;
+      end
+
+      // Alternate the kernels, so that every START loads
+      if (!REUSE) baseline = round_trip + real'(200 + REPORT_CYCLES);
+      load_sum = 0.0;
+      for (int i = 0; i < 4; i++) begin
+        int slot;
+        slot = (i + 1) % 2;
+        timed_kernel(slot, 1'b1, slot ? 768 : 256, 5 + i, $sformatf("kernel %s in turn", slot ? "B" : "A"));
+        load_sum += kernel_time - baseline;
+      end
+      load_cycles = int'(load_sum / 4.0);
+      $display("FIGURE load_cycles %0d", load_cycles);
+      check(load_cycles >= LOAD_CYCLES - 2 && load_cycles <= LOAD_CYCLES + 2,
+            $sformatf("a load took %0.1f core cycles, expected %0d within 2", load_sum / 4.0, LOAD_CYCLES));
+      status_request("after the kernels in turn");
+      expect_probed_starts("alternate");
+    endtask
+
+    // Run resident_reset
+    task run_resident_reset();
+      logic [31:0] image [480];
+      logic [31:0] packet [$];
+      longint sent_before;
+      longint sent_at_reset;
+      note_without_reuse("resident_reset");
+      measure_round_trip();
+      slot_kernel[0] = loop_kernel(2, 256, 200);
+      slot_kernel[1] = slot_kernel[0].copy();
+      upload(0);
+      upload(1);
+      timed_kernel(0, 1'b1, 256, 1, "slot 0, first START");
+      timed_kernel(1, 1'b0, 256, 2, "slot 1 equal to slot 0");
+
+      // Reset the fabric side, which keeps both slots resident
+      fabric_reset_pulse(47.0);
+      ready_after_release(release_edge, "fabric reset between resident runs");
+      timed_kernel(0, 1'b0, 256, 3, "slot 0 after a fabric reset");
+
+      // Cut a CTX_WRITE of slot 1 by a fabric reset, which leaves slot 0 resident
+      slot_kernel[1].context_words(image);
+      packet = {ctx_write_header(1, 59, 0)};
+      for (int i = 0; i < 59; i++)
+        packet.push_back(image[i]);
+      sent_before = tx_sent;
+      fork
+        send_packet(packet, 1'b1);
+        begin
+          fabric_cycles(20);
+          progress("fabric reset in the middle of a CTX_WRITE of slot 1");
+          #1.1;
+          sent_at_reset = tx_sent - sent_before;
+          fabric_reset_pulse(47.0);
+        end
+      join
+      if (sent_at_reset < 2 || sent_at_reset >= longint'(packet.size()))
+        fail($sformatf("bench: the fabric reset came after %0d of %0d words, not inside the packet", sent_at_reset,
+                       packet.size()));
+      slot_loaded[1] = 1'b0;
+      ready_after_release(release_edge, "fabric reset in a CTX_WRITE");
+      send_command(start_header(1));
+      expected_not_loaded = 1'b1;
+      status_request("START of slot 1 after its CTX_WRITE was cut");
+      clear_errors();
+      timed_kernel(0, 1'b0, 256, 4, "slot 0 after a CTX_WRITE of slot 1 was cut");
+      upload(1);
+      timed_kernel(1, 1'b1, 256, 5, "slot 1 written again after the cut");
+
+      // Reset the core, which clears both slots
+      core_reset_pulse(60.0, "core reset between resident runs");
+      forget_core_state();
+      status_request("after the core reset");
+      upload(0);
+      upload(1);
+      timed_kernel(1, 1'b1, 256, 6, "slot 1 after the core reset");
+      timed_kernel(0, 1'b0, 256, 7, "slot 0 after the load of slot 1");
+      status_request("after the resets between resident runs");
+      expect_probed_starts("resident_reset");
     endtask
 
     // Run workload
@@ -4053,6 +4485,7 @@ module kieserite_tb;
             return;
           end
           send_packet(kernel_packets[s][i].words, kernel_packets[s][i].configuration);
+          if (kernel_packets[s][i].configuration) record_context(kernel_packets[s][i].words);
         end
       send_command(start_header(0));
       send_command(start_header(1));
@@ -4141,6 +4574,10 @@ module kieserite_tb;
       check(pending_kernel.size() == 0, $sformatf("%0d started kernels never completed", pending_kernel.size()));
       if (status_queue.size() != 0) fail($sformatf("%0d status packets nobody asked for", status_queue.size()));
       if (data_queue.size() != 0) fail($sformatf("%0d data packets nobody asked for", data_queue.size()));
+`ifdef KIESERITE_PROBE
+      progress($sformatf("context store probe: %0d STARTs after a load and %0d without one", probe_loaded_starts,
+                         probe_resident_starts));
+`endif
       passed = failures == 0 && checks > 0;
       if (passed)
         $display("%s: %0d checks passed in %0d core cycles", run_name, checks, core_cycle - start_cycle);
@@ -4160,11 +4597,90 @@ module kieserite_tb;
 
   runner bench;
 
+`ifdef KIESERITE_PROBE
+  // Context store probe
+  // Eight cycles after a START beat enters the chain, when the kernel starts, every tile's context stores must
+  // hold the started slot's words as the bench wrote them. A START beat with no context beat since the one before
+  // it follows a skipped load.
+  logic [76:0] probe_entry [6][2][16];
+  int probe_beats = 0;
+  int probe_countdown = 0;
+  bit probe_slot = 1'b0;
+  bit probe_resident = 1'b0;
+
+  for (genvar e = 0; e < 16; e++) begin : g_probe
+    always_comb begin
+      probe_entry[0][0][e] = dut.u_tile_0.u_store_ls.g_entry[e].value;
+      probe_entry[0][1][e] = 77'(dut.u_tile_0.g_row_1.u_store.g_entry[e].value);
+      probe_entry[1][0][e] = dut.u_tile_1.u_store_ls.g_entry[e].value;
+      probe_entry[1][1][e] = 77'(dut.u_tile_1.g_row_1.u_store.g_entry[e].value);
+      probe_entry[2][0][e] = dut.u_tile_2.u_store_ls.g_entry[e].value;
+      probe_entry[2][1][e] = 77'(dut.u_tile_2.g_row_1.u_store.g_entry[e].value);
+      probe_entry[3][0][e] = dut.u_tile_3.u_store_ls.g_entry[e].value;
+      probe_entry[3][1][e] = 77'(dut.u_tile_3.g_row_1.u_store.g_entry[e].value);
+      probe_entry[4][0][e] = dut.u_tile_4.u_store_ls.g_entry[e].value;
+      probe_entry[4][1][e] = 77'(dut.u_tile_4.g_row_1.u_store.g_entry[e].value);
+      probe_entry[5][0][e] = dut.u_tile_5.u_store_ls.g_entry[e].value;
+      probe_entry[5][1][e] = 77'(dut.u_tile_5.g_row_1.u_store.g_entry[e].value);
+    end
+  end
+
+  function automatic void probe_compare(bit slot, bit resident);
+    int wrong;
+    if (bench == null) return;
+    if (!bench.bank_valid[slot]) begin
+      fail($sformatf("context store probe: START of slot %0d, whose words the bench does not know", slot));
+      return;
+    end
+    wrong = 0;
+    for (int n = 0; n < 12; n++)
+      for (int e = 0; e < 16; e++) begin
+        logic [159:0] pair;
+        logic [76:0] expected;
+        logic [76:0] mask;
+        for (int j = 0; j < 5; j++)
+          pair[32 * j +: 32] = bench.bank_image[slot][40 * n + 5 * (e / 2) + j];
+        expected = e[0] ? pair[156:80] : pair[76:0];
+        mask = (n % 2 == 0) ? {77{1'b1}} : 77'({67{1'b1}});
+        checks++;
+        if (((probe_entry[n / 2][n % 2][e] ^ expected) & mask) !== 77'h0) begin
+          wrong++;
+          if (wrong <= 4)
+            fail($sformatf("context store probe: START of slot %0d %s, PE %0d entry %0d holds %020h, slot word %020h",
+                           slot, resident ? "without a load" : "after a load", n, e,
+                           probe_entry[n / 2][n % 2][e] & mask, expected & mask));
+        end
+      end
+    if (wrong > 4) fail($sformatf("context store probe: %0d entries differ in all", wrong));
+    if (resident) probe_resident_starts++;
+    else probe_loaded_starts++;
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_beats <= 0;
+      probe_countdown <= 0;
+    end else begin
+      if (probe_countdown == 1) probe_compare(probe_slot, probe_resident);
+      if (probe_countdown > 0) probe_countdown <= probe_countdown - 1;
+      if (dut.cfg_beat[45] && dut.cfg_beat[44:42] <= 3'd2) probe_beats <= probe_beats + 1;
+      if (dut.cfg_beat[45] && dut.cfg_beat[44:42] == 3'd4) begin
+        probe_slot <= dut.cfg_beat[4];
+        probe_resident <= (probe_beats == 0);
+        probe_beats <= 0;
+        probe_countdown <= 8;
+      end
+    end
+  end
+`endif
+
   function automatic real time_limit_us(string name);
     case (name)
       "workload": return 400.0;
       "alu": return 600.0;
       "conflict", "kernels", "fabric_reset", "pred", "loops", "drops": return 300.0;
+      "resident": return 400.0;
+      "resident_reset", "resident_params", "alternate", "resident_empty": return 250.0;
       default: return 200.0;
     endcase
   endfunction
@@ -4227,6 +4743,10 @@ module kieserite_tb;
       end
       bench = new();
       bench.model.verbose = $test$plusargs("model_trace");
+`ifdef KIESERITE_PROBE
+      probe_loaded_starts = 0;
+      probe_resident_starts = 0;
+`endif
 
       // Random gaps on s_axis and back-pressure on m_axis where no step depends on exact timing
       case (names[i])
@@ -4259,6 +4779,11 @@ module kieserite_tb;
         "pingpong": bench.run_pingpong();
         "pingpong_core_reset": bench.run_pingpong_reset(1'b1);
         "pingpong_fabric_reset": bench.run_pingpong_reset(1'b0);
+        "resident": bench.run_resident();
+        "resident_empty": bench.run_resident_empty();
+        "resident_params": bench.run_resident_params();
+        "alternate": bench.run_alternate();
+        "resident_reset": bench.run_resident_reset();
         default: fail($sformatf("unknown test '%s'", names[i]));
       endcase
       bench.finish_run(passed);
