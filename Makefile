@@ -227,10 +227,12 @@ ci-h900:
 	$(MAKE) check-release-1-5
 	$(MAKE) VARIANT=h900 FLOORPLAN_STAGE=4_place check-early check-floorplan
 
-# The 16 KB derivative's bench, and its top through placement with sign-off's early checks and the
-# floorplan check. Its coverage and mutants run in make signoff.
+# The 16 KB derivative's bench, with the context-store probe and the four-state reset runs, and its
+# top through placement with sign-off's early checks and the floorplan check. Its coverage and
+# mutants run in make signoff.
 ci-16k:
 	$(SIGNOFF) run signoff/$(TOP)_16k.toml --only lock,design,bench --out $(CHECKS_DIR)/function/$(TOP)_16k -j $(THREADS)
+	$(MAKE) VARIANT=16k check-probe check-xprop
 	$(MAKE) VARIANT=16k FLOORPLAN_STAGE=4_place check-early check-floorplan
 
 check-model:
@@ -365,7 +367,7 @@ wait-tile-signoff:
 # One design, VARIANT's
 # The checks that follow from the RTL alone and the proof against release 1.3's RTL run with
 # release 1.4's design only.
-SIGNOFF_RTL_CHECKS = $(if $(VARIANT),$(if $(TOP_DEFINES),check-xprop),equiv-release check-xprop)
+SIGNOFF_RTL_CHECKS = $(if $(VARIANT),$(if $(TOP_DEFINES),check-xprop check-probe),equiv-release check-xprop)
 
 signoff-design: layout handoff
 	@mkdir -p $(CHECKS_DIR)
@@ -637,9 +639,35 @@ copy-views: handoff-views
 SIMULATION_DEFINES = $(TOP_DEFINES)
 XPROP_DIR := $(CHECKS_DIR)/xprop$(VARIANT:%=_%)
 
+# The 16 KB top's core reset run also takes its resident slots through both resets.
+comma := ,
+XPROP_CORE_RUN := $(if $(filter KIESERITE_REUSE=1,$(TOP_DEFINES)),core_reset$(comma)resident_reset,core_reset)
+
 check-xprop:
-	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=core_reset,$(XPROP_DIR)/core_reset)
+	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=$(XPROP_CORE_RUN),$(XPROP_DIR)/core_reset)
 	$(call simulate_four_state,kieserite_tb,tb/files.f,+test=fabric_reset,$(XPROP_DIR)/fabric_reset)
+
+# Context-store probe of the resident slots
+# Sign-off's bench sees only the ports, so every run of the design's bench runs again with the
+# probe, which compares each tile's context store with the slot's words at every START that
+# skipped its load.
+.PHONY: check-probe
+
+# Each run is a list of tests, joined here by + since make splits its arguments at commas.
+BENCH_RUNS := $(shell python3 -c 'import json, sys; print(" ".join(arg.replace("+test=", "").replace(",", "+") for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(TOP_DESIGN))
+PROBE_DIR := $(CHECKS_DIR)/probe$(VARIANT:%=_%)
+probe_name = $(subst +,-,$(1))
+
+define probe_rule
+.PHONY: probe-$(call probe_name,$(1))
+probe-$(call probe_name,$(1)): SIMULATION_DEFINES = $(TOP_DEFINES) KIESERITE_PROBE=1
+probe-$(call probe_name,$(1)):
+	$$(call simulate_four_state,kieserite_tb,tb/files.f,+test=$(subst +,$$(comma),$(1)),$(PROBE_DIR)/$(call probe_name,$(1)))
+endef
+$(foreach run,$(BENCH_RUNS),$(eval $(call probe_rule,$(run))))
+
+check-probe: $(foreach run,$(BENCH_RUNS),probe-$(call probe_name,$(run)))
+	@grep -h 'context store probe' $(PROBE_DIR)/*/sim.log
 
 # ECO on a routed top
 # A fix after a release is a patch of the RTL and the testbench in eco/, applied to a copy of them
@@ -846,7 +874,7 @@ $(NETLIST_LIST): scripts/netlist_filelist.py tb/files.f $(TILE_DIR)/final.odb $(
 	  --top $(TOP_DIR)/final.v --out $@
 
 check-xprop-netlist: $(NETLIST_LIST)
-	$(call simulate_four_state,kieserite_tb,$(NETLIST_LIST),+test=core_reset,$(NETLIST_XPROP_DIR)/core_reset)
+	$(call simulate_four_state,kieserite_tb,$(NETLIST_LIST),+test=$(XPROP_CORE_RUN),$(NETLIST_XPROP_DIR)/core_reset)
 	$(call simulate_four_state,kieserite_tb,$(NETLIST_LIST),+test=fabric_reset,$(NETLIST_XPROP_DIR)/fabric_reset)
 
 check-flow-eco: $(ECO_TOP_DIR)/final.odb

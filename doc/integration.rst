@@ -378,6 +378,8 @@ To shift, hold ``test_mode`` and ``scan_en`` high and both resets released (``rs
 
 Only the func and shift modes are constrained. Capture cycles, with ``scan_en`` low and ``test_mode`` high, have no constraints of their own.
 
+Shift and capture leave every register with scan data, the kernel controller's slot state among them. Apply a core reset (``rst_n`` low for at least one ``clk`` edge with ``test_mode`` low) after test and before the first packet. In ``kieserite_16k`` this is required since release 1.7, because a resident bit left set by scan data would let a START skip the load of contexts that the tiles do not hold (``interface.rst``, Resident kernels).
+
 Low-profile derivative
 ----------------------
 
