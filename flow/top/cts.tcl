@@ -50,13 +50,29 @@ foreach tile [get_cells -filter "ref_name == kieserite_tile" *] {
     set pin [get_pins $tile_name/clk]
     set early [expr {$top_arrival - [get_property $pin arrival_max_rise] - $tile_arrival}]
     if {$early < $step / 2} { break }
-    set pin_box [[[$block findInst $tile_name] findITerm clk] getBBox]
+    set pin_term [[$block findInst $tile_name] findITerm clk]
+    set pin_box [$pin_term getBBox]
     set location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
       [expr {double([$pin_box yMin]) / $dbu - 2 * $row_height}]]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location $location \
       -buffer_name ${tile_name}_clock_delay -net_name ${tile_name}_clock_delay]
     $buffer setDoNotTouch 1
     estimate_parasitics -placement
+
+    # Take the buffer out again where it leaves the 16 KB top's tile farther from the top's registers
+    # The buffer adds about 0.1 ns rather than the step's 0.08 ns, so a tile 0.05 ns early came out
+    # 0.05 ns late, and the east tiles then set the spread over all registers.
+    set late [expr {[get_property $pin arrival_max_rise] + $tile_arrival - $top_arrival}]
+    if {[env_or OUTLINE ""] eq "16k" && $late >= $early} {
+      set delayed_net [[$buffer findITerm X] getNet]
+      $pin_term connect [[$buffer findITerm A] getNet]
+      set buffer [$block findInst [$buffer getName]]
+      $buffer setDoNotTouch 0
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed_net
+      estimate_parasitics -placement
+      break
+    }
   }
   puts [format "%s: clock pin %d buffers later, registers %.3f ns before the top's" \
     $tile_name $added [expr {$top_arrival - [get_property [get_pins $tile_name/clk] arrival_max_rise] - $tile_arrival}]]
@@ -227,9 +243,13 @@ proc top_arrivals {} {
 # The loader, configuration and FIFO registers stand at the strip's south end beside the
 # clock pin, and their leaves came 0.26 ns before the read registers behind the SRAMs' leaves
 # (0.37 ns in the flat top against the 0.3 ns budget). Each leaf that clocks registers alone
-# and whose mean arrival lies more than 0.05 ns before the median register gets a copy of
+# and whose mean arrival lies more than 0.03 ns before the median register gets a copy of
 # its own buffer in front of it, which leaves the load on the tree above unchanged. Leaves
 # that feed the tiles' delay buffers are left alone, since their registers lie in the tiles.
+# A buffer adds about 0.09 ns, so a leaf delayed from 0.03 ns before the median still ends
+# well before the read registers behind the SRAMs' leaves. With 0.05 ns the leaves 0.03 to
+# 0.05 ns early were left, and the extracted flat top showed them 0.12 ns before its mean,
+# since the placement estimate understates the delays near the clock pin.
 if {[env_or OUTLINE ""] eq "16k"} {
   set arrivals [lsort -real [top_arrivals]]
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
@@ -251,7 +271,7 @@ if {[env_or OUTLINE ""] eq "16k"} {
     foreach iterm $sinks {
       set total [expr {$total + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
     }
-    if {$total / [llength $sinks] < $median - 0.05} {
+    if {$total / [llength $sinks] < $median - 0.03} {
       lappend early_leaves $inst
     }
   }
