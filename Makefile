@@ -245,6 +245,7 @@ check-units:
 	$(MAKE) -C tests/unit/memory sim
 	$(MAKE) -C tests/unit/top sim
 	$(MAKE) -C tests/unit/memory_count sim
+	$(MAKE) -C tests/unit/loader sim
 
 check-function:
 	$(if $(TILE_SHARED),,$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants --out $(CHECKS_DIR)/function/$(TILE) -j $(THREADS))

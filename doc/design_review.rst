@@ -482,6 +482,93 @@ The plan for the 16 KB derivative (release 1.6) was reviewed before the design w
 
 The second reviewer of the 16 KB derivative also found sound: the outline (6,572,684 um2, 1,205.82 um high, 4.52:1), the column, west-region and strip arithmetic, the utilization at placement and after routing, the SRAMs' orientations against their LEF, the pins within the west third, the clock leaves within the fanout limit, flat timing at both corners on F4, the hold-buffer count, the chain lengths and the page logic of the RTL. It did not rerun the per-bank slacks, and it did not check power, IR drop, DRC, LVS, antennas, the bench, scan shift, equivalence, the hashes of releases 1.4 and 1.5 or CI's time, which the release run and CI cover.
 
+Kernel reuse
+------------
+
+The plan for kernel reuse and the pipelined loader (release 1.7) was reviewed before the design work by a reviewer with no part in it, who read the requirements, the plan and its release 1.7 section against the specification, the kernel controller, loader, configuration and context bank RTL, release 1.4's tile RTL and release 1.6's records and bench (K1 to K5). A second reviewer with no part in the plan read ``runs/release_1_7.rst`` with the figures of trial placements G0 and G1, the changed RTL, the working bench and the trial layouts (W1 to W9). The specification in ``interface.rst`` and the plan in ``runs/release_1_7.rst`` carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Reuse keyed on the slot alone never hits in ping-pong: the recipe writes one kernel into both slots and alternates them, since a START of a queued or running slot is discarded with slot-busy, so every block reloads (about 7.2 multiplies per cycle against the goal of 9.0).
+     - serious
+     - A resident bit per slot; during a load of s the loader also reads s' at the same address and compares the words, and s' becomes resident where every word matched and s' stayed loaded through the load. A comparison read that yields to a CTX_WRITE counts as a mismatch.
+     - bench runs ``kernels,pingpong,alternate`` (``pingpong_mul_per_cycle`` against the goal, two kernels in turn) and ``clash,resident`` (s' equal, one word apart, rewritten during the load, cut short, and a CTX_WRITE of the resident slot, each followed by a START checked word by word); ``make check-probe``; ``tests/unit/loader``; the model's resident tests
+   * - K2
+     - A resident START with a run length of 0 would load the counter with R - 1 and run about a million cycles, because the check for R = 0 sat only in the load state.
+     - moderate
+     - A resident START with R = 0 goes straight to the drain and the status packet.
+     - bench run ``lsu,pages,resident_empty``, with the status time checked
+   * - K3
+     - The pipelined loader holds the chain every cycle of a load, and parameter beats had the lowest priority, so a PARAM_WRITE for the other slot and every packet behind it on ``s_axis`` would wait about 570 cycles.
+     - moderate
+     - Parameter beats go ahead of the loader's beats; they touch no tile's staging register.
+     - bench run ``framing,page_status,resident_params``: parameters, contexts and the time to take the packets behind the PARAM_WRITE
+   * - K4
+     - The specification had no rule that a core reset must follow shift mode, so a resident bit left by scan data could skip a needed load.
+     - minor
+     - The specification and the integration notes state the rule.
+     - the four-state runs ``core_reset,resident_reset`` and ``fabric_reset`` on the RTL and the routed netlist
+   * - K5
+     - About 200 flip-flops and under 1% of the top's cells understated the change; with a second pair register it is about 400 to 600 cells.
+     - minor
+     - Counted on the trial placements: the word-by-word refill needs no second pair register, 233 cells.
+     - runs G0 and G1 of ``runs/release_1_7.rst``; sign-off's cell figures
+   * - W1
+     - The committed design JSON did not set ``KIESERITE_REUSE``, so sign-off's bench would have run the serial loader while the flow laid out the pipelined one.
+     - serious
+     - The JSON sets the choice for the design and the bench, committed with the bench.
+     - sign-off's bench on ``kieserite_16k``, whose ping-pong run fails without reuse
+   * - W2
+     - The working bench expected a load of 583 cycles after the specification had moved to 579, and 21 of its checks failed.
+     - serious
+     - The bench takes 579 from the specification.
+     - the five new bench tests
+   * - W3
+     - The power window holds two loads in release 1.6 (kernels A and B have equal contexts) and one in release 1.7, so it shrinks by 1,917 of 10,490 cycles, not about 670, and the plan's split of the power was wrong; the figure could come near 84.0 mW.
+     - moderate
+     - The plan gives the window and the split and lists power as a risk; it is measured on the routed trial and in the release run.
+     - sign-off's power check on ``kieserite_16k``
+   * - W4
+     - Three one-line changes passed the bench: the resident update without the loaded term, the loader without the clear on a slot that is not loaded, and without the yield term.
+     - moderate
+     - A cycle-exact unit bench of the configuration, context banks, loader and kernel controller, which scans the cycle of each case.
+     - ``tests/unit/loader`` in ``make check-units``
+   * - W5
+     - How release 1.6 is rebuilt and where its hand-off views go was undefined; the derivative's rebuilt views still named ``release/v1.6``.
+     - moderate
+     - Release 1.6 is rebuilt from its commit; release 1.7's views go to ``release/v1.7`` and the sign-off configuration holds them.
+     - a clone of ``0ff66b7`` rebuilt the 16 KB top to ``release/v1.6/kieserite_16k/routed.sha256``; sign-off's rebuilt check
+   * - W6
+     - The plan stated that release 1.4's synthesized top keeps its hash without a run of it.
+     - minor
+     - Synthesized after the change and compared.
+     - ``make check-release-1-4`` in CI and ``make signoff``
+   * - W7
+     - The integration notes lacked the core reset after shift mode.
+     - minor
+     - Added to the scan section of the integration notes.
+     - ``doc/integration.rst``
+   * - W8
+     - The plan cited finding K5 and the 400 to 600 cells, which no file held.
+     - minor
+     - This table holds K1 to K5.
+     - this table
+   * - W9
+     - The risk of feeder-wait checks was already retired by a bench run on the new RTL.
+     - minor
+     - The risk table gives that run.
+     - ``runs/release_1_7.rst``
+
+The reviewers of kernel reuse also found sound: the word flags of the loader (a word released by a beat is one that the beat uses, so free and full never meet), reads that depend on registers only, the match bit one cycle ahead of the last beat, every event of the resident table in the RTL including a CTX_WRITE header in the cycle of completion, parameter beats that never touch a staging register and lead a resident START by at least 11 cycles, the cell, utilization and slack figures of G1 and the ping-pong arithmetic. They did not check routing, the clock tree, hold or scan.
+
 The reviewer of release 1.4's timing plan also found sound: the port budgets against the constraints at both periods, the request and response chains, the neighbor split, the configuration chain's split, the multiplier's rounding bits and nonzero flag and the address generator's priority (both simulated against release 1.3's RTL with no mismatch), the later stages' slack with the bank registers moved, and the power estimate.
 
 The reviewer of release 1.3 also found sound: the interrupt's timing in the RTL against the specification (the level register takes the registered numbers and flags, so a change at edge t shows at t + 1, and no logic lies between the level and the synchronizer), that no error can be set in the cycle of a CLEAR and that CLEAR and IRQ_ACK never share a cycle, the cone's function and its mapping, the patch's wiring, the fifteen touched nets, hold and setup of the changed input on the first stage run, and that the stage's route check fails on a short between a branch and a held wire.
