@@ -48,7 +48,7 @@
       "+test=conflict",
       "+test=clash",
       "+test=kernels",
-      "+test=framing",
+      "+test=framing,ctx_cut_header",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=drops,irq"

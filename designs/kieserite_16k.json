@@ -48,7 +48,7 @@
       "+test=conflict,page_conflict",
       "+test=clash,resident",
       "+test=kernels,pingpong,alternate",
-      "+test=framing,page_status,resident_params",
+      "+test=framing,page_status,resident_params,ctx_cut_header",
       "+test=core_reset,pingpong_core_reset,resident_reset",
       "+test=fabric_reset,pingpong_fabric_reset",
       "+test=drops,irq,interlock"

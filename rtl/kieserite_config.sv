@@ -186,7 +186,7 @@ module kieserite_config #(
     end else if (header) begin
       packet_code     <= code;
       packet_slot     <= slot;
-      packet_reject   <= header_reject;
+      packet_reject   <= header_reject || cmd_abort;
       ctx_first       <= cmd_data[8:0];
       param_tile      <= cmd_data[18:16];
       param_first     <= cmd_data[5:0];

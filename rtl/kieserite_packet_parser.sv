@@ -122,6 +122,11 @@ module kieserite_packet_parser (
                   state_next    = SKIP;
                 end
               end else if (last) begin
+                // Pass the header on and abort it at once, so that its slot is left as a cut
+                // packet leaves it.
+                cmd_valid     = 1'b1;
+                cmd_header    = 1'b1;
+                cmd_abort     = 1'b1;
                 framing_error = 1'b1;
               end else begin
                 cmd_valid      = 1'b1;

@@ -4339,6 +4339,82 @@ module kieserite_tb;
       expect_probed_starts("resident_reset");
     endtask
 
+    // Cut configuration headers
+
+    // Every row 1 PE adds a step to its ALU register and sends it down, and its row 0 PE stores it with a mask
+    function kernel cut_header_kernel(int set, int region);
+      kernel k;
+      k = fresh_kernel(1, 20);
+      for (int c = 0; c < 6; c++) begin
+        k.entry[pe(1, c)][0] = linked(alu_entry(OP_ADD, SRC_ALU, SRC_IMM, 3 + c + 5 * set), OUT_ALU);
+        k.entry[pe(0, c)][0] = stored(alu_entry(OP_XOR, SRC_V, SRC_IMM, 'h0100 * (set + 1) + c), SRC_ALU);
+        k.set_store_pattern(c, make_pattern(tile_base(region, c), 1, 19));
+      end
+      return k;
+    endfunction
+
+    // Run ctx_cut_header
+    task run_ctx_cut_header();
+      logic [31:0] image [480];
+      logic [31:0] words [$];
+      rx_packet p;
+      int region;
+      int settle;
+      region = 256;
+      note_without_reuse("ctx_cut_header");
+      measure_round_trip();
+
+      // Write and run a whole kernel in slot 0
+      slot_kernel[0] = cut_header_kernel(0, region);
+      slot_kernel[0].context_words(image);
+      foreach (image[i])
+        words.push_back(image[i]);
+      write_context(0, 0, words);
+      upload(0);
+      timed_kernel(0, 1'b1, region, 1, "slot 0, first START");
+      acknowledge(1);
+
+      // Cut a CTX_WRITE of slot 0 at its header, then start slot 0
+      progress("CTX_WRITE header of slot 0 with tlast, then START of slot 0");
+      send_command(ctx_write_header(0, 4, 100));
+      expected_framing = 1'b1;
+      slot_loaded[0] = 1'b0;
+      send_command(start_header(0));
+      expected_not_loaded = 1'b1;
+      status_request("START of slot 0 after a CTX_WRITE cut at its header");
+
+      // Wait out a load and a run of slot 0, which must not complete
+      settle = int'(real'(LOAD_CYCLES + 20 + KERNEL_CYCLES + 200) * core_period_ns / 10.0);
+      fabric_cycles(settle);
+      p = (status_queue.size() > 0) ? status_queue[0] : null;
+      check(p == null,
+            $sformatf("discarded START of slot 0: %0d status packets within %0d fabric cycles, the first %08h %s",
+                      status_queue.size(), settle, (p != null) ? p.words[0] : 32'h0,
+                      (p != null) ? $sformatf("(reply %0d, slot %0d, completion %0d)", p.words[0][8],
+                                              p.words[0][24], p.words[0][23:16]) : ""));
+      status_queue.delete();
+      check(irq_done === 1'b1, "irq_done is low with the framing and not-loaded errors set");
+      status_request("slot 0 after the discarded START");
+
+      // Clear the errors, which leaves no completion unacknowledged
+      clear_errors();
+      status_request("after CLEAR");
+      expect_irq(1'b0, 40, "CLEAR with completion 1 acknowledged");
+
+      // Write slot 0 whole with another kernel, whose START must load it
+      slot_kernel[0] = cut_header_kernel(1, region);
+      slot_kernel[0].context_words(image);
+      words.delete();
+      foreach (image[i])
+        words.push_back(image[i]);
+      write_context(0, 0, words);
+      upload(0);
+      timed_kernel(0, 1'b1, region, 2, "slot 0 written again after the cut header");
+      acknowledge(2);
+      status_request("after the kernel written again");
+      expect_irq(1'b0, 40, "IRQ_ACK 2");
+    endtask
+
     // Run workload
 
     task read_hex(input string name, output logic [35:0] values [$], output bit ok);
@@ -4784,6 +4860,7 @@ module kieserite_tb;
         "resident_params": bench.run_resident_params();
         "alternate": bench.run_alternate();
         "resident_reset": bench.run_resident_reset();
+        "ctx_cut_header": bench.run_ctx_cut_header();
         default: fail($sformatf("unknown test '%s'", names[i]));
       endcase
       bench.finish_run(passed);
