@@ -39,10 +39,13 @@ module kieserite #(
   localparam int SLOT_WIDTH = 31;
 
   // Synchronize the resets
+  // The core domain enters and leaves reset on clk edges, so that an SRAM write issued at the edge
+  // next to the assertion completes whole. The fabric domain's reset acts at once, so that irq_done
+  // falls with no clock edge.
   logic core_rst_n;
   logic stream_rst_n;
 
-  kieserite_reset_sync u_rst_sync_core (
+  kieserite_core_reset_sync u_rst_sync_core (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
@@ -62,42 +65,42 @@ module kieserite #(
   // START arrives over the chain, long after.
   logic [TILES-1:0] tile_rst_n;
 
-  kieserite_reset_sync u_rst_sync_tile_0 (
+  kieserite_core_reset_sync u_rst_sync_tile_0 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (tile_rst_n[0])
   );
 
-  kieserite_reset_sync u_rst_sync_tile_1 (
+  kieserite_core_reset_sync u_rst_sync_tile_1 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (tile_rst_n[1])
   );
 
-  kieserite_reset_sync u_rst_sync_tile_2 (
+  kieserite_core_reset_sync u_rst_sync_tile_2 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (tile_rst_n[2])
   );
 
-  kieserite_reset_sync u_rst_sync_tile_3 (
+  kieserite_core_reset_sync u_rst_sync_tile_3 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (tile_rst_n[3])
   );
 
-  kieserite_reset_sync u_rst_sync_tile_4 (
+  kieserite_core_reset_sync u_rst_sync_tile_4 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (tile_rst_n[4])
   );
 
-  kieserite_reset_sync u_rst_sync_tile_5 (
+  kieserite_core_reset_sync u_rst_sync_tile_5 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),

@@ -206,9 +206,10 @@ module kieserite_memory #(
     end
   end
 
+  // The reset is unknown until the synchronizer has seen two clock edges, so the check waits for a known release.
   for (genvar p = 0; p < PAGES; p++) begin : g_enable_check
-    assert property (@(posedge clk) disable iff (!rst_n) (sram_enable[p] & ~sram_addressed[p]) == '0);
-    assert property (@(posedge clk) disable iff (!rst_n) (sram_addressed[p] & ~sram_enable[p]) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (sram_enable[p] & ~sram_addressed[p]) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (sram_addressed[p] & ~sram_enable[p]) == '0);
   end
 
   // Capture the bank outputs

@@ -309,10 +309,24 @@ module kieserite_tb;
     return count;
   endfunction
 
+  // First fabric edge after time t, or -1 until that edge has been logged
+  // An edge at the instant of t does not count, and the index is given only once the edge after t is logged, so a
+  // pin that changes on an edge gets the same number whichever process runs first.
+  function automatic longint edge_after(realtime t);
+    longint i;
+    i = longint'(fabric_edge_times.size());
+    while (i > 0 && fabric_edge_times[i - 1] > t + 0.0005) i--;
+    return (i < longint'(fabric_edge_times.size())) ? i : -1;
+  endfunction
+
   // Sequence the runs in a class, so that the simulator does not inline every call
   class runner;
 
     int gap_percent = 0;
+
+    // Times of the last fall and rise of a reset pin
+    realtime assert_time = 0.0;
+    realtime release_time = 0.0;
 
     // Queue one packet and wait until it is sent. A last_at of -1 puts tlast on the final word, -2 on none.
     task send_packet(input logic [31:0] words [$], input bit configuration, input int last_at = -1,
@@ -342,14 +356,21 @@ module kieserite_tb;
       while (tx_sent < tx_pushed) @(posedge fabric_clk);
     endtask
 
-    // Check the fabric edges with s_axis_tready low after a release before edge number first
-    task ready_after_release(input longint first, input string what);
+    // Count the fabric edges with s_axis_tready low from the first edge after release_time
+    task ready_after_release(input string what);
+      longint first;
       int waited;
       int low;
+      first = edge_after(release_time);
       waited = 0;
-      while (waited < 60 && longint'(ready_low_edges(first)) >= longint'(ready_log.size()) - first) begin
+      while (waited < 60 && (first < 0 || longint'(ready_low_edges(first)) >= longint'(ready_log.size()) - first)) begin
         @(posedge fabric_clk);
         waited++;
+        first = edge_after(release_time);
+      end
+      if (first < 0) begin
+        fail($sformatf("%s: no fabric_clk edge logged after the release", what));
+        return;
       end
       low = ready_low_edges(first);
       check(low >= 8 && low <= 16,
@@ -358,11 +379,13 @@ module kieserite_tb;
     endtask
 
     // The command queued before the release must go at the first edge with tready high
-    task first_transfer_after_release(input longint first, input string what);
+    task first_transfer_after_release(input string what);
+      longint first;
       int low;
       wait_sent();
-      low = ready_low_edges(first);
-      check(input_log.size() > 0 && input_log[input_log.size() - 1].cycle == first + longint'(low),
+      first = edge_after(release_time);
+      low = (first >= 0) ? ready_low_edges(first) : 0;
+      check(first >= 0 && input_log.size() > 0 && input_log[input_log.size() - 1].cycle == first + longint'(low),
             $sformatf("%s: the waiting word went at fabric cycle %0d, tready first allowed it at %0d", what,
                       (input_log.size() > 0) ? input_log[input_log.size() - 1].cycle : -1, first + longint'(low)));
     endtask
@@ -809,8 +832,9 @@ module kieserite_tb;
       rst_n = 1'b1;
       #2.3;
       fabric_rst_n = 1'b1;
+      release_time = $realtime;
       monitor_on = 1'b1;
-      ready_after_release(fabric_cycle, "reset");
+      ready_after_release("reset");
       start_cycle = core_cycle;
       progress("out of reset");
     endtask
@@ -2603,51 +2627,108 @@ module kieserite_tb;
 
     // Run core_reset
 
-    longint assert_edge = 0;
-    longint release_edge = 0;
+    // Check s_axis_tready around the core reset from assert_time to release_time
+    // The core domain enters reset at the second clk edge after the fall and the fabric side sees it through two
+    // stages, so tready must be low from the fifth fabric_clk edge after the fall at the latest. A pulse that ends
+    // before that edge still takes effect, so the rise is counted from the release at the pin in every case.
+    task ready_around_core_reset(input string what);
+      longint fifth;
+      longint released;
+      longint start;
+      longint rose;
 
-    // Release the core reset held since assert_edge and check s_axis_tready around it
-    task release_core_reset(input string what);
-      rst_n = 1'b1;
-      release_edge = fabric_cycle;
-      check(ready_high_edges(assert_edge + 3, release_edge) == 0,
+      // Wait for the release edge and 17 more
+      while (edge_after(release_time) < 0 || longint'(ready_log.size()) <= edge_after(release_time) + 17)
+        @(posedge fabric_clk);
+      fifth = edge_after(assert_time) + 4;
+      released = edge_after(release_time);
+
+      // Low from the fifth edge up to the release, then 8 to 16 cycles more
+      check(ready_high_edges(fifth, released) == 0,
             $sformatf("%s: s_axis_tready was high in %0d fabric cycles of the reset", what,
-                      ready_high_edges(assert_edge + 3, release_edge)));
-      ready_after_release(release_edge, what);
+                      ready_high_edges(fifth, released)));
+      start = (fifth > released) ? fifth : released;
+      rose = start + longint'(ready_low_edges(start));
+      check(rose - released >= 8 && rose - released <= 16,
+            $sformatf("%s: s_axis_tready rose %0d fabric cycles after the release, expected 8 to 16", what,
+                      rose - released));
+
+      // Report the first low edge after the fall
+      for (longint i = edge_after(assert_time); i < rose && i < longint'(ready_log.size()); i++)
+        if (!ready_log[i]) begin
+          progress($sformatf("%s: s_axis_tready low from fabric_clk edge %0d after the fall, high %0d after release",
+                             what, i - edge_after(assert_time) + 1, rose - released));
+          break;
+        end
     endtask
 
-    // A reset shorter than a fabric cycle may reach s_axis_tready a few edges late, so the low stretch is found first
-    task ready_around_short_reset(input string what);
-      longint first_low;
-      int low;
-      int waited;
-      first_low = -1;
-      waited = 0;
-      while (waited < 80) begin
-        if (first_low < 0)
-          for (longint i = assert_edge; i < longint'(ready_log.size()) && i <= assert_edge + 4; i++)
-            if (!ready_log[i]) begin
-              first_low = i;
-              break;
-            end
-        if (first_low >= 0 && longint'(ready_low_edges(first_low)) < longint'(ready_log.size()) - first_low) break;
-        @(posedge fabric_clk);
-        waited++;
-      end
-      if (first_low < 0) begin
-        fail($sformatf("%s: s_axis_tready did not fall within 4 fabric cycles of the reset", what));
-        return;
-      end
-      low = int'(first_low + longint'(ready_low_edges(first_low)) - release_edge);
-      check(low >= 8 && low <= 16,
-            $sformatf("%s: s_axis_tready rose %0d fabric cycles after the release, expected 8 to 16", what, low));
+    task release_core_reset(input string what);
+      rst_n = 1'b1;
+      release_time = $realtime;
+      ready_around_core_reset(what);
     endtask
 
     task core_reset_pulse(input real low_ns, input string what);
       rst_n = 1'b0;
-      assert_edge = fabric_cycle;
+      assert_time = $realtime;
       #(low_ns * 1ns);
       release_core_reset(what);
+    endtask
+
+    // Time the fall of irq_done after the fall of rst_n at assert_time
+    // The interrupt level is core-domain state, so it is cleared where the domain enters reset, at the second clk
+    // edge after the fall. irq_done follows at the second fabric_clk edge, or at the third where a fabric_clk edge
+    // meets that clk edge and the first stage resolves late.
+    task irq_falls_in_core_reset(input string what);
+      realtime entered;
+      realtime earliest;
+      realtime latest;
+      bit on_edge;
+      int waited;
+      expect_irq(1'b0, 12, what);
+
+      // Wait until the third fabric_clk edge after the entry is logged
+      waited = 0;
+      entered = core_edge_after(assert_time, 2);
+      while (waited < 20 && (entered < 0.0 || fabric_edge_after(entered - 0.001, 3) < 0.0)) begin
+        @(posedge fabric_clk);
+        waited++;
+        entered = core_edge_after(assert_time, 2);
+      end
+      if (entered < 0.0 || fabric_edge_after(entered - 0.001, 3) < 0.0) begin
+        fail($sformatf("bench: %s: the clock edges after the fall of rst_n are not logged", what));
+        return;
+      end
+
+      // Window of the fall
+      earliest = fabric_edge_after(entered - 0.001, 2);
+      latest = earliest;
+      if (fabric_edge_after(entered - 0.001, 1) < entered + 0.001) latest = fabric_edge_after(earliest, 1);
+      on_edge = 1'b0;
+      foreach (fabric_edge_times[i])
+        if (fabric_edge_times[i] > irq_fall_time - 0.001 && fabric_edge_times[i] < irq_fall_time + 0.001)
+          on_edge = 1'b1;
+      check(irq_fall_time > assert_time && on_edge && irq_fall_time > earliest - 0.001 &&
+                irq_fall_time < latest + 0.001,
+            $sformatf("%s: irq_done fell %0.3f ns after rst_n, expected on a fabric_clk edge %0.3f to %0.3f ns after",
+                      what, irq_fall_time - assert_time, earliest - assert_time, latest - assert_time));
+      progress($sformatf("%s: irq_done fell %0.3f ns after rst_n, window %0.3f to %0.3f ns", what,
+                         irq_fall_time - assert_time, earliest - assert_time, latest - assert_time));
+    endtask
+
+    // Wait for a clk edge that comes 0.2 to 1.8 ns before a fabric_clk edge
+    // A core reset that falls just after such an edge takes effect almost two clk cycles later, just after a
+    // fabric_clk edge, so s_axis_tready falls at the fifth fabric_clk edge, the latest allowed.
+    task wait_for_late_phase(input string what);
+      for (int i = 0; i < 500; i++) begin
+        realtime last;
+        realtime gap;
+        @(posedge clk);
+        last = fabric_edge_times[fabric_edge_times.size() - 1];
+        gap = 2 * last - fabric_edge_times[fabric_edge_times.size() - 2] - $realtime;
+        if (gap > 0.2 && gap < 1.8) return;
+      end
+      fail($sformatf("bench: %s: no clk edge within 1.8 ns before a fabric_clk edge in 500 clk cycles", what));
     endtask
 
     task run_core_reset();
@@ -2674,10 +2755,9 @@ module kieserite_tb;
       progress("core reset while m_axis offers the first word of an open packet");
       #2.9;
       rst_n = 1'b0;
-      assert_edge = fabric_cycle;
+      assert_time = $realtime;
       fabric_cycles(4);
-      check(s_axis_tready === 1'b0, "s_axis_tready is not low in core reset");
-      expect_irq(1'b0, 6, "core reset");
+      irq_falls_in_core_reset("core reset");
       fabric_cycles(6);
       check(m_axis_tvalid === 1'b1 && m_axis_tdata === model.memory[256] && m_axis_tuser === 1'b0,
             $sformatf("m_axis dropped its offered word in core reset (valid %b, data %08h)", m_axis_tvalid,
@@ -2703,7 +2783,7 @@ module kieserite_tb;
       queue_command(simple_header(CMD_STATUS_REQ));
       #13.7;
       release_core_reset("core reset under back-pressure");
-      first_transfer_after_release(release_edge, "core reset under back-pressure");
+      first_transfer_after_release("core reset under back-pressure");
       forget_core_state();
       begin
         rx_packet data;
@@ -2727,7 +2807,7 @@ module kieserite_tb;
       offered = longint'(transfer_log.size());
       #1.3;
       rst_n = 1'b0;
-      assert_edge = fabric_cycle;
+      assert_time = $realtime;
       fabric_cycles(6);
       ready_hold = 1'b0;
       fabric_cycles(8);
@@ -2800,12 +2880,7 @@ module kieserite_tb;
         fabric_cycles(delay);
         #(0.37 * i);
         progress($sformatf("core reset of %0.1f ns, %0d fabric cycles into an egress packet", width, delay));
-        rst_n = 1'b0;
-        assert_edge = fabric_cycle;
-        #(width * 1ns);
-        rst_n = 1'b1;
-        release_edge = fabric_cycle;
-        ready_around_short_reset($sformatf("core reset of %0.1f ns", width));
+        core_reset_pulse(width, $sformatf("core reset of %0.1f ns", width));
         forget_core_state();
         fabric_cycles(60);
         check(open_packet == null, $sformatf("core reset of %0.1f ns: m_axis left a packet open", width));
@@ -2827,17 +2902,32 @@ module kieserite_tb;
         read_back(700 + 8 * i, 8, $sformatf("words written after a core reset of %0.1f ns", width));
       end
       ready_percent = 100;
+
+      // Core reset at the phase where s_axis_tready falls last
+      wait_for_late_phase("core reset at the late phase");
+      #0.05;
+      progress("core reset just after a clk edge and just before a fabric_clk edge");
+      core_reset_pulse(60.0, "core reset at the late phase");
+      forget_core_state();
+      status_request("after the core reset at the late phase");
+      read_back(600, 64, "words kept through the core resets");
     endtask
 
     // Run fabric_reset
 
+    // The fabric reset acts at once, so tready must be low from the first fabric_clk edge after the fall
     task fabric_reset_pulse(input real low_ns);
+      longint first;
       fabric_rst_n = 1'b0;
-      assert_edge = fabric_cycle;
+      assert_time = $realtime;
       #(low_ns * 1ns);
       fabric_rst_n = 1'b1;
-      release_edge = fabric_cycle;
-      check(ready_high_edges(assert_edge + 2, release_edge) == 0, "s_axis_tready was high in the fabric reset");
+      release_time = $realtime;
+      first = edge_after(assert_time);
+      if (first >= 0)
+        check(ready_high_edges(first, longint'(ready_log.size())) == 0,
+              $sformatf("s_axis_tready was high in %0d fabric cycles of the fabric reset",
+                        ready_high_edges(first, longint'(ready_log.size()))));
     endtask
 
     task run_fabric_reset();
@@ -2893,8 +2983,8 @@ module kieserite_tb;
 
       // STATUS_REQ waits with tvalid high from the release on
       queue_command(simple_header(CMD_STATUS_REQ));
-      ready_after_release(release_edge, "fabric reset");
-      first_transfer_after_release(release_edge, "fabric reset");
+      ready_after_release("fabric reset");
+      first_transfer_after_release("fabric reset");
       ready_hold = 1'b0;
       ready_percent = 70;
       next_status(p, 3000, "STATUS_REQ in the first cycle after the fabric reset");
@@ -2914,7 +3004,7 @@ module kieserite_tb;
       // irq_done falls in fabric reset and comes back from the core
       fabric_reset_pulse(33.0);
       check(irq_done === 1'b0, "irq_done is high during the fabric reset");
-      ready_after_release(release_edge, "second fabric reset");
+      ready_after_release("second fabric reset");
       expect_irq(1'b1, 12, "pending completion after the fabric reset");
 
       // The not-loaded error holds it up after the acknowledge, until CLEAR
@@ -2933,7 +3023,7 @@ module kieserite_tb;
         fabric_cycles(3 + 4 * i);
         #(1.3 * i);
         fabric_reset_pulse(4.0 + 2.0 * i);
-        ready_after_release(release_edge, "second of two close fabric resets");
+        ready_after_release("second of two close fabric resets");
         status_request("after two close fabric resets");
         fill(1300 + 8 * i, 8, i);
         read_back(1300 + 8 * i, 8, "words written after two close fabric resets");
@@ -3117,7 +3207,7 @@ module kieserite_tb;
       // Check that a fabric reset keeps the count and the fields
       progress("fabric reset with drops counted");
       fabric_reset_pulse(40.0);
-      ready_after_release(release_edge, "fabric reset with drops counted");
+      ready_after_release("fabric reset with drops counted");
       status_request("after a fabric reset with drops counted");
 
       // Reset the core while bank 0 is flooded, with a STATUS_REQ waiting for the release
@@ -3131,15 +3221,14 @@ module kieserite_tb;
       status_request("while bank 0 is flooded");
       progress("core reset while bank 0 is flooded");
       rst_n = 1'b0;
-      assert_edge = fabric_cycle;
+      assert_time = $realtime;
       fabric_cycles(4);
-      check(s_axis_tready === 1'b0, "s_axis_tready is not low in core reset");
-      expect_irq(1'b0, 6, "core reset while bank 0 is flooded");
+      irq_falls_in_core_reset("core reset while bank 0 is flooded");
       queue_command(simple_header(CMD_STATUS_REQ));
       fabric_cycles(4);
       #3.7;
       release_core_reset("core reset while bank 0 is flooded");
-      first_transfer_after_release(release_edge, "core reset while bank 0 is flooded");
+      first_transfer_after_release("core reset while bank 0 is flooded");
       forget_core_state();
       next_status(p, 3000, "STATUS_REQ in the first cycle after the core reset");
       check_status(p, 1'b1, 0, "STATUS_REQ in the first cycle after the core reset");
@@ -3290,7 +3379,7 @@ module kieserite_tb;
       @(posedge fabric_clk);
       #3;
       fabric_rst_n = 1'b0;
-      assert_edge = fabric_cycle;
+      assert_time = $realtime;
       #1;
       check(irq_done === 1'b0, $sformatf("%s: irq_done still high 1 ns into the fabric reset", what));
       high_in_reset = 0;
@@ -3306,8 +3395,8 @@ module kieserite_tb;
       // with no late resolution possible, and irq_done must follow at the fourth.
       #2;
       fabric_rst_n = 1'b1;
-      release_edge = fabric_cycle;
-      check(ready_high_edges(assert_edge + 2, release_edge) == 0,
+      release_time = $realtime;
+      check(ready_high_edges(edge_after(assert_time), longint'(ready_log.size())) == 0,
             $sformatf("%s: s_axis_tready was high in the fabric reset", what));
       first_high = 0;
       for (int n = 1; n <= 8; n++) begin
@@ -3320,8 +3409,8 @@ module kieserite_tb;
       check(first_high == 4,
             $sformatf("%s: irq_done rose at fabric_clk edge %0d after the release, expected edge 4", what,
                       first_high));
-      ready_after_release(release_edge, what);
-      ready_low = ready_low_edges(release_edge);
+      ready_after_release(what);
+      ready_low = ready_low_edges(edge_after(release_time));
       progress($sformatf("%s: irq_done rose at fabric_clk edge %0d after the release, s_axis_tready at edge %0d",
                          what, first_high, ready_low));
 
@@ -3428,8 +3517,8 @@ module kieserite_tb;
       status_request("bad-command error beside completion 4");
       progress("core reset with an error and a completion pending");
       rst_n = 1'b0;
-      assert_edge = fabric_cycle;
-      expect_irq(1'b0, 10, "core reset with an error and completion 4 pending");
+      assert_time = $realtime;
+      irq_falls_in_core_reset("core reset with an error and completion 4 pending");
       fabric_cycles(4);
       release_core_reset("core reset in the irq run");
       forget_core_state();
@@ -3741,7 +3830,7 @@ module kieserite_tb;
       end else begin
         fabric_reset_pulse(47.0);
         check(cut_packets == cut_before + 1, "the FEED_OUT of page 1 was not cut by the fabric reset");
-        ready_after_release(release_edge, what);
+        ready_after_release(what);
         wait_rule = WAIT_ANY;
         finish_kernel("page 0 kernel across the fabric reset");
         finish_kernel("page 1 kernel queued across the fabric reset");
@@ -4295,7 +4384,7 @@ module kieserite_tb;
 
       // Reset the fabric side, which keeps both slots resident
       fabric_reset_pulse(47.0);
-      ready_after_release(release_edge, "fabric reset between resident runs");
+      ready_after_release("fabric reset between resident runs");
       timed_kernel(0, 1'b0, 256, 3, "slot 0 after a fabric reset");
 
       // Cut a CTX_WRITE of slot 1 by a fabric reset, which leaves slot 0 resident
@@ -4318,7 +4407,7 @@ module kieserite_tb;
         fail($sformatf("bench: the fabric reset came after %0d of %0d words, not inside the packet", sent_at_reset,
                        packet.size()));
       slot_loaded[1] = 1'b0;
-      ready_after_release(release_edge, "fabric reset in a CTX_WRITE");
+      ready_after_release("fabric reset in a CTX_WRITE");
       send_command(start_header(1));
       expected_not_loaded = 1'b1;
       status_request("START of slot 1 after its CTX_WRITE was cut");

@@ -127,12 +127,16 @@ if {[env_or TOP_READ_REGISTERS_BY_SRAM 0]} {
 }
 
 # Build a reset tree behind each domain's synchronizer
+# The tree hangs behind the synchronizer's last stage: the third in the core domain, the second in
+# the fabric domain.
 source $flow_dir/reset_tree.tcl
 foreach sync {core fabric} {
   set stage ""
+  set stage_number 0
   foreach inst [$block getInsts] {
-    if {[string match u_rst_sync_$sync.stage2* [$inst getName]]} {
+    if {[regexp "^u_rst_sync_$sync\\.stage(\\d)" [$inst getName] -> number] && $number > $stage_number} {
       set stage [$inst getName]
+      set stage_number $number
     }
   }
   build_reset_tree [reset_net_behind $stage] sg13g2_buf_2 reset_tree_${sync}_ sg13g2_buf_8
