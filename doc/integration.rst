@@ -235,9 +235,9 @@ Clocks and resets
      - 0.60 ns, 0.05 ns
      - scan shift
 
-The two domains meet only in the FIFOs and synchronizers inside the macro, so you can drive the clocks from unrelated sources.
+The two domains meet only in the FIFOs and synchronizers inside the macro, so you can drive the clocks from unrelated sources. Each clock can run at any frequency up to its rated one; the cycle counts in these documents hold at the rated frequencies.
 
-Both resets are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain, so you can release it at any time. Each is also carried into the other domain through a two-stage synchronizer. ``rst_n`` is released by one synchronizer for the top's logic and one below each tile. The stream master on ``s_axis`` and the slave on ``m_axis`` are expected to share ``fabric_rst_n``. After both resets have been released, ``s_axis_tready`` rises 8 ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins.
+Both resets are active low, and you can assert and release each at any time. ``fabric_rst_n`` takes effect at once and is released through a two-stage synchronizer. ``rst_n`` is taken in on ``clk`` edges: the core domain enters reset at the second ``clk`` edge after the fall and leaves it at the third after the rise, so ``clk`` must run for a core reset to take effect, and no SRAM input changes between clock edges. Each is also carried into the other domain through a two-stage synchronizer. ``rst_n`` is released by one synchronizer for the top's logic and one below each tile. The stream master on ``s_axis`` and the slave on ``m_axis`` are expected to share ``fabric_rst_n``. After both resets have been released, ``s_axis_tready`` rises 8 ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins.
 
 You can reset one domain alone. The ports then behave as shown below, and ``interface.rst`` (Reset of one domain) gives the full effect.
 
@@ -248,8 +248,8 @@ You can reset one domain alone. The ports then behave as shown below, and ``inte
      - ``rst_n`` alone
      - ``fabric_rst_n`` alone
    * - ``s_axis_tready``
-     - It is low from the first ``fabric_clk`` edge that sees the reset until 8 ``fabric_clk`` cycles after ``rst_n`` is released.
-     - It is low until 8 ``fabric_clk`` cycles after ``fabric_rst_n`` is released.
+     - It is low, at the latest from the fifth ``fabric_clk`` edge after ``rst_n`` falls, until 8 to 16 ``fabric_clk`` cycles after the release at the pin.
+     - It is low until 8 to 16 ``fabric_clk`` cycles after the release at the pin.
    * - ``m_axis``
      - The word on offer stays until it is taken. If its packet was still open, one closing word follows (0xFFFFFFFF with ``tuser`` and ``tlast`` high). No further word is offered until ``rst_n`` is released.
      - ``m_axis_tvalid`` is low during the reset. After the release the output starts again at the first word of a whole packet.
@@ -257,7 +257,7 @@ You can reset one domain alone. The ports then behave as shown below, and ``inte
      - It goes low, because the completion numbers return to 0 and the error flags are cleared.
      - It goes low at once, since its synchronizer is reset. The completion numbers and the error flags in the core domain are kept, so it rises again at the fourth ``fabric_clk`` edge after the release where one of them still asks for it.
    * - Programmed state
-     - All core state is reset and both slots are marked not loaded. The context banks keep their contents.
+     - All core state is reset and both slots are marked not loaded. The context banks keep their contents. The data banks keep their contents too.
      - A packet that was being received is discarded without an error. A running kernel runs on.
 
 Supply

@@ -95,9 +95,9 @@ A transfer on either stream takes place on a rising edge of ``fabric_clk`` where
 Clocks and resets
 -----------------
 
-Every PE, the banks, the crossbar, the feeders, the packet parser and the kernel controller run on ``clk``. Only the stream side of the two FIFOs, the output register of ``m_axis`` and the interrupt output run on ``fabric_clk``.
+Every PE, the banks, the crossbar, the feeders, the packet parser and the kernel controller run on ``clk``. Only the stream side of the two FIFOs, the output register of ``m_axis`` and the interrupt output run on ``fabric_clk``. Each clock can run at any frequency up to its rated one; the cycle counts in these documents hold at the rated frequencies.
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each reset is also carried into the other domain through a two-stage synchronizer, so that the other domain sees it asserted and released on its own clock edges and never in the middle of a cycle. What a reset of one domain alone does is given in `Reset of one domain`_.
+Each reset is asserted asynchronously. The fabric reset takes effect at once and is released through a two-stage synchronizer. The core reset is taken in on ``clk`` edges: any low pulse on ``rst_n`` puts the core domain into reset at the second ``clk`` edge after the fall, and the domain leaves reset at the third ``clk`` edge after the rise. No register or SRAM input of the core domain therefore changes between clock edges, so an SRAM write issued next to the assertion completes whole and every other word is kept. Each reset is also carried into the other domain through a two-stage synchronizer, so that the other domain sees it asserted and released on its own clock edges and never in the middle of a cycle. What a reset of one domain alone does is given in `Reset of one domain`_.
 
 After both resets have been released, ``s_axis_tready`` stays low for 8 more ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins. The first transfer can take place in the first cycle in which ``s_axis_tready`` is high.
 
@@ -165,7 +165,7 @@ The parser handles one packet at a time, in stream order. A packet takes effect 
      - none
      - none
 
-Header bits not named above must be 0 and are ignored. A header with any other code is discarded with the bad-command error, together with the rest of its packet.
+Header bits not named above must be 0 and are ignored. Payload bits not named are ignored. A header with any other code is discarded with the bad-command error, together with the rest of its packet.
 
 CTX_WRITE writes consecutive words of the slot's context banks (512 words of 32 bits, see `Context bank layout`_), each as it arrives; the word address wraps from 511 to 0. Its header marks the slot as not loaded, and its correct completion marks it loaded again, so a slot whose last CTX_WRITE was cut short cannot be started.
 
@@ -179,7 +179,7 @@ IRQ_ACK acknowledges all completions up to the given number (see `Interrupt`_).
 
 CLEAR clears the sticky error flags, the dropped-request count, the feeder wait counter and the discard counter.
 
-CTX_WRITE, PARAM_WRITE, KERNEL_SETUP and START for a slot that is queued or running are discarded and set the slot-busy error. START for a slot that is not loaded is discarded and sets the not-loaded error. Where both apply, only the slot-busy error is set. A slot becomes free when its status packet has been queued.
+CTX_WRITE, PARAM_WRITE, KERNEL_SETUP and START for a slot that is queued or running are discarded and set the slot-busy error. START for a slot that is not loaded is discarded and sets the not-loaded error. Where both apply, only the slot-busy error is set. Whether a packet discarded with the framing error also sets the slot-busy or feeder-busy error is free. A slot becomes free when its status packet has been queued.
 
 Address patterns
 ----------------
@@ -287,12 +287,12 @@ Bits not named are 0. The bank and requester fields hold their value from the fi
 
 The dropped-request count tells you how many samples a kernel lost, where the flags tell you only that one was lost. Every tile request that loses in the crossbar adds one, and every load that a clash drops in a load-store unit adds one. Feeder waits are not counted. A store that carries a clash bit and also loses its bank adds two, one for the dropped load and one for itself. One cycle adds at most 11: the lowest tile on a bank is always served, so at most five of the six tile requests lose in the crossbar, and all six load-store units can clash in the same cycle. The count stops at 255 and stays there until CLEAR or core reset.
 
-A drop is counted one clock edge after the edge that sets its flag: a crossbar drop at the end of the cycle after the crossbar cycle, and the clash of a store in cycle t at the end of cycle t + 3 (see `Load-store unit`_). Each status word takes the flags and counters in the core cycle in which it enters the output FIFO, so a packet reports the values of that cycle and not those of the completion. CLEAR takes effect on the count one cycle after it clears the conflict and clash flags, and sets it to the number of drops in the cycle in which it cleared those two flags, so that, as with the flags, no drop goes unreported. Core reset clears the count, and fabric reset leaves it unchanged.
+A drop is counted one clock edge after the edge that sets its flag: a crossbar drop at the end of the cycle after the crossbar cycle, and the clash of a store in cycle t at the end of cycle t + 3 (see `Load-store unit`_). Each status word takes the flags and counters in the core cycle in which it enters the output FIFO, so a packet reports the values of that cycle and not those of the completion. The next kernel can run while a completion's packet waits for room in the output FIFO, so that packet can also show the next kernel's drops. CLEAR takes effect on the count one cycle after it clears the conflict and clash flags, and sets it to the number of drops in the cycle in which it cleared those two flags, so that, as with the flags, no drop goes unreported. Core reset clears the count, and fabric reset leaves it unchanged.
 
 Interrupt
 ---------
 
-The kernel controller counts completions in an 8-bit completion number, which is 0 after core reset, so the first completion carries number 1. It keeps the last acknowledged number, also 0 after reset. IRQ_ACK with number n sets the acknowledged number to n.
+The kernel controller counts completions in an 8-bit completion number, which is 0 after core reset, so the first completion carries number 1. It keeps the last acknowledged number, also 0 after reset. IRQ_ACK with number n sets the acknowledged number to n. A completion is counted when its status packet is queued, so ``irq_done`` can rise while that packet waits to enter a full output FIFO.
 
 ``irq_done`` is high while either of these holds:
 
@@ -361,6 +361,8 @@ The outcome of requests to one address is fixed by the order in which they reach
      - every word of a data packet is written before a later packet takes effect
    * - egress feeder reads and a running kernel's stores
      - the order is free; read results only after the kernel's completion
+   * - egress feeder reads and the writes of a later FEED_IN to the same words
+     - the order is free; send the FEED_IN after the FEED_OUT's packet has arrived
 
 The context banks are four more 256 x 32 memories: banks 0 and 1 hold slot 0, banks 2 and 3 slot 1. Only CTX_WRITE writes them and only the loader reads them.
 
@@ -898,9 +900,9 @@ Reset of one domain
 
 Core reset (``rst_n``) alone:
 
-- resets all core-domain state: tiles, kernel controller, slots (not loaded, not queued), KERNEL_SETUP values, parameter registers, feeders, packet parser, error flags, counters and completion numbers. The context banks keep their contents, but both slots are not loaded and, in the 16 KB design, not resident.
+- resets all core-domain state: tiles, kernel controller, slots (not loaded, not queued), KERNEL_SETUP values, parameter registers, feeders, packet parser, error flags, counters and completion numbers. The context banks keep their contents, but both slots are not loaded and, in the 16 KB design, not resident. The data banks keep their contents too.
 - clears both pointers of both FIFOs. The fabric side sees the reset through its synchronizer and clears its pointers on a ``fabric_clk`` edge, so no word stored before the reset is read again.
-- drives ``s_axis_tready`` low from the first ``fabric_clk`` edge that sees the reset until 8 ``fabric_clk`` cycles after the core reset is released. A transfer is possible in the first cycle after that.
+- drives ``s_axis_tready`` low, at the latest from the fifth ``fabric_clk`` edge after ``rst_n`` falls, until 8 to 16 ``fabric_clk`` cycles after the release at the pin. A transfer is possible in the first cycle after that.
 - keeps the word that ``m_axis`` offers until it is taken. If the packet it belongs to was still open (its ``tlast`` word not yet taken), the output then sends one closing word, 0xFFFFFFFF with ``tuser`` = 1 and ``tlast`` = 1, so that the receiver sees the packet end and can tell that it was cut short. No new word is offered until the core reset has been released.
 - lowers ``irq_done``, because both completion numbers return to 0 and the error flags are cleared.
 
@@ -910,7 +912,7 @@ Fabric reset (``fabric_rst_n``) alone:
 - clears both pointers of both FIFOs. The core side sees the reset through its synchronizer and clears its pointers on a ``clk`` edge.
 - resets the packet parser, so a packet that was being received is discarded without setting an error. A packet that was already complete and executing finishes.
 - keeps all other core-domain state. A running kernel runs on. A feeder or status packet that was being sent continues into the FIFO after the reset, and the output side discards those words until the first word of a new packet, so ``m_axis`` always starts with a whole packet.
-- drives ``s_axis_tready`` low until 8 ``fabric_clk`` cycles after its release.
+- drives ``s_axis_tready`` low until 8 to 16 ``fabric_clk`` cycles after the release at the pin.
 
 In either case the side of each FIFO that is not in reset learns of the reset through a two-stage synchronizer, stops on its own clock edge and clears its pointers. The pointers cross through three synchronizer stages, so the pointer jump of a reset never arrives ahead of the reset itself. A side that leaves reset starts transfers only after the other side has seen it go down and come back up, so that even a reset of one or two cycles clears both pointers before the next transfer. The FIFO storage itself has no reset.
 

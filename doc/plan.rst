@@ -121,7 +121,7 @@ Clocks, resets and scan
 
 Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets, and hold also at the fast corner. The specification allows the core clock to skew by at most 0.5 ns across all tiles and the top. Within that limit the skew budget is 0.3 ns over all registers of the top and the six tiles, and 0.1 ns between the mean arrivals of adjacent tiles, whose clock pins are 0.6 mm apart on one trunk. Release 1.3 measured 0.242 ns and 0.075 ns. ``scripts/clock_skew.tcl`` judges both budgets beside the specification's limit.
 
-The two domains meet only in the two FIFOs (Gray pointers through three-stage synchronizers), in the reset synchronizers and in the ``irq_done`` level (two stages). Each reset is asserted asynchronously and released through its own two-stage synchronizer, and is also carried into the other domain through a two-stage synchronizer, asserted and released on that domain's edges. Every crossing has a ``set_max_delay`` of one core period with the clock latency ignored, and no hold check.
+The two domains meet only in the two FIFOs (Gray pointers through three-stage synchronizers), in the reset synchronizers and in the ``irq_done`` level (two stages). The fabric reset is asserted asynchronously and released through a two-stage synchronizer. The core reset's synchronizer has three stages, and only its first is cleared by the pin, so the core domain enters reset on the second ``clk`` edge after ``rst_n`` falls and leaves it on the third after it rises. No register or SRAM pin of the core domain then changes between edges, so an SRAM write issued next to the assertion lands whole. Each reset is also carried into the other domain through a two-stage synchronizer, asserted and released on that domain's edges. Every crossing has a ``set_max_delay`` of one core period with the clock latency ignored, and no hold check.
 
 Every flip-flop of the logic is a scan flip-flop, and chains do not mix clocks. The four tile chains run east through the six tiles, with a lockup latch at each tile's ``scan_out``, and come back west through the ``scan_ret`` feedthrough. The top has two core-clock chains and one fabric-clock chain of its own. The flops of the spare-cell groups have every input tied and are on no chain. ``test_mode`` bypasses the reset synchronizers.
 
