@@ -335,14 +335,32 @@ proc eco_violations {report title} {
 # Fix the last violations on the routed layout
 # Cells that stay as they are keep their place and their wires. New and resized cells
 # are legalized around them, and only the nets of those cells are routed again.
-proc run_eco {design results_dir reports_dir top_layer} {
+# A level can name a procedure of its own, which changes the clock tree on the extracted wires
+# first and returns how many cells it changed.
+proc run_eco {design results_dir reports_dir top_layer {clock_step ""}} {
   set block [ord::get_db_block]
   set sdc_file [find_sdc $design]
   set report $reports_dir/eco.rpt
   file delete $report
   read_corner_parasitics $results_dir eco_before $sdc_file
   report_stage eco_before
-  if {[eco_violations $report before] == 0} {
+
+  # Note every cell's master and place
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set clock_changes 0
+  if {$clock_step ne ""} {
+    global_route -start_incremental
+    set clock_changes [$clock_step]
+    set line "eco: the clock step changed $clock_changes cells"
+    puts $line
+    set channel [open $report a]
+    puts $channel $line
+    close $channel
+  }
+  if {[eco_violations $report before] == 0 && $clock_changes == 0} {
     set channel [open $report a]
     puts $channel "nothing to fix: the routed layout is written unchanged"
     close $channel
@@ -352,14 +370,10 @@ proc run_eco {design results_dir reports_dir top_layer} {
     return
   }
 
-  # Note every cell's master and place
-  array set before {}
-  foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
   # Repair on the extracted wires
-  global_route -start_incremental
+  if {$clock_step eq ""} {
+    global_route -start_incremental
+  }
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin [env_or ECO_SETUP_MARGIN 0.02]
   repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 0.03]

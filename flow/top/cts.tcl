@@ -17,6 +17,34 @@ read_db $results_dir/4_place.odb
 read_timing [find_sdc $design]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Clock the scan lockup latches ahead of their chains' clock gates in the derivatives
+# A chain that ends on a register behind an RTL clock gate had its lockup latch on the gated
+# net, and the latch stands at the chain's end, far from the gate's eight registers. The tree
+# builder then put two buffer levels behind that gate, and its registers came 0.05 ns after
+# every other register of the 16 KB top. Test mode opens every RTL gate, so in shift the net
+# ahead of the gate carries the same edges, a little earlier, which only adds to the latch's
+# hold margin.
+set outline [env_or OUTLINE ""]
+set derivative [expr {$outline in {16k h900}}]
+if {$derivative} {
+  set block [ord::get_db_block]
+  set moved_latches 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} { continue }
+    set clock_pin [$inst findITerm GATE_N]
+    if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        $clock_pin disconnect
+        $clock_pin connect [[[$iterm getInst] findITerm CLK] getNet]
+        incr moved_latches
+        break
+      }
+    }
+  }
+  puts "scan lockup latches: $moved_latches moved ahead of their clock gates"
+}
+
 # Build both trees
 # The core tree runs from the clock pin at the west end of the tile row along the
 # strip below the tiles, and balances each tile's clock pin by the latency that its
@@ -38,44 +66,90 @@ close $channel
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set top_arrivals {}
-foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-  lappend top_arrivals [get_property $pin arrival_max_rise]
-}
-set top_arrival [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-set step 0.08
-foreach tile [get_cells -filter "ref_name == kieserite_tile" *] {
-  set tile_name [get_full_name $tile]
-  for {set added 0} {$added < 4} {incr added} {
-    set pin [get_pins $tile_name/clk]
-    set early [expr {$top_arrival - [get_property $pin arrival_max_rise] - $tile_arrival}]
-    if {$early < $step / 2} { break }
-    set pin_term [[$block findInst $tile_name] findITerm clk]
-    set pin_box [$pin_term getBBox]
-    set location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
-      [expr {double([$pin_box yMin]) / $dbu - 2 * $row_height}]]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location $location \
-      -buffer_name ${tile_name}_clock_delay -net_name ${tile_name}_clock_delay]
-    $buffer setDoNotTouch 1
-    estimate_parasitics -placement
-
-    # Take the buffer out again where it leaves the 16 KB top's tile farther from the top's registers
-    # The buffer adds about 0.1 ns rather than the step's 0.08 ns, so a tile 0.05 ns early came out
-    # 0.05 ns late, and the east tiles then set the spread over all registers.
-    set late [expr {[get_property $pin arrival_max_rise] + $tile_arrival - $top_arrival}]
-    if {[env_or OUTLINE ""] eq "16k" && $late >= $early} {
-      set delayed_net [[$buffer findITerm X] getNet]
-      $pin_term connect [[$buffer findITerm A] getNet]
-      set buffer [$block findInst [$buffer getName]]
-      $buffer setDoNotTouch 0
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $delayed_net
-      estimate_parasitics -placement
-      break
-    }
+proc balance_tiles {} {
+  global block dbu tile_arrival row_height derivative
+  set top_arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    lappend top_arrivals [get_property $pin arrival_max_rise]
   }
-  puts [format "%s: clock pin %d buffers later, registers %.3f ns before the top's" \
-    $tile_name $added [expr {$top_arrival - [get_property [get_pins $tile_name/clk] arrival_max_rise] - $tile_arrival}]]
+  set top_arrival [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+
+  set step 0.08
+  foreach tile [get_cells -filter "ref_name == kieserite_tile" *] {
+    set tile_name [get_full_name $tile]
+    set delay_buffers {}
+    for {set added 0} {$added < 4} {incr added} {
+      set pin [get_pins $tile_name/clk]
+      set early [expr {$top_arrival - [get_property $pin arrival_max_rise] - $tile_arrival}]
+      if {$early < ($derivative ? 0.02 : $step / 2)} { break }
+      set pin_term [[$block findInst $tile_name] findITerm clk]
+      set pin_box [$pin_term getBBox]
+      set location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
+        [expr {double([$pin_box yMin]) / $dbu - 2 * $row_height}]]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location $location \
+        -buffer_name ${tile_name}_clock_delay -net_name ${tile_name}_clock_delay]
+      set buffer [$block findInst [$buffer getName]]
+      estimate_parasitics -placement
+
+      # Size a derivative's buffer to the delay that leaves the tile nearest the top's mean
+      # Buffers of one size moved a tile by about 0.1 ns, so neighbouring tiles could end 0.1 ns
+      # apart. The buffer is taken out again where no size leaves the tile nearer than before.
+      # Smaller buffers came out up to 0.07 ns slower once routed than the placement estimate
+      # had them.
+      if {$derivative} {
+        set best_master ""
+        set best_offset $early
+        foreach master_name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+          $buffer swapMaster [[ord::get_db] findMaster $master_name]
+          estimate_parasitics -placement
+          set offset [expr {abs($top_arrival - [get_property $pin arrival_max_rise] - $tile_arrival)}]
+          if {$offset < $best_offset} {
+            set best_offset $offset
+            set best_master $master_name
+          }
+        }
+        if {$best_master eq ""} {
+          set delayed_net [[$buffer findITerm X] getNet]
+          $pin_term connect [[$buffer findITerm A] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $delayed_net
+          estimate_parasitics -placement
+          break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best_master]
+        estimate_parasitics -placement
+        lappend delay_buffers $buffer
+      }
+      $buffer setDoNotTouch 1
+    }
+
+    # Size the tile's buffers again in turn, since each later one loads the one before
+    foreach buffer $delay_buffers {
+      $buffer setDoNotTouch 0
+      set best_master [[$buffer getMaster] getName]
+      set best_offset [expr {abs($top_arrival - [get_property [get_pins $tile_name/clk] arrival_max_rise] - $tile_arrival)}]
+      foreach master_name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        $buffer swapMaster [[ord::get_db] findMaster $master_name]
+        estimate_parasitics -placement
+        set offset [expr {abs($top_arrival - [get_property [get_pins $tile_name/clk] arrival_max_rise] - $tile_arrival)}]
+        if {$offset < $best_offset} {
+          set best_offset $offset
+          set best_master $master_name
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $best_master]
+      $buffer setDoNotTouch 1
+      estimate_parasitics -placement
+    }
+    puts [format "%s: clock pin %d buffers later, registers %.3f ns before the top's" \
+      $tile_name $added [expr {$top_arrival - [get_property [get_pins $tile_name/clk] arrival_max_rise] - $tile_arrival}]]
+  }
+}
+
+# A derivative balances its tiles once the top's early leaves are delayed, since that moves
+# the top's mean.
+if {!$derivative} {
+  balance_tiles
 }
 
 # Clock each bank's read registers from its SRAM's own leaf buffer
@@ -239,7 +313,7 @@ proc top_arrivals {} {
   return $arrivals
 }
 
-# Delay the two-page top's early register leaves by a buffer
+# Delay the derivatives' early register leaves by a buffer
 # The loader, configuration and FIFO registers stand at the strip's south end beside the
 # clock pin, and their leaves came 0.26 ns before the read registers behind the SRAMs' leaves
 # (0.37 ns in the flat top against the 0.3 ns budget). Each leaf that clocks registers alone
@@ -250,7 +324,7 @@ proc top_arrivals {} {
 # well before the read registers behind the SRAMs' leaves. With 0.05 ns the leaves 0.03 to
 # 0.05 ns early were left, and the extracted flat top showed them 0.12 ns before its mean,
 # since the placement estimate understates the delays near the clock pin.
-if {[env_or OUTLINE ""] eq "16k"} {
+if {$derivative} {
   set arrivals [lsort -real [top_arrivals]]
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
   set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
@@ -286,6 +360,10 @@ if {[env_or OUTLINE ""] eq "16k"} {
   set arrivals [top_arrivals]
   puts [format "early leaves: %d delayed by a buffer, the top's registers spread %.3f ns before and %.3f ns after" \
     [llength $early_leaves] $spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+
+if {$derivative} {
+  balance_tiles
 }
 
 # Read the constraints again against the trees

@@ -23,5 +23,155 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-run_eco $design $results_dir $reports_dir Metal5
+# Even out a derivative's clock on the extracted wires
+# The placement estimate that the tree stage balances on missed the routed arrivals by up to
+# 0.1 ns at single leaves and at the tiles' clock pins, so the spread over all registers came to
+# 0.32 ns against the plan's 0.3 ns in two of three trials. Here, on the extracted wires, each leaf
+# that clocks only flip-flops and ends more than 0.24 ns before the top's latest register gets a
+# copy of its buffer in front of it, and each tile's clock pin is then brought to the middle of
+# the top's registers by adding, resizing or taking out its delay buffers. A leaf that feeds a
+# clock gate stays, since the gate's registers come a level later: taken along, the output FIFO's
+# words ended 0.13 ns after every other register. The repair that follows mends any path that
+# the moved clocks break.
+proc top_register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {![string match u_tile_* [get_full_name $pin]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc tile_offset {tile_name target tile_arrival} {
+  return [expr {$target - [get_property [get_pins $tile_name/clk] arrival_max_rise] - $tile_arrival}]
+}
+
+proc balance_clock {} {
+  global tile_dir row_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changes 0
+
+  # Delay the early register leaves
+  set arrivals [top_register_arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set spread [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
+  set early_leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_clk$} [$inst getName]]} { continue }
+    set sinks {}
+    set others 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+        incr others
+      }
+      lappend sinks $iterm
+    }
+    if {$others || ![llength $sinks]} { continue }
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $sinks {get_property [get_pins [$iterm getName]] arrival_max_rise}]]
+    if {$earliest < $latest - 0.24} {
+      lappend early_leaves $inst
+    }
+  }
+  foreach inst $early_leaves {
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins [$inst getName]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name [$inst getName]_late -net_name [$inst getName]_late]
+    [$block findInst [$buffer getName]] setDoNotTouch 1
+    incr changes
+  }
+  set arrivals [top_register_arrivals]
+  set target [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2}]
+  puts [format "clock step: %d early leaves delayed, the top's registers spread %.3f ns before and %.3f ns after" \
+    [llength $early_leaves] $spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+
+  # Bring each tile to the middle of the top's registers
+  set tile_arrival [string trim [read [set channel [open $tile_dir/clock_arrival.txt]]]]
+  close $channel
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  foreach tile [get_cells -filter "ref_name == kieserite_tile" *] {
+    set tile_name [get_full_name $tile]
+    set pin_term [[$block findInst $tile_name] findITerm clk]
+    set before [tile_offset $tile_name $target $tile_arrival]
+    for {set round 0} {$round < 3} {incr round} {
+      set offset [tile_offset $tile_name $target $tile_arrival]
+      if {abs($offset) < 0.02} { break }
+      set driver ""
+      foreach iterm [[$pin_term getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$offset > 0} {
+        # Early: add a buffer in front of the pin, of the size that lands nearest
+        set box [$pin_term getBBox]
+        set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin]) / $dbu - 2 * $row_height}]]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $tile_name/clk] -location $location \
+          -buffer_name ${tile_name}_clock_trim -net_name ${tile_name}_clock_trim]
+        set buffer [$block findInst [$buffer getName]]
+        set best ""
+        set best_offset [expr {abs($offset)}]
+        foreach size $sizes {
+          $buffer swapMaster [[ord::get_db] findMaster $size]
+          set trial [expr {abs([tile_offset $tile_name $target $tile_arrival])}]
+          if {$trial < $best_offset} {
+            set best $size
+            set best_offset $trial
+          }
+        }
+        if {$best eq ""} {
+          set added_net [[$buffer findITerm X] getNet]
+          $pin_term connect [[$buffer findITerm A] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $added_net
+          break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        $buffer setDoNotTouch 1
+        incr changes
+      } else {
+        # Late: resize the buffer that drives the pin, or take it out
+        if {$driver eq "" || ![string match ${tile_name}_clock_* [$driver getName]]} { break }
+        $driver setDoNotTouch 0
+        set original [[$driver getMaster] getName]
+        set best $original
+        set best_offset [expr {abs($offset)}]
+        foreach size $sizes {
+          $driver swapMaster [[ord::get_db] findMaster $size]
+          set trial [expr {abs([tile_offset $tile_name $target $tile_arrival])}]
+          if {$trial < $best_offset} {
+            set best $size
+            set best_offset $trial
+          }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $original]
+        set upstream [[$driver findITerm A] getNet]
+        set driven [[$driver findITerm X] getNet]
+        $pin_term connect $upstream
+        set removed_offset [expr {abs([tile_offset $tile_name $target $tile_arrival])}]
+        if {$removed_offset < $best_offset} {
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $driven
+          incr changes
+          continue
+        }
+        $pin_term connect $driven
+        $driver swapMaster [[ord::get_db] findMaster $best]
+        $driver setDoNotTouch 1
+        if {$best ne $original} {
+          incr changes
+        }
+        break
+      }
+    }
+    puts [format "clock step: %s %.3f ns before the middle of the top's registers, %.3f ns after the step" \
+      $tile_name $before [tile_offset $tile_name $target $tile_arrival]]
+  }
+  return $changes
+}
+
+run_eco $design $results_dir $reports_dir Metal5 [expr {[env_or OUTLINE ""] in {16k h900} ? "balance_clock" : ""}]
 stage_done eco $start
