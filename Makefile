@@ -216,15 +216,15 @@ ci: synth
 
 .PHONY: ci-base ci-h900 ci-16k
 
-ci-base: check-model check-units check-xprop check-function layout check-early check-floorplan check-flow check-spares equiv \
-  equiv-release check-scan check-release-1-4
+ci-base: check-model check-units check-xprop check-function check-reset layout check-early check-floorplan check-flow check-spares equiv \
+  equiv-release check-scan check-reset-netlist check-release
 
-# The low-profile derivative through routing, held to release 1.5's routed levels, with sign-off's
+# The low-profile derivative through routing, held to its released routed levels, with sign-off's
 # early checks and the floorplan check on both placed levels
 ci-h900:
 	$(MAKE) VARIANT=h900 views-tile finish-tile
 	$(MAKE) VARIANT=h900 finish-top
-	$(MAKE) check-release-1-5
+	$(MAKE) VARIANT=h900 check-release
 	$(MAKE) VARIANT=h900 FLOORPLAN_STAGE=4_place check-early check-floorplan
 
 # The 16 KB derivative's bench, with the context-store probe and the four-state reset runs, and its
@@ -232,7 +232,7 @@ ci-h900:
 # mutants run in make signoff.
 ci-16k:
 	$(SIGNOFF) run signoff/$(TOP)_16k.toml --only lock,design,bench --out $(CHECKS_DIR)/function/$(TOP)_16k -j $(THREADS)
-	$(MAKE) VARIANT=16k check-probe check-xprop
+	$(MAKE) VARIANT=16k check-probe check-xprop check-reset
 	$(MAKE) VARIANT=16k FLOORPLAN_STAGE=4_place check-early check-floorplan
 
 check-model:
@@ -312,10 +312,11 @@ equiv-top: EQUIVALENCE_DEFINES = $(TOP_DEFINES)
 equiv-top: $(TOP_DIR)/final.odb
 	$(call prove_equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/$(TOP_LEVEL),$(dir $(TOP_SYNTH))stages)
 
-# Equivalence of the routed netlists with release 1.3's RTL
-# Release 1.4 changes the RTL for speed alone, so each routed netlist must equal release 1.3's RTL
-# in mission mode. That RTL is release 1.3's commit with its ECO patch applied. Registers are
-# matched freely, since the multiplier's stage registers now hold the rounding half.
+# Equivalence of the routed tile with release 1.3's RTL
+# Release 1.4 changed the tile's RTL for speed alone, so its routed netlist must equal release 1.3's
+# RTL in mission mode. That RTL is release 1.3's commit with its ECO patch applied. Registers are
+# matched freely, since the multiplier's stage registers now hold the rounding half. The top has
+# changed in function since, and is proved against its own RTL alone.
 .PHONY: equiv-release
 RELEASE_1_3_COMMIT := 64ca679
 RELEASE_1_3_DIR := $(BUILD)/release_1_3
@@ -328,9 +329,8 @@ $(RELEASE_1_3_DIR)/applied:
 	@touch $@
 
 equiv-release: EQUIVALENCE_JOB = tools/equivalence/$(1)_release.yaml
-equiv-release: $(RELEASE_1_3_DIR)/applied $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+equiv-release: $(RELEASE_1_3_DIR)/applied $(TILE_DIR)/final.odb
 	$(call prove_equivalence,$(TILE),$(TILE_RTL:rtl/%=$(RELEASE_1_3_DIR)/rtl/%),$(TILE_DIR)/final.v,$(TILE_LIBS),$(TILE_BLACKBOXES),$(BUILD)/equiv/release_1_3/$(TILE))
-	$(call prove_equivalence,$(TOP),$(TOP_RTL:rtl/%=$(RELEASE_1_3_DIR)/rtl/%),$(TOP_DIR)/final.v,$(TOP_LIBS),$(TOP_BLACKBOXES),$(BUILD)/equiv/release_1_3/$(TOP))
 
 # Sign-off
 # Each design's levels from their sources to GDS and their hand-off views, then the sign-off command
@@ -349,9 +349,10 @@ signoff: synth
 	{ $(MAKE) VARIANT=16k layout handoff && $(MAKE) wait-tile-signoff && $(MAKE) VARIANT=16k signoff-design; } \
 	  > $(CHECKS_DIR)/signoff_16k.log 2>&1 & pids="$$pids $$!"; \
 	$(MAKE) signoff-design TILE_SIGNOFF_DONE=$(TILE_SIGNOFF_MARK) || status=1; \
-	$(MAKE) check-release-1-4 || status=1; \
+	$(MAKE) check-release || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	$(MAKE) check-release-1-5 || status=1; \
+	$(MAKE) VARIANT=h900 check-release || status=1; \
+	$(MAKE) VARIANT=16k check-release || status=1; \
 	for variant in $(VARIANTS); do echo "signoff: design $$variant"; cat $(CHECKS_DIR)/signoff_$$variant.log; done; \
 	exit $$status
 
@@ -378,25 +379,34 @@ signoff-design: layout handoff
 	$(if $(TILE_SIGNOFF_DONE),echo $$status > $(TILE_SIGNOFF_DONE);) \
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan check-flow check-spares check-scan equiv $(SIGNOFF_RTL_CHECKS) check-levels \
-	  check-xprop-netlist check-current || status=1; \
+	  check-xprop-netlist check-current check-reset check-reset-netlist || status=1; \
 	wait $$antenna || status=1; \
 	cat $(CHECKS_DIR)/antenna_$(TOP_LEVEL).log; \
 	exit $$status
 
-# Release 1.4's synthesized top and routed levels, unchanged by later work
-.PHONY: check-release-1-4
+# A design's routed levels against the released ones, and release 1.7's synthesized 8 KB top,
+# which the derivatives' RTL options must leave unchanged. The levels are built by earlier make
+# calls, so a missing file fails here.
+.PHONY: check-release
 
-check-release-1-4: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TOP)/final.odb
-	cd $(BUILD)/$(TOP) && sha256sum --strict -c $(abspath release/v1.4/$(TOP)/synth.sha256)
-	cd $(BUILD)/$(TILE) && sha256sum --strict -c $(abspath release/v1.4/$(TILE)/routed.sha256)
-	cd $(BUILD)/$(TOP) && sha256sum --strict -c $(abspath release/v1.4/$(TOP)/routed.sha256)
+check-release:
+	$(if $(TOP_DEFINES),,cd $(TOP_SYNTH_DIR) && sha256sum --strict -c $(abspath $(RELEASE_DIR)/$(TOP)/synth.sha256))
+	$(if $(TILE_SHARED),,cd $(TILE_DIR) && sha256sum --strict -c $(abspath $(TILE_RELEASE_DIR)/$(TILE_LEVEL)/routed.sha256))
+	cd $(TOP_DIR) && sha256sum --strict -c $(abspath $(RELEASE_DIR)/$(TOP_LEVEL)/routed.sha256)
 
-# Release 1.5's routed levels, which its own make calls build
-.PHONY: check-release-1-5
+# Reach of the core reset's assertion in the top's synthesized and routed netlists
+.PHONY: check-reset check-reset-netlist
+RESET_CHECK_LIBS := $(SLOW_LIB) $(SRAM_SLOW_LIB)
+reset_check = RESET_NETLIST=$(1) RESET_TOP=$(TOP) RESET_PORT=rst_n RESET_LIBS='$(RESET_CHECK_LIBS)' \
+  sta -no_splash -exit scripts/reset_assertion.tcl 2>&1 | grep -v '^Warning' | tee $(2)
 
-check-release-1-5:
-	cd $(BUILD)/$(TILE)_h900 && sha256sum --strict -c $(abspath release/v1.5/$(TILE)_h900/routed.sha256)
-	cd $(BUILD)/$(TOP)_h900 && sha256sum --strict -c $(abspath release/v1.5/$(TOP)_h900/routed.sha256)
+check-reset: $(TOP_SYNTH)
+	@mkdir -p $(CHECKS_DIR)/reset
+	$(call reset_check,$(TOP_SYNTH),$(CHECKS_DIR)/reset/$(TOP_LEVEL)_synth.txt)
+
+check-reset-netlist: $(TOP_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)/reset
+	$(call reset_check,$(TOP_DIR)/final.v,$(CHECKS_DIR)/reset/$(TOP_LEVEL)_final.txt)
 
 # Targets that sign-off does not measure across the hierarchy: flat timing of the top with the six
 # extracted tiles at each corner in a session of its own, core-clock skew, hold-buffer area and
@@ -488,7 +498,9 @@ HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_SCRIPTS := scripts/handoff_setup.tcl flow/common.tcl /opt/signoff/sdc.tcl
 HANDOFF_LEVELS ?= $(if $(TILE_SHARED),,$(TILE_LEVEL)) $(TOP_LEVEL)
 MODES := func shift
-RELEASE_DIR ?= $(if $(VARIANT),$(RELEASE_DIR_$(VARIANT)),release/v1.4)
+RELEASE_DIR ?= $(TOP_RELEASE_DIR)
+TILE_RELEASE_DIR ?= $(or $(TILE_RELEASE_DIR_$(VARIANT)),$(TILE_RELEASE_DIR_BASE))
+release_dir = $(if $(filter $(TILE_LEVEL),$(1)),$(TILE_RELEASE_DIR),$(RELEASE_DIR))
 
 # Module of a level, whose name the views carry inside
 level_module = $(if $(filter $(TILE_LEVEL),$(1)),$(TILE),$(TOP))
@@ -627,12 +639,13 @@ check-same-pins: handoff-views
 # Copy the text views that an integrator reads into the repository, with the sums of the routed
 # levels that a later ECO starts from
 release-views: copy-views
-	$(if $(TILE_SHARED),,cd $(TILE_DIR) && sha256sum final.def final.v > $(abspath $(RELEASE_DIR))/$(TILE_LEVEL)/routed.sha256)
+	$(if $(TILE_SHARED),,cd $(TILE_DIR) && sha256sum final.def final.v > $(abspath $(TILE_RELEASE_DIR))/$(TILE_LEVEL)/routed.sha256)
 	cd $(TOP_DIR) && sha256sum final.def final.v > $(abspath $(RELEASE_DIR))/$(TOP_LEVEL)/routed.sha256
+	$(if $(TOP_DEFINES),,cd $(TOP_SYNTH_DIR) && sha256sum synth.v > $(abspath $(RELEASE_DIR))/$(TOP)/synth.sha256)
 
 copy-views: handoff-views
-	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(RELEASE_DIR)/$(level) && \
-	  cp $(call release_views,$(level),$(HANDOFF_DIR)) $(RELEASE_DIR)/$(level)/ &&) true
+	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(call release_dir,$(level))/$(level) && \
+	  cp $(call release_views,$(level),$(HANDOFF_DIR)) $(call release_dir,$(level))/$(level)/ &&) true
 
 # Four-state simulation of the resets: every control output must be known after each reset
 .PHONY: check-xprop

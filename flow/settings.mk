@@ -81,10 +81,13 @@ TOP_RESETS := rst_n fabric_rst_n
 # three columns of four.
 TILE_OUTLINE_h900 := OUTLINE=h900 TILE_CORE_ROWS=225 TILE_CORE_SITES=1650 ROUTE_SETUP_MARGIN=-0.15
 TOP_OUTLINE_h900 := OUTLINE=h900 TOP_TILE_X_SITES=3319 TOP_SRAM_COLUMNS=3 TOP_STRIP_SPARE_GROUPS=12 TOP_WINDOW_TIES=1 TOP_READ_REGISTERS_BY_SRAM=1
-RELEASE_DIR_h900 := release/v1.5
+TILE_RELEASE_DIR_h900 := release/v1.5
 
 # The 16 KB top stands in release 1.4's slot with its twenty SRAMs in three columns.
 TOP_OUTLINE_16k := OUTLINE=16k TOP_TILE_X_SITES=3780 TOP_SRAM_COLUMNS=3 TOP_WINDOW_TIES=1 TOP_READ_REGISTERS_BY_SRAM=1
-RELEASE_DIR_16k := release/v1.6
+# Release folders of the hand-off views: each top's are release 1.7's, and the tiles' are those of
+# the release that built them
+TOP_RELEASE_DIR := release/v1.7
+TILE_RELEASE_DIR_BASE := release/v1.4
 TILE_OUTLINE := $(TILE_OUTLINE_$(VARIANT))
 TOP_OUTLINE := $(TOP_OUTLINE_$(VARIANT))

@@ -68,7 +68,7 @@ output_ns = [0.0, 2.0]
 scheme = "reset"
 from = ["rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through a two-stage synchronizer in both domains"
+reason = "asynchronous reset pins: fabric_rst_n clears its domain at once and is released through a two-stage synchronizer, and rst_n clears only the first stage of a three-stage synchronizer, so the core domain enters and leaves reset on clk edges"
 
 [[crossing]]
 scheme = "static"
@@ -104,21 +104,29 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch ends each scan chain, so that the next flop, clocked later, still takes the last bit"
 
+# The reset synchronizers stay as written in the mutant runs
+# A mutant's gate on the fabric synchronizer's clear net made the simulator take the clear of the
+# registers behind it a clock edge late even with no mutant on, so irq_done and s_axis_tready
+# stayed high into a fabric reset and the unmutated runs failed.
+[[mutants.keep]]
+module = "kieserite_reset_sync"
+reason = "with a mutant's gate on its clear net the simulator delays the clears behind it to a clock edge, so the unmutated bench fails"
+
 # Hand-off views in release/, equal to the ones that make handoff has just written
 [[rebuilt]]
-committed = "release/v1.5/kieserite_h900/*.lef"
+committed = "release/v1.7/kieserite_h900/*.lef"
 built = "build/handoff/kieserite_h900/*.lef"
 
 [[rebuilt]]
-committed = "release/v1.5/kieserite_h900/*.lib"
+committed = "release/v1.7/kieserite_h900/*.lib"
 built = "build/handoff/kieserite_h900/*.lib"
 
 [[rebuilt]]
-committed = "release/v1.5/kieserite_h900/*.sdc"
+committed = "release/v1.7/kieserite_h900/*.sdc"
 built = "build/handoff/kieserite_h900/*.sdc"
 
 [[rebuilt]]
-committed = "release/v1.5/kieserite_h900/*.csv"
+committed = "release/v1.7/kieserite_h900/*.csv"
 built = "build/handoff/kieserite_h900/*.csv"
 
 # Release 1.5 goals, from the plan in runs/release_1_5.rst
