@@ -191,47 +191,47 @@ foreach {sram_pattern register_pattern} $bank_groups {
       error "cts.tcl: $sram_name has no clock net"
     }
 
-    # Give each SRAM of the two-page top a leaf buffer of its own
+    # Give each SRAM that shares its leaf a leaf buffer of its own
     # The tree builder put both SRAMs of some facing pairs on one leaf, and their eight group
     # buffers then gave that leaf ten loads against the fanout limit of 8. A copy of the leaf
     # buffer on the same parent net keeps both SRAMs and their registers at the same depth.
-    if {[env_or OUTLINE ""] eq "16k"} {
-      set shared 0
-      foreach iterm [$leaf getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $sram_cell && [$iterm getInst] ne [$block findInst $sram_name]} {
-          set shared 1
-        }
-        if {[$iterm isOutputSignal]} {
-          set leaf_driver [$iterm getInst]
-        }
+    # Release 1.4's and the low-profile tops met the limit without it until the mended RTL
+    # moved their trees.
+    set shared 0
+    foreach iterm [$leaf getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $sram_cell && [$iterm getInst] ne [$block findInst $sram_name]} {
+        set shared 1
       }
-      if {$shared} {
-        set clock_pin [[$block findInst $sram_name] findITerm A_CLK]
-        set name [string map {. _} $register_pattern]_${bank}_clock_leaf
-        set copy [odb::dbInst_create $block $buffer_master $name]
-        set leaf [odb::dbNet_create $block ${name}_net]
-        $leaf setSigType CLOCK
-        set parent [[$leaf_driver findITerm A] getNet]
-        if {[llength [$parent getITerms]] > 8} {
-          # Hang the copy on the shared leaf instead, one buffer deeper, when its parent is full.
-          set parent [$clock_pin getNet]
-        }
-        [$copy findITerm A] connect $parent
-        [$copy findITerm X] connect $leaf
-        $clock_pin disconnect
-        $clock_pin connect $leaf
-        set pin_box [$clock_pin getBBox]
-        set step [expr {int(round(12.0 * $dbu))}]
-        if {[[$block findInst $sram_name] getOrient] eq "R0"} {
-          set copy_y [expr {[$pin_box yMin] - $step - int(round($row_height * $dbu))}]
-        } else {
-          set copy_y [expr {[$pin_box yMax] + $step}]
-        }
-        $copy setLocation [$pin_box xMin] $copy_y
-        $copy setPlacementStatus PLACED
-        $copy setDoNotTouch 1
-        puts "$sram_name: own leaf buffer beside [$leaf_driver getName], parent net [llength [$parent getITerms]] pins"
+      if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
       }
+    }
+    if {$shared} {
+      set clock_pin [[$block findInst $sram_name] findITerm A_CLK]
+      set name [string map {. _} $register_pattern]_${bank}_clock_leaf
+      set copy [odb::dbInst_create $block $buffer_master $name]
+      set leaf [odb::dbNet_create $block ${name}_net]
+      $leaf setSigType CLOCK
+      set parent [[$leaf_driver findITerm A] getNet]
+      if {[llength [$parent getITerms]] > 8} {
+        # Hang the copy on the shared leaf instead, one buffer deeper, when its parent is full.
+        set parent [$clock_pin getNet]
+      }
+      [$copy findITerm A] connect $parent
+      [$copy findITerm X] connect $leaf
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+      set pin_box [$clock_pin getBBox]
+      set step [expr {int(round(12.0 * $dbu))}]
+      if {[[$block findInst $sram_name] getOrient] eq "R0"} {
+        set copy_y [expr {[$pin_box yMin] - $step - int(round($row_height * $dbu))}]
+      } else {
+        set copy_y [expr {[$pin_box yMax] + $step}]
+      }
+      $copy setLocation [$pin_box xMin] $copy_y
+      $copy setPlacementStatus PLACED
+      $copy setDoNotTouch 1
+      puts "$sram_name: own leaf buffer beside [$leaf_driver getName], parent net [llength [$parent getITerms]] pins"
     }
 
     # Give the leaf a driver for the added buffers

@@ -173,5 +173,5 @@ proc balance_clock {} {
   return $changes
 }
 
-run_eco $design $results_dir $reports_dir Metal5 [expr {[env_or OUTLINE ""] in {16k h900} ? "balance_clock" : ""}]
+run_eco $design $results_dir $reports_dir Metal5 balance_clock
 stage_done eco $start
