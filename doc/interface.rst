@@ -1095,4 +1095,6 @@ Release 1.6 adds the 16 KB derivative (``kieserite_16k``) with the page bits of 
 Changes in release 1.7
 ----------------------
 
-Release 1.7 is a new layout of the 16 KB design (``kieserite_16k``) with the resident bits and the pipelined loader of `Resident kernels`_. A START of a resident slot costs its run length and 19 cycles, a load 579 cycles instead of 1,248, and parameter beats go ahead of the loader's beats. Programs written for release 1.6 give the same results, status packets and errors, only sooner. You must now apply a core reset after shift mode. The ports, pin order, packets, pages and the tiles are release 1.6's, and the 8 KB designs of releases 1.4 and 1.5 are unchanged.
+Release 1.7 mends two faults in all three designs. A CTX_WRITE whose header carries ``tlast`` now marks its slot not loaded (and not resident), as every other cut CTX_WRITE does, so a START of that slot is discarded with the not-loaded error instead of running the slot's old kernel. The core reset now takes effect at the second ``clk`` edge after ``rst_n`` falls and ends at the third after it rises (see `Clocks and resets`_), so the data and context banks keep every word through it, and ``s_axis_tready`` falls up to two fabric cycles later than before.
+
+In the 16 KB design (``kieserite_16k``), release 1.7 adds the resident bits and the pipelined loader of `Resident kernels`_. A START of a resident slot costs its run length and 19 cycles, a load 579 cycles instead of 1,248, and parameter beats go ahead of the loader's beats. Programs written for release 1.6 give the same results, status packets and errors, only sooner. You must now apply a core reset after shift mode. The ports, pin order, packets, pages and the tiles are release 1.6's.

@@ -167,7 +167,45 @@ The 16 KB derivative's function was specified first (``interface.rst``, Two page
 
 The memory's assertions hold every SRAM enable to a granted request of its page and bank in every run. They compute the page from the same decode as the logic, so a wrong page choice is left to the page tests, which see it in the data; the fault ``tests/cases/faults/sram_enable_idle_page.patch``, which enables an idle page's SRAM and changes no output, fails the bench through them. The ``lsu`` run also stores along a three-level pattern whose outer count has bit 9, 10 or 11 set, which catches a stuck count bit in a tile's address generator (mutant 21 of both designs).
 
-The project's own checks run on the derivative's routed top as on release 1.4's (``make signoff-design VARIANT=16k``): the proof of the routed netlist against the two-page RTL, scan shift through every chain, the four-state reset runs on the routed netlist and on the RTL with two pages, flat timing with six extracted tiles at both corners, skew, hold-buffer area, channel routes, current density, the stricter antenna deck, the floorplan check with the west region held to 62% and the spare-cell check. ``make check-release-1-4`` also compares release 1.4's synthesized top with its recorded hash, which failed on a netlist with one cell changed.
+The project's own checks run on the derivative's routed top as on release 1.4's (``make signoff-design VARIANT=16k``): the proof of the routed netlist against the two-page RTL, scan shift through every chain, the four-state reset runs on the routed netlist and on the RTL with two pages, flat timing with six extracted tiles at both corners, skew, hold-buffer area, channel routes, current density, the stricter antenna deck, the floorplan check with the west region held to 62% and the spare-cell check. ``make check-release`` also compares the 8 KB top's synthesized netlist with its recorded hash, which failed on a netlist with one cell changed.
+
+Release 1.7
+-----------
+
+Release 1.7 changes the top's RTL of all three designs in two places, and the tests for each were seen to fail on the unmended RTL first (``runs/release_1_7.rst``, Mends in the top):
+
+- The test ``ctx_cut_header``, in the framing run of both designs, sends a one-word CTX_WRITE of a loaded slot with ``tuser`` and ``tlast``, a START of that slot and a STATUS_REQ. It expects the framing and not-loaded errors and no completion, and then a rewrite of the slot whose START loads it again. On the unmended RTL it failed 11 of 421 checks in both designs.
+- ``scripts/reset_assertion.tcl`` (``make check-reset``, ``make check-reset-netlist``) times every path from ``rst_n`` through the flops' clear arcs in mission mode and fails on any register, SRAM, tile or port pin that the fall of ``rst_n`` reaches between clock edges, apart from the synchronizers' own stages. It failed on the unmended 8 KB top (5,727 pins, 772 of them SRAM pins) and 16 KB top (6,669 pins), and passes on the mended synthesized and routed netlists of the three tops. A zero-delay simulation cannot show an SRAM's hold window, so this structural check stands for the test of the SRAM write paths.
+
+The bench's core reset checks follow the new bounds: ``s_axis_tready`` low at every ``fabric_clk`` edge from the fifth after the fall of ``rst_n`` to the release, high again 8 to 16 cycles after the release at the pin, and ``irq_done`` falling on the second ``fabric_clk`` edge after the core domain enters reset. A core reset placed just after a ``clk`` edge and up to 1.8 ns before a ``fabric_clk`` edge reaches the fifth edge exactly, and the data words written before it are read back after it. With one more synchronizer stage in a copy of the RTL the ``drops,irq`` run failed; with two more, ``core_reset`` failed. The fabric reset is checked from the first ``fabric_clk`` edge after its fall.
+
+In the 16 KB design, kernel reuse adds these tests to the derivative's twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Test
+     - What it checks
+   * - ``clash,resident``
+     - ``resident``
+     - a START of a slot whose contexts equal the tiles', one word apart, rewritten during the load, cut short, and after a CTX_WRITE of the resident slot, each START's results checked word by word against the model and its time against the cycle table
+   * - ``lsu,pages,resident_empty``
+     - ``resident_empty``
+     - START of slots whose contexts were never written into the tiles, which must load
+   * - ``framing,page_status,resident_params,ctx_cut_header``
+     - ``resident_params``
+     - PARAM_WRITE, FEED_IN and data words sent around a START, with the parameter beats ahead of the loader's
+   * - ``kernels,pingpong,alternate``
+     - ``alternate``
+     - two kernels in turn in both slots, with the load time taken from the means of two resident and four loading STARTs
+   * - ``core_reset,pingpong_core_reset,resident_reset``
+     - ``resident_reset``
+     - resident slots through a core reset and through a fabric reset in the middle of a CTX_WRITE: after a core reset no slot is resident
+
+Sign-off's design check refuses a bench that reaches inside the design, so ``make check-probe`` runs every run of the derivative's bench again in four states with the bench define ``KIESERITE_PROBE``, which compares each tile's context store with the slot's words at every START that skipped its load. It failed on the fault ``tests/cases/faults/resident_kept_on_ctx_write.patch``, a [[fault]] of the derivative's configuration. The unit bench ``tests/unit/loader`` checks the pipelined loader cycle by cycle against a model of its own, and failed on six broken copies of it.
+
+Sign-off's mutant runs keep ``kieserite_reset_sync`` as written: with a mutant's gate on the clear net of the fabric synchronizer, the flattened RTL that those runs simulate applied the clears behind it a clock edge late even with no mutant on, so the unmutated fabric reset checks failed.
 
 What the runs leave unchecked
 -----------------------------

@@ -1,17 +1,150 @@
-Release 1.7: kernel reuse and a pipelined loader
-================================================
+Release 1.7: two mends in the top, and kernel reuse in the 16 KB derivative
+==========================================================================
 
-Release 1.7 is a new layout of the 16 KB derivative, ``kieserite_16k``, that spends less of each kernel on loading contexts. Release 1.6 measured 5.062 multiplies per core cycle on the bench's ping-pong FIR against 12 within a kernel, because every START copied the slot's 96 context pairs into the tiles at 13 cycles a pair, although in ping-pong the tiles already held the kernel. The kernel controller now keeps a resident bit per slot and skips the load of a resident slot, the loader compares the other slot with the one it copies so that the two-slot recipe of the specification benefits, and a load sends one chain beat per core cycle. The function is given in ``doc/interface.rst`` (Resident kernels). The tile, its views and hashes, the pages, the ports and pin order, the outline, the clocks, the modes and the packet formats are release 1.6's.
+Release 1.7 lays out the top of all three designs again: release 1.4's ``kieserite``, the low-profile ``kieserite_h900`` and the 16 KB ``kieserite_16k``. Their RTL carries two mends, one in the configuration path and one in the core reset, and the 16 KB top also carries kernel reuse and the pipelined loader (``KIESERITE_REUSE``, Plan below). The tiles' RTL, netlists, routed layouts and views are release 1.4's and release 1.5's, unchanged, and rebuild to their recorded hashes.
 
-The change is a design-time choice of the top's RTL, ``KIESERITE_REUSE``, which ``designs/kieserite_16k.json`` and ``flow/settings.mk`` set to 1 for the derivative. It selects the pipelined loader (``PIPELINED``), the comparison read of the context banks (``COMPARE``), the resident bits of the kernel controller (``REUSE``) and the order of the configuration chain's arbiter (``PARAM_FIRST``). With the choice off, release 1.4's top synthesizes to the hash recorded in ``release/v1.4/kieserite/synth.sha256``, which ``make check-release-1-4`` compares in CI and in ``make signoff``. The serial loader's registers therefore stay at module scope, since their names are part of that netlist, and drive nothing in the derivative. Release 1.6's own layout is rebuilt from its commit.
+Mends in the top
+----------------
+
+A CTX_WRITE cut at its header
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CTX_WRITE whose header came with ``tlast`` (a one-word packet) raised the framing error in the packet parser and was never passed on, so the configuration unit did not see the header that marks the slot not loaded (and, in the 16 KB design, not resident). A START of that slot then ran the slot's old kernel and completed, where the specification discards it with the not-loaded error. A cut after one or more payload words was already handled, because its header had been passed on.
+
+The parser now passes such a header on together with ``cmd_abort``, and the configuration unit takes a header that comes with an abort as a rejected packet. Only CTX_WRITE's header acts on its own. A header for a busy slot still leaves the slot as it is, since the loaded and resident bits change only for a slot that is not busy. The FEED headers' base and page registers change, as they did for a FEED packet cut after its header, but a feeder copies them only when it is armed, which a rejected packet never does.
+
+The bench test ``ctx_cut_header`` (in the framing run of both designs) sends the reported case: a whole kernel in slot 0 and its completion, then ``0x10003064`` with ``tuser`` and ``tlast``, START 0 and STATUS_REQ. On the unmended RTL it failed 11 of its 421 checks in both designs, first with::
+
+    START of slot 0 after a CTX_WRITE cut at its header: status word 1 expected 00001100 (... framing 1 ... not-loaded 1 ...), seen 00000100 (... framing 1 ... not-loaded 0 ...)
+    discarded START of slot 0: 1 status packets within 892 fabric cycles, the first a0020000 (reply 0, slot 0, completion 2)
+
+With the mend it passes 423 checks in both, including a rewrite of slot 0 whose START loads the contexts again.
+
+SRAM inputs through a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset synchronizer cleared both its stages from ``rst_n``, and every register of the core domain and of the tiles was cleared at once from the second. The registers that drive the SRAMs' pins therefore changed whenever ``rst_n`` fell. The slow-corner view of ``RM_IHPSG13_1P_256x32_c2_bm_bist`` needs ``A_MEN`` and ``A_WEN`` held about 0.38 ns after ``A_CLK`` rises, but ``A_ADDR`` about 0.85 ns and ``A_DIN`` 0.9 ns, so a fall just after a clock edge could keep a write and move its address. A fall just before an edge does the same one stage earlier: the request registers take a mix of old and cleared values from logic that the fall clears, and the SRAM writes that mix at the next edge. Clearing only the registers at the SRAM pins from a clocked copy of the reset would leave this second case open, so the whole core domain now enters reset on a clock edge.
+
+``kieserite_core_reset_sync`` clears only its first stage from the pin. Two plain stages carry the level, so the core domain and the tiles enter reset at the second ``clk`` edge after the fall and leave it at the third after the rise, and every register's clear is timed for recovery and removal from the third stage. The fabric domain keeps its reset at once, since ``irq_done`` must fall with no clock edge. The specification gives the new port behaviour: ``s_axis_tready`` falls at the latest at the fifth ``fabric_clk`` edge after ``rst_n`` falls (before: the third), and both resets release it 8 to 16 cycles after the pin.
+
+``scripts/reset_assertion.tcl`` is the check. It times every path from ``rst_n`` through the flops' clear and preset arcs in mission mode (``test_mode`` and ``scan_en`` held at 0) and fails on any pin that the fall reaches between clock edges, except a synchronizer's first stage and the data or scan-data pin it drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Pins reached between edges
+   * - 8 KB top, unmended, synthesized
+     - 5,727 (4,687 register pins, 772 SRAM pins, 148 tile pins, 120 clock gate pins): FAIL
+   * - 16 KB top, unmended, synthesized
+     - 6,669: FAIL
+   * - 8 KB and 16 KB tops, mended, synthesized
+     - none: PASS
+   * - the three routed tops of run M5
+     - none: PASS
+
+The bench holds the new bounds: ``s_axis_tready`` low from the fifth edge, 8 to 16 cycles after the release, ``irq_done`` on its edge after a core reset, and a core reset at the latest phase followed by a read-back of data words kept through it. With a fourth synchronizer stage in a copy of the RTL, the ``drops,irq`` run failed on ``irq_done``; with a fifth, ``core_reset`` failed on ``s_axis_tready``. A zero-delay simulation cannot show the SRAM hold itself, so the structural check stands for it.
+
+Sign-off's mutant runs read the RTL flattened. There the first run, with no mutant on, failed the fabric reset checks: a mutant's gate on the clear net of the fabric synchronizer's second stage made the simulator apply the clears behind that stage a clock edge late. With the gate taken out of the flattened netlist, rebuilt and run, the ``irq`` run passed. ``kieserite_reset_sync`` is therefore kept out of the mutants (``[[mutants.keep]]`` in the three tops' configurations).
+
+Listed flow misses
+~~~~~~~~~~~~~~~~~~
+
+``scripts/check_flow.py`` matched a pending row by its key alone, so a listed tile setup miss passed any setup failure: a copy of the tile's reports with ``setup WNS -0.900 ns`` printed OPEN and exited 0. A listed item now holds only where the flow's figure is no worse than the row's first figure and, for a timing item, the worst path runs from and to the names that the row gives. On copies of ``build/kieserite_tile/reports``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reports
+     - Result
+   * - as built (-0.034 ns, ``lsu_rsp_w_in[30]`` to ``lsu_rsp_e_out[14]``)
+     - OPEN, exit 0
+   * - first line changed to WNS -0.900 ns, TNS -250.000 ns
+     - FAIL: -0.900 ns is worse than the listed -0.034 ns, exit 1
+   * - worst path's startpoint changed to a register
+     - FAIL: the worst path is not the listed one, exit 1
+
+The low-profile tile's row (-0.005 ns, ``u_pe_0.route_reg[1]`` to ``mesh_w_out[35]``) holds on its rebuilt tile.
+
+Clock of the tops
+-----------------
+
+The mended netlist moved the clock trees of all three tops. The 8 KB top met the plan's skew with release 1.4's clock steps at the first run, and the derivatives took four more runs; sign-off's electrical check then found clock leaves over the fanout limit in the two 8 KB tops, which run M6 mended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Low-profile top
+     - 16 KB top
+   * - M1
+     - the mended RTL with release 1.6's clock steps
+     - skew 0.336 ns over all registers, tiles 1 and 2 0.104 ns apart
+     - skew 0.345 ns: the eight registers of one parameter byte came 0.05 ns after every other register, behind two buffer levels that the tree builder put behind their clock gate, because the gate also clocked a scan lockup latch at the chain's far end
+   * - M2
+     - lockup latches clocked ahead of their gates; the early-leaf step for the low-profile top too, with SRAM leaves; tiles balanced after it, on the middle of the top's registers, with delay buffers from buf_1 to buf_16
+     - 0.318 ns: the tiles' registers 0.07 to 0.16 ns after the top's mean
+     - 0.366 ns: a delayed SRAM leaf put bank 4's read registers last, and the tiles came 0.08 to 0.15 ns late
+   * - M3
+     - SRAM leaves left out; tiles on the top's mean with buf_4, buf_8 and buf_16
+     - 0.318 ns, tiles 1 and 2 0.119 ns apart: the tile synchronizers' leaves came 0.14 ns before the mean
+     - 0.323 ns: the top's own registers 0.256 ns, but tile 3 0.108 ns after the top's mean
+   * - M4
+     - the clock trimmed in the ECO stage on the extracted wires (early flip-flop leaves delayed, tile pins added to, resized or taken out)
+     - 0.272 ns slow, 0.146 ns fast, tiles at most 0.055 ns apart: met
+     - 0.375 ns: leaves of clock gates were delayed too, and the output FIFO's words came 0.13 ns late
+   * - M5
+     - leaves of clock gates left alone
+     - 0.272 ns slow, 0.146 ns fast, tiles at most 0.055 ns apart
+     - 0.256 ns slow, 0.140 ns fast, tiles at most 0.061 ns apart
+   * - M6
+     - the leaf buffer of its own for an SRAM that shares its leaf (the 16 KB top's step) and the ECO stage's trim on every top: sign-off's electrical check had failed M1's 8 KB top and M5's low-profile top on leaves that drove both SRAMs of a facing pair and their eight group buffers, ten loads against the limit of 8
+     - 0.252 ns slow, 0.148 ns fast, tiles at most 0.067 ns apart
+     - unchanged: the 16 KB top rebuilt to M5's DEF and netlist
+
+The placement estimate that the tree stage balances on missed the routed arrivals by up to 0.1 ns at single leaves and at the tiles' pins, in both directions, so runs M2 and M3 moved the figures without converging. On the extracted wires of the ECO stage the same figures came within 0.026 ns of flat timing (16 KB top, M4: the top's mean 2.453 against 2.441 ns, its earliest register 2.295 against 2.281 ns, the tiles' means within 0.012 to 0.026 ns), so the trim moved there.
+
+.. list-table:: The final runs (M6, and M5 for the 16 KB top; flow figures after the ECO stage, skew from ``make check-levels``)
+   :header-rows: 1
+
+   * - Top
+     - Setup (slow)
+     - Hold (fast)
+     - Skew slow, fast
+     - Adjacent tiles
+   * - ``kieserite``
+     - +0.053 ns
+     - +0.087 ns
+     - 0.272 ns, 0.134 ns
+     - 0.065 ns
+   * - ``kieserite_h900``
+     - +0.035 ns
+     - +0.089 ns
+     - 0.252 ns, 0.148 ns
+     - 0.067 ns
+   * - ``kieserite_16k``
+     - +0.049 ns
+     - +0.095 ns
+     - 0.256 ns, 0.140 ns
+     - 0.061 ns
+
+Flat timing with six extracted tiles met at both corners on all three, and both tiles rebuilt to their recorded hashes. On these layouts ``signoff run`` passed at all five levels (without ``--release``), and its figures are recorded in ``runs/signoff.csv``.
+
+Kernel reuse in the 16 KB derivative
+------------------------------------
+
+The 16 KB derivative spends less of each kernel on loading contexts. Release 1.6 measured 5.062 multiplies per core cycle on the bench's ping-pong FIR against 12 within a kernel, because every START copied the slot's 96 context pairs into the tiles at 13 cycles a pair, although in ping-pong the tiles already held the kernel. The kernel controller now keeps a resident bit per slot and skips the load of a resident slot, the loader compares the other slot with the one it copies so that the two-slot recipe of the specification benefits, and a load sends one chain beat per core cycle. The function is given in ``doc/interface.rst`` (Resident kernels). The tile, its views and hashes, the pages, the ports and pin order, the outline, the clocks, the modes and the packet formats are release 1.6's.
+
+The change is a design-time choice of the top's RTL, ``KIESERITE_REUSE``, which ``designs/kieserite_16k.json`` and ``flow/settings.mk`` set to 1 for the derivative. It selects the pipelined loader (``PIPELINED``), the comparison read of the context banks (``COMPARE``), the resident bits of the kernel controller (``REUSE``) and the order of the configuration chain's arbiter (``PARAM_FIRST``). With the choice off, the 8 KB top synthesizes to the hash recorded in ``release/v1.7/kieserite/synth.sha256``, which ``make check-release`` compares in CI and in ``make signoff``. The serial loader's registers therefore stay at module scope, since their names are part of that netlist, and drive nothing in the derivative.
 
 Plan
-----
+~~~~
 
 The figures of the plan come from two trial placements, G0 and G1 (see Runs below), which stopped at placement as the review requires.
 
 Cells
-~~~~~
+^^^^^
 
 The first form of the loader (G0) held two pair registers of 160 bits and filled one while the other was sent. It added 1,030 synthesized cells and 174 flip-flops to the top and brought the west region to 61.8% at placement, and it decided the next pair's reads from the chain's ready in the same cycle, so that a path from the parameter arbiter ran through the loader into the context SRAMs' enables (+0.851 ns at placement against +2.803 ns in release 1.6). The cell library has no flip-flop with an enable, so every held bit costs a multiplexer as well.
 
@@ -40,12 +173,12 @@ The loader now keeps one pair register and refills it word by word: a word of th
 The plan's estimate of 400 to 600 cells (review finding K5 in ``doc/design_review.rst``) counted a second pair register, which the word-by-word refill does not need, so the count stays under that range. The resident bits, the comparison's two registers and match bit, the word flags and the counters make up the added flip-flops, less the serial loader's state and counters.
 
 Placement
-~~~~~~~~~
+^^^^^^^^^
 
 The context banks stand where release 1.6 put them: banks 0 and 1 (slot 0) as the west column's last pair, bank 2 as the west column's single and bank 3 as the middle column's single, with their read registers beside them. The loader has no placement constraint. On G1 its word registers stand south of the middle column, 645 to 1,038 um from the die's west edge, between the context banks' read registers (14 to 894 um) and the chain's entry registers at the strip's south end (1,046 to 1,756 um, with tile 0 at 1,814 um). The kernel controller stands at the north end of the strip (910 to 1,060 um).
 
 Timing
-~~~~~~
+^^^^^^
 
 The comparison sits after the read registers: the two read selects feed a 32-bit comparison into a register, and that register into the match bit, so the new logic adds nothing to the context bank read, the derivative's worst path. Each class on G1 with ideal clocks, against release 1.6's placement:
 
@@ -84,17 +217,17 @@ The comparison sits after the read registers: the two read selects feed a 32-bit
      - +2 ns
 
 Power
-~~~~~
+^^^^^
 
 Sign-off's power check runs the bench's workload run (``+test=workload``) on the routed netlist over the whole run, at the SDC's period of 6.0 ns. That run programs kernel A into slot 0 and kernel B into slot 1, whose context words are equal, so release 1.6 loaded twice (2,496 cycles) and release 1.7 loads once (579 cycles) and runs B resident. The window shrinks from 10,490 to 8,573 core cycles (the simulation's own count of ``clk`` cycles in each run), by 18%. Release 1.6's 79.04 mW were 44.78 mW for the six tiles, which sign-off takes at the tile's own figure whatever the window, 4.17 mW for the SRAMs and 30.10 mW for the top's own cells. The top's energy outside the removed load cycles now falls into a shorter window, so its share rises. Where the removed cycles drew only the top's clock tree (12.3 mW), the top comes to about 34 mW and the total to about 83 mW, against the goal of 84.0 mW. The figure is measured on the first routed trial and is listed as a risk.
 
 Outline, pins and utilization
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The outline (5,450.80 x 1,205.82 um), the SRAM columns, the pins and their order, the grid and the clock structure are release 1.6's, and no floorplan setting changes. G1 placed the west region at 59.2% (release 1.6's placement: 59.6%, its routed top 51.2%), and the rows and the west region are each held to 62% by the floorplan check.
 
 Risks
-~~~~~
+^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -113,11 +246,11 @@ Risks
      - the flow's hold repair with sign-off's fast corner, as for every register
    * - The west region passes 62% after a later RTL change (G0: 61.8% at placement)
      - the loader's area first; the outline stays release 1.6's
-   * - Release 1.4's or 1.5's netlist moves with the RTL change
-     - ``make check-release-1-4`` and ``make check-release-1-5`` in CI and ``make signoff``
+   * - The 8 KB top's netlist moves with the RTL change
+     - ``make check-release`` in CI and ``make signoff``
 
-Runs
-----
+Trial runs
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -516,3 +516,133 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - west region 51.2%; flat skew 0.287 ns
      - ``release_1_6.rst``
+   * - M1
+     - kieserite
+     - the mended RTL, release 1.4's steps, final
+     - +0.055
+     - 0
+     - +0.078
+     - -
+     - 0
+     - flat skew 0.289 ns, adjacent tiles 0.092 ns
+     - ``release_1_7.rst``
+   * - M1
+     - kieserite_h900
+     - the mended RTL, release 1.5's steps, final
+     - +0.049
+     - 0
+     - +0.080
+     - -
+     - 0
+     - flat skew 0.336 ns, tiles 1 and 2 0.104 ns apart
+     - ``release_1_7.rst``
+   * - M1
+     - kieserite_16k
+     - the mended RTL with kernel reuse, release 1.6's steps, final
+     - +0.057
+     - 0
+     - +0.048
+     - -
+     - 0
+     - flat skew 0.345 ns
+     - ``release_1_7.rst``
+   * - M2
+     - kieserite_h900
+     - lockup latches ahead of their gates, early leaves, tiles balanced after them with buf_1 to buf_16, final
+     - +0.034
+     - 0
+     - +0.091
+     - -
+     - 0
+     - flat skew 0.318 ns
+     - ``release_1_7.rst``
+   * - M2
+     - kieserite_16k
+     - the same, SRAM leaves delayed too, final
+     - +0.018
+     - 0
+     - +0.093
+     - -
+     - 0
+     - flat skew 0.366 ns
+     - ``release_1_7.rst``
+   * - M3
+     - kieserite_h900
+     - SRAM leaves left out, tiles on the top's mean with buf_4 to buf_16, final
+     - +0.021
+     - 0
+     - +0.076
+     - -
+     - 0
+     - flat skew 0.318 ns, tiles 1 and 2 0.119 ns apart
+     - ``release_1_7.rst``
+   * - M3
+     - kieserite_16k
+     - the same, final
+     - +0.049
+     - 0
+     - +0.055
+     - -
+     - 0
+     - flat skew 0.323 ns
+     - ``release_1_7.rst``
+   * - M4
+     - kieserite_h900
+     - clock trimmed in the ECO stage on the extracted wires, final
+     - +0.037
+     - 0
+     - +0.076
+     - -
+     - 0
+     - flat skew 0.272 ns
+     - ``release_1_7.rst``
+   * - M4
+     - kieserite_16k
+     - the same, final
+     - +0.049
+     - 0
+     - +0.077
+     - -
+     - 0
+     - flat skew 0.375 ns
+     - ``release_1_7.rst``
+   * - M5
+     - kieserite_h900
+     - leaves of clock gates left out of the trim, final
+     - +0.051
+     - 0
+     - +0.076
+     - -
+     - 0
+     - flat skew 0.272 ns, adjacent tiles 0.055 ns
+     - ``release_1_7.rst``
+   * - M5
+     - kieserite_16k
+     - the same, final
+     - +0.049
+     - 0
+     - +0.095
+     - -
+     - 0
+     - flat skew 0.256 ns, adjacent tiles 0.061 ns
+     - ``release_1_7.rst``
+   * - M6
+     - kieserite
+     - shared SRAM leaves given a buffer of their own, clock trimmed in the ECO stage, final
+     - +0.053 (sign-off +0.056)
+     - 0
+     - +0.087 (sign-off +0.082)
+     - -
+     - 0
+     - flat skew 0.272 ns, adjacent tiles 0.065 ns
+     - ``release_1_7.rst``
+   * - M6
+     - kieserite_h900
+     - the same, final
+     - +0.035 (sign-off +0.042)
+     - 0
+     - +0.089 (sign-off +0.088)
+     - -
+     - 0
+     - flat skew 0.252 ns, adjacent tiles 0.067 ns
+     - ``release_1_7.rst``

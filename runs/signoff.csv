@@ -2,52 +2,53 @@ name,figure,value
 kieserite,bench_cycles,10398
 kieserite,bench_fir_alu_per_cycle,12
 kieserite,bench_fir_mul_per_cycle,12
-kieserite,cell_area_um2,400796
+kieserite,cell_area_um2,395681
 kieserite,core_area_um2,5.77696e+06
 kieserite,die_area_um2,5.82546e+06
-kieserite,excepted_endpoints,3499
+kieserite,excepted_endpoints,3485
 kieserite,exceptions,11
-kieserite,hold_slack_ns,0.042287
+kieserite,hold_slack_ns,0.081899
 kieserite,max_delays_ns,6
 kieserite,period_ns,6
-kieserite,power_mw,74.5659
-kieserite,setup_slack_ns,0.036181
-kieserite,synth_cells,13799
-kieserite,timed_endpoints,20687
-kieserite,wire_length_um,1.79147e+06
-kieserite_16k,bench_cycles,10398
+kieserite,power_mw,73.5637
+kieserite,setup_slack_ns,0.056171
+kieserite,synth_cells,13874
+kieserite,timed_endpoints,20708
+kieserite,wire_length_um,1.78037e+06
+kieserite_16k,bench_cycles,8483
 kieserite_16k,bench_fir_alu_per_cycle,12
 kieserite_16k,bench_fir_mul_per_cycle,12
-kieserite_16k,bench_pingpong_mul_per_cycle,5.062
-kieserite_16k,cell_area_um2,465557
+kieserite_16k,bench_load_cycles,580
+kieserite_16k,bench_pingpong_mul_per_cycle,9.942
+kieserite_16k,cell_area_um2,468500
 kieserite_16k,core_area_um2,6.51949e+06
 kieserite_16k,die_area_um2,6.57268e+06
-kieserite_16k,excepted_endpoints,3519
+kieserite_16k,excepted_endpoints,3513
 kieserite_16k,exceptions,11
-kieserite_16k,hold_slack_ns,0.060395
+kieserite_16k,hold_slack_ns,0.092235
 kieserite_16k,max_delays_ns,6
 kieserite_16k,period_ns,6
-kieserite_16k,power_mw,79.0429
-kieserite_16k,setup_slack_ns,0.05634
-kieserite_16k,synth_cells,15791
-kieserite_16k,timed_endpoints,23292
-kieserite_16k,wire_length_um,2.43593e+06
+kieserite_16k,power_mw,80.1709
+kieserite_16k,setup_slack_ns,0.05209
+kieserite_16k,synth_cells,16152
+kieserite_16k,timed_endpoints,23403
+kieserite_16k,wire_length_um,2.44326e+06
 kieserite_h900,bench_cycles,10398
 kieserite_h900,bench_fir_alu_per_cycle,12
 kieserite_h900,bench_fir_mul_per_cycle,12
-kieserite_h900,cell_area_um2,397470
+kieserite_h900,cell_area_um2,397965
 kieserite_h900,core_area_um2,5.78667e+06
 kieserite_h900,die_area_um2,5.84471e+06
-kieserite_h900,excepted_endpoints,3499
+kieserite_h900,excepted_endpoints,3485
 kieserite_h900,exceptions,11
-kieserite_h900,hold_slack_ns,0.078878
+kieserite_h900,hold_slack_ns,0.087896
 kieserite_h900,max_delays_ns,6
 kieserite_h900,period_ns,6
-kieserite_h900,power_mw,75.7769
-kieserite_h900,setup_slack_ns,0.049479
-kieserite_h900,synth_cells,13799
-kieserite_h900,timed_endpoints,20687
-kieserite_h900,wire_length_um,1.9298e+06
+kieserite_h900,power_mw,76.3428
+kieserite_h900,setup_slack_ns,0.041672
+kieserite_h900,synth_cells,13874
+kieserite_h900,timed_endpoints,20708
+kieserite_h900,wire_length_um,1.99789e+06
 kieserite_tile,bench_cycles,10398
 kieserite_tile,bench_fir_alu_per_cycle,12
 kieserite_tile,bench_fir_mul_per_cycle,12
