@@ -1,6 +1,48 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 mends two faults in the top's RTL, which all three designs share, and lays out the three tops again: ``kieserite``, ``kieserite_h900`` and ``kieserite_16k``. The tiles are release 1.4's ``kieserite_tile`` and release 1.5's ``kieserite_tile_h900``, unchanged. The 16 KB top also gains resident kernels and a pipelined loader. One ``make signoff`` from a clean clone of commit ``c5bd687`` built the three designs side by side and gave SIGNOFF PASS under ``signoff run --release`` at all five levels. Every check of the project's own passed but the proof of the 16 KB top's routed netlist against its RTL, which ended without an answer (``runs/release_1_7.rst``, Release run).
+
+Changes in release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+For software, in all three designs (``interface.rst``, Changes in release 1.7):
+
+- A CTX_WRITE whose header carries ``tlast`` marks its slot not loaded, as a CTX_WRITE cut later always did, so a START of that slot is discarded with the not-loaded error. Before, the START ran the slot's old kernel.
+- The core reset acts at the second ``clk`` edge after ``rst_n`` falls and ends at the third after it rises. The data banks keep their contents through it, like the context banks, and a write issued next to the assertion completes whole.
+- In ``kieserite_16k``, a START of a resident slot skips the load of its contexts, a load takes 579 cycles instead of 1,248, and you must apply a core reset after shift mode (``interface.rst``, Resident kernels).
+
+For integration:
+
+- ``clk`` must run while ``rst_n`` is low for a core reset to act, and ``s_axis_tready`` falls at the latest at the fifth ``fabric_clk`` edge after the fall of ``rst_n``. Both resets release ``s_axis_tready`` 8 to 16 ``fabric_clk`` cycles after the release at the pin.
+- The outlines, pins, pin order, clocks, modes and port budgets are those of releases 1.4, 1.5 and 1.6. The tops' timing models give new figures for the same pins.
+- The tops' views are in ``release/v1.7``; the tiles' views stay in ``release/v1.4`` and ``release/v1.5``.
+- Power on the FIR workload at the typical corner: 73.56 mW for ``kieserite`` (release 1.4: 74.57 mW), 76.34 mW for ``kieserite_h900`` (75.78 mW) and 80.17 mW for ``kieserite_16k`` (79.04 mW), the six tiles at the tile's own figure. Static IR drop in the top's grid: 0.165% and 0.170% (VDD, VSS) for ``kieserite``, 0.187% and 0.203% for ``kieserite_h900``, 0.149% and 0.117% for ``kieserite_16k``.
+- The registers of each top and its six tiles are clocked within 0.272 ns of each other at the slow corner (0.252 ns and 0.256 ns in the derivatives), and adjacent tiles within 0.067 ns.
+
+In the design and the flow:
+
+- The core reset synchronizer has three stages, of which only the first is cleared by the pin. ``scripts/reset_assertion.tcl`` checks, in CI and at sign-off, that the fall of ``rst_n`` reaches no register, SRAM or tile pin between clock edges.
+- The ECO stage trims each top's clock on the extracted wires: early register leaves get a buffer, and each tile's clock pin is brought to the middle of the top's registers. Scan lockup latches of the derivatives take the clock ahead of their chain's clock gate, and an SRAM that shares its leaf gets a leaf buffer of its own in every top.
+- The flow check holds each listed flow miss to its figure and worst path.
+
+Views
+~~~~~
+
+The text views of the three tops are committed in ``release/v1.7``: LEF, Liberty at the slow, typical and fast corners, SDC of each mode and the pin order, with ``routed.sha256`` of each routed top and ``synth.sha256`` of the 8 KB top's synthesized netlist. The tiles' views and routed hashes are those of ``release/v1.4/kieserite_tile`` and ``release/v1.5/kieserite_tile_h900``. The pin orders equal those of releases 1.4, 1.5 and 1.6.
+
+What stays open in release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The open items of release 1.4 below stand for all three designs, less the skew margins: sign-off's own skew figure for the tops, with the lockup latches, is 0.258, 0.227 and 0.227 ns.
+- The top's share of the 16 KB derivative's request chain is 1.03 ns against the 1.0 ns that the tile's budgets leave it; the chain meets with +1.649 ns on the flat top.
+- The proof of the 16 KB top's routed netlist against its RTL ends without an answer, because the pipelined loader reads its word flags with an index that could pass their end (never reached, but x in the RTL). The mend proved the synthesized netlist equal, and its layout is open: two runs missed the skew budget. Sign-off's proof that the routed netlist equals the synthesized one and the bench on both netlists pass.
+- A zero-delay simulation cannot show an SRAM's hold window, so the SRAM write paths through a core reset are held by the structural check alone.
+- CI takes the 16 KB top through placement; its routed checks run in ``make signoff``.
+
 Release 1.6
 -----------
 

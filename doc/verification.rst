@@ -205,6 +205,8 @@ In the 16 KB design, kernel reuse adds these tests to the derivative's twelve ru
 
 Sign-off's design check refuses a bench that reaches inside the design, so ``make check-probe`` runs every run of the derivative's bench again in four states with the bench define ``KIESERITE_PROBE``, which compares each tile's context store with the slot's words at every START that skipped its load. It failed on the fault ``tests/cases/faults/resident_kept_on_ctx_write.patch``, a [[fault]] of the derivative's configuration. The unit bench ``tests/unit/loader`` checks the pipelined loader cycle by cycle against a model of its own, and failed on six broken copies of it.
 
+The proof of the 16 KB top's routed netlist against its RTL ends without an answer, because the pipelined loader reads its word flags with an index that could pass their end (x in the RTL, any value in the netlist). Sign-off's proof of the routed netlist against the synthesized one, the gate-level bench runs on both netlists and the four-state runs pass (``runs/release_1_7.rst``, Equivalence of the 16 KB top).
+
 Sign-off's mutant runs keep ``kieserite_reset_sync`` as written: with a mutant's gate on the clear net of the fabric synchronizer, the flattened RTL that those runs simulate applied the clears behind it a clock edge late even with no mutant on, so the unmutated fabric reset checks failed.
 
 What the runs leave unchecked
@@ -212,8 +214,8 @@ What the runs leave unchecked
 
 Sign-off's mutation check draws a few faults that no run catches, because no port shows them:
 
-- a lost reset on the start event of a tile or on a first or second synchronizer stage, which takes the reset value from its input at the first clock edge of any reset (mutants 27, 29 and 99 of release 1.6's draw on both designs; sign-off proved 29 equal on the derivative),
-- the egress feeder's base register loaded while it is not armed, which matters only when a finished pattern returns to its base, and a feeder stops there (mutant 96); no header can be taken in the cycle before the arm, so the base it holds is always the armed one,
+- a lost reset on the start event of a tile or on a first or second synchronizer stage, which takes the reset value from its input at the first clock edge of any reset (mutants 27 and 99 of release 1.7's draw in the 8 KB designs, 27 and 101 in the 16 KB design),
+- the egress feeder's base register loaded while it is not armed, which matters only when a finished pattern returns to its base, and a feeder stops there (mutant 96, 98 in the 16 KB design); no header can be taken in the cycle before the arm, so the base it holds is always the armed one,
 - the tile's running parameter set loaded in other cycles than the START beat's: the parameters of a queued or running slot cannot be written, so the copy holds the same values from the cycle after the START beat on, before the kernel starts,
 - the tile's stop countdown without a reset, which the first START or STOP beat loads before it is used.
 

@@ -1,5 +1,5 @@
 Release 1.7: two mends in the top, and kernel reuse in the 16 KB derivative
-==========================================================================
+===========================================================================
 
 Release 1.7 lays out the top of all three designs again: release 1.4's ``kieserite``, the low-profile ``kieserite_h900`` and the 16 KB ``kieserite_16k``. Their RTL carries two mends, one in the configuration path and one in the core reset, and the 16 KB top also carries kernel reuse and the pipelined loader (``KIESERITE_REUSE``, Plan below). The tiles' RTL, netlists, routed layouts and views are release 1.4's and release 1.5's, unchanged, and rebuild to their recorded hashes.
 
@@ -276,7 +276,65 @@ Trial runs
 
 Release 1.6's 16 KB top, rebuilt from commit ``0ff66b7`` in a clone with release 1.4's tile, gave the routed hashes of ``release/v1.6/kieserite_16k/routed.sha256``.
 
+Release run
+-----------
+
+The release run is ``make signoff`` in a fresh clone of commit ``c5bd687`` beside the locked files, with an empty build folder, at 8 threads: synthesis of the 8 KB design, the 8 KB tile through its layout and hand-off views, then the three designs side by side, each through ``signoff run --release`` on its levels and the project's own checks, and at the end ``make check-release`` for each design. It took 41 minutes (02:24 to 03:05) and exited with an error, from the one failing check below. A first clone at a path outside the project's parent folder left sign-off's lock check not applicable and was stopped.
+
+- SIGNOFF PASS for ``kieserite_tile`` (30 checks), ``kieserite`` (33), ``kieserite_tile_h900`` (30), ``kieserite_h900`` (33) and ``kieserite_16k`` (33), the lock, record, rebuilt, levels, goals and faults checks included.
+- Each design's levels rebuilt to their hashes: both tiles to ``release/v1.4`` and ``release/v1.5``, the three tops and the 8 KB top's synthesized netlist to ``release/v1.7``.
+- The project's own checks passed on all three designs, the one below aside: floorplan, flow, spare cells, scan shift through all seven chains, the core reset's reach in the synthesized and routed tops, flat timing and skew at both corners, hold-buffer area, channel routes, current density, the stricter antenna deck (no violation at any level), the four-state reset runs on the RTL and the routed netlists, the context-store probe of the 16 KB design, and the proofs of the routed tiles against release 1.3's RTL and of the 8 KB and low-profile tops against their RTL.
+- The proof of the 16 KB top's routed netlist against its RTL ended without an answer after 127 s (exit 2, "no relation between the registers was found").
+
+CI (``.ci/run`` with an empty HOME) passed on commit ``c5bd687`` in 17 minutes (03:20 to 03:37), beside the runs below.
+
+.. list-table:: Sign-off figures of the release run
+   :header-rows: 1
+
+   * - Level
+     - Setup (slow)
+     - Hold (fast)
+     - Power (typical)
+     - IR drop VDD, VSS
+   * - ``kieserite``
+     - +0.056 ns
+     - +0.082 ns
+     - 73.56 mW
+     - 0.165%, 0.170%
+   * - ``kieserite_h900``
+     - +0.042 ns
+     - +0.088 ns
+     - 76.34 mW
+     - 0.187%, 0.203%
+   * - ``kieserite_16k``
+     - +0.052 ns
+     - +0.092 ns
+     - 80.17 mW
+     - 0.149%, 0.117%
+
+Equivalence of the 16 KB top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis warned that the pipelined loader's read of its five word flags, ``word_free[fetch_word]`` with a three-bit index, can pass the end of the flags: the index never exceeds 4, but the RTL gives x there and the netlist any value. The proof then found no relation between the registers, and a run with the resets named stopped at its 600 s budget. In a copy of the RTL with the flag read by compare, the synthesized 16 KB top proved equal in 5 s, and the 8 KB top kept its recorded netlist. That netlist's layout did not meet the skew budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - M7
+     - the loader's flag read by compare, otherwise as M5
+     - skew 0.434 ns: context bank 0's SRAM leaf copy hung one buffer deeper, since its parent net was full, and its read registers came 0.1 ns after all others
+   * - M8
+     - such a copy hung behind a copy of its parent's buffer on the net above
+     - skew 0.309 ns, setup +0.027 ns: context bank 1's read registers last, the context and data SRAMs' own clocks first
+
+Release 1.7 therefore keeps the netlist of the release run, whose bench, gate-level runs and sign-off pass, and the mend with a layout that meets the skew budget is open. The next step is the ECO stage's trim for SRAM leaves, which delays an SRAM together with its read registers.
+
+
 Open
 ----
 
-The release run has not been made. Release 1.7's hand-off views are not yet written to ``release/v1.7``, and ``signoff/kieserite_16k.toml`` still holds the derivative's views to ``release/v1.6``, so sign-off's rebuilt check of the 16 KB top fails until they are. Coverage and mutants of the new RTL have not been run.
+- The proof of the 16 KB top's routed netlist against its RTL (above).
+- The items that ``README.rst`` lists as open for all three designs.

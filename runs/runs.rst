@@ -646,3 +646,23 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - flat skew 0.252 ns, adjacent tiles 0.067 ns
      - ``release_1_7.rst``
+   * - M7
+     - kieserite_16k
+     - the loader's flag read by compare (not released), final
+     - +0.051
+     - 0
+     - +0.100
+     - -
+     - 0
+     - flat skew 0.434 ns
+     - ``release_1_7.rst``
+   * - M8
+     - kieserite_16k
+     - a full parent's leaf copy hung behind a copy of the parent buffer (not released), final
+     - +0.027
+     - 0
+     - +0.096
+     - -
+     - 0
+     - flat skew 0.309 ns
+     - ``release_1_7.rst``
