@@ -39,17 +39,21 @@ module kieserite #(
   localparam int SLOT_WIDTH = 31;
 
   // Synchronize the resets
-  // The core domain enters and leaves reset on clk edges, so that an SRAM write issued at the edge
-  // next to the assertion completes whole. The fabric domain's reset acts at once, so that irq_done
-  // falls with no clock edge.
+  // The core domain enters and leaves reset on clk edges. From the entry edge to the release, the
+  // core synchronizer's sram_run holds every SRAM idle, so that a write that an earlier edge
+  // registered completes whole and the reset's clears, which reach the SRAM pins between edges,
+  // touch no word. The fabric domain's reset acts at once, so that irq_done falls with no clock
+  // edge.
   logic core_rst_n;
+  logic sram_run;
   logic stream_rst_n;
 
-  kieserite_core_reset_sync u_rst_sync_core (
+  kieserite_core_reset_sync #(.SRAM_RUN(1'b1)) u_rst_sync_core (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .sram_run  (sram_run)
   );
 
   kieserite_reset_sync u_rst_sync_fabric (
@@ -69,42 +73,48 @@ module kieserite #(
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (tile_rst_n[0])
+    .rst_n_out (tile_rst_n[0]),
+    .sram_run  ()
   );
 
   kieserite_core_reset_sync u_rst_sync_tile_1 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (tile_rst_n[1])
+    .rst_n_out (tile_rst_n[1]),
+    .sram_run  ()
   );
 
   kieserite_core_reset_sync u_rst_sync_tile_2 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (tile_rst_n[2])
+    .rst_n_out (tile_rst_n[2]),
+    .sram_run  ()
   );
 
   kieserite_core_reset_sync u_rst_sync_tile_3 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (tile_rst_n[3])
+    .rst_n_out (tile_rst_n[3]),
+    .sram_run  ()
   );
 
   kieserite_core_reset_sync u_rst_sync_tile_4 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (tile_rst_n[4])
+    .rst_n_out (tile_rst_n[4]),
+    .sram_run  ()
   );
 
   kieserite_core_reset_sync u_rst_sync_tile_5 (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (tile_rst_n[5])
+    .rst_n_out (tile_rst_n[5]),
+    .sram_run  ()
   );
 
   // Ingress path
@@ -318,6 +328,7 @@ module kieserite #(
   kieserite_context_banks #(.COMPARE(REUSE)) u_context_banks (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .sram_run     (sram_run),
     .write_en     (ctx_wr_en),
     .write_slot   (ctx_wr_slot),
     .write_addr   (ctx_wr_addr),
@@ -405,6 +416,7 @@ module kieserite #(
   kieserite_memory #(.PAGES(PAGES)) u_memory (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .sram_run           (sram_run),
     .tile_req           (tile_req),
     .load_page          (kernel_load_page),
     .store_page         (kernel_store_page),

@@ -7,6 +7,7 @@ module kieserite_context_banks #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        sram_run,
   input  wire        write_en,
   input  wire        write_slot,
   input  wire [8:0]  write_addr,
@@ -61,6 +62,7 @@ module kieserite_context_banks #(
 
     kieserite_sram u_sram (
       .clk   (clk),
+      .run   (sram_run),
       .enable(bank_write || bank_read || bank_compare[bank]),
       .write (bank_write),
       .addr  (bank_write ? write_addr[7:0] : read_addr[7:0]),

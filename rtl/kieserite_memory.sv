@@ -8,6 +8,7 @@ module kieserite_memory #(
 ) (
   input  wire                    clk,
   input  wire                    rst_n,
+  input  wire                    sram_run,
   input  wire [6*SLOT_WIDTH-1:0] tile_req,
   input  wire                    load_page,
   input  wire                    store_page,
@@ -171,6 +172,7 @@ module kieserite_memory #(
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     kieserite_sram u_sram (
       .clk    (clk),
+      .run    (sram_run),
       .enable (sram_enable[0][b]),
       .write  (bank_write[b]),
       .addr   (bank_addr[b]),
@@ -182,6 +184,7 @@ module kieserite_memory #(
     if (PAGES > 1) begin : g_page1
       kieserite_sram u_sram (
         .clk    (clk),
+        .run    (sram_run),
         .enable (sram_enable[1][b]),
         .write  (bank_write[b]),
         .addr   (bank_addr[b]),

@@ -4,6 +4,7 @@
 
 module kieserite_sram (
   input  wire        clk,
+  input  wire        run,
   input  wire        enable,
   input  wire        write,
   input  wire [7:0]  addr,
@@ -13,9 +14,11 @@ module kieserite_sram (
 );
 
   // Read on every enabled cycle that does not write. The macro's write-through mode is never used.
+  // run is low from a core reset's entry edge to its release, and holds the macro idle: the
+  // macro's checks on its other inputs apply only while A_MEN is high.
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (enable && run),
     .A_WEN       (write),
     .A_REN       (~write),
     .A_ADDR      (addr),

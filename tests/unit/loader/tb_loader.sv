@@ -119,6 +119,7 @@ module tb_loader;
   kieserite_context_banks #(.COMPARE(1'b1)) u_context_banks (
     .clk          (clk),
     .rst_n        (rst_n),
+    .sram_run     (1'b1),
     .write_en     (ctx_wr_en),
     .write_slot   (ctx_wr_slot),
     .write_addr   (ctx_wr_addr),

@@ -63,6 +63,7 @@ module tb_memory #(
   kieserite_memory #(.PAGES(PAGES)) u_memory (
     .clk                (clk),
     .rst_n              (rst_n),
+    .sram_run           (1'b1),
     .tile_req           (tile_req),
     .load_page          (load_page),
     .store_page         (store_page),

@@ -37,6 +37,7 @@ module tb_memory_count;
   kieserite_memory u_memory (
     .clk                (clk),
     .rst_n              (rst_n),
+    .sram_run           (1'b1),
     .tile_req           (tile_req),
     .load_page          (1'b0),
     .store_page         (1'b0),

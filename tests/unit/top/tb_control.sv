@@ -191,6 +191,7 @@ module tb_control;
   kieserite_context_banks u_context_banks (
     .clk        (clk),
     .rst_n      (rst_n),
+    .sram_run   (1'b1),
     .write_en   (ctx_wr_en),
     .write_slot (ctx_wr_slot),
     .write_addr (ctx_wr_addr),
