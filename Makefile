@@ -190,9 +190,9 @@ FORCE:
 # Checks
 # ci runs what continuous integration runs: the model, the unit benches, sign-off's function checks,
 # the layout of both levels through routing, sign-off's early checks on the placed layouts, and the
-# project's floorplan, flow, equivalence and scan checks on the routed ones, with the proof of both
-# routed netlists against release 1.3's RTL and their hashes against release 1.4's. The low-profile
-# derivative follows through placement.
+# project's floorplan, flow, equivalence, scan and reset checks on the routed ones, with the proof
+# of the routed tile against release 1.3's RTL and every routed level's hashes against its release.
+# The two derivatives follow through routing, with their hashes and the SRAM reset check.
 SIGNOFF ?= signoff
 CHECKS_DIR := $(BUILD)/checks
 
@@ -217,23 +217,27 @@ ci: synth
 .PHONY: ci-base ci-h900 ci-16k
 
 ci-base: check-model check-units check-xprop check-function check-reset layout check-early check-floorplan check-flow check-spares equiv \
-  equiv-release check-scan check-reset-netlist check-release
+  equiv-release check-scan check-reset-netlist check-sram-reset check-release
 
-# The low-profile derivative through routing, held to its released routed levels, with sign-off's
-# early checks and the floorplan check on both placed levels
+# The low-profile derivative through routing, held to its released routed levels, with the SRAM reset
+# check, and sign-off's early checks and the floorplan check on both placed levels
 ci-h900:
 	$(MAKE) VARIANT=h900 views-tile finish-tile
 	$(MAKE) VARIANT=h900 finish-top
 	$(MAKE) VARIANT=h900 check-release
+	$(MAKE) VARIANT=h900 check-sram-reset
 	$(MAKE) VARIANT=h900 FLOORPLAN_STAGE=4_place check-early check-floorplan
 
 # The 16 KB derivative's bench, with the context-store probe and the four-state reset runs, and its
-# top through placement with sign-off's early checks and the floorplan check. Its coverage and
-# mutants run in make signoff.
+# top with sign-off's early checks and the floorplan check on the placed layout, then through routing,
+# held to its released routed level, with the SRAM reset check. Its coverage and mutants run in make
+# signoff.
 ci-16k:
 	$(SIGNOFF) run signoff/$(TOP)_16k.toml --only lock,design,bench --out $(CHECKS_DIR)/function/$(TOP)_16k -j $(THREADS)
 	$(MAKE) VARIANT=16k check-probe check-xprop check-reset
 	$(MAKE) VARIANT=16k FLOORPLAN_STAGE=4_place check-early check-floorplan
+	$(MAKE) VARIANT=16k finish-top
+	$(MAKE) VARIANT=16k check-release check-sram-reset
 
 check-model:
 	python3 model/test_model.py
@@ -379,7 +383,7 @@ signoff-design: layout handoff
 	$(if $(TILE_SIGNOFF_DONE),echo $$status > $(TILE_SIGNOFF_DONE);) \
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan check-flow check-spares check-scan equiv $(SIGNOFF_RTL_CHECKS) check-levels \
-	  check-xprop-netlist check-current check-reset check-reset-netlist || status=1; \
+	  check-xprop-netlist check-current check-reset check-reset-netlist check-sram-reset || status=1; \
 	wait $$antenna || status=1; \
 	cat $(CHECKS_DIR)/antenna_$(TOP_LEVEL).log; \
 	exit $$status
@@ -449,6 +453,20 @@ check-levels: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb $(filter %_slow.spef %_
 	$(LEVELS_FLAT) FLAT_CORNER=fast sta -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl
 	python3 scripts/hold_buffer_area.py --def $(TILE_LEVEL)=$(TILE_DIR)/final.def --def $(TOP_LEVEL)=$(TOP_DIR)/final.def
 	python3 scripts/tile_channel_routes.py --top-def $(TOP_DIR)/final.def --tile-lef $(TILE_DIR)/$(TILE).lef
+
+# SRAM pins through a core reset's entry, on the flat routed top with both levels' extractions,
+# each corner in a session of its own
+.PHONY: check-sram-reset
+SRAM_RESET_DIR = $(CHECKS_DIR)/sram_reset/$(TOP_LEVEL)
+
+check-sram-reset: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb $(filter %_slow.spef %_fast.spef,$(EXTRACTIONS))
+	@mkdir -p $(SRAM_RESET_DIR)
+	$(LEVELS_FLAT) FLAT_CORNER=slow SRAM_RESET_REPORT_DIR=$(SRAM_RESET_DIR) \
+	  sta -no_splash -threads $(THREADS) -exit scripts/sram_reset_timing.tcl 2>&1 | grep -v '^Warning' > $(SRAM_RESET_DIR)/slow.log; \
+	  status=$$?; tail -n 25 $(SRAM_RESET_DIR)/slow.log; exit $$status
+	$(LEVELS_FLAT) FLAT_CORNER=fast SRAM_RESET_REPORT_DIR=$(SRAM_RESET_DIR) \
+	  sta -no_splash -threads $(THREADS) -exit scripts/sram_reset_timing.tcl 2>&1 | grep -v '^Warning' > $(SRAM_RESET_DIR)/fast.log; \
+	  status=$$?; tail -n 25 $(SRAM_RESET_DIR)/fast.log; exit $$status
 
 # DC current density of both grids, from the currents of sign-off's IR-drop runs
 .PHONY: check-current

@@ -47,6 +47,79 @@ proc tile_offset {tile_name target tile_arrival} {
   return [expr {$target - [get_property [get_pins $tile_name/clk] arrival_max_rise] - $tile_arrival}]
 }
 
+# Latest clock arrival behind a leaf net: at its sinks, and at the sinks of the buffers on it
+proc latest_behind {net} {
+  set latest -1e30
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach sink [[[$inst findITerm X] getNet] getITerms] {
+        if {[$sink isOutputSignal]} { continue }
+        set latest [expr {max($latest, [get_property [get_pins [$sink getName]] arrival_max_rise])}]
+      }
+    } else {
+      set latest [expr {max($latest, [get_property [get_pins [$iterm getName]] arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
+# An SRAM's leaf also clocks the SRAM's read registers, one buffer later (the tree stage). A
+# leaf whose SRAM ends more than 0.24 ns before the top's latest register gets a copy of its
+# buffer in front of it, so the SRAM and its read registers move together and the read path keeps
+# its time; the copy is taken back if the read registers would then end after the latest register.
+# The SRAMs are the earliest sinks of a top whose latest registers are read registers.
+proc delay_sram_leaves {} {
+  global sram_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set latest [tcl::mathfunc::max {*}[top_register_arrivals]]
+  set delayed 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} { continue }
+    set clock_pin [$inst findITerm A_CLK]
+    set arrival [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
+    if {$arrival >= $latest - 0.24} { continue }
+    set leaf [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { continue }
+    set parent [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x y
+    # A leaf buffer of the tree stage is dont_touch; it is freed while its input is moved.
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins [$driver getName]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name [$driver getName]_late -net_name [$driver getName]_late]
+    set buffer [$block findInst [$buffer getName]]
+    if {[latest_behind $leaf] > $latest} {
+      set added_net [[$buffer findITerm X] getNet]
+      [$driver findITerm A] connect $parent
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $added_net
+      $driver setDoNotTouch $held
+      incr kept
+      continue
+    }
+    $driver setDoNotTouch $held
+    $buffer setDoNotTouch 1
+    incr delayed
+    puts [format "clock step: %s at %.3f ns, delayed to %.3f ns" [$inst getName] $arrival \
+      [get_property [get_pins [$clock_pin getName]] arrival_max_rise]]
+  }
+  set arrivals [top_register_arrivals]
+  puts [format "clock step: %d SRAM leaves delayed, %d left as they were, the top's registers spread %.3f ns" \
+    $delayed $kept [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  return $delayed
+}
+
 proc balance_clock {} {
   global tile_dir row_height
   set block [ord::get_db_block]
@@ -84,9 +157,13 @@ proc balance_clock {} {
     incr changes
   }
   set arrivals [top_register_arrivals]
-  set target [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2}]
   puts [format "clock step: %d early leaves delayed, the top's registers spread %.3f ns before and %.3f ns after" \
     [llength $early_leaves] $spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+
+  # Delay the early SRAM leaves, with the read registers behind them
+  incr changes [delay_sram_leaves]
+  set arrivals [top_register_arrivals]
+  set target [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2}]
 
   # Bring each tile to the middle of the top's registers
   set tile_arrival [string trim [read [set channel [open $tile_dir/clock_arrival.txt]]]]
