@@ -87,7 +87,7 @@ TILE_RELEASE_DIR_h900 := release/v1.5
 TOP_OUTLINE_16k := OUTLINE=16k TOP_TILE_X_SITES=3780 TOP_SRAM_COLUMNS=3 TOP_WINDOW_TIES=1 TOP_READ_REGISTERS_BY_SRAM=1
 # Release folders of the hand-off views: each top's are release 1.7's, and the tiles' are those of
 # the release that built them
-TOP_RELEASE_DIR := release/v1.7
+TOP_RELEASE_DIR := release/v1.8
 TILE_RELEASE_DIR_BASE := release/v1.4
 TILE_OUTLINE := $(TILE_OUTLINE_$(VARIANT))
 TOP_OUTLINE := $(TOP_OUTLINE_$(VARIANT))
