@@ -2,53 +2,53 @@ name,figure,value
 kieserite,bench_cycles,10398
 kieserite,bench_fir_alu_per_cycle,12
 kieserite,bench_fir_mul_per_cycle,12
-kieserite,cell_area_um2,395681
+kieserite,cell_area_um2,399288
 kieserite,core_area_um2,5.77696e+06
 kieserite,die_area_um2,5.82546e+06
-kieserite,excepted_endpoints,3485
+kieserite,excepted_endpoints,3487
 kieserite,exceptions,11
-kieserite,hold_slack_ns,0.081899
+kieserite,hold_slack_ns,0.089678
 kieserite,max_delays_ns,6
 kieserite,period_ns,6
-kieserite,power_mw,73.5637
-kieserite,setup_slack_ns,0.056171
-kieserite,synth_cells,13874
-kieserite,timed_endpoints,20708
-kieserite,wire_length_um,1.78037e+06
+kieserite,power_mw,73.3254
+kieserite,setup_slack_ns,0.050862
+kieserite,synth_cells,13826
+kieserite,timed_endpoints,20713
+kieserite,wire_length_um,1.78551e+06
 kieserite_16k,bench_cycles,8483
 kieserite_16k,bench_fir_alu_per_cycle,12
 kieserite_16k,bench_fir_mul_per_cycle,12
 kieserite_16k,bench_load_cycles,580
 kieserite_16k,bench_pingpong_mul_per_cycle,9.942
-kieserite_16k,cell_area_um2,468500
+kieserite_16k,cell_area_um2,466595
 kieserite_16k,core_area_um2,6.51949e+06
 kieserite_16k,die_area_um2,6.57268e+06
-kieserite_16k,excepted_endpoints,3513
+kieserite_16k,excepted_endpoints,3515
 kieserite_16k,exceptions,11
-kieserite_16k,hold_slack_ns,0.092235
+kieserite_16k,hold_slack_ns,0.05246
 kieserite_16k,max_delays_ns,6
 kieserite_16k,period_ns,6
-kieserite_16k,power_mw,80.1709
-kieserite_16k,setup_slack_ns,0.05209
-kieserite_16k,synth_cells,16152
-kieserite_16k,timed_endpoints,23403
-kieserite_16k,wire_length_um,2.44326e+06
+kieserite_16k,power_mw,79.8917
+kieserite_16k,setup_slack_ns,0.050322
+kieserite_16k,synth_cells,16283
+kieserite_16k,timed_endpoints,23408
+kieserite_16k,wire_length_um,2.43983e+06
 kieserite_h900,bench_cycles,10398
 kieserite_h900,bench_fir_alu_per_cycle,12
 kieserite_h900,bench_fir_mul_per_cycle,12
-kieserite_h900,cell_area_um2,397965
+kieserite_h900,cell_area_um2,399701
 kieserite_h900,core_area_um2,5.78667e+06
 kieserite_h900,die_area_um2,5.84471e+06
-kieserite_h900,excepted_endpoints,3485
+kieserite_h900,excepted_endpoints,3487
 kieserite_h900,exceptions,11
-kieserite_h900,hold_slack_ns,0.087896
+kieserite_h900,hold_slack_ns,0.081922
 kieserite_h900,max_delays_ns,6
 kieserite_h900,period_ns,6
-kieserite_h900,power_mw,76.3428
-kieserite_h900,setup_slack_ns,0.041672
-kieserite_h900,synth_cells,13874
-kieserite_h900,timed_endpoints,20708
-kieserite_h900,wire_length_um,1.99789e+06
+kieserite_h900,power_mw,76.0117
+kieserite_h900,setup_slack_ns,0.027041
+kieserite_h900,synth_cells,13826
+kieserite_h900,timed_endpoints,20713
+kieserite_h900,wire_length_um,1.98514e+06
 kieserite_tile,bench_cycles,10398
 kieserite_tile,bench_fir_alu_per_cycle,12
 kieserite_tile,bench_fir_mul_per_cycle,12
@@ -60,7 +60,7 @@ kieserite_tile,exceptions,6
 kieserite_tile,hold_slack_ns,0.074342
 kieserite_tile,max_delays_ns,0.6
 kieserite_tile,period_ns,6
-kieserite_tile,power_mw,7.46263
+kieserite_tile,power_mw,7.4626
 kieserite_tile,setup_slack_ns,0.060979
 kieserite_tile,synth_cells,16308
 kieserite_tile,timed_endpoints,21159
@@ -76,7 +76,7 @@ kieserite_tile_h900,exceptions,6
 kieserite_tile_h900,hold_slack_ns,0.085505
 kieserite_tile_h900,max_delays_ns,0.6
 kieserite_tile_h900,period_ns,6
-kieserite_tile_h900,power_mw,7.8104
+kieserite_tile_h900,power_mw,7.81037
 kieserite_tile_h900,setup_slack_ns,0.072334
 kieserite_tile_h900,synth_cells,16308
 kieserite_tile_h900,timed_endpoints,21159
