@@ -239,7 +239,7 @@ Clocks and resets
 
 The two domains meet only in the FIFOs and synchronizers inside the macro, so you can drive the clocks from unrelated sources. Each clock can run at any frequency up to its rated one; the cycle counts in these documents hold at the rated frequencies.
 
-Both resets are active low, and you can assert and release each at any time. ``fabric_rst_n`` takes effect at once and is released through a two-stage synchronizer. ``rst_n`` is taken in on ``clk`` edges: the core domain enters reset at the second ``clk`` edge after the fall and leaves it at the third after the rise, so ``clk`` must run for a core reset to take effect, and no SRAM input changes between clock edges. Each is also carried into the other domain through a two-stage synchronizer. ``rst_n`` is released by one synchronizer for the top's logic and one below each tile. The stream master on ``s_axis`` and the slave on ``m_axis`` are expected to share ``fabric_rst_n``. After both resets have been released, ``s_axis_tready`` rises 8 ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins.
+Both resets are active low, and you can assert and release each at any time. ``fabric_rst_n`` takes effect at once and is released through a two-stage synchronizer. ``rst_n`` is taken in on ``clk`` edges: the core domain enters reset at the second ``clk`` edge after the fall and leaves it at the third after the rise, so ``clk`` must run for a core reset to take effect, and every SRAM is held idle from the entry edge until the release, so the data and context banks keep their words. Each is also carried into the other domain through a two-stage synchronizer. ``rst_n`` is released by one synchronizer for the top's logic and one below each tile. The stream master on ``s_axis`` and the slave on ``m_axis`` are expected to share ``fabric_rst_n``. After both resets have been released, ``s_axis_tready`` rises 8 ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins.
 
 You can reset one domain alone. The ports then behave as shown below, and ``interface.rst`` (Reset of one domain) gives the full effect.
 

@@ -97,7 +97,7 @@ Clocks and resets
 
 Every PE, the banks, the crossbar, the feeders, the packet parser and the kernel controller run on ``clk``. Only the stream side of the two FIFOs, the output register of ``m_axis`` and the interrupt output run on ``fabric_clk``. Each clock can run at any frequency up to its rated one; the cycle counts in these documents hold at the rated frequencies.
 
-Each reset is asserted asynchronously. The fabric reset takes effect at once and is released through a two-stage synchronizer. The core reset is taken in on ``clk`` edges: any low pulse on ``rst_n`` puts the core domain into reset at the second ``clk`` edge after the fall, and the domain leaves reset at the third ``clk`` edge after the rise. No register or SRAM input of the core domain therefore changes between clock edges, so an SRAM write issued next to the assertion completes whole and every other word is kept. Each reset is also carried into the other domain through a two-stage synchronizer, so that the other domain sees it asserted and released on its own clock edges and never in the middle of a cycle. What a reset of one domain alone does is given in `Reset of one domain`_.
+Each reset is asserted asynchronously. The fabric reset takes effect at once and is released through a two-stage synchronizer. The core reset is taken in on ``clk`` edges: any low pulse on ``rst_n`` puts the core domain into reset at the second ``clk`` edge after the fall, and the domain leaves reset at the third ``clk`` edge after the rise. Every SRAM is held idle from the edge at which the domain enters reset until the edge at which it leaves: a write that reaches an SRAM at the entry edge or earlier completes whole, a write that would reach it later is not made, and no other word changes. Each reset is also carried into the other domain through a two-stage synchronizer, so that the other domain sees it asserted and released on its own clock edges and never in the middle of a cycle. What a reset of one domain alone does is given in `Reset of one domain`_.
 
 After both resets have been released, ``s_axis_tready`` stays low for 8 more ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins. The first transfer can take place in the first cycle in which ``s_axis_tready`` is high.
 
@@ -1095,6 +1095,11 @@ Release 1.6 adds the 16 KB derivative (``kieserite_16k``) with the page bits of 
 Changes in release 1.7
 ----------------------
 
-Release 1.7 mends two faults in all three designs. A CTX_WRITE whose header carries ``tlast`` now marks its slot not loaded (and not resident), as every other cut CTX_WRITE does, so a START of that slot is discarded with the not-loaded error instead of running the slot's old kernel. The core reset now takes effect at the second ``clk`` edge after ``rst_n`` falls and ends at the third after it rises (see `Clocks and resets`_), so the data and context banks keep every word through it, and ``s_axis_tready`` falls up to two fabric cycles later than before.
+Release 1.7 mends two faults in all three designs. A CTX_WRITE whose header carries ``tlast`` now marks its slot not loaded (and not resident), as every other cut CTX_WRITE does, so a START of that slot is discarded with the not-loaded error instead of running the slot's old kernel. The core reset now takes effect at the second ``clk`` edge after ``rst_n`` falls and ends at the third after it rises (see `Clocks and resets`_), and ``s_axis_tready`` falls up to two fabric cycles later than before. The reset's clears could still reach the SRAM inputs after the edge that follows the entry edge, so a write next to the assertion could land at a wrong row; release 1.8 mends that.
 
 In the 16 KB design (``kieserite_16k``), release 1.7 adds the resident bits and the pipelined loader of `Resident kernels`_. A START of a resident slot costs its run length and 19 cycles, a load 579 cycles instead of 1,248, and parameter beats go ahead of the loader's beats. Programs written for release 1.6 give the same results, status packets and errors, only sooner. You must now apply a core reset after shift mode. The ports, pin order, packets, pages and the tiles are release 1.6's.
+
+Changes in release 1.8
+----------------------
+
+Release 1.8 holds every SRAM idle from the edge at which the core domain enters reset until the edge at which it leaves, in all three designs (see `Clocks and resets`_), so the data and context banks keep every word that no completed write addresses. A write that reaches an SRAM at the entry edge or earlier completes whole. No port, pin, packet, cycle count or error changes, and the tiles are those of releases 1.4 and 1.5.

@@ -121,7 +121,7 @@ Clocks, resets and scan
 
 Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets, and hold also at the fast corner. The specification allows the core clock to skew by at most 0.5 ns across all tiles and the top. Within that limit the skew budget is 0.3 ns over all registers of the top and the six tiles, and 0.1 ns between the mean arrivals of adjacent tiles, whose clock pins are 0.6 mm apart on one trunk. Release 1.3 measured 0.242 ns and 0.075 ns. ``scripts/clock_skew.tcl`` judges both budgets beside the specification's limit.
 
-The two domains meet only in the two FIFOs (Gray pointers through three-stage synchronizers), in the reset synchronizers and in the ``irq_done`` level (two stages). The fabric reset is asserted asynchronously and released through a two-stage synchronizer. The core reset's synchronizer has three stages, and only its first is cleared by the pin, so the core domain enters reset on the second ``clk`` edge after ``rst_n`` falls and leaves it on the third after it rises. No register or SRAM pin of the core domain then changes between edges, so an SRAM write issued next to the assertion lands whole. Each reset is also carried into the other domain through a two-stage synchronizer, asserted and released on that domain's edges. Every crossing has a ``set_max_delay`` of one core period with the clock latency ignored, and no hold check.
+The two domains meet only in the two FIFOs (Gray pointers through three-stage synchronizers), in the reset synchronizers and in the ``irq_done`` level (two stages). The fabric reset is asserted asynchronously and released through a two-stage synchronizer. The core reset's synchronizer has three stages, and only its first is cleared by the pin, so the core domain enters reset on the second ``clk`` edge after ``rst_n`` falls and leaves it on the third after it rises. The third stage's tree then clears the domain's registers through their clear arcs, and those clears reach the SRAM pins within the next cycle, on paths that no timing check of an edge covers. A register beside the third stage, ``g_sram_run.run_q``, takes the same level at the same edge and holds every SRAM's ``A_MEN`` low, through an ordinary timed path, from the next edge until the release; the macro's view checks its other inputs only while ``A_MEN`` is high, so the SRAMs sample none of the clears. ``scripts/sram_reset_timing.tcl`` times the clears into the SRAM pins on the routed tops: hold at the entry edge, setup at the next edge with ``run_q`` at 0, and setup at the edge after that with ``run_q`` free, which covers the shortest reset. Each reset is also carried into the other domain through a two-stage synchronizer, asserted and released on that domain's edges. Every crossing has a ``set_max_delay`` of one core period with the clock latency ignored, and no hold check.
 
 Every flip-flop of the logic is a scan flip-flop, and chains do not mix clocks. The four tile chains run east through the six tiles, with a lockup latch at each tile's ``scan_out``, and come back west through the ``scan_ret`` feedthrough. The top has two core-clock chains and one fabric-clock chain of its own. The flops of the spare-cell groups have every input tied and are on no chain. ``test_mode`` bypasses the reset synchronizers.
 
@@ -144,7 +144,7 @@ Synthesis infers no gate at the top. Every register of the top is cleared throug
 
 The RTL gates of release 1.2 clock a FIFO entry or a parameter only in the cycle that writes it. Each register keeps what it held before, so its value in mission mode is that of release 1.1's RTL, where the same register loaded through an enable. The routed netlists of both levels are proved equal to release 1.1's RTL with ``test_mode`` and ``scan_en`` held low (``make equiv-release``). With ``test_mode`` high the gates are open and these registers load in every cycle, which only capture in test sees.
 
-Each level carries its resets to its flops through a buffer tree built by location after placement: at most eight sinks a buffer, each buffer at the centre of what it drives, leaves of ``sg13g2_buf_2`` and a trunk of ``sg13g2_buf_8``, held out of timing repair. The tile's tree starts at its ``rst_n`` input buffer. The top has one tree behind the core reset synchronizer and one behind the fabric reset synchronizer, each starting at the synchronizer's test-mode bypass.
+Each level carries its resets to its flops through a buffer tree built by location after placement: at most eight sinks a buffer, each buffer at the centre of what it drives, leaves of ``sg13g2_buf_2`` and a trunk of ``sg13g2_buf_8``, held out of timing repair. The tile's tree starts at its ``rst_n`` input buffer. The top has one tree behind the core reset synchronizer and one behind the fabric reset synchronizer, each starting at the synchronizer's test-mode bypass. The SRAMs' ``run`` net is an ordinary signal net, buffered by the flow's repair.
 
 Timing budgets
 --------------

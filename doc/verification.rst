@@ -175,7 +175,7 @@ Release 1.7
 Release 1.7 changes the top's RTL of all three designs in two places, and the tests for each were seen to fail on the unmended RTL first (``runs/release_1_7.rst``, Mends in the top):
 
 - The test ``ctx_cut_header``, in the framing run of both designs, sends a one-word CTX_WRITE of a loaded slot with ``tuser`` and ``tlast``, a START of that slot and a STATUS_REQ. It expects the framing and not-loaded errors and no completion, and then a rewrite of the slot whose START loads it again. On the unmended RTL it failed 11 of 421 checks in both designs.
-- ``scripts/reset_assertion.tcl`` (``make check-reset``, ``make check-reset-netlist``) times every path from ``rst_n`` through the flops' clear arcs in mission mode and fails on any register, SRAM, tile or port pin that the fall of ``rst_n`` reaches between clock edges, apart from the synchronizers' own stages. It failed on the unmended 8 KB top (5,727 pins, 772 of them SRAM pins) and 16 KB top (6,669 pins), and passes on the mended synthesized and routed netlists of the three tops. A zero-delay simulation cannot show an SRAM's hold window, so this structural check stands for the test of the SRAM write paths.
+- ``scripts/reset_assertion.tcl`` (``make check-reset``, ``make check-reset-netlist``) times every path from ``rst_n`` through the flops' clear arcs in mission mode and fails on any register, SRAM, tile or port pin that the fall of ``rst_n`` reaches between clock edges, apart from the synchronizers' own stages. It failed on the unmended 8 KB top (5,727 pins, 772 of them SRAM pins) and 16 KB top (6,669 pins), and passes on the mended synthesized and routed netlists of the three tops. It does not time what the synchronizer's own tree does to the SRAM pins after the entry edge; release 1.8's check does.
 
 The bench's core reset checks follow the new bounds: ``s_axis_tready`` low at every ``fabric_clk`` edge from the fifth after the fall of ``rst_n`` to the release, high again 8 to 16 cycles after the release at the pin, and ``irq_done`` falling on the second ``fabric_clk`` edge after the core domain enters reset. A core reset placed just after a ``clk`` edge and up to 1.8 ns before a ``fabric_clk`` edge reaches the fifth edge exactly, and the data words written before it are read back after it. With one more synchronizer stage in a copy of the RTL the ``drops,irq`` run failed; with two more, ``core_reset`` failed. The fabric reset is checked from the first ``fabric_clk`` edge after its fall.
 
@@ -208,6 +208,15 @@ Sign-off's design check refuses a bench that reaches inside the design, so ``mak
 The proof of the 16 KB top's routed netlist against its RTL ends without an answer, because the pipelined loader reads its word flags with an index that could pass their end (x in the RTL, any value in the netlist). Sign-off's proof of the routed netlist against the synthesized one, the gate-level bench runs on both netlists and the four-state runs pass (``runs/release_1_7.rst``, Equivalence of the 16 KB top).
 
 Sign-off's mutant runs keep ``kieserite_reset_sync`` as written: with a mutant's gate on the clear net of the fabric synchronizer, the flattened RTL that those runs simulate applied the clears behind it a clock edge late even with no mutant on, so the unmutated fabric reset checks failed.
+
+Release 1.8
+-----------
+
+Release 1.8 holds the SRAMs idle through a core reset in all three designs (``runs/release_1_8.rst``). The check is a timing check, since a zero-delay simulation cannot show when a clear reaches an SRAM pin:
+
+- ``scripts/sram_reset_timing.tcl`` (``make check-sram-reset``, in CI for the three designs and in ``make signoff-design``) loads the routed top flat with its six extracted tiles and the mission mode's constraints, one corner a session, enables the flops' clear arcs and times every path from each core reset synchronizer's last stage into each SRAM input. It judges hold at the entry edge, setup at the next edge with the SRAM run register held at its reset value by case analysis (and fails unless that holds ``A_MEN`` of every SRAM at 0), and setup at the edge after that with every enable live. On release 1.7's three routed tops, taken from that release run's build, setup at the next edge failed at the slow corner: 336 of 772 SRAM pins (worst -1.426 ns) in ``kieserite``, 276 of 772 (-1.322 ns) in ``kieserite_h900`` and 1,164 of 1,372 (-1.706 ns) in ``kieserite_16k``. It passes on release 1.8's three tops at both corners.
+
+The bench is unchanged: in a zero-delay simulation the clears take effect at the entry edge itself, so the SRAMs saw no request after it in release 1.7 either.
 
 What the runs leave unchecked
 -----------------------------
