@@ -49,9 +49,13 @@ if {[llength $paths] == 0} {
 }
 
 # Classify the pins
+# A delay gate (sg13g2_dlygate*), which hold repair puts on a path, is logic, not a latch.
 proc cell_kind {ref} {
   if {[string match sg13g2_df* $ref] || [string match sg13g2_sdf* $ref]} {
     return flop
+  }
+  if {[string match sg13g2_dlygate* $ref]} {
+    return logic
   }
   if {[string match sg13g2_dl* $ref] || [string match sg13g2_slgcp* $ref] || [string match sg13g2_lgcp* $ref]} {
     return latch
