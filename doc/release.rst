@@ -1,6 +1,42 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 mends one fault in the top's RTL, which all three designs share, and lays out the three tops again: ``kieserite``, ``kieserite_h900`` and ``kieserite_16k``. The tiles are release 1.4's ``kieserite_tile`` and release 1.5's ``kieserite_tile_h900``, unchanged. One ``make signoff`` from a clean clone of commit ``27aee50`` built the three designs side by side and gave SIGNOFF PASS under ``signoff run --release`` at all five levels. Every check of the project's own passed but the proof of the 16 KB top's routed netlist against its RTL, which ended without an answer as in release 1.7 (``runs/release_1_8.rst``, Release run).
+
+Changes in release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+For software, in all three designs (``interface.rst``, Changes in release 1.8):
+
+- Every SRAM is held idle from the edge at which the core domain enters reset until the edge at which it leaves. A write that reaches an SRAM at the entry edge or earlier completes whole, a later one is not made, and no other word of the data or context banks changes. In release 1.7 the reset's clears reached the SRAM pins after the next edge, so a write next to the assertion could land at a wrong row.
+- No port, pin, packet, cycle count or error changes.
+
+For integration:
+
+- The outlines, pins, pin order, clocks, modes and port budgets are those of releases 1.4 to 1.7. The tops' timing models give new figures for the same pins.
+- The tops' views are in ``release/v1.8``; the tiles' views stay in ``release/v1.4`` and ``release/v1.5``.
+- Power on the FIR workload at the typical corner: 73.33 mW for ``kieserite`` (release 1.7: 73.56 mW), 76.01 mW for ``kieserite_h900`` (76.34 mW) and 79.89 mW for ``kieserite_16k`` (80.17 mW), the six tiles at the tile's own figure. Static IR drop in the top's grid: 0.226% and 0.183% (VDD, VSS) for ``kieserite``, 0.340% and 0.163% for ``kieserite_h900``, 0.132% and 0.121% for ``kieserite_16k``.
+- The registers of each top and its six tiles are clocked within 0.238 ns of each other at the slow corner (0.258 ns and 0.262 ns in the derivatives), and adjacent tiles within 0.066 ns.
+
+In the design and the flow:
+
+- The core domain's reset synchronizer has a register beside its third stage, with no clear, that takes the same level at the same edge and gates every SRAM's ``A_MEN``. ``scripts/sram_reset_timing.tcl`` times the reset's clears into the SRAM pins on the flat routed top at both corners, in CI for all three designs and at sign-off; it failed on release 1.7's three tops.
+- The ECO stage's clock trim also delays an SRAM leaf that comes early, together with the read registers behind it.
+- CI takes the 16 KB top through routing and compares its routed hash.
+
+Views
+~~~~~
+
+The text views of the three tops are committed in ``release/v1.8``: LEF, Liberty at the slow, typical and fast corners, SDC of each mode and the pin order, with ``routed.sha256`` of each routed top and ``synth.sha256`` of the 8 KB top's synthesized netlist, all written by ``make handoff release-views``. The tiles' views and routed hashes are those of ``release/v1.4/kieserite_tile`` and ``release/v1.5/kieserite_tile_h900``. The pin orders equal those of release 1.7.
+
+What stays open in release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The open items of release 1.7 below stand, the proof of the 16 KB top's routed netlist against its RTL among them; sign-off's own skew figure for the tops is 0.253, 0.214 and 0.274 ns. The 16 KB top is now routed in CI, so the last of release 1.7's open items no longer holds.
+
 Release 1.7
 -----------
 
@@ -12,7 +48,7 @@ Changes in release 1.7
 For software, in all three designs (``interface.rst``, Changes in release 1.7):
 
 - A CTX_WRITE whose header carries ``tlast`` marks its slot not loaded, as a CTX_WRITE cut later always did, so a START of that slot is discarded with the not-loaded error. Before, the START ran the slot's old kernel.
-- The core reset acts at the second ``clk`` edge after ``rst_n`` falls and ends at the third after it rises. The data banks keep their contents through it, like the context banks, and a write issued next to the assertion completes whole.
+- The core reset acts at the second ``clk`` edge after ``rst_n`` falls and ends at the third after it rises, so that the data banks keep their contents through it, like the context banks. Its clears could still reach the SRAM pins after the next edge, which release 1.8 mends.
 - In ``kieserite_16k``, a START of a resident slot skips the load of its contexts, a load takes 579 cycles instead of 1,248, and you must apply a core reset after shift mode (``interface.rst``, Resident kernels).
 
 For integration:

@@ -218,6 +218,8 @@ Release 1.8 holds the SRAMs idle through a core reset in all three designs (``ru
 
 The bench is unchanged: in a zero-delay simulation the clears take effect at the entry edge itself, so the SRAMs saw no request after it in release 1.7 either.
 
+``scripts/reset_assertion.tcl`` took the kit's delay gates (``sg13g2_dlygate*``) for latches, so a hold buffer that the flow put between two stages of a tile's reset synchronizer in the low-profile top made it fail a correct netlist. Delay gates now count as logic; the same netlist with one request register's clear moved onto the core synchronizer's first stage fails with 18 pins reached.
+
 What the runs leave unchecked
 -----------------------------
 

@@ -666,3 +666,53 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - flat skew 0.309 ns
      - ``release_1_7.rst``
+   * - M9
+     - kieserite
+     - the SRAM run register, release 1.7's flow, final (M12 rebuilt the same DEF and netlist)
+     - +0.046 (sign-off +0.051)
+     - 0
+     - +0.092 (sign-off +0.090)
+     - -
+     - 0
+     - flat skew 0.238 ns, adjacent tiles 0.045 ns
+     - ``release_1_8.rst``
+   * - M9
+     - kieserite_h900
+     - the same
+     - +0.027 (flat)
+     - 0
+     - +0.082 (flat)
+     - -
+     - 0
+     - flat skew 0.279 ns
+     - ``release_1_8.rst``
+   * - M9
+     - kieserite_16k
+     - the same
+     - +0.050 (flat)
+     - 0
+     - +0.078 (flat)
+     - -
+     - 0
+     - flat skew 0.316 ns, over the plan's 0.3 ns
+     - ``release_1_8.rst``
+   * - M10
+     - kieserite_h900
+     - early SRAM leaves delayed in the ECO clock step, final (M12 rebuilt the same DEF and netlist)
+     - +0.021 (sign-off +0.027)
+     - 0
+     - +0.083 (sign-off +0.082)
+     - -
+     - 0
+     - flat skew 0.258 ns, adjacent tiles 0.040 ns
+     - ``release_1_8.rst``
+   * - M12
+     - kieserite_16k
+     - the same, with the tree stage's dont_touch leaf buffers freed for the step; M10 and M11 stopped in it, final
+     - +0.048 (sign-off +0.050)
+     - 0
+     - +0.056 (sign-off +0.052)
+     - -
+     - 0
+     - flat skew 0.262 ns, adjacent tiles 0.066 ns
+     - ``release_1_8.rst``
