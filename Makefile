@@ -454,8 +454,8 @@ check-levels: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb $(filter %_slow.spef %_
 	python3 scripts/hold_buffer_area.py --def $(TILE_LEVEL)=$(TILE_DIR)/final.def --def $(TOP_LEVEL)=$(TOP_DIR)/final.def
 	python3 scripts/tile_channel_routes.py --top-def $(TOP_DIR)/final.def --tile-lef $(TILE_DIR)/$(TILE).lef
 
-# SRAM pins through a core reset's entry, on the flat routed top with both levels' extractions,
-# each corner in a session of its own
+# SRAM pins and the output FIFO entries' gate enables through a core reset's entry, on the flat
+# routed top with both levels' extractions, each corner in a session of its own
 .PHONY: check-sram-reset
 SRAM_RESET_DIR = $(CHECKS_DIR)/sram_reset/$(TOP_LEVEL)
 
