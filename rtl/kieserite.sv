@@ -40,10 +40,10 @@ module kieserite #(
 
   // Synchronize the resets
   // The core domain enters and leaves reset on clk edges. From the entry edge to the release, the
-  // core synchronizer's sram_run holds every SRAM idle, so that a write that an earlier edge
-  // registered completes whole and the reset's clears, which reach the SRAM pins between edges,
-  // touch no word. The fabric domain's reset acts at once, so that irq_done falls with no clock
-  // edge.
+  // core synchronizer's sram_run holds every SRAM idle and the output FIFO's push low, so that a
+  // write that an earlier edge registered completes whole and the reset's clears, which reach the
+  // SRAM pins and the FIFO entries' gate enables between edges, touch no word. The fabric domain's
+  // reset acts at once, so that irq_done falls with no clock edge.
   logic core_rst_n;
   logic sram_run;
   logic stream_rst_n;
@@ -148,6 +148,7 @@ module kieserite #(
     .test_mode (test_mode),
     .wr_clk   (fabric_clk),
     .wr_rst_n (stream_rst_n),
+    .wr_store_run (1'b1),
     .wr_valid (stream_in_valid),
     .wr_data  (stream_in_word),
     .wr_ready (stream_in_ready),
@@ -562,6 +563,7 @@ module kieserite #(
     .test_mode (test_mode),
     .wr_clk   (clk),
     .wr_rst_n (core_rst_n),
+    .wr_store_run (sram_run),
     .wr_valid (egress_valid),
     .wr_data  (egress_word),
     .wr_ready (egress_ready),

@@ -8,6 +8,7 @@ module kieserite_async_fifo #(
   input  wire             test_mode,
   input  wire             wr_clk,
   input  wire             wr_rst_n,
+  input  wire             wr_store_run,
   input  wire             wr_valid,
   input  wire [WIDTH-1:0] wr_data,
   output wire             wr_ready,
@@ -106,8 +107,12 @@ module kieserite_async_fifo #(
     .q     (wr_rd_gray)
   );
 
+  // A write side that enters reset on clock edges drives wr_store_run low from its entry edge, through a
+  // register that takes the same level as its reset tree at the same edge. The push, and with it every
+  // entry's gate enable, is then held low by a timed path at each later edge, whatever the tree's clears
+  // do to the pointer and the link state between edges, so no entry is written once the reset has begun.
   assign wr_full     = (wr_gray == {~wr_rd_gray[PTR-1:PTR-2], wr_rd_gray[PTR-3:0]});
-  assign wr_ready    = wr_run && !wr_full;
+  assign wr_ready    = wr_run && !wr_full && wr_store_run;
   assign wr_push     = wr_valid && wr_ready;
   assign wr_bin_next = wr_bin + 1'b1;
 

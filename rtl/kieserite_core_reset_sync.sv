@@ -36,11 +36,12 @@ module kieserite_core_reset_sync #(
   // Bypass the flops in test mode so that the tester controls every reset pin directly.
   assign rst_n_out = test_mode ? rst_n_in : stage3;
 
-  // Hold the SRAMs off from the entry edge
+  // Hold the SRAMs and the output FIFO's push off from the entry edge
   // A copy of the third stage, with no clear, takes the same level at the same edge and gates the
-  // SRAMs' enables through a timed path. From the edge at which the tree falls, every SRAM sees its
-  // enable low at each later edge until the release, so what the tree's clears do to the other SRAM
-  // pins between edges is never sampled.
+  // SRAMs' enables and the output FIFO's push through timed paths. From the edge at which the tree
+  // falls, every SRAM sees its enable low and every FIFO entry its gate enable low at each later edge
+  // until the release, so what the tree's clears do to the other SRAM pins and to the FIFO's pointer
+  // between edges is never sampled.
   if (SRAM_RUN) begin : g_sram_run
     logic run_q;
 

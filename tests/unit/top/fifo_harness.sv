@@ -8,12 +8,14 @@ module fifo_harness #(
 ) (
   input  wire wr_clk,
   input  wire wr_rst_n,
+  input  wire wr_store_run,
   input  wire rd_clk,
   input  wire rd_rst_n,
   input  wire traffic,
   output int  errors,
   output int  received,
-  output int  resumed_writes
+  output int  resumed_writes,
+  output int  held_writes
 );
 
   wire        wr_ready;
@@ -31,6 +33,7 @@ module fifo_harness #(
     .test_mode (1'b0),
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
+    .wr_store_run (wr_store_run),
     .wr_valid (wr_valid),
     .wr_data  (wr_data),
     .wr_ready (wr_ready),
@@ -49,6 +52,7 @@ module fifo_harness #(
     errors = 0;
     received = 0;
     resumed_writes = 0;
+    held_writes = 0;
   end
 
   // Write numbered words
@@ -75,6 +79,14 @@ module fifo_harness #(
           $display("%t %s ERROR: no transfer in the first running write cycle", $time, NAME);
           errors++;
         end
+      end
+    end
+    // While wr_store_run is low, no word may be taken
+    if (!wr_store_run && wr_run && wr_valid) begin
+      held_writes++;
+      if (wr_ready) begin
+        $display("%t %s ERROR: word taken while wr_store_run is low", $time, NAME);
+        errors++;
       end
     end
     if (wr_valid && wr_ready) begin

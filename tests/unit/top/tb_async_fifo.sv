@@ -15,13 +15,16 @@ module tb_async_fifo;
   always #5.0 fabric_clk = ~fabric_clk;
 
   wire core_rst_n;
+  wire core_run;
   wire stream_rst_n;
+  logic hold = 1'b0;
 
-  kieserite_reset_sync u_rst_sync_core (
+  kieserite_core_reset_sync #(.SRAM_RUN(1'b1)) u_rst_sync_core (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (1'b0),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .sram_run  (core_run)
   );
 
   kieserite_reset_sync u_rst_sync_fabric (
@@ -38,27 +41,33 @@ module tb_async_fifo;
   int egress_errors;
   int egress_received;
   int egress_resumes;
+  int ingress_held;
+  int egress_held;
 
   fifo_harness #(.NAME("ingress")) u_ingress (
     .wr_clk         (fabric_clk),
     .wr_rst_n       (stream_rst_n),
+    .wr_store_run   (1'b1),
     .rd_clk         (clk),
     .rd_rst_n       (core_rst_n),
     .traffic        (traffic),
     .errors         (ingress_errors),
     .received       (ingress_received),
-    .resumed_writes (ingress_resumes)
+    .resumed_writes (ingress_resumes),
+    .held_writes    (ingress_held)
   );
 
   fifo_harness #(.NAME("egress")) u_egress (
     .wr_clk         (clk),
     .wr_rst_n       (core_rst_n),
+    .wr_store_run   (core_run && !hold),
     .rd_clk         (fabric_clk),
     .rd_rst_n       (stream_rst_n),
     .traffic        (traffic),
     .errors         (egress_errors),
     .received       (egress_received),
-    .resumed_writes (egress_resumes)
+    .resumed_writes (egress_resumes),
+    .held_writes    (egress_held)
   );
 
   int stall_errors = 0;
@@ -118,7 +127,24 @@ module tb_async_fifo;
     $display("tb_async_fifo: 40 reset rounds done, ingress %0d words, egress %0d words", ingress_received, egress_received);
     $display("tb_async_fifo: first-cycle writes checked: ingress %0d, egress %0d", ingress_resumes, egress_resumes);
 
-    if (ingress_errors + egress_errors + stall_errors != 0 || ingress_resumes < 40 || egress_resumes < 40) begin
+    // Hold the egress write side's store run low alone, out of reset, in mid-traffic
+    for (int round = 0; round < 20; round++) begin
+      last_egress = egress_received;
+      @(negedge clk);
+      hold = 1'b1;
+      repeat ($urandom_range(1, 12)) @(negedge clk);
+      hold = 1'b0;
+      #($urandom_range(200, 400));
+      if (egress_received == last_egress) begin
+        $display("%t tb_async_fifo ERROR: egress traffic did not resume after hold %0d", $time, round);
+        stall_errors++;
+      end
+    end
+    $display("tb_async_fifo: 20 store-run holds done, %0d held write cycles checked, egress %0d words",
+             egress_held, egress_received);
+
+    if (ingress_errors + egress_errors + stall_errors != 0 || ingress_resumes < 40 || egress_resumes < 40
+        || egress_held < 20 || ingress_held != 0) begin
       $fatal(1, "tb_async_fifo: FAIL (%0d errors)", ingress_errors + egress_errors + stall_errors);
     end
     $display("tb_async_fifo: PASS");

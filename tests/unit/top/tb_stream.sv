@@ -14,13 +14,15 @@ module tb_stream;
   always #5.0 fabric_clk = ~fabric_clk;
 
   wire core_rst_n;
+  wire core_run;
   wire stream_rst_n;
 
-  kieserite_reset_sync u_rst_sync_core (
+  kieserite_core_reset_sync #(.SRAM_RUN(1'b1)) u_rst_sync_core (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (1'b0),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .sram_run  (core_run)
   );
 
   kieserite_reset_sync u_rst_sync_fabric (
@@ -67,6 +69,7 @@ module tb_stream;
     .test_mode (1'b0),
     .wr_clk   (fabric_clk),
     .wr_rst_n (stream_rst_n),
+    .wr_store_run (1'b1),
     .wr_valid (in_valid),
     .wr_data  (in_word),
     .wr_ready (in_ready),
@@ -102,6 +105,7 @@ module tb_stream;
     .test_mode (1'b0),
     .wr_clk   (clk),
     .wr_rst_n (core_rst_n),
+    .wr_store_run (core_run),
     .wr_valid (egress_valid),
     .wr_data  (egress_word),
     .wr_ready (egress_ready),
