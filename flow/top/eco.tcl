@@ -65,6 +65,73 @@ proc latest_behind {net} {
   return $latest
 }
 
+# Earliest clock arrival behind a net: at its sinks, and at the sinks of the buffers on it
+proc earliest_behind {net} {
+  set earliest 1e30
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach sink [[[$inst findITerm X] getNet] getITerms] {
+        if {[$sink isOutputSignal]} { continue }
+        set earliest [expr {min($earliest, [get_property [get_pins [$sink getName]] arrival_max_rise])}]
+      }
+    } else {
+      set earliest [expr {min($earliest, [get_property [get_pins [$iterm getName]] arrival_max_rise])}]
+    }
+  }
+  return $earliest
+}
+
+# The registers behind a clock gate come a buffer later than the gate, so the tree stage cannot see
+# them: the output FIFO's words and the parameter registers can end the top's spread at its early
+# side. A gate whose registers end more than 0.24 ns before the top's latest register, and whose
+# output drives a single buffer, gets a copy of that buffer in front of it; the copy is taken back
+# if the registers would then end after the latest register. The gate itself keeps its clock, so
+# its enable keeps its time.
+proc delay_gated_registers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set latest [tcl::mathfunc::max {*}[top_register_arrivals]]
+  set delayed 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { continue }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [earliest_behind $gated] >= $latest - 0.24} { continue }
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { incr kept; continue }
+    set driver [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { incr kept; continue }
+    lassign [$driver getLocation] x y
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins [$driver getName]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name [$driver getName]_late -net_name [$driver getName]_late]
+    set buffer [$block findInst [$buffer getName]]
+    set added_net [[$buffer findITerm X] getNet]
+    if {[latest_behind $added_net] > $latest} {
+      [$driver findITerm A] connect $gated
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $added_net
+      $driver setDoNotTouch $held
+      incr kept
+      continue
+    }
+    $driver setDoNotTouch $held
+    $buffer setDoNotTouch 1
+    incr delayed
+  }
+  set arrivals [top_register_arrivals]
+  puts [format "clock step: %d gated register groups delayed, %d left as they were, the top's registers spread %.3f ns" \
+    $delayed $kept [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  return $delayed
+}
+
 # An SRAM's leaf also clocks the SRAM's read registers, one buffer later (the tree stage). A
 # leaf whose SRAM ends more than 0.24 ns before the top's latest register gets a copy of its
 # buffer in front of it, so the SRAM and its read registers move together and the read path keeps
@@ -159,6 +226,9 @@ proc balance_clock {} {
   set arrivals [top_register_arrivals]
   puts [format "clock step: %d early leaves delayed, the top's registers spread %.3f ns before and %.3f ns after" \
     [llength $early_leaves] $spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+
+  # Delay the early registers behind clock gates
+  incr changes [delay_gated_registers]
 
   # Delay the early SRAM leaves, with the read registers behind them
   incr changes [delay_sram_leaves]
