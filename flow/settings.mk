@@ -85,9 +85,9 @@ TILE_RELEASE_DIR_h900 := release/v1.5
 
 # The 16 KB top stands in release 1.4's slot with its twenty SRAMs in three columns.
 TOP_OUTLINE_16k := OUTLINE=16k TOP_TILE_X_SITES=3780 TOP_SRAM_COLUMNS=3 TOP_WINDOW_TIES=1 TOP_READ_REGISTERS_BY_SRAM=1
-# Release folders of the hand-off views: each top's are release 1.7's, and the tiles' are those of
+# Release folders of the hand-off views: each top's are release 1.9's, and the tiles' are those of
 # the release that built them
-TOP_RELEASE_DIR := release/v1.8
+TOP_RELEASE_DIR := release/v1.9
 TILE_RELEASE_DIR_BASE := release/v1.4
 TILE_OUTLINE := $(TILE_OUTLINE_$(VARIANT))
 TOP_OUTLINE := $(TOP_OUTLINE_$(VARIANT))

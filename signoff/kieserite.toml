@@ -67,7 +67,7 @@ output_ns = [0.0, 2.0]
 scheme = "reset"
 from = ["rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins: fabric_rst_n clears its domain at once and is released through a two-stage synchronizer, and rst_n clears only the first stage of the core synchronizer, whose second stage feeds the third stage (the core reset tree) and, in the core domain's own synchronizer, the SRAM run register beside it, so the core domain enters and leaves reset on clk edges"
+reason = "asynchronous reset pins: fabric_rst_n clears its domain at once and is released through a two-stage synchronizer, and rst_n clears only the first stage of the core synchronizer, whose second stage feeds the third stage (the core reset tree) and, in the core domain's own synchronizer, the run register beside it, which holds the SRAMs and the output FIFO's push, so the core domain enters and leaves reset on clk edges"
 
 [[crossing]]
 scheme = "static"
@@ -113,19 +113,19 @@ reason = "with a mutant's gate on its clear net the simulator delays the clears 
 
 # Hand-off views in release/, equal to the ones that make handoff has just written
 [[rebuilt]]
-committed = "release/v1.8/kieserite/*.lef"
+committed = "release/v1.9/kieserite/*.lef"
 built = "build/handoff/kieserite/*.lef"
 
 [[rebuilt]]
-committed = "release/v1.8/kieserite/*.lib"
+committed = "release/v1.9/kieserite/*.lib"
 built = "build/handoff/kieserite/*.lib"
 
 [[rebuilt]]
-committed = "release/v1.8/kieserite/*.sdc"
+committed = "release/v1.9/kieserite/*.sdc"
 built = "build/handoff/kieserite/*.sdc"
 
 [[rebuilt]]
-committed = "release/v1.8/kieserite/*.csv"
+committed = "release/v1.9/kieserite/*.csv"
 built = "build/handoff/kieserite/*.csv"
 
 # Release 1.4 goals, from the plan in runs/release_1_4.rst
