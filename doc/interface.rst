@@ -97,7 +97,7 @@ Clocks and resets
 
 Every PE, the banks, the crossbar, the feeders, the packet parser and the kernel controller run on ``clk``. Only the stream side of the two FIFOs, the output register of ``m_axis`` and the interrupt output run on ``fabric_clk``. Each clock can run at any frequency up to its rated one; the cycle counts in these documents hold at the rated frequencies.
 
-Each reset is asserted asynchronously. The fabric reset takes effect at once and is released through a two-stage synchronizer. The core reset is taken in on ``clk`` edges: any low pulse on ``rst_n`` puts the core domain into reset at the second ``clk`` edge after the fall, and the domain leaves reset at the third ``clk`` edge after the rise. Every SRAM is held idle from the edge at which the domain enters reset until the edge at which it leaves: a write that reaches an SRAM at the entry edge or earlier completes whole, a write that would reach it later is not made, and no other word changes. Each reset is also carried into the other domain through a two-stage synchronizer, so that the other domain sees it asserted and released on its own clock edges and never in the middle of a cycle. What a reset of one domain alone does is given in `Reset of one domain`_.
+Each reset is asserted asynchronously. The fabric reset takes effect at once and is released through a two-stage synchronizer. The core reset is taken in on ``clk`` edges: any low pulse on ``rst_n`` puts the core domain into reset at the second ``clk`` edge after the fall, and the domain leaves reset at the third ``clk`` edge after the rise. Every SRAM is held idle from the edge at which the domain enters reset until the edge at which it leaves: a write that reaches an SRAM at the entry edge or earlier completes whole, a write that would reach it later is not made, and no other word changes. The output FIFO takes no word from that edge either: a word pushed at the entry edge or earlier stays in its own entry, a push due later is not made, and no other entry changes. Each reset is also carried into the other domain through a two-stage synchronizer, so that the other domain sees it asserted and released on its own clock edges and never in the middle of a cycle. What a reset of one domain alone does is given in `Reset of one domain`_.
 
 After both resets have been released, ``s_axis_tready`` stays low for 8 more ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins. The first transfer can take place in the first cycle in which ``s_axis_tready`` is high.
 
@@ -903,7 +903,7 @@ Core reset (``rst_n``) alone:
 - resets all core-domain state: tiles, kernel controller, slots (not loaded, not queued), KERNEL_SETUP values, parameter registers, feeders, packet parser, error flags, counters and completion numbers. The context banks keep their contents, but both slots are not loaded and, in the 16 KB design, not resident. The data banks keep their contents too.
 - clears both pointers of both FIFOs. The fabric side sees the reset through its synchronizer and clears its pointers on a ``fabric_clk`` edge, so no word stored before the reset is read again.
 - drives ``s_axis_tready`` low, at the latest from the fifth ``fabric_clk`` edge after ``rst_n`` falls, until 8 to 16 ``fabric_clk`` cycles after the release at the pin. A transfer is possible in the first cycle after that.
-- keeps the word that ``m_axis`` offers until it is taken. If the packet it belongs to was still open (its ``tlast`` word not yet taken), the output then sends one closing word, 0xFFFFFFFF with ``tuser`` = 1 and ``tlast`` = 1, so that the receiver sees the packet end and can tell that it was cut short. No new word is offered until the core reset has been released.
+- keeps the word that ``m_axis`` offers until it is taken, and the words of the output FIFO that the fabric side reads before it sees the reset are the packet's own words, in order. If the packet it belongs to was still open (its ``tlast`` word not yet taken), the output then sends one closing word, 0xFFFFFFFF with ``tuser`` = 1 and ``tlast`` = 1, so that the receiver sees the packet end and can tell that it was cut short. No new word is offered until the core reset has been released.
 - lowers ``irq_done``, because both completion numbers return to 0 and the error flags are cleared.
 
 Fabric reset (``fabric_rst_n``) alone:
@@ -1103,3 +1103,8 @@ Changes in release 1.8
 ----------------------
 
 Release 1.8 holds every SRAM idle from the edge at which the core domain enters reset until the edge at which it leaves, in all three designs (see `Clocks and resets`_), so the data and context banks keep every word that no completed write addresses. A write that reaches an SRAM at the entry edge or earlier completes whole. No port, pin, packet, cycle count or error changes, and the tiles are those of releases 1.4 and 1.5.
+
+Changes in release 1.9
+----------------------
+
+Release 1.9 holds the output FIFO's push low from the edge at which the core domain enters reset until the edge at which it leaves, in all three designs (see `Clocks and resets`_), so a push due after the entry edge no longer writes the FIFO's first entry over a word that ``m_axis`` has still to deliver. The words that ``m_axis`` delivers before the closing word of a packet cut by a core reset are the packet's own, in order. No port, pin, packet, cycle count or error changes, and the tiles are those of releases 1.4 and 1.5.

@@ -121,7 +121,7 @@ Clocks, resets and scan
 
 Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets, and hold also at the fast corner. The specification allows the core clock to skew by at most 0.5 ns across all tiles and the top. Within that limit the skew budget is 0.3 ns over all registers of the top and the six tiles, and 0.1 ns between the mean arrivals of adjacent tiles, whose clock pins are 0.6 mm apart on one trunk. Release 1.3 measured 0.242 ns and 0.075 ns. ``scripts/clock_skew.tcl`` judges both budgets beside the specification's limit.
 
-The two domains meet only in the two FIFOs (Gray pointers through three-stage synchronizers), in the reset synchronizers and in the ``irq_done`` level (two stages). The fabric reset is asserted asynchronously and released through a two-stage synchronizer. The core reset's synchronizer has three stages, and only its first is cleared by the pin, so the core domain enters reset on the second ``clk`` edge after ``rst_n`` falls and leaves it on the third after it rises. The third stage's tree then clears the domain's registers through their clear arcs, and those clears reach the SRAM pins within the next cycle, on paths that no timing check of an edge covers. A register beside the third stage, ``g_sram_run.run_q``, takes the same level at the same edge and holds every SRAM's ``A_MEN`` low, through an ordinary timed path, from the next edge until the release; the macro's view checks its other inputs only while ``A_MEN`` is high, so the SRAMs sample none of the clears. ``scripts/sram_reset_timing.tcl`` times the clears into the SRAM pins on the routed tops: hold at the entry edge, setup at the next edge with ``run_q`` at 0, and setup at the edge after that with ``run_q`` free, which covers the shortest reset. Each reset is also carried into the other domain through a two-stage synchronizer, asserted and released on that domain's edges. Every crossing has a ``set_max_delay`` of one core period with the clock latency ignored, and no hold check.
+The two domains meet only in the two FIFOs (Gray pointers through three-stage synchronizers), in the reset synchronizers and in the ``irq_done`` level (two stages). The fabric reset is asserted asynchronously and released through a two-stage synchronizer. The core reset's synchronizer has three stages, and only its first is cleared by the pin, so the core domain enters reset on the second ``clk`` edge after ``rst_n`` falls and leaves it on the third after it rises. The third stage's tree then clears the domain's registers through their clear arcs, and those clears reach the SRAM pins and the gate enables of the output FIFO's entries within the next cycle, on paths that no timing check of an edge covers. A register beside the third stage, ``g_sram_run.run_q``, takes the same level at the same edge and holds every SRAM's ``A_MEN`` low and the output FIFO's push low (its ``wr_store_run`` input, taken into ``wr_ready``), through ordinary timed paths, from the next edge until the release. The macro's view checks its other inputs only while ``A_MEN`` is high, and each entry's gate enable is the push decoded with the write pointer, so neither the SRAMs nor the FIFO's entries sample any of the clears, however the pointer moves between edges. The FIFO's storage is the only clock-gated storage of the core domain whose words outlive a core reset; the parameter registers and the tiles' context stores are cleared by it. ``scripts/sram_reset_timing.tcl`` times the clears into the SRAM pins and into the 80 gate enables of the output FIFO on the routed tops: hold at the entry edge, setup at the next edge with ``run_q`` at 0, and setup at the edge after that with ``run_q`` free, which covers the shortest reset. The ingress FIFO's write side is in the fabric domain, whose reset is asserted asynchronously, so no edge bounds its clears; its ``wr_store_run`` is tied high (``README.rst``, Open). Each reset is also carried into the other domain through a two-stage synchronizer, asserted and released on that domain's edges. Every crossing has a ``set_max_delay`` of one core period with the clock latency ignored, and no hold check.
 
 Every flip-flop of the logic is a scan flip-flop, and chains do not mix clocks. The four tile chains run east through the six tiles, with a lockup latch at each tile's ``scan_out``, and come back west through the ``scan_ret`` feedthrough. The top has two core-clock chains and one fabric-clock chain of its own. The flops of the spare-cell groups have every input tied and are on no chain. ``test_mode`` bypasses the reset synchronizers.
 

@@ -220,6 +220,16 @@ The bench is unchanged: in a zero-delay simulation the clears take effect at the
 
 ``scripts/reset_assertion.tcl`` took the kit's delay gates (``sg13g2_dlygate*``) for latches, so a hold buffer that the flow put between two stages of a tile's reset synchronizer in the low-profile top made it fail a correct netlist. Delay gates now count as logic; the same netlist with one request register's clear moved onto the core synchronizer's first stage fails with 18 pins reached.
 
+Release 1.9
+-----------
+
+Release 1.9 holds the output FIFO's push low through a core reset in all three designs (``runs/release_1_9.rst``):
+
+- ``scripts/sram_reset_timing.tcl`` also times the reset's clears into the ``GATE`` pins of the 80 clock gates of ``u_fifo_out``'s entries, with the same three judgements as for the SRAM pins. It fails if it finds other than 80 such gates, or if no clear reaches them. At the edge after entry it reports how many gate enables the run register holds at 0, and times the others live. The paths are topological: a clear is timed into a register whether or not the register already holds its reset value. On release 1.8's three routed tops, rebuilt to their ``release/v1.8`` hashes, setup at the edge after entry failed at the slow corner with none of the 80 enables held: 57 of 80 gate enables (worst -0.733 ns) in ``kieserite``, 32 of 80 (-0.580 ns) in ``kieserite_h900`` and 49 of 80 (-0.740 ns) in ``kieserite_16k``; the fast corner passed. On release 1.9's three tops the register holds all 80 enables at 0 and the check passes at both corners.
+- The FIFO's unit bench (``tests/unit/top/tb_async_fifo.sv``) drives the core side through ``kieserite_core_reset_sync`` with its run register, as the top does, and holds the egress side's ``wr_store_run`` low alone, out of reset, 20 times in mid-traffic; a word taken while it is low is an error. With the hold taken out of ``wr_ready`` the bench fails with 66 errors.
+
+At the top, in mission mode, the run register is low exactly while the core reset tree is, so a zero-delay simulation of the whole design cannot tell the hold from its absence: a mutant that removes it from ``wr_ready`` is equivalent there, and only the unit bench and the timing check see it. The ingress FIFO's write side is in the fabric domain, whose reset is asserted asynchronously; its gate enables are not timed against the fabric reset, and no check covers them (``README.rst``, Open).
+
 What the runs leave unchecked
 -----------------------------
 
