@@ -59,9 +59,9 @@ The kit has one set of extraction rules, so the corners keep the nominal resista
 
 Before it writes ``build/handoff/manifest.txt``, the hand-off compares each abstract with its GDS, each timing model with the flow's timing of its level at that corner, and the LVS netlist with the functional one. The manifest lists every view with its size in bytes and its SHA-256 checksum.
 
-``make release-views`` copies the LEF, Liberty, SDC and pin order files into ``release/v1.8/kieserite`` and ``release/v1.4/kieserite_tile``, and sign-off checks that these copies are equal to the views that ``make handoff`` has just built. The GDS, the netlists and the SPEF stay build products, which you identify by their sizes and checksums in the manifest. ``release.rst`` gives the release commit and the run that made the views.
+``make release-views`` copies the LEF, Liberty, SDC and pin order files into ``release/v1.9/kieserite`` and ``release/v1.4/kieserite_tile``, and sign-off checks that these copies are equal to the views that ``make handoff`` has just built. The GDS, the netlists and the SPEF stay build products, which you identify by their sizes and checksums in the manifest. ``release.rst`` gives the release commit and the run that made the views.
 
-Release 1.8 is a drop-in replacement for releases 1.4 to 1.7 in each design's slot. Its tops are laid out anew with one mend in their RTL, and the tiles are the releases' own, unchanged. The outline, pins, pin order, clocks, modes and port budgets are unchanged, and the timing models of the tops give new figures for the same pins. The tops' views are in ``release/v1.8`` and the tiles' stay in ``release/v1.4`` and ``release/v1.5``. Since release 1.7 ``rst_n`` acts on ``clk`` edges (`Clocks and resets`_), so ``clk`` must run while you hold the core in reset, and ``s_axis_tready`` falls up to two fabric cycles later than in release 1.6; release 1.8 holds every SRAM idle through a core reset, so the data and context banks keep their words. For software, a CTX_WRITE cut at its header leaves its slot not loaded since release 1.7 (``interface.rst``, Changes in release 1.7 and 1.8).
+Release 1.9 is a drop-in replacement for releases 1.4 to 1.8 in each design's slot. Its tops are laid out anew with one mend in their RTL, and the tiles are the releases' own, unchanged. The outline, pins, pin order, clocks, modes and port budgets are unchanged, and the timing models of the tops give new figures for the same pins. The tops' views are in ``release/v1.9`` and the tiles' stay in ``release/v1.4`` and ``release/v1.5``. Since release 1.7 ``rst_n`` acts on ``clk`` edges (`Clocks and resets`_), so ``clk`` must run while you hold the core in reset, and ``s_axis_tready`` falls up to two fabric cycles later than in release 1.6. Every SRAM and, since release 1.9, the output FIFO are held idle through a core reset, so the data and context banks keep their words and ``m_axis`` delivers a cut packet's own words before its closing word. For software, a CTX_WRITE cut at its header leaves its slot not loaded since release 1.7 (``interface.rst``, Changes in release 1.7, 1.8 and 1.9).
 
 Release 1.4 is a drop-in replacement for release 1.3 at 166.7 MHz. It is built anew from synthesis to GDS at both levels, with release 1.3's function, cycle behaviour, outline, pins and pin order, and with release 1.3's fabric clock, scan shift and stream and interrupt budgets. Four things change for your integration. Your SDC creates the core clock with a period of 6.0 ns and a setup uncertainty of 0.18 ns, and the hold uncertainty stays 0.05 ns. The timing models of both levels, the tile's included, give new figures for the same pins. The hand-off views are in ``release/v1.4``. The power changes, and its figures are in ``release.rst`` (Changes in release 1.4). Nothing changes for software. Before the hand-off passes, ``make check-same-pins`` compares each abstract's pins and each pin order with ``release/v1.3/kieserite`` for the top and ``release/v1.2/kieserite_tile`` for the tile.
 
@@ -239,7 +239,7 @@ Clocks and resets
 
 The two domains meet only in the FIFOs and synchronizers inside the macro, so you can drive the clocks from unrelated sources. Each clock can run at any frequency up to its rated one; the cycle counts in these documents hold at the rated frequencies.
 
-Both resets are active low, and you can assert and release each at any time. ``fabric_rst_n`` takes effect at once and is released through a two-stage synchronizer. ``rst_n`` is taken in on ``clk`` edges: the core domain enters reset at the second ``clk`` edge after the fall and leaves it at the third after the rise, so ``clk`` must run for a core reset to take effect, and every SRAM is held idle from the entry edge until the release, so the data and context banks keep their words. Each is also carried into the other domain through a two-stage synchronizer. ``rst_n`` is released by one synchronizer for the top's logic and one below each tile. The stream master on ``s_axis`` and the slave on ``m_axis`` are expected to share ``fabric_rst_n``. After both resets have been released, ``s_axis_tready`` rises 8 ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins.
+Both resets are active low, and you can assert and release each at any time. ``fabric_rst_n`` takes effect at once and is released through a two-stage synchronizer. ``rst_n`` is taken in on ``clk`` edges: the core domain enters reset at the second ``clk`` edge after the fall and leaves it at the third after the rise, so ``clk`` must run for a core reset to take effect, and every SRAM and the output FIFO are held idle from the entry edge until the release, so the data and context banks keep their words and the output FIFO's words stay as they were pushed. Each is also carried into the other domain through a two-stage synchronizer. ``rst_n`` is released by one synchronizer for the top's logic and one below each tile. The stream master on ``s_axis`` and the slave on ``m_axis`` are expected to share ``fabric_rst_n``. After both resets have been released, ``s_axis_tready`` rises 8 ``fabric_clk`` cycles after the synchronizers have seen the later release, which is 8 to 16 cycles after the release at the pins.
 
 You can reset one domain alone. The ports then behave as shown below, and ``interface.rst`` (Reset of one domain) gives the full effect.
 
@@ -310,7 +310,7 @@ The TopMetal1 pitch is one eighth of the tile pitch (604.32 um), so every tile s
 
 Sign-off limits the static IR drop to 3 % on each rail in total, with 1.5 % inside the tile and 1.5 % in the top's grid, because the drops of the two levels add. The drop in your grid up to the TopMetal2 straps is outside both shares and must be accounted in your own budget.
 
-Sign-off's power figure for the whole macro on the FIR workload at the typical corner (1.2 V) and 166.7 MHz is given in ``release.rst`` (Release 1.8), with each tile's share. The figure comes from the activity of the bench's sustained run, without glitch power (``release.rst`` names the run). The static IR drop that sign-off finds in the top's grid and inside a tile is recorded with each release in ``release.rst``.
+Sign-off's power figure for the whole macro on the FIR workload at the typical corner (1.2 V) and 166.7 MHz is given in ``release.rst`` (Release 1.9), with each tile's share. The figure comes from the activity of the bench's sustained run, without glitch power (``release.rst`` names the run). The static IR drop that sign-off finds in the top's grid and inside a tile is recorded with each release in ``release.rst``.
 
 Routing over the macro
 ----------------------
@@ -385,7 +385,7 @@ Shift and capture leave every register with scan data, the kernel controller's s
 Low-profile derivative
 ----------------------
 
-Release 1.5 adds a second design of the same macro for a slot 0.90 mm high: ``kieserite_h900``, with six tiles ``kieserite_tile_h900``. It is release 1.4's netlist laid out again, so its function, ports, pin order, clocks, modes, port budgets at the macro's pins and software are release 1.4's, and everything in the sections above holds for it but the figures of this section. The strip is 7.2:1 instead of near 4:1, because the utilization limits fix the areas. You use one design or the other, never both, because they share every cell name: the macros are ``kieserite`` and ``kieserite_tile`` in the LEF and Liberty files of both, and in both GDS files the top cell and the tile cell carry these names with different layouts (the SRAM and the standard cells are the same). Keep the two designs' views in separate libraries, and read only one of them into a session or a GDS merge. The views come from ``make handoff VARIANT=h900`` into ``build/handoff/kieserite_h900`` and ``build/handoff/kieserite_tile_h900``, with file names that begin with the level, and the text views are committed in ``release/v1.8/kieserite_h900`` (top) and ``release/v1.5/kieserite_tile_h900`` (tile).
+Release 1.5 adds a second design of the same macro for a slot 0.90 mm high: ``kieserite_h900``, with six tiles ``kieserite_tile_h900``. It is release 1.4's netlist laid out again, so its function, ports, pin order, clocks, modes, port budgets at the macro's pins and software are release 1.4's, and everything in the sections above holds for it but the figures of this section. The strip is 7.2:1 instead of near 4:1, because the utilization limits fix the areas. You use one design or the other, never both, because they share every cell name: the macros are ``kieserite`` and ``kieserite_tile`` in the LEF and Liberty files of both, and in both GDS files the top cell and the tile cell carry these names with different layouts (the SRAM and the standard cells are the same). Keep the two designs' views in separate libraries, and read only one of them into a session or a GDS merge. The views come from ``make handoff VARIANT=h900`` into ``build/handoff/kieserite_h900`` and ``build/handoff/kieserite_tile_h900``, with file names that begin with the level, and the text views are committed in ``release/v1.9/kieserite_h900`` (top) and ``release/v1.5/kieserite_tile_h900`` (tile).
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +403,7 @@ Release 1.5 adds a second design of the same macro for a slot 0.90 mm high: ``ki
      - Metal1 to Metal5
      - Metal1 to Metal4
 
-The signal pins are release 1.4's, in the same order and with the same spacing, moved east with the wider west region: each pin of the stream group lies 199.20 um east of its place in release 1.4 (``scan_in[0]`` at 920.16 um to ``irq_done`` at 1092.96 um), and ``rst_n`` and ``clk`` lie at 1563.36 and 1572.96 um, just west of tile 0. The whole group stays within the west third of the south edge. ``release/v1.8/kieserite_h900/kieserite_h900_pins.csv`` gives every pin.
+The signal pins are release 1.4's, in the same order and with the same spacing, moved east with the wider west region: each pin of the stream group lies 199.20 um east of its place in release 1.4 (``scan_in[0]`` at 920.16 um to ``irq_done`` at 1092.96 um), and ``rst_n`` and ``clk`` lie at 1563.36 and 1572.96 um, just west of tile 0. The whole group stays within the west third of the south edge. ``release/v1.9/kieserite_h900/kieserite_h900_pins.csv`` gives every pin.
 
 The supply pins are TopMetal2 straps from x = 4.8 to 6491.52 um, 12 of ``VSS`` at y = 17.38 to 848.98 um and 12 of ``VDD`` at y = 55.18 to 886.78 um, 2.2 um wide at a pitch of 75.6 um. The TopMetal1 stripes under them repeat eight times per tile pitch (101.94 um). The tile's Metal5 straps are 11 of ``VSS`` and 10 of ``VDD`` at a pitch of 80 um. The IR-drop shares and the power of the derivative are given in ``release.rst`` (Release 1.8).
 
@@ -433,13 +433,13 @@ Release 1.6 adds ``kieserite_16k``, release 1.4's design with 16 KB of local mem
      - twenty ``RM_IHPSG13_1P_256x32_c2_bm_bist`` in three columns at the west end
      - none
 
-The signal pins are release 1.4's, in the same order and with the same spacing on the south edge. The stream group lies 309.60 um east of its place in release 1.4 (``scan_in[0]`` at 1030.56 um to ``irq_done`` at 1203.36 um), centred under the crossbar strip, and ``rst_n`` and ``clk`` lie at 1784.64 and 1794.24 um, just west of tile 0. The whole group stays within the west third of the south edge. ``release/v1.8/kieserite_16k/kieserite_16k_pins.csv`` gives every pin.
+The signal pins are release 1.4's, in the same order and with the same spacing on the south edge. The stream group lies 309.60 um east of its place in release 1.4 (``scan_in[0]`` at 1030.56 um to ``irq_done`` at 1203.36 um), centred under the crossbar strip, and ``rst_n`` and ``clk`` lie at 1784.64 and 1794.24 um, just west of tile 0. The whole group stays within the west third of the south edge. ``release/v1.9/kieserite_16k/kieserite_16k_pins.csv`` gives every pin.
 
 The supply pins are TopMetal2 straps from x = 4.8 to 5445.6 um, 16 of ``VSS`` at y = 17.38 to 1151.38 um and 16 of ``VDD`` at y = 55.18 to 1189.18 um, 2.2 um wide at a pitch of 75.6 um, as in release 1.4. The core clock's tree runs along the strip below the tiles, as in release 1.4, and the SRAMs and the top's registers hang on it in the west region. The registers of the top and the six tiles are clocked within 0.3 ns of each other at the slow corner and adjacent tiles within 0.1 ns (``release.rst``, Release 1.8). The power and IR drop are given in ``release.rst``.
 
 For software the derivative has the page bits of ``interface.rst`` (Two pages of local memory): START's load page (header bit 16) and store page (bit 17), the page of FEED_IN and FEED_OUT (bit 16), and the completed kernel's pages in status word 0 (bits 25 and 26). A program written for release 1.4 has 0 in those bits and runs in page 0 with the same results. Tile addresses and feeder patterns wrap within their page, so a kernel reaches at most 8 KB for its loads and 8 KB for its stores.
 
-The tile is release 1.4's hardened block, the same cell with the same layout, netlist and timing views (``release/v1.4/kieserite_tile``), and the derivative's views read it from there. The top is a different macro with release 1.4's cell name: ``kieserite`` in the LEF, the Liberty and as the GDS top cell of both releases, with different layouts. You use one design or the other, never both; keep the two tops' views in separate libraries, and read only one of them into a session or a GDS merge. The tile, the SRAM and the standard cells may be shared. The views come from ``make handoff VARIANT=16k`` into ``build/handoff/kieserite_16k``, with file names that begin with the level, and the text views are committed in ``release/v1.8/kieserite_16k``.
+The tile is release 1.4's hardened block, the same cell with the same layout, netlist and timing views (``release/v1.4/kieserite_tile``), and the derivative's views read it from there. The top is a different macro with release 1.4's cell name: ``kieserite`` in the LEF, the Liberty and as the GDS top cell of both releases, with different layouts. You use one design or the other, never both; keep the two tops' views in separate libraries, and read only one of them into a session or a GDS merge. The tile, the SRAM and the standard cells may be shared. The views come from ``make handoff VARIANT=16k`` into ``build/handoff/kieserite_16k``, with file names that begin with the level, and the text views are committed in ``release/v1.9/kieserite_16k``.
 
 Spare cells
 -----------

@@ -235,7 +235,7 @@ What the runs leave unchecked
 
 Sign-off's mutation check draws a few faults that no run catches, because no port shows them:
 
-- a lost reset on the start event of a tile or on a first or second synchronizer stage, which takes the reset value from its input at the first clock edge of any reset (mutants 27 and 99 of release 1.7's draw in the 8 KB designs, 27 and 101 in the 16 KB design),
+- a lost reset on the start event of a tile or on a first or second synchronizer stage, which takes the reset value from its input at the first clock edge of any reset (mutants 27 and 99 of release 1.7's and release 1.9's draws in the 8 KB designs, 27 and 101 in the 16 KB design; in release 1.9's 16 KB draw also mutant 29, the first stage of the output FIFO's read-pointer synchronizer, whose old value the link handshake flushes before any push),
 - the egress feeder's base register loaded while it is not armed, which matters only when a finished pattern returns to its base, and a feeder stops there (mutant 96, 98 in the 16 KB design); no header can be taken in the cycle before the arm, so the base it holds is always the armed one,
 - the tile's running parameter set loaded in other cycles than the START beat's: the parameters of a queued or running slot cannot be written, so the copy holds the same values from the cycle after the START beat on, before the kernel starts,
 - the tile's stop countdown without a reset, which the first START or STOP beat loads before it is used.
