@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.9
+-----------
+
+Release 1.9 mends one fault in the top's RTL, which all three designs share, and lays out the three tops again: ``kieserite``, ``kieserite_h900`` and ``kieserite_16k``. The tiles are release 1.4's ``kieserite_tile`` and release 1.5's ``kieserite_tile_h900``, unchanged. One ``make signoff`` from a clean clone of commit ``5b35a49`` built the three designs side by side and gave SIGNOFF PASS under ``signoff run --release`` for both tiles and ``kieserite_16k``. ``kieserite`` and ``kieserite_h900`` passed every check but sign-off's record check, which compares their power with ``runs/signoff.csv``, where release 1.8's figures still stand; release 1.9 is not signed off at those two levels until a recorded run and a release run pass (``runs/release_1_9.rst``).
+
+Changes in release 1.9
+~~~~~~~~~~~~~~~~~~~~~~
+
+For software, in all three designs (``interface.rst``, Changes in release 1.9):
+
+- The output FIFO takes no word from the edge at which the core domain enters reset until the edge at which it leaves. A push due after the entry edge is not made, and the words that ``m_axis`` delivers before the closing word of a packet that a core reset cut are the packet's own, in order. In release 1.8 the reset's clears could turn such a push into a write of the FIFO's first entry, over a word not yet delivered.
+- No port, pin, packet, cycle count or error changes.
+
+For integration:
+
+- The outlines, pins, pin order, clocks, modes and port budgets are those of releases 1.4 to 1.8. The tops' timing models give new figures for the same pins.
+- The tops' views are in ``release/v1.9``; the tiles' views stay in ``release/v1.4`` and ``release/v1.5``.
+- Power on the FIR workload at the typical corner: 75.93 mW for ``kieserite`` (release 1.8: 73.33 mW), 78.13 mW for ``kieserite_h900`` (76.01 mW) and 81.14 mW for ``kieserite_16k`` (79.89 mW), the six tiles at the tile's own figure; the buffers that delay the gated registers' clocks account for part of the rise, which was not broken down. Static IR drop in the top's grid: 0.197% and 0.174% (VDD, VSS) for ``kieserite``, 0.225% and 0.258% for ``kieserite_h900``, 0.146% and 0.123% for ``kieserite_16k``.
+- The registers of each top and its six tiles are clocked within 0.261 ns of each other at the slow corner (0.246 ns and 0.252 ns in the derivatives), and adjacent tiles within 0.047 ns.
+
+In the design and the flow:
+
+- The core synchronizer's run register, which holds the SRAMs, also holds the output FIFO's push low (``kieserite_async_fifo``'s ``wr_store_run``, taken into ``wr_ready``). ``scripts/sram_reset_timing.tcl`` times the reset's clears into the gate enables of the FIFO's 80 entry gates as well as into the SRAM pins; it failed on release 1.8's three tops.
+- The ECO stage's clock step also delays the registers behind a clock gate that end early, by a copy of the gate's output buffer.
+
+Views
+~~~~~
+
+The text views of the three tops are committed in ``release/v1.9``: LEF, Liberty at the slow, typical and fast corners, SDC of each mode and the pin order, with ``routed.sha256`` of each routed top and ``synth.sha256`` of the 8 KB top's synthesized netlist, all written by ``make handoff release-views``. The tiles' views and routed hashes are those of ``release/v1.4/kieserite_tile`` and ``release/v1.5/kieserite_tile_h900``. The pin orders equal those of release 1.8.
+
+What stays open in release 1.9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ingress FIFO's entries through a fabric reset: that reset is asserted at once, with no edge to time its clears against, and they can reach an entry's gate enable close to a ``fabric_clk`` edge while a push is on (``runs/release_1_9.rst``, Open). No check covers it.
+- Sign-off at ``kieserite`` and ``kieserite_h900`` (the record check, above). Sign-off's own skew figure for the 8 KB top is 0.326 ns, over the plan's 0.3 ns; the project's check over the flip-flops gives 0.261 ns.
+- The open items of release 1.8 below stand, the proof of the 16 KB top's routed netlist against its RTL among them.
+
 Release 1.8
 -----------
 

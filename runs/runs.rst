@@ -716,3 +716,63 @@ One row per layout run that decided something. Setup figures are at the slow cor
      - 0
      - flat skew 0.262 ns, adjacent tiles 0.066 ns
      - ``release_1_8.rst``
+   * - N1
+     - kieserite
+     - the output FIFO's push held by the run register, release 1.8's flow
+     - +0.054
+     - 0
+     - +0.091
+     - -
+     - 0
+     - flat skew 0.324 ns, over the plan's 0.3 ns
+     - ``release_1_9.rst``
+   * - N1
+     - kieserite_h900
+     - the same
+     - +0.018
+     - 0
+     - +0.085
+     - -
+     - 0
+     - flat skew 0.274 ns, adjacent tiles 0.021 ns
+     - ``release_1_9.rst``
+   * - N1
+     - kieserite_16k
+     - the same
+     - +0.048
+     - 0
+     - +0.081
+     - -
+     - 0
+     - flat skew 0.270 ns, adjacent tiles 0.047 ns
+     - ``release_1_9.rst``
+   * - N2
+     - kieserite
+     - the registers behind early clock gates delayed in the ECO clock step, final
+     - +0.054 (flat +0.056)
+     - 0
+     - +0.091 (flat +0.088)
+     - -
+     - 0
+     - flat skew 0.261 ns, adjacent tiles 0.041 ns
+     - ``release_1_9.rst``
+   * - N2
+     - kieserite_h900
+     - the same, final
+     - +0.038 (flat +0.041)
+     - 0
+     - +0.074 (flat +0.071)
+     - -
+     - 0
+     - flat skew 0.246 ns, adjacent tiles 0.027 ns
+     - ``release_1_9.rst``
+   * - N2
+     - kieserite_16k
+     - the same, final
+     - +0.048 (flat +0.041)
+     - 0
+     - +0.076 (flat +0.075)
+     - -
+     - 0
+     - flat skew 0.252 ns, adjacent tiles 0.047 ns
+     - ``release_1_9.rst``
