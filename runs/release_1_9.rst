@@ -117,7 +117,7 @@ The tree stage balances the gates themselves, so the registers one buffer behind
 Sign-off
 --------
 
-``signoff run --record`` on both tiles and the three tops of N2 (commit ``19097d1``'s views) gave SIGNOFF PASS on both tiles, ``kieserite_h900`` (32 checks) and ``kieserite_16k`` (32). The 8 KB top's run, started beside the tiles', failed its lvs and levels checks for want of the tile's report and took no tile power. The records of these runs were not kept in the working tree, and later recorded runs of the three tops did not end before this record was written, so ``runs/signoff.csv`` still holds release 1.8's figures for the tops.
+``signoff run --record`` on both tiles and the three tops of N2 (commit ``19097d1``'s views) gave SIGNOFF PASS on both tiles, ``kieserite_h900`` (32 checks) and ``kieserite_16k`` (32). The 8 KB top's run, started beside the tiles', failed its lvs and levels checks for want of the tile's report and took no tile power. The records of these runs were not kept in the working tree. Later recorded runs of the three tops, at 2 threads each beside the release run, gave SIGNOFF PASS for ``kieserite`` (32 checks) and ``kieserite_h900`` (32) and wrote their figures into ``runs/signoff.csv``: power 75.9316 and 78.1345 mW, setup +0.056229 and +0.041491 ns, hold +0.087795 and +0.071058 ns, equal to the release run's. The 16 KB top's recorded run had not ended when this record was written, so its rows are release 1.8's.
 
 The release run, ``make signoff`` in a clean clone of commit ``5b35a49`` at 8 threads (from 15:02, beside recorded sign-off runs of the three tops in the working tree that had not ended when this record was written), gave:
 
@@ -161,7 +161,7 @@ Open
 ----
 
 - The ingress FIFO's write side is in the fabric domain, whose reset is asserted at once, with no edge to time its clears against. If ``fabric_rst_n`` falls so that its clears reach an entry's gate enable inside the setup window of a ``fabric_clk`` edge while a push is on, the gate can write ``s_axis``'s word into entry 0 (or the entry that the pointer held), which the core side can still read in the two ``clk`` cycles before it sees the reset. This was found by reasoning from release 1.9's mend; no run or check covers it.
-- Sign-off at ``kieserite`` and ``kieserite_h900``: a recorded run of both tops, then a release run.
+- Sign-off under ``--release`` at ``kieserite`` and ``kieserite_h900``: a release run with the new record.
 - Sign-off's own skew figure for the 8 KB top, 0.326 ns, is over the plan's 0.3 ns; the project's check over the flip-flops gives 0.261 ns, and the difference was not traced.
 - The proof of the 16 KB top's routed netlist against its RTL, as in release 1.8.
 - The items that ``README.rst`` lists as open for all three designs.

@@ -2,19 +2,19 @@ name,figure,value
 kieserite,bench_cycles,10398
 kieserite,bench_fir_alu_per_cycle,12
 kieserite,bench_fir_mul_per_cycle,12
-kieserite,cell_area_um2,399288
+kieserite,cell_area_um2,406883
 kieserite,core_area_um2,5.77696e+06
 kieserite,die_area_um2,5.82546e+06
 kieserite,excepted_endpoints,3487
 kieserite,exceptions,11
-kieserite,hold_slack_ns,0.089678
+kieserite,hold_slack_ns,0.087795
 kieserite,max_delays_ns,6
 kieserite,period_ns,6
-kieserite,power_mw,73.3254
-kieserite,setup_slack_ns,0.050862
-kieserite,synth_cells,13826
+kieserite,power_mw,75.9316
+kieserite,setup_slack_ns,0.056229
+kieserite,synth_cells,13867
 kieserite,timed_endpoints,20713
-kieserite,wire_length_um,1.78551e+06
+kieserite,wire_length_um,1.85346e+06
 kieserite_16k,bench_cycles,8483
 kieserite_16k,bench_fir_alu_per_cycle,12
 kieserite_16k,bench_fir_mul_per_cycle,12
@@ -36,19 +36,19 @@ kieserite_16k,wire_length_um,2.43983e+06
 kieserite_h900,bench_cycles,10398
 kieserite_h900,bench_fir_alu_per_cycle,12
 kieserite_h900,bench_fir_mul_per_cycle,12
-kieserite_h900,cell_area_um2,399701
+kieserite_h900,cell_area_um2,403007
 kieserite_h900,core_area_um2,5.78667e+06
 kieserite_h900,die_area_um2,5.84471e+06
 kieserite_h900,excepted_endpoints,3487
 kieserite_h900,exceptions,11
-kieserite_h900,hold_slack_ns,0.081922
+kieserite_h900,hold_slack_ns,0.071058
 kieserite_h900,max_delays_ns,6
 kieserite_h900,period_ns,6
-kieserite_h900,power_mw,76.0117
-kieserite_h900,setup_slack_ns,0.027041
-kieserite_h900,synth_cells,13826
+kieserite_h900,power_mw,78.1345
+kieserite_h900,setup_slack_ns,0.041491
+kieserite_h900,synth_cells,13867
 kieserite_h900,timed_endpoints,20713
-kieserite_h900,wire_length_um,1.98514e+06
+kieserite_h900,wire_length_um,1.96235e+06
 kieserite_tile,bench_cycles,10398
 kieserite_tile,bench_fir_alu_per_cycle,12
 kieserite_tile,bench_fir_mul_per_cycle,12
