@@ -20,19 +20,19 @@ kieserite_16k,bench_fir_alu_per_cycle,12
 kieserite_16k,bench_fir_mul_per_cycle,12
 kieserite_16k,bench_load_cycles,580
 kieserite_16k,bench_pingpong_mul_per_cycle,9.942
-kieserite_16k,cell_area_um2,466595
+kieserite_16k,cell_area_um2,471047
 kieserite_16k,core_area_um2,6.51949e+06
 kieserite_16k,die_area_um2,6.57268e+06
 kieserite_16k,excepted_endpoints,3515
 kieserite_16k,exceptions,11
-kieserite_16k,hold_slack_ns,0.05246
+kieserite_16k,hold_slack_ns,0.075195
 kieserite_16k,max_delays_ns,6
 kieserite_16k,period_ns,6
-kieserite_16k,power_mw,79.8917
-kieserite_16k,setup_slack_ns,0.050322
-kieserite_16k,synth_cells,16283
+kieserite_16k,power_mw,81.1431
+kieserite_16k,setup_slack_ns,0.040508
+kieserite_16k,synth_cells,16200
 kieserite_16k,timed_endpoints,23408
-kieserite_16k,wire_length_um,2.43983e+06
+kieserite_16k,wire_length_um,2.44455e+06
 kieserite_h900,bench_cycles,10398
 kieserite_h900,bench_fir_alu_per_cycle,12
 kieserite_h900,bench_fir_mul_per_cycle,12
