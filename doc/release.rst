@@ -4,7 +4,7 @@ Releases
 Release 1.9
 -----------
 
-Release 1.9 mends one fault in the top's RTL, which all three designs share, and lays out the three tops again: ``kieserite``, ``kieserite_h900`` and ``kieserite_16k``. The tiles are release 1.4's ``kieserite_tile`` and release 1.5's ``kieserite_tile_h900``, unchanged. One ``make signoff`` from a clean clone of commit ``5b35a49`` built the three designs side by side and gave SIGNOFF PASS under ``signoff run --release`` for both tiles and ``kieserite_16k``. ``kieserite`` and ``kieserite_h900`` passed every check but sign-off's record check, which compared their power with release 1.8's figures in ``runs/signoff.csv``. Recorded runs of both tops have since written release 1.9's figures there (SIGNOFF PASS, 32 checks each); release 1.9 is not signed off under ``--release`` at those two levels until a new release run passes (``runs/release_1_9.rst``).
+Release 1.9 mends one fault in the top's RTL, which all three designs share, and lays out the three tops again: ``kieserite``, ``kieserite_h900`` and ``kieserite_16k``. The tiles are release 1.4's ``kieserite_tile`` and release 1.5's ``kieserite_tile_h900``, unchanged. One ``make signoff`` from a clean clone of commit ``bfee45d`` built the three designs side by side and gave SIGNOFF PASS under ``signoff run --release`` at all five levels; the proof of the 16 KB top's routed netlist against its RTL ended without an answer, as in releases 1.7 and 1.8, so the run exits with an error (``runs/release_1_9.rst``).
 
 Changes in release 1.9
 ~~~~~~~~~~~~~~~~~~~~~~

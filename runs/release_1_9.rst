@@ -92,7 +92,7 @@ The tree stage balances the gates themselves, so the registers one buffer behind
      - 0.252 ns, 0.122 ns
      - 0.047 ns
 
-``make check-sram-reset`` on the three final tops:
+``make check-sram-reset`` on the three final tops, as the check reports them (the release run below gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -102,28 +102,29 @@ The tree stage balances the gates themselves, so the registers one buffer behind
      - Setup at the next edge
      - Setup at the edge after (slow, fast): SRAM pins; gate enables
    * - ``kieserite``
-     - +2.256, +0.904 ns; +3.165, +1.236 ns
+     - +2.257, +0.904 ns; +3.166, +1.236 ns
      - no live check reached; 12 of 12 SRAMs and 80 of 80 gate enables held at 0
-     - +4.328, +8.810 ns; +5.212, +9.233 ns
+     - +4.327, +8.809 ns; +5.211, +9.232 ns
    * - ``kieserite_h900``
-     - +2.234, +0.862 ns; +2.883, +1.118 ns
+     - +2.234, +0.864 ns; +2.884, +1.119 ns
      - no live check reached; 12 of 12 and 80 of 80 held
-     - +4.066, +8.799 ns; +5.218, +9.240 ns
+     - +3.992, +8.779 ns; +5.217, +9.239 ns
    * - ``kieserite_16k``
-     - +2.189, +0.841 ns; +2.900, +1.147 ns
+     - +2.189, +0.841 ns; +2.900, +1.148 ns
      - no live check reached; 20 of 20 and 80 of 80 held
-     - +4.098, +8.772 ns; +5.540, +9.326 ns
+     - +4.098, +8.772 ns; +5.540, +9.325 ns
 
 Sign-off
 --------
 
-``signoff run --record`` on both tiles and the three tops of N2 (commit ``19097d1``'s views) gave SIGNOFF PASS on both tiles, ``kieserite_h900`` (32 checks) and ``kieserite_16k`` (32). The 8 KB top's run, started beside the tiles', failed its lvs and levels checks for want of the tile's report and took no tile power. The records of these runs were not kept in the working tree. Later recorded runs of the three tops, at 2 threads each beside the release run, gave SIGNOFF PASS for ``kieserite`` (32 checks) and ``kieserite_h900`` (32) and wrote their figures into ``runs/signoff.csv``: power 75.9316 and 78.1345 mW, setup +0.056229 and +0.041491 ns, hold +0.087795 and +0.071058 ns, equal to the release run's. The 16 KB top's recorded run had not ended when this record was written, so its rows are release 1.8's.
+``signoff run --record`` on both tiles and the three tops of N2 (commit ``19097d1``'s views) gave SIGNOFF PASS on both tiles, ``kieserite_h900`` (32 checks) and ``kieserite_16k`` (32). The 8 KB top's run, started beside the tiles', failed its lvs and levels checks for want of the tile's report and took no tile power. The records of these runs were not kept in the working tree. Later recorded runs of the three tops gave SIGNOFF PASS (32 checks each) and wrote their figures into ``runs/signoff.csv``: power 75.9316, 78.1345 and 81.1431 mW, setup +0.056229, +0.041491 and +0.040508 ns, hold +0.087795, +0.071058 and +0.075195 ns for ``kieserite``, ``kieserite_h900`` and ``kieserite_16k``, each equal to the release run's.
 
-The release run, ``make signoff`` in a clean clone of commit ``5b35a49`` at 8 threads (from 15:02, beside recorded sign-off runs of the three tops in the working tree that had not ended when this record was written), gave:
+The first release run, ``make signoff`` in a clean clone of commit ``5b35a49`` at 8 threads, gave SIGNOFF PASS under ``--release`` for ``kieserite_tile`` (30 checks), ``kieserite_tile_h900`` (30) and ``kieserite_16k`` (33), and SIGNOFF FAIL for ``kieserite`` and ``kieserite_h900`` with 32 of 33 checks passed: the record check compared their figures with ``runs/signoff.csv``, which then held release 1.8's (``kieserite``'s power 75.932 mW against 73.325 mW and wire length 1.8535e+06 um against 1.7855e+06 um, ``kieserite_h900``'s power 78.134 mW against 76.012 mW). An earlier attempt of that run with ``--record`` added was refused by sign-off at every level (a release run compares with the record and cannot write it).
 
-- SIGNOFF PASS under ``--release`` for ``kieserite_tile`` (30 checks), ``kieserite_tile_h900`` (30) and ``kieserite_16k`` (33).
-- SIGNOFF FAIL for ``kieserite`` and ``kieserite_h900``, each with 32 of 33 checks passed: the record check compares the run's figures with ``runs/signoff.csv``, which holds release 1.8's figures for them; ``kieserite``'s power 75.932 mW against 73.325 mW and wire length 1.8535e+06 um against 1.7855e+06 um, ``kieserite_h900``'s power 78.134 mW against 76.012 mW.
-- An earlier attempt of the same run with ``--record`` added was refused by sign-off at every level (a release run compares with the record and cannot write it).
+The release run, ``make signoff`` in a clean clone of commit ``bfee45d`` (the recorded figures of the 8 KB and low-profile tops in ``runs/signoff.csv``) at 4 threads, from 16:49 to 17:55 (66 minutes), gave:
+
+- SIGNOFF PASS under ``--release`` at all five levels: ``kieserite_tile`` (30 checks), ``kieserite`` (33), ``kieserite_tile_h900`` (30), ``kieserite_h900`` (33) and ``kieserite_16k`` (33), each level rebuilt to its recorded hashes (``make check-release`` passed for the three designs).
+- The project's checks: flat timing, skew, hold-buffer area, channel routes, floorplan, spare cells, current density, scan shift, four-state runs, the reset's reach and the timing of its clears (the figures of the table above) passed on all three designs. The stricter antenna deck found 0 violations on each tile and top (997 to 1,077 s a top). The routed netlists of both tiles, the 8 KB top and the low-profile top proved equal to their RTL, and release 1.4's routed tile to release 1.3's RTL. The proof of the 16 KB top's routed netlist against its RTL ended without an answer after 172 s (exit 2), so the run exits with an error.
 
 .. list-table:: Sign-off figures of the release run
    :header-rows: 1
@@ -153,15 +154,36 @@ The release run, ``make signoff`` in a clean clone of commit ``5b35a49`` at 8 th
      - 0.146%, 0.123%
      - 0.291 ns
 
-The tiles' figures are release 1.4's and 1.5's: ``kieserite_tile`` +0.061 ns and +0.074 ns, 7.463 mW; ``kieserite_tile_h900`` +0.072 ns and +0.086 ns, 7.810 mW. The routed 8 KB and low-profile tops' LVS netlists and the routed 8 KB top proved equal to the RTL in the release run. The project's other checks of the release run had not all ended when this record was written and are not reported here.
+The tiles' figures are release 1.4's and 1.5's: ``kieserite_tile`` +0.061 ns and +0.074 ns, 7.463 mW; ``kieserite_tile_h900`` +0.072 ns and +0.086 ns, 7.810 mW.
 
-Sign-off's mutant runs leave survivors 27, 96 and 99 in the 8 KB designs (as in release 1.8) and 27, 29, 98 and 101 in the 16 KB design, where mutant 29 is new to the draw: the first stage of the output FIFO's read-pointer synchronizer without a reset (``doc/verification.rst``). The tiles keep survivors 13, 94 and 101.
+.. list-table:: Project checks of the release run that the N2 runs did not give
+   :header-rows: 1
+
+   * - Design
+     - Spare cells: groups, worst distance (tile; top)
+     - Current density, worst share of the limit (tile; top)
+     - Stricter antenna deck
+   * - 8 KB
+     - 30, 110.8 um; 36, 1,203.0 um (a buffer in the rows east of tile 5)
+     - 0.145; 0.212
+     - 0 violations in the tile and the top
+   * - low-profile
+     - 30, 106.7 um; 37, 204.0 um
+     - 0.183; 0.309
+     - 0 and 0
+   * - 16 KB
+     - release 1.4's tile; 50, 226.6 um
+     - release 1.4's tile; 0.176
+     - 0 in the top
+
+Sign-off's clock skew figure is the spread of the clock's arrival over the top's own clock pins at the slow corner. In the 8 KB top the earliest is the scan lock-up latch ``scan_lockup_5`` (``GATE_N`` at 2.381 ns) and the latest ``u_memory.read_q[2][31]`` (2.707 ns): 0.326 ns. Without the lock-up latches the other 2,867 clock pins of ``clk`` span 0.229 ns (``timing/func/slow_1p08V_125C/sta.tsv`` of the release run's sign-off folder). In the 16 KB top the lock-up latches ``scan_lockup_4`` and ``scan_lockup_5`` are also the earliest (2.177 ns), and the other pins of ``clk`` span 0.232 ns.
+
+Sign-off's mutant runs leave survivors 27, 96 and 99 in the 8 KB designs (as in release 1.8) and 27, 29, 98 and 101 in the 16 KB design, where mutant 29 is new to the draw: the first stage of the output FIFO's read-pointer synchronizer without a reset (``doc/verification.rst``). The tiles keep survivors 13, 94, 101 and 104.
 
 Open
 ----
 
 - The ingress FIFO's write side is in the fabric domain, whose reset is asserted at once, with no edge to time its clears against. If ``fabric_rst_n`` falls so that its clears reach an entry's gate enable inside the setup window of a ``fabric_clk`` edge while a push is on, the gate can write ``s_axis``'s word into entry 0 (or the entry that the pointer held), which the core side can still read in the two ``clk`` cycles before it sees the reset. This was found by reasoning from release 1.9's mend; no run or check covers it.
-- Sign-off under ``--release`` at ``kieserite`` and ``kieserite_h900``: a release run with the new record.
-- Sign-off's own skew figure for the 8 KB top, 0.326 ns, is over the plan's 0.3 ns; the project's check over the flip-flops gives 0.261 ns, and the difference was not traced.
+- Sign-off's own skew figure for the 8 KB top, 0.326 ns, is over the plan's 0.3 ns over all registers if the scan lock-up latch that sets it counts (Sign-off, above); no change was made to move that latch's clock.
 - The proof of the 16 KB top's routed netlist against its RTL, as in release 1.8.
 - The items that ``README.rst`` lists as open for all three designs.
